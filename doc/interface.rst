@@ -1,0 +1,220 @@
+.. ======================================================================
+.. interface.rst
+.. Ports, registers and request ordering of RXBF
+.. ======================================================================
+
+===================================
+RXBF interface specification
+===================================
+
+1 Top-level ports
+=================
+
+The ports of ``rxbf_top`` are listed below with ``CHANNELS`` = 4. Every
+input except the clocks, resets, ``test_mode`` and ``scan_en`` is captured
+by a register, and every output leaves from a register.
+
+=====================  =====  ============  ================  ===========================================
+Port                   Dir    Width         Clock             Function
+=====================  =====  ============  ================  ===========================================
+``clk``                in     1                               core clock, 150 MHz
+``rst_n``              in     1                               core reset, active low
+``s_axi_aclk``         in     1                               AXI4-Lite clock, 75 MHz, in phase with clk
+``s_axi_aresetn``      in     1                               AXI4-Lite reset, active low
+``smp_data``           in     16 x 14       ``clk``           channel c in bits 14c + 13 to 14c
+``smp_valid``          in     1             ``clk``           samples valid, every sixth cycle in a line
+``cas_in_sum``         in     24            ``clk``           upstream partial beam sum
+``cas_in_beam``        in     2             ``clk``           its beam index
+``cas_in_valid``       in     1             ``clk``           its valid
+``cas_out_sum``        out    24            ``clk``           partial beam sum to the next chip
+``cas_out_beam``       out    2             ``clk``           its beam index
+``cas_out_valid``      out    1             ``clk``           its valid
+``s_axi_awaddr``       in     14            ``s_axi_aclk``    write address, bytes
+``s_axi_awvalid``      in     1             ``s_axi_aclk``
+``s_axi_awready``      out    1             ``s_axi_aclk``
+``s_axi_wdata``        in     32            ``s_axi_aclk``
+``s_axi_wstrb``        in     4             ``s_axi_aclk``
+``s_axi_wvalid``       in     1             ``s_axi_aclk``
+``s_axi_wready``       out    1             ``s_axi_aclk``
+``s_axi_bresp``        out    2             ``s_axi_aclk``    OKAY (0) or SLVERR (2)
+``s_axi_bvalid``       out    1             ``s_axi_aclk``
+``s_axi_bready``       in     1             ``s_axi_aclk``
+``s_axi_araddr``       in     14            ``s_axi_aclk``    read address, bytes
+``s_axi_arvalid``      in     1             ``s_axi_aclk``
+``s_axi_arready``      out    1             ``s_axi_aclk``
+``s_axi_rdata``        out    32            ``s_axi_aclk``
+``s_axi_rresp``        out    2             ``s_axi_aclk``    OKAY (0) or SLVERR (2)
+``s_axi_rvalid``       out    1             ``s_axi_aclk``
+``s_axi_rready``       in     1             ``s_axi_aclk``
+``test_mode``          in     1                               1 in shift mode
+``scan_en``            in     1                               1 in shift mode
+``scan_in``            in     19            shift clock       chains 0 to 15 in the partitions (4p + k),
+                                                              16 and 17 top core, 18 AXI
+``scan_out``           out    19            shift clock       0 while ``test_mode`` is 0
+=====================  =====  ============  ================  ===========================================
+
+2 Samples and cascade
+=====================
+
+2.1 Sample bus
+--------------
+
+A sample is taken in each cycle in which ``smp_valid`` is 1. During a line
+that must be exactly every sixth cycle. The first ``smp_valid`` after at
+least six cycles without one starts a line on a loaded chip (specification
+section 5.2).
+
+2.2 Cascade
+-----------
+
+A cascade word is taken in each cycle in which ``cas_in_valid`` is 1, while
+the chip's line runs or its FIFO holds data, and only on a chip whose head
+bit is 0. ``cas_out_*`` carries one word for each beam in the zone's beam
+mask and each output, in output and beam order, and ``cas_out_valid`` marks
+it. No word is sent outside a line. ``cas_out_sum`` and ``cas_out_beam``
+are 0 in every cycle in which ``cas_out_valid`` is 0.
+
+If ``smp_valid`` of sample 0 is 1 in cycle t0, the head chip sends output n
+of beam b in cycle t0 + 18 + 6 (D + n) + b. Chip k of the cascade (the head
+is chip 0) receives that word in the same cycle plus 3 (k - 1) and sends its
+own sum 3 cycles after it receives it. The latency from ``cas_in_*`` to
+``cas_out_*`` is 3 cycles.
+
+3 AXI4-Lite port
+================
+
+3.1 Transactions
+----------------
+
+The slave takes one write and one read at a time. ``s_axi_awvalid`` and
+``s_axi_wvalid`` may come in either order. Every access is one 32-bit word.
+Byte strobes apply to register and memory writes alike. When a write and a
+read are both waiting in the same ``s_axi_aclk`` cycle, the write is
+performed first, so a read of the same address returns the written value.
+A transaction is answered with SLVERR, has no effect and returns 0 as read
+data in the cases below.
+
+* The address is not word-aligned or lies outside the map of section 3.2.
+* The address lies in a bank that is busy (section 3.3).
+* The core domain is in reset. New transactions are not accepted then, and
+  one that was accepted already gets SLVERR.
+
+No AXI output changes while ``s_axi_aresetn`` is low, apart from falling to
+0 at its assertion.
+
+3.2 Register map
+----------------
+
+The map is given below. Reserved bits read 0 and ignore writes. All
+registers are in the core domain and return to the values given on a core
+reset.
+
+=========  ===============  ======  =========  =========================================================
+Address    Name             Access  Reset      Bits
+=========  ===============  ======  =========  =========================================================
+0x0000     ``ID``           R       0x52584246 constant
+0x0004     ``CONTROL``      RW      0x00000001 0: head of the cascade
+0x0008     ``START_DELAY``  RW      0x00000000 8:0 start delay D in slots
+0x000C     ``ARM``          W       0          0: write 1 to arm the next line
+0x0010     ``STATUS``       R       0x00000010 0: arm pending, 1: loading, 2: loaded, 3: line running,
+                                               4: bank of the current or last line, 5: BIST running,
+                                               6: BIST done
+0x0014     ``ERRORS``       RW1C    0          0: late arm, 1: beam mismatch, 2: FIFO empty,
+                                               3: FIFO overflow, 4: saturation, 5: slot error,
+                                               6: partial sum out of step
+0x0018     ``BIST``         W       0          0: write 1 to start
+0x001C     ``BIST_FAIL``    R       0          15:0 line buffer of channel 4p + c,
+                                               16: law bank 0, 17: law bank 1,
+                                               18: apodization bank 0, 19: apodization bank 1
+0x0020     ``LINE_COUNT``   R       0          15:0 lines completed, modulo 65,536
+0x1000     law bank 0       RW                 256 words
+0x1400     law bank 1       RW                 256 words
+0x2000     apod. bank 0     RW                 256 words
+0x2400     apod. bank 1     RW                 256 words
+=========  ===============  ======  =========  =========================================================
+
+``STATUS`` bit 4 resets to 1, so that the first line uses bank 0. A read of
+``ARM`` or ``BIST`` returns 0. The memory contents are those of the
+specification section 7, and a read returns a word as written.
+
+3.3 Requests that meet
+----------------------
+
+The table gives the outcome wherever two requests can meet on one register,
+bank or unit.
+
+==============================================  ================================================================
+Requests                                        Outcome
+==============================================  ================================================================
+AXI write and read waiting together             the write first, then the read
+AXI access to the bank pair of the current      SLVERR, no effect, from the bank swap at arm acceptance until
+line while the sequencer loads or runs it       the line has drained; the other pair is free
+AXI access to any bank while BIST runs          SLVERR, no effect
+arm while an arm is pending                     no effect
+arm during a load or a line                     pending, taken when the line has drained
+arm while BIST runs                             ignored, nothing pending
+BIST start while an arm is pending or the       ignored
+sequencer is not idle
+BIST start while BIST runs                      ignored
+``ERRORS`` write-1-to-clear in the cycle of     the bit stays set
+a new error on that bit
+``START_DELAY`` or ``CONTROL`` written during   the sequencer copied them at the start of the load, so the
+a load or a line                                change applies from the next line
+``smp_valid`` start while the load runs         the line is skipped and the late-arm bit is set
+or an arm is pending
+``smp_valid`` off the six-cycle schedule        the slot-error bit is set and the line keeps its schedule
+during a line
+cascade errors                                  specification section 6
+==============================================  ================================================================
+
+4 Partition ports
+=================
+
+The ports of ``rxbf_partition`` are listed below. Every input except
+``clk``, ``rst_n``, ``scan_en`` and ``test_mode`` is captured by a register
+at its pin, and every output leaves from a register. A cycle named below is
+that of the value at the pin.
+
+==========================  =====  ==================  ==============================================================
+Port                        Dir    Width               Function
+==========================  =====  ==================  ==============================================================
+``clk``                     in     1                   root-gated core clock
+``rst_n``                   in     1                   reset, asynchronous assertion, release timed from the top
+``test_mode``, ``scan_en``  in     1, 1                test controls
+``scan_in``, ``scan_out``   in/out 4, 4                scan chains
+``smp_data``                in     ``CHANNELS`` x 14   local channel c in bits 14c + 13 to 14c
+``smp_valid``               in     1                   as at the top
+``ld_valid``                in     1                   load word valid
+``ld_kind``                 in     2                   0 Q, 1 DQ, 2 U, 3 weights
+``ld_channel``              in     3                   local channel
+``ld_beam``                 in     2                   beam, or for weights bit 0 the buffer half
+``ld_data``                 in     32                  the word
+``ctl_line_start``          in     1                   1 for one cycle at t0 + 2
+``ctl_line_active``         in     1                   1 in the slots of the line, 0 to D + L - 1
+``ctl_advance``             in     1                   1 in slots D to D + L - 1
+``ctl_zone_parity``         in     1                   buffer half of the zone of the slot's output
+``ctl_zone_beams``          in     4                   beam mask of the zone of the slot's output
+``ctl_line_channels``       in     ``CHANNELS``        channels in the line's aperture
+``ctl_line_beams``          in     4                   beams used in the line
+``ctl_slot_error``          out    1                   1 for one cycle on a sample off the schedule
+``psum_sum``                out    16 + clog2(CH)      partial sum
+``psum_beam``               out    2                   its beam
+``psum_valid``              out    1                   its valid
+``mbist_start``             in     1                   1 for one cycle to start BIST
+``mbist_done``              out    1                   1 from the end of a BIST run until the next start
+``mbist_fail``              out    ``CHANNELS``        one bit per SRAM, valid while done
+==========================  =====  ==================  ==============================================================
+
+The per-slot inputs ``ctl_line_active``, ``ctl_advance``,
+``ctl_zone_parity`` and ``ctl_zone_beams`` are taken from the pin in slot
+cycle 5 and hold for the slot that follows. ``ctl_line_channels`` and
+``ctl_line_beams`` are stable from before ``ctl_line_start`` until the
+pipeline has drained. A load of kind 0 to 2 is made only outside a line. A
+weight load writes the half ``ld_beam[0]`` of the channel's buffer, and a
+zone uses half z mod 2. The partial sum of beam b for output n is on
+``psum_*`` in cycle t_G + 10, where t_G is its G cycle (slot D + n, slot
+cycle b), and ``psum_valid`` is 1 for the beams of ``ctl_zone_beams``. In
+every other cycle ``psum_valid``, ``psum_beam`` and ``psum_sum`` are 0.
+``ctl_slot_error`` is judged in the slots in which ``ctl_line_active`` is
+1, where the registered ``smp_valid`` must be 1 in slot cycle 4 and 0 in
+the other cycles.

@@ -1,0 +1,446 @@
+.. ======================================================================
+.. specification.rst
+.. Sweetgrass-RXBF receive beamformer specification
+.. ======================================================================
+
+==========================================
+Sweetgrass-RXBF receive beamformer
+==========================================
+
+1 Design
+========
+
+RXBF is the digital receive beamformer of an ultrasound receive chip. It
+takes 16 channels of 14-bit samples at 25 MS/s from the on-die ADCs, delays
+every channel for dynamic receive focusing, interpolates each delayed channel
+to 1/8 of a sample, weights it for apodization and sums all channels into
+four parallel receive beams. Four chips in a probe form a 64-element aperture
+by passing partial beam sums along a cascade. The block delivers four beam
+samples every six core cycles.
+
+The block is built in IHP SG13G2 for a 150 MHz core clock at the slow corner
+(1.08 V, 125 C). It has two physical levels. The partition ``rxbf_partition``
+serves ``CHANNELS`` channels, is hardened once and is placed four times
+(``u_partition0`` to ``u_partition3``, west to east). The top ``rxbf_top``
+holds the partitions, the beam sum, the cascade, the line sequencer, the
+AXI4-Lite port and the four focal-law and apodization memories.
+
+Signal interfaces, registers and the outcome of colliding requests are given
+in the interface specification (``doc/interface.rst``). This document gives
+the function, the number formats and the implementation sizes.
+
+2 Parameters
+============
+
+Every width in the RTL is derived from the parameters below.
+
+=====================  ==========================  ==================================
+Parameter              Value                       Note
+=====================  ==========================  ==================================
+``CHANNELS``           4                           channels per partition (2 to 5)
+partitions             4                           fixed
+``NCH``                4 x ``CHANNELS`` = 16       channels of one chip
+beams                  4                           parallel receive beams
+slot                   6 clk cycles                one input and one output sample
+sample                 14 bits, two's complement
+line buffer            512 samples per channel     one 256x32 SRAM, two samples a word
+phase                  3 bits                      eight interpolation phases
+FIR                    4 taps, fixed coefficients
+weight                 8 bits, unsigned            value / 256
+``ZONES``              16                          min(16, (256 - 12 x NCH) / 2)
+channel output         16 bits, two's complement
+partial sum            16 + clog2(``CHANNELS``)    18 bits with four channels
+local sum              partial sum + 2 = 20 bits
+cascade sum            24 bits, two's complement   with a 2-bit beam index
+=====================  ==========================  ==================================
+
+The largest local sum is 64 x 10,240 x 255 / 256, about 653,000, for
+``CHANNELS`` = 4 over a cascade of four chips, and 816,000 for 80 channels.
+Both lie well inside the 24-bit range (8,388,607), so the cascade sum
+saturates only on an input that no upstream chip can send.
+
+3 Clocks, resets and modes
+==========================
+
+3.1 Clocks
+----------
+
+The block has two functional clocks and one test clock.
+
+==================  =========================  ===============================================
+Clock (SDC = port)  Period                     Domain
+==================  =========================  ===============================================
+``clk``             6.666 ns (150 MHz)         partitions, sequencer, sums, cascade, all SRAMs
+``s_axi_aclk``      13.332 ns (75 MHz)         AXI4-Lite slave
+shift clock         50 ns (20 MHz), both ports  every scan flop, in shift mode
+==================  =========================  ===============================================
+
+``s_axi_aclk`` comes from the same source as ``clk``, and each of its rising
+edges coincides with a rising edge of ``clk``. Paths between the two domains
+are timed as single-cycle paths of 6.666 ns and have no synchronizer. The
+core side never needs to know the AXI phase.
+
+3.2 Resets
+----------
+
+Each domain has its own active-low reset. Assertion is asynchronous and
+release passes through a two-flop synchronizer in the top (``rxbf_reset_sync``).
+The core release is then retimed by one register per partition and one for
+the top's own core logic, all on the ungated clock, so that the four
+partitions and the sequencer leave reset in the same cycle. A partition
+uses its ``rst_n`` pin as an asynchronous reset without a synchronizer of
+its own.
+
+The registers of the toggle handshake (section 3.3) and the two domain
+state registers are cleared synchronously, never asynchronously, so that a
+reset of one domain reaches the other only as a timed edge. The clocks must
+run during every reset.
+
+The minimum reset lengths follow from the registers that each reset must
+clear through a clock edge.
+
+====================  ===============================  ===================================================
+Reset                 Minimum length                   Why
+====================  ===============================  ===================================================
+``rst_n``             4 ``clk`` cycles (26.7 ns)       the core state register falls at the first edge and
+                                                       the AXI side must see it at one ``s_axi_aclk`` edge
+``s_axi_aresetn``     2 ``s_axi_aclk`` cycles          the handshake registers clear at the first edge and
+                                                       the core must see the AXI state register fall
+====================  ===============================  ===================================================
+
+After ``rst_n`` rises, the core logic leaves reset on the third ``clk``
+edge (two synchronizer stages and the release register). After
+``s_axi_aresetn`` rises, the AXI slave leaves reset on the second
+``s_axi_aclk`` edge.
+
+A reset of the core domain alone does the following.
+
+* Every core register returns to its reset value, the configuration
+  registers included. The SRAM contents are kept.
+* A line in progress ends. ``cas_out_valid`` falls at once and stays low.
+* The AXI slave stops accepting new transactions (``s_axi_awready``,
+  ``s_axi_wready`` and ``s_axi_arready`` low) within two ``s_axi_aclk``
+  cycles of the assertion and until the core has left reset. A transaction
+  that was accepted and not yet answered is answered with SLVERR and has no
+  effect.
+* Both toggles of the handshake restart from 0.
+
+A reset of the AXI domain alone does the following.
+
+* The AXI slave returns to idle with every ready and valid output low. A
+  transaction in progress is dropped without a response.
+* A command that the core has already copied (section 3.3) is performed in
+  full. One that it has not copied is lost.
+* The core handshake restarts from 0. The line, the sequencer and the
+  cascade go on unchanged.
+
+3.3 Command handshake
+---------------------
+
+AXI commands pass to the core by a request toggle and return by an
+acknowledge toggle. The AXI side holds the address, data, strobes and
+direction stable from the toggle until the acknowledge. The core copies the
+whole command into its own registers in the cycle in which it sees the
+request toggle differ from its copy, and acts only on that copy. It returns
+the read data in a register that it sets before it toggles the acknowledge.
+
+Each side keeps a state register that the other side reads. The AXI side's
+register is 1 while the AXI domain is out of reset, and the core side's is
+1 while the core domain is out of reset. While either is 0, both toggles
+and the core's copy are held at 0.
+
+3.4 Modes
+---------
+
+Two modes are defined.
+
+========  ==============  ============  ===================================================
+Mode      ``test_mode``   ``scan_en``   Behaviour
+========  ==============  ============  ===================================================
+func      0               0             normal operation, ``scan_out`` is 0
+shift     1               1             20 MHz on both clock ports, every clock gate open
+                                        through its test enable, reset synchronizers
+                                        bypassed so that the reset ports drive the flops
+========  ==============  ============  ===================================================
+
+4 Channel data path
+===================
+
+4.1 Slot schedule
+-----------------
+
+Samples come every sixth ``clk`` cycle during a line. If ``smp_valid`` is 1
+at the port in cycle t0 + 6s, where s is the sample index in the line, slot
+s starts with slot cycle 0 in cycle t0 + 6s + 3. Sample s is written into
+the line buffer at the end of slot cycle 0 of slot s. Each channel's SRAM
+captures its accesses at the end of the slot cycles below, and its enable
+is low in every other cycle.
+
+============  ======  ===========  ===========  ===========  ===========  ======
+Slot cycle    0       1            2            3            4            5
+============  ======  ===========  ===========  ===========  ===========  ======
+SRAM access   write   read beam 0  read beam 1  read beam 2  read beam 3  idle
+============  ======  ===========  ===========  ===========  ===========  ======
+
+The pipeline of beam b starts in slot cycle b. The stages are listed below.
+
+=======  =========  ====================================================================
+Stage    Cycle      Work
+=======  =========  ====================================================================
+G        b          advance the recursion, step u, decide the word fetch
+A        b + 1      drive the SRAM's inputs, captured by the macro at the end of the cycle
+M        b + 2      SRAM access, DOUT captured by the register at the macro pins
+W        b + 3      shift the word into the beam's window
+F1       b + 4      select four samples and the phase's coefficients
+F2       b + 5      four products
+F3       b + 6      sum of the products, rounded (FIR output)
+P1       b + 7      apodization product
+P2       b + 8      rounded channel output, masked by the compute enable
+S        b + 9      partition adder tree, registered partial-sum port
+=======  =========  ====================================================================
+
+From the end of G to the registered word in the window (end of W) is three
+cycles, against the limit of four. The window of beam b is complete two
+cycles before its next update in cycle b + 6.
+
+4.2 Line buffer
+---------------
+
+Word k of a channel's SRAM holds samples 2k (bits 15:0) and 2k + 1
+(bits 31:16) modulo 512, each sign-extended from 14 to 16 bits. Sample s is
+written to address s[8:1] with the bit mask selecting the half s[0]. The
+write pointer is the slot index s, common to every channel of the chip.
+
+4.3 Delay recursion
+-------------------
+
+For output sample n of a beam, an element at X samples from the beam's
+origin and a steering angle theta, the echo arrives at input sample
+n/2 + sqrt(q(n)), with q(n) = n^2/4 - n X sin(theta) + X^2. Each channel and
+beam keeps three terms, held exactly as integers.
+
+=========  ==============================  ==========================================
+Term       Format                          Meaning
+=========  ==============================  ==========================================
+Q          32 bits, two's complement       256 q(n)
+DQ         32 bits, two's complement       256 (q(n + 1) - q(n))
+U          16 bits, unsigned               8 sqrt(q(n)), rounded to the nearest
+=========  ==============================  ==========================================
+
+The second difference of 256 q is exactly 128. At the G stage of output n
+the generator computes
+
+* Q(n) = Q(n - 1) + DQ(n - 1) and DQ(n) = DQ(n - 1) + 128,
+* up = the number of j in 1 to 4 with (2 U(n - 1) + 2j - 1)^2 <= Q(n),
+* down = the number of j in 1 to 4 with j <= U(n - 1) and
+  (2 U(n - 1) - 2j + 1)^2 > Q(n),
+* U(n) = U(n - 1) + up - down.
+
+The squares are exact, and Q(n) is compared as a signed number. U is
+therefore the nearest integer to 8 sqrt(Q/256) whenever that moves by at most
+four eighths per output, which the geometry guarantees
+(|d sqrt(q)/dn| <= 1/2). U can fall as well as rise, which elements on the
+steered side of a beam need in the near field. The terms loaded for a line
+are those of n = -1, so that the first G stage yields output 0.
+
+The read position of output n, in eighths of a sample, is
+P(n) = 4n + U(n). Its integer part i(n) = P(n) >> 3 selects the samples and
+its fraction P(n) & 7 selects the FIR phase. P advances by 0 to 8 eighths
+per output, so the read position never moves back.
+
+4.4 Beam window
+---------------
+
+Each beam of each channel keeps a window of three words and the index T of
+its newest word (14 bits, two's complement). Output n uses samples i - 1 to
+i + 2, which lie in words (i - 1) >> 1 to (i + 2) >> 1. At the G stage the
+generator computes the word that the output needs, N = (i + 2) >> 1, and
+fetches at most one word.
+
+* If T < N, the word to fetch is F = max(T + 1, N - 2). Otherwise no word
+  is fetched.
+* A word F >= 0 is fetched only once both of its samples are written, that
+  is when 2F + 1 <= s in slot s. Otherwise nothing is fetched in this slot.
+* A word F < 0 lies before the start of the line. It is not read, and zero
+  is shifted in.
+* A fetched word is shifted into the window at W, the oldest word is
+  dropped, and T becomes F.
+
+At line start every window is cleared to zero and T is set to -8192. In the
+slots before the first output (section 5.3) the G stage does not advance the
+terms, and it computes N from the terms of n = -1 with P = U - 4, so that the
+windows fill before output 0. A sample of the window outside words T - 2
+to T reads as zero.
+
+The host must choose the start delay D and the terms so that, for every
+output, the newest tap trails the write pointer (i(n) + 3 <= n + D) and the
+oldest tap lies within the buffer (n + D - i(n) + 1 <= 500). Both hold for a
+64-element aperture with D of at least the largest element distance plus 4
+(about 160 slots).
+
+4.5 Fractional-delay FIR
+------------------------
+
+The FIR output for taps x(i - 1), x(i), x(i + 1), x(i + 2) and phase f is
+y = (sum of h(f, t) x(i - 1 + t) + 128) >> 8, with an arithmetic shift. The
+coefficients are the cubic Lagrange interpolator at fraction f / 8, rounded
+to integers that sum to 256 in every phase.
+
+=======  ========  ========  ========  ========
+Phase    h(f, 0)   h(f, 1)   h(f, 2)   h(f, 3)
+=======  ========  ========  ========  ========
+0        0         256       0         0
+1        -9        236       34        -5
+2        -14       210       70        -10
+3        -16       179       107       -14
+4        -16       144       144       -16
+5        -14       107       179       -16
+6        -10       70        210       -14
+7        -5        34        236       -9
+=======  ========  ========  ========  ========
+
+The sum of absolute coefficients is at most 320, so y lies within
++-10,240 and fits 15 bits.
+
+4.6 Apodization and sums
+------------------------
+
+The channel output of beam b is c = (y w + 128) >> 8 for the weight w of
+the channel and beam in the output's zone. A channel outside the zone's
+channel mask, or a beam outside its beam mask, gets the weight 0 from the
+sequencer. The partial sum of a partition is the sum of its channels'
+outputs, and the local sum of the chip is the sum of the four partial sums.
+
+5 Line sequencing
+=================
+
+5.1 Arm and load
+----------------
+
+The sequencer is idle between lines. The host writes the next line's terms,
+zone table and weights into the inactive banks and arms the sequencer. An
+arm is held as pending until the sequencer is idle. The sequencer then
+swaps banks, copies the start delay and the head setting, reads the zone
+table, and loads the terms of every channel and beam and the weights of
+zone 0 over the load bus. Loading takes about 250 cycles. The cascade FIFO
+and the cascade pipeline are emptied when the load begins.
+
+5.2 Line start
+--------------
+
+A line starts on an event that every chip of the cascade sees in the same
+cycle. The AFE holds ``smp_valid`` low between lines and starts it at the
+transmit. A loaded sequencer starts its line at the first ``smp_valid``
+after at least six cycles without one, and that sample is sample 0. A chip
+that sees such a start while an arm is pending or its load is still running
+skips the line and sets the late-arm error. It finishes its load and waits
+for the next start. During the line ``smp_valid`` must be 1 exactly every
+sixth cycle. Each partition checks this and reports a slot error, but the
+line goes on by its own schedule.
+
+5.3 Outputs and zones
+---------------------
+
+Output n is computed in slot D + n, where D is the programmed start delay.
+The line has L outputs, the sum of its zone lengths. Output n belongs to
+zone z when it lies among that zone's outputs in table order. For output n
+the chip sends one cascade sample for each beam in the zone's beam mask, in
+beam order. Before each zone boundary the sequencer loads the next zone's
+weights into the inactive half of every channel's weight buffer, and the
+half in use follows the output through the pipeline. A zone must be at
+least 8 outputs long, so that its weights are loaded in time. After the last
+output the sequencer waits until the pipeline and the cascade have drained,
+closes the root gates and counts the line.
+
+6 Cascade
+=========
+
+Each chip computes its local sums on the same schedule. Local sums wait in
+a 16-entry FIFO with their beam index. The head chip ignores ``cas_in_*``
+and sends each local sum as soon as it is in the FIFO. Any other chip adds
+its FIFO's head to each cascade input that arrives during its line. The
+path from ``cas_in_*`` to ``cas_out_*`` is an input register at the west
+edge, a pipeline register near the middle of the die, and the add into the
+output register at the east edge, three cycles against the limit of four.
+
+The cases below set a sticky error bit and have the outcome given.
+
+=====================================  ===========================================================
+Case                                   Outcome
+=====================================  ===========================================================
+beam index differs from the FIFO head  the sum is sent with the cascade input's beam index
+cascade input with the FIFO empty      the cascade input is sent on unchanged
+local sum with the FIFO full           the local sum is dropped
+sum outside the 24-bit range           the sum is saturated
+=====================================  ===========================================================
+
+A cascade input is taken only while the chip's line runs or its FIFO holds
+data. A chip that skips a line sends nothing on ``cas_out_*`` during it.
+
+7 Memories
+==========
+
+All 20 memories are the kit's ``RM_IHPSG13_1P_256x32_c2_bm_bist`` behind the
+wrapper ``rxbf_sram_256x32``, with ``A_DLY`` tied to 1. The memory maps are
+given below.
+
+==================  =====  ===================================================================
+Memory              Count  Word w
+==================  =====  ===================================================================
+line buffer         16     samples 2w and 2w + 1 of the channel (section 4.2)
+focal-law bank      2      w < 12 NCH: term k = w mod 3 (0 Q, 1 DQ, 2 U in bits 15:0) of
+                           channel c and beam b, with w = 3 (4c + b) + k.
+                           12 NCH <= w < 12 NCH + 2 ZONES: zone table
+apodization bank    2      w = NCH z + c for zone z and channel c, weight of beam b in byte b
+==================  =====  ===================================================================
+
+Zone z of the table stands in two words of the focal-law bank. Word
+12 NCH + 2z holds the zone length in outputs (bits 11:0) and the beam mask
+(bits 15:12). Word 12 NCH + 2z + 1 holds the channel mask (bit c for
+channel c). A length of 0 ends the table, and so does zone ZONES - 1. The
+apodization bank holds word NCH z + c for zone z and channel c, with the
+weight of beam b in byte b. The line length must not exceed 4,096 outputs.
+
+8 Clock gating
+==============
+
+Clocks are gated in the hierarchy below. Every gate is the kit's
+``sg13g2_slgcp_1`` behind the wrapper ``rxbf_clock_gate``, with its test
+enable on ``scan_en``. An enable is computed by a register of the gate's own
+level.
+
+===========  =========  =================  ======================================  ==================================================
+Gate         Level      Count              Clocks                                  Enabled while
+===========  =========  =================  ======================================  ==================================================
+root         top        one per partition  the whole partition                     reset release, a line that uses any of its
+                                                                                   channels, BIST, or shift
+channel      partition  one per channel    sample register, write side, generator  the channel is in the aperture of any zone
+                                           bookkeeping, weight buffer              of the line
+beam         partition  four per channel   that beam's terms and window            the beam is used in the line, in its G cycle
+                                                                                   and in its W cycle after a read
+compute      partition  one per channel    FIR and apodization pipeline            a used beam with a non-zero weight is in the
+                                                                                   pipeline
+datapath     top        one                sum pipeline, FIFO, cascade registers   a line is running or the FIFO holds data
+bank         top        one per bank       bank wrapper registers                  the bank is accessed
+===========  =========  =================  ======================================  ==================================================
+
+The generators, windows and weight buffers run for the whole line, because
+every zone continues the recursion of the zones before it. Only the
+arithmetic is gated per zone. A channel's contribution is masked to zero at
+the adder-tree input by its compute enable delayed to stage S. The partial
+sum of a partition that is off for the line is masked to zero in the top.
+
+9 Test
+======
+
+Every flop is a scan flop. Scan flops are swapped in after the floorplan
+and stitched by location after the first global placement. A chain holds at
+most 2,000 flops of one clock domain. Each partition has four chains, and the
+top has two core chains and one AXI chain, 19 in all. ``scan_out`` is gated
+with ``test_mode``.
+
+Memory BIST runs March C- (up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0,
+down r0) with a solid and a checkerboard background on every SRAM of a level
+in parallel, through the BIST ports at the core clock. It is started and read
+through AXI registers and reports one fail bit per SRAM. BIST overwrites
+every SRAM.
