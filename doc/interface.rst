@@ -97,7 +97,9 @@ data in the cases below.
 * The address is not word-aligned or lies outside the map of section 3.2.
 * The address lies in a bank that is busy (section 3.3).
 * The core domain is in reset. New transactions are not accepted then, and
-  one that was accepted already gets SLVERR.
+  one that was accepted already gets SLVERR, unless the core had answered it
+  before. A write of which only the address or only the data had been
+  accepted gets SLVERR once its other half arrives.
 
 No AXI output changes while ``s_axi_aresetn`` is low, apart from falling to
 0 at its assertion.
@@ -123,9 +125,11 @@ Address    Name             Access  Reset      Bits
                                                3: FIFO overflow, 4: saturation, 5: slot error,
                                                6: partial sum out of step
 0x0018     ``BIST``         W       0          0: write 1 to start
-0x001C     ``BIST_FAIL``    R       0          15:0 line buffer of channel 4p + c,
-                                               16: law bank 0, 17: law bank 1,
-                                               18: apodization bank 0, 19: apodization bank 1
+0x001C     ``BIST_FAIL``    R       0          NCH - 1:0 line buffer of channel
+                                               CHANNELS p + c, then law bank 0,
+                                               law bank 1, apodization bank 0,
+                                               apodization bank 1 in bits NCH to
+                                               NCH + 3
 0x0020     ``LINE_COUNT``   R       0          15:0 lines completed, modulo 65,536
 0x1000     law bank 0       RW                 256 words
 0x1400     law bank 1       RW                 256 words
@@ -207,13 +211,18 @@ Port                        Dir    Width               Function
 
 The per-slot inputs ``ctl_line_active``, ``ctl_advance``,
 ``ctl_zone_parity`` and ``ctl_zone_beams`` are taken from the pin in slot
-cycle 5 and hold for the slot that follows. ``ctl_line_channels`` and
-``ctl_line_beams`` are stable from before ``ctl_line_start`` until the
-pipeline has drained. A load of kind 0 to 2 is made only outside a line. A
+cycle 5 and hold for the slot that follows. ``ctl_line_channels`` and ``ctl_line_beams`` hold the values of the line
+from cycle t0 - 2 at the latest until the pipeline has drained. Outside a
+line the partition takes the cycle after each registered ``smp_valid`` as
+slot cycle 5, and ``ctl_line_active`` and ``ctl_advance`` are 0. A load word
+at the pin in cycle t takes effect at the end of cycle t + 3. Every term
+load reaches the pin by t0 - 3, and the weights of a zone by t_G - 4 of its
+first output. A load of kind 0 to 2 is made only outside a line. A
 weight load writes the half ``ld_beam[0]`` of the channel's buffer, and a
 zone uses half z mod 2. The partial sum of beam b for output n is on
 ``psum_*`` in cycle t_G + 10, where t_G is its G cycle (slot D + n, slot
-cycle b), and ``psum_valid`` is 1 for the beams of ``ctl_zone_beams``. In
+cycle b), and ``psum_valid`` is 1 for the beams of ``ctl_zone_beams`` in slots with
+``ctl_advance`` = 1. In
 every other cycle ``psum_valid``, ``psum_beam`` and ``psum_sum`` are 0.
 ``ctl_slot_error`` is judged in the slots in which ``ctl_line_active`` is
 1, where the registered ``smp_valid`` must be 1 in slot cycle 4 and 0 in

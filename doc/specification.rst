@@ -266,7 +266,8 @@ fetches at most one word.
 * A fetched word is shifted into the window at W, the oldest word is
   dropped, and T becomes F.
 
-At line start every window is cleared to zero and T is set to -8192. In the
+At line start T is set to -8192 in every window, so that a window reads as
+zero until its words are fetched, whatever an earlier line left in it. In the
 slots before the first output (section 5.3) the G stage does not advance the
 terms, and it computes N from the terms of n = -1 with P = U - 4, so that the
 windows fill before output 0. A sample of the window outside words T - 2
@@ -331,11 +332,13 @@ and the cascade pipeline are emptied when the load begins.
 A line starts on an event that every chip of the cascade sees in the same
 cycle. The AFE holds ``smp_valid`` low between lines and starts it at the
 transmit. A loaded sequencer starts its line at the first ``smp_valid``
-after at least six cycles without one, and that sample is sample 0. A chip
-that sees such a start while an arm is pending or its load is still running
-skips the line and sets the late-arm error. It finishes its load and waits
-for the next start. During the line ``smp_valid`` must be 1 exactly every
-sixth cycle. Each partition checks this and reports a slot error, but the
+after at least six cycles without one, and that sample is sample 0. The six quiet cycles count from the core's release after a reset. A
+chip that sees such a start while its load is running, or while an arm is
+pending and no line is loaded, skips the line and sets the late-arm error.
+It finishes its load and waits for the next start. An arm that comes while a
+loaded line waits for its start is held pending and taken after that line
+has drained. During the line ``smp_valid`` must be 1 exactly every sixth
+cycle, for at least D + L + 1 samples. Each partition checks this and reports a slot error, but the
 line goes on by its own schedule.
 
 5.3 Outputs and zones
@@ -348,9 +351,9 @@ the chip sends one cascade sample for each beam in the zone's beam mask, in
 beam order. Before each zone boundary the sequencer loads the next zone's
 weights into the inactive half of every channel's weight buffer, and the
 half in use follows the output through the pipeline. A zone must be at
-least 8 outputs long, so that its weights are loaded in time. After the last
-output the sequencer waits until the pipeline and the cascade have drained,
-closes the root gates and counts the line.
+least 8 outputs long, so that its weights are loaded in time. The line ends in cycle t0 + 6 (D + L) + 25, after the last output has
+left the head chip. The root gates then close, ``LINE_COUNT`` counts the
+line and a pending arm is taken.
 
 6 Cascade
 =========
@@ -374,8 +377,10 @@ local sum with the FIFO full           the local sum is dropped
 sum outside the 24-bit range           the sum is saturated
 =====================================  ===========================================================
 
-A cascade input is taken only while the chip's line runs or its FIFO holds
-data. A chip that skips a line sends nothing on ``cas_out_*`` during it.
+A cascade input is taken in cycles t0 + 3 to t0 + 6 (D + L) + 26 of the
+chip's line, and at any time while its FIFO holds data. A local sum that
+finds 16 entries in the FIFO is dropped, even if the head leaves in the same
+cycle. A chip that skips a line sends nothing on ``cas_out_*`` during it.
 
 7 Memories
 ==========
