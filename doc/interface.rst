@@ -10,7 +10,7 @@ RXBF interface specification
 1 Top-level ports
 =================
 
-The ports of ``rxbf_top`` are listed below with ``CHANNELS`` = 4. Every
+The ports of ``rxbf_top`` are listed below with ``CHANNELS`` = 3. Every
 input except the clocks, resets, ``test_mode`` and ``scan_en`` is captured
 by a register, and every output leaves from a register.
 
@@ -21,7 +21,7 @@ Port                   Dir    Width         Clock             Function
 ``rst_n``              in     1                               core reset, active low
 ``s_axi_aclk``         in     1                               AXI4-Lite clock, 75 MHz, in phase with clk
 ``s_axi_aresetn``      in     1                               AXI4-Lite reset, active low
-``smp_data``           in     16 x 14       ``clk``           channel c in bits 14c + 13 to 14c
+``smp_data``           in     12 x 14       ``clk``           channel c in bits 14c + 13 to 14c
 ``smp_valid``          in     1             ``clk``           samples valid, every sixth cycle in a line
 ``cas_in_sum``         in     24            ``clk``           upstream partial beam sum
 ``cas_in_beam``        in     2             ``clk``           its beam index

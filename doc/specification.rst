@@ -10,11 +10,10 @@ Sweetgrass-RXBF receive beamformer
 1 Design
 ========
 
-RXBF is the digital receive beamformer of an ultrasound receive chip. It
-takes 16 channels of 14-bit samples at 25 MS/s from the on-die ADCs, delays
+RXBF is the digital receive beamformer of an ultrasound receive chip. It takes 12 channels of 14-bit samples at 25 MS/s from the on-die ADCs, delays
 every channel for dynamic receive focusing, interpolates each delayed channel
 to 1/8 of a sample, weights it for apodization and sums all channels into
-four parallel receive beams. Four chips in a probe form a 64-element aperture
+four parallel receive beams. Four chips in a probe form a 48-element aperture
 by passing partial beam sums along a cascade. The block delivers four beam
 samples every six core cycles.
 
@@ -37,9 +36,9 @@ Every width in the RTL is derived from the parameters below.
 =====================  ==========================  ==================================
 Parameter              Value                       Note
 =====================  ==========================  ==================================
-``CHANNELS``           4                           channels per partition (2 to 5)
+``CHANNELS``           3                           channels per partition (2 to 5)
 partitions             4                           fixed
-``NCH``                4 x ``CHANNELS`` = 16       channels of one chip
+``NCH``                4 x ``CHANNELS`` = 12       channels of one chip
 beams                  4                           parallel receive beams
 slot                   6 clk cycles                one input and one output sample
 sample                 14 bits, two's complement
@@ -49,13 +48,14 @@ FIR                    4 taps, fixed coefficients
 weight                 8 bits, unsigned            value / 256
 ``ZONES``              16                          min(16, (256 - 12 x NCH) / 2)
 channel output         16 bits, two's complement
-partial sum            16 + clog2(``CHANNELS``)    18 bits with four channels
+partial sum            16 + clog2(``CHANNELS``)    18 bits with three channels
 local sum              partial sum + 2 = 20 bits
 cascade sum            24 bits, two's complement   with a 2-bit beam index
 =====================  ==========================  ==================================
 
-The largest local sum is 64 x 10,240 x 255 / 256, about 653,000, for
-``CHANNELS`` = 4 over a cascade of four chips, and 816,000 for 80 channels.
+The largest cascade sum is 48 x 10,240 x 255 / 256, about 490,000, for
+``CHANNELS`` = 3 over a cascade of four chips, and 816,000 for 80 channels
+with ``CHANNELS`` = 5.
 Both lie well inside the 24-bit range (8,388,607), so the cascade sum
 saturates only on an input that no upstream chip can send.
 
@@ -276,7 +276,7 @@ to T reads as zero.
 The host must choose the start delay D and the terms so that, for every
 output, the newest tap trails the write pointer (i(n) + 3 <= n + D) and the
 oldest tap lies within the buffer (n + D - i(n) + 1 <= 500). Both hold for a
-64-element aperture with D of at least the largest element distance plus 4
+48-element aperture (or the planned 64) with D of at least the largest element distance plus 4
 (about 160 slots).
 
 4.5 Fractional-delay FIR
