@@ -1,0 +1,454 @@
+# ----------------------------------------------------------------------
+# check_floorplan.py
+# Placed layout against the floorplan and scan targets
+# ----------------------------------------------------------------------
+
+# It runs in OpenROAD's Python (openroad -python -exit), whose database
+# reads the LEF and DEF.
+
+import argparse
+import fnmatch
+import re
+import sys
+import tomllib
+
+import odb
+
+UTILIZATION_TARGET = 62.0
+UTILIZATION_TOLERANCE = 3.0
+KEEP_OUT = 300.0
+CHANNEL_MAX = 30.0
+CLOCK_PIN_SPAN = 0.10
+FANOUT_LIMIT = 8
+PHYSICAL_ONLY = ("sg13g2_fill_", "sg13g2_decap_")
+
+
+class Report:
+    def __init__(self):
+        self.misses = 0
+
+    def check(self, name, passed, detail):
+        print(f"{'PASS' if passed else 'FAIL'} {name}: {detail}")
+        if not passed:
+            self.misses += 1
+
+
+def make_variables(path):
+    """Assignments of a config.mk that hold no make functions."""
+    found = {}
+    for line in open(path):
+        match = re.match(r"\s*(?:export\s+)?([A-Z_0-9]+)\s*[?:]?=\s*(.*?)\s*$", line)
+        if match and "$(" not in match.group(2):
+            found[match.group(1)] = match.group(2)
+    return found
+
+
+def microns(block, value):
+    return value / block.getDbUnitsPerMicron()
+
+
+def box_of(block, rect):
+    return tuple(microns(block, v) for v in (rect.xMin(), rect.yMin(), rect.xMax(), rect.yMax()))
+
+
+def area_of_union(boxes):
+    """Area of the union of boxes, by cells of their coordinates."""
+    xs = sorted({b[0] for b in boxes} | {b[2] for b in boxes})
+    ys = sorted({b[1] for b in boxes} | {b[3] for b in boxes})
+    total = 0.0
+    for i in range(len(xs) - 1):
+        for j in range(len(ys) - 1):
+            cx = (xs[i] + xs[i + 1]) / 2
+            cy = (ys[j] + ys[j + 1]) / 2
+            if any(b[0] <= cx <= b[2] and b[1] <= cy <= b[3] for b in boxes):
+                total += (xs[i + 1] - xs[i]) * (ys[j + 1] - ys[j])
+    return total
+
+
+def clip(box, bound):
+    clipped = (max(box[0], bound[0]), max(box[1], bound[1]), min(box[2], bound[2]), min(box[3], bound[3]))
+    return clipped if clipped[0] < clipped[2] and clipped[1] < clipped[3] else None
+
+
+def overlaps(a, b):
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def pin_side(block, inst):
+    """Edge of a macro that its signal pins face, from their mean place."""
+    box = box_of(block, inst.getBBox())
+    points = []
+    for iterm in inst.getITerms():
+        if iterm.getMTerm().getSigType() in ("POWER", "GROUND"):
+            continue
+        found, x, y = iterm.getAvgXY()
+        if found:
+            points.append((microns(block, x), microns(block, y)))
+    mean_x = sum(p[0] for p in points) / len(points)
+    mean_y = sum(p[1] for p in points) / len(points)
+    offsets = {"west": mean_x - box[0], "east": box[2] - mean_x, "south": mean_y - box[1], "north": box[3] - mean_y}
+    return min(offsets, key=offsets.get)
+
+
+def port_side(block, bterm):
+    die = box_of(block, block.getDieArea())
+    pin = box_of(block, bterm.getBBox())
+    gaps = {"west": pin[0] - die[0], "east": die[2] - pin[2], "south": pin[1] - die[1], "north": die[3] - pin[3]}
+    return min(gaps, key=gaps.get)
+
+
+def bit_of(name):
+    match = re.search(r"\[(\d+)\]$", name)
+    return int(match.group(1)) if match else 0
+
+
+# ----------------------------------------------------------------------
+# Utilization
+# ----------------------------------------------------------------------
+
+def check_utilization(report, block, level, settings):
+    core = box_of(block, block.getCoreArea())
+    die = box_of(block, block.getDieArea())
+    halo = float(settings.get("MACRO_PLACE_HALO", "0").split()[0])
+    pin_halo = float(settings.get("MACRO_PIN_HALO", str(halo)))
+
+    cell_area = 0.0
+    taken = []
+    partitions = []
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.isBlock():
+            box = box_of(block, inst.getBBox())
+            if master.getName().startswith("RM_IHPSG13"):
+                side = pin_side(block, inst)
+                grow = {s: (pin_halo if s == side else halo) for s in ("west", "east", "south", "north")}
+                taken.append((box[0] - grow["west"], box[1] - grow["south"],
+                              box[2] + grow["east"], box[3] + grow["north"]))
+            else:
+                partitions.append(box)
+        elif not master.getName().startswith(PHYSICAL_ONLY):
+            cell_area += microns(block, master.getWidth()) * microns(block, master.getHeight())
+
+    # The partitions and the channels between them are one region.
+    if partitions:
+        taken.append((min(p[0] for p in partitions), min(p[1] for p in partitions),
+                      max(p[2] for p in partitions), max(p[3] for p in partitions)))
+    if level == "rxbf_top":
+        taken.append((die[2] - KEEP_OUT, die[3] - KEEP_OUT, die[2], die[3]))
+
+    taken = [c for c in (clip(b, core) for b in taken) if c]
+    free = (core[2] - core[0]) * (core[3] - core[1]) - area_of_union(taken)
+    utilization = 100.0 * cell_area / free
+    report.check("utilization", abs(utilization - UTILIZATION_TARGET) <= UTILIZATION_TOLERANCE,
+                 f"{utilization:.1f}% of {free:,.0f} um2 for {cell_area:,.0f} um2 of cells "
+                 f"(target {UTILIZATION_TARGET:.0f} +- {UTILIZATION_TOLERANCE:.0f})")
+
+
+# ----------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------
+
+def check_macros(report, block, level):
+    die = box_of(block, block.getDieArea())
+    core = box_of(block, block.getCoreArea())
+    middle_x = (die[0] + die[2]) / 2
+    srams = [i for i in block.getInsts() if i.getMaster().isBlock() and i.getMaster().getName().startswith("RM_IHPSG13")]
+    if level == "rxbf_partition":
+        wanted = len([b for b in block.getBTerms() if b.getName().startswith("smp_data[")]) // 14
+    else:
+        wanted = 4
+    report.check("macros: count", len(srams) == wanted, f"{len(srams)} SRAMs, one a channel or bank ({wanted})")
+    for inst in srams:
+        name = inst.getName()
+        box = box_of(block, inst.getBBox())
+        side = pin_side(block, inst)
+        inside = box[0] >= core[0] - 1e-6 and box[2] <= core[2] + 1e-6 and box[1] >= core[1] - 1e-6 and box[3] <= core[3] + 1e-6
+        report.check(f"macros: {name} inside the core", inside, f"{box}")
+        if level == "rxbf_partition":
+            west = (box[0] + box[2]) / 2 < middle_x
+            wanted = "east" if west else "west"
+            report.check(f"macros: {name} pins face the centre", side == wanted,
+                         f"{inst.getOrient()} on the {'west' if west else 'east'} edge faces {side}")
+            edge_gap = box[0] - core[0] if west else core[2] - box[2]
+            report.check(f"macros: {name} on its edge", edge_gap < 1.0, f"{edge_gap:.2f} um from the core edge")
+            report.check(f"macros: {name} in the south half", (box[1] + box[3]) / 2 < (die[1] + die[3]) / 2,
+                         f"centre at y = {(box[1] + box[3]) / 2:.0f}")
+        else:
+            report.check(f"macros: {name} pins face south", side == "south", f"{inst.getOrient()} faces {side}")
+
+
+def check_partitions(report, block):
+    blocks = sorted((i for i in block.getInsts() if i.getMaster().isBlock()
+                     and i.getMaster().getName() == "rxbf_partition"), key=lambda i: i.getName())
+    report.check("partitions: count", len(blocks) == 4, f"{len(blocks)} placed")
+    boxes = [box_of(block, i.getBBox()) for i in blocks]
+    west_to_east = [b[0] for b in boxes] == sorted(b[0] for b in boxes)
+    report.check("partitions: west to east", west_to_east, ", ".join(i.getName() for i in blocks))
+    for left, right in zip(boxes, boxes[1:]):
+        channel = right[0] - left[2]
+        report.check("partitions: channel", 0 <= channel <= CHANNEL_MAX, f"{channel:.1f} um")
+
+
+# ----------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------
+
+def check_pins(report, block, level):
+    die = box_of(block, block.getDieArea())
+    ports = {b.getName(): b for b in block.getBTerms() if b.getSigType() not in ("POWER", "GROUND")}
+    keep_out_west = die[2] - KEEP_OUT
+    keep_out_south = die[3] - KEEP_OUT
+
+    if level == "rxbf_partition":
+        rules = [("smp_*", "south"), ("*", "north")]
+    else:
+        rules = [("smp_*", "south"), ("cas_in_*", "west"), ("cas_out_*", "east"), ("*", "north")]
+
+    for name, bterm in sorted(ports.items()):
+        wanted = next(side for pattern, side in rules if fnmatch.fnmatchcase(name, pattern))
+        side = port_side(block, bterm)
+        if side != wanted:
+            report.check(f"pins: {name}", False, f"on the {side} edge, wanted {wanted}")
+    report.check("pins: edges", True, f"{len(ports)} ports checked by edge")
+
+    samples = sorted((n for n in ports if n.startswith("smp_data")), key=bit_of)
+    xs = [box_of(block, ports[n].getBBox())[0] for n in samples]
+    report.check("pins: samples in channel order", xs == sorted(xs) and len(set(xs)) == len(xs),
+                 f"{len(samples)} bits from x = {min(xs):.0f} to {max(xs):.0f}")
+
+    clock = box_of(block, ports["clk"].getBBox())
+    middle = (die[0] + die[2]) / 2
+    report.check("pins: clk near the middle", abs((clock[0] + clock[2]) / 2 - middle) <= CLOCK_PIN_SPAN * (die[2] - die[0]),
+                 f"x = {(clock[0] + clock[2]) / 2:.0f}, middle {middle:.0f}")
+
+    if level == "rxbf_top":
+        for name, bterm in ports.items():
+            pin = box_of(block, bterm.getBBox())
+            if name.startswith("s_axi_"):
+                report.check(f"pins: {name} west of the keep-out", pin[2] <= keep_out_west, f"x = {pin[2]:.0f}")
+            if name.startswith("cas_out_"):
+                report.check(f"pins: {name} below the keep-out", pin[3] <= keep_out_south, f"y = {pin[3]:.0f}")
+
+
+# ----------------------------------------------------------------------
+# Keep-out
+# ----------------------------------------------------------------------
+
+def check_keep_out(report, block):
+    die = box_of(block, block.getDieArea())
+    square = (die[2] - KEEP_OUT, die[3] - KEEP_OUT, die[2], die[3])
+    found = []
+    for inst in block.getInsts():
+        if overlaps(box_of(block, inst.getBBox()), square):
+            found.append(f"cell {inst.getName()}")
+    for row in block.getRows():
+        if overlaps(box_of(block, row.getBBox()), square):
+            found.append(f"row {row.getName()}")
+    for bterm in block.getBTerms():
+        for pin in bterm.getBPins():
+            for shape in pin.getBoxes():
+                if overlaps(box_of(block, shape), square):
+                    found.append(f"pin {bterm.getName()}")
+    for net in block.getNets():
+        for swire in net.getSWires():
+            for shape in swire.getWires():
+                if overlaps(box_of(block, shape), square):
+                    found.append(f"{shape.getTechLayer().getName()} of {net.getName()}")
+                    break
+    report.check("keep-out: empty", not found, f"{len(found)} objects in the {KEEP_OUT:.0f} um square" +
+                 (f", such as {found[0]}" if found else ""))
+
+
+# ----------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------
+
+def driver_of(net):
+    for iterm in net.getITerms():
+        if iterm.isOutputSignal():
+            return iterm
+    return None
+
+
+def clock_port(net):
+    for _ in range(64):
+        for bterm in net.getBTerms():
+            if bterm.getIoType() == "INPUT":
+                return bterm.getName()
+        driver = driver_of(net)
+        if driver is None:
+            return None
+        inst = driver.getInst()
+        nxt = None
+        for pin in ("CLK", "A"):
+            iterm = inst.findITerm(pin)
+            if iterm is not None and iterm.getNet() is not None:
+                nxt = iterm.getNet()
+                break
+        if nxt is None:
+            return None
+        net = nxt
+    return None
+
+
+def check_chains(report, block, settings):
+    ports = settings["SCAN_CHAIN_PORTS"].split()
+    clocks = settings["SCAN_CHAIN_CLOCKS"].split()
+    longest = int(settings["SCAN_MAX_LENGTH"])
+    not_last = settings.get("SCAN_NOT_LAST", "").split()
+
+    flops = [i for i in block.getInsts() if i.getMaster().findMTerm("SCD") is not None]
+
+    # Repair puts buffers and pairs of inverters into the links.
+    repeaters = {"sg13g2_buf_": "X", "sg13g2_inv_": "Y"}
+
+    def behind_buffers(net):
+        """Scan inputs and ports that a net reaches through repeaters alone."""
+        inputs, outputs, nets = [], [], [net]
+        while nets:
+            net = nets.pop()
+            outputs += [b.getName() for b in net.getBTerms() if b.getIoType() == "OUTPUT"]
+            for iterm in net.getITerms():
+                inst = iterm.getInst()
+                pin = iterm.getMTerm().getName()
+                cell = inst.getMaster().getName()
+                if pin == "SCD":
+                    inputs.append(inst)
+                elif pin == "A":
+                    for prefix, output in repeaters.items():
+                        if cell.startswith(prefix) and inst.findITerm(output).getNet() is not None:
+                            nets.append(inst.findITerm(output).getNet())
+        return inputs, outputs
+
+    stitched = set()
+    for port, clock in zip(ports, clocks):
+        bterm = block.findBTerm(f"scan_in[{port}]")
+        net = bterm.getNet() if bterm else None
+        chain = []
+        ends_at_port = False
+        while net is not None:
+            inputs, outputs = behind_buffers(net)
+            if f"scan_out[{port}]" in outputs and not inputs:
+                ends_at_port = True
+                break
+            if len(inputs) != 1 or inputs[0].getName() in stitched:
+                break
+            chain.append(inputs[0])
+            stitched.add(inputs[0].getName())
+            net = inputs[0].findITerm("Q").getNet()
+
+        domains = {clock_port(f.findITerm("CLK").getNet()) for f in chain}
+        report.check(f"chains: {port} from scan_in to scan_out", bool(chain) and ends_at_port,
+                     f"{len(chain)} flops, {'ends' if ends_at_port else 'does not end'} at scan_out[{port}]")
+        report.check(f"chains: {port} length", 0 < len(chain) <= longest, f"{len(chain)} of at most {longest}")
+        report.check(f"chains: {port} one clock", domains == {clock}, f"clocks {sorted(map(str, domains))}")
+        if chain:
+            last = chain[-1].getName()
+            first_stage = any(fnmatch.fnmatchcase(last, p) for p in not_last)
+            report.check(f"chains: {port} end", not first_stage, f"last flop {last}")
+
+    # The scan enable reaches every flop and clock gate through a tree of
+    # repeaters within the kit's fanout limit.
+    enable = block.findBTerm("scan_en")
+    nets, reached, widest = [enable.getNet()] if enable else [], 0, 0
+    while nets:
+        net = nets.pop()
+        loads = [i for i in net.getITerms() if not i.isOutputSignal()]
+        widest = max(widest, len(loads))
+        for iterm in loads:
+            cell = iterm.getInst().getMaster().getName()
+            if iterm.getMTerm().getName() in ("SCE", "SE"):
+                reached += 1
+            elif cell.startswith(("sg13g2_buf_", "sg13g2_inv_")):
+                nets.append(iterm.getInst().findITerm("Y" if "_inv_" in cell else "X").getNet())
+    gates = [i for i in block.getInsts() if i.getMaster().findMTerm("SCE") is not None]
+    report.check("chains: scan_en tree", reached == len(gates) and widest <= FANOUT_LIMIT,
+                 f"reaches {reached} of {len(gates)} scan enables, widest net {widest} loads")
+
+    loose = [f.getName() for f in flops if f.getName() not in stitched]
+    report.check("chains: every scan flop stitched", not loose,
+                 f"{len(flops) - len(loose)} of {len(flops)}" + (f", not {loose[0]}" if loose else ""))
+    plain = [i.getName() for i in block.getInsts() if re.match(r"sg13g2_dfr", i.getMaster().getName())]
+    report.check("chains: no plain flops", not plain, f"{len(plain)} left" + (f", such as {plain[0]}" if plain else ""))
+
+
+# ----------------------------------------------------------------------
+# Routing layers
+# ----------------------------------------------------------------------
+
+def check_layers(report, block, settings, limits):
+    routing = limits.get("routing", {})
+    top_layer = routing.get("top_layer")
+    supply_layer = routing.get("top_supply_layer")
+    report.check("layers: signal top in the settings", settings.get("MAX_ROUTING_LAYER") == top_layer,
+                 f"MAX_ROUTING_LAYER {settings.get('MAX_ROUTING_LAYER')}, limit {top_layer}")
+    tech = block.getTech()
+    level_of = {layer.getName(): layer.getRoutingLevel() for layer in tech.getLayers()}
+
+    highest_supply = 0
+    for net in block.getNets():
+        for swire in net.getSWires():
+            for shape in swire.getWires():
+                layer = shape.getTechLayer() if not shape.isVia() else None
+                if layer is not None:
+                    highest_supply = max(highest_supply, layer.getRoutingLevel())
+    supply_name = next((n for n, l in level_of.items() if l == highest_supply), None)
+    report.check("layers: supply top", supply_name == supply_layer, f"highest supply layer {supply_name}, limit {supply_layer}")
+
+    too_high = 0
+    paths = (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT, odb.dbWireDecoder.VWIRE)
+    for net in block.getNets():
+        if net.getSigType() in ("POWER", "GROUND") or net.getWire() is None:
+            continue
+        decoder = odb.dbWireDecoder()
+        decoder.begin(net.getWire())
+        while True:
+            step = decoder.next()
+            if step == odb.dbWireDecoder.END_DECODE:
+                break
+            if step in paths and decoder.getLayer().getRoutingLevel() > level_of[top_layer]:
+                too_high += 1
+    report.check("layers: signal wires", too_high == 0, f"{too_high} shapes above {top_layer}")
+
+
+# ----------------------------------------------------------------------
+# Main
+# ----------------------------------------------------------------------
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--level", required=True, choices=["rxbf_partition", "rxbf_top"])
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--config", required=True)
+    parser.add_argument("--limits")
+    parser.add_argument("--lef", nargs="+", required=True)
+    args = parser.parse_args()
+
+    settings = make_variables(args.config)
+    limits = tomllib.load(open(args.limits or f"signoff/{args.level}.limits.toml", "rb"))
+
+    db = odb.dbDatabase.create()
+    for lef in args.lef:
+        odb.read_lef(db, lef)
+    chip = odb.read_def(db.getTech(), args.def_file)
+    if chip is None:
+        print(f"FAIL read: no design in {args.def_file}")
+        return 2
+    block = chip.getBlock()
+
+    report = Report()
+    check_utilization(report, block, args.level, settings)
+    check_macros(report, block, args.level)
+    if args.level == "rxbf_top":
+        check_partitions(report, block)
+        check_keep_out(report, block)
+    check_pins(report, block, args.level)
+    check_chains(report, block, settings)
+    check_layers(report, block, settings, limits)
+
+    print(f"{args.level}: {report.misses} misses")
+    return 1 if report.misses else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
