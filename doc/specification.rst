@@ -449,3 +449,113 @@ down r0) with a solid and a checkerboard background on every SRAM of a level
 in parallel, through the BIST ports at the core clock. It is started and read
 through AXI registers and reports one fail bit per SRAM. BIST overwrites
 every SRAM.
+
+10 Floorplan
+============
+
+10.1 Outline
+------------
+
+The outline follows from the trial synthesis at ``CHANNELS`` = 3. The
+placed cells of a partition (about 567,000 um2 with scan flops and repair)
+take 62% of 925,000 um2. With its three SRAMs and their halos
+(163,000 um2) and a margin of 10 sites and one row, the partition is
+722.40 x 1,534.68 um. Four partitions stand along the south edge with
+channels of 29.76 um between them. The top region north of them is
+308.70 um tall, the least that holds the 300 um keep-out, the band in which
+the ring steps around it and two rows below. The chip dimensions are given
+below.
+
+=====================  ==========================  ===============================
+Item                   Size (um)                   Note
+=====================  ==========================  ===============================
+die                    3,032.64 x 1,908.90         5.789 mm2, 1.589:1
+ring margin            26.88 (east, west),         core ring and port buffers
+                       26.46 (north, south)
+sample buffer strip    12.60                       south of the partitions
+partition              722.40 x 1,534.68           placed four times, R0
+channel                29.76                       routing and buffers only
+top region             308.70 tall, full width     sequencer, AXI, banks, sums
+keep-out               300 x 300                   x >= 2,732.64, y >= 1,608.90
+=====================  ==========================  ===============================
+
+The top's own logic (about 150,000 um2 with the bank SRAMs left out) cannot
+fill 62% of the top region, because the keep-out fixes the region's height
+and the four partitions fix its width. The region is about 650,000 um2 of
+rows, so the top's utilization is about 23%. The channels already take the
+die width to their limit of 30 um, which sets the aspect ratio at 1.589.
+
+10.2 Placement
+--------------
+
+The floorplan follows the data flow. Samples enter each partition from the
+south edge directly below it, in channel order from the west. Partial sums
+leave each partition's north edge into the top region, and the sum tree runs
+east along it to the cascade logic beside the keep-out. The cascade input
+enters at the west end of the top region, and the output leaves the east
+edge below the keep-out. The four banks stand along the north edge of the
+top region with their pins facing south, and the AXI pins lie west of them.
+``clk`` enters near the middle of the north edge, and each root gate sits at
+its partition's clock pin.
+
+In the partition the three SRAMs are turned so that their pin edge is
+vertical, with channels 0 and 1 on the west edge and channel 2 on the east
+edge, in the south half, pins facing the centre. Each channel's generator,
+address and DOUT registers sit at its macro's pins. Macro halos are 5 um
+on the sides without pins and 10 um on the pin edge.
+
+11 Power grid and IR drop
+=========================
+
+The supply is VDD and VSS. The SRAMs' VDD and VDDARRAY pins are on VDD. The
+grid of each level is given below.
+
+==========  ===========  ===========================================  ==========  ===========
+Level       Layer        Shape                                        Width (um)  Pitch (um)
+==========  ===========  ===========================================  ==========  ===========
+partition   Metal1       rails on every row                           0.44        row
+partition   Metal5       straps across the SRAMs' Metal4 supply pins
+partition   TopMetal1    vertical straps, full height, supply pins    6.0         75.6
+top         TopMetal2    north-south straps over the partition pins   10.0        75.6
+top         TopMetal1    straps over the top region and margins       6.0         75.6
+top         TopMetal1    ring, north and south sides                  8.0
+top         TopMetal2    ring, east and west sides, around keep-out   8.0
+==========  ===========  ===========================================  ==========  ===========
+
+The limit is a static drop of 2% per rail at 1.25 times full-load power,
+which is 1.6% at full load. It is shared as 0.8% in the partition, from its
+pins, and 0.8% in the top, from the ten taps per rail to the partition pins.
+At an estimated 60 mW, each rail carries 55.6 mA. One TopMetal2 strap per
+rail on each partition pin column carries about 1.4 mA over 1,880 um, fed
+at both ends, and drops I L R / (8 w) with 0.0145 ohm a square, so 1.1 um
+would meet a 4.3 mV share. The straps are 10 um wide, which also meets the
+25% density of TopMetal2. The grid estimate of the top at that power is
+0.15% per rail (an estimate from spread power, not the sign-off figure).
+
+12 Timing budgets
+=================
+
+Timing is checked at the slow corner with 5% derates on cells and nets,
+0.2 ns setup and 0.05 ns hold uncertainty. Port budgets count from the mean
+clock arrival of each level. The budgets are given below.
+
+============================  ==============================================================
+Path                          Budget
+============================  ==============================================================
+SRAM clock to DOUT register   5.3 ns plus derate and uncertainty leaves about 0.9 ns
+generator compares            one cycle (3.1 ns in the trial synthesis)
+FIR and apodization products  one stage each, with the select and the sum in stages of their own
+partition inputs and outputs  a third of the period (2.222 ns) inside, two thirds outside
+partition reset and controls  two thirds of the period inside (buffer tree), a third outside
+``smp_*`` in                  2.7 ns outside, then the port buffer and the partition register
+``cas_in_*`` to ``cas_out_*``  3.0 ns outside at each end, three cycles inside
+``s_axi_*``                   6.0 ns outside, on ``s_axi_aclk``
+SRAM input hold               0.85 ns at the slow corner, with a hold margin of 0.1 ns
+============================  ==============================================================
+
+Every partition input but the clock, the reset and the scan controls is
+captured by a register at its pin, and every output leaves from a register.
+Each side of a partition pin therefore takes a fixed share of the period.
+The outside two thirds (4.444 ns) cover the top's register and up to
+1.2 mm of wire. The reset and scan controls get the other split, because
+their inside part is the buffer tree to every register.
