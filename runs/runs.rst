@@ -1,0 +1,58 @@
+.. ======================================================================
+.. runs.rst
+.. Table of the flow runs that decided something
+.. ======================================================================
+
+==========
+Flow runs
+==========
+
+Each run that decided something is listed below with the stage it reached
+and its figures at the slow corner (hold at the fast corner, before the
+clock tree where the stage is placement). Every run was made at four
+threads from the commit named. The record of each run gives the cause and
+the fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Commit
+     - Stage
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - Trial synthesis
+     - both
+     - cce17a6
+     - synthesis
+     - estimate only
+     -
+     -
+     -
+     -
+     - 2,865,466 flat at CHANNELS = 3
+   * - Partition placement
+     - rxbf_partition
+     - 93fbd51
+     - detailed placement
+     - +0.635
+     - 0
+     - -0.178
+     - not routed
+     - not routed
+     - 718,828 (66.2% of the core with macros)
+   * - Top placement
+     - rxbf_top
+     - 93fbd51
+     - detailed placement
+     - +0.616
+     - 0
+     - -0.191
+     - not routed
+     - not routed
+     - 153,154 of standard cells (20.3% of the rows)
