@@ -331,7 +331,7 @@ def idle():
 
 def half():
     run = Run("half", 3)
-    middle = channel_range(4, 11)
+    middle = channel_range(model.NCH // 4, 3 * model.NCH // 4 - 1)
     law = Law(1, PARALLEL_BEAMS, zones_of(run.rng, [(240, 1, middle), (240, 1, middle)]))
     run.line(law, 150, head=False)
     return run
@@ -342,10 +342,10 @@ def zones():
     full = Law(1, PARALLEL_BEAMS, zones_of(run.rng, full_layout([48]), full=True))
     run.line(full, 150, mode=1)
     mixed = Law(1, PARALLEL_BEAMS, zones_of(run.rng, [
-        (100, 0x1, channel_range(4, 11)),
+        (100, 0x1, channel_range(model.NCH // 4, 3 * model.NCH // 4 - 1)),
         (150, ALL_BEAMS, ALL_CHANNELS),
-        (8, 0xA, channel_range(0, 7)),
-        (40, 0x5, channel_range(8, 15)),
+        (8, 0xA, channel_range(0, model.NCH // 2 - 1)),
+        (40, 0x5, channel_range(model.NCH // 2, model.NCH - 1)),
         (24, ALL_BEAMS, ALL_CHANNELS),
     ]))
     run.line(mixed, 180, faults=["zone_freeze"])

@@ -4,12 +4,17 @@
 # ----------------------------------------------------------------------
 
 import math
+import os
+import re
 
 # ----------------------------------------------------------------------
 # Sizes and formats
 # ----------------------------------------------------------------------
 
-CHANNELS = 4
+# The channel count comes from the RTL's build configuration.
+_CONFIG = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "rtl", "rxbf_config.vh")
+with open(_CONFIG) as _file:
+    CHANNELS = int(re.search(r"`define\s+RXBF_CHANNELS\s+(\d+)", _file.read()).group(1))
 PARTITIONS = 4
 NCH = PARTITIONS * CHANNELS
 BEAMS = 4
