@@ -52,7 +52,7 @@ FINAL_HOOKS     := PRE_DENSITY_FILL_TCL POST_DENSITY_FILL_TCL PRE_FINAL_REPORT_T
 
 FLOW_VARIABLES  := DESIGN_NAME PLATFORM_DIR RESULTS_DIR VERILOG_FILES VERILOG_INCLUDE_DIRS SDC_FILE \
                    SLOW_LIB_FILES TYP_LIB_FILES FAST_LIB_FILES TECH_LEF SC_LEF \
-                   ADDITIONAL_LEFS DONT_USE_CELLS SYNTH_BLACKBOXES LEVEL_BLOCKS \
+                   ADDITIONAL_LEFS DONT_USE_CELLS SYNTH_BLACKBOXES HARDENED_BLOCKS \
                    $(SYNTH_HOOKS) $(FLOORPLAN_HOOKS) $(PLACE_HOOKS) $(CTS_HOOKS) \
                    $(ROUTE_HOOKS) $(FINAL_HOOKS)
 
@@ -86,13 +86,13 @@ FORCE:
 
 RTL_INCLUDES   := $(foreach dir,$(LEVEL_VERILOG_INCLUDE_DIRS),$(wildcard $(dir)/*.vh))
 LEVEL_SDCS     := $(wildcard constraints/$(LEVEL).*.sdc)
-BLOCK_VIEWS    := $(foreach block,$(LEVEL_BLOCKS),build/$(block)/abstract/$(block).lef \
+BLOCK_VIEWS    := $(foreach block,$(LEVEL_HARDENED_BLOCKS),build/$(block)/abstract/$(block).lef \
                     $(foreach corner,slow typ fast,build/$(block)/abstract/$(block)_$(corner).lib))
 SYNTH_SETTINGS := $(TOP) $(LEVEL_VERILOG_FILES) $(LEVEL_SLOW_LIB_FILES) $(LEVEL_DONT_USE_CELLS) \
                   $(LEVEL_SYNTH_BLACKBOXES) $(LEVEL_ADDITIONAL_LEFS) $(SYNTH_EFFORT)
 
 $(STAMPS)/synth.key: $(LEVEL_VERILOG_FILES) $(RTL_INCLUDES) $(LEVEL_SDCS) $(SYNTH_SCRIPT) \
-                     tools/tools.mk $(call hooks,$(SYNTH_HOOKS)) FORCE | $(if $(LEVEL_BLOCKS),block-views)
+                     tools/tools.mk $(call hooks,$(SYNTH_HOOKS)) FORCE | $(if $(LEVEL_HARDENED_BLOCKS),block-views)
 	$(call write_key,$(filter-out FORCE,$^) $(BLOCK_VIEWS),$(SYNTH_SETTINGS))
 
 $(STAMPS)/floorplan.key: $(STAMPS)/synth.key $(CONFIG) $(call hooks,$(FLOORPLAN_HOOKS)) FORCE
@@ -121,7 +121,7 @@ $(STAMPS)/abstract.key: $(STAMPS)/$(ABSTRACT_FROM).key flow/common/abstract.tcl 
 # synthesis hashes them.
 .PHONY: block-views
 block-views:
-	for block in $(LEVEL_BLOCKS) ; do \
+	for block in $(LEVEL_HARDENED_BLOCKS) ; do \
 	  $(MAKE) --no-print-directory LEVEL=$$block BUILD=build/$$block abstract ; \
 	done
 
@@ -280,13 +280,37 @@ check-floorplan: $(STAGE_RESULT_$(CHECK_FROM))
 # The check must miss a layout with one SRAM turned the wrong way.
 .PHONY: check-floorplan-selftest
 check-floorplan-selftest: $(STAGE_RESULT_$(CHECK_FROM))
-	awk '!done && /RM_IHPSG13.*FIXED/ { sub(/ W ;/, " TURN ;") || sub(/ E ;/, " W ;") || sub(/ N ;/, " S ;") \
-	  || sub(/ S ;/, " N ;") ; sub(/ TURN ;/, " E ;") ; done = 1 } { print }' \
+	awk '!done && /RM_IHPSG13.*FIXED/ { sub(/\) W /, ") TURN ") || sub(/\) E /, ") W ") || sub(/\) N /, ") S ") \
+	  || sub(/\) S /, ") N ") ; sub(/\) TURN /, ") E ") ; done = 1 } { print }' \
 	  $(DEFS)/$(STAGE_ODB_$(CHECK_FROM)).def > $(DEFS)/turned_macro.def
 	! openroad -python -exit -no_splash scripts/check_floorplan.py --level $(LEVEL) \
 	  --def $(DEFS)/turned_macro.def --config $(CONFIG) --limits signoff/$(LEVEL).limits.toml \
 	  --lef $(LEVEL_TECH_LEF) $(LEVEL_SC_LEF) $(LEVEL_ADDITIONAL_LEFS) | tee $(DEFS)/turned_macro.txt
 	grep -q '^FAIL macros' $(DEFS)/turned_macro.txt
+
+# The last netlist of the flow against the RTL. Macros and hardened
+# blocks are compared at their pins.
+EQUIV_FROM   ?= place
+EQUIV_DIR     = $(realpath $(BUILD))/equivalence
+EQUIV_LIBS    = $(abspath $(filter-out build/%,$(LEVEL_SLOW_LIB_FILES)))
+EQUIV_CLOCKS  = $(shell python3 -c 'import json; print(" ".join(c["port"] for c in json.load(open("$(DESIGN_JSON)"))["clocks"]))')
+EQUIV_RESETS  = $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
+                print(", ".join("%s: %d" % (r["port"], r["active"] == "high") for r in [d["reset"]] + d.get("more_resets", [])))' \
+                $(DESIGN_JSON))
+DESIGN_JSON   = $(if $(filter rxbf_top,$(LEVEL)),design.json,designs/$(LEVEL).json)
+COMMA        := ,
+SPACE        := $(subst ,, )
+
+.PHONY: equivalence
+equivalence: $(STAGE_RESULT_$(EQUIV_FROM))
+	rm -rf $(EQUIV_DIR)
+	@mkdir -p $(EQUIV_DIR)/in
+	$(EQUIV_REF_RUN) > $(EQUIV_DIR)/in/ref.log 2>&1
+	NETLIST_ODB=$(RESULTS)/$(STAGE_ODB_$(EQUIV_FROM)).odb NETLIST_OUT=$(EQUIV_DIR)/in/placed.v \
+	  $(PNR_RUN) flow/common/write_netlist.tcl > $(EQUIV_DIR)/in/netlist.log 2>&1
+	sed -E -e '/^module $(TOP) *\(/,/\);/ s/ scan_out,//' -e 's/^( *)output (\[[0-9]+:0\] )?scan_out;/\1wire \2scan_out;/' \
+	  $(EQUIV_DIR)/in/placed.v > $(EQUIV_DIR)/in/net.v
+	$(EQUIV_RUN)
 
 # ----------------------------------------------------------------------
 # Every level
@@ -296,20 +320,12 @@ check-floorplan-selftest: $(STAGE_RESULT_$(CHECK_FROM))
 all-levels:
 	for level in $(LEVELS) ; do $(MAKE) --no-print-directory LEVEL=$$level BUILD=build/$$level final ; done
 
-# Continuous integration: the sources' sign-off of every level, then its
-# flow as far as the levels reach now, the floorplan check and the early
-# sign-off on that layout.
-CI_STAGE ?= place
+# Continuous integration: the sources' sign-off of every level, its flow
+# as far as the levels reach now, the floorplan check and its self-test,
+# the early sign-off on that layout and the equivalence of its netlist.
 .PHONY: ci
 ci:
-	for level in $(LEVELS) ; do \
-	  signoff run signoff/$$level.toml --only lock,design,bench ; \
-	done
-	for level in $(LEVELS) ; do \
-	  $(MAKE) --no-print-directory LEVEL=$$level BUILD=build/$$level CHECK_FROM=$(CI_STAGE) \
-	    $(CI_STAGE) check-floorplan check-floorplan-selftest ; \
-	  signoff run signoff/$$level.toml --early build/$$level/def/$(STAGE_ODB_$(CI_STAGE)).def ; \
-	done
+	scripts/ci.sh
 
 .PHONY: clean
 clean:

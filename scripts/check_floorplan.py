@@ -302,9 +302,25 @@ def check_chains(report, block, settings):
     # Repair puts buffers and pairs of inverters into the links.
     repeaters = {"sg13g2_buf_": "X", "sg13g2_inv_": "Y"}
 
+    # Where the level gates its scan outputs, the chain's end passes an
+    # AND whose other input comes from the gate's port.
+    gate_port = settings.get("SCAN_OUT_GATE", "")
+
+    def source_port(net):
+        """The input port behind a net, found back through repeaters."""
+        while net is not None:
+            ports = [b.getName() for b in net.getBTerms() if b.getIoType() == "INPUT"]
+            if ports:
+                return ports[0]
+            drivers = [i for i in net.getITerms() if i.isOutputSignal()]
+            if len(drivers) != 1 or not drivers[0].getInst().getMaster().getName().startswith(tuple(repeaters)):
+                return None
+            net = drivers[0].getInst().findITerm("A").getNet()
+        return None
+
     def behind_buffers(net):
-        """Scan inputs and ports that a net reaches through repeaters alone."""
-        inputs, outputs, nets = [], [], [net]
+        """Scan inputs and ports that a net reaches through repeaters, and through the gate."""
+        inputs, outputs, gated, nets = [], [], False, [net]
         while nets:
             net = nets.pop()
             outputs += [b.getName() for b in net.getBTerms() if b.getIoType() == "OUTPUT"]
@@ -314,11 +330,15 @@ def check_chains(report, block, settings):
                 cell = inst.getMaster().getName()
                 if pin == "SCD":
                     inputs.append(inst)
+                elif pin == "A" and gate_port and cell.startswith("sg13g2_and2_") \
+                        and source_port(inst.findITerm("B").getNet()) == gate_port:
+                    gated = True
+                    nets.append(inst.findITerm("X").getNet())
                 elif pin == "A":
                     for prefix, output in repeaters.items():
                         if cell.startswith(prefix) and inst.findITerm(output).getNet() is not None:
                             nets.append(inst.findITerm(output).getNet())
-        return inputs, outputs
+        return inputs, outputs, gated
 
     stitched = set()
     for port, clock in zip(ports, clocks):
@@ -326,10 +346,12 @@ def check_chains(report, block, settings):
         net = bterm.getNet() if bterm else None
         chain = []
         ends_at_port = False
+        ends_gated = False
         while net is not None:
-            inputs, outputs = behind_buffers(net)
+            inputs, outputs, gated = behind_buffers(net)
             if f"scan_out[{port}]" in outputs and not inputs:
                 ends_at_port = True
+                ends_gated = gated
                 break
             if len(inputs) != 1 or inputs[0].getName() in stitched:
                 break
@@ -340,6 +362,9 @@ def check_chains(report, block, settings):
         domains = {clock_port(f.findITerm("CLK").getNet()) for f in chain}
         report.check(f"chains: {port} from scan_in to scan_out", bool(chain) and ends_at_port,
                      f"{len(chain)} flops, {'ends' if ends_at_port else 'does not end'} at scan_out[{port}]")
+        if gate_port:
+            report.check(f"chains: {port} gated", ends_gated,
+                         f"scan_out[{port}] {'is' if ends_gated else 'is not'} gated by {gate_port}")
         report.check(f"chains: {port} length", 0 < len(chain) <= longest, f"{len(chain)} of at most {longest}")
         report.check(f"chains: {port} one clock", domains == {clock}, f"clocks {sorted(map(str, domains))}")
         if chain:

@@ -7,8 +7,69 @@ include = "signoff/rxbf_partition.limits.toml"
 design  = "designs/rxbf_partition.json"
 
 # ----------------------------------------------------------------------
+# Views of the flow
+# ----------------------------------------------------------------------
+
+[files]
+synth = "build/rxbf_partition/synth/rxbf_partition.v"
+def   = "build/rxbf_partition/def/6_final.def"
+gds   = "build/rxbf_partition/results/ihp-sg13g2/rxbf_partition/base/6_final.gds"
+
+# ----------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/rxbf_partition.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/rxbf_partition.shift.sdc"]
+
+# ----------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------
+
+# The outside of a pin takes two thirds of the clock period and the
+# partition one third, counted from the mean clock arrival. The reset
+# and scan controls are split the other way, because their inside part
+# is the buffer tree to every register.
+[[timing.port]]
+name     = ["rst_n", "test_mode", "scan_en"]
+modes    = ["func"]
+input_ns = [0.0, 2.222]
+
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+driver    = "sg13g2_buf_2"
+load_ff   = 20.0
+input_ns  = [0.0, 4.444]
+output_ns = [0.0, 4.444]
+
+# Scan shift at 50 ns
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+driver    = "sg13g2_buf_2"
+load_ff   = 20.0
+input_ns  = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+# ----------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# ----------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the chains are stitched by location after the first global placement"

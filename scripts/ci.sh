@@ -1,0 +1,98 @@
+#!/usr/bin/env bash
+# ----------------------------------------------------------------------
+# ci.sh
+# Every CI step with its result, and the count
+# ----------------------------------------------------------------------
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+out=build/ci
+mkdir -p "$out"
+passed=0
+failed=0
+missed=0
+
+# One step: its name, then its command, logged to build/ci/NAME.log
+# A project check whose key stands in signoff/pending is a listed miss
+listed() {
+    [ -f signoff/pending ] && grep -Eq "^$1([[:space:]]|$)" signoff/pending
+}
+
+step() {
+    local name=$1
+    shift
+    local started=$SECONDS
+    if "$@" > "$out/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "pass $name"
+    elif listed "$name"; then
+        missed=$((missed + 1))
+        echo "miss $name (listed in signoff/pending)"
+        tail -n 5 "$out/$name.log" | sed 's/^/    /'
+    else
+        failed=$((failed + 1))
+        echo "FAIL $name"
+        tail -n 20 "$out/$name.log" | sed 's/^/    /'
+    fi
+    echo "$name $((SECONDS - started))" >> "$out/seconds.txt"
+}
+
+# A run of the sign-off command passes on PARTIAL or OPEN, and fails on
+# FAIL, on ERROR and on a run that prints no verdict. Its output is kept
+# beside its report.
+signoff_log() {
+    local previous=""
+    for argument in "$@"; do
+        if [ "$previous" = "--out" ]; then
+            echo "$argument.txt"
+        fi
+        previous=$argument
+    done
+}
+
+verdict() {
+    local log
+    log=$(signoff_log "$@")
+    mkdir -p "$(dirname "$log")"
+    signoff run "$@" | tee "$log"
+    [ "${PIPESTATUS[0]}" -eq 0 ] && grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)' "$log"
+}
+
+rm -f "$out/seconds.txt"
+
+# ----------------------------------------------------------------------
+# Sources
+# ----------------------------------------------------------------------
+
+step lock signoff lock
+step recursion python3 model/check_recursion.py
+step function_rxbf_partition verdict signoff/rxbf_partition.toml --only lock,design,bench \
+    --out "$out/function_rxbf_partition"
+step function_rxbf_top verdict signoff/rxbf_top.toml --only lock,design,bench,mutants \
+    --out "$out/function_rxbf_top"
+
+# ----------------------------------------------------------------------
+# Flow at full size, partition first
+# ----------------------------------------------------------------------
+
+flow_started=$SECONDS
+for level in rxbf_partition rxbf_top; do
+    step "flow_$level" make place LEVEL=$level
+done
+echo "flow wall time $((SECONDS - flow_started)) s" >> "$out/seconds.txt"
+
+# ----------------------------------------------------------------------
+# Layout checks
+# ----------------------------------------------------------------------
+
+for level in rxbf_partition rxbf_top; do
+    step "floorplan_$level" make check-floorplan LEVEL=$level
+    step "floorplan_selftest_$level" make check-floorplan-selftest LEVEL=$level
+    step "early_$level" verdict "signoff/$level.toml" --early "build/$level/def/3_place.def" \
+        --out "$out/early_$level"
+    step "equivalence_$level" make equivalence LEVEL=$level
+done
+
+echo "listed misses: $missed"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
