@@ -47,7 +47,7 @@ or the flow run that covers it.
      - A line starts at the first ``smp_valid`` after a gap of at least six
        cycles. A chip that is not loaded then skips the line and sets the
        late-arm bit. A cascade input that finds the FIFO empty sets a bit.
-     - ``test=linestart``, ``test=cascade``
+     - ``test=errors``
    * - R4
      - The previous line's full-scale products stay in the compute registers
        of channels whose weight is zero in the next line's first zone, and
@@ -93,7 +93,7 @@ or the flow run that covers it.
        sample from 512 earlier.
      - moderate
      - A word is fetched only once both of its samples are written.
-     - ``test=minlag``
+     - ``test=lags``
    * - R10
      - One delay cell per SRAM input leaves -0.1 to +0.07 ns of hold slack
        at the slow corner.
@@ -138,14 +138,14 @@ as written, and the specification was changed to settle it.
      - serious
      - A programmed start delay D, equal in every chip, puts output n in
        slot D + n, and the windows fill during the first slots.
-     - ``test=workload``, ``test=minlag``
+     - ``test=workload``, ``test=lags``
    * - S3
      - A head chip whose channels are all off for a Doppler line sends no
        sums, and the downstream FIFOs overflow.
      - serious
      - The local-sum valid and beam index come from the sequencer's
        schedule, for every used beam, even when every partition is off.
-     - ``test=linestart``
+     - ``test=errors``
    * - S4
      - A core reset alone after an odd number of commands clears the core's
        copy of the toggle, so the last command is performed again, and the
@@ -161,4 +161,4 @@ as written, and the specification was changed to settle it.
      - serious
      - The FIFO and the cascade pipeline are emptied when each load begins.
        A chip that skips a line sends nothing during it.
-     - ``test=cascade``
+     - ``test=errors``
