@@ -75,9 +75,19 @@ step function_rxbf_top verdict signoff/rxbf_top.toml --only lock,design,bench,mu
 # Flow at full size, partition first
 # ----------------------------------------------------------------------
 
+# The route check must fail on a report with a violation
+route_selftest() {
+    local folder=$out/route_selftest
+    mkdir -p "$folder"
+    echo "Metal2 spacing violation" > "$folder/5_route_drc.rpt"
+    ! scripts/check_route.sh rxbf_partition "$folder"
+}
+step route_selftest route_selftest
+
 flow_started=$SECONDS
 for level in rxbf_partition rxbf_top; do
-    step "flow_$level" make place LEVEL=$level
+    step "flow_$level" make route LEVEL=$level
+    step "route_$level" scripts/check_route.sh $level
 done
 echo "flow wall time $((SECONDS - flow_started)) s" >> "$out/seconds.txt"
 
@@ -90,7 +100,7 @@ for level in rxbf_partition rxbf_top; do
     step "floorplan_selftest_$level" make check-floorplan-selftest LEVEL=$level
     step "early_$level" verdict "signoff/$level.toml" --early "build/$level/def/3_place.def" \
         --out "$out/early_$level"
-    step "equivalence_$level" make equivalence LEVEL=$level
+    step "equivalence_$level" make equivalence LEVEL=$level EQUIV_FROM=route
 done
 
 echo "listed misses: $missed"
