@@ -56,3 +56,23 @@ the fix.
      - not routed
      - not routed
      - 153,154 of standard cells (20.3% of the rows)
+   * - Partition routing
+     - rxbf_partition
+     - d854d74
+     - detailed routing
+     - +0.213
+     - 0
+     - +0.100
+     - 0
+     - 0
+     - 734,591 (67% of the core with macros)
+   * - Top routing
+     - rxbf_top
+     - d854d74
+     - detailed routing
+     - +0.302
+     - 0
+     - +0.102
+     - 0
+     - 0
+     - 4,799,280 with the partitions as blocks
