@@ -95,9 +95,11 @@ def zones_of(rng, layout, full=False):
 
 
 class Law:
-    def __init__(self, chip, beams, zones):
+    def __init__(self, chip, beams, zones, terms=None):
         self.zones = zones
-        self.law = model.law_image(model.law_terms(chip, beams), zones)
+        if terms is None:
+            terms = model.law_terms(chip, beams)
+        self.law = model.law_image(terms, zones)
         self.apod = model.apod_image(zones)
         self.law_words = model.law_words_used(zones)
         self.apod_words = model.NCH * len(zones)
@@ -154,9 +156,9 @@ class Run:
                 for cycle in range(5, span, 7)]
 
     def line(self, law, delay, head=True, seed=None, mode=0, flags=F_ARM | F_CHECK,
-             cascade="normal", faults=None, **extra):
+             cascade="normal", faults=None, legal=True, **extra):
         """A record in which the chip runs a line of law with start delay delay."""
-        if not law.minimum <= delay <= law.maximum:
+        if legal and not law.minimum <= delay <= law.maximum:
             raise ValueError(f"{self.name}: delay {delay} outside "
                              f"{law.minimum} to {law.maximum}")
         seed = self.rng.getrandbits(32) if seed is None else seed
@@ -357,6 +359,31 @@ def zones():
     return run
 
 
+def irregular_terms(chip, beams):
+    """Terms that no geometry gives, which the recursion must still follow.
+
+    U is loaded far below or far above its nearest value, so that it moves
+    by four eighths per output for hundreds of outputs, and some terms
+    give a quadratic that goes negative, where Q is compared as signed.
+    """
+    terms = model.law_terms(chip, beams)
+    for c in range(model.NCH):
+        for b in range(model.BEAMS):
+            q, dq, u = terms[c][b]
+            kind = (c + b) % 4
+            if kind == 1:
+                u = 0
+            elif kind == 2:
+                u += 3000
+            elif kind == 3:
+                a = 256 * 50
+                q = 64 + a + a * a // 512
+                dq = -64 - a
+                u = (model.math.isqrt(q) + 1) // 2
+            terms[c][b] = (q, dq, u)
+    return terms
+
+
 def steered():
     run = Run("steered", 5)
     near = Law(0, STEERED_BEAMS, zones_of(run.rng, full_layout([200, 100])))
@@ -364,6 +391,14 @@ def steered():
     far = Law(3, [(-b[0], -b[1]) for b in STEERED_BEAMS],
               zones_of(run.rng, full_layout([300])))
     run.line(far, far.minimum, head=False, faults=["rise_only"])
+
+    # A whole line of 4,000 outputs at the edge of the aperture
+    whole = Law(0, STEERED_BEAMS, zones_of(run.rng, full_layout([2000, 2000])))
+    run.line(whole, whole.minimum, faults=["rise_only"])
+
+    irregular = Law(0, STEERED_BEAMS, zones_of(run.rng, full_layout([400, 400])),
+                    terms=irregular_terms(0, STEERED_BEAMS))
+    run.line(irregular, 200, legal=False)
     return run
 
 
@@ -421,9 +456,9 @@ def slots():
 
 def axi():
     run = Run("axi", 9)
-    first = Law(1, PARALLEL_BEAMS, zones_of(run.rng, full_layout([100])))
+    first = Law(1, PARALLEL_BEAMS, zones_of(run.rng, full_layout([25, 25, 25, 25])))
     run.line(first, 120)
-    second = Law(1, PARALLEL_BEAMS, zones_of(run.rng, full_layout([24, 8])))
+    second = Law(1, PARALLEL_BEAMS, zones_of(run.rng, full_layout([8] * 6)))
     run.line(second, 140, head=False, cascade="mismatch")
     return run
 

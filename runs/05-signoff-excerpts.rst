@@ -45,5 +45,6 @@ Early check of the partition on its placed DEF:
    PASS  sdc          20 of 20 items passed, 17 s
    figures: timed_endpoints=27506 exceptions=2 excepted_endpoints=0
 
-The mutants check is open at 21 of 30 caught, and stands in the pending
-list with its survivors.
+The mutants check was open at 21 of 30 caught in that run. The bench's
+irregular-term and steered cases then raised it to 24 of 30 (80%), which
+still stands in the pending list with its survivors.
