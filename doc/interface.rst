@@ -101,6 +101,7 @@ data in the cases below.
   before. A write of which only the address or only the data had been
   accepted gets SLVERR once its other half arrives.
 
+A write to a read-only register is answered with OKAY and has no effect.
 No AXI output changes while ``s_axi_aresetn`` is low, apart from falling to
 0 at its assertion.
 

@@ -118,6 +118,8 @@ A reset of the core domain alone does the following.
 * Every core register returns to its reset value, the configuration
   registers included. The SRAM contents are kept.
 * A line in progress ends. ``cas_out_valid`` falls at once and stays low.
+* A bank write answered with OKAY was performed. One answered with SLVERR
+  may or may not have been performed, if the core had copied it.
 * The AXI slave stops accepting new transactions (``s_axi_awready``,
   ``s_axi_wready`` and ``s_axi_arready`` low) within two ``s_axi_aclk``
   cycles of the assertion and until the core has left reset. A transaction
@@ -332,7 +334,8 @@ and the cascade pipeline are emptied when the load begins.
 A line starts on an event that every chip of the cascade sees in the same
 cycle. The AFE holds ``smp_valid`` low between lines and starts it at the
 transmit. A loaded sequencer starts its line at the first ``smp_valid``
-after at least six cycles without one, and that sample is sample 0. The six quiet cycles count from the core's release after a reset. A
+after at least six cycles without one, and that sample is sample 0. Only a chip that is not running a line looks for a line start. The six
+quiet cycles count from the core's release after a reset. A
 chip that sees such a start while its load is running, or while an arm is
 pending and no line is loaded, skips the line and sets the late-arm error.
 It finishes its load and waits for the next start. An arm that comes while a
@@ -352,8 +355,9 @@ beam order. Before each zone boundary the sequencer loads the next zone's
 weights into the inactive half of every channel's weight buffer, and the
 half in use follows the output through the pipeline. A zone must be at
 least 8 outputs long, so that its weights are loaded in time. The line ends in cycle t0 + 6 (D + L) + 25, after the last output has
-left the head chip. The root gates then close, ``LINE_COUNT`` counts the
-line and a pending arm is taken.
+left the head chip. The root gates then close, ``LINE_COUNT`` counts the line and a pending arm
+is taken. The sequencer does not wait for the FIFO to empty, and the next
+load empties it.
 
 6 Cascade
 =========
