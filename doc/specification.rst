@@ -118,13 +118,12 @@ A reset of the core domain alone does the following.
 * Every core register returns to its reset value, the configuration
   registers included. The SRAM contents are kept.
 * A line in progress ends. ``cas_out_valid`` falls at once and stays low.
-* A bank write answered with OKAY was performed. One answered with SLVERR
-  may or may not have been performed, if the core had copied it.
 * The AXI slave stops accepting new transactions (``s_axi_awready``,
   ``s_axi_wready`` and ``s_axi_arready`` low) within two ``s_axi_aclk``
   cycles of the assertion and until the core has left reset. A transaction
-  that was accepted and not yet answered is answered with SLVERR and has no
-  effect.
+  that was accepted and not yet answered is answered with SLVERR. A write
+  answered so may already have been performed, if the core had copied it
+  before its reset, and a write answered with OKAY was performed.
 * Both toggles of the handshake restart from 0.
 
 A reset of the AXI domain alone does the following.
