@@ -99,7 +99,9 @@ data in the cases below.
 * The core domain is in reset. New transactions are not accepted then, and
   one that was accepted already gets SLVERR, unless the core had answered it
   before. A write of which only the address or only the data had been
-  accepted gets SLVERR once its other half arrives.
+  accepted gets SLVERR once its other half arrives. A write that the core
+  had copied before its reset may still have been performed (specification,
+  section 3.2).
 
 A write to a read-only register is answered with OKAY and has no effect.
 No AXI output changes while ``s_axi_aresetn`` is low, apart from falling to
