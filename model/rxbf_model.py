@@ -424,8 +424,8 @@ class Chip:
         return Line(words, outputs, line_beams, line_channels, positions)
 
 
-def minimum_delay(law):
-    """Smallest start delay with i(n) + 3 <= n + D for every output."""
+def _read_indices(law):
+    """(n, i(n)) of every output of every channel and beam that the line uses."""
     zones = parse_zone_table(law)
     outputs = sum(z[0] for z in zones)
     line_beams = 0
@@ -433,7 +433,6 @@ def minimum_delay(law):
     for _, beam_mask, channel_mask in zones:
         line_beams |= beam_mask
         line_channels |= channel_mask
-    worst = 0
     for c in range(NCH):
         for b in range(BEAMS):
             if not (line_channels >> c & 1 and line_beams >> b & 1):
@@ -441,29 +440,17 @@ def minimum_delay(law):
             generator = Generator(*decode_terms(law, c, b))
             for n in range(outputs):
                 generator.advance()
-                worst = max(worst, (read_position(n, generator.u) >> 3) + 3 - n)
-    return worst
+                yield n, read_position(n, generator.u) >> 3
+
+
+def minimum_delay(law):
+    """Smallest start delay with i(n) + 3 <= n + D for every output."""
+    return max([0] + [i + 3 - n for n, i in _read_indices(law)])
 
 
 def maximum_delay(law):
     """Largest start delay with n + D - i(n) + 1 <= 500 for every output."""
-    zones = parse_zone_table(law)
-    outputs = sum(z[0] for z in zones)
-    line_beams = 0
-    line_channels = 0
-    for _, beam_mask, channel_mask in zones:
-        line_beams |= beam_mask
-        line_channels |= channel_mask
-    best = BUFFER_SAMPLES
-    for c in range(NCH):
-        for b in range(BEAMS):
-            if not (line_channels >> c & 1 and line_beams >> b & 1):
-                continue
-            generator = Generator(*decode_terms(law, c, b))
-            for n in range(outputs):
-                generator.advance()
-                best = min(best, 499 + (read_position(n, generator.u) >> 3) - n)
-    return best
+    return min([BUFFER_SAMPLES] + [499 + i - n for n, i in _read_indices(law)])
 
 
 # ----------------------------------------------------------------------
