@@ -5,10 +5,11 @@
 
 LEVEL         ?= rxbf_partition
 LEVELS        := rxbf_partition rxbf_top
-NUM_CORES     ?= 4
+# Results repeat exactly only at one thread count, so it is fixed.
+NUM_CORES     := 4
 FLOW_HOME     ?= /opt/orfs/flow
 PDK_ROOT      ?= /opt/pdk
-ABSTRACT_FROM ?= cts
+ABSTRACT_FROM ?= final
 
 SHELL         := /bin/bash
 .SHELLFLAGS   := -eo pipefail -c
@@ -44,7 +45,7 @@ PLACE_HOOKS     := PRE_GLOBAL_PLACE_SKIP_IO_TCL POST_GLOBAL_PLACE_SKIP_IO_TCL \
                    PRE_IO_PLACEMENT_TCL POST_IO_PLACEMENT_TCL PRE_GLOBAL_PLACE_TCL \
                    POST_GLOBAL_PLACE_TCL PRE_RESIZE_TCL POST_RESIZE_TCL \
                    PRE_DETAIL_PLACE_TCL POST_DETAIL_PLACE_TCL
-CTS_HOOKS       := PRE_CTS_TCL POST_CTS_TCL
+CTS_HOOKS       := PRE_CTS_TCL POST_CTS_TCL CLOCK_BALANCE_TCL
 ROUTE_HOOKS     := PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL PRE_DETAIL_ROUTE_TCL \
                    POST_DETAIL_ROUTE_TCL PRE_FILLCELL_TCL POST_FILLCELL_TCL
 FINAL_HOOKS     := PRE_DENSITY_FILL_TCL POST_DENSITY_FILL_TCL PRE_FINAL_REPORT_TCL \

@@ -73,3 +73,15 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the chains are stitched by location after the first global placement"
+
+# ----------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------
+
+# Full load by default; the idle and half workloads are the variants
+# -D workload=idle and -D workload=half.
+[vars]
+workload = "workload"
+
+[power]
+workload = "test=$workload"
