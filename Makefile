@@ -17,6 +17,7 @@ SHELL         := /bin/bash
 export PDK_ROOT FLOW_HOME
 
 include tools/tools.mk
+include tools/sim.mk
 
 BUILD         ?= build/$(LEVEL)
 CONFIG        := flow/$(LEVEL)/config.mk
@@ -312,6 +313,191 @@ equivalence: $(STAGE_RESULT_$(EQUIV_FROM))
 	sed -E -e '/^module $(TOP) *\(/,/\);/ s/ scan_out,//' -e 's/^( *)output (\[[0-9]+:0\] )?scan_out;/\1wire \2scan_out;/' \
 	  $(EQUIV_DIR)/in/placed.v > $(EQUIV_DIR)/in/net.v
 	$(EQUIV_RUN)
+
+# ----------------------------------------------------------------------
+# Scan shift and four-state reset checks
+# ----------------------------------------------------------------------
+
+KIT_MODELS     := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SIM_MODELS     := $(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+                  $(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+                  $(KIT_MODELS)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
+                  $(KIT_MODELS)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+CHECK_TIMEOUT  ?= 1800
+
+# Netlists are copied before a check, because the flow may rewrite them.
+# Each level's results folder is found from that of the level in use.
+define copy_netlists
+	@mkdir -p $(2)
+	@for module in $(1) ; do \
+	  netlist=$(subst /$(LEVEL)/,/$$module/,$(RESULTS)/)6_final.v ; \
+	  if [ ! -s $$netlist ] ; then echo "FAIL: no routed netlist $$netlist" ; exit 1 ; fi ; \
+	  cp $$netlist $(2)/$$module.v ; \
+	done
+endef
+
+# ----------------------------------------------------------------------
+# Scan shift through every chain
+# ----------------------------------------------------------------------
+
+SCAN_DIR       = build/scan/$(LEVEL)
+SCAN_MODULES   = $(TOP) $(LEVEL_HARDENED_BLOCKS)
+SCAN_NETLISTS  = $(foreach module,$(SCAN_MODULES),$(SCAN_DIR)/netlist/$(module).v)
+
+# Chain 1 runs through the partition's own flops, chain 17 through the top's.
+SCAN_BROKEN_CHAIN = $(if $(LEVEL_HARDENED_BLOCKS),17,1)
+
+# $(call scan_shift_run,NETLISTS,LOG)
+scan_shift_run = timeout $(CHECK_TIMEOUT) $(SIM_RUN) $(SIM_NETLIST_FLAGS) $(SIM_INCLUDE) $(SCAN_DIR) \
+                 $(SIM_TOP) rxbf_scan_shift_tb $(SIM_MODELS) $(1) tb/rxbf_scan_shift_tb.sv 2>&1 | tee $(2)
+
+.PHONY: scan-shift
+scan-shift:
+	rm -rf $(SCAN_DIR)
+	$(call copy_netlists,$(SCAN_MODULES),$(SCAN_DIR)/netlist)
+	python3 scripts/scan_chains.py --top $(TOP) --netlist $(SCAN_NETLISTS) \
+	  --header $(SCAN_DIR)/scan_chains.svh --report $(SCAN_DIR)/chains.txt
+	$(call scan_shift_run,$(SCAN_NETLISTS),$(SCAN_DIR)/shift.log)
+	grep -q '^PASS scan shift' $(SCAN_DIR)/shift.log
+
+# Two scan data inputs of one chain are swapped in a copy of the netlist.
+# The trace must find the flops that fell off the chain, and the shift,
+# with the lengths of the good netlist, must miss bits on that chain.
+.PHONY: scan-shift-selftest
+scan-shift-selftest: scan-shift
+	rm -rf $(SCAN_DIR)/selftest
+	mkdir -p $(SCAN_DIR)/selftest
+	python3 scripts/scan_chains.py --top $(TOP) --netlist $(SCAN_NETLISTS) \
+	  --break-chain $(SCAN_BROKEN_CHAIN) --broken $(SCAN_DIR)/selftest/$(TOP).v
+	! python3 scripts/scan_chains.py --top $(TOP) \
+	  --netlist $(SCAN_DIR)/selftest/$(TOP).v $(filter-out %/$(TOP).v,$(SCAN_NETLISTS)) | tee $(SCAN_DIR)/selftest/chains.txt
+	grep -q '^FAIL scan chains: .* on no chain' $(SCAN_DIR)/selftest/chains.txt
+	! $(call scan_shift_run,$(SCAN_DIR)/selftest/$(TOP).v $(filter-out %/$(TOP).v,$(SCAN_NETLISTS)),$(SCAN_DIR)/selftest/shift.log)
+	grep -q '^chain $(SCAN_BROKEN_CHAIN): after edge' $(SCAN_DIR)/selftest/shift.log
+	grep -q 'FAIL scan shift: 1 of' $(SCAN_DIR)/selftest/shift.log
+	@echo "PASS scan shift self-test: chain $(SCAN_BROKEN_CHAIN) broken and found"
+
+# ----------------------------------------------------------------------
+# Four-state reset check
+# ----------------------------------------------------------------------
+
+XCHECK_DIR     := build/xcheck
+XCHECK_FILES    = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# $(call x_check_run,FLAGS,INCLUDE DIR,FILES,LOG)
+x_check_run = timeout $(CHECK_TIMEOUT) $(SIM_RUN) $(1) $(SIM_INCLUDE) $(2) $(SIM_TOP) rxbf_reset_x_tb \
+              $(SIM_MODELS) $(3) tb/rxbf_reset_x_tb.sv 2>&1 | tee $(4)
+
+.PHONY: x-check x-check-rtl x-check-netlist
+x-check: x-check-rtl x-check-netlist
+
+x-check-rtl:
+	@mkdir -p $(XCHECK_DIR)/rtl
+	$(call x_check_run,,rtl,$(XCHECK_FILES),$(XCHECK_DIR)/rtl/reset.log)
+	grep -q '^PASS reset check' $(XCHECK_DIR)/rtl/reset.log
+
+x-check-netlist:
+	rm -rf $(XCHECK_DIR)/netlist
+	$(call copy_netlists,rxbf_top rxbf_partition,$(XCHECK_DIR)/netlist)
+	$(call x_check_run,$(SIM_NETLIST_FLAGS),rtl,$(XCHECK_DIR)/netlist/rxbf_top.v $(XCHECK_DIR)/netlist/rxbf_partition.v,$(XCHECK_DIR)/netlist/reset.log)
+	grep -q '^PASS reset check' $(XCHECK_DIR)/netlist/reset.log
+
+# A copy of the RTL loses the reset of s_axi_bvalid, which must then be
+# found unknown.
+.PHONY: x-check-selftest
+x-check-selftest:
+	rm -rf $(XCHECK_DIR)/selftest
+	mkdir -p $(XCHECK_DIR)/selftest/rtl
+	cp rtl/*.v rtl/*.vh $(XCHECK_DIR)/selftest/rtl/
+	sed -i '0,/^ *s_axi_bvalid *<= *1.b0;/{//d}' $(XCHECK_DIR)/selftest/rtl/rxbf_axi_slave.v
+	! cmp -s rtl/rxbf_axi_slave.v $(XCHECK_DIR)/selftest/rtl/rxbf_axi_slave.v
+	! $(call x_check_run,,$(XCHECK_DIR)/selftest/rtl,$(patsubst rtl/%,$(XCHECK_DIR)/selftest/rtl/%,$(XCHECK_FILES)),$(XCHECK_DIR)/selftest/reset.log)
+	grep -q 's_axi_bvalid is unknown' $(XCHECK_DIR)/selftest/reset.log
+	@echo "PASS reset check self-test: the unreset s_axi_bvalid was found"
+
+# ----------------------------------------------------------------------
+# Flat timing of both levels
+# ----------------------------------------------------------------------
+
+# The top and its partitions are timed together from their routed
+# netlists and parasitics, one session per mode and corner. By default
+# they come from the sign-off runs of both levels (their --out folders),
+# and FLAT_FROM=flow takes the flow's last results instead.
+FLAT_FROM              ?= signoff
+FLAT_DIR               := build/flat
+FLAT_MODES             ?= func shift
+FLAT_CORNERS           ?= slow fast
+FLAT_UNANNOTATED_LIMIT ?= 10
+FLAT_TOP_OUT           ?= build/signoff/rxbf_top
+FLAT_PARTITION_OUT     ?= build/signoff/rxbf_partition
+
+# Partition views are left out, so that each instance links to its
+# netlist.
+FLAT_LIBS_slow := $(filter-out build/%,$(LEVEL_SLOW_LIB_FILES))
+FLAT_LIBS_fast := $(filter-out build/%,$(LEVEL_FAST_LIB_FILES))
+flat_corner     = $(patsubst sg13g2_stdcell_%.lib,%,$(filter sg13g2_stdcell_%.lib,$(notdir $(FLAT_LIBS_$(1)))))
+flat_results    = build/$(1)/results/ihp-sg13g2/$(1)/base
+
+ifeq ($(FLAT_FROM),signoff)
+FLAT_STRAY_LIMIT ?= 10
+flat_netlist = $(FLAT_$(1)_OUT)/layout/final.v
+flat_spef    = $(FLAT_$(1)_OUT)/parasitics/$(call flat_corner,$(2)).spef
+else ifeq ($(FLAT_FROM),flow)
+# The flow writes one extraction, which serves both corners. Its
+# netlists leave out the antenna diodes that its parasitics still hold,
+# 424 at the partitions' inputs and the router's own, so their pins are
+# allowed as strays.
+FLAT_STRAY_LIMIT ?= 500
+flat_netlist = $(call flat_results,$(FLAT_LEVEL_$(1)))/6_final.v
+flat_spef    = $(call flat_results,$(FLAT_LEVEL_$(1)))/6_final.spef
+else
+$(error FLAT_FROM must be signoff or flow)
+endif
+FLAT_LEVEL_TOP       := rxbf_top
+FLAT_LEVEL_PARTITION := rxbf_partition
+
+FLAT_ENV = FLAT_RUN="$(PNR_RUN)" FLAT_MODES="$(FLAT_MODES)" FLAT_CORNERS="$(FLAT_CORNERS)" \
+           FLAT_UNANNOTATED_LIMIT=$(FLAT_UNANNOTATED_LIMIT) FLAT_STRAY_LIMIT=$(FLAT_STRAY_LIMIT) \
+           FLAT_TOP_NETLIST=$(call flat_netlist,TOP) FLAT_PARTITION_NETLIST=$(call flat_netlist,PARTITION) \
+           $(foreach mode,func shift,FLAT_SDC_$(mode)=constraints/rxbf_top.$(mode).sdc) \
+           $(foreach corner,slow fast,FLAT_LIBS_$(corner)="$(FLAT_LIBS_$(corner))" \
+             FLAT_TOP_SPEF_$(corner)=$(call flat_spef,TOP,$(corner)) \
+             FLAT_PARTITION_SPEF_$(corner)=$(call flat_spef,PARTITION,$(corner)))
+
+.PHONY: flat-timing
+flat-timing:
+	$(FLAT_ENV) FLAT_OUT=$(FLAT_DIR)/$(FLAT_FROM) scripts/flat_timing.sh
+
+# The check must fail on four bad inputs: the functional constraints at
+# a 5 ns period, the top's parasitics with 400 nets taken out, missing
+# partition parasitics, and the top's netlist in place of the
+# partition's, which leaves the partitions unlinked.
+FLAT_SELFTEST := $(FLAT_DIR)/selftest
+FLAT_SELFTEST_ENV = $(FLAT_ENV) FLAT_MODES=func FLAT_CORNERS=slow
+
+.PHONY: flat-timing-selftest
+flat-timing-selftest:
+	rm -rf $(FLAT_SELFTEST)
+	@mkdir -p $(FLAT_SELFTEST)
+	sed -E -e 's/-period 6\.666 +-waveform \{0 3\.333\}/-period 5.0 -waveform {0 2.5}/' \
+	  -e 's/-period 13\.332 +-waveform \{0 6\.666\}/-period 10.0 -waveform {0 5.0}/' \
+	  constraints/rxbf_top.func.sdc > $(FLAT_SELFTEST)/short_period.sdc
+	test $$(grep -c -e '-period 5.0 ' -e '-period 10.0 ' $(FLAT_SELFTEST)/short_period.sdc) -eq 2
+	! $(FLAT_SELFTEST_ENV) FLAT_SDC_func=$(FLAT_SELFTEST)/short_period.sdc \
+	  FLAT_OUT=$(FLAT_SELFTEST)/short_period scripts/flat_timing.sh
+	grep '^FLAT func slow FAIL setup slack is negative' $(FLAT_SELFTEST)/short_period/func_slow.log
+	awk '/^\*D_NET/ && ++nets <= 400 { skip = 1 } !skip { print } /^\*END/ { skip = 0 }' \
+	  $(call flat_spef,TOP,slow) > $(FLAT_SELFTEST)/cut_top.spef
+	! $(FLAT_SELFTEST_ENV) FLAT_TOP_SPEF_slow=$(FLAT_SELFTEST)/cut_top.spef \
+	  FLAT_OUT=$(FLAT_SELFTEST)/cut_top scripts/flat_timing.sh
+	grep '^FLAT func slow FAIL [0-9]* drivers without full parasitics' $(FLAT_SELFTEST)/cut_top/func_slow.log
+	! $(FLAT_SELFTEST_ENV) FLAT_PARTITION_SPEF_slow=$(FLAT_SELFTEST)/missing.spef \
+	  FLAT_OUT=$(FLAT_SELFTEST)/missing_spef scripts/flat_timing.sh
+	grep '^FLAT func slow FAIL missing input' $(FLAT_SELFTEST)/missing_spef/func_slow.log
+	! $(FLAT_SELFTEST_ENV) FLAT_PARTITION_NETLIST=$(call flat_netlist,TOP) \
+	  FLAT_OUT=$(FLAT_SELFTEST)/unlinked scripts/flat_timing.sh
+	grep '^FLAT func slow FAIL u_partition0 is not linked to its netlist' $(FLAT_SELFTEST)/unlinked/func_slow.log
+	@echo "flat timing self-test: every bad input failed"
 
 # ----------------------------------------------------------------------
 # Every level

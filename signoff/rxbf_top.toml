@@ -6,6 +6,10 @@
 include = "signoff/rxbf_top.limits.toml"
 design  = "design.json"
 
+# The flat top holds about 140,000 cells, so every tool gets three times
+# its usual time.
+patience = 3
+
 # s_axi_aclk comes from the source of clk, and each of its rising edges
 # meets one of clk.
 related_clocks = [["clk", "s_axi_aclk"]]
@@ -51,14 +55,6 @@ fast    = "build/rxbf_partition/abstract/rxbf_partition_fast.lib"
 # Resets
 # ----------------------------------------------------------------------
 
-# Shift mode bypasses both synchronizers, so the reset pins drive the
-# flops directly while the tester holds them inactive.
-[[crossing]]
-scheme = "other"
-from   = ["rst_n", "s_axi_aresetn"]
-modes  = ["shift"]
-reason = "the reset synchronizers are bypassed in shift mode and both resets are held inactive"
-
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n", "s_axi_aresetn"]
@@ -85,3 +81,12 @@ workload = "workload"
 
 [power]
 workload = "test=$workload"
+
+# ----------------------------------------------------------------------
+# Rule decks
+# ----------------------------------------------------------------------
+
+# The kit's extra rules take over an hour on a die of this size, and a
+# release leaves them out above 10,000 cells. The partition runs them.
+[decks]
+extra_rules = false
