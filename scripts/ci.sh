@@ -68,7 +68,7 @@ step lock signoff lock
 step recursion python3 model/check_recursion.py
 step function_rxbf_partition verdict signoff/rxbf_partition.toml --only lock,design,bench \
     --out "$out/function_rxbf_partition"
-step function_rxbf_top verdict signoff/rxbf_top.toml --only lock,design,bench,mutants \
+step function_rxbf_top verdict signoff/rxbf_top.toml --only lock,design,bench,coverage,mutants \
     --out "$out/function_rxbf_top"
 
 # ----------------------------------------------------------------------
@@ -86,7 +86,7 @@ step route_selftest route_selftest
 
 flow_started=$SECONDS
 for level in rxbf_partition rxbf_top; do
-    step "flow_$level" make route LEVEL=$level
+    step "flow_$level" make final LEVEL=$level
     step "route_$level" scripts/check_route.sh $level
 done
 echo "flow wall time $((SECONDS - flow_started)) s" >> "$out/seconds.txt"
@@ -100,8 +100,23 @@ for level in rxbf_partition rxbf_top; do
     step "floorplan_selftest_$level" make check-floorplan-selftest LEVEL=$level
     step "early_$level" verdict "signoff/$level.toml" --early "build/$level/def/3_place.def" \
         --out "$out/early_$level"
+    step "layout_$level" verdict "signoff/$level.toml" --only placement,macros,grid,routing,antenna \
+        --out "$out/layout_$level"
     step "equivalence_$level" make equivalence LEVEL=$level EQUIV_FROM=route
 done
+
+# ----------------------------------------------------------------------
+# Own checks of the routed netlists
+# ----------------------------------------------------------------------
+
+for level in rxbf_partition rxbf_top; do
+    step "scan_shift_$level" make scan-shift LEVEL=$level
+    step "scan_shift_selftest_$level" make scan-shift-selftest LEVEL=$level
+done
+step reset_x make x-check
+step reset_x_selftest make x-check-selftest
+step flat_timing make flat-timing FLAT_FROM=flow
+step flat_timing_selftest make flat-timing-selftest FLAT_FROM=flow
 
 echo "listed misses: $missed"
 echo "$passed passed, $failed failed"

@@ -1,0 +1,145 @@
+# ----------------------------------------------------------------------
+# flat_timing.tcl
+# Setup and hold of the top and its partitions together
+# ----------------------------------------------------------------------
+
+set mode    $::env(FLAT_MODE)
+set corner  $::env(FLAT_CORNER)
+set limit   $::env(FLAT_UNANNOTATED_LIMIT)
+set faults  {}
+
+proc stop_on_faults {mode corner faults} {
+  if { [llength $faults] > 0 } {
+    foreach fault $faults {
+      puts "FLAT $mode $corner FAIL $fault"
+    }
+    exit 1
+  }
+}
+
+# ----------------------------------------------------------------------
+# Netlists
+# ----------------------------------------------------------------------
+
+foreach lib $::env(FLAT_LIBS) {
+  read_liberty $lib
+}
+read_verilog $::env(FLAT_PARTITION_NETLIST)
+read_verilog $::env(FLAT_TOP_NETLIST)
+link_design rxbf_top
+
+# Every partition must link to its netlist, never to a Liberty view or
+# an empty box, and every leaf cell must have a timing model.
+set partitions [get_cells -filter "ref_name == rxbf_partition" *]
+if { [llength $partitions] == 0 } {
+  lappend faults "no partition instance in the top"
+}
+foreach partition $partitions {
+  if { ![get_property $partition is_hierarchical] } {
+    lappend faults "[get_full_name $partition] is not linked to its netlist"
+  }
+}
+
+set leaf_count 0
+set unmodelled {}
+foreach instance [get_cells -hierarchical *] {
+  if { [get_property $instance is_hierarchical] } {
+    continue
+  }
+  incr leaf_count
+  if { [[$instance cell] liberty_cell] eq "NULL" } {
+    lappend unmodelled "[get_full_name $instance] ([get_property $instance ref_name])"
+  }
+}
+puts "flat netlist: [llength $partitions] partitions, $leaf_count leaf cells"
+if { [llength $unmodelled] > 0 } {
+  lappend faults "[llength $unmodelled] cells without a timing model"
+  puts "cells without a timing model:"
+  puts "  [join [lrange $unmodelled 0 19] "\n  "]"
+}
+stop_on_faults $mode $corner $faults
+
+# ----------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------
+
+read_spef $::env(FLAT_TOP_SPEF)
+foreach partition $partitions {
+  read_spef -path [get_full_name $partition] $::env(FLAT_PARTITION_SPEF)
+}
+
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+if { ![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
+     || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial] } {
+  lappend faults "the parasitic annotation report could not be read"
+  set unannotated -1
+  set partial -1
+} else {
+  puts $annotation
+  if { $unannotated + $partial > $limit } {
+    lappend faults "[expr { $unannotated + $partial }] drivers without full parasitics, more than $limit"
+  }
+}
+
+# ----------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------
+
+# The sign-off view of the constraints is timed, with the scan controls
+# held, and the port budgets count from the mean clock arrival of the
+# built tree. The parasitics are read first, because the mean arrival
+# is taken while the constraints are read.
+unset -nocomplain ::env(FLOW_SCAN_CONTROLS_FREE)
+set ::clock_tree_built 1
+read_sdc $::env(FLAT_SDC)
+set_propagated_clock [all_clocks]
+
+# ----------------------------------------------------------------------
+# Slack
+# ----------------------------------------------------------------------
+
+set setup_wns     [sta::worst_slack -max]
+set setup_tns     [sta::total_negative_slack -max]
+set setup_failing [sta::endpoint_violation_count max]
+set hold_wns      [sta::worst_slack -min]
+set hold_tns      [sta::total_negative_slack -min]
+set hold_failing  [sta::endpoint_violation_count min]
+
+# Paths through a partition pin, from any clock group
+set boundary [get_pins -of_objects $partitions]
+foreach side {max min} {
+  set boundary_wns($side) 1e30
+  foreach path [find_timing_paths -through $boundary -path_delay $side -group_path_count 1] {
+    set boundary_wns($side) [expr { min($boundary_wns($side), [get_property $path slack]) }]
+  }
+}
+
+report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format end
+report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -format end
+
+puts "\nWorst setup paths"
+report_checks -path_delay max -group_path_count 3 -endpoint_path_count 1 -sort_by_slack -fields {net fanout} -digits 3
+puts "\nWorst hold paths"
+report_checks -path_delay min -group_path_count 3 -endpoint_path_count 1 -sort_by_slack -fields {net fanout} -digits 3
+
+puts "\nWorst setup paths through a partition boundary"
+report_checks -through $boundary -path_delay max -group_path_count 2 -sort_by_slack -digits 3
+puts "\nWorst hold paths through a partition boundary"
+report_checks -through $boundary -path_delay min -group_path_count 2 -sort_by_slack -digits 3
+
+# ----------------------------------------------------------------------
+# Result
+# ----------------------------------------------------------------------
+
+foreach {name value} [list setup $setup_wns hold $hold_wns] {
+  if { $value < 0 } {
+    lappend faults "$name slack is negative"
+  }
+}
+
+puts [format "FLAT %-5s %-4s setup %8.3f %10.3f %6d  hold %8.3f %10.3f %6d  boundary %8.3f %8.3f  unannotated %d %d" \
+  $mode $corner $setup_wns $setup_tns $setup_failing $hold_wns $hold_tns $hold_failing \
+  $boundary_wns(max) $boundary_wns(min) $unannotated $partial]
+
+stop_on_faults $mode $corner $faults
+puts "FLAT $mode $corner PASS"
