@@ -402,6 +402,30 @@ def steered():
     return run
 
 
+def overrun_terms(distances):
+    """Terms of a beam steered along the array, one element distance per beam.
+
+    With sin(theta) = 1 the read position stands still until output
+    2 X and then moves one sample per output, trailing the write pointer
+    by D + X samples.
+    """
+    return [[model.focal_terms(distances[b], 1.0) for b in range(model.BEAMS)]
+            for _ in range(model.NCH)]
+
+
+def parked_terms(chip, beams):
+    """Terms with U raised by 32,768 in beam c mod 4 of channel c.
+
+    Each channel of a partition then has every beam parked in some
+    partition, and U keeps bit 15 for the whole line.
+    """
+    terms = model.law_terms(chip, beams)
+    for c in range(model.NCH):
+        q, dq, u = terms[c][c % model.BEAMS]
+        terms[c][c % model.BEAMS] = (q, dq, u + 0x8000)
+    return terms
+
+
 def lags():
     run = Run("lags", 6)
     fill = Law(1, PARALLEL_BEAMS, zones_of(run.rng, full_layout([400])))
@@ -410,6 +434,19 @@ def lags():
     run.line(near, near.minimum, faults=["half_word"])
     far = Law(1, CENTRE_BEAMS, zones_of(run.rng, full_layout([80])))
     run.line(far, far.maximum, head=False)
+
+    # Beyond the end of the buffer, each word is fetched in the slot that
+    # overwrites its low half, so its high half still holds the sample
+    # written 511 slots earlier.
+    overrun = Law(1, CENTRE_BEAMS, zones_of(run.rng, full_layout([120, 120])),
+                  terms=overrun_terms([100.15, 100.45, 100.7, 100.95]))
+    run.line(overrun, 413, legal=False, faults=["full_mask"])
+
+    # One beam of each channel reads 4,096 samples ahead of the write
+    # pointer, so it never fetches a word and adds nothing to the sums.
+    parked = Law(1, CENTRE_BEAMS, zones_of(run.rng, full_layout([24, 16])),
+                 terms=parked_terms(1, CENTRE_BEAMS))
+    run.line(parked, 180, head=False, legal=False, faults=["narrow_u"])
     return run
 
 

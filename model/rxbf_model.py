@@ -228,11 +228,12 @@ def decode_terms(law, c, b):
 class Generator:
     """Recursion on Q = 256 q, DQ and U = 8 sqrt(q) of one channel and beam."""
 
-    def __init__(self, q, dq, u, rise_only=False):
+    def __init__(self, q, dq, u, rise_only=False, narrow=False):
         self.q = signed(q, 32)
         self.dq = signed(dq, 32)
         self.u = u & 0xFFFF
         self.rise_only = rise_only
+        self.narrow = narrow
 
     def advance(self):
         self.q = signed(self.q + self.dq, 32)
@@ -243,6 +244,8 @@ class Generator:
                    if j <= u and (2 * u - 2 * j + 1) ** 2 > self.q)
         if self.rise_only:
             down = 0
+        if self.narrow:
+            u &= 0x7FFF
         self.u = (u + up - down) & 0xFFFF
 
 
@@ -265,8 +268,11 @@ class LineBuffer:
     def __init__(self):
         self.words = [[None, None] for _ in range(BANK_WORDS)]
 
-    def write(self, s, value):
-        self.words[(s >> 1) & 0xFF][s & 1] = value
+    def write(self, s, value, full_mask=False):
+        word = self.words[(s >> 1) & 0xFF]
+        word[s & 1] = value
+        if full_mask and not s & 1:
+            word[1] = value
 
     def read(self, word):
         return list(self.words[word & 0xFF])
@@ -361,7 +367,9 @@ class Chip:
         faults names deliberate design errors, used only to show that a
         case can see them: 'half_word' fetches a word once its low half is
         written, 'rise_only' never lets U fall, 'zone_freeze' stops the
-        recursion of channels and beams outside the current zone.
+        recursion of channels and beams outside the current zone,
+        'full_mask' writes an even sample into both halves of its word,
+        'narrow_u' drops bit 15 of U when the recursion steps it.
         """
         zones = parse_zone_table(law)
         outputs = sum(z[0] for z in zones)
@@ -382,16 +390,18 @@ class Chip:
         windows = {}
         for c, b in active:
             q, dq, u = decode_terms(law, c, b)
-            generators[c, b] = Generator(q, dq, u, rise_only="rise_only" in faults)
+            generators[c, b] = Generator(q, dq, u, rise_only="rise_only" in faults,
+                                         narrow="narrow_u" in faults)
             windows[c, b] = Window()
 
         sums = [[0] * BEAMS for _ in range(outputs)]
         positions = {key: [] for key in active}
         half_word = "half_word" in faults
+        full_mask = "full_mask" in faults
         for slot in range(delay + outputs):
             for c in range(NCH):
                 if line_channels >> c & 1:
-                    self.buffers[c].write(slot, rows[slot][c])
+                    self.buffers[c].write(slot, rows[slot][c], full_mask)
             n = slot - delay
             zone = zones[zone_of[n]] if n >= 0 else None
             for c, b in active:
