@@ -7,6 +7,7 @@ LEVEL         ?= rxbf_partition
 LEVELS        := rxbf_partition rxbf_top
 # Results repeat exactly only at one thread count, so it is fixed.
 NUM_CORES     := 4
+SIGNOFF_CORES ?= 8
 FLOW_HOME     ?= /opt/orfs/flow
 PDK_ROOT      ?= /opt/pdk
 ABSTRACT_FROM ?= final
@@ -416,6 +417,43 @@ x-check-selftest:
 	@echo "PASS reset check self-test: the unreset s_axi_bvalid was found"
 
 # ----------------------------------------------------------------------
+# Power at the three workloads
+# ----------------------------------------------------------------------
+
+# Each level's power is taken by the sign-off command on its final
+# layout, once for each workload of the bench, and the chip's
+# standard-cell power is summed over the top and the partition copies.
+POWER_DIR       := build/power
+POWER_WORKLOADS := workload idle half
+POWER_REPORTS    = --top $(1)/rxbf_top-WORKLOAD/report.json --partition $(1)/rxbf_partition-WORKLOAD/report.json
+
+.PHONY: power-workloads power-ratios power-ratios-selftest
+power-workloads:
+	@mkdir -p $(POWER_DIR)
+	for level in $(LEVELS) ; do \
+	  for workload in $(POWER_WORKLOADS) ; do \
+	    signoff run signoff/$$level.toml --only power -D workload=$$workload -j $(NUM_CORES) \
+	      --out $(POWER_DIR)/$$level-$$workload | tee $(POWER_DIR)/$$level-$$workload.txt ; \
+	  done ; \
+	done
+
+power-ratios:
+	python3 scripts/power_ratios.py $(call POWER_REPORTS,$(POWER_DIR)) | tee $(POWER_DIR)/ratios.txt
+
+# The ratios must fail with the top and partition idle power tripled.
+power-ratios-selftest:
+	rm -rf $(POWER_DIR)/selftest
+	for report in $(POWER_DIR)/*-*/report.json ; do \
+	  name=$$(basename $$(dirname $$report)) ; mkdir -p $(POWER_DIR)/selftest/$$name ; \
+	  python3 -c 'import json, sys; r = json.load(open(sys.argv[1])); f = r["figures"]; \
+	    f["power_mw"] = f["macro_power_mw"] + 3 * (f["power_mw"] - f["macro_power_mw"]) if "idle" in sys.argv[2] else f["power_mw"]; \
+	    json.dump(r, open(sys.argv[2], "w"))' $$report $(POWER_DIR)/selftest/$$name/report.json ; \
+	done
+	! python3 scripts/power_ratios.py $(call POWER_REPORTS,$(POWER_DIR)/selftest) | tee $(POWER_DIR)/selftest/ratios.txt
+	grep -q '^idle .* FAIL$$' $(POWER_DIR)/selftest/ratios.txt
+	@echo "power ratio self-test: tripled idle power failed"
+
+# ----------------------------------------------------------------------
 # Flat timing of both levels
 # ----------------------------------------------------------------------
 
@@ -506,6 +544,30 @@ flat-timing-selftest:
 .PHONY: all-levels
 all-levels:
 	for level in $(LEVELS) ; do $(MAKE) --no-print-directory LEVEL=$$level BUILD=build/$$level final ; done
+
+# Every level to GDS, a whole sign-off run of each, partition first, and
+# the project's own checks of the results. A failing step stops nothing
+# after it, and the target fails at the end if any step failed.
+SIGNOFF_STEPS := $(foreach level,$(LEVELS),signoff-$(level)) \
+                 $(foreach level,$(LEVELS),scan-shift-$(level)) x-check flat-timing power-check
+
+.PHONY: signoff $(SIGNOFF_STEPS)
+signoff: all-levels
+	failed= ; for step in $(SIGNOFF_STEPS) ; do \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step" ; \
+	done ; \
+	if [ -n "$$failed" ] ; then echo "failed:$$failed" ; exit 1 ; fi
+
+$(foreach level,$(LEVELS),signoff-$(level)): signoff-%:
+	@mkdir -p build/signoff
+	signoff run signoff/$*.toml -j $(SIGNOFF_CORES) | tee build/signoff/$*.txt
+	grep -q '^SIGNOFF PASS' build/signoff/$*.txt
+
+$(foreach level,$(LEVELS),scan-shift-$(level)): scan-shift-%:
+	$(MAKE) --no-print-directory scan-shift LEVEL=$*
+
+power-check: power-workloads
+	$(MAKE) --no-print-directory power-ratios
 
 # Continuous integration: the sources' sign-off of every level, its flow
 # as far as the levels reach now, the floorplan check and its self-test,

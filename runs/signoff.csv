@@ -19,17 +19,17 @@ rxbf_top,bench_beam_samples_per_kcycle,667
 rxbf_top,bench_cascade_latency_cycles,3
 rxbf_top,bench_power_from_ns,98443
 rxbf_top,bench_power_to_ns,125361
-rxbf_top,cell_area_um2,160843
+rxbf_top,cell_area_um2,165294
 rxbf_top,core_area_um2,5.52874e+06
 rxbf_top,die_area_um2,5.78901e+06
 rxbf_top,die_aspect_ratio,1.58868
 rxbf_top,excepted_endpoints,22
 rxbf_top,exceptions,8
-rxbf_top,hold_slack_ns,0.063183
+rxbf_top,hold_slack_ns,0.066817
 rxbf_top,max_delays_ns,3.333
 rxbf_top,period_ns,6.666
-rxbf_top,power_mw,12.4818
-rxbf_top,setup_slack_ns,0.561028
-rxbf_top,synth_cells,5993
-rxbf_top,timed_endpoints,9439
-rxbf_top,wire_length_um,963532
+rxbf_top,power_mw,144.839
+rxbf_top,setup_slack_ns,0.661634
+rxbf_top,synth_cells,5957
+rxbf_top,timed_endpoints,9455
+rxbf_top,wire_length_um,956026

@@ -36,6 +36,18 @@ name = "shift"
 sdc  = ["constraints/rxbf_top.shift.sdc"]
 
 # ----------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------
+
+# The partitions hold their scan outputs at 0 in functional mode, which
+# their timing views can't show, so the scan outputs keep the share of
+# the period that shift mode gives them (10 ns of 50).
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["func"]
+output_ns = [0.0, 1.333]
+
+# ----------------------------------------------------------------------
 # Macros and partitions
 # ----------------------------------------------------------------------
 
@@ -81,6 +93,10 @@ workload = "workload"
 
 [power]
 workload = "test=$workload"
+
+# Each partition draws the full-load power of its own whole run, so that
+# the top's grid carries the partitions' current as well.
+macro_mw.rxbf_partition = 33.09
 
 # ----------------------------------------------------------------------
 # Rule decks
