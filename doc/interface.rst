@@ -141,8 +141,9 @@ Address    Name             Access  Reset      Bits
 =========  ===============  ======  =========  =========================================================
 
 ``STATUS`` bit 4 resets to 1, so that the first line uses bank 0. A read of
-``ARM`` or ``BIST`` returns 0. The memory contents are those of the
-specification section 7, and a read returns a word as written.
+``ARM`` or ``BIST`` returns 0. The time from a ``BIST`` write to ``STATUS``
+bit 6 is given in the specification section 9. The memory contents are
+those of the specification section 7, and a read returns a word as written.
 
 3.3 Requests that meet
 ----------------------

@@ -388,14 +388,14 @@ cycle. A chip that skips a line sends nothing on ``cas_out_*`` during it.
 7 Memories
 ==========
 
-All 20 memories are the kit's ``RM_IHPSG13_1P_256x32_c2_bm_bist`` behind the
-wrapper ``rxbf_sram_256x32``, with ``A_DLY`` tied to 1. The memory maps are
-given below.
+All 16 memories (NCH + 4, with NCH = 12) are the kit's
+``RM_IHPSG13_1P_256x32_c2_bm_bist`` behind the wrapper ``rxbf_sram_256x32``,
+with ``A_DLY`` tied to 1. The memory maps are given below.
 
 ==================  =====  ===================================================================
 Memory              Count  Word w
 ==================  =====  ===================================================================
-line buffer         16     samples 2w and 2w + 1 of the channel (section 4.2)
+line buffer         NCH    samples 2w and 2w + 1 of the channel (section 4.2)
 focal-law bank      2      w < 12 NCH: term k = w mod 3 (0 Q, 1 DQ, 2 U in bits 15:0) of
                            channel c and beam b, with w = 3 (4c + b) + k.
                            12 NCH <= w < 12 NCH + 2 ZONES: zone table
@@ -452,6 +452,38 @@ down r0) with a solid and a checkerboard background on every SRAM of a level
 in parallel, through the BIST ports at the core clock. It is started and read
 through AXI registers and reports one fail bit per SRAM. BIST overwrites
 every SRAM.
+
+A BIST run takes 5,131 ``clk`` cycles, from the ``s_axi_aclk`` edge that
+accepts the data of the ``BIST`` write to the first cycle in which
+``STATUS`` bit 6 is set. This holds when the write's address is accepted
+at the same edge or earlier and no other command is in progress. March C-
+makes 10 accesses per word, one per cycle, so 256 words and two backgrounds
+take 5,120 cycles, and the start and done paths add 11. The events are
+listed below, counted from the edge that accepts the write data.
+
+=======  ================================================================
+Cycle    Event
+=======  ================================================================
+0        write data accepted
+2        the slave toggles the request
+3        the core copies the command
+4        ``STATUS`` bit 5 set
+5        ``mbist_start`` at every partition and at the top's own BIST
+6        first access of the banks
+7        first access in the partitions, after the register at the pin
+5,125    last access of the banks
+5,126    last access in the partitions
+5,128    the top's own BIST done, after the two-cycle read check
+5,129    ``mbist_done`` at every partition
+5,130    the partitions' done flags registered in the top
+5,131    ``STATUS`` bit 5 cleared and bit 6 set
+=======  ================================================================
+
+A ``STATUS`` read returns the value of the third ``clk`` cycle after the
+edge that accepts its address. A read whose address is accepted 5,128
+cycles after the write data returns bit 6 set, and one accepted at 5,126
+cycles returns it clear. Both edges fall on ``s_axi_aclk``, so the end of
+a run is seen at the AXI port to within two ``clk`` cycles.
 
 10 Floorplan
 ============
