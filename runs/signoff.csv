@@ -10,7 +10,7 @@ rxbf_partition,excepted_endpoints,0
 rxbf_partition,exceptions,2
 rxbf_partition,hold_slack_ns,0.055704
 rxbf_partition,period_ns,6.666
-rxbf_partition,power_mw,33.091
+rxbf_partition,power_mw,39.1906
 rxbf_partition,setup_slack_ns,0.571843
 rxbf_partition,synth_cells,32868
 rxbf_partition,timed_endpoints,27502
@@ -28,8 +28,8 @@ rxbf_top,exceptions,8
 rxbf_top,hold_slack_ns,0.066817
 rxbf_top,max_delays_ns,3.333
 rxbf_top,period_ns,6.666
-rxbf_top,power_mw,144.839
+rxbf_top,power_mw,170.4
 rxbf_top,setup_slack_ns,0.661634
 rxbf_top,synth_cells,5957
-rxbf_top,timed_endpoints,9455
+rxbf_top,timed_endpoints,9471
 rxbf_top,wire_length_um,956026

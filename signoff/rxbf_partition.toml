@@ -85,3 +85,8 @@ workload = "workload"
 
 [power]
 workload = "test=$workload"
+
+# Each run prints the window of its steady part: the measured line of
+# the full and half workloads, and the wait between lines at idle.
+from_ns = "power_from_ns"
+to_ns   = "power_to_ns"

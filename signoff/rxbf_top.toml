@@ -94,9 +94,14 @@ workload = "workload"
 [power]
 workload = "test=$workload"
 
+# Each run prints the window of its steady part: the measured line of
+# the full and half workloads, and the wait between lines at idle.
+from_ns = "power_from_ns"
+to_ns   = "power_to_ns"
+
 # Each partition draws the full-load power of its own whole run, so that
 # the top's grid carries the partitions' current as well.
-macro_mw.rxbf_partition = 33.09
+macro_mw.rxbf_partition = 39.19
 
 # ----------------------------------------------------------------------
 # Rule decks
