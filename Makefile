@@ -584,5 +584,8 @@ clean:
 help:
 	@echo "make synth|floorplan|place|cts|route|final|abstract|picture|check-floorplan LEVEL=name"
 	@echo "make timing|check-floorplan-selftest LEVEL=name"
+	@echo "make scan-shift|scan-shift-selftest LEVEL=name"
+	@echo "make x-check | x-check-selftest | flat-timing | flat-timing-selftest"
+	@echo "make power-workloads | power-ratios | power-ratios-selftest | signoff"
 	@echo "make synth-count | all-levels | ci | tool-versions"
 	@echo "levels: $(LEVELS)"

@@ -10,8 +10,9 @@ Flow runs
 Each run that decided something is listed below with the stage it reached
 and its figures at the slow corner (hold at the fast corner, before the
 clock tree where the stage is placement). Every run was made at four
-threads from the commit named. The record of each run gives the cause and
-the fix.
+threads from the commit named. Rows up to the top's routing are flow
+estimates, and the sign-off rows are extracted, with 5% OCV. The record of
+each run gives the cause and the fix.
 
 .. list-table::
    :header-rows: 1
@@ -76,3 +77,43 @@ the fix.
      - 0
      - 0
      - 4,799,280 with the partitions as blocks
+   * - Top routing, AXI clock balanced
+     - rxbf_top
+     - aabf574
+     - detailed routing
+     - +0.632
+     - 0
+     - +0.100
+     - 0
+     - 0
+     - 4,799,280 with the partitions as blocks
+   * - Partition, whole sign-off
+     - rxbf_partition
+     - 290080a
+     - GDS, sign-off OPEN
+     - +0.572
+     - 0
+     - +0.056
+     - 0
+     - 0 (router, KLayout DRC)
+     - 591,326 of cells, 68.0% of the core with macros
+   * - Top, whole sign-off
+     - rxbf_top
+     - 290080a
+     - GDS, sign-off OPEN
+     - +0.662
+     - 0
+     - +0.067
+     - 20 edges over reduced capacity, none short of tracks
+     - 0 (router, KLayout DRC)
+     - 165,294 of cells, 86.8% of the core with macros
+   * - Both levels flat
+     - both
+     - 290080a
+     - flat timing
+     - +0.572
+     - 0
+     - +0.056
+     - not applicable
+     - not applicable
+     - not applicable
