@@ -564,8 +564,9 @@ At an estimated 60 mW, each rail carries 55.6 mA. One TopMetal2 strap per
 rail on each partition pin column carries about 1.4 mA over 1,880 um, fed
 at both ends, and drops I L R / (8 w) with 0.0145 ohm a square, so 1.1 um
 would meet a 4.3 mV share. The straps are 10 um wide, which also meets the
-25% density of TopMetal2. The grid estimate of the top at that power is
-0.15% per rail (an estimate from spread power, not the sign-off figure).
+25% density of TopMetal2. The sign-off run of the top, with each
+partition drawing its full-load power of 39.19 mW, gives 0.153% on the
+worse rail, and the partition's own run 0.043%.
 
 12 Timing budgets
 =================
@@ -594,3 +595,15 @@ Each side of a partition pin therefore takes a fixed share of the period.
 The outside two thirds (4.444 ns) cover the top's register and up to
 1.2 mm of wire. The reset and scan controls get the other split, because
 their inside part is the buffer tree to every register.
+
+The clock trees are built as follows. Each partition's tree starts at its
+clock pin, which the top's root gate drives, and reaches the partition's
+registers 1.08 to 1.64 ns after the pin at the slow corner. The top's core
+registers are balanced to those leaves, about 2.7 ns behind the ``clk``
+port, so the root gates and their enable registers stand about 2 ns apart
+and the enable path keeps the rest of the period. The AXI clock's own tree
+is much shorter, so delay cells at its root bring its registers to the
+core registers' mean arrival within 0.1 ns, inside the 0.3 ns that paths
+between the two clocks allow. Scan outputs keep 1.333 ns of the core
+period in functional mode, the share that shift mode gives them, because
+the partitions' views can't show that ``test_mode`` holds them at 0.
