@@ -21,7 +21,7 @@ include tools/tools.mk
 include tools/sim.mk
 
 BUILD         ?= build/$(LEVEL)
-CONFIG        := flow/$(LEVEL)/config.mk
+CONFIG        ?= flow/$(LEVEL)/config.mk
 STAMPS        := $(BUILD)/stamps
 DEFS          := $(BUILD)/def
 
