@@ -53,6 +53,17 @@ Port                   Dir    Width         Clock             Function
 ``scan_out``           out    19            shift clock       0 while ``test_mode`` is 0
 =====================  =====  ============  ================  ===========================================
 
+Both clocks must come from one source, so that every rising edge of
+``s_axi_aclk`` meets a rising edge of ``clk``. The skew between the rising
+edges at the ``clk`` and ``s_axi_aclk`` pins must stay within 0.10 ns in
+either direction, in functional and in shift mode. The constraints add it
+to the clock uncertainty of every path between the two clocks (0.30 ns for
+setup and 0.15 ns for hold), and the clock trees inside the chip are
+balanced to each other at the registers.
+
+In shift mode ``scan_en`` is a timed input with the same 10 ns budget as the
+scan inputs, and it must change only between shift clock edges.
+
 2 Samples and cascade
 =====================
 
