@@ -10,7 +10,7 @@ NUM_CORES     := 4
 SIGNOFF_CORES ?= 8
 FLOW_HOME     ?= /opt/orfs/flow
 PDK_ROOT      ?= /opt/pdk
-ABSTRACT_FROM ?= final
+ABSTRACT_FROM ?= eco
 
 SHELL         := /bin/bash
 .SHELLFLAGS   := -eo pipefail -c
@@ -57,7 +57,7 @@ FLOW_VARIABLES  := DESIGN_NAME PLATFORM_DIR RESULTS_DIR VERILOG_FILES VERILOG_IN
                    SLOW_LIB_FILES TYP_LIB_FILES FAST_LIB_FILES TECH_LEF SC_LEF \
                    ADDITIONAL_LEFS DONT_USE_CELLS SYNTH_BLACKBOXES HARDENED_BLOCKS \
                    $(SYNTH_HOOKS) $(FLOORPLAN_HOOKS) $(PLACE_HOOKS) $(CTS_HOOKS) \
-                   $(ROUTE_HOOKS) $(FINAL_HOOKS)
+                   $(ROUTE_HOOKS) $(FINAL_HOOKS) FILL_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 
 # The flow's variables of this level, read once a run
 ifneq ($(wildcard $(CONFIG)),)
@@ -112,6 +112,9 @@ $(STAMPS)/route.key: $(STAMPS)/cts.key $(call hooks,$(ROUTE_HOOKS)) FORCE
 
 $(STAMPS)/final.key: $(STAMPS)/route.key $(call hooks,$(FINAL_HOOKS)) FORCE
 	$(call write_key,$(filter-out FORCE,$^))
+
+$(STAMPS)/eco.key: $(STAMPS)/final.key flow/common/eco.tcl $(LEVEL_FASTROUTE_TCL) FORCE
+	$(call write_key,$(filter-out FORCE,$^),$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN))
 
 $(STAMPS)/abstract.key: $(STAMPS)/$(ABSTRACT_FROM).key flow/common/abstract.tcl FORCE
 	$(call write_key,$(filter-out FORCE,$^),$(ABSTRACT_FROM))
@@ -171,10 +174,54 @@ $(RESULTS)/6_final.gds: $(STAMPS)/final.key $(RESULTS)/5_route.odb
 	$(ORFS) do-gds
 	$(call export_def,6_final)
 
+# The last stage repairs what the extracted layout still misses, routes
+# the changed nets again and streams the GDS once more, as a variant of
+# the flow's final stage. A layout with nothing to fix passes unchanged.
+ECO_VARIANT      := eco
+ECO_RESULTS      := $(patsubst %/base,%/$(ECO_VARIANT),$(RESULTS))
+ECO_SETUP_MARGIN ?= 0.05
+ECO_HOLD_MARGIN  ?= 0.05
+
+$(ECO_RESULTS)/6_final.gds: $(STAMPS)/eco.key $(RESULTS)/6_final.gds
+	@mkdir -p $(ECO_RESULTS) $(BUILD)/eco
+	ECO_ODB=$(RESULTS)/6_final.odb ECO_SPEF=$(RESULTS)/6_final.spef ECO_SDC=$(LEVEL_SDC_FILE) \
+	ECO_OUT=$(ECO_RESULTS) ECO_LIBS_slow="$(LEVEL_SLOW_LIB_FILES)" ECO_LIBS_fast="$(LEVEL_FAST_LIB_FILES)" \
+	ECO_FASTROUTE_TCL=$(LEVEL_FASTROUTE_TCL) ECO_FILL_CELLS="$(LEVEL_FILL_CELLS)" \
+	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	MIN_ROUTING_LAYER=$(LEVEL_MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(LEVEL_MAX_ROUTING_LAYER) \
+	FLOW_SCAN_CONTROLS_FREE=1 $(PNR_RUN) flow/common/eco.tcl 2>&1 | tee $(BUILD)/eco/eco.log
+	grep -E '^ECO(: nothing to fix| changed:)' $(BUILD)/eco/eco.log > $(BUILD)/eco/summary.txt
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-gds
+	$(call export_def,7_eco,$(ECO_RESULTS)/6_final.odb)
+
+# The repair path, on a copy of the final layout timed at 6.0 ns, must
+# change the layout and end with no setup violation.
+ECO_SELFTEST := $(BUILD)/eco-selftest
+
+.PHONY: eco-selftest
+eco-selftest: $(RESULTS)/6_final.gds
+	rm -rf $(ECO_SELFTEST)
+	@mkdir -p $(ECO_SELFTEST)
+	sed -E 's/^set period 6\.666$$/set period 6.0/; s/-period 6\.666 +-waveform \{0 3\.333\}/-period 6.0 -waveform {0 3.0}/' \
+	  $(LEVEL_SDC_FILE) > $(ECO_SELFTEST)/short_period.sdc
+	! cmp -s $(LEVEL_SDC_FILE) $(ECO_SELFTEST)/short_period.sdc
+	ECO_ODB=$(RESULTS)/6_final.odb ECO_SPEF=$(RESULTS)/6_final.spef ECO_SDC=$(ECO_SELFTEST)/short_period.sdc \
+	ECO_OUT=$(ECO_SELFTEST) ECO_LIBS_slow="$(LEVEL_SLOW_LIB_FILES)" ECO_LIBS_fast="$(LEVEL_FAST_LIB_FILES)" \
+	ECO_FASTROUTE_TCL=$(LEVEL_FASTROUTE_TCL) ECO_FILL_CELLS="$(LEVEL_FILL_CELLS)" \
+	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	MIN_ROUTING_LAYER=$(LEVEL_MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(LEVEL_MAX_ROUTING_LAYER) \
+	FLOW_SCAN_CONTROLS_FREE=1 $(PNR_RUN) flow/common/eco.tcl > $(ECO_SELFTEST)/eco.log 2>&1
+	grep -E '^ECO found setup' $(ECO_SELFTEST)/eco.log
+	grep -E '^ECO changed: ' $(ECO_SELFTEST)/eco.log
+	grep -E '^ECO after: setup [0-9]' $(ECO_SELFTEST)/eco.log
+	@echo "ECO self-test: the short period was repaired"
+
 # A layout goes to the picture and the checks as DEF, which every tool reads.
 define export_def
 	@mkdir -p $(DEFS)
-	DEF_ODB=$(RESULTS)/$(1).odb DEF_OUT=$(DEFS)/$(1).def $(PNR_RUN) flow/common/write_def.tcl \
+	DEF_ODB=$(or $(2),$(RESULTS)/$(1).odb) DEF_OUT=$(DEFS)/$(1).def $(PNR_RUN) flow/common/write_def.tcl \
 	  > $(DEFS)/$(1).log 2>&1
 endef
 
@@ -184,23 +231,29 @@ STAGE_RESULT_place     := $(RESULTS)/3_place.odb
 STAGE_RESULT_cts       := $(RESULTS)/4_cts.odb
 STAGE_RESULT_route     := $(RESULTS)/5_route.odb
 STAGE_RESULT_final     := $(RESULTS)/6_final.gds
+STAGE_RESULT_eco       := $(ECO_RESULTS)/6_final.gds
 STAGE_ODB_floorplan    := 2_floorplan
 STAGE_ODB_place        := 3_place
 STAGE_ODB_cts          := 4_cts
 STAGE_ODB_route        := 5_route
 STAGE_ODB_final        := 6_final
+STAGE_ODB_eco          := 6_final
+STAGE_DEF_eco          := 7_eco
+stage_dir               = $(if $(filter eco,$(1)),$(ECO_RESULTS),$(RESULTS))
+stage_def               = $(DEFS)/$(or $(STAGE_DEF_$(1)),$(STAGE_ODB_$(1))).def
 
-.PHONY: synth floorplan place cts route final
+.PHONY: synth floorplan place cts route final eco
 synth:     $(STAGE_RESULT_synth)
 floorplan: $(STAGE_RESULT_floorplan)
 place:     $(STAGE_RESULT_place)
 cts:       $(STAGE_RESULT_cts)
 route:     $(STAGE_RESULT_route)
 final:     $(STAGE_RESULT_final)
+eco:       $(STAGE_RESULT_eco)
 
 # Redo one stage now, whatever its stamps say
-.PHONY: redo-floorplan redo-place redo-cts redo-route redo-final
-redo-floorplan redo-place redo-cts redo-route redo-final: redo-%:
+.PHONY: redo-floorplan redo-place redo-cts redo-route redo-final redo-eco
+redo-floorplan redo-place redo-cts redo-route redo-final redo-eco: redo-%:
 	rm -f $(STAGE_RESULT_$*)
 	$(MAKE) --no-print-directory LEVEL=$(LEVEL) $*
 
@@ -216,10 +269,10 @@ ABSTRACT      := $(BUILD)/abstract
 ABSTRACT_SDC  := $(ABSTRACT)/$(TOP).views.sdc
 
 define abstract_corner
-	ABSTRACT_ODB=$(RESULTS)/$(STAGE_ODB_$(ABSTRACT_FROM)).odb ABSTRACT_SDC=$(ABSTRACT_SDC) \
+	ABSTRACT_ODB=$(call stage_dir,$(ABSTRACT_FROM))/$(STAGE_ODB_$(ABSTRACT_FROM)).odb ABSTRACT_SDC=$(ABSTRACT_SDC) \
 	ABSTRACT_CORNER=$(1) ABSTRACT_LIBS="$(2)" ABSTRACT_OUT=$(ABSTRACT) ABSTRACT_TOP=$(TOP) \
 	ABSTRACT_TREE=$(if $(filter place,$(ABSTRACT_FROM)),0,1) ABSTRACT_RC=$(LEVEL_PLATFORM_DIR)/setRC.tcl \
-	ABSTRACT_SPEF=$(RESULTS)/$(STAGE_ODB_$(ABSTRACT_FROM)).spef FLOW_SCAN_CONTROLS_FREE=1 \
+	ABSTRACT_SPEF=$(call stage_dir,$(ABSTRACT_FROM))/$(STAGE_ODB_$(ABSTRACT_FROM)).spef FLOW_SCAN_CONTROLS_FREE=1 \
 	$(PNR_RUN) flow/common/abstract.tcl > $(ABSTRACT)/$(1).log 2>&1
 
 endef
@@ -241,7 +294,7 @@ abstract: $(ABSTRACT)/$(TOP).lef
 # ----------------------------------------------------------------------
 
 PICTURE_FROM ?= place
-PICTURE_DEF  := $(DEFS)/$(STAGE_ODB_$(PICTURE_FROM)).def
+PICTURE_DEF  := $(call stage_def,$(PICTURE_FROM))
 
 .PHONY: picture
 picture: $(STAGE_RESULT_$(PICTURE_FROM))
@@ -254,7 +307,7 @@ picture: $(STAGE_RESULT_$(PICTURE_FROM))
 TIMING_FROM ?= place
 .PHONY: timing
 timing: $(STAGE_RESULT_$(TIMING_FROM))
-	TIMING_ODB=$(RESULTS)/$(STAGE_ODB_$(TIMING_FROM)).odb TIMING_SDC=$(LEVEL_SDC_FILE) \
+	TIMING_ODB=$(call stage_dir,$(TIMING_FROM))/$(STAGE_ODB_$(TIMING_FROM)).odb TIMING_SDC=$(LEVEL_SDC_FILE) \
 	TIMING_TREE=$(if $(filter floorplan place,$(TIMING_FROM)),0,1) TIMING_RC=$(LEVEL_PLATFORM_DIR)/setRC.tcl \
 	TIMING_CORNERS="slow fast" TIMING_LIBS_slow="$(LEVEL_SLOW_LIB_FILES)" TIMING_LIBS_fast="$(LEVEL_FAST_LIB_FILES)" \
 	FLOW_SCAN_CONTROLS_FREE=1 $(PNR_RUN) flow/common/report_timing.tcl 2>&1 | tee $(BUILD)/timing_$(TIMING_FROM).txt
@@ -277,7 +330,7 @@ CHECK_FROM ?= place
 .PHONY: check-floorplan
 check-floorplan: $(STAGE_RESULT_$(CHECK_FROM))
 	openroad -python -exit -no_splash scripts/check_floorplan.py --level $(LEVEL) \
-	  --def $(DEFS)/$(STAGE_ODB_$(CHECK_FROM)).def --config $(CONFIG) \
+	  --def $(call stage_def,$(CHECK_FROM)) --config $(CONFIG) \
 	  --limits signoff/$(LEVEL).limits.toml --lef $(LEVEL_TECH_LEF) $(LEVEL_SC_LEF) $(LEVEL_ADDITIONAL_LEFS)
 
 # The check must miss a layout with one SRAM turned the wrong way.
@@ -285,7 +338,7 @@ check-floorplan: $(STAGE_RESULT_$(CHECK_FROM))
 check-floorplan-selftest: $(STAGE_RESULT_$(CHECK_FROM))
 	awk '!done && /RM_IHPSG13.*FIXED/ { sub(/\) W /, ") TURN ") || sub(/\) E /, ") W ") || sub(/\) N /, ") S ") \
 	  || sub(/\) S /, ") N ") ; sub(/\) TURN /, ") E ") ; done = 1 } { print }' \
-	  $(DEFS)/$(STAGE_ODB_$(CHECK_FROM)).def > $(DEFS)/turned_macro.def
+	  $(call stage_def,$(CHECK_FROM)) > $(DEFS)/turned_macro.def
 	! openroad -python -exit -no_splash scripts/check_floorplan.py --level $(LEVEL) \
 	  --def $(DEFS)/turned_macro.def --config $(CONFIG) --limits signoff/$(LEVEL).limits.toml \
 	  --lef $(LEVEL_TECH_LEF) $(LEVEL_SC_LEF) $(LEVEL_ADDITIONAL_LEFS) | tee $(DEFS)/turned_macro.txt
@@ -309,7 +362,7 @@ equivalence: $(STAGE_RESULT_$(EQUIV_FROM))
 	rm -rf $(EQUIV_DIR)
 	@mkdir -p $(EQUIV_DIR)/in
 	$(EQUIV_REF_RUN) > $(EQUIV_DIR)/in/ref.log 2>&1
-	NETLIST_ODB=$(RESULTS)/$(STAGE_ODB_$(EQUIV_FROM)).odb NETLIST_OUT=$(EQUIV_DIR)/in/placed.v \
+	NETLIST_ODB=$(call stage_dir,$(EQUIV_FROM))/$(STAGE_ODB_$(EQUIV_FROM)).odb NETLIST_OUT=$(EQUIV_DIR)/in/placed.v \
 	  $(PNR_RUN) flow/common/write_netlist.tcl > $(EQUIV_DIR)/in/netlist.log 2>&1
 	sed -E -e '/^module $(TOP) *\(/,/\);/ s/ scan_out,//' -e 's/^( *)output (\[[0-9]+:0\] )?scan_out;/\1wire \2scan_out;/' \
 	  $(EQUIV_DIR)/in/placed.v > $(EQUIV_DIR)/in/net.v
@@ -331,7 +384,7 @@ CHECK_TIMEOUT  ?= 1800
 define copy_netlists
 	@mkdir -p $(2)
 	@for module in $(1) ; do \
-	  netlist=$(subst /$(LEVEL)/,/$$module/,$(RESULTS)/)6_final.v ; \
+	  netlist=$(subst /$(LEVEL)/,/$$module/,$(ECO_RESULTS)/)6_final.v ; \
 	  if [ ! -s $$netlist ] ; then echo "FAIL: no routed netlist $$netlist" ; exit 1 ; fi ; \
 	  cp $$netlist $(2)/$$module.v ; \
 	done
@@ -465,7 +518,8 @@ FLAT_FROM              ?= signoff
 FLAT_DIR               := build/flat
 FLAT_MODES             ?= func shift
 FLAT_CORNERS           ?= slow fast
-FLAT_UNANNOTATED_LIMIT ?= 10
+FLAT_UNANNOTATED_LIMIT ?= 0
+FLAT_STRAY_LIMIT       ?= 0
 FLAT_TOP_OUT           ?= build/signoff/rxbf_top
 FLAT_PARTITION_OUT     ?= build/signoff/rxbf_partition
 
@@ -474,19 +528,19 @@ FLAT_PARTITION_OUT     ?= build/signoff/rxbf_partition
 FLAT_LIBS_slow := $(filter-out build/%,$(LEVEL_SLOW_LIB_FILES))
 FLAT_LIBS_fast := $(filter-out build/%,$(LEVEL_FAST_LIB_FILES))
 flat_corner     = $(patsubst sg13g2_stdcell_%.lib,%,$(filter sg13g2_stdcell_%.lib,$(notdir $(FLAT_LIBS_$(1)))))
-flat_results    = build/$(1)/results/ihp-sg13g2/$(1)/base
+flat_results    = build/$(1)/results/ihp-sg13g2/$(1)/$(ECO_VARIANT)
+
+FLAT_NETLISTS          := $(FLAT_DIR)/netlist-$(FLAT_FROM)
 
 ifeq ($(FLAT_FROM),signoff)
-FLAT_STRAY_LIMIT ?= 10
 flat_netlist = $(FLAT_$(1)_OUT)/layout/final.v
 flat_spef    = $(FLAT_$(1)_OUT)/parasitics/$(call flat_corner,$(2)).spef
 else ifeq ($(FLAT_FROM),flow)
-# The flow writes one extraction, which serves both corners. Its
-# netlists leave out the antenna diodes that its parasitics still hold,
-# 424 at the partitions' inputs and the router's own, so their pins are
-# allowed as strays.
-FLAT_STRAY_LIMIT ?= 500
-flat_netlist = $(call flat_results,$(FLAT_LEVEL_$(1)))/6_final.v
+# The flow writes one extraction, which serves both corners. Its own
+# netlists leave out the physical cells, among them the antenna diodes
+# whose pins its parasitics hold, so the netlists are written again from
+# the final databases with every cell.
+flat_netlist = $(FLAT_NETLISTS)/$(FLAT_LEVEL_$(1)).v
 flat_spef    = $(call flat_results,$(FLAT_LEVEL_$(1)))/6_final.spef
 else
 $(error FLAT_FROM must be signoff or flow)
@@ -502,19 +556,32 @@ FLAT_ENV = FLAT_RUN="$(PNR_RUN)" FLAT_MODES="$(FLAT_MODES)" FLAT_CORNERS="$(FLAT
              FLAT_TOP_SPEF_$(corner)=$(call flat_spef,TOP,$(corner)) \
              FLAT_PARTITION_SPEF_$(corner)=$(call flat_spef,PARTITION,$(corner)))
 
-.PHONY: flat-timing
-flat-timing:
+.PHONY: flat-timing flat-netlists
+flat-netlists:
+ifeq ($(FLAT_FROM),flow)
+	rm -rf $(FLAT_NETLISTS)
+	@mkdir -p $(FLAT_NETLISTS)
+	for level in $(FLAT_LEVEL_TOP) $(FLAT_LEVEL_PARTITION) ; do \
+	  NETLIST_ODB=$(call flat_results,$$level)/6_final.odb NETLIST_OUT=$(FLAT_NETLISTS)/$$level.v \
+	    $(PNR_RUN) flow/common/write_netlist.tcl > $(FLAT_NETLISTS)/$$level.log 2>&1 ; \
+	done
+endif
+
+flat-timing: flat-netlists
+	rm -rf $(FLAT_DIR)/$(FLAT_FROM)
 	$(FLAT_ENV) FLAT_OUT=$(FLAT_DIR)/$(FLAT_FROM) scripts/flat_timing.sh
 
-# The check must fail on four bad inputs: the functional constraints at
+# The check must fail on five bad inputs: the functional constraints at
 # a 5 ns period, the top's parasitics with 400 nets taken out, missing
-# partition parasitics, and the top's netlist in place of the
-# partition's, which leaves the partitions unlinked.
+# partition parasitics, the top's netlist in place of the partition's,
+# which leaves the partitions unlinked, and the partition's netlist
+# without one input buffer, whose pin on a port net its parasitics
+# still hold.
 FLAT_SELFTEST := $(FLAT_DIR)/selftest
 FLAT_SELFTEST_ENV = $(FLAT_ENV) FLAT_MODES=func FLAT_CORNERS=slow
 
 .PHONY: flat-timing-selftest
-flat-timing-selftest:
+flat-timing-selftest: flat-netlists
 	rm -rf $(FLAT_SELFTEST)
 	@mkdir -p $(FLAT_SELFTEST)
 	sed -E -e 's/-period 6\.666 +-waveform \{0 3\.333\}/-period 5.0 -waveform {0 2.5}/' \
@@ -535,6 +602,14 @@ flat-timing-selftest:
 	! $(FLAT_SELFTEST_ENV) FLAT_PARTITION_NETLIST=$(call flat_netlist,TOP) \
 	  FLAT_OUT=$(FLAT_SELFTEST)/unlinked scripts/flat_timing.sh
 	grep '^FLAT func slow FAIL u_partition0 is not linked to its netlist' $(FLAT_SELFTEST)/unlinked/func_slow.log
+	awk '!done && /^ *sg13g2_buf_[0-9]+ input[0-9]+ \(/ { skip = 1 ; done = 1 } !skip { print } skip && /\);/ { skip = 0 }' \
+	  $(call flat_netlist,PARTITION) > $(FLAT_SELFTEST)/no_input_buffer.v
+	test $$(( $$(grep -c ' input[0-9]* (' $(call flat_netlist,PARTITION)) - \
+	  $$(grep -c ' input[0-9]* (' $(FLAT_SELFTEST)/no_input_buffer.v) )) -eq 1
+	! $(FLAT_SELFTEST_ENV) FLAT_PARTITION_NETLIST=$(FLAT_SELFTEST)/no_input_buffer.v \
+	  FLAT_OUT=$(FLAT_SELFTEST)/no_input_buffer scripts/flat_timing.sh | tee $(FLAT_SELFTEST)/no_input_buffer.txt
+	grep -q '^FLAT func slow FAIL [0-9]* parasitic pins not in the netlist on nets through a partition pin' \
+	  $(FLAT_SELFTEST)/no_input_buffer.txt
 	@echo "flat timing self-test: every bad input failed"
 
 # ----------------------------------------------------------------------
@@ -543,7 +618,7 @@ flat-timing-selftest:
 
 .PHONY: all-levels
 all-levels:
-	for level in $(LEVELS) ; do $(MAKE) --no-print-directory LEVEL=$$level BUILD=build/$$level final ; done
+	for level in $(LEVELS) ; do $(MAKE) --no-print-directory LEVEL=$$level BUILD=build/$$level eco ; done
 
 # Every level to GDS, a whole sign-off run of each, partition first, and
 # the project's own checks of the results. A failing step stops nothing
@@ -582,7 +657,7 @@ clean:
 
 .PHONY: help
 help:
-	@echo "make synth|floorplan|place|cts|route|final|abstract|picture|check-floorplan LEVEL=name"
+	@echo "make synth|floorplan|place|cts|route|final|eco|abstract|picture|check-floorplan LEVEL=name"
 	@echo "make timing|check-floorplan-selftest LEVEL=name"
 	@echo "make scan-shift|scan-shift-selftest LEVEL=name"
 	@echo "make x-check | x-check-selftest | flat-timing | flat-timing-selftest"

@@ -86,9 +86,10 @@ step route_selftest route_selftest
 
 flow_started=$SECONDS
 for level in rxbf_partition rxbf_top; do
-    step "flow_$level" make final LEVEL=$level
+    step "flow_$level" make eco LEVEL=$level
     step "route_$level" scripts/check_route.sh $level
 done
+step eco_selftest make eco-selftest LEVEL=rxbf_partition
 echo "flow wall time $((SECONDS - flow_started)) s" >> "$out/seconds.txt"
 
 # ----------------------------------------------------------------------

@@ -10,8 +10,8 @@ out=${FLAT_OUT:?}
 run=${FLAT_RUN:?}
 modes=${FLAT_MODES:-func shift}
 corners=${FLAT_CORNERS:-slow fast}
-limit=${FLAT_UNANNOTATED_LIMIT:-10}
-stray_limit=${FLAT_STRAY_LIMIT:-10}
+limit=${FLAT_UNANNOTATED_LIMIT:-0}
+stray_limit=${FLAT_STRAY_LIMIT:-0}
 script=flow/common/flat_timing.tcl
 
 mkdir -p "$out"
@@ -50,7 +50,7 @@ for mode in $modes ; do
     fi
 
     # One session for each mode and corner
-    FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_LIBS="$libs" FLAT_SDC=$sdc \
+    FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_LIBS="$libs" FLAT_SDC=$sdc FLAT_OUT=$out \
     FLAT_TOP_SPEF=$top_spef FLAT_PARTITION_SPEF=$partition_spef FLAT_UNANNOTATED_LIMIT=$limit \
       $run $script > "$log" 2>&1
     status=$?
@@ -68,11 +68,30 @@ for mode in $modes ; do
       echo "FLAT $mode $corner FAIL no line of figures in $log"
     fi
 
-    # Parasitics that reach pins the netlist lacks
+    # Parasitics that reach pins the netlist lacks, in all and on the
+    # nets through a partition pin
     strays=$(grep -c 'has no pin' "$log")
     if [ "$strays" -gt "$stray_limit" ] ; then
       result=FAIL
       echo "FLAT $mode $corner FAIL $strays parasitic pins not in the netlist, more than $stray_limit"
+    fi
+    boundary_nets=$out/${mode}_${corner}.boundary_nets
+    if [ -s "$boundary_nets.top" ] && [ -s "$boundary_nets.partition" ] ; then
+      boundary_strays=0
+      for level in top partition ; do
+        spef_name=FLAT_$(tr a-z A-Z <<< "$level")_SPEF_$corner
+        found=$(grep -F "${!spef_name}: net " "$log" | grep -oE 'net \S+ has no pin' | awk '{ print $2 }' \
+          | grep -cxF -f "$boundary_nets.$level")
+        boundary_strays=$((boundary_strays + found))
+      done
+      if [ "$boundary_strays" -gt 0 ] ; then
+        result=FAIL
+        echo "FLAT $mode $corner FAIL $boundary_strays parasitic pins not in the netlist on nets through a partition pin"
+      fi
+    else
+      boundary_strays=unknown
+      result=FAIL
+      echo "FLAT $mode $corner FAIL no list of the nets through a partition pin"
     fi
 
     if [ "${fields:-0}" -eq 17 ] ; then
@@ -87,6 +106,8 @@ for mode in $modes ; do
     grep -E "^FLAT $mode $corner FAIL" "$log"
     if [ "${fields:-0}" -eq 17 ] ; then
       echo "  $mode $corner: $unannotated drivers without parasitics, $partial in part, $strays parasitic pins not in the netlist"
+      echo "  $mode $corner: on nets through a partition pin, $(grep -oE 'unannotated drivers on them [0-9]+' "$log" | awk '{ print $NF }') drivers without parasitics, $boundary_strays parasitic pins not in the netlist"
+      grep -E "^FLAT $mode $corner clock gap" "$log" | sed 's/^FLAT /  /'
     fi
     [ "$result" = PASS ] || failed=1
   done

@@ -12,8 +12,8 @@ design  = "designs/rxbf_partition.json"
 
 [files]
 synth = "build/rxbf_partition/synth/rxbf_partition.v"
-def   = "build/rxbf_partition/def/6_final.def"
-gds   = "build/rxbf_partition/results/ihp-sg13g2/rxbf_partition/base/6_final.gds"
+def   = "build/rxbf_partition/def/7_eco.def"
+gds   = "build/rxbf_partition/results/ihp-sg13g2/rxbf_partition/eco/6_final.gds"
 
 # ----------------------------------------------------------------------
 # Modes

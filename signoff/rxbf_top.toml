@@ -20,8 +20,8 @@ related_clocks = [["clk", "s_axi_aclk"]]
 
 [files]
 synth = "build/rxbf_top/synth/rxbf_top.v"
-def   = "build/rxbf_top/def/6_final.def"
-gds   = "build/rxbf_top/results/ihp-sg13g2/rxbf_top/base/6_final.gds"
+def   = "build/rxbf_top/def/7_eco.def"
+gds   = "build/rxbf_top/results/ihp-sg13g2/rxbf_top/eco/6_final.gds"
 
 # ----------------------------------------------------------------------
 # Modes
@@ -57,7 +57,7 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 [[macro]]
 name = "rxbf_partition"
 lef  = "build/rxbf_partition/abstract/rxbf_partition.lef"
-gds  = "build/rxbf_partition/results/ihp-sg13g2/rxbf_partition/base/6_final.gds"
+gds  = "build/rxbf_partition/results/ihp-sg13g2/rxbf_partition/eco/6_final.gds"
 [macro.lib]
 slow    = "build/rxbf_partition/abstract/rxbf_partition_slow.lib"
 typical = "build/rxbf_partition/abstract/rxbf_partition_typ.lib"

@@ -81,6 +81,51 @@ if { ![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
   }
 }
 
+# Nets through a partition pin
+# The top's net and the partition's own net at each pin are listed, the
+# latter by its name in the partition's parasitics, so that the shell
+# can count stray parasitic pins on them. Every unannotated driver on
+# them is counted here.
+set boundary_nets {}
+set local_nets {}
+foreach pin [get_pins -of_objects $partitions] {
+  set outer [get_nets -quiet -of_objects $pin]
+  if { $outer ne "" } {
+    dict set boundary_nets [get_full_name $outer] 1
+  }
+  set inner [get_nets -quiet [get_full_name $pin]]
+  if { $inner ne "" } {
+    dict set boundary_nets [get_full_name $inner] 1
+    dict set local_nets [get_name $inner] 1
+  }
+}
+foreach {suffix names} [list top $boundary_nets partition $local_nets] {
+  set stream [open [file join $::env(FLAT_OUT) ${mode}_${corner}.boundary_nets.$suffix] w]
+  puts $stream [join [dict keys $names] "\n"]
+  close $stream
+}
+
+set boundary_unannotated 0
+foreach line [split $annotation "\n"] {
+  set name [string trim $line]
+  if { ![regexp {^\S+/\S+$} $name] } {
+    continue
+  }
+  set driver [get_pins -quiet $name]
+  if { $driver eq "" } {
+    continue
+  }
+  set net [get_nets -quiet -of_objects $driver]
+  if { $net ne "" && [dict exists $boundary_nets [get_full_name $net]] } {
+    incr boundary_unannotated
+  }
+}
+puts [format "FLAT %s %s boundary nets %d, unannotated drivers on them %d" \
+  $mode $corner [dict size $boundary_nets] $boundary_unannotated]
+if { $boundary_unannotated > 0 } {
+  lappend faults "$boundary_unannotated drivers on nets through a partition pin without full parasitics"
+}
+
 # ----------------------------------------------------------------------
 # Constraints
 # ----------------------------------------------------------------------
@@ -93,6 +138,19 @@ unset -nocomplain ::env(FLOW_SCAN_CONTROLS_FREE)
 set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
+
+# ----------------------------------------------------------------------
+# Clock gap
+# ----------------------------------------------------------------------
+
+# Mean arrival of each clock over every register of the flat design,
+# partitions included
+if { $mode eq "func" } {
+  set core_arrival [mean_clock_arrival clk]
+  set axi_arrival  [mean_clock_arrival s_axi_aclk]
+  puts [format "FLAT %s %s clock gap clk - s_axi_aclk %.3f ns (mean arrival %.3f and %.3f ns)" \
+    $mode $corner [expr { $core_arrival - $axi_arrival }] $core_arrival $axi_arrival]
+}
 
 # ----------------------------------------------------------------------
 # Slack
