@@ -57,7 +57,7 @@ FLOW_VARIABLES  := DESIGN_NAME PLATFORM_DIR RESULTS_DIR VERILOG_FILES VERILOG_IN
                    SLOW_LIB_FILES TYP_LIB_FILES FAST_LIB_FILES TECH_LEF SC_LEF \
                    ADDITIONAL_LEFS DONT_USE_CELLS SYNTH_BLACKBOXES HARDENED_BLOCKS \
                    $(SYNTH_HOOKS) $(FLOORPLAN_HOOKS) $(PLACE_HOOKS) $(CTS_HOOKS) \
-                   $(ROUTE_HOOKS) $(FINAL_HOOKS) FILL_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+                   $(ROUTE_HOOKS) $(FINAL_HOOKS) FILL_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER RCX_RULES
 
 # The flow's variables of this level, read once a run
 ifneq ($(wildcard $(CONFIG)),)
@@ -98,7 +98,11 @@ $(STAMPS)/synth.key: $(LEVEL_VERILOG_FILES) $(RTL_INCLUDES) $(LEVEL_SDCS) $(SYNT
                      tools/tools.mk $(call hooks,$(SYNTH_HOOKS)) FORCE | $(if $(LEVEL_HARDENED_BLOCKS),block-views)
 	$(call write_key,$(filter-out FORCE,$^) $(BLOCK_VIEWS),$(SYNTH_SETTINGS))
 
-$(STAMPS)/floorplan.key: $(STAMPS)/synth.key $(CONFIG) $(call hooks,$(FLOORPLAN_HOOKS)) FORCE
+# Hooks may source other scripts of their level, which count from the
+# floorplan on.
+LEVEL_SCRIPTS  := $(wildcard $(dir $(CONFIG))*.tcl)
+
+$(STAMPS)/floorplan.key: $(STAMPS)/synth.key $(CONFIG) $(call hooks,$(FLOORPLAN_HOOKS)) $(LEVEL_SCRIPTS) FORCE
 	$(call write_key,$(filter-out FORCE,$^))
 
 $(STAMPS)/place.key: $(STAMPS)/floorplan.key $(call hooks,$(PLACE_HOOKS)) FORCE
@@ -181,16 +185,19 @@ ECO_VARIANT      := eco
 ECO_RESULTS      := $(patsubst %/base,%/$(ECO_VARIANT),$(RESULTS))
 ECO_SETUP_MARGIN ?= 0.05
 ECO_HOLD_MARGIN  ?= 0.05
+ECO_BUFFER_CELL  ?= sg13g2_buf_4
 
 $(ECO_RESULTS)/6_final.gds: $(STAMPS)/eco.key $(RESULTS)/6_final.gds
 	@mkdir -p $(ECO_RESULTS) $(BUILD)/eco
 	ECO_ODB=$(RESULTS)/6_final.odb ECO_SPEF=$(RESULTS)/6_final.spef ECO_SDC=$(LEVEL_SDC_FILE) \
 	ECO_OUT=$(ECO_RESULTS) ECO_LIBS_slow="$(LEVEL_SLOW_LIB_FILES)" ECO_LIBS_fast="$(LEVEL_FAST_LIB_FILES)" \
 	ECO_FASTROUTE_TCL=$(LEVEL_FASTROUTE_TCL) ECO_FILL_CELLS="$(LEVEL_FILL_CELLS)" \
+	ECO_RCX_RULES=$(LEVEL_RCX_RULES) ECO_BUFFER_CELL=$(ECO_BUFFER_CELL) \
 	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	MIN_ROUTING_LAYER=$(LEVEL_MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(LEVEL_MAX_ROUTING_LAYER) \
 	FLOW_SCAN_CONTROLS_FREE=1 $(PNR_RUN) flow/common/eco.tcl 2>&1 | tee $(BUILD)/eco/eco.log
-	grep -E '^ECO(: nothing to fix| changed:)' $(BUILD)/eco/eco.log > $(BUILD)/eco/summary.txt
+	grep -E '^ECO(: nothing to fix| changed:| after:| left:)' $(BUILD)/eco/eco.log > $(BUILD)/eco/summary.txt
+	! grep -q '^ECO left:' $(BUILD)/eco/eco.log
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-gds
@@ -210,6 +217,7 @@ eco-selftest: $(RESULTS)/6_final.gds
 	ECO_ODB=$(RESULTS)/6_final.odb ECO_SPEF=$(RESULTS)/6_final.spef ECO_SDC=$(ECO_SELFTEST)/short_period.sdc \
 	ECO_OUT=$(ECO_SELFTEST) ECO_LIBS_slow="$(LEVEL_SLOW_LIB_FILES)" ECO_LIBS_fast="$(LEVEL_FAST_LIB_FILES)" \
 	ECO_FASTROUTE_TCL=$(LEVEL_FASTROUTE_TCL) ECO_FILL_CELLS="$(LEVEL_FILL_CELLS)" \
+	ECO_RCX_RULES=$(LEVEL_RCX_RULES) ECO_BUFFER_CELL=$(ECO_BUFFER_CELL) \
 	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	MIN_ROUTING_LAYER=$(LEVEL_MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(LEVEL_MAX_ROUTING_LAYER) \
 	FLOW_SCAN_CONTROLS_FREE=1 $(PNR_RUN) flow/common/eco.tcl > $(ECO_SELFTEST)/eco.log 2>&1
