@@ -421,37 +421,84 @@ x-check-selftest:
 # ----------------------------------------------------------------------
 
 # Each level's power is taken by the sign-off command on its final
-# layout, once for each workload of the bench, and the chip's
-# standard-cell power is summed over the top and the partition copies.
+# layout, once for each workload of the bench, and each partition copy
+# from its own activity in that bench. The chip's standard-cell power is
+# the top's own plus that of the four copies. The full-load runs also
+# solve the static drop.
 POWER_DIR       := build/power
 POWER_WORKLOADS := workload idle half
-POWER_REPORTS    = --top $(1)/rxbf_top-WORKLOAD/report.json --partition $(1)/rxbf_partition-WORKLOAD/report.json
+POWER_COPIES    := u_partition0 u_partition1 u_partition2 u_partition3
+POWER_REPORTS    = --top $(1)/rxbf_top-WORKLOAD/report.json --partition $(1)/rxbf_partition-WORKLOAD-COPY/report.json
 
-.PHONY: power-workloads power-ratios power-ratios-selftest
-power-workloads:
+# Design files of the partition copies, from designs/rxbf_partition.json
+.PHONY: partition-designs
+partition-designs:
+	python3 scripts/partition_designs.py
+
+.PHONY: power-workloads power-ratios power-ratios-selftest power-table
+power-workloads: partition-designs
 	@mkdir -p $(POWER_DIR)
-	for level in $(LEVELS) ; do \
-	  for workload in $(POWER_WORKLOADS) ; do \
-	    signoff run signoff/$$level.toml --only power -D workload=$$workload -j $(NUM_CORES) \
-	      --out $(POWER_DIR)/$$level-$$workload | tee $(POWER_DIR)/$$level-$$workload.txt ; \
+	for workload in $(POWER_WORKLOADS) ; do \
+	  checks=power ; [ $$workload != workload ] || checks=power,ir ; \
+	  signoff run signoff/rxbf_top.toml --only $$checks -D workload=$$workload -j $(NUM_CORES) \
+	    --out $(POWER_DIR)/rxbf_top-$$workload | tee $(POWER_DIR)/rxbf_top-$$workload.txt ; \
+	  for copy in $(POWER_COPIES) ; do \
+	    signoff run signoff/rxbf_partition.toml --only $$checks -D workload=$$workload -D copy=$$copy \
+	      -j $(NUM_CORES) --out $(POWER_DIR)/rxbf_partition-$$workload-$$copy \
+	      | tee $(POWER_DIR)/rxbf_partition-$$workload-$$copy.txt ; \
 	  done ; \
 	done
 
 power-ratios:
 	python3 scripts/power_ratios.py $(call POWER_REPORTS,$(POWER_DIR)) | tee $(POWER_DIR)/ratios.txt
 
-# The ratios must fail with the top and partition idle power ten times over.
+# The ratios must fail on two bad inputs: every idle power ten times
+# over, and the half run of copy 1 in place of copy 0's.
+POWER_SELFTEST := $(POWER_DIR)/selftest
 power-ratios-selftest:
-	rm -rf $(POWER_DIR)/selftest
-	for report in $(POWER_DIR)/*-*/report.json ; do \
-	  name=$$(basename $$(dirname $$report)) ; mkdir -p $(POWER_DIR)/selftest/$$name ; \
+	rm -rf $(POWER_SELFTEST)
+	for report in $(POWER_DIR)/rxbf_*/report.json ; do \
+	  name=$$(basename $$(dirname $$report)) ; \
+	  mkdir -p $(POWER_SELFTEST)/idle/$$name $(POWER_SELFTEST)/copy/$$name ; \
+	  cp $$report $(POWER_SELFTEST)/copy/$$name/ ; \
 	  python3 -c 'import json, sys; r = json.load(open(sys.argv[1])); f = r["figures"]; \
-	    f["power_mw"] = f["macro_power_mw"] + 10 * (f["power_mw"] - f["macro_power_mw"]) if "idle" in sys.argv[2] else f["power_mw"]; \
-	    json.dump(r, open(sys.argv[2], "w"))' $$report $(POWER_DIR)/selftest/$$name/report.json ; \
+	    own = f["power_mw"] - f["macro_power_mw"] - f["pad_power_mw"]; \
+	    f["power_mw"] += 9 * own if "-idle" in sys.argv[2] else 0; \
+	    json.dump(r, open(sys.argv[2], "w"))' $$report $(POWER_SELFTEST)/idle/$$name/report.json ; \
 	done
-	! python3 scripts/power_ratios.py $(call POWER_REPORTS,$(POWER_DIR)/selftest) | tee $(POWER_DIR)/selftest/ratios.txt
-	grep -q '^idle .* FAIL$$' $(POWER_DIR)/selftest/ratios.txt
-	@echo "power ratio self-test: ten times the idle power failed"
+	! python3 scripts/power_ratios.py $(call POWER_REPORTS,$(POWER_SELFTEST)/idle) | tee $(POWER_SELFTEST)/idle.txt
+	grep -q '^idle .* FAIL$$' $(POWER_SELFTEST)/idle.txt
+	cp $(POWER_DIR)/rxbf_partition-half-u_partition1/report.json $(POWER_SELFTEST)/copy/rxbf_partition-half-u_partition0/
+	! python3 scripts/power_ratios.py $(call POWER_REPORTS,$(POWER_SELFTEST)/copy) | tee $(POWER_SELFTEST)/copy.txt
+	grep -q '^FAIL .*u_partition0.* did not read designs/rxbf_partition.u_partition0.json' $(POWER_SELFTEST)/copy.txt
+	@echo "power ratio self-test: ten times the idle power and a wrong copy failed"
+
+# Windows, power of every part and the root gates' activity, for the
+# run record
+power-table:
+	python3 scripts/power_table.py $(call POWER_REPORTS,$(POWER_DIR)) | tee $(POWER_DIR)/power_table.rst
+
+# ----------------------------------------------------------------------
+# Static drop at 1.25 times full load
+# ----------------------------------------------------------------------
+
+# The drops of the full-load runs are scaled linearly and the two levels
+# summed, against 2% of the supply per rail. The drop map of the top is
+# drawn at the same scale.
+IR_FACTOR  ?= 1.25
+IR_REPORTS  = --top $(POWER_DIR)/rxbf_top-workload/report.json \
+              --partition $(POWER_DIR)/rxbf_partition-workload-COPY/report.json
+
+.PHONY: ir-drop ir-drop-selftest
+ir-drop:
+	python3 scripts/ir_drop.py --factor $(IR_FACTOR) $(IR_REPORTS) --picture doc/images/rxbf_top_ir.png \
+	  | tee $(POWER_DIR)/ir_drop.txt
+
+# Ten times the factor must fail.
+ir-drop-selftest:
+	! python3 scripts/ir_drop.py --factor 12.5 $(IR_REPORTS) | tee $(POWER_DIR)/ir_drop_selftest.txt
+	grep -q '^VDD .* FAIL$$' $(POWER_DIR)/ir_drop_selftest.txt
+	@echo "IR drop self-test: ten times 1.25 times full load failed"
 
 # ----------------------------------------------------------------------
 # Flat timing of both levels
@@ -558,6 +605,8 @@ signoff: all-levels
 	done ; \
 	if [ -n "$$failed" ] ; then echo "failed:$$failed" ; exit 1 ; fi
 
+signoff-rxbf_partition: partition-designs
+
 $(foreach level,$(LEVELS),signoff-$(level)): signoff-%:
 	@mkdir -p build/signoff
 	signoff run signoff/$*.toml -j $(SIGNOFF_CORES) | tee build/signoff/$*.txt
@@ -567,7 +616,11 @@ $(foreach level,$(LEVELS),scan-shift-$(level)): scan-shift-%:
 	$(MAKE) --no-print-directory scan-shift LEVEL=$*
 
 power-check: power-workloads
+	$(MAKE) --no-print-directory power-ratios-selftest
 	$(MAKE) --no-print-directory power-ratios
+	$(MAKE) --no-print-directory ir-drop-selftest
+	$(MAKE) --no-print-directory ir-drop
+	$(MAKE) --no-print-directory power-table
 
 # Continuous integration: the sources' sign-off of every level, its flow
 # as far as the levels reach now, the floorplan check and its self-test,
@@ -586,6 +639,7 @@ help:
 	@echo "make timing|check-floorplan-selftest LEVEL=name"
 	@echo "make scan-shift|scan-shift-selftest LEVEL=name"
 	@echo "make x-check | x-check-selftest | flat-timing | flat-timing-selftest"
-	@echo "make power-workloads | power-ratios | power-ratios-selftest | signoff"
+	@echo "make power-workloads | power-ratios | power-ratios-selftest | power-table | signoff"
+	@echo "make ir-drop | ir-drop-selftest | partition-designs"
 	@echo "make synth-count | all-levels | ci | tool-versions"
 	@echo "levels: $(LEVELS)"

@@ -71,7 +71,8 @@ scan inputs, and it must change only between shift clock edges.
 --------------
 
 A sample is taken in each cycle in which ``smp_valid`` is 1. During a line
-that must be exactly every sixth cycle. The first ``smp_valid`` after at
+that must be exactly every sixth cycle. Between lines ``smp_data`` goes on
+changing every sixth cycle with ``smp_valid`` at 0, and no sample is taken. The first ``smp_valid`` after at
 least six cycles without one starts a line on a loaded chip (specification
 section 5.2).
 

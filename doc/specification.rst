@@ -332,7 +332,10 @@ and the cascade pipeline are emptied when the load begins.
 
 A line starts on an event that every chip of the cascade sees in the same
 cycle. The AFE holds ``smp_valid`` low between lines and starts it at the
-transmit. A loaded sequencer starts its line at the first ``smp_valid``
+transmit. The converters run without pause, so between lines ``smp_data``
+still carries a new sample of every channel every sixth cycle, which no
+register takes while ``smp_valid`` is low. The idle workload drives the
+sample bus in the same way. A loaded sequencer starts its line at the first ``smp_valid``
 after at least six cycles without one, and that sample is sample 0. Only a chip that is not running a line looks for a line start. The six
 quiet cycles count from the core's release after a reset. A
 chip that sees such a start while its load is running, or while an arm is
@@ -542,20 +545,76 @@ on the sides without pins and 10 um on the pin edge.
 11 Power grid and IR drop
 =========================
 
-The supply is VDD and VSS. The SRAMs' VDD and VDDARRAY pins are on VDD. The
-grid of each level is given below.
+The supply is VDD and VSS. The SRAMs' VDD and VDDARRAY pins are on VDD.
 
-==========  ===========  ===========================================  ==========  ===========
-Level       Layer        Shape                                        Width (um)  Pitch (um)
-==========  ===========  ===========================================  ==========  ===========
-partition   Metal1       rails on every row                           0.44        row
-partition   Metal5       straps across the SRAMs' Metal4 supply pins
-partition   TopMetal1    vertical straps, full height, supply pins    6.0         75.6
-top         TopMetal2    north-south straps over the partition pins   10.0        75.6
-top         TopMetal1    straps over the top region and margins       6.0         75.6
-top         TopMetal1    ring, north and south sides                  8.0
-top         TopMetal2    ring, east and west sides, around keep-out   8.0
-==========  ===========  ===========================================  ==========  ===========
+11.1 Partition grid
+-------------------
+
+The partition's grid is two layers joined by via stacks. The TopMetal1
+straps are the partition's supply pins. Positions are strap centres from
+the partition's west edge, and the core starts 4.8 um in from it.
+
+=========  =======================================  ==========  ==========  ================================
+Layer      Shape                                    Width (um)  Pitch (um)  Position (um)
+=========  =======================================  ==========  ==========  ================================
+Metal1     rails on every row, VDD and VSS          0.44        3.78 row    row edges
+TopMetal1  VDD straps, north-south, full height     6.0         75.6        23.7, ten straps
+TopMetal1  VSS straps, north-south, full height     6.0         75.6        61.5, nine straps
+=========  =======================================  ==========  ==========  ================================
+
+The first VDD strap lies a quarter pitch (18.9 um) in from the core's west
+edge, and each VSS strap half way between two VDD straps. A rail joins
+each strap of its net that crosses it by a stack from Via1 to TopVia1. The
+SRAMs' Metal4 supply pins run east to west, and each TopMetal1 strap that
+crosses one joins it by a stack of Via4 and TopVia1, with no Metal5 strap
+between them.
+
+11.2 Top grid
+-------------
+
+The top's grid is a ring fed at the taps, TopMetal2 straps over every
+column of partition pins, and TopMetal1 straps where the top's own cells
+stand. Positions are from the die's south-west corner.
+
+=========  ===============================================  ==========  ==========  ===============================================
+Layer      Shape                                            Width (um)  Pitch (um)  Position (um)
+=========  ===============================================  ==========  ==========  ===============================================
+TopMetal1  ring, north and south sides                      8.0                     VDD 4.0 and VSS 15.0 in from the die edge
+TopMetal2  ring, east and west sides, stepped round the     8.0                     as the north and south sides
+           keep-out
+TopMetal2  straps, north-south, over each partition pin     10.0        75.6        VDD 50.58 and VSS 88.38 plus 752.16 for each
+           column, from ring to ring or to the step                                 partition, and over the channel straps
+TopMetal1  straps in the same columns, south of the         6.0         75.6        as the TopMetal2 straps, y 25.46 to 39.06 and
+           partitions and in the top region                                         1,573.74 to 1,883.44
+TopMetal1  channel straps, one pair a channel, full height  6.0                     VDD at the channel's west quarter, VSS at its
+                                                                                    east quarter (756.72 and 771.60 in the first)
+Metal5     straps over the four bank SRAMs                  2.0         12.0        VDD from y 1,769.66, VSS 6.0 above each VDD
+Metal1     rails on every row, VDD and VSS                  0.44        3.78 row    row edges
+=========  ===============================================  ==========  ==========  ===============================================
+
+TopVia2 arrays (0.9 um cuts at 1.96 um) fill every overlap of a TopMetal2
+strap with the partition pins below it, with the TopMetal1 straps and with
+the ring's sides. The bank straps join the SRAMs' Metal4 pins below and
+the TopMetal1 straps above, and the rails join the TopMetal1 straps by via
+stacks. The TopMetal2 straps east of the keep-out's west edge end at the
+ring's step below it.
+
+Each rail is fed at ten taps, five on the south edge and five on the north
+edge west of the keep-out. A tap is the pin where one of the rail's own
+TopMetal2 straps crosses the ring side of its net. The tap positions are
+given below.
+
+======  ==========  =============================================
+Rail    Edge        Tap x (um)
+======  ==========  =============================================
+VDD     south       277.38, 878.34, 1,508.88, 2,159.70, 2,760.66
+VDD     north       277.38, 802.74, 1,331.94, 1,932.90, 2,458.26
+VSS     south       315.18, 916.14, 1,523.76, 2,121.90, 2,722.86
+VSS     north       239.58, 840.54, 1,369.74, 1,895.10, 2,496.06
+======  ==========  =============================================
+
+11.3 Drop budget
+----------------
 
 The limit is a static drop of 2% per rail at 1.25 times full-load power,
 which is 1.6% at full load. It is shared as 0.8% in the partition, from its
@@ -564,9 +623,11 @@ At an estimated 60 mW, each rail carries 55.6 mA. One TopMetal2 strap per
 rail on each partition pin column carries about 1.4 mA over 1,880 um, fed
 at both ends, and drops I L R / (8 w) with 0.0145 ohm a square, so 1.1 um
 would meet a 4.3 mV share. The straps are 10 um wide, which also meets the
-25% density of TopMetal2. The sign-off run of the top, with each
-partition drawing its full-load power of 39.19 mW, gives 0.153% on the
-worse rail, and the partition's own run 0.043%.
+25% density of TopMetal2. Each partition copy draws from the top's grid
+the full-load power of the partition's own whole run. A static drop is
+linear in the cells' currents, so the drop at 1.25 times full load is the
+full-load drop times 1.25. The measured drops and the drop map of the top
+are given in the run record "Power at the three workloads".
 
 12 Timing budgets
 =================

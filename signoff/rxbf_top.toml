@@ -99,9 +99,9 @@ workload = "test=$workload"
 from_ns = "power_from_ns"
 to_ns   = "power_to_ns"
 
-# Each partition draws the full-load power of its own whole run, so that
-# the top's grid carries the partitions' current as well.
-macro_mw.rxbf_partition = 39.19
+# No macro_mw is given for rxbf_partition, because the command then takes
+# each copy at the power of the partition's own whole run, and the top's
+# grid carries that current as well.
 
 # ----------------------------------------------------------------------
 # Rule decks
