@@ -538,6 +538,109 @@ flat-timing-selftest:
 	@echo "flat timing self-test: every bad input failed"
 
 # ----------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------
+
+# The views of every level come from its final database as it stands,
+# so no stage of the flow is started here. A level's LEF and timing
+# views are those of the abstract rule where it has run, which for the
+# partition are the views that the top was built with. The top has no
+# level above it, so its views are written here in the same way.
+HANDOFF_DIR       := build/handoff
+HANDOFF_WORK_DIR  := build/handoff-work
+HANDOFF_WORK       = $(HANDOFF_WORK_DIR)/$(LEVEL)
+HANDOFF_MODES     := func shift
+HANDOFF_VIEWS     := $(if $(wildcard $(ABSTRACT)/$(TOP).lef),$(ABSTRACT),$(HANDOFF_WORK)/abstract)
+
+# The flow extracts with the platform's one set of RC rules, which the
+# timing views also use and which the sign-off command's own extraction
+# follows within 4% of the wire capacitance. That SPEF is handed off as
+# the typical corner, beside the slow and fast SPEF of the level's last
+# whole sign-off run, at which it was timed.
+HANDOFF_RC_CORNERS       := typical
+HANDOFF_RC_RULES_typical  = $(LEVEL_PLATFORM_DIR)/rcx_patterns.rules
+HANDOFF_RC_RULES          = $(foreach corner,$(HANDOFF_RC_CORNERS),$(HANDOFF_RC_RULES_$(corner)))
+HANDOFF_SIGNOFF_DIR      ?= build/signoff
+
+# Power runs whose activity is handed off, by their folders in POWER_DIR
+HANDOFF_POWER_RUNS ?= $(foreach workload,$(POWER_WORKLOADS),rxbf_top-$(workload) \
+                        $(foreach copy,$(POWER_COPIES),rxbf_partition-$(workload)-$(copy)))
+
+HANDOFF_TIMER_RUN    := sta -no_init -no_splash -exit
+HANDOFF_OPENROAD_RUN := openroad -no_init -no_splash -exit
+
+HANDOFF_ENV = HANDOFF_LEVEL=$(TOP) HANDOFF_OUT=$(HANDOFF_DIR)/$(LEVEL) HANDOFF_WORK=$(HANDOFF_WORK) \
+              HANDOFF_RESULTS=$(ECO_RESULTS) HANDOFF_VIEWS=$(HANDOFF_VIEWS) HANDOFF_LIBS="$(LEVEL_SLOW_LIB_FILES)" \
+              HANDOFF_SDCS="$(foreach mode,$(HANDOFF_MODES),constraints/$(LEVEL).$(mode).sdc)" \
+              HANDOFF_RC_CORNERS="$(HANDOFF_RC_CORNERS)" HANDOFF_RC_RULES="$(HANDOFF_RC_RULES)" \
+              HANDOFF_SIGNOFF_OUT=$(HANDOFF_SIGNOFF_DIR)/$(LEVEL) \
+              HANDOFF_POWER_DIR=$(POWER_DIR) HANDOFF_POWER_RUNS="$(filter $(LEVEL)-%,$(HANDOFF_POWER_RUNS))" \
+              HANDOFF_TECH_LEF=$(LEVEL_TECH_LEF) HANDOFF_PNR_RUN="$(PNR_RUN)" \
+              HANDOFF_TIMER_RUN="$(HANDOFF_TIMER_RUN)" HANDOFF_OPENROAD_RUN="$(HANDOFF_OPENROAD_RUN)"
+
+.PHONY: handoff handoff-level handoff-selftest
+handoff:
+	rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK_DIR)
+	for level in $(LEVELS) ; do $(MAKE) --no-print-directory LEVEL=$$level handoff-level ; done
+	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_LEVELS="$(LEVELS)" scripts/handoff.sh manifest
+
+# The abstract rule's own recipe writes the top's views, from the final
+# database and into the work folder of the hand-off.
+handoff-level: ABSTRACT      = $(HANDOFF_WORK)/abstract
+handoff-level: ABSTRACT_SDC  = $(HANDOFF_WORK)/abstract/$(TOP).views.sdc
+handoff-level: ABSTRACT_FROM = eco
+handoff-level:
+	rm -rf $(HANDOFF_DIR)/$(LEVEL) $(HANDOFF_WORK)
+	$(HANDOFF_ENV) scripts/handoff.sh inputs
+ifneq ($(HANDOFF_VIEWS),$(ABSTRACT))
+	@mkdir -p $(HANDOFF_WORK)/abstract
+	grep -v '^ *set_driving_cell' $(LEVEL_SDC_FILE) > $(ABSTRACT_SDC)
+	$(call abstract_corner,slow,$(LEVEL_SLOW_LIB_FILES))
+	$(call abstract_corner,typ,$(LEVEL_TYP_LIB_FILES))
+	$(call abstract_corner,fast,$(LEVEL_FAST_LIB_FILES))
+endif
+	$(HANDOFF_ENV) scripts/handoff.sh level
+
+# The read-back must pass on the partition's views as handed off and
+# fail on three copies: the LEF cut to half its lines, the slow Liberty
+# cut likewise, and the LEF without its clk pin.
+HANDOFF_SELFTEST    := build/handoff-selftest
+HANDOFF_SELFTEST_IN := $(HANDOFF_DIR)/rxbf_partition
+HANDOFF_SELFTEST_LEF = $(HANDOFF_SELFTEST_IN)/lef/rxbf_partition.lef
+HANDOFF_SELFTEST_LIB = $(HANDOFF_SELFTEST_IN)/lib/rxbf_partition_slow.lib
+half_lines           = head -n $$(( $$(wc -l < $(1)) / 2 )) $(1) > $(2)
+
+# $(call handoff_readback,CASE,LEF,SLOW LIBERTY)
+handoff_readback = HANDOFF_LEVEL=rxbf_partition HANDOFF_WORK=$(HANDOFF_SELFTEST)/$(1) HANDOFF_TECH_LEF=$(LEVEL_TECH_LEF) \
+                   HANDOFF_PNR_RUN="$(PNR_RUN)" HANDOFF_TIMER_RUN="$(HANDOFF_TIMER_RUN)" \
+                   HANDOFF_OPENROAD_RUN="$(HANDOFF_OPENROAD_RUN)" scripts/handoff.sh readback $(2) \
+                   $(HANDOFF_WORK_DIR)/rxbf_partition/ports.txt $(3) \
+                   $(HANDOFF_SELFTEST_IN)/lib/rxbf_partition_typ.lib $(HANDOFF_SELFTEST_IN)/lib/rxbf_partition_fast.lib \
+                   | tee $(HANDOFF_SELFTEST)/$(1).txt
+
+handoff-selftest:
+	rm -rf $(HANDOFF_SELFTEST)
+	@mkdir -p $(HANDOFF_SELFTEST)
+	$(call handoff_readback,intact,$(HANDOFF_SELFTEST_LEF),$(HANDOFF_SELFTEST_LIB))
+
+	$(call half_lines,$(HANDOFF_SELFTEST_LEF),$(HANDOFF_SELFTEST)/cut.lef)
+	! $(call handoff_readback,cut_lef,$(HANDOFF_SELFTEST)/cut.lef,$(HANDOFF_SELFTEST_LIB))
+	test $$(grep -c '^READBACK rxbf_partition .* FAIL' $(HANDOFF_SELFTEST)/cut_lef.txt) -eq 6
+	grep -q '^READBACK FAIL LEF .*/cut.lef not read' $(HANDOFF_SELFTEST)/cut_lef/readback_openroad_slow.log
+
+	$(call half_lines,$(HANDOFF_SELFTEST_LIB),$(HANDOFF_SELFTEST)/cut.lib)
+	! $(call handoff_readback,cut_lib,$(HANDOFF_SELFTEST_LEF),$(HANDOFF_SELFTEST)/cut.lib)
+	test $$(grep -c '^READBACK rxbf_partition slow .* FAIL' $(HANDOFF_SELFTEST)/cut_lib.txt) -eq 3
+	grep -q '^READBACK FAIL Liberty .*/cut.lib not read' $(HANDOFF_SELFTEST)/cut_lib/readback_timer_slow.log
+
+	awk '/^  PIN clk$$/ { skip = 1 } !skip { print } /^  END clk$$/ { skip = 0 }' \
+	  $(HANDOFF_SELFTEST_LEF) > $(HANDOFF_SELFTEST)/no_clk.lef
+	! $(call handoff_readback,no_clk,$(HANDOFF_SELFTEST)/no_clk.lef,$(HANDOFF_SELFTEST_LIB))
+	test $$(grep -c '^READBACK rxbf_partition .* FAIL' $(HANDOFF_SELFTEST)/no_clk.txt) -eq 6
+	grep -q '^READBACK FAIL LEF pins differ .* 1 missing (clk)' $(HANDOFF_SELFTEST)/no_clk/readback_layout_slow.log
+	@echo "PASS hand-off self-test: the cut LEF, the cut Liberty and the LEF without clk failed"
+
+# ----------------------------------------------------------------------
 # Every level
 # ----------------------------------------------------------------------
 
@@ -587,5 +690,6 @@ help:
 	@echo "make scan-shift|scan-shift-selftest LEVEL=name"
 	@echo "make x-check | x-check-selftest | flat-timing | flat-timing-selftest"
 	@echo "make power-workloads | power-ratios | power-ratios-selftest | signoff"
+	@echo "make handoff | handoff-selftest"
 	@echo "make synth-count | all-levels | ci | tool-versions"
 	@echo "levels: $(LEVELS)"
