@@ -417,6 +417,60 @@ x-check-selftest:
 	@echo "PASS reset check self-test: the unreset s_axi_bvalid was found"
 
 # ----------------------------------------------------------------------
+# Reset runs from a random start
+# ----------------------------------------------------------------------
+
+RESET_DIR    := build/resets
+RESET_SEEDS  ?= 1 2 3
+RESET_ORDERS := together axi_first core_first overlap
+
+# $(call reset_run,RTL DIR,SEED,PLUSARGS,LOG)
+reset_run = timeout $(CHECK_TIMEOUT) $(SIM_RUN) $(call SIM_RANDOM_START,$(2),rxbf_top) \
+            $(SIM_INCLUDE) $(1) $(SIM_INCLUDE) tb $(SIM_TOP) rxbf_top_tb $(SIM_MODELS) \
+            $(patsubst rtl/%,$(1)/%,$(XCHECK_FILES)) tb/rxbf_top_tb.sv \
+            +test=resets +random_start $(3) > $(4) 2>&1
+
+# The simulator exits 0 after a failed bench check, so the log decides.
+reset_passed = ( grep -q '^BENCH PASS' $(1) && ! grep -q 'BENCH FAIL' $(1) )
+
+.PHONY: reset-random reset-random-selftest
+reset-random:
+	rm -rf $(RESET_DIR)/runs
+	@mkdir -p $(RESET_DIR)/runs
+	failed=0 ; \
+	for order in $(RESET_ORDERS) ; do \
+	  for seed in $(RESET_SEEDS) ; do \
+	    log=$(RESET_DIR)/runs/$$order-$$seed.log ; \
+	    $(call reset_run,rtl,$$seed,+power_up=$$order,$$log) || true ; \
+	    if $(call reset_passed,$$log) ; then \
+	      echo "pass $$order seed $$seed" ; \
+	    else \
+	      echo "FAIL $$order seed $$seed: $$(grep -m1 -e 'BENCH FAIL' -e error $$log)" ; failed=1 ; \
+	    fi ; \
+	  done ; \
+	done ; \
+	test $$failed -eq 0
+	@echo "PASS reset runs from a random start"
+
+# Resets of one clk cycle must fail the ready check at the release, and
+# a copy of the RTL in which the ERRORS register has lost its reset must
+# fail from a random start at one seed at least.
+reset-random-selftest:
+	rm -rf $(RESET_DIR)/selftest
+	mkdir -p $(RESET_DIR)/selftest/rtl
+	$(call reset_run,rtl,1,+power_up=together +reset_cycles=1,$(RESET_DIR)/selftest/short.log) || true
+	! $(call reset_passed,$(RESET_DIR)/selftest/short.log)
+	grep -q 'BENCH FAIL AXI slave ready before the core left reset' $(RESET_DIR)/selftest/short.log
+	cp rtl/*.v rtl/*.vh $(RESET_DIR)/selftest/rtl/
+	sed -i "0,/^ *errors *<= 7'd0;/{//d}" $(RESET_DIR)/selftest/rtl/rxbf_registers.v
+	! cmp -s rtl/rxbf_registers.v $(RESET_DIR)/selftest/rtl/rxbf_registers.v
+	for seed in $(RESET_SEEDS) ; do \
+	  $(call reset_run,$(RESET_DIR)/selftest/rtl,$$seed,+power_up=together,$(RESET_DIR)/selftest/lost-$$seed.log) || true ; \
+	done
+	grep -l 'BENCH FAIL read of 0x0014 gave' $(RESET_DIR)/selftest/lost-*.log
+	@echo "PASS reset self-test: the short reset and the lost reset were found"
+
+# ----------------------------------------------------------------------
 # Power at the three workloads
 # ----------------------------------------------------------------------
 
@@ -586,6 +640,7 @@ help:
 	@echo "make timing|check-floorplan-selftest LEVEL=name"
 	@echo "make scan-shift|scan-shift-selftest LEVEL=name"
 	@echo "make x-check | x-check-selftest | flat-timing | flat-timing-selftest"
+	@echo "make reset-random | reset-random-selftest"
 	@echo "make power-workloads | power-ratios | power-ratios-selftest | signoff"
 	@echo "make synth-count | all-levels | ci | tool-versions"
 	@echo "levels: $(LEVELS)"

@@ -99,14 +99,15 @@ own sum 3 cycles after it receives it. The latency from ``cas_in_*`` to
 
 The slave takes one write and one read at a time. ``s_axi_awvalid`` and
 ``s_axi_wvalid`` may come in either order. Every access is one 32-bit word.
-Byte strobes apply to register and memory writes alike. When a write and a
-read are both waiting in the same ``s_axi_aclk`` cycle, the write is
-performed first, so a read of the same address returns the written value.
-A transaction is answered with SLVERR, has no effect and returns 0 as read
-data in the cases below.
+Byte strobes apply to register and memory writes alike. A write waits for
+the core from the edge that accepts the later of its address and data, and
+a read from the edge that accepts its address. The waiting commands are
+performed one at a time, in the order of section 3.4. A transaction is
+answered with SLVERR, has no effect and returns 0 as read data in the cases
+below.
 
 * The address is not word-aligned or lies outside the map of section 3.2.
-* The address lies in a bank that is busy (section 3.3).
+* The address lies in a bank that is busy (section 3.4).
 * The core domain is in reset. New transactions are not accepted then, and
   one that was accepted already gets SLVERR, unless the core had answered it
   before. A write of which only the address or only the data had been
@@ -116,7 +117,10 @@ data in the cases below.
 
 A write to a read-only register is answered with OKAY and has no effect.
 No AXI output changes while ``s_axi_aresetn`` is low, apart from falling to
-0 at its assertion.
+0 at its assertion. After either reset is released, ``s_axi_awready``,
+``s_axi_wready`` and ``s_axi_arready`` stay low up to the third
+``s_axi_aclk`` edge and rise at it, so a transaction that is valid from the
+first edge after the release is accepted at the fourth.
 
 3.2 Register map
 ----------------
@@ -156,35 +160,83 @@ Address    Name             Access  Reset      Bits
 bit 6 is given in the specification section 9. The memory contents are
 those of the specification section 7, and a read returns a word as written.
 
-3.3 Requests that meet
+3.3 Command timing
+------------------
+
+A command that finds no other in progress moves to the core as listed
+below. The edges are rising ``clk`` edges, counted from the ``s_axi_aclk``
+edge that accepts the write's last half or the read address (edge 0).
+
+=======  ===================================================================
+Edge     Event
+=======  ===================================================================
+2        the slave passes the command to the core
+3        the core copies the command
+4        a register write takes effect. A bank access is judged busy or free
+         by the state of the cycle that ends at this edge
+=======  ===================================================================
+
+A start that the chip skips sets ``ERRORS`` bit 0 at the second ``clk``
+edge after the edge that samples its ``smp_valid``.
+
+3.4 Requests that meet
 ----------------------
 
 The table gives the outcome wherever two requests can meet on one register,
-bank or unit.
+bank or unit, and the bench run (``test=``) that checks it.
 
-==============================================  ================================================================
-Requests                                        Outcome
-==============================================  ================================================================
-AXI write and read waiting together             the write first, then the read
-AXI access to the bank pair of the current      SLVERR, no effect, from the bank swap at arm acceptance until
-line while the sequencer loads or runs it       the line has drained; the other pair is free
-AXI access to any bank while BIST runs          SLVERR, no effect
-arm while an arm is pending                     no effect
-arm during a load or a line                     pending, taken when the line has drained
-arm while BIST runs                             ignored, nothing pending
-BIST start while an arm is pending or the       ignored
+==============================================  ===================================================  =================
+Requests                                        Outcome                                              Run
+==============================================  ===================================================  =================
+AXI write and read that start to wait at the    the write first, so a read of the same address       ``axi``
+same edge                                       returns the written value
+a read that waits before a write of the same    the read first, with the old value                   ``conflicts``
+address, also while only one half of the
+write has been accepted
+a write that waits before a read of the same    the write first, so the read returns the new value   ``conflicts``
+address
+two writes to one register                      performed in the order of their acceptance, each     ``axi``,
+                                                with its own byte strobes                            ``conflicts``
+AXI transaction while the core is in reset      not accepted, or answered with SLVERR (section 3.1)  ``resets``
+a reset of either domain during a transaction   specification section 3.2                            ``resets``
+between the clocks
+samples and cascade inputs while the core is    ignored, also in the first cycles after the release  ``resets``
+in reset
+AXI access to the bank pair of the current      SLVERR, no effect, from the bank swap at arm         ``axi``
+line while the sequencer loads or runs it       acceptance until the line has drained. The other
+                                                pair is free
+AXI access judged in the cycle in which a       judged by the pairs as before the swap. From the     ``conflicts``
+pending arm is taken (the bank swap)            next cycle the pairs have changed roles
+AXI access to any bank while BIST runs          SLVERR, no effect                                    ``bist``
+arm while an arm is pending                     no effect                                            ``axi``
+arm while a line is loaded, during a load or    pending, taken when the line has drained             ``conflicts``,
+a line                                                                                               ``axi``
+arm while BIST runs                             ignored, nothing pending                             ``bist``
+BIST start while an arm is pending or the       ignored                                              ``bist``
 sequencer is not idle
-BIST start while BIST runs                      ignored
-``ERRORS`` write-1-to-clear in the cycle of     the bit stays set
-a new error on that bit
-``START_DELAY`` or ``CONTROL`` written during   the sequencer copied them at the start of the load, so the
-a load or a line                                change applies from the next line
-``smp_valid`` start while the load runs         the line is skipped and the late-arm bit is set
-or an arm is pending
-``smp_valid`` off the six-cycle schedule        the slot-error bit is set and the line keeps its schedule
-during a line
-cascade errors                                  specification section 6
-==============================================  ================================================================
+BIST start while BIST runs                      ignored                                              ``bist``
+core reset while a line is armed or BIST runs   the arm or the run is cancelled                      ``resets``, ``bist``
+``ERRORS`` write-1-to-clear that takes effect   the bit stays set. A new error one edge earlier is   ``conflicts``
+at the edge that sets a new error on that bit   cleared
+``START_DELAY`` or ``CONTROL`` written during   the sequencer copied them when it took the arm, so   ``axi``,
+a load or a line                                the change applies from the next line                ``conflicts``
+``smp_valid`` start while the load runs, or     the line is skipped and the late-arm bit is set      ``errors``
+while an arm is pending and no line is loaded
+``smp_valid`` off the six-cycle schedule        the slot-error bit is set and the line keeps its     ``slot``
+during a line                                   schedule
+cascade input while the FIFO holds 16 entries   the input is added to the FIFO head as usual. A      ``conflicts``
+                                                local sum that finds 16 entries is dropped and sets
+                                                the overflow bit
+local sum that finds 16 entries in the cycle    the local sum is dropped                             see below
+in which the FIFO head leaves
+other cascade errors                            specification section 6                              ``errors``
+==============================================  ===================================================  =================
+
+The RTL drops a local sum that meets a full FIFO in the cycle in which the
+head leaves, as the specification (section 6) requires. The reference
+model puts such a local sum into the FIFO after the head has left, so the
+record of ``test=conflicts`` that makes them meet disagrees with the model
+and runs only with the added plusarg ``+fifo_tie``, where it fails.
 
 4 Partition ports
 =================

@@ -93,37 +93,78 @@ its own.
 
 The registers of the toggle handshake (section 3.3) and the two domain
 state registers are cleared synchronously, never asynchronously, so that a
-reset of one domain reaches the other only as a timed edge. The clocks must
-run during every reset.
+reset of one domain reaches the other only as a timed edge. Every other
+register has an asynchronous reset. The clocks must run during every reset.
 
-The minimum reset lengths follow from the registers that each reset must
-clear through a clock edge.
+The minimum lengths are given below. A pulse of four ``clk`` periods holds
+four rising ``clk`` edges and two rising ``s_axi_aclk`` edges, wherever it
+starts.
 
-====================  ===============================  ===================================================
-Reset                 Minimum length                   Why
-====================  ===============================  ===================================================
-``rst_n``             4 ``clk`` cycles (26.7 ns)       the core state register falls at the first edge and
-                                                       the AXI side must see it at one ``s_axi_aclk`` edge
-``s_axi_aresetn``     2 ``s_axi_aclk`` cycles          the handshake registers clear at the first edge and
-                                                       the core must see the AXI state register fall
-====================  ===============================  ===================================================
+====================  ==========================================  ==========================================
+Reset                 Minimum length                              Edges that the pulse must hold
+====================  ==========================================  ==========================================
+``rst_n``             4 ``clk`` cycles (26.7 ns)                  three ``clk`` edges
+``s_axi_aresetn``     2 ``s_axi_aclk`` cycles (26.7 ns)           one ``s_axi_aclk`` edge and the ``clk``
+                                                                  edge after it
+====================  ==========================================  ==========================================
+
+The assertion of ``rst_n`` clears the synchronizer stages and the release
+registers at once, and through them every core register with an
+asynchronous reset, in the partitions as well as in the top. The line
+pipelines, the sum tree, the cascade and its FIFO are therefore cleared
+without a clock edge, and the root clock gates reset to open. The edges
+inside the pulse then clear the rest. The core state register falls at
+the first ``clk`` edge, its delayed copy at the second, and the core's
+request copy, command copy, acknowledge toggle and response registers at
+the third. The AXI slave reads the core state register directly and sees
+it low at the first ``s_axi_aclk`` edge after the first ``clk`` edge,
+which is the second or the third ``clk`` edge. At that edge it drops its
+ready outputs, clears its request toggle and command registers, and ends
+a command in progress with SLVERR. Four cycles hold all of this with one
+``clk`` edge to spare, so the ready outputs are already low when
+``rst_n`` rises. A shorter pulse can end before the AXI side has seen the
+core in reset. The synchronizer keeps the core in reset for three more
+``clk`` edges after the release, which is a margin that the minimum does
+not count on.
+
+The assertion of ``s_axi_aresetn`` clears every register of the AXI slave
+and its ready and valid outputs at once. At the first ``s_axi_aclk`` edge
+in the pulse the AXI state register falls, and the request toggle and the
+command registers clear. The core reads the AXI state register directly
+and clears its handshake registers at the next ``clk`` edge, which comes
+before the second ``s_axi_aclk`` edge. Two ``s_axi_aclk`` cycles therefore
+hold every edge that the AXI reset needs, in both domains.
 
 After ``rst_n`` rises, the core logic leaves reset on the third ``clk``
 edge (two synchronizer stages and the release register). After
 ``s_axi_aresetn`` rises, the AXI slave leaves reset on the second
-``s_axi_aclk`` edge.
+``s_axi_aclk`` edge. Whichever reset was released, the AXI ready outputs
+rise at the third ``s_axi_aclk`` edge after the release (interface
+specification, section 3.1). The six quiet cycles of a line start count
+from the core's release.
+
+Both resets must be applied at power-up, each for at least its minimum
+length. They may come together, one after the other in either order, or
+overlapping. Until its own reset the AXI slave can show a response that
+no transaction asked for. While the core is in reset the slave answers
+any command that it holds with SLVERR, so the core never takes a command
+from a slave that has not been reset.
 
 A reset of the core domain alone does the following.
 
 * Every core register returns to its reset value, the configuration
   registers included. The SRAM contents are kept.
 * A line in progress ends. ``cas_out_valid`` falls at once and stays low.
+  A pending arm and a BIST run are cancelled.
 * The AXI slave stops accepting new transactions (``s_axi_awready``,
   ``s_axi_wready`` and ``s_axi_arready`` low) within two ``s_axi_aclk``
-  cycles of the assertion and until the core has left reset. A transaction
-  that was accepted and not yet answered is answered with SLVERR. A write
-  answered so may already have been performed, if the core had copied it
-  before its reset, and a write answered with OKAY was performed.
+  cycles of the assertion and until the third ``s_axi_aclk`` edge after
+  the release. A transaction that was accepted and not yet answered is
+  answered with SLVERR. A write answered so may already have been
+  performed, if the core had copied it before its reset, and a write
+  answered with OKAY was performed.
+* Samples and cascade inputs are ignored. None of them starts a line or
+  sets an error bit, also in the first cycles after the release.
 * Both toggles of the handshake restart from 0.
 
 A reset of the AXI domain alone does the following.
@@ -133,7 +174,19 @@ A reset of the AXI domain alone does the following.
 * A command that the core has already copied (section 3.3) is performed in
   full. One that it has not copied is lost.
 * The core handshake restarts from 0. The line, the sequencer and the
-  cascade go on unchanged.
+  cascade go on unchanged, and so do the configuration registers.
+
+The bench run ``test=resets`` applies each reset at its minimum length,
+alone and together, in mid-line and in each ``clk`` cycle of a bank write
+and of a bank read, and makes a write and a read in the first cycle after
+each release. ``make reset-random`` repeats the run from a random
+two-state start of every register at three seeds for each power-up order.
+In simulation a flop whose reset net starts low sees no falling edge, and
+behind a closed clock gate it would keep its random value, which a flop
+with a level-sensitive reset does not do. The random-start runs therefore
+begin with one ``rst_n`` pulse that sets the release registers before the
+power-up order is applied, and the reset of a flop whose net starts low is
+left to the four-state check (``make x-check``).
 
 3.3 Command handshake
 ---------------------

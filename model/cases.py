@@ -156,7 +156,7 @@ class Run:
                 for cycle in range(5, span, 7)]
 
     def line(self, law, delay, head=True, seed=None, mode=0, flags=F_ARM | F_CHECK,
-             cascade="normal", faults=None, legal=True, **extra):
+             cascade="normal", faults=None, legal=True, gap=(0, 0), shift=0, **extra):
         """A record in which the chip runs a line of law with start delay delay."""
         if legal and not law.minimum <= delay <= law.maximum:
             raise ValueError(f"{self.name}: delay {delay} outside "
@@ -184,6 +184,9 @@ class Run:
             errors_care &= ~model.ERR_BEAM
         elif cascade == "missing":
             inputs = []
+        elif cascade == "gap":
+            inputs = self.upstream(delay, [key for key in keys if not gap[0] <= key[0] < gap[1]],
+                                   shift)
         elif cascade == "mismatch":
             inputs = self.upstream(delay, keys)
             for index in range(5, len(inputs), 37):
@@ -520,7 +523,21 @@ def resets():
     return run
 
 
-RUNS = [workload, idle, half, zones, steered, lags, errors, slots, axi, bist, resets]
+def conflicts():
+    run = Run("conflicts", 12)
+    law = Law(1, PARALLEL_BEAMS, zones_of(run.rng, full_layout([24, 16])))
+    for delay in (100, 102, 104, 106, 108):
+        run.line(law, delay)
+
+    # Upstream skips outputs 8 to 11, so the FIFO fills up and the later
+    # cascade inputs find it full. With the inputs two cycles later, local
+    # sums also meet the full FIFO in the cycle in which its head leaves.
+    run.line(law, 100, head=False, cascade="gap", gap=(8, 12))
+    run.line(law, 100, head=False, cascade="gap", gap=(8, 12), shift=2)
+    return run
+
+
+RUNS = [workload, idle, half, zones, steered, lags, errors, slots, axi, bist, resets, conflicts]
 
 
 def main():
