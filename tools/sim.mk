@@ -13,3 +13,7 @@ SIM_RUN            = $(SIM_EXE) sim --seed $(SIM_SEED) --threads $(SIM_THREADS) 
 SIM_NETLIST_FLAGS := -nospecify
 SIM_INCLUDE       := -I
 SIM_TOP           := --top
+
+# Every register below module $(2) starts from a random two-state value
+# drawn from seed $(1).
+SIM_RANDOM_START   = --two-state=random:$(1) --two-state-module $(2)
