@@ -471,7 +471,7 @@ def maximum_delay(law):
 # and the cycle after a cascade input's arrival in which it meets the
 # FIFO head. The specification fixes only the port timing, so cases that
 # depend on these two values are marked as unchecked.
-FIFO_ENTRY_OFFSET = HEAD_OFFSET - 1
+FIFO_ENTRY_OFFSET = HEAD_OFFSET - 2
 FIFO_MEET_OFFSET = 2
 
 
@@ -489,7 +489,7 @@ def cascade(delay, local_words, inputs, head):
         return [(head_cycle(delay, n, b), b, s) for n, b, s in local_words], 0
     events = []
     for n, b, s in local_words:
-        events.append((head_cycle(delay, n, b) - 1, 0, b, s))
+        events.append((head_cycle(delay, n, b) - HEAD_OFFSET + FIFO_ENTRY_OFFSET, 0, b, s))
     for cycle, b, s in inputs:
         events.append((cycle + FIFO_MEET_OFFSET, 1, b, s, cycle))
     events.sort(key=lambda e: (e[0], e[1]))
