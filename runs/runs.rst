@@ -117,3 +117,63 @@ each run gives the cause and the fix.
      - not applicable
      - not applicable
      - not applicable
+   * - Partition placement, main floorplan
+     - rxbf_partition
+     - 9fd95f7
+     - detailed placement
+     - +0.564
+     - 0
+     - -0.169
+     - not routed
+     - not routed
+     - 569,272 of cells, 62.1% of the free rows
+   * - Top placement, main floorplan
+     - rxbf_top
+     - 9fd95f7
+     - detailed placement
+     - +0.690
+     - 0
+     - -0.184
+     - not routed
+     - not routed
+     - 152,542 of cells, 23.3% of the free rows
+   * - Top routing trial, main floorplan
+     - rxbf_top
+     - 9fd95f7
+     - detailed routing, partition placement views
+     - +0.324
+     - 0
+     - +0.101
+     - 11 edges over reduced capacity, none short of tracks
+     - 0 (router)
+     - 152,542 of cells at placement
+   * - Partition placement, east-column floorplan
+     - rxbf_partition
+     - 9fd95f7 with flow/topology_b
+     - detailed placement
+     - +0.623
+     - 0
+     - -0.164
+     - not routed
+     - not routed
+     - 570,513 of cells, 62.5% of the free rows
+   * - Top placement, east-column floorplan
+     - rxbf_top
+     - 9fd95f7 with flow/topology_b
+     - detailed placement
+     - +0.508
+     - 0
+     - -0.170
+     - not routed
+     - not routed
+     - 152,491 of cells, 24.8% of the free rows
+   * - Top routing trial, east-column floorplan
+     - rxbf_top
+     - 9fd95f7 with flow/topology_b
+     - detailed routing, partition placement views
+     - -0.544
+     - -0.895
+     - +0.101
+     - 770 edges over reduced capacity, none short of tracks
+     - 0 (router)
+     - 152,491 of cells at placement
