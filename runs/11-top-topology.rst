@@ -4,7 +4,7 @@
 .. ======================================================================
 
 =====================================
-10 Floorplan topologies of the top
+11 Floorplan topologies of the top
 =====================================
 
 The top misses its 62% utilization because its logic shares a region of
