@@ -66,7 +66,13 @@ rm -f "$out/seconds.txt"
 
 step lock signoff lock
 step recursion python3 model/check_recursion.py
-step function_rxbf_partition verdict signoff/rxbf_partition.toml --only lock,design,bench \
+
+# The copies' design files are generated, and must match their source.
+partition_designs() {
+    python3 scripts/partition_designs.py && git diff --exit-code -- designs/
+}
+step partition_designs partition_designs
+step function_rxbf_partition verdict signoff/rxbf_partition.toml --only lock,design,bench,coverage \
     --out "$out/function_rxbf_partition"
 step function_rxbf_top verdict signoff/rxbf_top.toml --only lock,design,bench,coverage,mutants \
     --out "$out/function_rxbf_top"
@@ -85,9 +91,20 @@ route_selftest() {
 step route_selftest route_selftest
 
 flow_started=$SECONDS
+# The overflow check must fail on a report with one edge over capacity
+overflow_selftest() {
+    local folder=$out/overflow_selftest
+    mkdir -p "$folder"
+    printf 'violation type: Horizontal congestion\n\tcomment: capacity:6 usage:7 congestion:1\n' \
+        > "$folder/congestion_post_recover_power.rpt"
+    ! scripts/check_overflow.sh rxbf_partition "$folder"
+}
+step overflow_selftest overflow_selftest
+
 for level in rxbf_partition rxbf_top; do
     step "flow_$level" make eco LEVEL=$level
     step "route_$level" scripts/check_route.sh $level
+    step "overflow_$level" scripts/check_overflow.sh $level
 done
 step eco_selftest make eco-selftest LEVEL=rxbf_partition
 echo "flow wall time $((SECONDS - flow_started)) s" >> "$out/seconds.txt"
