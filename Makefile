@@ -316,6 +316,31 @@ equivalence: $(STAGE_RESULT_$(EQUIV_FROM))
 	$(EQUIV_RUN)
 
 # ----------------------------------------------------------------------
+# Mutant proofs
+# ----------------------------------------------------------------------
+
+# Survivors of the sign-off mutants check that no port shows are proved
+# equal to the RTL, each in its own module. The last entry must be found
+# different, so that the target is seen to fail on a real change.
+MUTANT_PROOF_DIR := $(shell mkdir -p build/mutant_proofs && realpath build/mutant_proofs)
+MUTANT_PROOFS    := $(shell python3 scripts/mutant_proofs.py list)
+MUTANT_LIB        = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+
+.PHONY: mutant-proofs
+mutant-proofs: $(addprefix mutant-proof-,$(MUTANT_PROOFS))
+
+mutant-proof-%:
+	rm -rf $(MUTANT_PROOF_DIR)/$*
+	python3 scripts/mutant_proofs.py prepare $* $(MUTANT_PROOF_DIR)/$*
+	cd $(MUTANT_PROOF_DIR)/$* && mkdir in && . ./settings.sh && $(mutant_build_run)
+	cd $(MUTANT_PROOF_DIR)/$* && . ./settings.sh && $(mutant_check_run) ; \
+	  if [ $$verdict = $$PROOF_EXPECT ] ; then \
+	    echo "PASS mutant proof $*: $$verdict, as expected" ; \
+	  else \
+	    echo "FAIL mutant proof $*: $$verdict, expected $$PROOF_EXPECT" ; exit 1 ; \
+	  fi
+
+# ----------------------------------------------------------------------
 # Scan shift and four-state reset checks
 # ----------------------------------------------------------------------
 
@@ -549,7 +574,8 @@ all-levels:
 # the project's own checks of the results. A failing step stops nothing
 # after it, and the target fails at the end if any step failed.
 SIGNOFF_STEPS := $(foreach level,$(LEVELS),signoff-$(level)) \
-                 $(foreach level,$(LEVELS),scan-shift-$(level)) x-check flat-timing power-check
+                 $(foreach level,$(LEVELS),scan-shift-$(level)) x-check flat-timing power-check \
+                 mutant-proofs
 
 .PHONY: signoff $(SIGNOFF_STEPS)
 signoff: all-levels
@@ -585,7 +611,7 @@ help:
 	@echo "make synth|floorplan|place|cts|route|final|abstract|picture|check-floorplan LEVEL=name"
 	@echo "make timing|check-floorplan-selftest LEVEL=name"
 	@echo "make scan-shift|scan-shift-selftest LEVEL=name"
-	@echo "make x-check | x-check-selftest | flat-timing | flat-timing-selftest"
+	@echo "make x-check | x-check-selftest | flat-timing | flat-timing-selftest | mutant-proofs"
 	@echo "make power-workloads | power-ratios | power-ratios-selftest | signoff"
 	@echo "make synth-count | all-levels | ci | tool-versions"
 	@echo "levels: $(LEVELS)"
