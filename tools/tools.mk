@@ -35,6 +35,8 @@ PNR_RUN        = $(PNR_EXE) -exit -no_splash -threads $(NUM_CORES)
 SIM_EXE       ?= poppy
 EQUIV_EXE     ?= eqcheck
 
+include tools/mutant_proof.mk
+
 # ----------------------------------------------------------------------
 # Versions
 # ----------------------------------------------------------------------
