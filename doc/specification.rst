@@ -25,7 +25,7 @@ holds the partitions, the beam sum, the cascade, the line sequencer, the
 AXI4-Lite port and the four focal-law and apodization memories.
 
 Signal interfaces, registers and the outcome of colliding requests are given
-in the interface specification (``doc/interface.rst``). This document gives
+in the interface specification. This document gives
 the function, the number formats and the implementation sizes.
 
 2 Parameters
@@ -67,13 +67,13 @@ saturates only on an input that no upstream chip can send.
 
 The block has two functional clocks and one test clock.
 
-==================  =========================  ===============================================
-Clock (SDC = port)  Period                     Domain
-==================  =========================  ===============================================
-``clk``             6.666 ns (150 MHz)         partitions, sequencer, sums, cascade, all SRAMs
-``s_axi_aclk``      13.332 ns (75 MHz)         AXI4-Lite slave
-shift clock         50 ns (20 MHz), both ports  every scan flop, in shift mode
-==================  =========================  ===============================================
+==================  ============================  ===============================================
+Clock (SDC = port)  Period                        Domain
+==================  ============================  ===============================================
+``clk``             6.666 ns (150 MHz)            partitions, sequencer, sums, cascade, all SRAMs
+``s_axi_aclk``      13.332 ns (75 MHz)            AXI4-Lite slave
+shift clock         50 ns (20 MHz), both ports    every scan flop, in shift mode
+==================  ============================  ===============================================
 
 ``s_axi_aclk`` comes from the same source as ``clk``, and each of its rising
 edges coincides with a rising edge of ``clk``. Paths between the two domains
@@ -293,7 +293,7 @@ the generator computes
 The squares are exact, and Q(n) is compared as a signed number. U is
 therefore the nearest integer to 8 sqrt(Q/256) whenever that moves by at most
 four eighths per output, which the geometry guarantees
-(|d sqrt(q)/dn| <= 1/2). U can fall as well as rise, which elements on the
+(``|d sqrt(q)/dn| <= 1/2``). U can fall as well as rise, which elements on the
 steered side of a beam need in the near field. The terms loaded for a line
 are those of n = -1, so that the first G stage yields output 0.
 
@@ -547,34 +547,63 @@ a run is seen at the AXI port to within two ``clk`` cycles.
 10.1 Outline
 ------------
 
-The outline follows from the trial synthesis at ``CHANNELS`` = 3. The
-placed cells of a partition (about 567,000 um2 with scan flops and repair)
-take 62% of 925,000 um2. With its three SRAMs and their halos
-(163,000 um2) and a margin of 10 sites and one row, the partition is
-722.40 x 1,534.68 um. Four partitions stand along the south edge with
-channels of 29.76 um between them. The top region north of them is
-308.70 um tall, the least that holds the 300 um keep-out, the band in which
-the ring steps around it and two rows below. The chip dimensions are given
-below.
+The outline is derived from the trial synthesis at ``CHANNELS`` = 3 and
+from the die-area goals, which bound a partition to 1.10 mm2 and the die
+to 5.76 mm2 at an aspect ratio of 1.584:1 to 1.616:1. The placed cells of a
+partition (569,272 um2 with scan flops and repair) need 918,000 um2 of
+rows at 62%. With its three SRAMs and their halos (163,227 um2) and a
+margin of 10 sites (4.80 um) east and west and one row (3.78 um) north and
+south, the partition needs about 1.10 mm2, the bound of its goal.
 
-=====================  ==========================  ===============================
+A partition of W x H um gives a die of (4 W + 143.04) x (H + 374.22) um.
+Across, the top adds three channels of 29.76 um and two ring margins of
+26.88 um. Up, it adds two ring margins of 26.46 um, the sample buffer
+strip of 12.60 um and the top region of 308.70 um. The top region is the
+least that holds the 300 um keep-out, the band in which the ring steps
+around it and two rows below. At a partition area of 1.10 mm2 the die
+becomes smaller and narrower as the partition grows taller, so the height
+is the tallest that still meets the least aspect ratio. The cases at the
+bound are listed below.
+
+==========  ===========  ===========  ===========  ===============  ============
+Rows        H (um)       W (um)       Die width    Width for        Ratio met
+                                      (um)         1.584:1 (um)
+==========  ===========  ===========  ===========  ===============  ============
+404         1,527.12     720.31       3,024.28     3,011.72         yes
+405         1,530.90     718.53       3,017.17     3,017.71         no
+406         1,534.68     716.76       3,010.09     3,023.70         no
+==========  ===========  ===========  ===========  ===============  ============
+
+The partition is therefore 404 rows tall, and its width is rounded down to
+the site grid, which gives 720.00 x 1,527.12 um (1,500 sites by 404 rows,
+1.0995 mm2). The die is 3,023.04 x 1,901.34 um (5.748 mm2, 1.590:1), inside
+both goals. The partition's core is 1,480 sites by 402 rows, and its
+placed cells fill 62.1% of its 916,268 um2 of free rows (floorplan check
+on the final placement). The margin carries
+the pins and no ring, because the top feeds the partition's straps from
+above. The chip dimensions are given below.
+
+=====================  ==========================  ==========================================
 Item                   Size (um)                   Note
-=====================  ==========================  ===============================
-die                    3,032.64 x 1,908.90         5.789 mm2, 1.589:1
-ring margin            26.88 (east, west),         core ring and port buffers
-                       26.46 (north, south)
+=====================  ==========================  ==========================================
+die                    3,023.04 x 1,901.34         5.748 mm2, 1.590:1
+ring margin            26.88 (east, west),         core ring, 4.0 to 23.0 um in from the die
+                       26.46 (north, south)        edge, and the pins
+core                   2,969.28 x 1,848.42         489 rows
 sample buffer strip    12.60                       south of the partitions
-partition              722.40 x 1,534.68           placed four times, R0
+partition              720.00 x 1,527.12           placed four times, R0
 channel                29.76                       routing and buffers only
 top region             308.70 tall, full width     sequencer, AXI, banks, sums
-keep-out               300 x 300                   x >= 2,732.64, y >= 1,608.90
-=====================  ==========================  ===============================
+keep-out               300 x 300                   x >= 2,723.04, y >= 1,601.34
+=====================  ==========================  ==========================================
 
-The top's own logic (about 150,000 um2 with the bank SRAMs left out) cannot
+The channel width is what the core leaves across after four partitions,
+(2,969.28 - 4 x 720.00) / 3 = 29.76 um, inside the limit of 30 um. The
+top's own logic (about 153,000 um2 with the bank SRAMs left out) cannot
 fill 62% of the top region, because the keep-out fixes the region's height
-and the four partitions fix its width. The region is about 650,000 um2 of
-rows, so the top's utilization is about 23%. The channels already take the
-die width to their limit of 30 um, which sets the aspect ratio at 1.589.
+and the four partitions fix its width. The region holds 654,398 um2 of
+free rows, so the top's utilization is 23.4% (floorplan check on the final
+placement).
 
 10.2 Placement
 --------------
@@ -586,8 +615,12 @@ east along it to the cascade logic beside the keep-out. The cascade input
 enters at the west end of the top region, and the output leaves the east
 edge below the keep-out. The four banks stand along the north edge of the
 top region with their pins facing south, and the AXI pins lie west of them.
-``clk`` enters near the middle of the north edge, and each root gate sits at
-its partition's clock pin.
+``clk`` and ``rst_n`` enter near the middle of the north edge, between the
+two bank pairs, and each root gate is placed beside its partition's clock
+pin. The test pins lie on the north edge between the east bank and the
+keep-out. The top's cells are placed at a target density of 55%, which
+spreads them over the region so that global routing in front of the banks
+stays within its capacity.
 
 In the partition the three SRAMs are turned so that their pin edge is
 vertical, with channels 0 and 1 on the west edge and channel 2 on the east
@@ -635,13 +668,13 @@ Layer      Shape                                            Width (um)  Pitch (u
 TopMetal1  ring, north and south sides                      8.0                     VDD 4.0 and VSS 15.0 in from the die edge
 TopMetal2  ring, east and west sides, stepped round the     8.0                     as the north and south sides
            keep-out
-TopMetal2  straps, north-south, over each partition pin     10.0        75.6        VDD 50.58 and VSS 88.38 plus 752.16 for each
+TopMetal2  straps, north-south, over each partition pin     10.0        75.6        VDD 50.58 and VSS 88.38 plus 749.76 for each
            column, from ring to ring or to the step                                 partition, and over the channel straps
 TopMetal1  straps in the same columns, south of the         6.0         75.6        as the TopMetal2 straps, y 25.46 to 39.06 and
-           partitions and in the top region                                         1,573.74 to 1,883.44
+           partitions and in the top region                                         1,566.18 to 1,875.88
 TopMetal1  channel straps, one pair a channel, full height  6.0                     VDD at the channel's west quarter, VSS at its
-                                                                                    east quarter (756.72 and 771.60 in the first)
-Metal5     straps over the four bank SRAMs                  2.0         12.0        VDD from y 1,769.66, VSS 6.0 above each VDD
+                                                                                    east quarter (754.32 and 769.20 in the first)
+Metal5     straps over the four bank SRAMs                  2.0         12.0        VDD from y 1,762.10, VSS 6.0 above each VDD
 Metal1     rails on every row, VDD and VSS                  0.44        3.78 row    row edges
 =========  ===============================================  ==========  ==========  ===============================================
 
@@ -649,7 +682,11 @@ TopVia2 arrays (0.9 um cuts at 1.96 um) fill every overlap of a TopMetal2
 strap with the partition pins below it, with the TopMetal1 straps and with
 the ring's sides. The bank straps join the SRAMs' Metal4 pins below and
 the TopMetal1 straps above, and the rails join the TopMetal1 straps by via
-stacks. The TopMetal2 straps east of the keep-out's west edge end at the
+stacks. The rails' stacks are two cuts wide instead of the strap's width,
+because a full-width stack blocks the Metal3 and Metal5 tracks of its gcell
+on every rail and left 2 of 20 tracks across each strap below the bank
+SRAMs, where their buses turn. Two cuts a layer carry the few milliamperes
+of a rail. The TopMetal2 straps east of the keep-out's west edge end at the
 ring's step below it.
 
 Each rail is fed at ten taps, five on the south edge and five on the north
@@ -660,10 +697,10 @@ given below.
 ======  ==========  =============================================
 Rail    Edge        Tap x (um)
 ======  ==========  =============================================
-VDD     south       277.38, 878.34, 1,508.88, 2,159.70, 2,760.66
-VDD     north       277.38, 802.74, 1,331.94, 1,932.90, 2,458.26
-VSS     south       315.18, 916.14, 1,523.76, 2,121.90, 2,722.86
-VSS     north       239.58, 840.54, 1,369.74, 1,895.10, 2,496.06
+VDD     south       277.38, 875.94, 1,504.08, 2,079.30, 2,753.46
+VDD     north       277.38, 800.34, 1,329.54, 1,928.10, 2,451.06
+VSS     south       315.18, 913.74, 1,518.96, 2,117.10, 2,715.66
+VSS     north       239.58, 838.14, 1,367.34, 1,890.30, 2,413.26
 ======  ==========  =============================================
 
 11.3 Drop budget
@@ -689,19 +726,19 @@ Timing is checked at the slow corner with 5% derates on cells and nets,
 0.2 ns setup and 0.05 ns hold uncertainty. Port budgets count from the mean
 clock arrival of each level. The budgets are given below.
 
-============================  ==============================================================
-Path                          Budget
-============================  ==============================================================
-SRAM clock to DOUT register   5.3 ns plus derate and uncertainty leaves about 0.9 ns
-generator compares            one cycle (3.1 ns in the trial synthesis)
-FIR and apodization products  one stage each, with the select and the sum in stages of their own
-partition inputs and outputs  a third of the period (2.222 ns) inside, two thirds outside
-partition reset and controls  two thirds of the period inside (buffer tree), a third outside
-``smp_*`` in                  2.7 ns outside, then the port buffer and the partition register
+=============================  ==================================================================
+Path                           Budget
+=============================  ==================================================================
+SRAM clock to DOUT register    5.3 ns plus derate and uncertainty leaves about 0.9 ns
+generator compares             one cycle (3.1 ns in the trial synthesis)
+FIR and apodization products   one stage each, with the select and the sum in stages of their own
+partition inputs and outputs   a third of the period (2.222 ns) inside, two thirds outside
+partition reset and controls   two thirds of the period inside (buffer tree), a third outside
+``smp_*`` in                   2.7 ns outside, then the port buffer and the partition register
 ``cas_in_*`` to ``cas_out_*``  3.0 ns outside at each end, three cycles inside
-``s_axi_*``                   6.0 ns outside, on ``s_axi_aclk``
-SRAM input hold               0.85 ns at the slow corner, with a hold margin of 0.1 ns
-============================  ==============================================================
+``s_axi_*``                    6.0 ns outside, on ``s_axi_aclk``
+SRAM input hold                0.85 ns at the slow corner, with a hold margin of 0.1 ns
+=============================  ==================================================================
 
 Every partition input but the clock, the reset and the scan controls is
 captured by a register at its pin, and every output leaves from a register.
@@ -712,12 +749,29 @@ their inside part is the buffer tree to every register.
 
 The clock trees are built as follows. Each partition's tree starts at its
 clock pin, which the top's root gate drives, and reaches the partition's
-registers 1.08 to 1.64 ns after the pin at the slow corner. The top's core
-registers are balanced to those leaves, about 2.7 ns behind the ``clk``
-port, so the root gates and their enable registers stand about 2 ns apart
-and the enable path keeps the rest of the period. The AXI clock's own tree
-is much shorter, so delay cells at its root bring its registers to the
-core registers' mean arrival within 0.1 ns, inside the 0.3 ns that paths
-between the two clocks allow. Scan outputs keep 1.333 ns of the core
+registers 1.24 to 1.82 ns after the pin at the slow corner. The root gates
+are reached 0.65 to 0.84 ns after the ``clk`` port and the partitions'
+clock pins 0.86 to 0.97 ns after it. The top's core registers are balanced
+to the partitions' leaves, 2.01 to 2.70 ns behind the port (2.64 ns on
+average), so the root gates and their enable registers stand about 2 ns
+apart and the enable path keeps the rest of the period. The AXI clock's
+own tree is much shorter, so a step after the tree puts delay cells at its
+root, one at a time, until its registers' mean arrival is within 0.10 ns
+of the core registers'. It took five cells, and the AXI registers are
+reached 2.54 to 2.55 ns after the ``s_axi_aclk`` port. The skew of up to
+0.10 ns between the two clock ports (interface specification, section 1)
+is added to the uncertainty of every path between the clocks. These
+figures were timed with OpenSTA on the netlists and extracted parasitics
+of the final layouts. The integration notes give them at the fast corner
+as well.
+Scan outputs keep 1.333 ns of the core
 period in functional mode, the share that shift mode gives them, because
 the partitions' views can't show that ``test_mode`` holds them at 0.
+
+The last stage of the flow is an ECO on the routed database of each level.
+It times the layout at both corners with its extracted parasitics and,
+only where a violation is left, repairs setup, hold, slew, capacitance,
+fanout and antennas, moves nothing but the new and resized cells, routes
+the changed nets again and extracts the layout once more. On the final
+layouts it found nothing to fix in the partition and buffered one SRAM
+input of the top that was over the slew limit.

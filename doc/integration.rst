@@ -1,0 +1,485 @@
+.. ======================================================================
+.. integration.rst
+.. Integration notes of the RXBF block
+.. ======================================================================
+
+===================================
+RXBF integration notes
+===================================
+
+1 Design
+========
+
+RXBF is placed as one hard block of the receive chip. The block
+``rxbf_top`` contains four copies of the channel partition
+``rxbf_partition``, the four bank SRAMs, the line sequencer, the AXI4-Lite
+slave and the cascade. The chip supplies the 150 MHz core clock and the
+75 MHz AXI clock from one source, the 12 channels of samples from the
+on-die ADCs, the cascade link to the neighbouring chips and the host's
+AXI4-Lite port. Ports and registers are specified in the interface
+specification, and function and sizes in the specification.
+
+Unless another source is named, the figures below were read from the final
+layouts of the ECO stage (``7_eco.def`` of each level) and from the flow's
+own logs of the same build.
+
+2 Outline and pins
+==================
+
+2.1 Outline
+-----------
+
+The outlines of both levels are given below. The derivation of the sizes is
+in the specification, section 10.1.
+
+=========================  ==========================  ==========================================
+Item                       Size (um)                   Note
+=========================  ==========================  ==========================================
+block die                  3,023.04 x 1,901.34         5.748 mm2, 1.590:1, core of 489 rows
+block core                 26.88 to 2,996.16 (x),      ring margins of 26.88 and 26.46 um
+                           26.46 to 1,874.88 (y)
+partition die              720.00 x 1,527.12           1,500 sites by 404 rows, 1.0995 mm2
+partition core             4.80 to 715.20 (x),         margins of 10 sites and one row
+                           3.78 to 1,523.34 (y)
+keep-out                   300 x 300                   x >= 2,723.04, y >= 1,601.34
+=========================  ==========================  ==========================================
+
+Nothing of the block lies in the keep-out on any layer. A placement
+blockage of 26 um along its west and south sides holds the band in which
+the supply ring steps around it. Both levels route signals on Metal2 to
+TopMetal1, and only the top uses TopMetal2, for its supply straps.
+
+2.2 Placement of the partitions
+-------------------------------
+
+The partitions stand in a row on a 12.60 um strip above the core's south
+edge, which holds the sample port buffers, and every copy is placed R0. The
+channels between them are 29.76 um wide and hold only buffers and the
+channel supply straps. The top region of 308.70 um above the partitions
+holds the top's own logic and the bank SRAMs. The macro origins are given
+below.
+
+===============================  =======================  =================================
+Instance                         Origin x, y (um)         Note
+===============================  =======================  =================================
+``u_partition0``                 26.88, 39.06             channels 0 to 2
+``u_partition1``                 776.64, 39.06            channels 3 to 5
+``u_partition2``                 1,526.40, 39.06          channels 6 to 8
+``u_partition3``                 2,276.16, 39.06          channels 9 to 11
+bank SRAM ``memory[0]``          637.92, 1,756.10         focal-law bank 0
+bank SRAM ``memory[1]``          1,074.56, 1,756.10       focal-law bank 1
+bank SRAM ``memory[2]``          1,531.20, 1,756.10       apodization bank 0
+bank SRAM ``memory[3]``          1,967.84, 1,756.10       apodization bank 1
+===============================  =======================  =================================
+
+The bank SRAMs stand flush with the core's north edge with their pins
+facing south and halos of 10 um.
+
+2.3 Pins
+--------
+
+The pins are grouped by interface as listed below. North and south pins
+are on Metal4 and east and west pins on Metal3, all at the die edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 10 42
+
+   * - Interface
+     - Ports
+     - Edge
+     - Position (um)
+   * - Samples
+     - ``smp_data[167:0]``
+     - south
+     - x 162.24 to 2,860.80, in bit order from the west, each pin directly
+       below the partition pin that it feeds
+   * -
+     - ``smp_valid``
+     - south
+     - x 1,511.52, in the channel between partitions 1 and 2
+   * - Cascade in
+     - ``cas_in_sum``, ``cas_in_beam``, ``cas_in_valid``
+     - west
+     - y 1,581.72 to 1,869.84, in the top region
+   * - Cascade out
+     - ``cas_out_sum``, ``cas_out_beam``, ``cas_out_valid``
+     - east
+     - y 1,567.86 to 1,599.78, below the keep-out
+   * - AXI4-Lite
+     - ``s_axi_aclk``, ``s_axi_aresetn`` and every ``s_axi_*`` signal
+     - north
+     - x 28.80 to 625.44, west of the banks
+   * - Core clock and reset
+     - ``clk``, ``rst_n``
+     - north
+     - x 1,508.64 and 1,513.44, between the two bank pairs
+   * - Test
+     - ``test_mode``, ``scan_en``, ``scan_in[18:0]``, ``scan_out[18:0]``
+     - north
+     - x 2,398.08 to 2,693.28, between the east bank and the keep-out
+   * - Supply
+     - ``VDD``, ``VSS``
+     - north, south
+     - ring taps on TopMetal2 (section 3.1)
+
+Sample channel c (0 to 11) is ``smp_data[14c + 13:14c]`` and is served by
+partition p = floor(c / 3), so channel order runs west to east across the
+south edge. Inside a partition the sample pins lie on its south edge between
+its two SRAM columns, and the clock, reset, controls, load bus, partial
+sums and test pins on its north edge, with ``clk`` at its middle
+(x 360.00 from the partition's origin).
+
+3 Supply
+========
+
+3.1 Ring and taps
+-----------------
+
+The block is fed only through its core ring. The ring's two rails are
+8 um wide, with VDD centred 8.0 um and VSS 19.0 um in from the die edge.
+The north and south sides are on TopMetal1, and the east and west sides
+on TopMetal2, stepped around the keep-out. Each rail has ten taps, five on
+the south edge and five on the north edge west of the keep-out. A tap is
+a TopMetal2 pin of 10 x 8 um where one of the rail's own straps crosses
+the ring side of its net, and the chip's supply must reach every tap. The
+tap centres are given below, as the power-grid step of the flow placed
+them.
+
+======  ==========  ==========  =================================================
+Rail    Edge        y (um)      Tap x (um)
+======  ==========  ==========  =================================================
+VDD     south       8.00        277.38, 875.94, 1,504.08, 2,079.30, 2,753.46
+VDD     north       1,893.34    277.38, 800.34, 1,329.54, 1,928.10, 2,451.06
+VSS     south       19.00       315.18, 913.74, 1,518.96, 2,117.10, 2,715.66
+VSS     north       1,882.34    239.58, 838.14, 1,367.34, 1,890.30, 2,413.26
+======  ==========  ==========  =================================================
+
+3.2 Straps of each level
+------------------------
+
+The partitions have no ring and are fed from above. The layers that each
+level owns are listed below. Widths and pitches are given in the
+specification, section 11.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 68
+
+   * - Level
+     - Layer
+     - Shapes
+   * - partition
+     - Metal1
+     - rails on every row
+   * - partition
+     - TopMetal1
+     - ten VDD and nine VSS straps over the full height, which are the
+       partition's supply pins
+   * - top
+     - TopMetal1, TopMetal2
+     - the ring
+   * - top
+     - TopMetal2
+     - one strap over every column of partition supply pins, from ring to
+       ring or to the ring's step below the keep-out, joined to the pins
+       below by TopVia2 arrays along the whole overlap
+   * - top
+     - TopMetal1
+     - straps in the same columns in the sample strip and the top region,
+       and one VDD and VSS pair in each channel over the full height
+   * - top
+     - Metal5
+     - straps over the bank SRAMs, joined to their Metal4 supply pins
+   * - top
+     - Metal1
+     - rails on every row, joined to the TopMetal1 straps by via stacks
+       two cuts wide
+
+The static drop limit of 2% per rail at 1.25 times full-load power is
+shared as 0.8% of the supply at full load in each level, from the taps to
+the partition pins in the top and from the pins to the cells in the
+partition. The SRAMs' ``VDD!`` and ``VDDARRAY!`` pins are on VDD.
+
+4 Clocks
+========
+
+``clk`` (150 MHz) and ``s_axi_aclk`` (75 MHz) must come from one source,
+so that every rising edge of ``s_axi_aclk`` meets a rising edge of
+``clk``. The rising edges at the two pins may differ by at most 0.10 ns in
+either direction, in functional and in shift mode (interface
+specification, section 1). The constraints add this skew to the clock
+uncertainty of every path between the two clocks. In shift mode both pins
+are driven with the same 20 MHz clock.
+
+The clock insertion inside the block is given below. It was measured on
+the netlists and SPEF of the ECO stage with OpenSTA, from the constraints'
+own mean-arrival procedure, with the slow (1.08 V, 125 C) and fast
+(1.32 V, -40 C) libraries. The partition's figures are those of its own
+layout, counted from its clock pin.
+
+====================================================  =====================  =====================
+Clock pins reached                                    Slow (ns)              Fast (ns)
+====================================================  =====================  =====================
+root gates, from ``clk``                              0.65 to 0.84           0.28 to 0.36
+partition clock pins, from ``clk``                    0.86 to 0.97           0.37 to 0.42
+partition registers, from the partition's clock pin   1.24 to 1.82 (1.76)    0.53 to 0.77 (0.75)
+top core registers, from ``clk``                      2.01 to 2.70 (2.64)    0.84 to 1.14 (1.12)
+AXI registers, from ``s_axi_aclk``                    2.54 to 2.55 (2.55)    1.10 (1.10)
+====================================================  =====================  =====================
+
+The means are given in parentheses. The top's core registers are balanced
+to the partitions' leaves, and the AXI clock's tree is delayed at its root
+to the core's mean arrival. The flow's clock balance step put five delay
+cells at that root and left a gap of 0.048 ns at the slow corner and
+0.007 ns at the fast one on placement parasitics. With extracted
+parasitics the gap is 0.094 ns and 0.014 ns. The cause and the step are
+described in the run record "AXI clock balance at the top".
+
+Port budgets count from the mean arrival at the block's own registers
+(section 6), so a source that launches or captures at a port on the same
+clock must allow for this insertion.
+
+5 Resets
+========
+
+``rst_n`` resets the core domain and ``s_axi_aresetn`` the AXI domain.
+Both are active low. Assertion is asynchronous, and release passes
+through two-flop synchronizers inside the block, so the release needs no
+timing to either clock. The clocks must run during every reset.
+
+Both resets must be applied at power-up, each for at least its minimum
+length, which the specification, section 3.2, gives as four ``clk``
+cycles for ``rst_n`` and two ``s_axi_aclk`` cycles for ``s_axi_aresetn``
+(26.7 ns each). They may come together, one after the other in either
+order, or overlapping. After either release the AXI ready outputs rise at
+the third ``s_axi_aclk`` edge, so a transaction that is valid from the
+first edge after the release is accepted at the fourth. A line start
+needs six quiet ``smp_valid`` cycles counted from the core's release.
+What a reset of one domain alone does is given in the specification,
+section 3.2.
+
+In shift mode both resets must be held at 1, because the synchronizers
+are bypassed and a reset would reach the flops untimed.
+
+6 Port budgets
+==============
+
+The budgets below are the part of the period that the logic and wire
+outside the block may take, counted from the mean clock arrival at the
+block's registers (section 4). The least delay is 0 at every port. Every
+input is driven by an ``sg13g2_buf_2`` and every output loaded with
+20 fF.
+
+======================================  ======  ==============  ==========  ===========
+Ports                                   Mode    Clock           Input (ns)  Output (ns)
+======================================  ======  ==============  ==========  ===========
+``smp_data``, ``smp_valid``             func    ``clk``         2.7
+``cas_in_*``                            func    ``clk``         3.0
+``cas_out_*``                           func    ``clk``                     3.0
+``s_axi_*``                             func    ``s_axi_aclk``  6.0         6.0
+``scan_out``                            func    both                        1.333
+all but clocks, resets, ``test_mode``   shift   both, 50 ns     10.0        10.0
+======================================  ======  ==============  ==========  ===========
+
+Every input but the clocks, the resets, ``test_mode`` and ``scan_en`` is
+captured by a register, and every output leaves from one. ``scan_out`` is
+0 in functional mode and keeps the share that shift mode gives it, because
+the partitions' timing views can't show that ``test_mode`` holds it at 0.
+``scan_out[18]`` is timed on ``s_axi_aclk`` and the others on ``clk``.
+
+7 Scan
+======
+
+Every flop is a scan flop, and the block has 19 chains. The chains are
+listed below with the lengths that the scan stitch step of the flow
+reported for the final layouts.
+
+==============  ==================  ================  ==========  ===============================
+Chain           ``scan_in`` bits    Clock             Flops       Path
+==============  ==================  ================  ==========  ===============================
+0 to 15         4p + k              ``clk``           1,112 or    chain k of partition p
+                                                      1,113
+16, 17          16, 17              ``clk``           685 each    the top's core registers
+18              18                  ``s_axi_aclk``    166         the AXI slave
+==============  ==================  ================  ==========  ===============================
+
+Chain n runs from ``scan_in[n]`` to ``scan_out[n]``, and no chain is
+inverted. Shift mode is applied as follows.
+
+* ``test_mode`` is set to 1 and held. It bypasses the reset
+  synchronizers and passes the chains to ``scan_out``.
+* ``rst_n`` and ``s_axi_aresetn`` are held at 1.
+* ``scan_en`` is set to 1, which also opens every clock gate through its
+  test enable. It is a timed input in shift mode, with the 10 ns budget of
+  the scan inputs, and it must change only between shift clock edges.
+* Both clock pins are driven with the same 20 MHz clock. A full load of
+  the longest chain takes 1,113 shift cycles.
+
+In functional mode ``test_mode`` and ``scan_en`` are 0. Only the
+functional and shift modes are constrained and signed off, and a capture
+cycle with ``test_mode`` at 1 and ``scan_en`` at 0 is not timed as a mode
+of its own. The routed netlists of both levels shift a pattern through
+every chain (``make scan-shift``, runs of commit ``290080a``).
+
+8 Memory BIST
+=============
+
+Memory BIST tests all 16 SRAMs in parallel at the core clock with
+March C- and two backgrounds (specification, section 9). It is run from
+the host as follows.
+
+1. Wait until the sequencer is idle and no arm is pending (``STATUS`` bits
+   3:0 at 0). A start at any other time is ignored.
+2. Write 1 to ``BIST`` (0x0018). ``STATUS`` bit 5 is set while the run
+   lasts.
+3. Poll ``STATUS`` until bit 6 is set. A run takes 5,131 ``clk`` cycles
+   from the edge that accepts the write data (specification, section 9).
+4. Read ``BIST_FAIL`` (0x001C). Bits 11:0 are the line buffers, channel
+   3p + c in bit 3p + c, and bits 12 to 15 are focal-law bank 0, focal-law
+   bank 1, apodization bank 0 and apodization bank 1. A bit at 1 marks a
+   failing SRAM.
+5. Write every bank again before the next arm, because BIST overwrites
+   every SRAM.
+
+While BIST runs, every bank access is answered with SLVERR and an arm is
+ignored. A core reset cancels the run.
+
+9 Cascade and line programming
+==============================
+
+9.1 Chaining four chips
+-----------------------
+
+Four chips form the aperture by passing partial beam sums along the
+cascade. ``cas_out_*`` of each chip drives ``cas_in_*`` of the next. The
+first chip is the head, which ignores ``cas_in_*``, and ``cas_out_*`` of
+the last chip carries the beam sums of the whole aperture. The settings
+that the chips need are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Setting
+     - Rule
+   * - ``CONTROL`` bit 0
+     - 1 in the head chip and 0 in the other three. The bit resets to 1,
+       so the three downstream chips must be written after every core
+       reset.
+   * - ``START_DELAY``
+     - the same D in every chip, so that output n is computed in slot
+       D + n everywhere (specification, sections 4.4 and 5.3)
+   * - line start
+     - the first ``smp_valid`` after at least six cycles without one, seen
+       by every chip in the same cycle. Every chip must be loaded before
+       it, or it skips the line and sets its late-arm error.
+   * - zone table
+     - the same zone lengths and beam masks in every chip, with each chip's
+       own terms, channel masks and weights
+
+If sample 0 has ``smp_valid`` at 1 in cycle t0, the head chip sends
+output n of beam b in cycle t0 + 18 + 6 (D + n) + b. Chip k, counted from
+the head as chip 0, receives that word 3 (k - 1) cycles later and sends
+its own sum 3 cycles after it receives it (interface specification,
+section 2.2). The latency from ``cas_in_*`` to ``cas_out_*`` is 3 cycles
+per chip against the limit of 4, and the bench measured 3 (``test=workload``,
+whole sign-off runs of commit ``290080a``). This schedule takes the link
+between two chips as part of the same cycle. A word whose beam index
+differs from the FIFO head, or that finds the FIFO empty, sets an error
+bit with the outcome given in the specification, section 6.
+
+9.2 Programming a line
+----------------------
+
+Each chip is programmed for a line over its AXI4-Lite port as follows.
+``STATUS`` bit 4 names the bank pair of the current or last line, and the
+next arm swaps to the other pair P. After reset bit 4 is 1, so the first
+line uses pair 0.
+
+1. Write the focal-law terms and the zone table into focal-law bank P
+   (0x1000 + 0x400 P) and the weights into apodization bank P
+   (0x2000 + 0x400 P). The word maps are given in the specification,
+   section 7.
+2. Write ``START_DELAY`` (0x0008) and ``CONTROL`` (0x0004).
+3. Write 1 to ``ARM`` (0x000C). The arm is held pending until the
+   sequencer is idle. The sequencer then swaps the banks and loads the
+   line in about 250 cycles.
+4. Poll ``STATUS`` until bits 3:0 read 0100 (loaded).
+5. The AFE starts ``smp_valid`` at the transmit, which starts the line.
+   ``STATUS`` bit 3 is set while it runs, and ``LINE_COUNT`` counts it
+   when it ends.
+
+The next line can be written into the other pair while a line runs, and
+its arm is held pending until the line has drained. An access to the
+pair in use, from the swap until the line has drained, is answered with
+SLVERR. ``START_DELAY`` and ``CONTROL`` are copied when the arm is taken,
+so a later write applies to the next line. The rules for the start delay,
+the zone lengths and the line length are given in the specification,
+sections 4.4, 5.3 and 7.
+
+10 Power
+========
+
+The power figures are those of the run record "Power at the three
+workloads" (sections 10.3 and 10.4), and they stand here as they stand
+there. They were measured on the routed layouts that precede the current
+outline and are to be repeated on the final layouts. They are the
+standard-cell power of the whole block, without the SRAMs, from the
+bench's activity.
+
+==============================  ==================  ===================
+Figure                          Measured            Limit
+==============================  ==================  ===================
+full load (``test=workload``)   160.517 mW
+idle (``test=idle``)            7.102 mW, 4.4%      15% of full load
+half aperture (``test=half``)   70.401 mW, 43.9%    45% of full load
+static drop at 1.25 times       0.245% VDD,         2% per rail
+full load, both levels          0.216% VSS
+==============================  ==================  ===================
+
+Glitch power is left out, because the activity comes from a simulation
+without cell delays.
+
+11 Listed misses
+================
+
+The block is not signed off. The whole sign-off runs of both levels
+ended in SIGNOFF OPEN at commit ``290080a``, on the outline that precedes
+the current one, and the misses below stand in the project's pending list.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 52 24
+
+   * - Item
+     - Figure and cause
+     - Limit
+   * - top utilization
+     - 23.4% of the top region's rows (floorplan check on the final
+       placement). The
+       keep-out fixes the region's height and the four partitions its
+       width (run record "Outline at 62% utilization").
+     - 62%
+   * - mutants, top
+     - 25 of 30 caught (83%)
+     - 85%
+   * - mutants, partition
+     - 25 of 30 caught (83%)
+     - 85%
+   * - level check, top
+     - open while the partition's own whole run is open on its mutants
+     - a passing run of the partition
+   * - power ratios
+     - measured on the interim layouts only (section 10)
+     - 15% idle, 45% half
+   * - summed static drop
+     - measured on the interim layouts only (section 10)
+     - 2% at 1.25 times full load
+
+The survivors of the mutants are named in the pending list and in the run
+record "Whole sign-off runs". The reference model and the RTL also
+disagree on a local sum that meets a full FIFO in the cycle in which its
+head leaves. The RTL follows the specification, and the bench record that
+makes them meet runs only on request, where it fails (interface
+specification, section 3.4).
