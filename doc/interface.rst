@@ -130,31 +130,31 @@ The map is given below. Reserved bits read 0 and ignore writes. All
 registers are in the core domain and return to the values given on a core
 reset.
 
-=========  ===============  ======  =========  =========================================================
-Address    Name             Access  Reset      Bits
-=========  ===============  ======  =========  =========================================================
-0x0000     ``ID``           R       0x52584246 constant
-0x0004     ``CONTROL``      RW      0x00000001 0: head of the cascade
-0x0008     ``START_DELAY``  RW      0x00000000 8:0 start delay D in slots
-0x000C     ``ARM``          W       0          0: write 1 to arm the next line
-0x0010     ``STATUS``       R       0x00000010 0: arm pending, 1: loading, 2: loaded, 3: line running,
-                                               4: bank of the current or last line, 5: BIST running,
-                                               6: BIST done
-0x0014     ``ERRORS``       RW1C    0          0: late arm, 1: beam mismatch, 2: FIFO empty,
-                                               3: FIFO overflow, 4: saturation, 5: slot error,
-                                               6: partial sum out of step
-0x0018     ``BIST``         W       0          0: write 1 to start
-0x001C     ``BIST_FAIL``    R       0          NCH - 1:0 line buffer of channel
-                                               CHANNELS p + c, then law bank 0,
-                                               law bank 1, apodization bank 0,
-                                               apodization bank 1 in bits NCH to
-                                               NCH + 3
-0x0020     ``LINE_COUNT``   R       0          15:0 lines completed, modulo 65,536
-0x1000     law bank 0       RW                 256 words
-0x1400     law bank 1       RW                 256 words
-0x2000     apod. bank 0     RW                 256 words
-0x2400     apod. bank 1     RW                 256 words
-=========  ===============  ======  =========  =========================================================
+=========  ===============  ======  ==========  =========================================================
+Address    Name             Access  Reset       Bits
+=========  ===============  ======  ==========  =========================================================
+0x0000     ``ID``           R       0x52584246  constant
+0x0004     ``CONTROL``      RW      0x00000001  0: head of the cascade
+0x0008     ``START_DELAY``  RW      0x00000000  8:0 start delay D in slots
+0x000C     ``ARM``          W       0           0: write 1 to arm the next line
+0x0010     ``STATUS``       R       0x00000010  0: arm pending, 1: loading, 2: loaded, 3: line running,
+                                                4: bank of the current or last line, 5: BIST running,
+                                                6: BIST done
+0x0014     ``ERRORS``       RW1C    0           0: late arm, 1: beam mismatch, 2: FIFO empty,
+                                                3: FIFO overflow, 4: saturation, 5: slot error,
+                                                6: partial sum out of step
+0x0018     ``BIST``         W       0           0: write 1 to start
+0x001C     ``BIST_FAIL``    R       0           NCH - 1:0 line buffer of channel
+                                                CHANNELS p + c, then law bank 0,
+                                                law bank 1, apodization bank 0,
+                                                apodization bank 1 in bits NCH to
+                                                NCH + 3
+0x0020     ``LINE_COUNT``   R       0           15:0 lines completed, modulo 65,536
+0x1000     law bank 0       RW                  256 words
+0x1400     law bank 1       RW                  256 words
+0x2000     apod. bank 0     RW                  256 words
+0x2400     apod. bank 1     RW                  256 words
+=========  ===============  ======  ==========  =========================================================
 
 ``STATUS`` bit 4 resets to 1, so that the first line uses bank 0. A read of
 ``ARM`` or ``BIST`` returns 0. The time from a ``BIST`` write to ``STATUS``
@@ -247,35 +247,35 @@ The ports of ``rxbf_partition`` are listed below. Every input except
 at its pin, and every output leaves from a register. A cycle named below is
 that of the value at the pin.
 
-==========================  =====  ==================  ==============================================================
-Port                        Dir    Width               Function
-==========================  =====  ==================  ==============================================================
-``clk``                     in     1                   root-gated core clock
-``rst_n``                   in     1                   reset, asynchronous assertion, release timed from the top
-``test_mode``, ``scan_en``  in     1, 1                test controls
-``scan_in``, ``scan_out``   in/out 4, 4                scan chains
-``smp_data``                in     ``CHANNELS`` x 14   local channel c in bits 14c + 13 to 14c
-``smp_valid``               in     1                   as at the top
-``ld_valid``                in     1                   load word valid
-``ld_kind``                 in     2                   0 Q, 1 DQ, 2 U, 3 weights
-``ld_channel``              in     3                   local channel
-``ld_beam``                 in     2                   beam, or for weights bit 0 the buffer half
-``ld_data``                 in     32                  the word
-``ctl_line_start``          in     1                   1 for one cycle at t0 + 2
-``ctl_line_active``         in     1                   1 in the slots of the line, 0 to D + L - 1
-``ctl_advance``             in     1                   1 in slots D to D + L - 1
-``ctl_zone_parity``         in     1                   buffer half of the zone of the slot's output
-``ctl_zone_beams``          in     4                   beam mask of the zone of the slot's output
-``ctl_line_channels``       in     ``CHANNELS``        channels in the line's aperture
-``ctl_line_beams``          in     4                   beams used in the line
-``ctl_slot_error``          out    1                   1 for one cycle on a sample off the schedule
-``psum_sum``                out    16 + clog2(CH)      partial sum
-``psum_beam``               out    2                   its beam
-``psum_valid``              out    1                   its valid
-``mbist_start``             in     1                   1 for one cycle to start BIST
-``mbist_done``              out    1                   1 from the end of a BIST run until the next start
-``mbist_fail``              out    ``CHANNELS``        one bit per SRAM, valid while done
-==========================  =====  ==================  ==============================================================
+==========================  ======  ==================  ==============================================================
+Port                        Dir     Width               Function
+==========================  ======  ==================  ==============================================================
+``clk``                     in      1                   root-gated core clock
+``rst_n``                   in      1                   reset, asynchronous assertion, release timed from the top
+``test_mode``, ``scan_en``  in      1, 1                test controls
+``scan_in``, ``scan_out``   in/out  4, 4                scan chains
+``smp_data``                in      ``CHANNELS`` x 14   local channel c in bits 14c + 13 to 14c
+``smp_valid``               in      1                   as at the top
+``ld_valid``                in      1                   load word valid
+``ld_kind``                 in      2                   0 Q, 1 DQ, 2 U, 3 weights
+``ld_channel``              in      3                   local channel
+``ld_beam``                 in      2                   beam, or for weights bit 0 the buffer half
+``ld_data``                 in      32                  the word
+``ctl_line_start``          in      1                   1 for one cycle at t0 + 2
+``ctl_line_active``         in      1                   1 in the slots of the line, 0 to D + L - 1
+``ctl_advance``             in      1                   1 in slots D to D + L - 1
+``ctl_zone_parity``         in      1                   buffer half of the zone of the slot's output
+``ctl_zone_beams``          in      4                   beam mask of the zone of the slot's output
+``ctl_line_channels``       in      ``CHANNELS``        channels in the line's aperture
+``ctl_line_beams``          in      4                   beams used in the line
+``ctl_slot_error``          out     1                   1 for one cycle on a sample off the schedule
+``psum_sum``                out     16 + clog2(CH)      partial sum
+``psum_beam``               out     2                   its beam
+``psum_valid``              out     1                   its valid
+``mbist_start``             in      1                   1 for one cycle to start BIST
+``mbist_done``              out     1                   1 from the end of a BIST run until the next start
+``mbist_fail``              out     ``CHANNELS``        one bit per SRAM, valid while done
+==========================  ======  ==================  ==============================================================
 
 The per-slot inputs ``ctl_line_active``, ``ctl_advance``,
 ``ctl_zone_parity`` and ``ctl_zone_beams`` are taken from the pin in slot
