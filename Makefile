@@ -117,8 +117,8 @@ $(STAMPS)/route.key: $(STAMPS)/cts.key $(call hooks,$(ROUTE_HOOKS)) FORCE
 $(STAMPS)/final.key: $(STAMPS)/route.key $(call hooks,$(FINAL_HOOKS)) FORCE
 	$(call write_key,$(filter-out FORCE,$^))
 
-$(STAMPS)/eco.key: $(STAMPS)/final.key flow/common/eco.tcl $(LEVEL_FASTROUTE_TCL) FORCE
-	$(call write_key,$(filter-out FORCE,$^),$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN))
+$(STAMPS)/eco.key: $(STAMPS)/final.key flow/common/eco.tcl scripts/scale_spef.py $(LEVEL_FASTROUTE_TCL) FORCE
+	$(call write_key,$(filter-out FORCE,$^),$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_C_FACTORS))
 
 $(STAMPS)/abstract.key: $(STAMPS)/$(ABSTRACT_FROM).key flow/common/abstract.tcl FORCE
 	$(call write_key,$(filter-out FORCE,$^),$(ABSTRACT_FROM))
@@ -187,12 +187,16 @@ ECO_SETUP_MARGIN ?= 0.05
 ECO_HOLD_MARGIN  ?= 0.05
 ECO_BUFFER_CELL  ?= sg13g2_buf_4
 
+# The sign-off command takes the slow and fast corners' capacitance as
+# 1.12 and 0.88 times that of the kit's nominal rules.
+ECO_C_FACTORS    := ECO_C_FACTOR_slow=1.12 ECO_C_FACTOR_fast=0.88
+
 $(ECO_RESULTS)/6_final.gds: $(STAMPS)/eco.key $(RESULTS)/6_final.gds
 	@mkdir -p $(ECO_RESULTS) $(BUILD)/eco
 	ECO_ODB=$(RESULTS)/6_final.odb ECO_SPEF=$(RESULTS)/6_final.spef ECO_SDC=$(LEVEL_SDC_FILE) \
 	ECO_OUT=$(ECO_RESULTS) ECO_LIBS_slow="$(LEVEL_SLOW_LIB_FILES)" ECO_LIBS_fast="$(LEVEL_FAST_LIB_FILES)" \
 	ECO_FASTROUTE_TCL=$(LEVEL_FASTROUTE_TCL) ECO_FILL_CELLS="$(LEVEL_FILL_CELLS)" \
-	ECO_RCX_RULES=$(LEVEL_RCX_RULES) ECO_BUFFER_CELL=$(ECO_BUFFER_CELL) \
+	ECO_RCX_RULES=$(LEVEL_RCX_RULES) ECO_BUFFER_CELL=$(ECO_BUFFER_CELL) $(ECO_C_FACTORS) \
 	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	MIN_ROUTING_LAYER=$(LEVEL_MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(LEVEL_MAX_ROUTING_LAYER) \
 	FLOW_SCAN_CONTROLS_FREE=1 $(PNR_RUN) flow/common/eco.tcl 2>&1 | tee $(BUILD)/eco/eco.log
@@ -217,7 +221,7 @@ eco-selftest: $(RESULTS)/6_final.gds
 	ECO_ODB=$(RESULTS)/6_final.odb ECO_SPEF=$(RESULTS)/6_final.spef ECO_SDC=$(ECO_SELFTEST)/short_period.sdc \
 	ECO_OUT=$(ECO_SELFTEST) ECO_LIBS_slow="$(LEVEL_SLOW_LIB_FILES)" ECO_LIBS_fast="$(LEVEL_FAST_LIB_FILES)" \
 	ECO_FASTROUTE_TCL=$(LEVEL_FASTROUTE_TCL) ECO_FILL_CELLS="$(LEVEL_FILL_CELLS)" \
-	ECO_RCX_RULES=$(LEVEL_RCX_RULES) ECO_BUFFER_CELL=$(ECO_BUFFER_CELL) \
+	ECO_RCX_RULES=$(LEVEL_RCX_RULES) ECO_BUFFER_CELL=$(ECO_BUFFER_CELL) $(ECO_C_FACTORS) \
 	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	MIN_ROUTING_LAYER=$(LEVEL_MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(LEVEL_MAX_ROUTING_LAYER) \
 	FLOW_SCAN_CONTROLS_FREE=1 $(PNR_RUN) flow/common/eco.tcl > $(ECO_SELFTEST)/eco.log 2>&1

@@ -133,3 +133,19 @@ The driver is an ``sg13g2_o21ai_1``, which has no larger twin, so repair
 left it, and the stage now buffers such a load. The repair path was shown
 once on the partition timed at 6.0 ns (``make eco-selftest``): setup went
 from -0.020 to +0.047 ns with 10 cells resized and 22 nets routed again.
+
+The first whole run of the top at the new outline then failed its
+electrical check on two nets at the slow corner, which the stage had not
+seen, because it timed both corners on the nominal extraction:
+
+.. code-block:: text
+
+   fail capacitance/func/slow_1p08V_125C: 2 pins over; worst rebuffer2802/X 302.5 fF (at most 300), rebuffer2801/X 301.3 fF (at most 300)
+
+The sign-off command takes the slow and fast corners as 1.12 and 0.88
+times the nominal capacitance, so the stage now scales the flow's SPEF the
+same way for each corner (``scripts/scale_spef.py``). It then found both
+nets with the slew miss, added two cells, resized four and routed eleven
+nets again; its slow-corner setup slack (+0.264 ns before the repair)
+now agrees with the sign-off run's (+0.267 ns).
+
