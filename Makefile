@@ -866,7 +866,7 @@ all-levels:
 # after it, and the target fails at the end if any step failed.
 SIGNOFF_STEPS := $(foreach level,$(LEVELS),signoff-$(level)) \
                  $(foreach level,$(LEVELS),scan-shift-$(level)) x-check flat-timing power-check \
-                 mutant-proofs
+                 mutant-proofs signoff-figures
 
 .PHONY: signoff $(SIGNOFF_STEPS)
 signoff: all-levels
@@ -881,6 +881,11 @@ $(foreach level,$(LEVELS),signoff-$(level)): signoff-%:
 	@mkdir -p build/signoff
 	signoff run signoff/$*.toml -j $(SIGNOFF_CORES) | tee build/signoff/$*.txt
 	grep -q '^SIGNOFF PASS' build/signoff/$*.txt
+
+# Figures that the README quotes, from the reports of the whole runs
+.PHONY: signoff-figures
+signoff-figures:
+	python3 scripts/signoff_figures.py build/signoff | tee build/signoff/figures.txt
 
 $(foreach level,$(LEVELS),scan-shift-$(level)): scan-shift-%:
 	$(MAKE) --no-print-directory scan-shift LEVEL=$*
@@ -913,5 +918,5 @@ help:
 	@echo "make power-workloads | power-ratios | power-ratios-selftest | power-table | signoff"
 	@echo "make ir-drop | ir-drop-selftest | partition-designs"
 	@echo "make handoff | handoff-selftest"
-	@echo "make synth-count | all-levels | ci | tool-versions"
+	@echo "make synth-count | all-levels | ci | tool-versions | signoff-figures"
 	@echo "levels: $(LEVELS)"
