@@ -293,9 +293,8 @@ cycle b), and ``psum_valid`` is 1 for the beams of ``ctl_zone_beams`` in
 slots with ``ctl_advance`` = 1. In every other cycle ``psum_valid``,
 ``psum_beam`` and ``psum_sum`` are 0. A channel whose bit of
 ``ctl_line_channels`` is 0 adds nothing to the partial sums, whatever its
-weights, and weight loads into a half that no zone of the line is using
-may come in any cycle of the line (checked by the partition's own bench,
-``+test=loads``).
+weights, and weight loads into its buffer may come in any cycle of the
+line (checked by the partition's own bench, ``+test=loads``).
 ``ctl_slot_error`` is judged in the slots in which ``ctl_line_active`` is
 1, where the registered ``smp_valid`` must be 1 in slot cycle 4 and 0 in
 the other cycles.
