@@ -572,6 +572,8 @@ reset-random-selftest:
 POWER_DIR       := build/power
 POWER_WORKLOADS := workload idle half
 POWER_COPIES    := u_partition0 u_partition1 u_partition2 u_partition3
+# The top and the four copies of one workload run side by side.
+POWER_COPY_CORES ?= 2
 POWER_REPORTS    = --top $(1)/rxbf_top-WORKLOAD/report.json --partition $(1)/rxbf_partition-WORKLOAD-COPY/report.json
 
 # Design files of the partition copies, from designs/rxbf_partition.json
@@ -585,13 +587,15 @@ power-workloads: partition-designs
 	for workload in $(POWER_WORKLOADS) ; do \
 	  checks=power ; [ $$workload != workload ] || checks=power,ir ; \
 	  signoff run signoff/rxbf_top.toml --only $$checks -D workload=$$workload -j $(NUM_CORES) \
-	    --out $(POWER_DIR)/rxbf_top-$$workload | tee $(POWER_DIR)/rxbf_top-$$workload.txt ; \
+	    --out $(POWER_DIR)/rxbf_top-$$workload > $(POWER_DIR)/rxbf_top-$$workload.txt 2>&1 & \
 	  for copy in $(POWER_COPIES) ; do \
 	    signoff run signoff/rxbf_partition.toml --only $$checks -D workload=$$workload -D copy=$$copy \
-	      -j $(NUM_CORES) --out $(POWER_DIR)/rxbf_partition-$$workload-$$copy \
-	      | tee $(POWER_DIR)/rxbf_partition-$$workload-$$copy.txt ; \
+	      -j $(POWER_COPY_CORES) --out $(POWER_DIR)/rxbf_partition-$$workload-$$copy \
+	      > $(POWER_DIR)/rxbf_partition-$$workload-$$copy.txt 2>&1 & \
 	  done ; \
+	  wait ; \
 	done
+	tail -n 1 $(POWER_DIR)/rxbf_*.txt
 
 power-ratios:
 	python3 scripts/power_ratios.py $(call POWER_REPORTS,$(POWER_DIR)) | tee $(POWER_DIR)/ratios.txt
