@@ -42,7 +42,13 @@ def figure(report, name):
     return figures[name]
 
 
+# Figures that a level's limits don't ask for, so its report lacks them
+ABSENT = {("rxbf_partition", "die_aspect_ratio")}
+
+
 def value(report, label, name, form):
+    if (report["name"], name) in ABSENT:
+        return "-"
     if label == "verdict":
         return report["verdict"]
     if label.startswith("die (um)"):
