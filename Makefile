@@ -118,7 +118,7 @@ $(STAMPS)/final.key: $(STAMPS)/route.key $(call hooks,$(FINAL_HOOKS)) FORCE
 	$(call write_key,$(filter-out FORCE,$^))
 
 $(STAMPS)/eco.key: $(STAMPS)/final.key flow/common/eco.tcl scripts/scale_spef.py $(LEVEL_FASTROUTE_TCL) FORCE
-	$(call write_key,$(filter-out FORCE,$^),$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_C_FACTORS))
+	$(call write_key,$(filter-out FORCE,$^),$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_ROUNDS) $(ECO_C_FACTORS))
 
 $(STAMPS)/abstract.key: $(STAMPS)/$(ABSTRACT_FROM).key flow/common/abstract.tcl FORCE
 	$(call write_key,$(filter-out FORCE,$^),$(ABSTRACT_FROM))
@@ -180,11 +180,14 @@ $(RESULTS)/6_final.gds: $(STAMPS)/final.key $(RESULTS)/5_route.odb
 
 # The last stage repairs what the extracted layout still misses, routes
 # the changed nets again and streams the GDS once more, as a variant of
-# the flow's final stage. A layout with nothing to fix passes unchanged.
+# the flow's final stage, in up to ECO_ROUNDS rounds, each from the
+# extraction of the round before. A layout with nothing to fix passes
+# unchanged.
 ECO_VARIANT      := eco
 ECO_RESULTS      := $(patsubst %/base,%/$(ECO_VARIANT),$(RESULTS))
 ECO_SETUP_MARGIN ?= 0.05
 ECO_HOLD_MARGIN  ?= 0.05
+ECO_ROUNDS       ?= 3
 ECO_BUFFER_CELL  ?= sg13g2_buf_4
 
 # The sign-off command takes the slow and fast corners' capacitance as
@@ -197,11 +200,11 @@ $(ECO_RESULTS)/6_final.gds: $(STAMPS)/eco.key $(RESULTS)/6_final.gds
 	ECO_OUT=$(ECO_RESULTS) ECO_LIBS_slow="$(LEVEL_SLOW_LIB_FILES)" ECO_LIBS_fast="$(LEVEL_FAST_LIB_FILES)" \
 	ECO_FASTROUTE_TCL=$(LEVEL_FASTROUTE_TCL) ECO_FILL_CELLS="$(LEVEL_FILL_CELLS)" \
 	ECO_RCX_RULES=$(LEVEL_RCX_RULES) ECO_BUFFER_CELL=$(ECO_BUFFER_CELL) $(ECO_C_FACTORS) \
-	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_ROUNDS=$(ECO_ROUNDS) \
 	MIN_ROUTING_LAYER=$(LEVEL_MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(LEVEL_MAX_ROUTING_LAYER) \
 	FLOW_SCAN_CONTROLS_FREE=1 $(PNR_RUN) flow/common/eco.tcl 2>&1 | tee $(BUILD)/eco/eco.log
-	grep -E '^ECO(: nothing to fix| changed:| after:| left:)' $(BUILD)/eco/eco.log > $(BUILD)/eco/summary.txt
-	! grep -q '^ECO left:' $(BUILD)/eco/eco.log
+	grep -E '^ECO(: nothing to fix| round| changed:| after:| left)' $(BUILD)/eco/eco.log > $(BUILD)/eco/summary.txt
+	! grep -q '^ECO left' $(BUILD)/eco/eco.log
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-gds
@@ -222,7 +225,7 @@ eco-selftest: $(RESULTS)/6_final.gds
 	ECO_OUT=$(ECO_SELFTEST) ECO_LIBS_slow="$(LEVEL_SLOW_LIB_FILES)" ECO_LIBS_fast="$(LEVEL_FAST_LIB_FILES)" \
 	ECO_FASTROUTE_TCL=$(LEVEL_FASTROUTE_TCL) ECO_FILL_CELLS="$(LEVEL_FILL_CELLS)" \
 	ECO_RCX_RULES=$(LEVEL_RCX_RULES) ECO_BUFFER_CELL=$(ECO_BUFFER_CELL) $(ECO_C_FACTORS) \
-	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_ROUNDS=$(ECO_ROUNDS) \
 	MIN_ROUTING_LAYER=$(LEVEL_MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(LEVEL_MAX_ROUTING_LAYER) \
 	FLOW_SCAN_CONTROLS_FREE=1 $(PNR_RUN) flow/common/eco.tcl > $(ECO_SELFTEST)/eco.log 2>&1
 	grep -E '^ECO found setup' $(ECO_SELFTEST)/eco.log
