@@ -105,10 +105,24 @@ repair at global route.
      - not kept
 
 The kept settings leave one edge of one track over the reduced capacity at
-the top, and the partition has one as well after its repair. Neither is
-short of real tracks, and detailed routing is clean at both levels. The
-new own check (``scripts/check_overflow.sh``) fails on both, and both stand
-in the pending list.
+the top, short of no real track, and detailed routing is clean. The new
+own check (``scripts/check_overflow.sh``) fails on it, and it stands in
+the pending list.
+
+A working build had also shown one edge at the partition after its
+repair. The build of commit ``21eb15e`` from a clean checkout, in the CI
+run of that commit, did not reproduce it: the partition's first global
+route ends with no edge over capacity, and no round after the repairs
+writes a congestion report. The router writes that report only where an
+edge is over capacity, so the check failed there with "no congestion
+report" rather than passing. It now reads the stage's log first: the log
+must show the last incremental route after repair, a report older than
+the stage's input fails, and only then does a missing report mean no
+overflow. Its self-test in CI fails on a log cut before that route, on a
+report with one edge, on an empty report and on a stale one, and passes
+on a log of the route with no report. The partition's row left the
+pending list; the top's stays (capacity 19, usage 20, at
+(1130.4, 1569.6) um, five of the ten nets clock nets).
 
 12.3 ECO stage
 ==============
@@ -133,6 +147,24 @@ The driver is an ``sg13g2_o21ai_1``, which has no larger twin, so repair
 left it, and the stage now buffers such a load. The repair path was shown
 once on the partition timed at 6.0 ns (``make eco-selftest``): setup went
 from -0.020 to +0.047 ns with 10 cells resized and 22 nets routed again.
+
+On the layout of the new outline, built from a clean checkout of commit
+``21eb15e``, the same self-test failed in CI: the period of 6.0 ns left 87
+endpoints at -0.139 ns, the repair resized 124 cells and judged the result
+at +0.051 ns, but the extraction after rerouting read -0.017 ns at one
+endpoint. The repair sees only estimates for the nets that it changes.
+The stage now repairs in rounds (``ECO_ROUNDS``, 3), each from the
+extraction of the round before, and stops when nothing is left. The
+self-test then passed in two rounds:
+
+.. code-block:: text
+
+   ECO before: setup -0.139 ns, hold 0.046 ns, slew 0, capacitance 0, fanout 0
+   ECO changed: round 1: 0 cells added, 124 resized, 0 removed, 324 nets routed again;
+                round 2: 0 cells added, 19 resized, 0 removed, 47 nets routed again
+   ECO after: setup 0.045 ns, hold 0.046 ns, slew 0, capacitance 0, fanout 0
+
+The partition's own ECO stage still finds nothing to fix.
 
 The first whole run of the top at the new outline then failed its
 electrical check on two nets at the slow corner, which the stage had not

@@ -91,13 +91,31 @@ route_selftest() {
 step route_selftest route_selftest
 
 flow_started=$SECONDS
-# The overflow check must fail on a report with one edge over capacity
+# The overflow check must fail on a report with one edge over capacity,
+# on a log that does not show the last incremental route, and on a
+# report older than the stage's input, and pass on a log of that route
+# with no report.
 overflow_selftest() {
     local folder=$out/overflow_selftest
-    mkdir -p "$folder"
+    rm -rf "$folder"
+    mkdir -p "$folder/reports"
+    touch "$folder/4_cts.odb"
+    sleep 1
+    printf 'global_route -end_incremental -congestion_report_file %s/reports/congestion_post_recover_power.rpt\n' \
+        "$folder" > "$folder/good.log"
+    printf 'global_route -end_incremental -congestion_report_file %s/reports/congestion_post_repair_timing.rpt\n' \
+        "$folder" > "$folder/cut.log"
+    scripts/check_overflow.sh rxbf_partition "$folder/reports" "$folder/good.log" "$folder/4_cts.odb" || return 1
+    ! scripts/check_overflow.sh rxbf_partition "$folder/reports" "$folder/cut.log" "$folder/4_cts.odb" || return 1
     printf 'violation type: Horizontal congestion\n\tcomment: capacity:6 usage:7 congestion:1\n' \
-        > "$folder/congestion_post_recover_power.rpt"
-    ! scripts/check_overflow.sh rxbf_partition "$folder"
+        > "$folder/reports/congestion_post_recover_power.rpt"
+    ! scripts/check_overflow.sh rxbf_partition "$folder/reports" "$folder/good.log" "$folder/4_cts.odb" || return 1
+    : > "$folder/reports/congestion_post_recover_power.rpt"
+    ! scripts/check_overflow.sh rxbf_partition "$folder/reports" "$folder/good.log" "$folder/4_cts.odb" || return 1
+    rm "$folder/reports/congestion_post_recover_power.rpt"
+    touch -d '1 hour ago' "$folder/old.rpt"
+    mv "$folder/old.rpt" "$folder/reports/congestion_post_recover_power.rpt"
+    ! scripts/check_overflow.sh rxbf_partition "$folder/reports" "$folder/good.log" "$folder/4_cts.odb"
 }
 step overflow_selftest overflow_selftest
 
