@@ -422,31 +422,33 @@ sections 4.4, 5.3 and 7.
 ========
 
 The power figures are those of the run record "Power at the three
-workloads" (sections 10.3 and 10.4), and they stand here as they stand
-there. They were measured on the routed layouts that precede the current
-outline and are to be repeated on the final layouts. They are the
-standard-cell power of the whole block, without the SRAMs, from the
-bench's activity.
+workloads" (sections 10.3 and 10.4), from the release build of commit
+``060ce6c``. They are the standard-cell power of the whole block, without
+the SRAMs, from the bench's activity, with every partition copy measured
+from its own activity.
 
 ==============================  ==================  ===================
 Figure                          Measured            Limit
 ==============================  ==================  ===================
-full load (``test=workload``)   160.517 mW
-idle (``test=idle``)            7.102 mW, 4.4%      15% of full load
-half aperture (``test=half``)   70.401 mW, 43.9%    45% of full load
-static drop at 1.25 times       0.245% VDD,         2% per rail
-full load, both levels          0.216% VSS
+full load (``test=workload``)   158.876 mW
+idle (``test=idle``)            6.913 mW, 4.4%      15% of full load
+half aperture (``test=half``)   69.503 mW, 43.7%    45% of full load
+static drop at 1.25 times       0.351% VDD,         2% per rail
+full load, both levels          0.361% VSS
 ==============================  ==================  ===================
 
-Glitch power is left out, because the activity comes from a simulation
-without cell delays.
+The sign-off command's whole runs give 38.80 mW for the partition and
+168.77 mW for the top, which counts each partition at that 38.80 mW. Glitch power
+is left out, because the activity comes from a simulation without cell
+delays.
 
 11 Listed misses
 ================
 
-The block is not signed off. The whole sign-off runs of both levels
-ended in SIGNOFF OPEN at commit ``290080a``, on the outline that precedes
-the current one, and the misses below stand in the project's pending list.
+The partition is signed off. The top is not: its whole sign-off run ends
+in SIGNOFF OPEN on its mutants alone, and the misses below stand in the
+project's pending list. The figures come from the release build of
+commit ``060ce6c`` (README, section 1.2).
 
 .. list-table::
    :header-rows: 1
@@ -457,25 +459,20 @@ the current one, and the misses below stand in the project's pending list.
      - Limit
    * - top utilization
      - 23.4% of the top region's rows (floorplan check on the final
-       placement). The
-       keep-out fixes the region's height and the four partitions its
-       width (run record "Outline at 62% utilization").
+       placement). The keep-out fixes the region's height and the four
+       partitions its width (run records "Outline at 62% utilization" and
+       "Floorplan topologies of the top").
      - 62%
    * - mutants, top
-     - 25 of 30 caught (83%)
+     - 25 of 30 caught (83%); no port shows any of the five survivors,
+       and three are proved equal to the RTL in their own module
      - 85%
-   * - mutants, partition
-     - 25 of 30 caught (83%)
-     - 85%
-   * - level check, top
-     - open while the partition's own whole run is open on its mutants
-     - a passing run of the partition
-   * - power ratios
-     - measured on the interim layouts only (section 10)
-     - 15% idle, 45% half
-   * - summed static drop
-     - measured on the interim layouts only (section 10)
-     - 2% at 1.25 times full load
+   * - global routing, top
+     - one gcell edge, one track over the router's reduced capacity after
+       the repair at global route, short of no real track; detailed
+       routing is clean (run record "Closure at the outline of the area goals",
+       section 12.2)
+     - no edge over capacity
 
 The survivors of the mutants are named in the pending list and in the run
 record "Whole sign-off runs". The reference model and the RTL also

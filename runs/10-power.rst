@@ -7,10 +7,13 @@
 10 Power at the three workloads
 ===============================
 
-Every figure below is interim. It was measured on the routed layouts of
-both levels that precede the new outline, with ``make power-workloads``,
-``make power-ratios``, ``make power-table`` and ``make ir-drop``, and the
-runs must be repeated on the final layouts.
+The figures below come from the release build: a clean checkout of
+commit ``060ce6c`` with an empty build folder, in which ``make signoff``
+ran ``make power-check`` (the power runs of every workload, the ratio and
+drop checks with their self-tests, and the power table) on the final
+layouts of both levels. The earlier figures of the same runs, on the
+layouts that precede the outline of the area goals, are kept in the
+comparison of section 10.3 as "interim".
 
 10.1 Cause and fix
 ==================
@@ -32,8 +35,8 @@ which the sign-off command reads for a hardened block:
 
 .. code-block:: text
 
-   PASS  power        4 of 4 items passed, 71 s
-           note: each rxbf_partition counts with the 39.19 mW of its own run
+   PASS  power        4 of 4 items passed, 216 s
+           note: each rxbf_partition counts with the 38.8 mW of its own run
 
 The idle run now drives the sample bus between lines as the converters do
 on the chip (specification, section 5.2), with a new sample of every
@@ -59,13 +62,13 @@ of the same runs. A gate's share is the time its enable is high and the
 share of ``clk`` edges that reach its output. The bus rates are
 transitions per bit in each six-cycle slot.
 
-=============  ===========  ===========  ===========  ===========  ==========  ===========
-Run            Gate 0       Gate 1       Gate 2       Gate 3       smp_data    smp_valid
-=============  ===========  ===========  ===========  ===========  ==========  ===========
-test=workload  100 / 100%   100 / 100%   100 / 100%   100 / 100%   0.504       1.997
-test=idle      0 / 0%       0 / 0%       0 / 0%       0 / 0%       0.501       0
-test=half      0 / 0%       100 / 100%   100 / 100%   0 / 0%       0.502       1.997
-=============  ===========  ===========  ===========  ===========  ==========  ===========
+=============  ===============  ===============  ===============  ===============  ========  =========
+Run            Gate 0           Gate 1           Gate 2           Gate 3           smp_data  smp_valid
+=============  ===============  ===============  ===============  ===============  ========  =========
+test=workload  100.0% / 100.0%  100.0% / 100.0%  100.0% / 100.0%  100.0% / 100.0%  0.504     1.997
+test=idle      0.0% / 0.0%      0.0% / 0.0%      0.0% / 0.0%      0.0% / 0.0%      0.501     0.000
+test=half      0.0% / 0.0%      100.0% / 100.0%  100.0% / 100.0%  0.0% / 0.0%      0.502     1.997
+=============  ===============  ===============  ===============  ===============  ========  =========
 
 In the half run the root gates of partitions 0 and 3, which hold no
 channel of the line, pass no clock edge in the window, and the ``clk``
@@ -74,52 +77,56 @@ pins of those copies show no transition in their own runs either.
 10.3 Standard-cell power
 ========================
 
-The tables give the standard-cell power of each part, without the SRAMs.
-Internal, switching and leakage power add up to the total, and the clock
-network is the part of the total drawn by the clock tree and the gates.
+The tables give the standard-cell power of each part, without the SRAMs,
+as ``make power-table`` printed them in the release build. Internal,
+switching and leakage power add up to the total, and the clock network is
+the part of the total drawn by the clock tree and the gates.
 
 .. code-block:: text
 
    test=workload  Internal (mW)  Switching (mW)  Leakage (uW)  Total (mW)  Clock network (mW)
-   top            10.347         3.290           2.047         13.639      3.916
-   u_partition0   24.698         12.385          7.489         37.091      8.366
-   u_partition1   24.668         12.286          7.488         36.962      8.380
-   u_partition2   24.608         12.201          7.486         36.816      8.395
-   u_partition3   24.258         11.743          7.482         36.009      8.410
-   chip           108.579        51.905          31.992        160.517     37.467
+   top            10.194         3.356           2.057         13.553      3.790
+   u_partition0   24.396         12.297          7.503         36.700      7.950
+   u_partition1   24.365         12.202          7.502         36.575      7.963
+   u_partition2   24.306         12.115          7.500         36.428      7.979
+   u_partition3   23.957         11.654          7.496         35.619      7.993
+   chip           107.218        51.625          32.058        158.876     35.675
 
    test=idle      Internal (mW)  Switching (mW)  Leakage (uW)  Total (mW)  Clock network (mW)
-   top            5.685          1.342           2.025         7.029       2.640
-   u_partition0   0.003          0.007           7.473         0.018       0.001
-   u_partition1   0.003          0.007           7.470         0.018       0.001
-   u_partition2   0.003          0.008           7.464         0.018       0.001
-   u_partition3   0.003          0.008           7.460         0.019       0.001
-   chip           5.698          1.371           31.891        7.102       2.643
+   top            5.515          1.322           2.035         6.839       2.451
+   u_partition0   0.003          0.007           7.485         0.018       0.001
+   u_partition1   0.003          0.007           7.481         0.018       0.001
+   u_partition2   0.003          0.008           7.474         0.019       0.001
+   u_partition3   0.003          0.008           7.469         0.019       0.001
+   chip           5.527          1.353           31.945        6.913       2.453
 
    test=half      Internal (mW)  Switching (mW)  Leakage (uW)  Total (mW)  Clock network (mW)
-   top            9.868          2.761           2.025         12.631      3.906
-   u_partition0   0.065          0.039           7.270         0.112       0.001
-   u_partition1   19.473         9.419           7.402         28.899      6.708
-   u_partition2   19.343         9.300           7.398         28.650      6.713
-   u_partition3   0.063          0.039           7.270         0.109       0.001
-   chip           48.811         21.559          31.366        70.401      17.328
+   top            9.714          2.811           2.035         12.527      3.780
+   u_partition0   0.075          0.039           7.281         0.122       0.001
+   u_partition1   19.144         9.341           7.415         28.493      6.265
+   u_partition2   19.014         9.221           7.412         28.242      6.270
+   u_partition3   0.073          0.039           7.281         0.119       0.001
+   chip           48.021         21.451          31.425        69.503      16.315
 
-The ratios, before with copy 1 counted four times and after with every
-copy measured, are compared below. The earlier figures are those of the
-run record "Sign-off excerpts", section 5.2.
+The ratios, first with copy 1 counted four times, then with every copy
+measured on the interim layouts, and last with every copy measured on the
+final layouts, are compared below. The first figures are those of the run
+record "Sign-off excerpts", section 5.2.
 
-=========================  ================  =================  ======
-Figure                     Before            After              Limit
-=========================  ================  =================  ======
-chip at full load          161.485 mW        160.517 mW
-idle / full                4.4% (7.035 mW)   4.4% (7.102 mW)    15%
-half / full                43.6% (70.444)    43.9% (70.401)     45%
-=========================  ================  =================  ======
+=========================  =================  =================  =================  ======
+Figure                     Copy 1 four times  Interim layouts    Final layouts      Limit
+=========================  =================  =================  =================  ======
+chip at full load          161.485 mW         160.517 mW         158.876 mW
+idle / full                4.4% (7.035 mW)    4.4% (7.102 mW)    4.4% (6.913 mW)    15%
+half / full                43.6% (70.444)     43.9% (70.401)     43.7% (69.503)     45%
+=========================  =================  =================  =================  ======
 
-The samples between lines add 0.024 mW in the top and 0.010 mW in copy 1
-at idle (runs of the top and of copy 1 without them gave 7.005 and
-0.0075 mW). Half load is 1.1 points under its limit, and partitions 1 and
-2 draw 78% of their full-load power in it.
+``make power-ratios`` passed on both (idle 0.0435, half 0.4375 of full
+load). Half load is 1.3 points under its limit, and partitions 1 and 2
+draw 78% of their full-load power in it. The ratio check's self-test
+(``make power-ratios-selftest``) failed, as it must, on the same reports
+with ten times the idle power and on a copy's report put in another
+copy's place.
 
 10.4 Static drop at 1.25 times full load
 ========================================
@@ -127,25 +134,30 @@ at idle (runs of the top and of copy 1 without them gave 7.005 and
 The drops come from the static solves of the full-load runs, one for
 each partition copy and one for the top, fed at its ten taps per rail. A
 static drop is linear in the currents, so each drop was scaled by 1.25
-rather than rerun at a higher power. The top draws each copy at 39.19 mW,
-and the largest copy measured 39.274 mW, so the top's drops were scaled by
-1.25 x 39.274 / 39.19 = 1.2527. The worst drop of the worst copy and the
-worst drop of the top are added, which bounds the drop from a tap to any
-cell in a partition. Percentages are of the 1.20 V supply of the power
-corner.
+rather than rerun at a higher power. The top draws each copy at 38.80 mW,
+the power of the partition's own whole run, and the largest copy measured
+38.883 mW, so the top's drops were scaled by 1.25 x 38.883 / 38.80 =
+1.2527. The worst drop of the worst copy and the worst drop of the top are
+added, which bounds the drop from a tap to any cell in a partition.
+Percentages are of the 1.20 V supply of the power corner. The figures are
+those that ``make ir-drop`` printed in the release build.
 
-======  =================  ==========  =================  ==========  ============  =====
-Rail    Partition at 1.0   at 1.25     Top at 1.0         at 1.25     Sum at 1.25   Limit
-======  =================  ==========  =================  ==========  ============  =====
-VDD     0.514 mV (copy 1)  0.643 mV    1.834 mV           2.292 mV    0.245%        2%
-VSS     0.400 mV (copy 0)  0.500 mV    1.670 mV           2.092 mV    0.216%        2%
-======  =================  ==========  =================  ==========  ============  =====
+======  =====================  ==========  ==========  ==========  ============  =====
+Rail    Partition at 1.0       at 1.25     Top at 1.0  at 1.25     Sum at 1.25   Limit
+======  =====================  ==========  ==========  ==========  ============  =====
+VDD     0.408 mV (copy 0)      0.510 mV    2.960 mV    3.708 mV    0.351%        2%
+VSS     0.623 mV (copy 2)      0.779 mV    2.840 mV    3.558 mV    0.361%        2%
+======  =====================  ==========  ==========  ==========  ============  =====
 
-The worst places are a register of channel 2's beam window in the
-partition (496.4, 891.6 um) on VDD and a cell at (637.2, 888.0 um) on
-VSS, and in the top a host data register just west of the first bank
-(624.1, 1,784.7 um) on VDD and a clock buffer at
-(2,149.4, 1,636.5 um) on VSS.
+On the interim layouts the sums were 0.245% on VDD and 0.216% on VSS; the
+top's share is larger on the final layout, and its cause was not traced.
+The drop check's self-test (``make ir-drop-selftest``) failed, as it must, at ten
+times the factor (3.515% and 3.614%).
+
+The worst places are a cell at (153.6, 960.6) um in the partition on VDD
+and one at (328.9, 767.6) um on VSS, and in the top a cell at
+(1,823.6, 1,610.7) um on VDD and the output buffer ``output764`` at
+(1,792.1, 1,606.8) um on VSS.
 
 .. image:: ../doc/images/rxbf_top_ir.png
    :width: 600
@@ -159,6 +171,6 @@ drawn as one point at the place where the solver reports its voltage.
 
 Glitch power is left out, because the activity comes from a simulation
 without cell delays. The top's grid carries every copy at the power of
-copy 1's whole run, and the larger measured copy is covered only by the
-scaling above. The drop map shows the top alone, and the drops inside the
+the partition's own whole run, and the larger measured copy is covered
+only by the scaling above. The drop map shows the top alone, and the drops inside the
 partitions are those of their own runs.
