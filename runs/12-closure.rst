@@ -3,9 +3,9 @@
 .. Closure at the outline of the area goals
 .. ======================================================================
 
-=========================================
+===========================================
 12 Closure at the outline of the area goals
-=========================================
+===========================================
 
 12.1 Outline
 ============

@@ -177,3 +177,54 @@ each run gives the cause and the fix.
      - 770 edges over reduced capacity, none short of tracks
      - 0 (router)
      - 152,491 of cells at placement
+   * - Top global-route trials (six settings)
+     - rxbf_top
+     - a500803
+     - global route after repair
+     - not recorded
+     - not recorded
+     - not recorded
+     - 18 as built, 1 with the kept settings (run record "Closure at the
+       outline of the area goals", section 12.2)
+     - not routed
+     - not recorded
+   * - ECO self-test, partition at 6.0 ns
+     - rxbf_partition
+     - e29fb9a
+     - ECO stage, two rounds
+     - -0.139 before, +0.045 after
+     - 0 after
+     - +0.046
+     - not applicable
+     - 0 (router)
+     - 124 and 19 cells resized in two rounds
+   * - Partition, whole sign-off, release build
+     - rxbf_partition
+     - 060ce6c
+     - GDS, sign-off PASS
+     - +0.589
+     - 0
+     - +0.046
+     - 0
+     - 0 (router, KLayout DRC)
+     - 590,816 of cells, 68.5% of the core with macros
+   * - Top, whole sign-off, release build
+     - rxbf_top
+     - 060ce6c
+     - GDS, sign-off OPEN (mutants)
+     - +0.313
+     - 0
+     - +0.072
+     - 1 edge over reduced capacity, none short of tracks
+     - 0 (router, KLayout DRC)
+     - 167,016 of cells, 86.8% of the core with macros
+   * - Both levels flat, release build
+     - both
+     - 060ce6c
+     - flat timing
+     - +0.314
+     - 0
+     - +0.046
+     - not applicable
+     - not applicable
+     - not applicable
