@@ -122,7 +122,16 @@ overflow. Its self-test in CI fails on a log cut before that route, on a
 report with one edge, on an empty report and on a stale one, and passes
 on a log of the route with no report. The partition's row left the
 pending list; the top's stays (capacity 19, usage 20, at
-(1130.4, 1569.6) um, five of the ten nets clock nets).
+(1130.4, 1569.6) um).
+
+The top's edge lies just above partition 1 and west of a VSS strap
+(TopMetal2 at x = 1,135.5 to 1,145.5 um). A read of the global-route
+database there shows the clock tree's long ``clk`` branch: buffers of
+levels 4 to 19 (``clkbuf_4_0_0_clk`` to ``clkbuf_19_2_0_clk``) stand
+within 20 um of each other between y = 1,568.7 and 1,583.8 um, and five of
+the ten nets across the edge are clock nets. Spreading that branch would
+change the clock balance of the top, which the sign-off runs pass, so it
+was left as it is.
 
 12.3 ECO stage
 ==============
