@@ -194,15 +194,18 @@ ECO_BUFFER_CELL  ?= sg13g2_buf_4
 # 1.12 and 0.88 times that of the kit's nominal rules.
 ECO_C_FACTORS    := ECO_C_FACTOR_slow=1.12 ECO_C_FACTOR_fast=0.88
 
-$(ECO_RESULTS)/6_final.gds: $(STAMPS)/eco.key $(RESULTS)/6_final.gds
-	@mkdir -p $(ECO_RESULTS) $(BUILD)/eco
-	ECO_ODB=$(RESULTS)/6_final.odb ECO_SPEF=$(RESULTS)/6_final.spef ECO_SDC=$(LEVEL_SDC_FILE) \
-	ECO_OUT=$(ECO_RESULTS) ECO_LIBS_slow="$(LEVEL_SLOW_LIB_FILES)" ECO_LIBS_fast="$(LEVEL_FAST_LIB_FILES)" \
+# One ECO run on the final layout, with its SDC and output folder
+eco_run = ECO_ODB=$(RESULTS)/6_final.odb ECO_SPEF=$(RESULTS)/6_final.spef ECO_SDC=$(1) ECO_OUT=$(2) \
+	ECO_LIBS_slow="$(LEVEL_SLOW_LIB_FILES)" ECO_LIBS_fast="$(LEVEL_FAST_LIB_FILES)" \
 	ECO_FASTROUTE_TCL=$(LEVEL_FASTROUTE_TCL) ECO_FILL_CELLS="$(LEVEL_FILL_CELLS)" \
 	ECO_RCX_RULES=$(LEVEL_RCX_RULES) ECO_BUFFER_CELL=$(ECO_BUFFER_CELL) $(ECO_C_FACTORS) \
 	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_ROUNDS=$(ECO_ROUNDS) \
 	MIN_ROUTING_LAYER=$(LEVEL_MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(LEVEL_MAX_ROUTING_LAYER) \
-	FLOW_SCAN_CONTROLS_FREE=1 $(PNR_RUN) flow/common/eco.tcl 2>&1 | tee $(BUILD)/eco/eco.log
+	FLOW_SCAN_CONTROLS_FREE=1 $(PNR_RUN) flow/common/eco.tcl
+
+$(ECO_RESULTS)/6_final.gds: $(STAMPS)/eco.key $(RESULTS)/6_final.gds
+	@mkdir -p $(ECO_RESULTS) $(BUILD)/eco
+	$(call eco_run,$(LEVEL_SDC_FILE),$(ECO_RESULTS)) 2>&1 | tee $(BUILD)/eco/eco.log
 	grep -E '^ECO(: nothing to fix| round| changed:| after:| left)' $(BUILD)/eco/eco.log > $(BUILD)/eco/summary.txt
 	! grep -q '^ECO left' $(BUILD)/eco/eco.log
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
@@ -221,13 +224,7 @@ eco-selftest: $(RESULTS)/6_final.gds
 	sed -E 's/^set period 6\.666$$/set period 6.0/; s/-period 6\.666 +-waveform \{0 3\.333\}/-period 6.0 -waveform {0 3.0}/' \
 	  $(LEVEL_SDC_FILE) > $(ECO_SELFTEST)/short_period.sdc
 	! cmp -s $(LEVEL_SDC_FILE) $(ECO_SELFTEST)/short_period.sdc
-	ECO_ODB=$(RESULTS)/6_final.odb ECO_SPEF=$(RESULTS)/6_final.spef ECO_SDC=$(ECO_SELFTEST)/short_period.sdc \
-	ECO_OUT=$(ECO_SELFTEST) ECO_LIBS_slow="$(LEVEL_SLOW_LIB_FILES)" ECO_LIBS_fast="$(LEVEL_FAST_LIB_FILES)" \
-	ECO_FASTROUTE_TCL=$(LEVEL_FASTROUTE_TCL) ECO_FILL_CELLS="$(LEVEL_FILL_CELLS)" \
-	ECO_RCX_RULES=$(LEVEL_RCX_RULES) ECO_BUFFER_CELL=$(ECO_BUFFER_CELL) $(ECO_C_FACTORS) \
-	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_ROUNDS=$(ECO_ROUNDS) \
-	MIN_ROUTING_LAYER=$(LEVEL_MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(LEVEL_MAX_ROUTING_LAYER) \
-	FLOW_SCAN_CONTROLS_FREE=1 $(PNR_RUN) flow/common/eco.tcl > $(ECO_SELFTEST)/eco.log 2>&1
+	$(call eco_run,$(ECO_SELFTEST)/short_period.sdc,$(ECO_SELFTEST)) > $(ECO_SELFTEST)/eco.log 2>&1
 	grep -E '^ECO found setup' $(ECO_SELFTEST)/eco.log
 	grep -E '^ECO changed: ' $(ECO_SELFTEST)/eco.log
 	grep -E '^ECO after: setup [0-9]' $(ECO_SELFTEST)/eco.log
