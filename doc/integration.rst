@@ -474,9 +474,5 @@ commit ``060ce6c`` (README, section 1.2).
        section 12.2)
      - no edge over capacity
 
-The survivors of the mutants are named in the pending list and in the run
-record "Whole sign-off runs". The reference model and the RTL also
-disagree on a local sum that meets a full FIFO in the cycle in which its
-head leaves. The RTL follows the specification, and the bench record that
-makes them meet runs only on request, where it fails (interface
-specification, section 3.4).
+The survivors of the top's mutants, and the reason why no port shows
+them, are named in the pending list.

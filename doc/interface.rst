@@ -228,16 +228,14 @@ during a line                                   schedule
 cascade input while the FIFO holds 16 entries   the input is added to the FIFO head as usual. A      ``conflicts``
                                                 local sum that finds 16 entries is dropped and sets
                                                 the overflow bit
-local sum that finds 16 entries in the cycle    the local sum is dropped                             see below
+local sum that finds 16 entries in the cycle    the local sum is dropped                             ``conflicts``
 in which the FIFO head leaves
 other cascade errors                            specification section 6                              ``errors``
 ==============================================  ===================================================  =================
 
-The RTL drops a local sum that meets a full FIFO in the cycle in which the
-head leaves, as the specification (section 6) requires. The reference
-model puts such a local sum into the FIFO after the head has left, so the
-record of ``test=conflicts`` that makes them meet disagrees with the model
-and runs only with the added plusarg ``+fifo_tie``, where it fails.
+A local sum that meets a full FIFO in the cycle in which the head leaves
+is dropped, as the specification (section 6) requires. Record 6 of
+``test=conflicts`` makes them meet in every run.
 
 4 Partition ports
 =================
