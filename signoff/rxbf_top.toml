@@ -102,12 +102,3 @@ to_ns   = "power_to_ns"
 # No macro_mw is given for rxbf_partition, because the command then takes
 # each copy at the power of the partition's own whole run, and the top's
 # grid carries that current as well.
-
-# ----------------------------------------------------------------------
-# Rule decks
-# ----------------------------------------------------------------------
-
-# The kit's extra rules take over an hour on a die of this size, and a
-# release leaves them out above 10,000 cells. The partition runs them.
-[decks]
-extra_rules = false
