@@ -67,7 +67,7 @@ estimate, four threads).
      - +0.100
 
 The sign-off command's clock check of the top then passed at every corner
-(whole run of section 7). In the layouts of that run, whose tree changed
+(run record "Whole sign-off runs"). In the layouts of that run, whose tree changed
 with the diodes and scan buffers, the step took six cells and left
 0.064 ns at the slow corner and 0.019 ns at the fast one. The skew between the two clocks is not a figure
 of that command; it comes from the step's own log.

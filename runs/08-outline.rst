@@ -9,8 +9,8 @@
 
 The requirements ask for 62% utilization in the partition and in the top,
 within 7 mm2 at 1.6:1. The figures below come from the placed layouts of
-commit ``8c715df`` (the RTL freeze) and the whole sign-off runs of
-section 7. Utilization is counted two ways. The floorplan check counts the
+commit ``8c715df`` (the RTL freeze) and the whole sign-off runs of the
+run record "Whole sign-off runs". Utilization is counted two ways. The floorplan check counts the
 placed standard cells over the free rows, which is what the flow's
 density acts on. The sign-off command counts cells, taps and macros over
 the core, and at the top the partitions are macros.

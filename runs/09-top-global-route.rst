@@ -13,12 +13,11 @@ routing then leaves no violation. The project gives the router 35% of
 Metal2's tracks and 50% of Metal3's (``flow/common/fastroute.tcl``), so
 that it leaves the pin access to the detailed router. The tightest area is
 at the pin edge of the second bank SRAM, where the memory's obstruction
-leaves few tracks in the gcell that holds its pins:
-
-.. code-block:: text
-
-   [INFO GRT-9010] 19 gcell edges exceed the adjusted capacity by 20 tracks; all have free tracks.
-   [INFO GRT-9011] Tightest area (1195.2, 1713.6) (1224.0, 1742.4) um: 89% of what detailed routing can fill
+leaves few tracks in the gcell that holds its pins. The router reported
+19 edges over by 20 tracks in all, each with free tracks left, and the
+tightest gcell, at (1195.2, 1713.6) um, at 89% of what detailed routing
+can fill. The router's own lines are in "Layout log excerpts",
+section 1, under the tools.
 
 Three trials were made on the layout of commit ``037fe31``, in a copy of
 the checkout. None was kept, and the top stays as built.
@@ -49,6 +48,6 @@ the checkout. None was kept, and the top stays as built.
 
 A fourth trial moved the bank SRAMs down onto a gcell boundary, so that
 their pins would fall in a free gcell, and stopped in the power grid step,
-because the rows above the memories were not cut (PDN-0008). The overflow
+because the rows above the memories were not cut. The overflow
 stays open. It is a shortage of the router's reduced capacity only, and
 the sign-off routing check of the top passes.

@@ -15,13 +15,14 @@ sides). Topology (a) is the layout of commit ``9fd95f7``. Topology (b)
 puts the top logic in an east column under the keep-out and was laid out
 through placement and, as a trial, through routing. Topology (c) abuts
 the partitions and was worked out only. Utilization is given in two
-readings, as in section 8: the floorplan check's placed top cells over
-the free rows, and the sign-off command's count of cells and macros over
-the core. The second reading is computed here in the sign-off command's
-way (it reproduces the 86.8% of the routed top in section 7) and was not
+readings, as in the run record "Outline at 62% utilization": the
+floorplan check's placed top cells over the free rows, and the sign-off
+command's count of cells and macros over the core. The second reading is
+computed here in the sign-off command's way (it reproduces the 86.8% of
+the routed top in the run record "Whole sign-off runs") and was not
 taken from a run of that command.
 
-10.1 Measured areas
+11.1 Measured areas
 ===================
 
 The areas below were measured from the DEFs of the previous routed
@@ -44,7 +45,7 @@ south edge. In the previous placed top each partition's north pins are
 94 nets, 51 of them its own and 43 shared with other partitions (the
 repair splits some shared nets, so partitions 2 and 3 read 43 and 51).
 
-10.2 Topology (a), as built
+11.2 Topology (a), as built
 ===========================
 
 Four partitions of 720.00 x 1,527.12 um stand in a row on the south edge
@@ -55,10 +56,10 @@ the north under the keep-out. The die is 3,023.04 x 1,901.34 um
 region can't be lower than the keep-out, and the partitions fix its
 width.
 
-10.3 Topology (b), east column
+11.3 Topology (b), east column
 ==============================
 
-10.3.1 Geometry
+11.3.1 Geometry
 ---------------
 
 The partitions stand at full height from the sample buffer strip to a
@@ -127,7 +128,7 @@ east to west. The settings are in ``flow/topology_b``, which takes the
 common hooks, the main top's ``taps.tcl``, ``diodes.tcl`` and
 ``clock_balance.tcl``, and its own macro, pin and grid scripts.
 
-10.3.2 Runs
+11.3.2 Runs
 -----------
 
 Every run was made at four threads on commit ``9fd95f7``, with the main
@@ -141,17 +142,13 @@ in ``build/rxbf_partition``.
 
 The first floorplan stopped in the power grid. A macro grid without
 straps joins nothing, so the upright banks' Metal4 pins stayed apart from
-the straps:
-
-.. code-block:: text
-
-   [WARNING PDN-0232] The grid "banks - u_memory_banks.memory\[0\].u_sram.memory" (Instance) does not contain any shapes or vias.
-   [ERROR PDN-0233] Failed to generate full power grid.
+the straps, and the grid step reported the bank grid empty and stopped
+("Layout log excerpts", section 2, under the tools).
 
 The bank pins are now drawn again as wires of their nets, which the
 second build of the grid joins to the TopMetal1 straps. A band of
 ``VDD!`` first taken over its shapes that run across the whole bank put
-two strap pairs on top of each other (PDN-0252, 1,396 shorts), and the
+two strap pairs on top of each other (1,396 shorts), and the
 pairs now take the band of the short shapes only.
 
 The first placement had no rows in the strip and missed setup on the
@@ -172,10 +169,10 @@ its tracks. The gap has no rows.
 Note that the floorplan check reported 36.3% for the placement without
 strip rows, because it takes the core from the outline of the rows, and
 the rowless strip at the north edge fell out of it. With rows in the
-strip, the check and the arithmetic of section 10.3.1 agree (24.8%
+strip, the check and the arithmetic of section 11.3.1 agree (24.8%
 against 25.3%).
 
-10.3.3 Results at placement
+11.3.3 Results at placement
 ---------------------------
 
 The check and the timing of the placed top of (b) read:
@@ -198,20 +195,17 @@ every pin side included. The partition of (b) passes its own check with
 no miss (62.5% of 913,089 um2). The hold misses come before the clock
 tree, at the SRAM inputs, as in (a).
 
-10.3.4 Routing trial
+11.3.4 Routing trial
 --------------------
 
 Both tops were also taken through the clock tree and routing, with the
 partitions' placement views, to see whether the strip and the gap route.
 Detailed routing left no violation in either. Global routing of (b)
 ended far over the router's reduced capacity, at the east end of the
-strip where the buses turn into the gap:
-
-.. code-block:: text
-
-   (a) [INFO GRT-9010] 11 gcell edges exceed the adjusted capacity by 12 tracks; all have free tracks.
-   (b) [INFO GRT-9010] 770 gcell edges exceed the adjusted capacity by 1675 tracks; all have free tracks.
-   (b) [INFO GRT-9011] Tightest area (2592.0, 1814.4) (2620.8, 1843.2) um: 105% of what detailed routing can fill; 0.0% of the die is above 100%.
+strip where the buses turn into the gap. Top (a) had 11 edges over by
+12 tracks, and top (b) 770 edges over by 1,675 tracks, all with free
+tracks left, its tightest gcell at (2592.0, 1814.4) um at 105% of what
+detailed routing can fill ("Layout log excerpts", section 3, under the tools).
 
 Most of the overflow is on Metal2 (1,464 tracks), in the gap. The AXI
 port buffers were placed at the east end of the strip, the rows nearest
@@ -234,7 +228,7 @@ be 81.90 um and the gap 146.88 um. The die would then be
 3,041.76 x 1,901.34 um (5.783 mm2, over the 5.76 mm2 goal), and the top
 would fill 21.7% of its rows.
 
-10.4 Topology (c), abutted partitions
+11.4 Topology (c), abutted partitions
 =====================================
 
 The partitions abut, with feedthrough ports on their east and west edges,
@@ -279,11 +273,11 @@ line up. A registered partial-sum chain adds one cycle a partition, which
 the top's sum must then align. The cascade input, which passes all four
 partitions, has one cycle of headroom (3 of 4).
 
-10.5 Comparison
+11.5 Comparison
 ===============
 
 The figures of the three topologies are given below. Those of (a) and (b)
-are from the placed layouts of section 10.3.2, and those of (c) are
+are from the placed layouts of section 11.3.2, and those of (c) are
 arithmetic.
 
 ==============================  ====================  ====================  ====================
@@ -305,7 +299,7 @@ global route trial, edges       11                    770                   not 
 routed setup trial (ns)         +0.324                -0.544                not built
 ==============================  ====================  ====================  ====================
 
-10.6 Recommendation
+11.6 Recommendation
 ===================
 
 Topology (a) stays. At placement (b) is ahead by 1.5 points of top
@@ -336,7 +330,7 @@ Were (b) taken all the same, the main flow would change as follows.
   capacity, and ``smp_valid`` would need its own buffering to the far
   partitions.
 
-10.7 Not run or unchecked
+11.7 Not run or unchecked
 =========================
 
 The static IR drop of the grid of (b) was not analysed, and no sign-off
