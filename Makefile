@@ -869,7 +869,8 @@ all-levels:
 # the project's own checks of the results. A failing step stops nothing
 # after it, and the target fails at the end if any step failed.
 SIGNOFF_STEPS := $(foreach level,$(LEVELS),signoff-$(level)) \
-                 $(foreach level,$(LEVELS),scan-shift-$(level)) x-check flat-timing power-check \
+                 $(foreach level,$(LEVELS),scan-shift-$(level)) \
+                 $(foreach level,$(LEVELS),equivalence-$(level)) x-check flat-timing power-check \
                  mutant-proofs signoff-figures
 
 .PHONY: signoff $(SIGNOFF_STEPS)
@@ -893,6 +894,11 @@ signoff-figures:
 
 $(foreach level,$(LEVELS),scan-shift-$(level)): scan-shift-%:
 	$(MAKE) --no-print-directory scan-shift LEVEL=$*
+
+# The final netlist of each level against the RTL, where the sign-off rtl
+# check leaves compare points to random simulation
+$(foreach level,$(LEVELS),equivalence-$(level)): equivalence-%:
+	$(MAKE) --no-print-directory equivalence LEVEL=$* EQUIV_FROM=eco
 
 power-check: power-workloads
 	$(MAKE) --no-print-directory power-ratios-selftest
