@@ -72,6 +72,13 @@ release runs below compare them with that record.
    PASS  record       20 of 20 items passed, 0 s
    SIGNOFF FAIL rxbf_top (not signed off): 29 passed; failed: mutants, levels; not applicable: frozen, rebuilt, faults
 
+The control item of the partition's mutants passed, and its report
+(``report.json`` of the release run) reads:
+
+.. code-block:: text
+
+   control: 75 % (at least 70), 15 of 20 caught (1 others proved equivalent)
+
 Every other check of both release runs passed, among them the record
 check, which compares each run's figures with ``runs/signoff.csv``
 (18 items at the partition, 20 at the top). The top's release run reads
