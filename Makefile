@@ -392,7 +392,7 @@ MUTANT_PROOFS    := $(shell python3 scripts/mutant_proofs.py list)
 MUTANT_LIB        = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
 .PHONY: mutant-proofs
-mutant-proofs: $(addprefix mutant-proof-,$(MUTANT_PROOFS))
+mutant-proofs: $(addprefix mutant-proof-,$(MUTANT_PROOFS)) $(addprefix mutant-formal-,$(MUTANT_FORMAL))
 
 mutant-proof-%:
 	rm -rf $(MUTANT_PROOF_DIR)/$*
@@ -403,6 +403,27 @@ mutant-proof-%:
 	    echo "PASS mutant proof $*: $$verdict, as expected" ; \
 	  else \
 	    echo "FAIL mutant proof $*: $$verdict, expected $$PROOF_EXPECT" ; exit 1 ; \
+	  fi
+
+# Survivors that the equivalence checker left open, as SymbiYosys proofs
+# on a miter. SymbiYosys exits 0 on a pass and 2 on a counterexample.
+# Anything else, an unknown induction and a time-out among them, is no
+# answer and fails the target.
+MUTANT_FORMAL := $(shell python3 scripts/mutant_proofs.py list formal)
+
+mutant-formal-%:
+	rm -rf $(MUTANT_PROOF_DIR)/$*
+	python3 scripts/mutant_proofs.py prepare $* $(MUTANT_PROOF_DIR)/$*
+	cd $(MUTANT_PROOF_DIR)/$* && . ./settings.sh && \
+	  start=$$(date +%s) ; status=0 ; \
+	  timeout $$((PROOF_BUDGET_S + 60)) sby -f proof.sby > proof.log 2>&1 || status=$$? ; \
+	  seconds=$$(( $$(date +%s) - start )) ; \
+	  { grep -h ' DONE ' proof.log || true ; } | sed 's/^.*DONE/DONE/' ; \
+	  case $$status in 0) verdict=equivalent ;; 2) verdict=different ;; *) verdict=open ;; esac ; \
+	  if [ $$verdict = $$PROOF_EXPECT ] ; then \
+	    echo "PASS mutant proof $*: $$verdict, as expected, $$seconds s" ; \
+	  else \
+	    echo "FAIL mutant proof $*: $$verdict, expected $$PROOF_EXPECT, $$seconds s" ; exit 1 ; \
 	  fi
 
 # ----------------------------------------------------------------------

@@ -9,7 +9,9 @@
 # the target is seen to find a real change.
 
 import argparse
+import os
 import pathlib
+import re
 import shlex
 import sys
 
@@ -114,6 +116,181 @@ MUTANTS = [
     },
 ]
 
+# Survivors that the equivalence checker left open are proved with
+# SymbiYosys on a miter of the RTL and the mutant, each copy renamed
+# with _golden or _mutant. "script" is the Yosys script, in which
+# {golden}, {mutant}, {rtl}, {cases} and {kit} name the copies, the RTL,
+# the miters in tests/cases and the kit's SRAM models.
+FIR_SCRIPT = [
+    "read_verilog {golden}",
+    "read_verilog {mutant}",
+    "proc",
+    "expose " + " ".join(f"rxbf_fir_{side}/{register}"
+                         for side in ("golden", "mutant")
+                         for register in ("tap0", "tap1", "tap2", "tap3",
+                                          "weight0", "weight1", "weight2", "weight3",
+                                          "product0", "product1", "product2", "product3")),
+    "read_verilog -formal -sv {cases}/fir_weight0_miter.sv",
+    "prep -top fir_weight0_miter",
+]
+
+SEQUENCER_SCRIPT = [
+    "read_verilog -I {rtl} -lib {rtl}/rxbf_partition.v {rtl}/rxbf_memory_banks.v {rtl}/rxbf_mbist.v "
+    "{rtl}/rxbf_beam_sum.v {rtl}/rxbf_cascade.v {rtl}/rxbf_clock_gate.v",
+    "read_verilog -I {rtl} {rtl}/rxbf_top.v {rtl}/rxbf_axi_slave.v {rtl}/rxbf_registers.v "
+    "{rtl}/rxbf_reset_sync.v {golden} {mutant}",
+    "proc",
+    "expose " + " ".join(f"rxbf_sequencer_{side}/{register}"
+                         for side in ("golden", "mutant")
+                         for register in ("smp_valid_in", "quiet_count")),
+    "read_verilog -I {rtl} -formal -sv {cases}/sequencer_pair.sv {cases}/sequencer_reset_harness.sv",
+    "hierarchy -top sequencer_reset_harness",
+    "proc",
+    "cutpoint -blackbox",
+    "prep -top sequencer_reset_harness",
+    "setundef -zero",
+]
+
+MBIST_SCRIPT = [
+    "read_verilog -DFUNCTIONAL {kit}/RM_IHPSG13_1P_256x32_c2_bm_bist.v {kit}/RM_IHPSG13_1P_core_behavioral_bm_bist.v",
+    "read_verilog {rtl}/rxbf_sram_256x32.v {golden} {mutant}",
+    "read_verilog -DMBIST_MODULE=rxbf_mbist_golden -DMBIST_SIDE=mbist_macros_golden {cases}/mbist_macros.sv",
+    "read_verilog -DMBIST_MODULE=rxbf_mbist_mutant -DMBIST_SIDE=mbist_macros_mutant {cases}/mbist_macros.sv",
+    "hierarchy",
+    "proc",
+    "flatten",
+    "expose " + " ".join(f"mbist_macros_{side}/{name}"
+                         for side in ("golden", "mutant")
+                         for name in ("*_MUX", "mbist.busy", "mbist.active", "mbist.done_flag",
+                                      "mbist.fail_flags", "mbist.checkerboard", "mbist.element",
+                                      "mbist.operation", "mbist.step", "mbist.check_valid1",
+                                      "mbist.check_valid2", "mbist.expected1", "mbist.expected2")),
+    "read_verilog -formal -sv {cases}/mbist_macros_miter.sv",
+    "prep -top mbist_macros_miter",
+]
+
+FIR_WEIGHT0_EDITS = [
+    ("            weight0 <= 5'd0;\n", ""),
+    ("            weight0 <= coefficient0;\n", ""),
+    ("    // ------------------------------------------------------------------\n"
+     "    // F2: products\n",
+     "    always @(posedge clk) begin\n"
+     "        if (load) begin\n"
+     "            weight0 <= WEIGHT0_NEXT;\n"
+     "        end\n"
+     "    end\n\n"
+     "    // ------------------------------------------------------------------\n"
+     "    // F2: products\n"),
+]
+
+SMP_VALID_EDITS = [
+    ("            smp_valid_in <= 1'b0;\n", ""),
+    ("            smp_valid_in <= smp_valid;\n", ""),
+    ("    wire start_event = ",
+     "    always @(posedge clk) begin\n"
+     "        smp_valid_in <= smp_valid;\n"
+     "    end\n\n"
+     "    wire start_event = "),
+]
+
+
+def weight0_edits(value):
+    return [(old, new.replace("WEIGHT0_NEXT", value)) for old, new in FIR_WEIGHT0_EDITS]
+
+
+FORMAL = [
+    {
+        "name": "top_14_fir_weight0",
+        "survivor": "rxbf_top 14: rtl/rxbf_fir.v:99, u_partition0.channels[0].unit.fir.weight0 "
+                    "is never reset",
+        "top": "rxbf_fir",
+        "edit": "rtl/rxbf_fir.v",
+        "expect": "equivalent",
+        "mode": "prove",
+        "depth": 2,
+        # z3, because yices gave no answer in 10 minutes on the products
+        "engine": "smtbmc z3",
+        "budget_s": 600,
+        "script": FIR_SCRIPT,
+        "edits": weight0_edits("coefficient0"),
+    },
+    {
+        "name": "top_20_smp_valid_in",
+        "survivor": "rxbf_top 20: rtl/rxbf_sequencer.v:141, u_sequencer.smp_valid_in "
+                    "is never reset",
+        "top": "rxbf_sequencer",
+        "edit": "rtl/rxbf_sequencer.v",
+        "expect": "equivalent",
+        "mode": "bmc",
+        # Steps of half a clk period: the reset of four cycles and 26 cycles
+        # after it, of which 23 follow the core's release
+        "depth": 60,
+        "multiclock": True,
+        "engine": "smtbmc yices",
+        "budget_s": 600,
+        "script": SEQUENCER_SCRIPT,
+        "edits": SMP_VALID_EDITS,
+    },
+    {
+        "name": "top_27_mbist_model",
+        "survivor": "rxbf_top 27: rtl/rxbf_mbist.v:56, u_partition1.mbist.element "
+                    "is never reset, at the kit model's multiplexed pins",
+        "top": "rxbf_mbist",
+        "edit": "rtl/rxbf_mbist.v",
+        "expect": "equivalent",
+        "mode": "prove",
+        "depth": 2,
+        "engine": "smtbmc yices",
+        "budget_s": 600,
+        "script": MBIST_SCRIPT,
+        "edits": next(entry["edits"] for entry in MUTANTS if entry["name"] == "top_27_mbist_element"),
+    },
+    {
+        "name": "selftest_fir_weight0",
+        "survivor": "none: weight0 loads coefficient0 with bit 0 inverted",
+        "top": "rxbf_fir",
+        "edit": "rtl/rxbf_fir.v",
+        "expect": "different",
+        "mode": "prove",
+        "depth": 6,
+        "engine": "smtbmc z3",
+        "budget_s": 600,
+        "script": FIR_SCRIPT,
+        "edits": weight0_edits("coefficient0 ^ 5'd1"),
+    },
+    {
+        "name": "selftest_smp_valid_quiet",
+        "survivor": "none: a line start after five quiet cycles instead of six",
+        "top": "rxbf_sequencer",
+        "edit": "rtl/rxbf_sequencer.v",
+        "expect": "different",
+        "mode": "bmc",
+        "depth": 60,
+        "multiclock": True,
+        "engine": "smtbmc yices",
+        "budget_s": 600,
+        "script": SEQUENCER_SCRIPT,
+        "edits": [("smp_valid_in && (quiet_count == 3'd6);",
+                   "smp_valid_in && (quiet_count == 3'd5);")],
+    },
+    {
+        "name": "selftest_mbist_model",
+        "survivor": "none: a BIST run starts at March element 1",
+        "top": "rxbf_mbist",
+        "edit": "rtl/rxbf_mbist.v",
+        "expect": "different",
+        "mode": "prove",
+        "depth": 6,
+        "engine": "smtbmc yices",
+        "budget_s": 600,
+        "script": MBIST_SCRIPT,
+        "edits": [("                checkerboard   <= 1'b0;\n"
+                   "                element   <= 3'd0;\n",
+                   "                checkerboard   <= 1'b0;\n"
+                   "                element   <= 3'd1;\n")],
+    },
+]
+
 # The kit's SRAM model multiplexes every BIST pin but A_BIST_EN with
 # A_BIST_EN, so a BIST pin counts only while bist_en is 1. The proof
 # compares the pins as the macro takes them.
@@ -173,19 +350,13 @@ endmodule
 
 
 def find(name):
-    for mutant in MUTANTS:
+    for mutant in MUTANTS + FORMAL:
         if mutant["name"] == name:
             return mutant
     sys.exit(f"FAIL mutant proof: no entry {name}")
 
 
-def prepare(mutant, root, folder):
-    golden = folder / "golden"
-    candidate = folder / "mutant"
-    golden.mkdir(parents=True)
-    candidate.mkdir(parents=True)
-
-    # Mutated copy
+def mutate(mutant, root):
     text = (root / mutant["edit"]).read_text()
     for old, new in mutant["edits"]:
         count = text.count(old)
@@ -194,6 +365,69 @@ def prepare(mutant, root, folder):
         text = text.replace(old, new)
     if text == (root / mutant["edit"]).read_text():
         sys.exit(f"FAIL mutant proof {mutant['name']}: the copy is unchanged")
+    return text
+
+
+def rename(mutant, text, suffix):
+    pattern = re.compile(rf"^module {mutant['top']}\b", re.MULTILINE)
+    renamed, count = pattern.subn(f"module {mutant['top']}_{suffix}", text)
+    if count != 1:
+        sys.exit(f"FAIL mutant proof {mutant['name']}: module {mutant['top']} found {count} times")
+    return renamed
+
+
+def prepare_formal(mutant, root, folder):
+    folder.mkdir(parents=True)
+    source = root / mutant["edit"]
+    golden = folder / f"{source.stem}_golden.v"
+    candidate = folder / f"{source.stem}_mutant.v"
+    golden.write_text(rename(mutant, source.read_text(), "golden"))
+    candidate.write_text(rename(mutant, mutate(mutant, root), "mutant"))
+
+    # The kit's models are read where the PDK keeps them
+    names = {
+        "golden": str(golden),
+        "mutant": str(candidate),
+        "rtl": str(root / "rtl"),
+        "cases": str(root / "tests" / "cases" / "mutant_proofs"),
+        "kit": os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"),
+                            "ihp-sg13g2", "libs.ref", "sg13g2_sram", "verilog"),
+    }
+    lines = [
+        "[options]",
+        f"mode {mutant['mode']}",
+        f"depth {mutant['depth']}",
+        f"timeout {mutant['budget_s']}",
+    ]
+    if mutant.get("multiclock"):
+        lines.append("multiclock on")
+    lines += ["", "[engines]", mutant["engine"], "", "[script]"]
+    lines += [line.format(**names) for line in mutant["script"]]
+    (folder / "proof.sby").write_text("\n".join(lines) + "\n")
+
+    settings = {
+        "PROOF_NAME": mutant["name"],
+        "PROOF_EXPECT": mutant["expect"],
+        "PROOF_BUDGET_S": str(mutant["budget_s"]),
+    }
+    with open(folder / "settings.sh", "w") as handle:
+        for key, value in settings.items():
+            handle.write(f"{key}={shlex.quote(value)}\n")
+    (folder / "survivor.txt").write_text(mutant["survivor"] + "\n")
+
+
+def prepare(mutant, root, folder):
+    if mutant in FORMAL:
+        prepare_formal(mutant, root, folder)
+        return
+
+    golden = folder / "golden"
+    candidate = folder / "mutant"
+    golden.mkdir(parents=True)
+    candidate.mkdir(parents=True)
+
+    # Mutated copy
+    text = mutate(mutant, root)
 
     golden_files = []
     mutant_files = []
@@ -235,8 +469,10 @@ def main():
     parser.add_argument("folder", nargs="?")
     args = parser.parse_args()
 
+    # list prints the checker's entries, list formal the others
     if args.command == "list":
-        print(" ".join(mutant["name"] for mutant in MUTANTS))
+        entries = FORMAL if args.name == "formal" else MUTANTS
+        print(" ".join(mutant["name"] for mutant in entries))
         return
 
     root = pathlib.Path(__file__).resolve().parent.parent

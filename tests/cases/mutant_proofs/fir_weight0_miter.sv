@@ -1,0 +1,109 @@
+// ----------------------------------------------------------------------
+// fir_weight0_miter.sv
+// FIR beside a mutated copy, with the tap invariant
+// ----------------------------------------------------------------------
+
+module fir_weight0_miter (
+    input         clk,
+    input         rst_n,
+    input         load,
+    input  [83:0] words,
+    input  [1:0]  offset,
+    input         odd,
+    input  [2:0]  phase
+);
+
+    wire [14:0] golden_result;
+    wire [14:0] mutant_result;
+    wire [13:0] golden_tap0,    mutant_tap0;
+    wire [13:0] golden_tap1,    mutant_tap1;
+    wire [13:0] golden_tap2,    mutant_tap2;
+    wire [13:0] golden_tap3,    mutant_tap3;
+    wire [4:0]  golden_weight0, mutant_weight0;
+    wire [9:0]  golden_weight1, mutant_weight1;
+    wire [8:0]  golden_weight2, mutant_weight2;
+    wire [4:0]  golden_weight3, mutant_weight3;
+    wire [18:0] golden_product0, mutant_product0;
+    wire [23:0] golden_product1, mutant_product1;
+    wire [22:0] golden_product2, mutant_product2;
+    wire [18:0] golden_product3, mutant_product3;
+
+    rxbf_fir_golden golden (
+        .clk      (clk),
+        .rst_n    (rst_n),
+        .load     (load),
+        .words    (words),
+        .offset   (offset),
+        .odd      (odd),
+        .phase    (phase),
+        .result   (golden_result),
+        .tap0     (golden_tap0),
+        .tap1     (golden_tap1),
+        .tap2     (golden_tap2),
+        .tap3     (golden_tap3),
+        .weight0  (golden_weight0),
+        .weight1  (golden_weight1),
+        .weight2  (golden_weight2),
+        .weight3  (golden_weight3),
+        .product0 (golden_product0),
+        .product1 (golden_product1),
+        .product2 (golden_product2),
+        .product3 (golden_product3)
+    );
+
+    rxbf_fir_mutant mutant (
+        .clk      (clk),
+        .rst_n    (rst_n),
+        .load     (load),
+        .words    (words),
+        .offset   (offset),
+        .odd      (odd),
+        .phase    (phase),
+        .result   (mutant_result),
+        .tap0     (mutant_tap0),
+        .tap1     (mutant_tap1),
+        .tap2     (mutant_tap2),
+        .tap3     (mutant_tap3),
+        .weight0  (mutant_weight0),
+        .weight1  (mutant_weight1),
+        .weight2  (mutant_weight2),
+        .weight3  (mutant_weight3),
+        .product0 (mutant_product0),
+        .product1 (mutant_product1),
+        .product2 (mutant_product2),
+        .product3 (mutant_product3)
+    );
+
+    // Both start in reset
+    reg first = 1'b1;
+
+    always @(posedge clk) begin
+        first <= 1'b0;
+    end
+
+    always @(*) begin
+        if (first) begin
+            assume (!rst_n);
+        end
+    end
+
+    // Outputs, then the invariant that makes them inductive. tap0 and
+    // weight0 share the reset and the load, so a weight0 that the reset
+    // left alone only ever meets a zero tap0.
+    always @(*) begin
+        assert (golden_result == mutant_result);
+        assert (golden_tap0 == mutant_tap0);
+        assert (golden_tap1 == mutant_tap1);
+        assert (golden_tap2 == mutant_tap2);
+        assert (golden_tap3 == mutant_tap3);
+        assert (golden_tap0 == 14'd0 || golden_weight0 == mutant_weight0);
+        assert (golden_weight1 == mutant_weight1);
+        assert (golden_weight2 == mutant_weight2);
+        assert (golden_weight3 == mutant_weight3);
+        assert (golden_product0 == mutant_product0);
+        assert (golden_product1 == mutant_product1);
+        assert (golden_product2 == mutant_product2);
+        assert (golden_product3 == mutant_product3);
+    end
+
+endmodule
