@@ -389,6 +389,7 @@ equivalence: $(STAGE_RESULT_$(EQUIV_FROM))
 # different, so that the target is seen to fail on a real change.
 MUTANT_PROOF_DIR := $(shell mkdir -p build/mutant_proofs && realpath build/mutant_proofs)
 MUTANT_PROOFS    := $(shell python3 scripts/mutant_proofs.py list)
+MUTANT_FORMAL    := $(shell python3 scripts/mutant_proofs.py list formal)
 MUTANT_LIB        = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
 .PHONY: mutant-proofs
@@ -409,8 +410,6 @@ mutant-proof-%:
 # on a miter. SymbiYosys exits 0 on a pass and 2 on a counterexample.
 # Anything else, an unknown induction and a time-out among them, is no
 # answer and fails the target.
-MUTANT_FORMAL := $(shell python3 scripts/mutant_proofs.py list formal)
-
 mutant-formal-%:
 	rm -rf $(MUTANT_PROOF_DIR)/$*
 	python3 scripts/mutant_proofs.py prepare $* $(MUTANT_PROOF_DIR)/$*
