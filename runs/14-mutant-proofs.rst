@@ -1,0 +1,204 @@
+.. ======================================================================
+.. 14-mutant-proofs.rst
+.. Proofs of the top's remaining mutant survivors
+.. ======================================================================
+
+===========================================
+14 Proofs of the remaining mutant survivors
+===========================================
+
+14.1 Survivors
+==============
+
+The top's mutants check leaves five survivors of the draw over all
+modules, and no port shows any of them. Three were proved equal to the RTL
+in their own module by the equivalence checker (record "Release 1.0",
+section 13.4). Survivor 27, the lost reset of ``mbist.element``, was
+proved there at the macro pins through a wrapper that ANDs every BIST
+output with ``bist_en``, which is a stand-in for the model's BIST
+multiplexer and not the model itself. Survivors 14 (``fir.weight0``) and
+20 (``sequencer.smp_valid_in``) were not proved.
+
+``make mutant-proofs`` now also runs three SymbiYosys proofs, one for each
+of these, and a self-test mutant for each proof that must be found
+different. Every proof is made on a miter of a renamed copy of the RTL
+module (``_golden``) and the mutated copy (``_mutant``), which
+``scripts/mutant_proofs.py`` writes. A lost reset keeps the register's
+next-state logic, as the mutant has it. The miters are in
+``tests/cases/mutant_proofs``. SymbiYosys 0.68 was run with Yosys 0.69,
+Yices 2.7.0 and Z3 4.13.3, one engine a proof.
+
+14.2 FIR weight without reset
+=============================
+
+In reset mode the equivalence checker gave no answer on this survivor
+within 20 minutes. Run on the same job to list what stays open, it proves
+most of the goals and leaves the products, which need a relation that
+names alone do not give. The checker takes such a relation as hints, but
+the pages that describe their form are not installed on this machine
+(tool notes, section 3), so the invariant could not be given to it.
+SymbiYosys stands in for this step.
+
+``tap0`` and ``weight0`` share one reset and one load, so after a reset
+the mutant's ``weight0`` only ever meets a zero ``tap0`` until the first
+load sets both. The miter asserts the outputs equal together with the
+invariant that makes them inductive: every other register of the two
+copies is equal, and ``tap0`` is zero or ``weight0`` is the RTL's. Both
+copies start in reset. k-induction at depth 2 passes. Yices gave no answer
+in 10 minutes on the induction step, which compares the products, and Z3
+proves it in about 110 s.
+
+14.3 Line start detection without reset
+=======================================
+
+``smp_valid_in`` only feeds the quiet-cycle count of the line start. After
+a core reset the mutant holds the ``smp_valid`` of the last edge in reset,
+so its count can lag the RTL's by one cycle, and only for the first seven
+cycles after the release. Because a reset leaves no line loaded, a start
+in that window matters only in state LOAD or with an arm pending, which
+needs an arm through the AXI port.
+
+The check reads ``rxbf_top`` itself, with the AXI slave, the registers, the
+reset synchronizers and the release registers as they are. The partitions,
+memory banks, BIST, beam sum, cascade and clock gates are cut points whose
+outputs are free in every cycle, which covers whatever they return. The
+top's ``rxbf_sequencer`` is a pair of the two copies with shared inputs.
+The RTL's copy drives the top, and every output of the mutant's copy is
+asserted equal to it. Eight cycles after each release the pair also
+asserts that ``smp_valid_in`` and the quiet count of both are equal. The
+rest of the sequencer reads these two only through the line start, which
+in that window can act on nothing but ``late_arm``, an output. The two
+sequencers therefore hold the same state from then on, and the bound
+covers every cycle in which they can differ.
+
+The harness is a bounded check of 60 steps of half a ``clk`` period, with
+``s_axi_aclk`` rising on every second ``clk`` edge. It opens with a core
+reset of four ``clk`` periods from any state of the AXI slave, and then
+leaves both resets free, with every pulse at least as long as the
+specification's minimum (four ``clk`` or two ``s_axi_aclk`` periods). The
+AXI inputs and ``smp_valid`` are free. ``test_mode`` and ``scan_en`` are
+held at 0, because shift mode is the only mode with ``test_mode`` at 1.
+The check passes in 14 s.
+
+The self-test mutant starts a line after five quiet cycles instead of six.
+Its difference was found at step 33, ten cycles after the core's release,
+where an arm written through the AXI port meets a line start in state
+LOAD. The bound therefore holds an arm that reaches the sequencer.
+
+A variant of the harness with ``test_mode`` at 1 and a core pulse shorter
+than one ``clk`` period found the sequence outside the specification that
+shows the mutant. It was run once in the build folder and is not a test.
+With E0 the ``clk`` edge inside the pulse and E1, E2, and so on the edges
+after it:
+
+* Both domains are out of reset and idle, in test mode (``test_mode`` 1,
+  ``scan_en`` 0). ``smp_valid`` is 1 before E0.
+* ``rst_n`` is low for half a ``clk`` period around E0, which is not an
+  ``s_axi_aclk`` edge. Through the scan bypass this clears the sequencer
+  and the registers at once, without the three edges of the
+  synchronizer, and the AXI slave is not reset. The mutant's
+  ``smp_valid_in`` takes the 1 at E0.
+* A write of 1 (``s_axi_wstrb`` 0x1) to the arm register (0x0C) is
+  accepted at E1. ``arm`` reaches the sequencer at E5, and it enters LOAD
+  at E6.
+* ``smp_valid`` is 0 from E1 to E5 and 1 before E6.
+* The RTL counts six quiet cycles from the pulse, sees a line start at E6
+  in state LOAD and raises ``late_arm`` at E7. The mutant counts five and
+  leaves ``late_arm`` low.
+
+Within the specification the core leaves reset three edges after
+``rst_n`` rises, and the AXI slave answers no command before the third
+``s_axi_aclk`` edge after the release, so no arm reaches the sequencer in
+the seven cycles.
+
+14.4 BIST element without reset
+===============================
+
+While the BIST is idle, the mutant's ``element`` sets ``bist_addr`` and
+``bist_din`` at the module's outputs. These differ from the RTL's, so the
+survivor holds at no scope that ends at the module's pins. The kit's SRAM
+model takes every BIST pin but ``A_BIST_EN`` through a multiplexer on
+``A_BIST_EN``, and its array and output register see nothing else.
+
+The new proof reads the kit's 256x32 model where the PDK keeps it
+(``RM_IHPSG13_1P_256x32_c2_bm_bist.v`` and the behavioural core, with
+``FUNCTIONAL`` defined), and neither file is copied. Each side is the BIST
+controller of a partition with three ``rxbf_sram_256x32`` macros, whose
+functional pins and read data are free and shared, flattened so that the
+six multiplexed signals inside each model can be compared. The miter
+asserts ``done``, ``fail`` and the multiplexed address, data, mask and
+enables of every model equal. The invariant asserts every BIST register
+equal, but ``element`` only while the controller is busy or active, and
+the expected words only while their check is valid. k-induction at depth
+2 passes in 1 s.
+
+The proof holds at the multiplexed signals inside the model, ahead of its
+array and output register, and not at ``A_DOUT``. The two arrays are not
+compared, because their contents are free in each copy and not the same.
+Equal contents give equal reads, since the array is written and read
+only through these signals. The earlier proof with the AND wrapper stays
+in ``make mutant-proofs``.
+
+The self-test mutant starts a BIST run at March element 1, and is found
+different at step 2 on the multiplexed enables of all three models.
+
+14.5 Results
+============
+
+The results of ``make mutant-proofs`` at four threads are given below.
+The whole target, with the checker's four proofs, took 2 min 41 s.
+
+.. code-block:: text
+
+   PASS mutant proof top_14_fir_weight0: equivalent, as expected, 109 s
+   PASS mutant proof top_20_smp_valid_in: equivalent, as expected, 14 s
+   PASS mutant proof top_27_mbist_model: equivalent, as expected, 1 s
+   PASS mutant proof selftest_fir_weight0: different, as expected, 0 s
+   PASS mutant proof selftest_smp_valid_quiet: different, as expected, 7 s
+   PASS mutant proof selftest_mbist_model: different, as expected, 1 s
+
+The table gives each survivor with its proof, the scope at which it holds
+and its time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Proof
+     - Scope
+     - Verdict
+     - Time
+   * - 14, ``fir.weight0`` without reset
+     - k-induction with the tap invariant, depth 2, Z3
+     - ``rxbf_fir`` outputs, from reset
+     - equal
+     - 109 s
+   * - 20, ``sequencer.smp_valid_in`` without reset
+     - bounded check of 30 ``clk`` cycles from every core reset of minimum
+       length, Yices
+     - outputs of the sequencer inside ``rxbf_top``, with the AXI slave
+       and registers, in functional mode
+     - equal; different only outside the specification (section 14.3)
+     - 14 s
+   * - 27, ``mbist.element`` without reset
+     - k-induction with the BIST invariant, depth 2, Yices
+     - ``done``, ``fail`` and the multiplexed pins inside the kit's SRAM
+       model, ahead of its array
+     - equal; different at the module's BIST outputs
+     - 1 s
+   * - self-tests (real changes)
+     - the same proofs
+     - the same scopes
+     - different, as expected
+     - 0 to 7 s
+
+14.6 What was not checked
+=========================
+
+The FIR and BIST self-tests fail first on an invariant of the miter, two
+steps before the change reaches an output. The sequencer check is
+bounded, and its completeness rests on the convergence assertion and the
+argument in section 14.3, not on an induction. It covers functional mode
+alone. The AXI inputs follow no protocol rule in it, which only widens
+what is checked. No proof compares the arrays or ``A_DOUT`` of the SRAM
+models. The equivalence checker was not given the FIR invariant.
