@@ -78,7 +78,9 @@ leaves both resets free, with every pulse at least as long as the
 specification's minimum (four ``clk`` or two ``s_axi_aclk`` periods). The
 AXI inputs and ``smp_valid`` are free. ``test_mode`` and ``scan_en`` are
 held at 0, because shift mode is the only mode with ``test_mode`` at 1.
-The check passes in 14 s.
+The check passes in 14 s. A copy of the harness with an assertion that
+fails at step 59 failed there, so the assumptions leave the whole window
+open.
 
 The self-test mutant starts a line after five quiet cycles instead of six.
 Its difference was found at step 33, ten cycles after the core's release,
