@@ -180,13 +180,13 @@ and its time.
        length, Yices
      - outputs of the sequencer inside ``rxbf_top``, with the AXI slave
        and registers, in functional mode
-     - equal; different only outside the specification (section 14.3)
+     - equal, and different only outside the specification (section 14.3)
      - 14 s
    * - 27, ``mbist.element`` without reset
      - k-induction with the BIST invariant, depth 2, Yices
      - ``done``, ``fail`` and the multiplexed pins inside the kit's SRAM
        model, ahead of its array
-     - equal; different at the module's BIST outputs
+     - equal, and different at the module's BIST outputs
      - 1 s
    * - self-tests (real changes)
      - the same proofs
