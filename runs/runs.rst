@@ -228,3 +228,14 @@ each run gives the cause and the fix.
      - not applicable
      - not applicable
      - not applicable
+   * - Top clock-branch trials (three changes)
+     - rxbf_top
+     - 8245b74 with each trial's scripts
+     - ECO stage, sign-off routing, slack and clocks
+     - +0.761, +0.564 and +0.200 (as built +0.313)
+     - 0
+     - +0.021, +0.075 and +0.074 (as built +0.072)
+     - 1 edge in each, at another strap column (run record "Clock branch
+       and the last gcell edge")
+     - 0 (router)
+     - not recorded

@@ -1,0 +1,193 @@
+.. ======================================================================
+.. 14-top-clock-overflow.rst
+.. Trials on the top's last gcell edge at the clock branch
+.. ======================================================================
+
+=======================================
+14 Clock branch and the last gcell edge
+=======================================
+
+14.1 Cause
+==========
+
+The top's core registers are balanced to the partitions' leaves, which
+the partition's timing views place 1.19 to 1.78 ns behind its clk pin at
+the slow corner. The tree builder reaches the four root gates of the
+partitions in about 0.85 ns, along a trunk in the lowest rows of the top
+region, and builds the rest of the registers' delay as a chain of about
+ten buffers at the branch beside each root gate. At partition 1 the
+chain of levels 9 to 19 stands between x = 1,114 and 1,147 um in the two
+rows above the clk pin (x = 1,136.5 um), and its gcell is the one left
+over the router's reduced capacity in the build as it stands:
+
+.. code-block:: text
+
+   [INFO CTS-0901]  Latency 849.7 - 2641.4 ps, skew 1791.7 ps, largest slew at a register 91.0 ps, wire 31862 um
+   violation type: Horizontal congestion
+   srcs: net:clknet_15_2_0_clk net:clknet_18_3_0_clk net:clknet_4_0_0_clk net:clknet_8_1__f_clk net:clknet_9_0_0_clk ...
+   comment: capacity:19 usage:20 congestion:1
+   bbox = (1130.4000, 1569.6000) - (1137.6000, 1576.8000) on Layer -
+
+The gcell keeps 19 horizontal tracks because it overlaps the west edge of
+a VSS strap column (x = 1,135.5 to 1,145.5 um), where the via stack of
+every rail to the TopMetal1 strap takes part of Metal3 and Metal5.
+
+14.2 Trials
+===========
+
+Three changes were tried on the top alone, from its floorplan on, with
+the partition's views as built. Each was judged at global route first,
+then built through the ECO stage and checked with ``signoff run
+signoff/rxbf_top.toml --only routing,antenna,slack,clocks,electrical``
+in its own output folder, ``scripts/check_overflow.sh`` and ``make
+flat-timing``. Flat timing took the top's netlist and extraction from
+that run and the partition's from one run of its own slack check.
+
+**Trial 1, delay at the root.** A step before the tree put the top's 604
+loads of ``clk`` behind two or three ``sg13g2_dlygate4sd3_1``, kept from
+repair, in the port's column level with the root gates, and left only the
+four root gates on the port's net. The tree builder looks through the kept cells and gives
+them no credit for their delay. With its own settings it delayed the
+chain's input to the partitions' leaves, so the chain only added to the
+latency (4.43 ns at most, and +0.03 ns of setup slack at the clock tree
+stage). With ``-no_insertion_delay`` (as ``CTS_ARGS``) the padding went,
+but the builder then also stopped balancing the top's gated groups
+against its other registers. The figures of section 14.3 are those of
+this form, with two cells. The gcell at the root gate was clear, and
+the edge moved to (1094.4, 1713.6) um. The skew and the flat hold check
+failed:
+
+.. code-block:: text
+
+   port_skew/func/slow_1p08V_125C/clk 0.455 ns (at most 0.5), u_sequencer.smp_valid_in$_DFF_PP0_/CLK at 2.638, mean 3.093
+   Startpoint: cas_in_sum[6] (input port clocked by clk)
+   Endpoint: u_cascade.input_sum[6]$_DFF_PP0_
+                     -0.152   slack (VIOLATED)
+   FLAT TIMING FAIL
+
+**Trial 2, room at the root gates.** Placement padding of 6 sites on the
+36 clock cells within 25 um of a root gate, set after the clock balance
+step and before repair and legalization, moved no cell. The legalizer
+leaves cells that are already legal where they stand (0.0 um of
+displacement). The repair before it still placed some cells otherwise,
+and that run ended with four edges. A hard placement blockage over
+the gcell above each partition's clk pin, at the same point of the flow,
+did move the stacked cells to the gcells beside it. The clock tree and
+the timing stayed as built, and the edge moved to the next strap column
+west, below bank memory 1, where bank read data and AXI response bits
+cross:
+
+.. code-block:: text
+
+   srcs: ... net:u_memory_banks.memory\[0\].read_data\[18\] ... net:u_registers.response_data\[19\] ...
+   comment: capacity:20 usage:21 congestion:1
+   bbox = (1094.4000, 1713.6000) - (1101.6000, 1720.8000) on Layer -
+
+A further blockage over that gcell moved the edge one gcell south, to
+(1094.4, 1699.2) um.
+
+**Trial 3, trial 2 and a band below the banks.** The router's tightest
+area lies below the pin edge of bank memory 1 in every run (``GRT-9011``,
+88% of what detailed routing can fill), so a partial placement blockage
+of 40% was set over a band 50 um high below the banks before global
+placement. With one band for each bank, the tightest area moved below
+the bands, under the 20 um gap between banks 0 and 1 (96%, edge at
+(1058.4, 1656.0) um). With one
+band across the whole row, the edge moved to (1022.4, 1641.6) um (93%),
+and the tree grew longer, so the AXI clock took nine delay cells and
+setup slack fell to +0.200 ns.
+
+14.3 Figures
+============
+
+The figures of each trial are compared below with the build as it
+stands, from the runs named in section 14.2. Latency is the mean clock
+arrival of the top's registers at the slow corner. The AXI clock gap is
+that printed by the clock balance step on placement parasitics, at the
+slow and fast corners, and the flat gap is that of the flat timing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - As built
+     - Trial 1
+     - Trial 2
+     - Trial 3
+   * - Edges over capacity after repair
+     - 1, (1130.4, 1569.6)
+     - 1, (1094.4, 1713.6)
+     - 1, (1094.4, 1713.6)
+     - 1, (1022.4, 1641.6)
+   * - Clock latency, clk (ns)
+     - 2.733
+     - 3.093
+     - 2.759
+     - 3.763
+   * - Clock skew (ns)
+     - 0.154
+     - 0.897
+     - 0.159
+     - 0.614
+   * - Port skew, clk, func, slow (ns, at most 0.5)
+     - 0.044
+     - 0.455
+     - 0.059
+     - 0.417
+   * - AXI clock gap, slow and fast (ns)
+     - 0.048, 0.007 (5 cells)
+     - 0.085, 0.071 (4 cells)
+     - 0.048, 0.007 (5 cells)
+     - 0.084, 0.010 (9 cells)
+   * - Setup slack (ns)
+     - +0.313
+     - +0.761
+     - +0.564
+     - +0.200
+   * - Hold slack (ns)
+     - +0.072
+     - +0.021
+     - +0.075
+     - +0.074
+   * - Flat setup, func slow (ns)
+     - +0.314
+     - +0.589
+     - +0.563
+     - +0.199
+   * - Flat hold, worst (ns)
+     - +0.046
+     - -0.152 (26 endpoints in func)
+     - +0.046
+     - +0.046
+   * - Flat clock gap, slow and fast (ns)
+     - 0.189, 0.044
+     - -0.128, -0.079
+     - 0.211, 0.049
+     - 0.162, 0.023
+   * - Wire length (mm)
+     - 972
+     - 986
+     - 969
+     - 1,074
+
+14.4 Outcome
+============
+
+No trial is kept, because the edge stayed in each. The clock chain was
+the highest of several loads that are about equal along the top region's
+horizontal buses. Every edge seen, in the build and in the trials, lies at
+the west edge of a strap column (x = 1,022.4, 1,058.4, 1,094.4 and
+1,130.4 um, with VDD and VSS straps every 37.8 um), one track over the
+reduced capacity there. The pending row ``overflow_rxbf_top`` stays with
+its figure. A change of the rails' via stacks in the top region would
+raise the capacity of every strap column, but it moves the IR drop and
+was not tried.
+
+The build of the top was restored from the committed scripts afterwards,
+and it gave the same edge, the same clock balance (five cells) and the
+same ECO result as before the trials.
+
+Not run: the whole sign-off, IR drop, DRC and LVS of any trial. The first
+form of trial 1 and the separate bands of trial 3 were judged at the
+clock tree stage or at global route and not carried further. The
+partition was not rebuilt.
