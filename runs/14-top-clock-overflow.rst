@@ -14,23 +14,24 @@ The top's core registers are balanced to the partitions' leaves, which
 the partition's timing views place 1.19 to 1.78 ns behind its clk pin at
 the slow corner. The tree builder reaches the four root gates of the
 partitions in about 0.85 ns, along a trunk in the lowest rows of the top
-region, and builds the rest of the registers' delay as a chain of about
-ten buffers at the branch beside each root gate. At partition 1 the
-chain of levels 9 to 19 stands between x = 1,114 and 1,147 um in the two
-rows above the clk pin (x = 1,136.5 um), and its gcell is the one left
-over the router's reduced capacity in the build as it stands:
+region, and the top's registers in up to 2.64 ns. It builds that
+difference as a chain of about ten buffers at the branch beside each
+root gate. At partition 1 the chain of levels 9 to 19 stands between
+x = 1,114 and 1,147 um in the two rows above the clk pin
+(x = 1,136.5 um), and its gcell is the one left over the router's
+reduced capacity in the build as it stands:
 
 .. code-block:: text
 
-   [INFO CTS-0901]  Latency 849.7 - 2641.4 ps, skew 1791.7 ps, largest slew at a register 91.0 ps, wire 31862 um
    violation type: Horizontal congestion
    srcs: net:clknet_15_2_0_clk net:clknet_18_3_0_clk net:clknet_4_0_0_clk net:clknet_8_1__f_clk net:clknet_9_0_0_clk ...
    comment: capacity:19 usage:20 congestion:1
    bbox = (1130.4000, 1569.6000) - (1137.6000, 1576.8000) on Layer -
 
-The gcell keeps 19 horizontal tracks because it overlaps the west edge of
-a VSS strap column (x = 1,135.5 to 1,145.5 um), where the via stack of
-every rail to the TopMetal1 strap takes part of Metal3 and Metal5.
+The gcell overlaps the west edge of a VSS strap column (x = 1,135.5 to
+1,145.5 um). In such columns the rails' via stacks to the TopMetal1
+straps take part of the Metal3 and Metal5 tracks (run record "Closure
+at the outline of the area goals", section 12.2).
 
 14.2 Trials
 ===========
@@ -46,16 +47,16 @@ that run and the partition's from one run of its own slack check.
 **Trial 1, delay at the root.** A step before the tree put the top's 604
 loads of ``clk`` behind two or three ``sg13g2_dlygate4sd3_1``, kept from
 repair, in the port's column level with the root gates, and left only the
-four root gates on the port's net. The tree builder looks through the kept cells and gives
-them no credit for their delay. With its own settings it delayed the
+four root gates on the port's net. The tree builder looks through the
+kept cells and gives them no credit for their delay. With its own settings it delayed the
 chain's input to the partitions' leaves, so the chain only added to the
 latency (4.43 ns at most, and +0.03 ns of setup slack at the clock tree
 stage). With ``-no_insertion_delay`` (as ``CTS_ARGS``) the padding went,
 but the builder then also stopped balancing the top's gated groups
 against its other registers. The figures of section 14.3 are those of
 this form, with two cells. The gcell at the root gate was clear, and
-the edge moved to (1094.4, 1713.6) um. The skew and the flat hold check
-failed:
+the edge moved to (1094.4, 1713.6) um. The port skew came within
+0.045 ns of its limit, and the flat hold check failed:
 
 .. code-block:: text
 
@@ -87,8 +88,8 @@ A further blockage over that gcell moved the edge one gcell south, to
 (1094.4, 1699.2) um.
 
 **Trial 3, trial 2 and a band below the banks.** The router's tightest
-area lies below the pin edge of bank memory 1 in every run (``GRT-9011``,
-88% of what detailed routing can fill), so a partial placement blockage
+area lies below the pin edge of bank memory 1 in every run (88% of what
+detailed routing can fill), so a partial placement blockage
 of 40% was set over a band 50 um high below the banks before global
 placement. With one band for each bank, the tightest area moved below
 the bands, under the 20 um gap between banks 0 and 1 (96%, edge at
@@ -173,21 +174,23 @@ slow and fast corners, and the flat gap is that of the flat timing.
 14.4 Outcome
 ============
 
-No trial is kept, because the edge stayed in each. The clock chain was
-the highest of several loads that are about equal along the top region's
-horizontal buses. Every edge seen, in the build and in the trials, lies at
+No trial is kept, because the edge stayed in each. Once the clock chain
+had left its gcell, the next edge over capacity lay in another strap
+column, so the chain was only one of several places along the top
+region's horizontal buses that stand at capacity. Every edge seen, in the build and in the trials, lies at
 the west edge of a strap column (x = 1,022.4, 1,058.4, 1,094.4 and
 1,130.4 um, with VDD and VSS straps every 37.8 um), one track over the
 reduced capacity there. The pending row ``overflow_rxbf_top`` stays with
 its figure. A change of the rails' via stacks in the top region would
-raise the capacity of every strap column, but it moves the IR drop and
-was not tried.
+raise the capacity of every strap column, but it would change the IR
+drop, which then needs its own check, and it was not tried.
 
 The build of the top was restored from the committed scripts afterwards,
 and it gave the same edge, the same clock balance (five cells) and the
 same ECO result as before the trials.
 
 Not run: the whole sign-off, IR drop, DRC and LVS of any trial. The first
-form of trial 1 and the separate bands of trial 3 were judged at the
-clock tree stage or at global route and not carried further. The
+form of trial 1, the further blockage of trial 2 and the separate bands
+of trial 3 were judged at the clock tree stage or at global route and
+not carried further. The
 partition was not rebuilt.
