@@ -36,12 +36,12 @@ at the outline of the area goals", section 12.2).
 14.2 Trials
 ===========
 
-Three changes were tried on the top alone, from its floorplan on, with
+Four changes were tried on the top alone, from its floorplan on, with
 the partition's views as built. Each was judged at global route first,
 then built through the ECO stage and checked with ``signoff run
 signoff/rxbf_top.toml --only routing,antenna,slack,clocks,electrical``
 in its own output folder, ``scripts/check_overflow.sh`` and ``make
-flat-timing``. Flat timing took the top's netlist and extraction from
+flat-timing``, except trial 4, which was stopped at global route. Flat timing took the top's netlist and extraction from
 that run and the partition's from one run of its own slack check.
 
 **Trial 1, delay at the root.** A step before the tree put the top's 604
@@ -97,6 +97,25 @@ the bands, under the 20 um gap between banks 0 and 1 (96%, edge at
 band across the whole row, the edge moved to (1022.4, 1641.6) um (93%),
 and the tree grew longer, so the AXI clock took nine delay cells and
 setup slack fell to +0.200 ns.
+
+**Trial 4, fewer rail joins in the top region.** Since every edge so far
+lay at a strap column, the TopMetal1 straps above the partitions, to
+which the top region's rails join by via stacks, were drawn in every
+second column of each net, and then in every fourth. Along a rail the
+added drop is estimated at 0.3 mV at a join pitch of 302 um (Metal1 of
+0.44 um, the top's 13.6 mW over about 40 VDD rails), against the top's
+share of 9.6 mV, but no IR run was made on either form. Both were judged at
+global route. With every second column the edge lay in a column that
+kept its joins, at (1130.4, 1720.8) um with capacity 19 and usage 20.
+With every fourth column it lay at (1137.6, 1713.6) um, in a column
+without joins, and the router's tightest area below bank memory 1 rose
+from 88% to 92%:
+
+.. code-block:: text
+
+   srcs: ... net:cas_in_sum[12] net:cas_in_sum[13] ... net:u_memory_banks.memory\[1\].read_data\[28\] ...
+   comment: capacity:24 usage:23 congestion:1
+   bbox = (1137.6000, 1713.6000) - (1144.8000, 1720.8000) on Layer -
 
 14.3 Figures
 ============
@@ -175,22 +194,23 @@ slow and fast corners, and the flat gap is that of the flat timing.
 ============
 
 No trial is kept, because the edge stayed in each. Once the clock chain
-had left its gcell, the next edge over capacity lay in another strap
-column, so the chain was only one of several places along the top
-region's horizontal buses that stand at capacity. Every edge seen, in the build and in the trials, lies at
-the west edge of a strap column (x = 1,022.4, 1,058.4, 1,094.4 and
-1,130.4 um, with VDD and VSS straps every 37.8 um), one track over the
-reduced capacity there. The pending row ``overflow_rxbf_top`` stays with
-its figure. A change of the rails' via stacks in the top region would
-raise the capacity of every strap column, but it would change the IR
-drop, which then needs its own check, and it was not tried.
+had left its gcell, the next edge over capacity lay below bank memory 1,
+where the banks' read buses, the cascade input and the AXI response bits
+cross on their way east and west. In the build and in trials 1 to 3 every
+edge lies at the west edge of a strap column (x = 1,022.4, 1,058.4,
+1,094.4 and 1,130.4 um, with VDD and VSS straps every 37.8 um), where the
+rails' joins take tracks. Trial 4 took most joins away, and the edge then
+stood in a gcell of full capacity in the same area. The clock chain was
+therefore only the highest of several places along the top region's
+horizontal buses that stand at capacity. The pending row
+``overflow_rxbf_top`` stays with its figure.
 
 The build of the top was restored from the committed scripts afterwards,
 and it gave the same edge, the same clock balance (five cells) and the
 same ECO result as before the trials.
 
 Not run: the whole sign-off, IR drop, DRC and LVS of any trial. The first
-form of trial 1, the further blockage of trial 2 and the separate bands
-of trial 3 were judged at the clock tree stage or at global route and
-not carried further. The
+form of trial 1, the further blockage of trial 2, the separate bands of
+trial 3 and both forms of trial 4 were judged at the clock tree stage or
+at global route and not carried further. The
 partition was not rebuilt.
