@@ -36,12 +36,13 @@ at the outline of the area goals", section 12.2).
 14.2 Trials
 ===========
 
-Four changes were tried on the top alone, from its floorplan on, with
+Five changes were tried on the top alone, from its floorplan on, with
 the partition's views as built. Each was judged at global route first,
 then built through the ECO stage and checked with ``signoff run
 signoff/rxbf_top.toml --only routing,antenna,slack,clocks,electrical``
 in its own output folder, ``scripts/check_overflow.sh`` and ``make
-flat-timing``, except trial 4, which was stopped at global route. Flat timing took the top's netlist and extraction from
+flat-timing``, except trials 4 and 5, which were stopped at global
+route. Flat timing took the top's netlist and extraction from
 that run and the partition's from one run of its own slack check.
 
 **Trial 1, delay at the root.** A step before the tree put the top's 604
@@ -116,6 +117,15 @@ from 88% to 92%:
    srcs: ... net:cas_in_sum[12] net:cas_in_sum[13] ... net:u_memory_banks.memory\[1\].read_data\[28\] ...
    comment: capacity:24 usage:23 congestion:1
    bbox = (1137.6000, 1713.6000) - (1144.8000, 1720.8000) on Layer -
+
+**Trial 5, trial 2 and a lower routability aim.** The global placer's
+own estimate put its busiest 1% of gcells at 0.877 of its aim, so it
+swelled no cell there. With ``-routability_target_rc_metric 0.85`` (as
+``GLOBAL_PLACEMENT_ARGS``) beside the blockage of trial 2, the busiest 1%
+stood at 1.03 to 1.04 of the aim, and global route left one edge below
+bank memory 2, at (1728.0, 1735.2) um with capacity 20 and usage 21,
+among the read data of banks 2 and 3. It was judged at global route
+only.
 
 14.3 Figures
 ============
@@ -196,14 +206,14 @@ slow and fast corners, and the flat gap is that of the flat timing.
 No trial is kept, because the edge stayed in each. Once the clock chain
 had left its gcell, the next edge over capacity lay below bank memory 1,
 where the banks' read buses, the cascade input and the AXI response bits
-cross on their way east and west. In the build and in trials 1 to 3 every
-edge lies at the west edge of a strap column (x = 1,022.4, 1,058.4,
-1,094.4 and 1,130.4 um, with VDD and VSS straps every 37.8 um), where the
-rails' joins take tracks. Trial 4 took most joins away, and the edge then
-stood in a gcell of full capacity in the same area. The clock chain was
-therefore only the highest of several places along the top region's
-horizontal buses that stand at capacity. The pending row
-``overflow_rxbf_top`` stays with its figure.
+cross on their way east and west. In the build and in trials 1, 2, 3 and
+5 every edge lies at the west edge of a strap column (x = 1,022.4,
+1,058.4, 1,094.4, 1,130.4 and 1,728.0 um, with VDD and VSS straps every
+37.8 um), where the rails' joins take tracks. Trial 4 took most joins
+away, and the edge then stood in a gcell of full capacity in the same
+area. The clock chain was therefore only the highest of several places
+along the top region's horizontal buses that stand at capacity. The
+pending row ``overflow_rxbf_top`` stays with its figure.
 
 The build of the top was restored from the committed scripts afterwards,
 and it gave the same edge, the same clock balance (five cells) and the
@@ -211,6 +221,6 @@ same ECO result as before the trials.
 
 Not run: the whole sign-off, IR drop, DRC and LVS of any trial. The first
 form of trial 1, the further blockage of trial 2, the separate bands of
-trial 3 and both forms of trial 4 were judged at the clock tree stage or
-at global route and not carried further. The
-partition was not rebuilt.
+trial 3, both forms of trial 4 and trial 5 were judged at the clock tree
+stage or at global route and not carried further. The partition was not
+rebuilt.

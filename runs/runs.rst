@@ -228,7 +228,7 @@ each run gives the cause and the fix.
      - not applicable
      - not applicable
      - not applicable
-   * - Top clock-branch trials (three changes, a fourth at global route)
+   * - Top clock-branch trials (three changes, two more at global route)
      - rxbf_top
      - 8245b74 with each trial's scripts
      - ECO stage, sign-off routing, slack and clocks
