@@ -10,16 +10,16 @@
 14.1 Cause
 ==========
 
-The top's core registers are balanced to the partitions' leaves, which
-the partition's timing views place 1.19 to 1.78 ns behind its clk pin at
-the slow corner. The tree builder reaches the four root gates of the
+The top's core registers are balanced to the partitions' leaves, which the
+partition's timing views place 1.19 to 1.78 ns behind its clk pin at the
+slow corner. The tree builder reaches the four root gates of the
 partitions in about 0.85 ns, along a trunk in the lowest rows of the top
 region, and the top's registers in up to 2.64 ns. It builds that
-difference as a chain of about ten buffers at the branch beside each
-root gate. At partition 1 the chain of levels 9 to 19 stands between
-x = 1,114 and 1,147 um in the two rows above the clk pin
-(x = 1,136.5 um), and its gcell is the one left over the router's
-reduced capacity in the build as it stands:
+difference as a chain of about ten buffers at the branch beside each root
+gate. At partition 1 the chain of levels 9 to 19 stands between x = 1,114
+and 1,147 um in the two rows above the clk pin (x = 1,136.5 um), and its
+gcell is the one left over the router's reduced capacity in the build as
+it stands:
 
 .. code-block:: text
 
@@ -29,35 +29,35 @@ reduced capacity in the build as it stands:
    bbox = (1130.4000, 1569.6000) - (1137.6000, 1576.8000) on Layer -
 
 The gcell overlaps the west edge of a VSS strap column (x = 1,135.5 to
-1,145.5 um). In such columns the rails' via stacks to the TopMetal1
-straps take part of the Metal3 and Metal5 tracks (run record "Closure
-at the outline of the area goals", section 12.2).
+1,145.5 um). In such columns the rails' via stacks to the TopMetal1 straps
+take part of the Metal3 and Metal5 tracks (run record "Closure at the
+outline of the area goals", section 12.2).
 
 14.2 Trials
 ===========
 
-Five changes were tried on the top alone, from its floorplan on, with
-the partition's views as built. Each was judged at global route first,
-then built through the ECO stage and checked with ``signoff run
-signoff/rxbf_top.toml --only routing,antenna,slack,clocks,electrical``
-in its own output folder, ``scripts/check_overflow.sh`` and ``make
-flat-timing``, except trials 4 and 5, which were stopped at global
-route. Flat timing took the top's netlist and extraction from
-that run and the partition's from one run of its own slack check.
+Five changes were tried on the top alone, from its floorplan on, with the
+partition's views as built. Each was judged at global route first, then
+built through the ECO stage and checked with ``signoff run
+signoff/rxbf_top.toml --only routing,antenna,slack,clocks,electrical`` in
+its own output folder, ``scripts/check_overflow.sh`` and ``make
+flat-timing``, except trials 4 and 5, which were stopped at global route.
+Flat timing took the top's netlist and extraction from that run and the
+partition's from one run of its own slack check.
 
 **Trial 1, delay at the root.** A step before the tree put the top's 604
 loads of ``clk`` behind two or three ``sg13g2_dlygate4sd3_1``, kept from
 repair, in the port's column level with the root gates, and left only the
-four root gates on the port's net. The tree builder looks through the
-kept cells and gives them no credit for their delay. With its own settings it delayed the
-chain's input to the partitions' leaves, so the chain only added to the
-latency (4.43 ns at most, and +0.03 ns of setup slack at the clock tree
-stage). With ``-no_insertion_delay`` (as ``CTS_ARGS``) the padding went,
-but the builder then also stopped balancing the top's gated groups
-against its other registers. The figures of section 14.3 are those of
-this form, with two cells. The gcell at the root gate was clear, and
-the edge moved to (1094.4, 1713.6) um. The port skew came within
-0.045 ns of its limit, and the flat hold check failed:
+four root gates on the port's net. The tree builder looks through the kept
+cells and gives them no credit for their delay. With its own settings it
+delayed the chain's input to the partitions' leaves, so the chain only
+added to the latency (4.43 ns at most, and +0.03 ns of setup slack at the
+clock tree stage). With ``-no_insertion_delay`` (as ``CTS_ARGS``) the
+padding went, but the builder then also stopped balancing the top's gated
+groups against its other registers. The figures of section 14.3 are those
+of this form, with two cells. The gcell at the root gate was clear, and
+the edge moved to (1094.4, 1713.6) um. The port skew came within 0.045 ns
+of its limit, and the flat hold check failed:
 
 .. code-block:: text
 
@@ -71,13 +71,13 @@ the edge moved to (1094.4, 1713.6) um. The port skew came within
 36 clock cells within 25 um of a root gate, set after the clock balance
 step and before repair and legalization, moved no cell. The legalizer
 leaves cells that are already legal where they stand (0.0 um of
-displacement). The repair before it still placed some cells otherwise,
-and that run ended with four edges. A hard placement blockage over
-the gcell above each partition's clk pin, at the same point of the flow,
-did move the stacked cells to the gcells beside it. The clock tree and
-the timing stayed as built, and the edge moved to the next strap column
-west, below bank memory 1, where bank read data and AXI response bits
-cross:
+displacement). The repair that ran after the padding was set still placed
+some cells otherwise, and that run ended with four edges. A hard placement
+blockage over the gcell above each partition's clk pin, at the same point
+of the flow, did move the stacked cells to the gcells beside it. The clock
+tree and the timing stayed as built, and the edge moved to the next strap
+column west, below bank memory 1, where bank read data and AXI response
+bits cross:
 
 .. code-block:: text
 
@@ -90,27 +90,25 @@ A further blockage over that gcell moved the edge one gcell south, to
 
 **Trial 3, trial 2 and a band below the banks.** The router's tightest
 area lies below the pin edge of bank memory 1 in every run (88% of what
-detailed routing can fill), so a partial placement blockage
-of 40% was set over a band 50 um high below the banks before global
-placement. With one band for each bank, the tightest area moved below
-the bands, under the 20 um gap between banks 0 and 1 (96%, edge at
-(1058.4, 1656.0) um). With one
+detailed routing can fill), so a partial placement blockage of 40% was set
+over a band 50 um high below the banks before global placement. With one
+band for each bank, the tightest area moved below the bands, under the 20
+um gap between banks 0 and 1 (96%, edge at (1058.4, 1656.0) um). With one
 band across the whole row, the edge moved to (1022.4, 1641.6) um (93%),
-and the tree grew longer, so the AXI clock took nine delay cells and
-setup slack fell to +0.200 ns.
+and the tree grew longer, so the AXI clock took nine delay cells and setup
+slack fell to +0.200 ns.
 
 **Trial 4, fewer rail joins in the top region.** Since every edge so far
-lay at a strap column, the TopMetal1 straps above the partitions, to
-which the top region's rails join by via stacks, were drawn in every
-second column of each net, and then in every fourth. Along a rail the
-added drop is estimated at 0.3 mV at a join pitch of 302 um (Metal1 of
-0.44 um, the top's 13.6 mW over about 40 VDD rails), against the top's
-share of 9.6 mV, but no IR run was made on either form. Both were judged at
-global route. With every second column the edge lay in a column that
-kept its joins, at (1130.4, 1720.8) um with capacity 19 and usage 20.
-With every fourth column it lay at (1137.6, 1713.6) um, in a column
-without joins, and the router's tightest area below bank memory 1 rose
-from 88% to 92%:
+lay at a strap column, the TopMetal1 straps above the partitions, to which
+the top region's rails join by via stacks, were drawn in every second
+column of each net, and then in every fourth. Along a rail the added drop
+is estimated at 0.3 mV at a join pitch of 302 um (Metal1 of 0.44 um, the
+top's 13.6 mW over about 40 VDD rails), against the top's share of 9.6 mV,
+but no IR run was made on either form. Both were judged at global route.
+With every second column the edge lay in a column that kept its joins, at
+(1130.4, 1720.8) um with capacity 19 and usage 20. With every fourth
+column it lay at (1137.6, 1713.6) um, in a gcell of capacity 24, and the
+router's tightest area below bank memory 1 rose from 88% to 92%:
 
 .. code-block:: text
 
@@ -118,23 +116,22 @@ from 88% to 92%:
    comment: capacity:24 usage:23 congestion:1
    bbox = (1137.6000, 1713.6000) - (1144.8000, 1720.8000) on Layer -
 
-**Trial 5, trial 2 and a lower routability aim.** The global placer's
-own estimate put its busiest 1% of gcells at 0.877 of its aim, so it
-swelled no cell there. With ``-routability_target_rc_metric 0.85`` (as
+**Trial 5, trial 2 and a lower routability aim.** The global placer's own
+estimate put its busiest 1% of gcells at 0.877 of its aim, so it swelled
+no cell there. With ``-routability_target_rc_metric 0.85`` (as
 ``GLOBAL_PLACEMENT_ARGS``) beside the blockage of trial 2, the busiest 1%
 stood at 1.03 to 1.04 of the aim, and global route left one edge below
-bank memory 2, at (1728.0, 1735.2) um with capacity 20 and usage 21,
-among the read data of banks 2 and 3. It was judged at global route
-only.
+bank memory 2, at (1728.0, 1735.2) um with capacity 20 and usage 21, among
+the read data of banks 2 and 3. It was judged at global route only.
 
 14.3 Figures
 ============
 
-The figures of each trial are compared below with the build as it
-stands, from the runs named in section 14.2. Latency is the mean clock
-arrival of the top's registers at the slow corner. The AXI clock gap is
-that printed by the clock balance step on placement parasitics, at the
-slow and fast corners, and the flat gap is that of the flat timing.
+The figures of each trial are compared below with the build as it stands,
+from the runs named in section 14.2. Latency is the mean clock arrival of
+the top's registers at the slow corner. The AXI clock gap is that printed
+by the clock balance step on placement parasitics, at the slow and fast
+corners, and the flat gap is that of the flat timing.
 
 .. list-table::
    :header-rows: 1
@@ -206,11 +203,11 @@ slow and fast corners, and the flat gap is that of the flat timing.
 No trial is kept, because the edge stayed in each. Once the clock chain
 had left its gcell, the next edge over capacity lay below bank memory 1,
 where the banks' read buses, the cascade input and the AXI response bits
-cross on their way east and west. In the build and in trials 1, 2, 3 and
-5 every edge lies at the west edge of a strap column (x = 1,022.4,
-1,058.4, 1,094.4, 1,130.4 and 1,728.0 um, with VDD and VSS straps every
-37.8 um), where the rails' joins take tracks. Trial 4 took most joins
-away, and the edge then stood in a gcell of full capacity in the same
+cross on their way east and west. In the build and in trials 1, 2, 3 and 5
+every edge lies at the west edge of a strap column (x = 1,022.4, 1,058.4,
+1,094.4, 1,130.4 and 1,728.0 um, with VDD and VSS straps every 37.8 um),
+where the rails' joins take tracks. Trial 4 took most joins away, and the
+edge then stood in a gcell of capacity 24, the highest seen, in the same
 area. The clock chain was therefore only the highest of several places
 along the top region's horizontal buses that stand at capacity. The
 pending row ``overflow_rxbf_top`` stays with its figure.
