@@ -18,15 +18,10 @@ region, and the top's registers in up to 2.64 ns. It builds that
 difference as a chain of about ten buffers at the branch beside each root
 gate. At partition 1 the chain of levels 9 to 19 stands between x = 1,114
 and 1,147 um in the two rows above the clk pin (x = 1,136.5 um), and its
-gcell is the one left over the router's reduced capacity in the build as
-it stands:
-
-.. code-block:: text
-
-   violation type: Horizontal congestion
-   srcs: net:clknet_15_2_0_clk net:clknet_18_3_0_clk net:clknet_4_0_0_clk net:clknet_8_1__f_clk net:clknet_9_0_0_clk ...
-   comment: capacity:19 usage:20 congestion:1
-   bbox = (1130.4000, 1569.6000) - (1137.6000, 1576.8000) on Layer -
+gcell, from (1130.4, 1569.6) to (1137.6, 1576.8) um, is the one left over
+the router's reduced capacity in the build as it stands, with a
+horizontal usage of 20 tracks against 19, and clock nets first among the
+nets across it ("Layout log excerpts", section 4, under the tools).
 
 The gcell overlaps the west edge of a VSS strap column (x = 1,135.5 to
 1,145.5 um). In such columns the rails' via stacks to the TopMetal1 straps
@@ -77,13 +72,7 @@ blockage over the gcell above each partition's clk pin, at the same point
 of the flow, did move the stacked cells to the gcells beside it. The clock
 tree and the timing stayed as built, and the edge moved to the next strap
 column west, below bank memory 1, where bank read data and AXI response
-bits cross:
-
-.. code-block:: text
-
-   srcs: ... net:u_memory_banks.memory\[0\].read_data\[18\] ... net:u_registers.response_data\[19\] ...
-   comment: capacity:20 usage:21 congestion:1
-   bbox = (1094.4000, 1713.6000) - (1101.6000, 1720.8000) on Layer -
+bits cross, at (1094.4, 1713.6) um with a usage of 21 tracks against 20.
 
 A further blockage over that gcell moved the edge one gcell south, to
 (1094.4, 1699.2) um.
@@ -103,18 +92,13 @@ lay at a strap column, the TopMetal1 straps above the partitions, to which
 the top region's rails join by via stacks, were drawn in every second
 column of each net, and then in every fourth. Along a rail the added drop
 is estimated at 0.3 mV at a join pitch of 302 um (Metal1 of 0.44 um, the
-top's 13.6 mW over about 40 VDD rails), against the top's share of 9.6 mV,
+top's 13.6 mW over about 40 VDD rails), against the top's share of 8.64 mV,
 but no IR run was made on either form. Both were judged at global route.
 With every second column the edge lay in a column that kept its joins, at
 (1130.4, 1720.8) um with capacity 19 and usage 20. With every fourth
 column it lay at (1137.6, 1713.6) um, in a gcell of capacity 24, and the
-router's tightest area below bank memory 1 rose from 88% to 92%:
-
-.. code-block:: text
-
-   srcs: ... net:cas_in_sum[12] net:cas_in_sum[13] ... net:u_memory_banks.memory\[1\].read_data\[28\] ...
-   comment: capacity:24 usage:23 congestion:1
-   bbox = (1137.6000, 1713.6000) - (1144.8000, 1720.8000) on Layer -
+router's tightest area below bank memory 1 rose from 88% to 92%. The
+cascade input and bank 1's read data crossed that edge.
 
 **Trial 5, trial 2 and a lower routability aim.** The global placer's own
 estimate put its busiest 1% of gcells at 0.877 of its aim, so it swelled
