@@ -1,13 +1,13 @@
 .. ======================================================================
-.. 14-mutant-proofs.rst
+.. 15-mutant-proofs.rst
 .. Proofs of the top's remaining mutant survivors
 .. ======================================================================
 
 ===========================================
-14 Proofs of the remaining mutant survivors
+15 Proofs of the remaining mutant survivors
 ===========================================
 
-14.1 Survivors
+15.1 Survivors
 ==============
 
 The top's mutants check leaves five survivors of the draw over all
@@ -28,7 +28,7 @@ next-state logic, as the mutant has it. The miters are in
 ``tests/cases/mutant_proofs``. SymbiYosys 0.68 was run with Yosys 0.69,
 Yices 2.7.0 and Z3 4.13.3, one engine a proof.
 
-14.2 FIR weight without reset
+15.2 FIR weight without reset
 =============================
 
 In reset mode the equivalence checker gave no answer on this survivor
@@ -48,7 +48,7 @@ copies start in reset. k-induction at depth 2 passes. Yices gave no answer
 in 10 minutes on the induction step, which compares the products, and Z3
 proves it in about 110 s.
 
-14.3 Line start detection without reset
+15.3 Line start detection without reset
 =======================================
 
 ``smp_valid_in`` only feeds the quiet-cycle count of the line start. After
@@ -113,7 +113,7 @@ Within the specification the core leaves reset three edges after
 ``s_axi_aclk`` edge after the release, so no arm reaches the sequencer in
 the seven cycles.
 
-14.4 BIST element without reset
+15.4 BIST element without reset
 ===============================
 
 While the BIST is idle, the mutant's ``element`` sets ``bist_addr`` and
@@ -144,7 +144,7 @@ in ``make mutant-proofs``.
 The self-test mutant starts a BIST run at March element 1, and is found
 different at step 2 on the multiplexed enables of all three models.
 
-14.5 Results
+15.5 Results
 ============
 
 The results of ``make mutant-proofs`` at four threads are given below.
@@ -180,7 +180,7 @@ and its time.
        length, Yices
      - outputs of the sequencer inside ``rxbf_top``, with the AXI slave
        and registers, in functional mode
-     - equal, and different only outside the specification (section 14.3)
+     - equal, and different only outside the specification (section 15.3)
      - 14 s
    * - 27, ``mbist.element`` without reset
      - k-induction with the BIST invariant, depth 2, Yices
@@ -194,13 +194,13 @@ and its time.
      - different, as expected
      - 0 to 7 s
 
-14.6 What was not checked
+15.6 What was not checked
 =========================
 
 The FIR and BIST self-tests fail first on an invariant of the miter, two
 steps before the change reaches an output. The sequencer check is
 bounded, and its completeness rests on the convergence assertion and the
-argument in section 14.3, not on an induction. It covers functional mode
+argument in section 15.3, not on an induction. It covers functional mode
 alone. The AXI inputs follow no protocol rule in it, which only widens
 what is checked. No proof compares the arrays or ``A_DOUT`` of the SRAM
 models. The equivalence checker was not given the FIR invariant.

@@ -1,13 +1,13 @@
 .. ======================================================================
-.. 14-top-clock-overflow.rst
+.. 16-top-clock-overflow.rst
 .. Trials on the top's last gcell edge at the clock branch
 .. ======================================================================
 
 =======================================
-14 Clock branch and the last gcell edge
+16 Clock branch and the last gcell edge
 =======================================
 
-14.1 Cause
+16.1 Cause
 ==========
 
 The top's core registers are balanced to the partitions' leaves, which the
@@ -28,7 +28,7 @@ The gcell overlaps the west edge of a VSS strap column (x = 1,135.5 to
 take part of the Metal3 and Metal5 tracks (run record "Closure at the
 outline of the area goals", section 12.2).
 
-14.2 Trials
+16.2 Trials
 ===========
 
 Five changes were tried on the top alone, from its floorplan on, with the
@@ -49,7 +49,7 @@ delayed the chain's input to the partitions' leaves, so the chain only
 added to the latency (4.43 ns at most, and +0.03 ns of setup slack at the
 clock tree stage). With ``-no_insertion_delay`` (as ``CTS_ARGS``) the
 padding went, but the builder then also stopped balancing the top's gated
-groups against its other registers. The figures of section 14.3 are those
+groups against its other registers. The figures of section 16.3 are those
 of this form, with two cells. The gcell at the root gate was clear, and
 the edge moved to (1094.4, 1713.6) um. The port skew came within 0.045 ns
 of its limit, and the flat hold check failed:
@@ -108,11 +108,11 @@ stood at 1.03 to 1.04 of the aim, and global route left one edge below
 bank memory 2, at (1728.0, 1735.2) um with capacity 20 and usage 21, among
 the read data of banks 2 and 3. It was judged at global route only.
 
-14.3 Figures
+16.3 Figures
 ============
 
 The figures of each trial are compared below with the build as it stands,
-from the runs named in section 14.2. Latency is the mean clock arrival of
+from the runs named in section 16.2. Latency is the mean clock arrival of
 the top's registers at the slow corner. The AXI clock gap is that printed
 by the clock balance step on placement parasitics, at the slow and fast
 corners, and the flat gap is that of the flat timing.
@@ -181,7 +181,7 @@ corners, and the flat gap is that of the flat timing.
      - 969
      - 1,074
 
-14.4 Outcome
+16.4 Outcome
 ============
 
 No trial is kept, because the edge stayed in each. Once the clock chain
