@@ -561,6 +561,33 @@ reset-random-selftest:
 	@echo "PASS reset self-test: the short reset and the lost reset were found"
 
 # ----------------------------------------------------------------------
+# Partition bench cases
+# ----------------------------------------------------------------------
+
+# The partition's own bench plays cases that the reference model writes
+# into tests/cases. The check regenerates them and compares, and its
+# self-test must fail on a copy with one value changed.
+CASES_SELFTEST := build/bench-cases-selftest
+
+.PHONY: partition-cases partition-cases-check partition-cases-selftest
+partition-cases:
+	python3 model/partition_cases.py
+
+partition-cases-check:
+	python3 model/partition_cases.py --check
+
+partition-cases-selftest:
+	rm -rf $(CASES_SELFTEST)
+	mkdir -p $(CASES_SELFTEST)
+	cp tests/cases/partition_*.hex $(CASES_SELFTEST)/
+	python3 -c 'import sys; lines = open(sys.argv[1]).read().split("\n"); \
+	  lines[2] = lines[2][:-1] + ("1" if lines[2][-1] == "0" else "0"); \
+	  open(sys.argv[1], "w").write("\n".join(lines))' $(CASES_SELFTEST)/partition_held.hex
+	! python3 model/partition_cases.py --check $(CASES_SELFTEST) | tee $(CASES_SELFTEST)/check.txt
+	grep -q '^FAIL .*partition_held.hex differs' $(CASES_SELFTEST)/check.txt
+	@echo "PASS partition case self-test: a changed case failed the check"
+
+# ----------------------------------------------------------------------
 # Power at the three workloads
 # ----------------------------------------------------------------------
 
@@ -921,6 +948,7 @@ help:
 	@echo "make reset-random | reset-random-selftest"
 	@echo "make power-workloads | power-ratios | power-ratios-selftest | power-table | signoff"
 	@echo "make ir-drop | ir-drop-selftest | partition-designs"
+	@echo "make partition-cases | partition-cases-check | partition-cases-selftest"
 	@echo "make handoff | handoff-selftest"
 	@echo "make synth-count | all-levels | ci | tool-versions | signoff-figures"
 	@echo "levels: $(LEVELS)"

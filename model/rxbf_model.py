@@ -523,3 +523,86 @@ def beam_samples_per_kcycle(words):
     cycles = [w[0] for w in words]
     span = max(cycles) - min(cycles) + 1
     return 1000 * len(words) // span
+
+
+# ----------------------------------------------------------------------
+# One partition at its pins
+# ----------------------------------------------------------------------
+
+SUM_WIDTH = 16 + max(0, (CHANNELS - 1).bit_length())
+PSUM_LATENCY = 10
+BIST_CYCLES = 5124
+
+
+class Partition:
+    """The state of one partition that outlives a line.
+
+    Terms and weights arrive over the load bus. A channel or beam outside
+    a line keeps its terms, and a reset clears terms and weights but not
+    the line buffers.
+    """
+
+    def __init__(self):
+        self.buffers = [LineBuffer() for _ in range(CHANNELS)]
+        self.reset()
+
+    def reset(self):
+        self.generators = [[Generator(0, 0, 0) for _ in range(BEAMS)] for _ in range(CHANNELS)]
+        self.weights = [[0] * CHANNELS for _ in range(2)]
+
+    def scrub(self):
+        for buffer in self.buffers:
+            buffer.scrub()
+
+    def load(self, kind, channel, beam, data):
+        if channel >= CHANNELS:
+            return
+        if kind == 3:
+            self.weights[beam & 1][channel] = data & 0xFFFFFFFF
+            return
+        generator = self.generators[channel][beam]
+        if kind == 0:
+            generator.q = signed(data, 32)
+        elif kind == 1:
+            generator.dq = signed(data, 32)
+        else:
+            generator.u = data & 0xFFFF
+
+    def run_line(self, delay, outputs, line_channels, line_beams, rows, loads=None):
+        """Partial sums (n, b, sum) of a line, in port order.
+
+        outputs[n] is (beam mask, parity) of output n, and rows[s][c] the
+        sample that slot s writes. loads maps a slot to the load words that
+        take effect before it.
+        """
+        loads = loads or {}
+        active = [(c, b) for c in range(CHANNELS) for b in range(BEAMS)
+                  if line_channels >> c & 1 and line_beams >> b & 1]
+        windows = {key: Window() for key in active}
+        words = []
+        for slot in range(delay + len(outputs)):
+            for word in loads.get(slot, ()):
+                self.load(*word)
+            for c in range(CHANNELS):
+                if line_channels >> c & 1:
+                    self.buffers[c].write(slot, rows[slot][c])
+            n = slot - delay
+            sums = [0] * BEAMS
+            for c, b in active:
+                generator = self.generators[c][b]
+                if n >= 0:
+                    generator.advance()
+                    position = read_position(n, generator.u)
+                else:
+                    position = generator.u - 4
+                windows[c, b].fetch(position, slot, self.buffers[c])
+                if n < 0:
+                    continue
+                weight = self.weights[outputs[n][1]][c] >> (8 * b) & 0xFF
+                if weight and outputs[n][0] >> b & 1:
+                    sums[b] += apodize(fir(windows[c, b], position), weight)
+            if n >= 0:
+                for b in range(BEAMS):
+                    if outputs[n][0] >> b & 1:
+                        words.append((n, b, sums[b] & ((1 << SUM_WIDTH) - 1)))
+        return words
