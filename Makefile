@@ -592,8 +592,9 @@ partition-cases-selftest:
 # ----------------------------------------------------------------------
 
 # Each level's power is taken by the sign-off command on its final
-# layout, once for each workload of the bench, and each partition copy
-# from its own activity in that bench. The chip's standard-cell power is
+# layout, once for each workload of the top's bench, and each partition
+# copy from its own activity in that bench, through the copy's design
+# file. The chip's standard-cell power is
 # the top's own plus that of the four copies. The full-load runs also
 # solve the static drop.
 POWER_DIR       := build/power
@@ -616,7 +617,8 @@ power-workloads: partition-designs
 	  signoff run signoff/rxbf_top.toml --only $$checks -D workload=$$workload -j $(NUM_CORES) \
 	    --out $(POWER_DIR)/rxbf_top-$$workload > $(POWER_DIR)/rxbf_top-$$workload.txt 2>&1 & \
 	  for copy in $(POWER_COPIES) ; do \
-	    signoff run signoff/rxbf_partition.toml --only $$checks -D workload=$$workload -D copy=$$copy \
+	    signoff run signoff/rxbf_partition.toml --only $$checks -D workload=$$workload \
+	      -D design=rxbf_partition.$$copy \
 	      -j $(POWER_COPY_CORES) --out $(POWER_DIR)/rxbf_partition-$$workload-$$copy \
 	      > $(POWER_DIR)/rxbf_partition-$$workload-$$copy.txt 2>&1 & \
 	  done ; \
