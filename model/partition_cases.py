@@ -538,6 +538,14 @@ def lags():
         weights = zone_weights(stream.rng, layout)
         delay = delay_range(terms, outputs)[pick]
         plain_line(stream, terms, layout, weights, delay, stream.rng.getrandbits(32))
+
+    # Two beams of each channel read 4,096 samples ahead of the write
+    # pointer, so U keeps bit 15 and those beams add nothing
+    parked = [[(q, dq, u + 0x8000) if (b - c) % 4 < 2 else (q, dq, u)
+               for b, (q, dq, u) in enumerate(row)] for c, row in enumerate(terms)]
+    layout = [(24, ALL_BEAMS), (16, ALL_BEAMS)]
+    weights = zone_weights(stream.rng, layout)
+    plain_line(stream, parked, layout, weights, 180, 62)
     return stream
 
 
