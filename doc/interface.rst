@@ -292,7 +292,48 @@ slots with ``ctl_advance`` = 1. In every other cycle ``psum_valid``,
 ``psum_beam`` and ``psum_sum`` are 0. A channel whose bit of
 ``ctl_line_channels`` is 0 adds nothing to the partial sums, whatever its
 weights, and weight loads into its buffer may come in any cycle of the
-line (checked by the partition's own bench, ``+test=loads``).
+line.
 ``ctl_slot_error`` is judged in the slots in which ``ctl_line_active`` is
 1, where the registered ``smp_valid`` must be 1 in slot cycle 4 and 0 in
-the other cycles.
+the other cycles. A pin value of ``smp_valid`` in cycle t that breaks this
+rule sets ``ctl_slot_error`` in cycle t + 2. A slot whose sample pulse is
+missing writes the sample of the last pulse again, and an extra pulse
+between two samples reloads the sample on ``smp_data``.
+
+The terms of a channel or beam that a line leaves out (its bit of
+``ctl_line_channels`` or ``ctl_line_beams`` is 0) hold over that line, so
+a later line may use them without a new load. A reset clears every term,
+both weight halves and the BIST flags, but not the line buffers. Outputs
+read 0 from the cycle after ``rst_n`` falls at the pin.
+
+``mbist_done`` rises 5,124 cycles after ``mbist_start`` at the pin and
+falls 2 cycles after the next ``mbist_start``. A start while a run is busy
+is ignored, and a reset cancels the run without a done flag.
+``mbist_fail`` is cleared at the start and collects the run's faults.
+
+The partition's own testbench (``tb/rxbf_partition_tb.sv``) is the
+design bench of its sign-off. Its runs are listed below. The case runs
+play pins and expected outputs that the reference model writes for every
+cycle (``make partition-cases``), and judge ``psum_*``,
+``ctl_slot_error``, ``mbist_done``, ``mbist_fail`` and ``scan_out`` in
+every cycle after the first cycle of reset.
+
+=================  ==========================================================================
+Run                What it drives and checks
+=================  ==========================================================================
+``test=workload``  the top's four full-load lines as copy 1 sees them, with the other copies'
+                   words on the load bus; the last line is the window of the partition's power
+``test=zones``     zones with changing beam and channel masks, full-scale samples and weights,
+                   a line with no channel in the aperture
+``test=steered``   steered beams whose U falls, and terms that no geometry gives
+``test=lags``      a line longer than the buffer from U near 0, the shortest and longest
+                   delays, and beams parked 4,096 samples ahead
+``test=held``      lines that leave channels and beams out, and a later line on their held
+                   terms
+``test=slot``      an extra and a missing sample pulse inside a line, and pulses between lines
+``test=resets``    resets in mid-line, in mid-load and in a BIST run, a load in the first
+                   cycle after a reset, a line on reset terms, BIST done timing
+``test=loads``     equal sums with weights loaded ahead of the terms, with non-zero weights
+                   outside the aperture and with one extra sample
+``test=bist``      a BIST run cancelled by a reset, and two runs timed from ``mbist_start``
+=================  ==========================================================================
