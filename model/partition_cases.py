@@ -526,7 +526,7 @@ def lags():
     distances = [[0.4 + 0.9 * c + 0.3 * b for b in range(model.BEAMS)] for c in range(CH)]
     terms = geometry_terms(distances, [0.0, 0.1, -0.1, 0.2])
     layout = [(264, ALL_BEAMS), (264, ALL_BEAMS)]
-    lowest, highest = delay_range(terms, 528)
+    lowest, _ = delay_range(terms, 528)
     weights = zone_weights(stream.rng, layout)
     plain_line(stream, terms, layout, weights, lowest, 61)
 
