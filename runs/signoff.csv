@@ -1,8 +1,7 @@
 name,figure,value
-rxbf_partition,bench_beam_samples_per_kcycle,667
-rxbf_partition,bench_cascade_latency_cycles,3
-rxbf_partition,bench_power_from_ns,98443
-rxbf_partition,bench_power_to_ns,125361
+rxbf_partition,bench_cycles,16624
+rxbf_partition,bench_power_from_ns,83398
+rxbf_partition,bench_power_to_ns,110362
 rxbf_partition,cell_area_um2,590816
 rxbf_partition,core_area_um2,1.0795e+06
 rxbf_partition,die_area_um2,1.09953e+06
@@ -10,7 +9,7 @@ rxbf_partition,excepted_endpoints,0
 rxbf_partition,exceptions,2
 rxbf_partition,hold_slack_ns,0.046406
 rxbf_partition,period_ns,6.666
-rxbf_partition,power_mw,38.8044
+rxbf_partition,power_mw,38.7758
 rxbf_partition,setup_slack_ns,0.589233
 rxbf_partition,synth_cells,32868
 rxbf_partition,timed_endpoints,31971
