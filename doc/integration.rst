@@ -438,7 +438,12 @@ full load, both levels          0.361% VSS
 ==============================  ==================  ===================
 
 The sign-off command's whole runs give 38.80 mW for the partition and
-168.77 mW for the top, which counts each partition at that 38.80 mW. Glitch power
+168.77 mW for the top, which counts each partition at that 38.80 mW. The
+partition's whole run now takes its power from the full-load run of its
+own bench, which drives the pins as copy 1 sees them in the top's bench
+and gives 38.78 mW on the same layout (run record "The partition's own
+bench as its design bench"). The idle and half figures, and every copy's
+figures above, still come from the top's bench. Glitch power
 is left out, because the activity comes from a simulation without cell
 delays.
 
