@@ -581,12 +581,40 @@ reset-random-selftest:
 	@echo "PASS reset self-test: the short reset and the lost reset were found"
 
 # ----------------------------------------------------------------------
+# Partition bench cases
+# ----------------------------------------------------------------------
+
+# The partition's own bench plays cases that the reference model writes
+# into tests/cases. The check regenerates them and compares, and its
+# self-test must fail on a copy with one value changed.
+CASES_SELFTEST := build/bench-cases-selftest
+
+.PHONY: partition-cases partition-cases-check partition-cases-selftest
+partition-cases:
+	python3 model/partition_cases.py
+
+partition-cases-check:
+	python3 model/partition_cases.py --check
+
+partition-cases-selftest:
+	rm -rf $(CASES_SELFTEST)
+	mkdir -p $(CASES_SELFTEST)
+	cp tests/cases/partition_*.hex $(CASES_SELFTEST)/
+	python3 -c 'import sys; lines = open(sys.argv[1]).read().split("\n"); \
+	  lines[2] = lines[2][:-1] + ("1" if lines[2][-1] == "0" else "0"); \
+	  open(sys.argv[1], "w").write("\n".join(lines))' $(CASES_SELFTEST)/partition_held.hex
+	! python3 model/partition_cases.py --check $(CASES_SELFTEST) | tee $(CASES_SELFTEST)/check.txt
+	grep -q '^FAIL .*partition_held.hex differs' $(CASES_SELFTEST)/check.txt
+	@echo "PASS partition case self-test: a changed case failed the check"
+
+# ----------------------------------------------------------------------
 # Power at the three workloads
 # ----------------------------------------------------------------------
 
 # Each level's power is taken by the sign-off command on its final
-# layout, once for each workload of the bench, and each partition copy
-# from its own activity in that bench. The chip's standard-cell power is
+# layout, once for each workload of the top's bench, and each partition
+# copy from its own activity in that bench, through the copy's design
+# file. The chip's standard-cell power is
 # the top's own plus that of the four copies. The full-load runs also
 # solve the static drop.
 POWER_DIR       := build/power
@@ -609,7 +637,8 @@ power-workloads: partition-designs
 	  signoff run signoff/rxbf_top.toml --only $$checks -D workload=$$workload -j $(NUM_CORES) \
 	    --out $(POWER_DIR)/rxbf_top-$$workload > $(POWER_DIR)/rxbf_top-$$workload.txt 2>&1 & \
 	  for copy in $(POWER_COPIES) ; do \
-	    signoff run signoff/rxbf_partition.toml --only $$checks -D workload=$$workload -D copy=$$copy \
+	    signoff run signoff/rxbf_partition.toml --only $$checks -D workload=$$workload \
+	      -D design=rxbf_partition.$$copy \
 	      -j $(POWER_COPY_CORES) --out $(POWER_DIR)/rxbf_partition-$$workload-$$copy \
 	      > $(POWER_DIR)/rxbf_partition-$$workload-$$copy.txt 2>&1 & \
 	  done ; \
@@ -947,6 +976,7 @@ help:
 	@echo "make reset-random | reset-random-selftest"
 	@echo "make power-workloads | power-ratios | power-ratios-selftest | power-table | signoff"
 	@echo "make ir-drop | ir-drop-selftest | partition-designs"
+	@echo "make partition-cases | partition-cases-check | partition-cases-selftest"
 	@echo "make handoff | handoff-selftest"
 	@echo "make synth-count | all-levels | ci | tool-versions | signoff-figures"
 	@echo "levels: $(LEVELS)"
