@@ -422,8 +422,8 @@ sections 4.4, 5.3 and 7.
 ========
 
 The power figures are those of the run record "Power at the three
-workloads" (sections 10.3 and 10.4), from the release build of commit
-``060ce6c``. They are the standard-cell power of the whole block, without
+workloads" (sections 10.3 and 10.4), measured again in the release
+build of commit ``d031a9f`` (run record "Release 1.1"). They are the standard-cell power of the whole block, without
 the SRAMs, from the bench's activity, with every partition copy measured
 from its own activity.
 
@@ -433,27 +433,28 @@ Figure                          Measured            Limit
 full load (``test=workload``)   158.876 mW
 idle (``test=idle``)            6.913 mW, 4.4%      15% of full load
 half aperture (``test=half``)   69.503 mW, 43.7%    45% of full load
-static drop at 1.25 times       0.351% VDD,         2% per rail
-full load, both levels          0.361% VSS
+static drop at 1.25 times       0.352% VDD,         2% per rail
+full load, both levels          0.362% VSS
 ==============================  ==================  ===================
 
-The sign-off command's whole runs give 38.80 mW for the partition and
-168.77 mW for the top, which counts each partition at that 38.80 mW. The
-partition's whole run now takes its power from the full-load run of its
-own bench, which drives the pins as copy 1 sees them in the top's bench
-and gives 38.78 mW on the same layout (run record "The partition's own
-bench as its design bench"). The idle and half figures, and every copy's
-figures above, still come from the top's bench. Glitch power
+The sign-off command's whole runs give 38.78 mW for the partition, from
+the full-load run of its own bench, which drives the pins as copy 1 sees
+them in the top's bench, and 168.66 mW for the top, which counts each
+partition at that 38.78 mW. Copy 1 in the top's bench gives 38.80 mW on
+the same layout (run record "The partition's own bench as its design
+bench"). The idle and half figures, and every copy's figures above, come
+from the top's bench. Glitch power
 is left out, because the activity comes from a simulation without cell
 delays.
 
 11 Listed misses
 ================
 
-The partition is signed off. The top is not: its whole sign-off run ends
-in SIGNOFF OPEN on its mutants alone, and the misses below stand in the
+The partition is signed off, in its whole and its release run. The top is
+not: its whole sign-off run ends in SIGNOFF OPEN and its release run in
+SIGNOFF FAIL, on its mutants alone, and the misses below stand in the
 project's pending list. The figures come from the release build of
-commit ``060ce6c`` (README, section 1.2).
+commit ``d031a9f`` (README, section 1.2).
 
 .. list-table::
    :header-rows: 1
@@ -469,14 +470,18 @@ commit ``060ce6c`` (README, section 1.2).
        "Floorplan topologies of the top").
      - 62%
    * - mutants, top
-     - 25 of 30 caught (83%); no port shows any of the five survivors,
-       and three are proved equal to the RTL in their own module
+     - 25 of 30 caught (83%); no port shows any of the five survivors.
+       The project's proofs show that each changes no output, four by
+       equivalence or induction in their own module and one by a bounded
+       check from every core reset, while the sign-off command decides
+       none of them on the flat top (run record "Proofs of the remaining
+       mutant survivors")
      - 85%
    * - global routing, top
      - one gcell edge, one track over the router's reduced capacity after
        the repair at global route, short of no real track; detailed
-       routing is clean (run record "Closure at the outline of the area goals",
-       section 12.2)
+       routing is clean (run records "Closure at the outline of the area
+       goals", section 12.2, and "Clock branch and the last gcell edge")
      - no edge over capacity
 
 The survivors of the top's mutants, and the reason why no port shows

@@ -239,3 +239,34 @@ each run gives the cause and the fix.
        and the last gcell edge")
      - 0 (router)
      - not recorded
+   * - Partition, whole sign-off, release 1.1 build
+     - rxbf_partition
+     - d031a9f
+     - GDS, sign-off PASS, release PASS
+     - +0.589
+     - 0
+     - +0.046
+     - none
+     - 0 (router, KLayout DRC)
+     - 590,816 of cells, 68.5% of the core with macros
+   * - Top, whole sign-off, release 1.1 build
+     - rxbf_top
+     - d031a9f
+     - GDS, sign-off OPEN, release FAIL (mutants)
+     - +0.313
+     - 0
+     - +0.072
+     - 1 edge over reduced capacity, as in release 1.0, whose routed
+       layout this is
+     - 0 (router, KLayout DRC)
+     - 167,016 of cells, 86.8% of the core with macros
+   * - Both levels flat, release 1.1 build
+     - both
+     - d031a9f
+     - flat timing
+     - +0.314
+     - 0
+     - +0.046
+     - not applicable
+     - not applicable
+     - not applicable

@@ -1,0 +1,170 @@
+.. ======================================================================
+.. 17-release.rst
+.. Release 1.1: the build from a clean checkout and its reports
+.. ======================================================================
+
+==============
+17 Release 1.1
+==============
+
+17.1 How the release was built
+==============================
+
+Release 1.1 was built from commit ``d031a9f`` in a new clone with an empty
+build folder, an empty HOME and only the tool paths in the environment, on
+2026-12-24, at four threads for every flow step:
+
+.. code-block:: text
+
+   make signoff                                   04:50 to 05:48, exit 2
+   signoff run signoff/rxbf_partition.toml --release -j 6 --out build/release/rxbf_partition
+                                                  05:09 to 05:18, SIGNOFF PASS
+   signoff run signoff/rxbf_top.toml --release -j 8 --out build/release/rxbf_top
+                                                  05:27 to 05:42, SIGNOFF FAIL
+   make handoff                                   exit 0, 47 files
+
+The partition's release run started once the partition's whole run had
+passed, and ran beside the top's whole run. ``make signoff`` built both
+levels to GDS with the ECO stage, ran the ``signoff`` command whole on
+each level, and then the project's own checks. Its exit status is that of
+its one failed step, ``signoff-rxbf_top``, which requires SIGNOFF PASS and
+got SIGNOFF OPEN. Every other step passed. The layouts are those of
+release 1.0: the routed netlists, DEF and databases in the hand-off are
+byte-identical to release 1.0's. The sign-off SPEF differ only in their
+date line, the top's functional SDC in its comments, and the GDS from
+byte 18 of their header on, where the time stamp lies. The GDS were not
+compared shape by shape.
+
+Since release 1.0 the partition's design bench is its own bench (run
+record "The partition's own bench as its design bench"), the project's
+proofs of the top's five mutant survivors are complete (run record
+"Proofs of the remaining mutant survivors"), the top's ``extra_rules``
+setting, which did nothing at 9,458 cells, is gone, and ``make signoff``
+also proves the final netlist of each level equal to the RTL.
+
+17.2 Whole sign-off runs
+========================
+
+.. code-block:: text
+
+   SIGNOFF PASS rxbf_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   OPEN  mutants      1 of 2 items passed, 813 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent, 1 set aside)
+   PASS  drc          3 of 3 items passed, 760 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF OPEN rxbf_top (not signed off): 30 passed; open: mutants; not applicable: frozen, rebuilt, faults
+
+The top's DRC ran the kit's extra rules (862 rules) in 760 s of the whole
+run and 829 s of the release run, against 676 s in release 1.0, which ran
+them too. The partition's whole run ran them in 944 s.
+
+The partition's full-load power is now that of its own bench's
+``test=workload``, 38.776 mW over 83,398 to 110,362 ns, and the top counts
+each copy with it ("each rxbf_partition counts with the 38.78 mW of its
+own run"), so the top's power is 168.66 mW against 168.77 mW.
+
+17.3 Release runs
+=================
+
+.. code-block:: text
+
+   PASS  coverage     3 of 3 items passed, 79 s
+   PASS  drc          3 of 3 items passed, 450 s
+   PASS  mutants      2 of 2 items passed, 510 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS rxbf_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The partition's mutants items in the report read:
+
+.. code-block:: text
+
+   all: 90 % (at least 85), 27 of 30 caught (2 others proved equivalent)
+   control: 95 % (at least 70), 19 of 20 caught (1 others proved equivalent)
+
+Its coverage reads 99.582% of lines (477 of 479) and 99.432% of branches
+(175 of 176). The release run left the kit's extra DRC rules out, as it
+does above 10,000 cells ("the kit's extra rules were not run: this is a
+release of over 10,000 cells").
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 829 s
+   FAIL  mutants      1 of 2 items passed, 872 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent, 1 set aside) [open: tool: ...]
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF FAIL rxbf_top (not signed off): 30 passed; failed: mutants; not applicable: frozen, rebuilt, faults
+
+The top's release run fails on its mutants alone, which stand in the
+pending row ``rxbf_top:mutants:all`` (section 17.5). Its ``levels`` check
+read the partition's release report ("report.json says PASS"). Control
+passed, 18 of 20 (90%).
+
+17.4 Own checks of the release build
+====================================
+
+.. code-block:: text
+
+   PASS scan shift: 4 chains, 2290 edges                      (rxbf_partition)
+   PASS scan shift: 19 chains, 2290 edges                     (rxbf_top)
+   Verdict: EQUIVALENT (exit 0)                               (rxbf_partition, final netlist)
+   Verdict: EQUIVALENT (exit 0)                               (rxbf_top, final netlist)
+   PASS reset check: every control output known after reset   (RTL, and routed netlists)
+   func slow clock gap clk - s_axi_aclk 0.189 ns (mean arrival 2.763 and 2.575 ns)
+   func fast clock gap clk - s_axi_aclk 0.044 ns (mean arrival 1.154 and 1.110 ns)
+   FLAT TIMING PASS
+   PASS power ratios                                          (idle 0.0435, half 0.4375)
+   VDD           0.510  u_partition0     3.710     4.220    0.352    2.0 pass
+   VSS           0.779  u_partition2     3.559     4.338    0.362    2.0 pass
+   PASS IR drop
+   PASS mutant proof top_14_fir_weight0: equivalent, as expected, 117 s
+   PASS mutant proof top_20_smp_valid_in: equivalent, as expected, 14 s
+   PASS mutant proof top_27_mbist_model: equivalent, as expected, 1 s
+
+The flat timing, the power ratios and the chip's power at the three
+workloads (158.876, 6.913 and 69.503 mW) equal those of release 1.0, since
+the layouts and the top's bench are the same. The IR drop moved by
+0.001% because each partition is now drawn at 38.78 mW. The equivalence
+step proves the 439 compare points that the partition's sign-off rtl
+check leaves to random simulation. All ten mutant proofs passed, four of
+them self-tests found different as they must.
+
+17.5 Mutants of the top
+=======================
+
+The sign-off command replaces a mutant that its own proof shows equal, and
+on the flat top it decided none of the five survivors. One trial of the
+check alone, in a copy of the configuration with ``patience = 10``
+instead of 3 (``signoff run ... --only mutants -j 4``, commit ``8245b74``,
+its own folder), took 617 s and ended as the whole runs do:
+
+.. code-block:: text
+
+   fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent, 1 set aside)
+
+Its proof logs of the five survivors are empty, so no proof reached an
+answer. The configuration keeps patience 3. ``make mutant-proofs``
+stands in, with one proof for each survivor (run record "Proofs of the
+remaining mutant survivors"), and the pending row names each proof and
+gives the count without them: the other 25 mutants of the draw are all
+caught.
+
+17.6 Hand-off
+=============
+
+``make handoff`` wrote 47 files for both levels and read the LEF and the
+three Liberty views of each level back in nine sessions a level, all of
+which passed. Its manifest, on a clean tree of commit ``d031a9f``, is
+``runs/17-release-manifest.txt``. The first call ran on a tree in which
+``make ir-drop`` had rewritten the IR picture, and wrote the same 47
+files. The picture of that build is now committed.
+
+17.7 Not checked
+================
+
+The kit's stricter antenna deck, the density rules at both levels, the
+kit's extra DRC rules in the partition's release run, glitch power and
+hold in the scan shift simulation were not checked, as at release 1.0.
+The top's global route keeps one gcell edge over the router's reduced
+capacity (run record "Clock branch and the last gcell edge").
