@@ -160,11 +160,22 @@ which passed. Its manifest, on a clean tree of commit ``d031a9f``, is
 ``make ir-drop`` had rewritten the IR picture, and wrote the same 47
 files. The picture of that build is now committed.
 
-17.7 Not checked
+17.7 CI
+=======
+
+CI ran on another clean clone of commit ``d031a9f`` with an empty HOME,
+beside the release runs: 31 steps passed in 16 minutes and none failed,
+and two missed on items of the pending list (``floorplan_rxbf_top``, and
+``overflow_rxbf_top`` with its one edge at (1130.4, 1569.6) um, as
+before). It now also checks the partition's cases against a fresh
+generation and runs the partition's mutants.
+
+17.8 Not checked
 ================
 
 The kit's stricter antenna deck, the density rules at both levels, the
 kit's extra DRC rules in the partition's release run, glitch power and
 hold in the scan shift simulation were not checked, as at release 1.0.
 The top's global route keeps one gcell edge over the router's reduced
-capacity (run record "Clock branch and the last gcell edge").
+capacity (run record "Clock branch and the last gcell edge"). ``make
+signoff`` does not run the overflow check; CI ran it on the same layout.
