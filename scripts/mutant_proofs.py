@@ -376,6 +376,13 @@ def rename(mutant, text, suffix):
     return renamed
 
 
+def write_settings(mutant, folder, settings):
+    with open(folder / "settings.sh", "w") as handle:
+        for key, value in settings.items():
+            handle.write(f"{key}={shlex.quote(value)}\n")
+    (folder / "survivor.txt").write_text(mutant["survivor"] + "\n")
+
+
 def prepare_formal(mutant, root, folder):
     folder.mkdir(parents=True)
     source = root / mutant["edit"]
@@ -405,15 +412,11 @@ def prepare_formal(mutant, root, folder):
     lines += [line.format(**names) for line in mutant["script"]]
     (folder / "proof.sby").write_text("\n".join(lines) + "\n")
 
-    settings = {
+    write_settings(mutant, folder, {
         "PROOF_NAME": mutant["name"],
         "PROOF_EXPECT": mutant["expect"],
         "PROOF_BUDGET_S": str(mutant["budget_s"]),
-    }
-    with open(folder / "settings.sh", "w") as handle:
-        for key, value in settings.items():
-            handle.write(f"{key}={shlex.quote(value)}\n")
-    (folder / "survivor.txt").write_text(mutant["survivor"] + "\n")
+    })
 
 
 def prepare(mutant, root, folder):
@@ -456,10 +459,7 @@ def prepare(mutant, root, folder):
         "PROOF_CLOCK_COUNT": str(len(mutant["clocks"])),
         "PROOF_EXPECT": mutant["expect"],
     }
-    with open(folder / "settings.sh", "w") as handle:
-        for key, value in settings.items():
-            handle.write(f"{key}={shlex.quote(value)}\n")
-    (folder / "survivor.txt").write_text(mutant["survivor"] + "\n")
+    write_settings(mutant, folder, settings)
 
 
 def main():
