@@ -87,6 +87,14 @@ ALL_LOCAL = (1 << CH) - 1
 ALL_BEAMS = (1 << model.BEAMS) - 1
 BUS_GLOBAL = [(c // CH, c % CH) for c in range(model.NCH)]
 
+
+def bus_order(partition):
+    """(partition, channel) of each load slot: the whole chip's bus when
+    partition is given, else this partition's channels alone."""
+    if partition is None:
+        return [(None, c) for c in range(CH)]
+    return BUS_GLOBAL
+
 # Sequencer timing at the pins, counted from t0
 LINE_START_OFFSET = 2
 CONTROL_OFFSET = 2
@@ -201,8 +209,7 @@ class Stream:
     def load_terms(self, terms, keys=None, partition=None):
         """Terms over the bus in bank order, the other partitions' words with
         ld_valid 0 when partition is given."""
-        bus = BUS_GLOBAL if partition is not None else [(None, c) for c in range(CH)]
-        for target, c in bus:
+        for target, c in bus_order(partition):
             for b in range(model.BEAMS):
                 mine = target is None or target == partition
                 for kind in range(3):
@@ -212,8 +219,7 @@ class Stream:
                         self.load(kind, c, b, self.rng.getrandbits(32), valid=0)
 
     def load_weights(self, half, words, partition=None):
-        bus = BUS_GLOBAL if partition is not None else [(None, c) for c in range(CH)]
-        for target, c in bus:
+        for target, c in bus_order(partition):
             if target is None or target == partition:
                 self.load(3, c, half, words[c])
             else:
@@ -277,8 +283,7 @@ class Stream:
         loads = {}
         for z in range(len(zones) - 1 if zone_loads else 0):
             start = 6 * (delay + first[z] + 2) + 3
-            bus = BUS_GLOBAL if partition is not None else [(None, c) for c in range(CH)]
-            for k, (target, c) in enumerate(bus):
+            for k, (target, c) in enumerate(bus_order(partition)):
                 mine = target is None or target == partition
                 data = weights[z + 1][c] if mine else self.rng.getrandbits(32)
                 schedule[start + 2 * k].update(ld_valid=int(mine), ld_kind=3, ld_channel=c,
@@ -412,6 +417,11 @@ def local_samples(seed, mode, count, partition=0):
     return [row[partition * CH:partition * CH + CH] for row in rows]
 
 
+def partition_terms(full, partition):
+    """terms[c][b] of one partition's channels from a chip's terms."""
+    return full[partition * CH:partition * CH + CH]
+
+
 def geometry_terms(distances, sines):
     """terms[c][b] of element distance distances[c][b] and sine sines[b]."""
     return [[model.focal_terms(distances[c][b], sines[b]) for b in range(model.BEAMS)]
@@ -470,7 +480,7 @@ def zones():
     stream = Stream("zones", 4)
     stream.reset()
     full = model.law_terms(1, cases.PARALLEL_BEAMS)
-    terms = [full[3 + c] for c in range(CH)]
+    terms = partition_terms(full, 1)
 
     # Beam and channel masks that change from zone to zone
     layout = [(24, 0x1), (30, ALL_BEAMS), (8, 0xA), (20, 0x5), (16, ALL_BEAMS)]
@@ -502,7 +512,7 @@ def steered():
             (0, 0, cases.STEERED_BEAMS, [(200, ALL_BEAMS), (100, ALL_BEAMS)]),
             (3, 3, [(-b[0], -b[1]) for b in cases.STEERED_BEAMS], [(300, ALL_BEAMS)])]:
         full = model.law_terms(chip, beams)
-        terms = [full[partition * CH + c] for c in range(CH)]
+        terms = partition_terms(full, partition)
         outputs = sum(length for length, _ in layout)
         lowest, _ = delay_range(terms, outputs)
         weights = zone_weights(stream.rng, layout)
@@ -510,7 +520,7 @@ def steered():
 
     # Terms that no geometry gives, with U far off and Q negative
     full = cases.irregular_terms(0, cases.STEERED_BEAMS)
-    terms = [full[c] for c in range(CH)]
+    terms = partition_terms(full, 0)
     layout = [(300, ALL_BEAMS), (300, ALL_BEAMS)]
     weights = zone_weights(stream.rng, layout)
     plain_line(stream, terms, layout, weights, 200, 51)
@@ -532,7 +542,7 @@ def lags():
 
     # The longest and the shortest delay of a centred law
     full = model.law_terms(1, cases.CENTRE_BEAMS)
-    terms = [full[3 + c] for c in range(CH)]
+    terms = partition_terms(full, 1)
     for outputs, pick in [(80, 1), (120, 0)]:
         layout = [(outputs, ALL_BEAMS)]
         weights = zone_weights(stream.rng, layout)
@@ -554,7 +564,7 @@ def held():
     stream = Stream("held", 7)
     stream.reset()
     full = model.law_terms(1, cases.PARALLEL_BEAMS)
-    terms = [full[3 + c] for c in range(CH)]
+    terms = partition_terms(full, 1)
     lowest, _ = delay_range(terms, 40)
 
     layout = [(40, 0x5)]
@@ -586,7 +596,7 @@ def slot():
     stream = Stream("slot", 8)
     stream.reset()
     full = model.law_terms(1, cases.PARALLEL_BEAMS)
-    terms = [full[3 + c] for c in range(CH)]
+    terms = partition_terms(full, 1)
     layout = [(48, ALL_BEAMS)]
     weights = zone_weights(stream.rng, layout)
     plain_line(stream, terms, layout, weights, 110, 81, extra_sample=130)
@@ -609,7 +619,7 @@ def resets():
     stream = Stream("resets", 9)
     stream.reset()
     full = model.law_terms(1, cases.PARALLEL_BEAMS)
-    terms = [full[3 + c] for c in range(CH)]
+    terms = partition_terms(full, 1)
     layout = [(40, ALL_BEAMS), (24, ALL_BEAMS)]
     weights = zone_weights(stream.rng, layout)
 
