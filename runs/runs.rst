@@ -239,6 +239,28 @@ each run gives the cause and the fix.
        and the last gcell edge")
      - 0 (router)
      - not recorded
+   * - Partition, whole and release runs on its own bench (run record
+       "The partition's own bench as its design bench")
+     - rxbf_partition
+     - 52f9c83 to 6f08b91, on the release 1.0 layouts
+     - sign-off PASS, release PASS
+     - +0.589
+     - 0
+     - +0.046
+     - none
+     - 0 (router, KLayout DRC)
+     - mutants 27 of 30 and 19 of 20, power 38.776 mW
+   * - Top mutants check alone at patience 10 (run record "Release 1.1",
+       section 17.5)
+     - rxbf_top
+     - 8245b74
+     - sign-off mutants only, FAIL, 617 s
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - 25 of 30, no survivor decided, as at patience 3
    * - Partition, whole sign-off, release 1.1 build
      - rxbf_partition
      - d031a9f
