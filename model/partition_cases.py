@@ -120,10 +120,8 @@ class Stream:
         self.pins["ld_data"] = 0
         self.pins["smp_data"] = 0
         self.trace = []
+        self.control = [(0, 0, 0)]
         self.psum = {}
-        self.lines = []
-        self.done = []
-        self.bist_start = None
         self.figures = []
         self.bus = {}
 
@@ -142,6 +140,9 @@ class Stream:
             if cycle % 47 == 0:
                 self.pins["scan_in"] = self.rng.getrandbits(4)
             self.trace.append(dict(self.pins))
+            model = self.partition
+            model.clock(self.pins)
+            self.control.append((model.ctl_slot_error, model.mbist_done, model.mbist_fail))
 
     def drive(self, **fields):
         self.pins.update(fields)
@@ -166,35 +167,14 @@ class Stream:
             del self.psum[cycle]
         for cycle in [c for c in self.bus if c > assert_cycle]:
             del self.bus[cycle]
-        for line in self.lines:
-            line[1] = min(line[1], assert_cycle - 1)
-        self.bist_start = None
-        if self.done and self.done[-1][0] > assert_cycle:
-            self.done.pop()
-        if self.done and self.done[-1][1] is None:
-            self.done[-1][1] = assert_cycle + 1
-        self.partition.reset()
 
-    def bist(self):
-        start = self.cycle
-        if self.bist_start is not None and start < self.bist_start + model.BIST_CYCLES:
-            # A start during a run is ignored
-            self.drive(mbist_start=1)
-            self.tick()
-            self.drive(mbist_start=0)
-            return
-        if self.done and self.done[-1][1] is None:
-            self.done[-1][1] = start + 2
-        self.bist_start = start
-        self.done.append([start + model.BIST_CYCLES, None])
-        self.partition.scrub()
+    def bist(self, cycles=1):
         self.drive(mbist_start=1)
-        self.tick()
+        self.tick(cycles)
         self.drive(mbist_start=0)
 
     def bist_wait(self):
-        end = self.bist_start + model.BIST_CYCLES + 4
-        self.tick(end - self.cycle)
+        self.tick(self.partition.bist_end + 4 - self.cycle)
 
     # Load bus
 
@@ -252,11 +232,6 @@ class Stream:
         self.align()
         t0 = self.cycle
 
-        # Written samples, with a missing pulse leaving the last one
-        rows = [list(samples[s]) for s in range(pulses)]
-        if missing_sample is not None:
-            rows[missing_sample] = rows[missing_sample - 1]
-
         schedule = collections.defaultdict(dict)
         for s in range(pulses):
             word = 0
@@ -291,14 +266,14 @@ class Stream:
                 schedule[start + 2 * k + 1]["ld_valid"] = 0
             loads[delay + first[z + 1]] = [(3, c, (z + 1) % 2, weights[z + 1][c]) for c in range(CH)]
 
-        words = self.partition.run_line(delay, outputs, channels, beams, rows, loads)
+        missing = () if missing_sample is None else (missing_sample,)
+        words = self.partition.run_line(delay, outputs, channels, beams, samples[:pulses], loads, missing)
 
         end = 6 * slots + LINE_END_OFFSET
         span = end if abort_slot is None else 6 * abort_slot + 3
         for n, b, value in words:
             cycle = t0 + 6 * (delay + n) + 3 + b + model.PSUM_LATENCY
             self.psum[cycle] = (b, value)
-        self.lines.append([t0, t0 + 6 * slots + 2])
         if power:
             self.figures.append((T_POWER_FROM, t0))
         for t in range(span):
@@ -315,23 +290,12 @@ class Stream:
     # Expected outputs and the file
 
     def expected(self):
-        valid = [pins["smp_valid"] for pins in self.trace]
-        errors = set()
-        for t0, last in self.lines:
-            for k in range(t0 + 3, min(last + 1, self.cycle)):
-                if valid[k - 1] != int((k - 1 - t0) % 6 == 0):
-                    errors.add(k + 1)
         words = []
-        for k in range(self.cycle + 1):
-            word = 0
+        for k, (slot_error, done, fail) in enumerate(self.control):
+            word = slot_error << E_SLOT_ERROR | done << E_DONE | fail << E_FAIL
             if k in self.psum:
                 beam, value = self.psum[k]
                 word |= value << E_SUM | beam << E_BEAM | 1 << E_VALID
-            if k in errors:
-                word |= 1 << E_SLOT_ERROR
-            for rise, fall in self.done:
-                if rise <= k and (fall is None or k < fall):
-                    word |= 1 << E_DONE
             words.append(word)
         return words
 

@@ -530,6 +530,9 @@ def beam_samples_per_kcycle(words):
 # ----------------------------------------------------------------------
 
 SUM_WIDTH = 16 + max(0, (CHANNELS - 1).bit_length())
+
+# Taken from the frozen RTL: the partial sum of G cycle t_G is on the pins
+# in cycle t_G + 10, and mbist_done rises 5,124 cycles after mbist_start.
 PSUM_LATENCY = 10
 BIST_CYCLES = 5124
 
@@ -537,22 +540,76 @@ BIST_CYCLES = 5124
 class Partition:
     """The state of one partition that outlives a line.
 
-    Terms and weights arrive over the load bus. A channel or beam outside
-    a line keeps its terms, and a reset clears terms and weights but not
-    the line buffers.
+    Terms and weights arrive over the load bus. The control outputs
+    ctl_slot_error, mbist_done and mbist_fail follow from the pins, which
+    clock() takes cycle by cycle.
     """
 
     def __init__(self):
         self.buffers = [LineBuffer() for _ in range(CHANNELS)]
+        self.cycle = 0
         self.reset()
 
     def reset(self):
+        # Taken from the frozen RTL: a reset clears the terms, both weight
+        # halves and the BIST flags, but not the line buffers.
         self.generators = [[Generator(0, 0, 0) for _ in range(BEAMS)] for _ in range(CHANNELS)]
         self.weights = [[0] * CHANNELS for _ in range(2)]
+        self.sample_pulse = 0
+        self.slot_cycle = 0
+        self.slot_active = 0
+        self.ctl_slot_error = 0
+        self.bist_taken = None
+        self.bist_end = None
+        self.mbist_done = 0
+        self.mbist_fail = 0
 
     def scrub(self):
         for buffer in self.buffers:
             buffer.scrub()
+
+    # Control outputs
+
+    def clock(self, pins):
+        """One clk edge at the end of a cycle with these pin values.
+
+        Afterwards the ctl_slot_error, mbist_done and mbist_fail attributes
+        hold the outputs of the next cycle.
+        """
+        cycle = self.cycle
+        self.cycle += 1
+        if not pins["rst_n"]:
+            self.reset()
+            return
+
+        # Slot schedule check, taken from the frozen RTL. A pulse at the
+        # pin in cycle t is registered in cycle t + 1 and judged there, so
+        # an error shows in cycle t + 2. Outside a line the cycle after a
+        # registered pulse is slot cycle 5.
+        pulse = self.sample_pulse
+        self.ctl_slot_error = int(self.slot_active and pulse != (self.slot_cycle == 4))
+        realign = pulse and not self.slot_active
+        if self.slot_cycle == 5:
+            self.slot_active = pins["ctl_line_active"]
+        self.slot_cycle = 5 if realign else (self.slot_cycle + 1) % SLOT_CYCLES
+        self.sample_pulse = pins["smp_valid"]
+
+        # BIST, with its edges taken from the frozen RTL. A start in the
+        # cycles t + 1 to t + BIST_CYCLES - 2 of a run started in cycle t
+        # is ignored. The model's memories have no faults, so mbist_fail
+        # stays 0.
+        if self.bist_end is not None:
+            if cycle + 1 >= self.bist_end:
+                self.mbist_done = 1
+            elif cycle + 1 >= self.bist_taken + 2:
+                self.mbist_done = 0
+        busy = self.bist_end is not None and self.bist_taken < cycle <= self.bist_end - 2
+        if pins["mbist_start"] and not busy:
+            self.bist_taken = cycle
+            self.bist_end = cycle + BIST_CYCLES
+            self.scrub()
+
+    # Load bus and lines
 
     def load(self, kind, channel, beam, data):
         if channel >= CHANNELS:
@@ -568,14 +625,24 @@ class Partition:
         else:
             generator.u = data & 0xFFFF
 
-    def run_line(self, delay, outputs, line_channels, line_beams, rows, loads=None):
+    def run_line(self, delay, outputs, line_channels, line_beams, rows, loads=None, missing=()):
         """Partial sums (n, b, sum) of a line, in port order.
 
         outputs[n] is (beam mask, parity) of output n, and rows[s][c] the
-        sample that slot s writes. loads maps a slot to the load words that
-        take effect before it.
+        sample on the pins with pulse s. loads maps a slot to the load
+        words that take effect before it. missing names the slots whose
+        pulse did not come.
         """
         loads = loads or {}
+
+        # Taken from the frozen RTL: a slot without its pulse writes the
+        # sample of the last pulse again.
+        rows = [list(row) for row in rows]
+        for s in sorted(missing):
+            rows[s] = rows[s - 1]
+
+        # Taken from the frozen RTL: channels and beams outside the line
+        # hold their terms.
         active = [(c, b) for c in range(CHANNELS) for b in range(BEAMS)
                   if line_channels >> c & 1 and line_beams >> b & 1]
         windows = {key: Window() for key in active}
