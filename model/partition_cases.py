@@ -208,12 +208,14 @@ class Stream:
     # Line
 
     def line(self, delay, zones, channels, weights, samples, beams=None, partition=None,
-             extra_sample=None, missing_sample=None, abort_slot=None, zone_loads=True, power=False):
+             extra_sample=None, missing_sample=None, abort_slot=None, zone_loads=True, feed=None,
+             power=False):
         """A line as the sequencer runs it.
 
         zones are (length, beam mask) pairs, weights[z][c] the weight word
         of zone z and channel c (zone 0 already loaded), samples[s][c] the
-        converter data.
+        converter data. feed names a channel outside the line that takes a
+        weight word in every bus cycle of the line that no zone load uses.
         """
         outputs = []
         first = []
@@ -266,8 +268,26 @@ class Stream:
                 schedule[start + 2 * k + 1]["ld_valid"] = 0
             loads[delay + first[z + 1]] = [(3, c, (z + 1) % 2, weights[z + 1][c]) for c in range(CH)]
 
+        # The feed channel adds nothing to this line, so only the order of
+        # its words matters, and the model takes them after the line
+        fed = []
+        if feed is not None:
+            for t in range(6 * slots):
+                fields = schedule[t]
+                if "ld_kind" in fields:
+                    if fields["ld_valid"] and fields["ld_channel"] == feed:
+                        fed.append((fields["ld_beam"], fields["ld_data"]))
+                    continue
+                half = self.rng.getrandbits(1)
+                data = self.rng.getrandbits(32)
+                fields.update(ld_valid=1, ld_kind=3, ld_channel=feed, ld_beam=half, ld_data=data)
+                fed.append((half, data))
+            schedule[6 * slots]["ld_valid"] = 0
+
         missing = () if missing_sample is None else (missing_sample,)
         words = self.partition.run_line(delay, outputs, channels, beams, samples[:pulses], loads, missing)
+        for half, data in fed:
+            self.partition.load(3, feed, half, data)
 
         end = 6 * slots + LINE_END_OFFSET
         span = end if abort_slot is None else 6 * abort_slot + 3
@@ -622,7 +642,101 @@ def resets():
     return stream
 
 
-RUNS = [workload, zones, steered, lags, held, slot, resets]
+def loads():
+    """Load orders that the other runs leave out."""
+    stream = Stream("loads", 10)
+    stream.reset()
+    full = model.law_terms(1, cases.PARALLEL_BEAMS)
+    terms = partition_terms(full, 1)
+    layout = [(24, ALL_BEAMS), (16, 0x5)]
+    outputs = sum(length for length, _ in layout)
+    delay = 110
+    lowest, highest = delay_range(terms, outputs)
+    assert lowest <= delay <= highest
+    last = CH - 1
+
+    # Both weight halves ahead of the terms
+    weights = zone_weights(stream.rng, layout)
+    stream.load_weights(0, weights[0])
+    stream.load_weights(1, weights[1])
+    stream.load_terms(terms)
+    stream.tick(4)
+    samples = local_samples(101, 0, delay + outputs + 2)
+    stream.line(delay, layout, ALL_LOCAL, weights, samples, zone_loads=False)
+
+    # Weights between the terms of each channel
+    weights = zone_weights(stream.rng, layout)
+    for c in range(CH):
+        stream.load(3, c, 0, weights[0][c])
+        for b in range(model.BEAMS):
+            for kind in range(3):
+                stream.load(kind, c, b, terms[c][b][kind])
+        stream.load(3, c, 1, weights[1][c])
+    stream.tick(4)
+    samples = local_samples(102, 0, delay + outputs + 2)
+    stream.line(delay, layout, ALL_LOCAL, weights, samples, zone_loads=False)
+
+    # The last channel holds non-zero weights outside the aperture, and
+    # takes weight words in every free bus cycle of the line
+    weights = zone_weights(stream.rng, layout)
+    plain_line(stream, terms, layout, weights, delay, 103, channels=ALL_LOCAL >> 1, feed=last)
+
+    # The last channel back in the aperture on the weights that the feed
+    # left in both halves
+    weights = zone_weights(stream.rng, layout)
+    stream.load_terms(terms)
+    for half in range(2):
+        for c in range(last):
+            stream.load(3, c, half, weights[half][c])
+    stream.tick(4)
+    samples = local_samples(104, 0, delay + outputs + 2)
+    stream.line(delay, layout, ALL_LOCAL, weights, samples, zone_loads=False)
+
+    # One extra sample pulse before the first output
+    weights = zone_weights(stream.rng, layout)
+    plain_line(stream, terms, layout, weights, delay, 105, extra_sample=delay // 2)
+    return stream
+
+
+def bist():
+    """BIST starts at the edges of a run."""
+    stream = Stream("bist", 11)
+    stream.reset()
+
+    # A start held for two cycles, then a reset in mid-run
+    stream.bist(2)
+    stream.tick(1000)
+    stream.reset()
+    stream.tick(32)
+
+    # Starts in mid-run and in the last cycle that ignores one
+    stream.bist()
+    first = stream.partition.bist_taken
+    stream.tick(2000)
+    stream.bist()
+    stream.tick(first + model.BIST_CYCLES - 2 - stream.cycle)
+    stream.bist()
+    stream.bist_wait()
+    stream.tick(200)
+
+    # A start while done is shown, then one in the first cycle that takes
+    # a start, so that done is shown for one cycle
+    stream.bist()
+    second = stream.partition.bist_taken
+    stream.tick(second + model.BIST_CYCLES - 1 - stream.cycle)
+    stream.bist()
+    stream.bist_wait()
+    stream.tick(16)
+
+    # A reset while done is shown, and a start in the first cycle after it
+    stream.reset()
+    stream.bist()
+    stream.bist_wait()
+    stream.tick(16)
+    return stream
+
+
+RUNS = [workload, zones, steered, lags, held, slot, resets, loads, bist]
 
 
 def generate(folder):
