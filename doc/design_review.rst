@@ -162,3 +162,92 @@ as written, and the specification was changed to settle it.
      - The FIFO and the cascade pipeline are emptied when each load begins.
        A chip that skips a line sends nothing during it.
      - ``test=errors``
+
+3 Rules taken from the RTL
+==========================
+
+The partition's pin-level rules below were not given by the specification
+when the partition's bench and its reference model were written. Each was
+taken from the frozen RTL, and the interface specification (section 4)
+states it under the same ID. No fix followed, for the reason given with
+each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - P1
+     - An extra ``smp_valid`` pulse inside a line. The specification gives no
+       cycle for ``ctl_slot_error`` at the partition's pins, so the bench
+       can't judge the flag cycle by cycle.
+     - minor
+     - None. The flag follows the pin value by two cycles, one for the pin
+       register and one for the flag register. The top only collects it into the sticky
+       ``ERRORS`` bit 5, for which no cycle is specified, so any fixed delay
+       serves.
+     - ``test=slot``, ``test=loads``
+   * - P2
+     - A line whose pulse for slot s is missing. The specification requires
+       only that the line keeps its schedule, and names no sample for slot s.
+     - minor
+     - None. The slot writes the sample that the pin register still holds.
+       The line has already raised the slot error, so its sums are known to
+       be wrong whatever sample is written.
+     - ``test=slot``
+   * - P3
+     - A line that leaves a channel or beam out, then a line that uses it
+       without a new load. The specification does not say whether its terms
+       hold.
+     - minor
+     - None. The gates of channels and beams outside the line stop their
+       recursion (fix of R1), so the terms hold. The sequencer loads the
+       terms of every channel and beam before each line (specification
+       section 5.1), so the top never relies on held terms.
+     - ``test=held``
+   * - P4
+     - A reset in mid-line or mid-load, then a line. The specification gives
+       what a core reset does at the top, not which state of a partition it
+       clears.
+     - minor
+     - None. Terms, weights and BIST flags are registers with a reset, and
+       the line buffers are SRAMs, which no reset reaches. A word is fetched
+       only once both of its samples are written in the current line (fix of
+       R9), so an old sample never reaches a sum.
+     - ``test=resets``, ``test=bist``
+   * - P5
+     - A BIST start while the done flag of an earlier run is shown, or while
+       a run is busy. The specification gives the run at the AXI port
+       (section 9), not the edges of ``mbist_done`` at the partition's pins.
+     - minor
+     - None. The flag falls two cycles after a taken start, behind the pin
+       register, and a start in the busy cycles of a run is ignored. The top
+       starts BIST only while no run is busy, and ignores the partitions'
+       done flags until its own BIST has been seen busy, so the flag of the
+       last run can't end a new one.
+     - ``test=bist``, ``test=resets``
+   * - P6
+     - The partial sums at the partition's pins. The specification's stage
+       table ends at the registered partial-sum port (stage S), but the
+       cycle at the pins was not stated.
+     - minor
+     - None. The latency of 10 cycles from the G cycle is that of the RTL.
+       It agrees with the stage table, whose port register is loaded at the
+       end of cycle b + 9, and the top's cascade timing (interface
+       specification, section 2.2), which rests on it, is checked by the
+       top's bench.
+     - every case run of the partition's bench
+   * - P7
+     - A BIST run at the partition's pins. The specification gives 5,131
+       cycles from the ``BIST`` write to ``STATUS`` bit 6, not the run at a
+       partition.
+     - minor
+     - None. The run of 5,124 cycles is that of the RTL. It equals the
+       interval from ``mbist_start`` (cycle 5) to ``mbist_done`` (cycle
+       5,129) in the event table of specification section 9, whose end the
+       top's bench checks at the AXI port to within two cycles.
+     - ``test=bist``, ``test=resets``, the top's ``test=bist``

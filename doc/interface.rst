@@ -277,46 +277,69 @@ Port                        Dir     Width               Function
 
 The per-slot inputs ``ctl_line_active``, ``ctl_advance``,
 ``ctl_zone_parity`` and ``ctl_zone_beams`` are taken from the pin in slot
-cycle 5 and hold for the slot that follows. ``ctl_line_channels`` and ``ctl_line_beams`` hold the values of the line
-from cycle t0 - 2 at the latest until the pipeline has drained. Outside a
-line the partition takes the cycle after each registered ``smp_valid`` as
-slot cycle 5, and ``ctl_line_active`` and ``ctl_advance`` are 0. A load word
-at the pin in cycle t takes effect at the end of cycle t + 3. Every term
-load reaches the pin by t0 - 3, and the weights of a zone by t_G - 4 of its
-first output. A load of kind 0 to 2 is made only outside a line. A
-weight load writes the half ``ld_beam[0]`` of the channel's buffer, and a
-zone uses half z mod 2. The partial sum of beam b for output n is on
-``psum_*`` in cycle t_G + 10, where t_G is its G cycle (slot D + n, slot
-cycle b), and ``psum_valid`` is 1 for the beams of ``ctl_zone_beams`` in
-slots with ``ctl_advance`` = 1. In every other cycle ``psum_valid``,
+cycle 5 and hold for the slot that follows. ``ctl_line_channels`` and
+``ctl_line_beams`` hold the values of the line from cycle t0 - 2 at the
+latest until the pipeline has drained. Outside a line the partition takes
+the cycle after each registered ``smp_valid`` as slot cycle 5, and
+``ctl_line_active`` and ``ctl_advance`` are 0. A load word at the pin in
+cycle t takes effect at the end of cycle t + 3. Every term load reaches the
+pin by t0 - 3, and the weights of a zone by t_G - 4 of its first output. A
+load of kind 0 to 2 is made only outside a line. A weight load writes the
+half ``ld_beam[0]`` of the channel's buffer, and a zone uses half z mod 2.
+Terms and weights may be loaded in any order.
+
+The partial sum of beam b for output n is on ``psum_*`` at the latency
+of rule P6 below, counted from its G cycle t_G (slot D + n, slot cycle b).
+``psum_valid`` is 1 for the beams of ``ctl_zone_beams`` in slots
+with ``ctl_advance`` = 1. In every other cycle ``psum_valid``,
 ``psum_beam`` and ``psum_sum`` are 0. A channel whose bit of
 ``ctl_line_channels`` is 0 adds nothing to the partial sums, whatever its
-weights, and weight loads into its buffer may come in any cycle of the
-line.
+weights, and weight loads into either half of its buffer may come in any
+cycle of the line.
+
 ``ctl_slot_error`` is judged in the slots in which ``ctl_line_active`` is
 1, where the registered ``smp_valid`` must be 1 in slot cycle 4 and 0 in
-the other cycles. A pin value of ``smp_valid`` in cycle t that breaks this
-rule sets ``ctl_slot_error`` in cycle t + 2. A slot whose sample pulse is
-missing writes the sample of the last pulse again, and an extra pulse
-between two samples reloads the sample on ``smp_data``.
+the other cycles. An extra pulse between two samples reloads the sample on
+``smp_data``. Outputs read 0 from the cycle after ``rst_n`` falls at the
+pin.
 
-The terms of a channel or beam that a line leaves out (its bit of
-``ctl_line_channels`` or ``ctl_line_beams`` is 0) hold over that line, so
-a later line may use them without a new load. A reset clears every term,
-both weight halves and the BIST flags, but not the line buffers. Outputs
-read 0 from the cycle after ``rst_n`` falls at the pin.
+A BIST run starts at a taken ``mbist_start``, and a reset cancels it
+without a done flag. ``mbist_fail`` is cleared at the start and collects
+the run's faults.
 
-``mbist_done`` rises 5,124 cycles after ``mbist_start`` at the pin and
-falls 2 cycles after the next ``mbist_start``. A start while a run is busy
-is ignored, and a reset cancels the run without a done flag.
-``mbist_fail`` is cleared at the start and collects the run's faults.
+The rules in the table below were taken from the frozen RTL when the
+partition's bench was written, because the specification did not give them
+at the partition's pins. The design review (section 3) gives the reason
+that each is acceptable, under the same ID.
+
+====  =========================================================================
+ID    Rule taken from the RTL
+====  =========================================================================
+P1    A pin value of ``smp_valid`` in cycle t that breaks the slot rule sets
+      ``ctl_slot_error`` in cycle t + 2, for one cycle.
+P2    A slot whose sample pulse is missing writes the sample of the last pulse
+      again.
+P3    The terms of a channel or beam that a line leaves out (its bit of
+      ``ctl_line_channels`` or ``ctl_line_beams`` is 0) hold over that line,
+      so a later line may use them without a new load.
+P4    A reset clears every term, both weight halves and the BIST flags, but
+      not the line buffers.
+P5    ``mbist_done`` falls 2 cycles after a taken start. A start in cycles
+      t + 1 to t + 5,122 of a run started in cycle t is ignored, and a later
+      one is taken.
+P6    The partial sum of G cycle t_G is on the pins in cycle t_G + 10.
+P7    ``mbist_done`` rises 5,124 cycles after the ``mbist_start`` that starts
+      its run.
+====  =========================================================================
 
 The partition's own testbench (``tb/rxbf_partition_tb.sv``) is the
-design bench of its sign-off. Its runs are listed below. The case runs
-play pins and expected outputs that the reference model writes for every
-cycle (``make partition-cases``), and judge ``psum_*``,
-``ctl_slot_error``, ``mbist_done``, ``mbist_fail`` and ``scan_out`` in
-every cycle after the first cycle of reset.
+design bench of its sign-off. Its runs are listed below. Each run plays
+pins and expected outputs that the reference model writes for every cycle
+(``make partition-cases``), and judges ``psum_*``, ``ctl_slot_error``,
+``mbist_done``, ``mbist_fail`` and ``scan_out`` in every cycle after the
+first cycle of reset. The ``loads`` and ``bist`` runs first run checks of
+their own, which compare the partial sums of four passes with each other
+and time ``mbist_done`` from ``mbist_start``.
 
 =================  ==========================================================================
 Run                What it drives and checks
@@ -333,7 +356,10 @@ Run                What it drives and checks
 ``test=slot``      an extra and a missing sample pulse inside a line, and pulses between lines
 ``test=resets``    resets in mid-line, in mid-load and in a BIST run, a load in the first
                    cycle after a reset, a line on reset terms, BIST done timing
-``test=loads``     equal sums with weights loaded ahead of the terms, with non-zero weights
-                   outside the aperture and with one extra sample
-``test=bist``      a BIST run cancelled by a reset, and two runs timed from ``mbist_start``
+``test=loads``     both weight halves ahead of the terms, weights between the terms of each
+                   channel, weight words in every free bus cycle of a line into a channel
+                   outside it, a later line on the weights they left, one extra sample
+``test=bist``      a start held for two cycles, starts in mid-run and in the last cycle that
+                   ignores one, a start in the first cycle that takes one, resets in a run
+                   and while done is shown, a start in the first cycle after a reset
 =================  ==========================================================================
