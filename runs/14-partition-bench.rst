@@ -40,10 +40,10 @@ design=rxbf_partition.u_partitionN``.
 The per-cycle model needed rules that the interface specification did not
 give at the partition's pins: the cycle of ``ctl_slot_error``, the sample
 that a missing pulse leaves, the terms held over a line that leaves them
-out, what a reset clears, and the edges of ``mbist_done``. They were
-written into its section 4 as the frozen RTL does them. The model matched
-the RTL in every cycle of every case at the first run, and no place was
-found where the RTL contradicts the specification.
+out, what a reset clears, and the edges of ``mbist_done``. They were taken
+from the frozen RTL and written into its section 4, as were the partial-sum
+latency and the BIST run length. The cases therefore check these rules
+only for consistency with the RTL that they came from (section 14.8).
 
 The first mutants run left survivor 29 (bit 15 of U lost at the G stage
 of beam 2). The lags run now parks two beams of each channel 4,096 samples
@@ -166,3 +166,114 @@ power-workloads`` was read). The ratio self-test and the ratios ran on
 copies of the release build's power reports. The top was not run again,
 although it counts each partition at the partition's whole-run power,
 which moved by 0.07%, and its release run still fails on its own mutants.
+
+14.8 Load orders and BIST against the model
+===========================================
+
+Up to commit 2a08f9b the ``loads`` run compared its partial sums only while
+``psum_valid`` was 1, and only with those of its own first pass. It counted
+``ctl_slot_error`` cycles and did not watch ``mbist_done`` or
+``mbist_fail``, and the ``bist`` run timed ``mbist_done`` alone. The case
+generator always loaded the terms ahead of the weights, so weights ahead of
+the terms, and weight loads during a line into a channel outside the
+aperture, were checked only against each other. The generator also judged
+``ctl_slot_error`` from its own pin trace.
+
+The model's ``Partition`` now takes the pins of every cycle and gives
+``ctl_slot_error``, ``mbist_done`` and ``mbist_fail`` of the next cycle,
+and the missing-pulse rule moved into its line (commit c522492). The seven
+committed cases regenerated unchanged. Two generated cases followed (commit
+8375458), which the ``loads`` and ``bist`` runs play after their earlier
+checks, with every output judged in every cycle. ``partition_loads.hex``
+loads both weight halves ahead of the terms, then weights between the terms
+of each channel, feeds 898 weight words into a channel outside the aperture
+in every bus cycle of a line that the zone loads leave free, runs a later
+line on the weights that they left, and adds an extra pulse.
+``partition_bist.hex`` holds a start held for two cycles, a reset in
+mid-run, starts in mid-run and in the last cycle that ignores one, a start
+in the first cycle that takes one, and a reset while done is shown with a
+start in the first cycle after it. The rules taken from the RTL are marked
+in the model and in the interface specification (section 4, P1 to P7), and
+the design review gives the reason for each (section 3).
+
+Four changes were planted in copies of the project at commit 2a08f9b (old
+bench) and 05cf2e6 (new bench) in the build folder. Each copy ran
+``signoff run signoff/rxbf_partition.toml --only bench``.
+
+==========================================================  ==================  ==================  ==================
+Change in the copy of the RTL                               Old run             Old bench           New run
+==========================================================  ==================  ==================  ==================
+a load of weight half 1 also writes half 0                  ``loads`` PASS      FAIL, 6 runs        ``loads`` FAIL
+``ctl_slot_error`` one cycle late                           ``loads`` PASS      FAIL, ``slot``      ``loads`` FAIL
+weight loads dropped into a channel outside a line          ``loads`` PASS      PASS, 12 of 12      ``loads`` FAIL
+BIST busy for one cycle after ``mbist_done`` rises          ``bist`` PASS       PASS, 12 of 12      ``bist`` FAIL
+==========================================================  ==================  ==================  ==================
+
+The third change gates the weight strobe in ``rxbf_channel.v`` with
+``line_channel | ~slot_active``. The fourth clears ``busy`` in
+``rxbf_mbist.v`` only once ``done_flag`` is set, so that a start in cycle
+t + 5,123 is ignored.
+
+.. code-block:: text
+
+   weight loads dropped outside a line, old bench
+   PASS  bench        12 of 12 items passed, 11 s
+   the same, new bench
+   FAIL  bench        11 of 12 items passed, 10 s
+           fail run/test=loads: BENCH FAIL loads cycle 3715: outputs 004002b7 scan 0, model 0043fcf8 scan 0
+   BIST busy one cycle longer, new bench
+   FAIL  bench        11 of 12 items passed, 9 s
+           fail run/test=bist: BENCH FAIL bist cycle 11495: outputs 01000000 scan 0, model 00000000 scan 0
+
+The checks below ran on commit 05cf2e6, each with its own folder. The
+gate-level runs used the synthesized netlist and routed DEF of the release
+1.1 build, whose RTL is that of commit 05cf2e6.
+
+.. code-block:: text
+
+   signoff run signoff/rxbf_partition.toml --only design,bench     build/so-bench
+   PASS  design       14 of 14 items passed, 1 s
+   PASS  bench        12 of 12 items passed, 14 s
+   signoff run ... --only coverage                                 build/so-cov
+   PASS  coverage     3 of 3 items passed, 15 s
+   signoff run ... --only mutants                                  build/so-mut
+   PASS  mutants      2 of 2 items passed, 191 s
+           all: 90 % (at least 85), 27 of 30 caught (2 others proved equivalent)
+           control: 95 % (at least 70), 19 of 20 caught (1 others proved equivalent)
+   signoff run ... --only gatesim                                  build/so-gatesim
+   PASS  gatesim      18 of 18 items passed, 173 s
+
+The table compares the partition's own bench before and after.
+
+=======================================  ==================  ==================
+Figure                                   Commit 2a08f9b      Commit 05cf2e6
+=======================================  ==================  ==================
+runs judged against the model            7 of 9              9 of 9
+cycles of ``test=loads``                 3,221               8,187
+cycles of ``test=bist``                  11,325              33,111
+simulation of the nine runs              0.35 s              0.47 s
+bench check, with the build              10 s                9 s
+lines                                    99.58%              99.58%
+branches                                 99.43%              99.43%
+mutants, all modules                     27 of 30            27 of 30
+mutants, control                         19 of 20            19 of 20
+=======================================  ==================  ==================
+
+The bench check took 14 s beside the coverage run, and 9 s alone in a
+second run (``build/so-bench-2``). The old cycles and times come from the
+same command at commit 2a08f9b (``build/so-bench-base``), and the old
+coverage and mutants from section 14.3, whose RTL, bench and cases are
+those of commit 2a08f9b. The survivors are the four of section 14.3, and
+``rxbf_mbist.v:121``, the compare that sets a fail flag, is still the only
+line not covered. ``make partition-cases-check`` passes
+on the nine cases, ``make partition-cases-selftest`` sees the changed
+``partition_held.hex`` fail the check, and ``signoff lock`` passes.
+
+No run has a failing memory. The bench may not reach inside the design, and
+the kit's SRAM model has no fault input. During a run only the BIST port
+reaches the array, so no pin sequence makes a good memory fail, and the
+model's memories have no faults, so its ``mbist_fail`` stays 0. A model of
+the SRAM with a planted fault would have to replace the kit's model in
+every check through ``[[macro]]``, and was not made. The whole and release
+runs and the power were not run again. The power's run plays
+``partition_workload.hex``, which regenerated unchanged, on the same RTL.
