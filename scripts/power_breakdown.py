@@ -1,0 +1,822 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------
+# power_breakdown.py
+# Standard-cell power of a level by unit and kind
+# ----------------------------------------------------------------------
+
+import argparse
+import collections
+import glob
+import json
+import os
+import re
+import shlex
+import subprocess
+import sys
+
+TOLERANCE = 0.001
+COPIES = [f"u_partition{index}" for index in range(4)]
+WORKLOADS = ["workload", "half", "idle"]
+KINDS = ["clock_tree", "clock_gates", "clock_pins", "data", "logic"]
+KIND_TITLES = ["Clock tree", "Clock gates", "Flop clock", "Flop data", "Logic"]
+INSTANCE_COLUMNS = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
+
+# Units by register name, first match wins. The identifiers are cited
+# by the run record and by RTL changes, so a unit keeps its identifier
+# when rows are added.
+CHANNEL = r"channels\[\d+\]\.unit\."
+UNITS = {
+    "rxbf_partition": [
+        ("P1",  "Delay generator",           CHANNEL + r"generator\."),
+        ("P2",  "Beam windows",              CHANNEL + r"window\."),
+        ("P3",  "Weight buffer",             CHANNEL + r"apodization\.weights[01]\["),
+        ("P4",  "FIR",                       CHANNEL + r"fir\."),
+        ("P5",  "Apodization product",       CHANNEL + r"apodization\.(product_q|output_q)\["),
+        ("P6",  "Adder tree",                r"sum\."),
+        ("P7",  "Line-buffer wrapper",       CHANNEL + r"line_buffer\."),
+        ("P8",  "Sample register",           CHANNEL + r"sample\["),
+        ("P9",  "Stage tags, gate enables",  CHANNEL + r"(tag_\w+|beam_enable\[|compute_enable\$)"),
+        ("P10", "Partition control",         r"control\."),
+        ("P11", "MBIST",                     r"mbist\."),
+    ],
+    "rxbf_top": [
+        ("T1",  "Beam sum",                  r"u_beam_sum\."),
+        ("T2",  "Local-sum FIFO",            r"u_cascade\.(storage|fill|write_pointer|read_pointer|head_word)\["),
+        ("T3",  "Cascade",                   r"u_cascade\."),
+        ("T4",  "Sequencer",                 r"u_sequencer\."),
+        ("T5",  "AXI slave",                 r"u_axi_slave\."),
+        ("T6",  "Registers",                 r"u_registers\."),
+        ("T7",  "Bank wrappers",             r"u_memory_banks\."),
+        ("T8",  "MBIST",                     r"u_mbist\."),
+        ("T9",  "Root gates and resets",     r"(root\[\d+\]\.|core_release\$|u_core_reset_sync\.|u_axi_reset_sync\.|u_partition\d+$)"),
+    ],
+}
+ROOT = {"rxbf_partition": ("P12", "Clock root"), "rxbf_top": ("T10", "Clock root")}
+FEEDTHROUGH = {"rxbf_partition": ("P13", "Port feedthrough"), "rxbf_top": ("T11", "Port feedthrough")}
+
+
+class BreakdownError(Exception):
+    pass
+
+
+# ----------------------------------------------------------------------
+# Liberty
+# ----------------------------------------------------------------------
+
+class Cell:
+    def __init__(self, name, macro):
+        self.name = name
+        self.macro = macro
+        self.sequential = False
+        self.gate = False
+        self.block = macro and name in UNITS
+        self.directions = {}
+        self.clocks = set()
+
+    def direction(self, pin):
+        base = pin.split("[")[0]
+        return self.directions.get(pin, self.directions.get(base))
+
+
+GROUP = re.compile(r'^\s*(cell|pin|bus|ff|latch)\s*\(\s*"?([^")]*?)"?\s*\)\s*\{')
+ATTRIBUTE = re.compile(r'^\s*(direction|clock|clock_gating_integrated_cell)\s*:\s*"?([^";]*)"?\s*;')
+
+
+def read_liberty(path, macro, cells):
+    try:
+        with open(path) as handle:
+            text = re.sub(r"/\*.*?\*/", "", handle.read(), flags=re.DOTALL)
+    except OSError as error:
+        raise BreakdownError(f"cannot read {path}: {error}")
+
+    depth = 0
+    cell = None
+    cell_depth = 0
+    pins = []
+    for line in text.split("\n"):
+        group = GROUP.match(line)
+        if group is not None:
+            kind, name = group.groups()
+            if kind == "cell":
+                cell = Cell(name, macro)
+                cells[name] = cell
+                cell_depth = depth + 1
+            elif cell is not None and kind in ("ff", "latch"):
+                cell.sequential = True
+            elif cell is not None:
+                pins.append((depth + 1, name))
+        attribute = ATTRIBUTE.match(line)
+        if attribute is not None and cell is not None:
+            key, value = attribute.groups()
+            if key == "clock_gating_integrated_cell":
+                cell.gate = True
+            elif pins and key == "direction":
+                cell.directions[pins[-1][1]] = value
+            elif pins and key == "clock" and value == "true":
+                cell.clocks.add(pins[-1][1])
+
+        depth += line.count("{") - line.count("}")
+        while pins and depth < pins[-1][0]:
+            pins.pop()
+        if cell is not None and depth < cell_depth:
+            cell = None
+    if depth != 0:
+        raise BreakdownError(f"{path}: unbalanced braces")
+
+
+# ----------------------------------------------------------------------
+# Netlist
+# ----------------------------------------------------------------------
+
+class Netlist:
+    def __init__(self):
+        self.module = None
+        self.ports = {}
+        self.instances = {}
+        self.drivers = {}
+        self.loads = collections.defaultdict(list)
+
+
+NAME = r"(\\\S+|[A-Za-z_][\w$]*(?:\[\d+\])?)"
+CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(\{[^{}]*\}|\\\S+\s*|[^()\s]*)\s*\)")
+PIN_START = re.compile(r"\.\w+\s*\(")
+CONSTANT = re.compile(r"\d+'[bh][0-9a-fA-F]+")
+
+
+def plain(name):
+    name = name.strip()
+    return name[1:] if name.startswith("\\") else name
+
+
+def read_netlist(path, cells):
+    try:
+        with open(path) as handle:
+            text = handle.read()
+    except OSError as error:
+        raise BreakdownError(f"cannot read {path}: {error}")
+    text = re.sub(r"//[^\n]*", "", text)
+
+    netlist = Netlist()
+    aliases = {}
+    connections = []
+    for statement in text.split(";"):
+        statement = statement.strip()
+        if not statement or statement == "endmodule":
+            continue
+        words = statement.split()
+        if words[0] == "endmodule":
+            words = words[1:]
+            statement = statement[len("endmodule"):].strip()
+            if not words:
+                continue
+        if words[0] == "module":
+            netlist.module = words[1].split("(")[0]
+            continue
+        if words[0] in ("input", "output", "inout", "wire"):
+            match = re.match(r"(input|output|inout|wire)\s*(?:\[(\d+):(\d+)\])?\s*" + NAME + r"$", statement)
+            if match is None:
+                raise BreakdownError(f"{path}: unread declaration {statement[:80]}")
+            kind, high, low, name = match.groups()
+            if kind != "wire":
+                name = plain(name)
+                if high is None:
+                    netlist.ports[name] = kind
+                else:
+                    for bit in range(min(int(high), int(low)), max(int(high), int(low)) + 1):
+                        netlist.ports[f"{name}[{bit}]"] = kind
+            continue
+        if words[0] == "assign":
+            match = re.match(r"assign\s+" + NAME + r"\s*=\s*" + NAME + r"$", statement)
+            if match is None:
+                raise BreakdownError(f"{path}: unread assignment {statement[:80]}")
+            aliases[plain(match.group(1))] = plain(match.group(2))
+            continue
+
+        match = re.match(r"(\S+)\s+" + NAME + r"\s*\((.*)\)$", statement, flags=re.DOTALL)
+        if match is None:
+            raise BreakdownError(f"{path}: unread statement {statement[:80]}")
+        cell_name, instance, body = match.groups()
+        instance = plain(instance)
+        cell = cells.get(cell_name)
+        if cell is None:
+            raise BreakdownError(f"{path}: {instance} is a {cell_name}, which no library holds")
+        pins = {}
+        found = CONNECTION.findall(body)
+        if len(found) != len(PIN_START.findall(body)):
+            raise BreakdownError(f"{path}: unread connections of {instance}")
+        for pin, net in found:
+            # A bus pin takes its bits most significant first
+            if net.startswith("{"):
+                bits = [plain(bit) for bit in net[1:-1].split(",")]
+                named = {f"{pin}[{len(bits) - 1 - index}]": bit for index, bit in enumerate(bits)}
+            else:
+                named = {pin: plain(net)}
+            for name, bit in named.items():
+                if bit and not CONSTANT.fullmatch(bit):
+                    pins[name] = bit
+        netlist.instances[instance] = (cell, pins)
+        connections.append(instance)
+
+    if netlist.module is None:
+        raise BreakdownError(f"{path}: no module")
+
+    def resolve(net):
+        seen = set()
+        while net in aliases and net not in seen:
+            seen.add(net)
+            net = aliases[net]
+        return net
+
+    # Ports drive or load the nets of their names
+    for port, kind in netlist.ports.items():
+        net = resolve(port)
+        if kind == "input":
+            netlist.drivers[net] = ("port", port)
+        else:
+            netlist.loads[net].append(("port", port))
+
+    for instance in connections:
+        cell, pins = netlist.instances[instance]
+        for pin, net in list(pins.items()):
+            net = resolve(net)
+            pins[pin] = net
+            direction = cell.direction(pin)
+            if direction is None:
+                raise BreakdownError(f"{path}: pin {pin} of {cell.name} has no direction")
+            if direction == "output":
+                if net in netlist.drivers:
+                    raise BreakdownError(f"{path}: net {net} has two drivers")
+                netlist.drivers[net] = (instance, pin)
+            elif direction == "input":
+                netlist.loads[net].append((instance, pin))
+    return netlist
+
+
+# ----------------------------------------------------------------------
+# Units of registers, macros and clock sinks
+# ----------------------------------------------------------------------
+
+def unit_of(level, name):
+    for identifier, _, pattern in UNITS[level]:
+        if re.match(pattern, name):
+            return identifier
+    return None
+
+
+def classify(level, netlist):
+    units = {}
+    unmatched = []
+    for instance, (cell, _) in netlist.instances.items():
+        if cell.sequential or cell.macro:
+            unit = unit_of(level, instance)
+            if unit is None:
+                unmatched.append(instance)
+            units[instance] = unit
+    if unmatched:
+        shown = ", ".join(unmatched[:5])
+        raise BreakdownError(f"{len(unmatched)} registers or macros match no unit of {level}: {shown}")
+    return units
+
+
+# ----------------------------------------------------------------------
+# Clock network
+# ----------------------------------------------------------------------
+
+def input_pins(cell, pins):
+    return [pin for pin in pins if cell.direction(pin) == "input"]
+
+
+def output_nets(cell, pins):
+    return [net for pin, net in pins.items() if cell.direction(pin) == "output"]
+
+
+# Walks back from every clock pin of a register or macro through gates
+# and single-input cells to a port. A clock that passes through other
+# logic is refused, because its cells would be neither tree nor gate.
+def clock_nets(netlist):
+    nets = set()
+    roots = set()
+    pending = []
+    for instance, (cell, pins) in netlist.instances.items():
+        if cell.sequential or cell.macro:
+            pending += [pins[pin] for pin in cell.clocks if pin in pins]
+    while pending:
+        net = pending.pop()
+        if net in nets:
+            continue
+        nets.add(net)
+        driver = netlist.drivers.get(net)
+        if driver is None:
+            raise BreakdownError(f"clock net {net} has no driver")
+        instance, pin = driver
+        if instance == "port":
+            roots.add(net)
+            continue
+        cell, pins = netlist.instances[instance]
+        if cell.gate:
+            pending += [pins[clock] for clock in cell.clocks if clock in pins]
+            continue
+        inputs = input_pins(cell, pins)
+        if cell.sequential or cell.macro or len(inputs) != 1:
+            raise BreakdownError(f"clock net {net} is driven by {instance} ({cell.name})")
+        pending.append(pins[inputs[0]])
+    return nets, roots
+
+
+def clock_sinks(netlist, units, nets):
+    memo = {}
+
+    def sinks(net):
+        if net in memo:
+            return memo[net]
+        found = {}
+        for instance, pin in netlist.loads.get(net, []):
+            if instance == "port":
+                continue
+            cell, pins = netlist.instances[instance]
+            if cell.macro or (cell.sequential and pin in cell.clocks):
+                found[instance] = units[instance]
+            elif cell.sequential:
+                continue
+            else:
+                for output in output_nets(cell, pins):
+                    if output in nets:
+                        found.update(sinks(output))
+        memo[net] = found
+        return found
+
+    return sinks
+
+
+# ----------------------------------------------------------------------
+# Logic cones
+# ----------------------------------------------------------------------
+
+# Registers, gates and macros that a net reaches first, forward, or that
+# drive it, backward. Partitions in the top count as ports.
+def cone_walker(netlist, nets, forward):
+    memo = {}
+
+    def endpoint(cell):
+        return cell.sequential or cell.gate or (cell.macro and not cell.block)
+
+    def walk(start):
+        stack = [(start, False)]
+        while stack:
+            net, expanded = stack.pop()
+            if net in memo and not expanded:
+                continue
+            if forward:
+                neighbours = [(instance, pin) for instance, pin in netlist.loads.get(net, [])]
+            else:
+                driver = netlist.drivers.get(net)
+                neighbours = [] if driver is None else [driver]
+            following = []
+            found = set()
+            for instance, pin in neighbours:
+                if instance == "port":
+                    continue
+                cell, pins = netlist.instances[instance]
+                if endpoint(cell):
+                    found.add(instance)
+                elif cell.macro:
+                    continue
+                elif forward:
+                    following += [net for net in output_nets(cell, pins) if net not in nets]
+                else:
+                    following += [pins[pin] for pin in input_pins(cell, pins) if pins[pin] not in nets]
+            if not expanded:
+                missing = [next_net for next_net in following if next_net not in memo]
+                if missing:
+                    stack.append((net, True))
+                    stack += [(next_net, False) for next_net in missing]
+                    memo.setdefault(net, None)
+                    continue
+            for next_net in following:
+                if memo.get(next_net) is None:
+                    raise BreakdownError(f"combinational loop through net {next_net}")
+                found |= memo[next_net]
+            memo[net] = frozenset(found)
+        return memo[start] or frozenset()
+
+    return walk
+
+
+# ----------------------------------------------------------------------
+# Power tables
+# ----------------------------------------------------------------------
+
+def read_instances(path):
+    rows = {}
+    try:
+        with open(path) as handle:
+            header = handle.readline().rstrip("\n").split("\t")
+            if header != INSTANCE_COLUMNS:
+                raise BreakdownError(f"{path}: columns {' '.join(header)}, expected {' '.join(INSTANCE_COLUMNS)}")
+            for number, line in enumerate(handle, start=2):
+                fields = line.rstrip("\n").split("\t")
+                if len(fields) != len(INSTANCE_COLUMNS):
+                    raise BreakdownError(f"{path}:{number}: {len(fields)} fields")
+                rows[fields[0]] = (fields[1], [float(value) for value in fields[2:]])
+    except OSError as error:
+        raise BreakdownError(f"cannot read {path}: {error}")
+    except ValueError as error:
+        raise BreakdownError(f"{path}: {error}")
+    return rows
+
+
+POWER_LINE = re.compile(r"^\s*(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)$")
+
+
+def read_report(path):
+    rows = {}
+    try:
+        with open(path) as handle:
+            lines = handle.read().split("\n")
+    except OSError as error:
+        raise BreakdownError(f"cannot read {path}: {error}")
+    started = False
+    for line in lines:
+        if line.startswith("-----"):
+            started = True
+            continue
+        if not started or not line.strip():
+            continue
+        match = POWER_LINE.match(line)
+        if match is None:
+            raise BreakdownError(f"{path}: unread line {line[:80]}")
+        try:
+            values = [float(value) for value in match.groups()[:4]]
+        except ValueError:
+            raise BreakdownError(f"{path}: unread line {line[:80]}")
+        rows[match.group(5).replace("\\", "")] = values
+    if not rows:
+        raise BreakdownError(f"{path}: no instance power")
+    return rows
+
+
+# ----------------------------------------------------------------------
+# One level
+# ----------------------------------------------------------------------
+
+def read_run(run):
+    path = os.path.join(run, "report.json")
+    try:
+        with open(path) as handle:
+            report = json.load(handle)
+    except (OSError, ValueError) as error:
+        raise BreakdownError(f"cannot read {path}: {error}")
+    items = report.get("checks", {}).get("power", {}).get("items", [])
+    text = " ".join(item.get("text", "") for item in items if item.get("name") == "total")
+    workload = re.search(r"on the run test=(\w+),", text)
+    if workload is None:
+        raise BreakdownError(f"{path}: no power run named")
+    figures = report.get("figures", {})
+    try:
+        standard = figures["power_mw"] - figures["macro_power_mw"] - figures["pad_power_mw"]
+    except (KeyError, TypeError):
+        raise BreakdownError(f"{path}: power figures missing")
+    copies = [copy for copy in COPIES if f"designs/rxbf_partition.{copy}.json" in report.get("inputs", {})]
+    return workload.group(1), copies, standard
+
+
+def run_tool(arguments, clock_pins):
+    os.makedirs(arguments.out, exist_ok=True)
+    with open(os.path.join(arguments.out, "clock_pins.txt"), "w") as handle:
+        handle.write("\n".join(sorted(clock_pins)) + "\n")
+    environment = dict(os.environ, BREAKDOWN_RUN=os.path.abspath(arguments.run),
+                       BREAKDOWN_OUT=os.path.abspath(arguments.out), BREAKDOWN_CELL_LIB=arguments.cell_lib)
+    log = os.path.join(arguments.out, "power.log")
+    with open(log, "w") as handle:
+        result = subprocess.run(shlex.split(arguments.tool) + [arguments.script], env=environment,
+                                stdout=handle, stderr=subprocess.STDOUT)
+    if result.returncode != 0:
+        raise BreakdownError(f"the power runs ended with exit {result.returncode}, see {log}")
+
+
+def level_breakdown(arguments):
+    run = arguments.run
+    workload, copies, standard = read_run(run)
+    reference = read_instances(os.path.join(run, "power", "instances.tsv"))
+
+    cells = {}
+    read_liberty(arguments.cell_lib, False, cells)
+    macro_libs = sorted(glob.glob(os.path.join(run, "power", "macro*.lib")))
+    for path in macro_libs:
+        read_liberty(path, True, cells)
+    netlist = read_netlist(os.path.join(run, "layout", "final.v"), cells)
+    level = netlist.module
+    if level not in UNITS:
+        raise BreakdownError(f"{run}: no unit table for {level}")
+    units = classify(level, netlist)
+    if level == "rxbf_top":
+        copy = "top"
+    elif len(copies) == 1:
+        copy = copies[0]
+    else:
+        raise BreakdownError(f"{run}: the run names no single partition copy")
+
+    nets, roots = clock_nets(netlist)
+    clock_pins = set(netlist.ports) & roots
+    for net in nets:
+        driver = netlist.drivers[net]
+        for instance, pin in [driver] + netlist.loads.get(net, []):
+            if instance != "port":
+                clock_pins.add(f"{instance}/{pin}")
+
+    if arguments.reuse:
+        for name in ("real.txt", "clock.txt"):
+            if not os.path.exists(os.path.join(arguments.out, name)):
+                raise BreakdownError(f"{arguments.out}: no {name} to reuse")
+    else:
+        run_tool(arguments, clock_pins)
+    real = read_report(os.path.join(arguments.out, "real.txt"))
+    clock = read_report(os.path.join(arguments.out, "clock.txt"))
+
+    # The real run must repeat the sign-off run
+    reference_total = sum(values[3] for _, values in reference.values())
+    real_total = sum(values[3] for values in real.values())
+    if abs(real_total - reference_total) > TOLERANCE * reference_total:
+        raise BreakdownError(f"instances sum to {real_total * 1e3:.4f} mW, the sign-off run's "
+                             f"instances.tsv to {reference_total * 1e3:.4f} mW")
+    missing = [name for name in netlist.instances if name not in real or name not in clock]
+    if missing:
+        raise BreakdownError(f"{len(missing)} instances without power, first {missing[0]}")
+    for name, values in real.items():
+        if name not in netlist.instances and values[3] > 0.0:
+            raise BreakdownError(f"{name} draws {values[3]:.3e} W and is not in the netlist")
+
+    # Shares of each clock sink, gate and tree cell. A tree cell that
+    # reaches every sink of its clock port belongs to the clock root.
+    sinks = clock_sinks(netlist, units, nets)
+    root_sinks = {root: len(sinks(root)) for root in roots}
+    root_id = ROOT[level][0]
+
+    def port_of(net):
+        while True:
+            instance, pin = netlist.drivers[net]
+            if instance == "port":
+                return net
+            cell, pins = netlist.instances[instance]
+            net = pins[sorted(cell.clocks)[0]] if cell.gate else pins[input_pins(cell, pins)[0]]
+
+    def clock_shares(instance):
+        cell, pins = netlist.instances[instance]
+        counts = collections.Counter()
+        reached = {}
+        for net in output_nets(cell, pins):
+            reached.update(sinks(net))
+        counts.update(reached.values())
+        return counts, len(reached)
+
+    shares = {}
+    kinds = {}
+    for instance, (cell, pins) in netlist.instances.items():
+        if cell.sequential or cell.macro:
+            continue
+        if cell.gate:
+            kinds[instance] = "clock_gates"
+            shares[instance], _ = clock_shares(instance)
+        elif any(net in nets for net in output_nets(cell, pins)):
+            kinds[instance] = "clock_tree"
+            counts, reached = clock_shares(instance)
+            if reached == root_sinks[port_of(output_nets(cell, pins)[0])]:
+                counts = collections.Counter({root_id: 1})
+            shares[instance] = counts
+
+    forward = cone_walker(netlist, nets, True)
+    backward = cone_walker(netlist, nets, False)
+
+    def endpoint_shares(endpoints):
+        counts = collections.Counter()
+        for endpoint in endpoints:
+            cell, _ = netlist.instances[endpoint]
+            if cell.gate:
+                gate = shares[endpoint]
+                total = sum(gate.values())
+                for unit, count in gate.items():
+                    counts[unit] += count / total
+            else:
+                counts[units[endpoint]] += 1
+        return counts
+
+    feedthrough = FEEDTHROUGH[level][0]
+    for instance, (cell, pins) in netlist.instances.items():
+        if cell.sequential or cell.macro or instance in kinds:
+            continue
+        kinds[instance] = "logic"
+        reached = set()
+        for net in output_nets(cell, pins):
+            reached |= forward(net)
+        if not reached:
+            for pin in input_pins(cell, pins):
+                reached |= backward(pins[pin])
+        counts = endpoint_shares(reached)
+        shares[instance] = counts if counts else collections.Counter({feedthrough: 1})
+
+    # Power by unit and kind, in W
+    table = collections.defaultdict(lambda: dict.fromkeys(KINDS, 0.0))
+    flops = collections.Counter()
+    groups = collections.defaultdict(lambda: [0, 0.0, 0.0])
+    sram = 0.0
+    for instance, (cell, pins) in netlist.instances.items():
+        total = real[instance][3]
+        if cell.macro:
+            if not cell.block:
+                sram += total
+            continue
+        if cell.sequential:
+            unit = units[instance]
+            clock_part = clock[instance][3]
+            table[unit]["clock_pins"] += clock_part
+            table[unit]["data"] += total - clock_part
+            flops[unit] += 1
+            group = re.sub(r"\[\d+\]", "", instance.split("$")[0])
+            group = re.sub(r"^" + CHANNEL, "channels.unit.", group)
+            groups[unit, group][0] += 1
+            groups[unit, group][1] += clock_part
+            groups[unit, group][2] += total - clock_part
+            continue
+        counts = shares[instance]
+        weight = sum(counts.values())
+        for unit, count in counts.items():
+            table[unit][kinds[instance]] += total * count / weight
+
+    # Dynamic power left on a non-clock cell means the clock run kept
+    # activity it should have dropped.
+    for instance, kind in kinds.items():
+        if kind == "logic" and sum(clock[instance][:2]) > 1e-12:
+            raise BreakdownError(f"{instance} keeps {sum(clock[instance][:2]):.3e} W in the clock run")
+
+    cells_total = sum(sum(row.values()) for row in table.values())
+    if abs(cells_total * 1e3 - standard) > TOLERANCE * standard + 1e-4:
+        raise BreakdownError(f"standard cells sum to {cells_total * 1e3:.4f} mW, the report gives {standard:.4f} mW")
+
+    return {
+        "level": level,
+        "workload": workload,
+        "copy": copy,
+        "run": os.path.abspath(run),
+        "standard_mw": cells_total * 1e3,
+        "real_mw": real_total * 1e3,
+        "reference_mw": reference_total * 1e3,
+        "sram_mw": sram * 1e3,
+        "units": {unit: {kind: value * 1e3 for kind, value in row.items()} for unit, row in table.items()},
+        "flops": dict(flops),
+        "groups": [[unit, group, count, clock_part * 1e3, data * 1e3]
+                   for (unit, group), (count, clock_part, data) in sorted(groups.items())],
+        "clock_nets": len(nets),
+        "clock_roots": sorted(roots),
+    }
+
+
+# ----------------------------------------------------------------------
+# Tables
+# ----------------------------------------------------------------------
+
+def rows_of(level):
+    return [(identifier, name) for identifier, name, _ in UNITS[level]] + [ROOT[level], FEEDTHROUGH[level]]
+
+
+def table(caption, header, rows):
+    widths = [max(len(str(row[column])) for row in [header] + rows) for column in range(len(header))]
+    rule = "  ".join("=" * width for width in widths)
+    lines = [caption, "", rule, "  ".join(str(name).ljust(width) for name, width in zip(header, widths)).rstrip(), rule]
+    for row in rows:
+        lines.append("  ".join(str(value).ljust(width) for value, width in zip(row, widths)).rstrip())
+    lines += [rule, ""]
+    return "\n".join(lines)
+
+
+def unit_rows(level, units, flops):
+    rows = []
+    totals = dict.fromkeys(KINDS, 0.0)
+    count = 0
+    for identifier, name in rows_of(level):
+        row = units.get(identifier, dict.fromkeys(KINDS, 0.0))
+        for kind in KINDS:
+            totals[kind] += row[kind]
+        count += flops.get(identifier, 0)
+        rows.append([identifier, name, flops.get(identifier, "")] + [f"{row[kind]:.3f}" for kind in KINDS]
+                    + [f"{sum(row.values()):.3f}"])
+    return rows, totals, count
+
+
+def total_row(name, totals, count):
+    return ["", name, count] + [f"{totals[kind]:.3f}" for kind in KINDS] + [f"{sum(totals.values()):.3f}"]
+
+
+UNIT_HEADER = ["Row", "Unit", "Flops"] + [f"{title} (mW)" for title in KIND_TITLES] + ["Total (mW)"]
+
+
+def print_level(result):
+    name = result["copy"]
+    rows, totals, count = unit_rows(result["level"], result["units"], result["flops"])
+    rows.append(total_row("Standard cells", totals, count))
+    rows.append(["", "SRAMs", ""] + [""] * len(KINDS) + [f"{result['sram_mw']:.3f}"])
+    print(table(f"Standard-cell power of {name} at test={result['workload']} by unit and kind. The real run's "
+                f"instances sum to {result['real_mw']:.3f} mW with the macros, the sign-off table's to "
+                f"{result['reference_mw']:.3f} mW.", UNIT_HEADER, rows))
+    rows = [[unit, group, count, f"{clock_part:.3f}", f"{data:.3f}", f"{clock_part + data:.3f}"]
+            for unit, group, count, clock_part, data in sorted(result["groups"], key=lambda row: -(row[3] + row[4]))]
+    print(table(f"Flops of {name} at test={result['workload']} by register group.",
+                ["Row", "Register group", "Flops", "Clock (mW)", "Data (mW)", "Total (mW)"], rows))
+
+
+def chip_breakdown(arguments):
+    results = {}
+    for path in sorted(glob.glob(os.path.join(arguments.folder, "*", "breakdown.json"))):
+        with open(path) as handle:
+            result = json.load(handle)
+        key = (result["workload"], result["copy"])
+        if key in results:
+            raise BreakdownError(f"two runs of {key[1]} at test={key[0]}")
+        results[key] = result
+
+    parts = ["top"] + COPIES
+    names = dict(rows_of("rxbf_partition") + rows_of("rxbf_top"))
+    rows = []
+    for workload in WORKLOADS:
+        absent = [part for part in parts if (workload, part) not in results]
+        if absent:
+            raise BreakdownError(f"test={workload}: no breakdown of {', '.join(absent)}")
+        for part in parts:
+            result = results[workload, part]
+            deviation = abs(result["real_mw"] / result["reference_mw"] - 1.0)
+            rows.append([f"test={workload}", part, f"{result['real_mw']:.3f}", f"{result['reference_mw']:.3f}",
+                         f"{deviation:.4%}", result["clock_nets"], " ".join(result["clock_roots"])])
+    print(table("Real runs against the sign-off instance tables, with the macros.",
+                ["Run", "Part", "Real run (mW)", "Sign-off (mW)", "Deviation", "Clock nets", "Clock ports"], rows))
+
+    for workload in WORKLOADS:
+        units = collections.defaultdict(lambda: dict.fromkeys(KINDS, 0.0))
+        flops = collections.Counter()
+        groups = collections.defaultdict(lambda: [0, 0.0, 0.0])
+        for part in parts:
+            result = results[workload, part]
+            for unit, row in result["units"].items():
+                for kind in KINDS:
+                    units[unit][kind] += row[kind]
+            flops.update(result["flops"])
+            for unit, group, count, clock_part, data in result["groups"]:
+                groups[unit, group][0] += count
+                groups[unit, group][1] += clock_part
+                groups[unit, group][2] += data
+
+        partition_rows, partition_totals, partition_count = unit_rows("rxbf_partition", units, flops)
+        top_rows, top_totals, top_count = unit_rows("rxbf_top", units, flops)
+        chip_totals = {kind: partition_totals[kind] + top_totals[kind] for kind in KINDS}
+        sram = sum(results[workload, part]["sram_mw"] for part in parts)
+        rows = partition_rows + [total_row("Partitions", partition_totals, partition_count)]
+        rows += top_rows + [total_row("Top", top_totals, top_count)]
+        rows += [total_row("Chip standard cells", chip_totals, partition_count + top_count)]
+        rows += [["", "SRAMs", ""] + [""] * len(KINDS) + [f"{sram:.3f}"]]
+        print(table(f"Chip at test={workload} by unit and kind, the partition rows summed over the four copies.",
+                    UNIT_HEADER, rows))
+
+        chip = sum(chip_totals.values())
+        ranked = sorted(units.items(), key=lambda item: -sum(item[1].values()))[:8]
+        rows = [[unit, names[unit], f"{sum(row.values()):.3f}", f"{sum(row.values()) / chip:.1%}"]
+                for unit, row in ranked]
+        print(table(f"Largest consumers at test={workload}.", ["Row", "Unit", "Power (mW)", "Share"], rows))
+
+        ranked = sorted(groups.items(), key=lambda item: -(item[1][1] + item[1][2]))[:arguments.groups]
+        rows = [[unit, group, count, f"{clock_part:.3f}", f"{data:.3f}", f"{clock_part + data:.3f}"]
+                for (unit, group), (count, clock_part, data) in ranked]
+        print(table(f"Register groups of the chip at test={workload}, largest first.",
+                    ["Row", "Register group", "Flops", "Clock (mW)", "Data (mW)", "Total (mW)"], rows))
+    return 0
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    commands = parser.add_subparsers(dest="command", required=True)
+    level = commands.add_parser("level", help="one sign-off power run")
+    level.add_argument("run", help="sign-off power run folder")
+    level.add_argument("--out", required=True, help="folder of this run's tables")
+    level.add_argument("--cell-lib", required=True, help="standard-cell Liberty of the power corner")
+    level.add_argument("--tool", help="command that runs the script with OpenROAD")
+    level.add_argument("--script", default="flow/common/power_breakdown.tcl")
+    level.add_argument("--reuse", action="store_true", help="read the power tables already in --out")
+    chip = commands.add_parser("chip", help="sum of the levels' breakdowns")
+    chip.add_argument("folder", help="folder with one subfolder per run")
+    chip.add_argument("--groups", type=int, default=30, help="register groups listed")
+    arguments = parser.parse_args()
+
+    try:
+        if arguments.command == "chip":
+            return chip_breakdown(arguments)
+        if not arguments.reuse and not arguments.tool:
+            raise BreakdownError("either --tool or --reuse is needed")
+        result = level_breakdown(arguments)
+        with open(os.path.join(arguments.out, "breakdown.json"), "w") as handle:
+            json.dump(result, handle, indent=1)
+        print_level(result)
+    except BreakdownError as error:
+        print(f"FAIL {error}")
+        return 1
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
