@@ -698,6 +698,64 @@ ir-drop-selftest:
 	@echo "IR drop self-test: ten times 1.25 times full load failed"
 
 # ----------------------------------------------------------------------
+# Power by unit and kind
+# ----------------------------------------------------------------------
+
+# Every sign-off power run in POWER_DIR is analysed again on its own
+# layout, parasitics and activity, once as it ran and once with only the
+# clock nets switching, and the levels are then summed to the chip. The
+# router's binary reads no database of this OpenROAD version, and its
+# power engine gave the flops a third less than the sign-off run, so
+# OpenROAD runs these analyses.
+BREAKDOWN_DIR      := build/power_breakdown
+BREAKDOWN_JOBS     ?= 8
+BREAKDOWN_CELL_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+BREAKDOWN_RUN      := openroad -no_init -no_splash -threads 1 -exit
+BREAKDOWN_LEVEL     = python3 scripts/power_breakdown.py level --cell-lib $(BREAKDOWN_CELL_LIB)
+
+.PHONY: power-breakdown power-breakdown-selftest
+power-breakdown:
+	rm -rf $(BREAKDOWN_DIR)
+	mkdir -p $(BREAKDOWN_DIR)
+	ls -d $(POWER_DIR)/rxbf_*-*/ | xargs -P $(BREAKDOWN_JOBS) -I {} sh -c \
+	  'name=$$(basename {}) ; $(BREAKDOWN_LEVEL) {} --out $(BREAKDOWN_DIR)/$$name --tool "$(BREAKDOWN_RUN)" \
+	     > $(BREAKDOWN_DIR)/$$name.txt' \
+	  || { grep -h '^FAIL' $(BREAKDOWN_DIR)/*.txt ; exit 1 ; }
+	python3 scripts/power_breakdown.py chip $(BREAKDOWN_DIR) | tee $(BREAKDOWN_DIR)/chip.rst
+
+# The breakdown must fail on a sign-off table with a renamed column, on a
+# register that matches no unit, and on instance power that no longer
+# adds up to the sign-off run. Each case reuses the power tables of one
+# good run, so no analysis is repeated.
+BREAKDOWN_SELFTEST     := $(BREAKDOWN_DIR)/selftest
+BREAKDOWN_SELFTEST_RUN := rxbf_partition-workload-u_partition1
+BREAKDOWN_SELFTEST_IN   = $(POWER_DIR)/$(BREAKDOWN_SELFTEST_RUN)
+breakdown_case = $(BREAKDOWN_LEVEL) $(BREAKDOWN_SELFTEST)/$(1) --out $(BREAKDOWN_SELFTEST)/$(1)/out --reuse \
+                 > $(BREAKDOWN_SELFTEST)/$(1).txt
+
+power-breakdown-selftest:
+	test -f $(BREAKDOWN_DIR)/$(BREAKDOWN_SELFTEST_RUN)/clock.txt
+	rm -rf $(BREAKDOWN_SELFTEST)
+	for case in column register total ; do \
+	  mkdir -p $(BREAKDOWN_SELFTEST)/$$case/power $(BREAKDOWN_SELFTEST)/$$case/layout $(BREAKDOWN_SELFTEST)/$$case/out ; \
+	  ln -s $(abspath $(BREAKDOWN_SELFTEST_IN))/report.json $(BREAKDOWN_SELFTEST)/$$case/ ; \
+	  cp $(BREAKDOWN_SELFTEST_IN)/power/instances.tsv $(BREAKDOWN_SELFTEST_IN)/power/macro*.lib $(BREAKDOWN_SELFTEST)/$$case/power/ ; \
+	  cp $(BREAKDOWN_SELFTEST_IN)/layout/final.v $(BREAKDOWN_SELFTEST)/$$case/layout/ ; \
+	  cp $(BREAKDOWN_DIR)/$(BREAKDOWN_SELFTEST_RUN)/*.txt $(BREAKDOWN_SELFTEST)/$$case/out/ ; \
+	done
+	sed -i '1s/total_w/total_mw/' $(BREAKDOWN_SELFTEST)/column/power/instances.tsv
+	! $(call breakdown_case,column)
+	grep -q '^FAIL .*columns .*total_mw' $(BREAKDOWN_SELFTEST)/column.txt
+	sed -i 's/\\control\.phase\[0\]/\\stray.phase[0]/' $(BREAKDOWN_SELFTEST)/register/layout/final.v
+	! $(call breakdown_case,register)
+	grep -q '^FAIL .*match no unit.*stray\.phase' $(BREAKDOWN_SELFTEST)/register.txt
+	awk -F '\t' -v OFS='\t' '$$2 ~ /^RM_/ && !done { $$6 = 2 * $$6 ; done = 1 } { print }' \
+	  $(BREAKDOWN_SELFTEST_IN)/power/instances.tsv > $(BREAKDOWN_SELFTEST)/total/power/instances.tsv
+	! $(call breakdown_case,total)
+	grep -q "^FAIL instances sum to .* the sign-off run's" $(BREAKDOWN_SELFTEST)/total.txt
+	@echo "power breakdown self-test: a renamed column, a register of no unit and a changed total failed"
+
+# ----------------------------------------------------------------------
 # Flat timing of both levels
 # ----------------------------------------------------------------------
 
@@ -975,7 +1033,7 @@ help:
 	@echo "make x-check | x-check-selftest | flat-timing | flat-timing-selftest | mutant-proofs"
 	@echo "make reset-random | reset-random-selftest"
 	@echo "make power-workloads | power-ratios | power-ratios-selftest | power-table | signoff"
-	@echo "make ir-drop | ir-drop-selftest | partition-designs"
+	@echo "make ir-drop | ir-drop-selftest | power-breakdown | power-breakdown-selftest | partition-designs"
 	@echo "make partition-cases | partition-cases-check | partition-cases-selftest"
 	@echo "make handoff | handoff-selftest"
 	@echo "make synth-count | all-levels | ci | tool-versions | signoff-figures"
