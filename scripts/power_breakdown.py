@@ -263,6 +263,12 @@ def unit_of(level, name):
     return None
 
 
+# Register group: the name without indices, cell suffix and channel
+def group_of(instance):
+    group = re.sub(r"\[\d+\]", "", instance.split("$")[0])
+    return re.sub(r"^" + CHANNEL, "channels.unit.", group)
+
+
 def classify(level, netlist):
     units = {}
     unmatched = []
@@ -587,6 +593,7 @@ def level_breakdown(arguments):
     forward = cone_walker(netlist, nets, True)
     backward = cone_walker(netlist, nets, False)
 
+    # Shares by unit and register group of the endpoints
     def endpoint_shares(endpoints):
         counts = collections.Counter()
         for endpoint in endpoints:
@@ -595,9 +602,9 @@ def level_breakdown(arguments):
                 gate = shares[endpoint]
                 total = sum(gate.values())
                 for unit, count in gate.items():
-                    counts[unit] += count / total
+                    counts[unit, group_of(endpoint)] += count / total
             else:
-                counts[units[endpoint]] += 1
+                counts[units[endpoint], group_of(endpoint)] += 1
         return counts
 
     feedthrough = FEEDTHROUGH[level][0]
@@ -612,12 +619,13 @@ def level_breakdown(arguments):
             for pin in input_pins(cell, pins):
                 reached |= backward(pins[pin])
         counts = endpoint_shares(reached)
-        shares[instance] = counts if counts else collections.Counter({feedthrough: 1})
+        shares[instance] = counts if counts else collections.Counter({(feedthrough, "ports"): 1})
 
     # Power by unit and kind, in W
     table = collections.defaultdict(lambda: dict.fromkeys(KINDS, 0.0))
     flops = collections.Counter()
     groups = collections.defaultdict(lambda: [0, 0.0, 0.0])
+    logic_groups = collections.Counter()
     sram = 0.0
     for instance, (cell, pins) in netlist.instances.items():
         total = real[instance][3]
@@ -631,16 +639,18 @@ def level_breakdown(arguments):
             table[unit]["clock_pins"] += clock_part
             table[unit]["data"] += total - clock_part
             flops[unit] += 1
-            group = re.sub(r"\[\d+\]", "", instance.split("$")[0])
-            group = re.sub(r"^" + CHANNEL, "channels.unit.", group)
-            groups[unit, group][0] += 1
-            groups[unit, group][1] += clock_part
-            groups[unit, group][2] += total - clock_part
+            group = groups[unit, group_of(instance)]
+            group[0] += 1
+            group[1] += clock_part
+            group[2] += total - clock_part
             continue
         counts = shares[instance]
         weight = sum(counts.values())
-        for unit, count in counts.items():
+        for key, count in counts.items():
+            unit = key[0] if kinds[instance] == "logic" else key
             table[unit][kinds[instance]] += total * count / weight
+            if kinds[instance] == "logic":
+                logic_groups[key] += total * count / weight
 
     # Dynamic power left on a non-clock cell means the clock run kept
     # activity it should have dropped.
@@ -665,6 +675,7 @@ def level_breakdown(arguments):
         "flops": dict(flops),
         "groups": [[unit, group, count, clock_part * 1e3, data * 1e3]
                    for (unit, group), (count, clock_part, data) in sorted(groups.items())],
+        "logic_groups": [[unit, group, value * 1e3] for (unit, group), value in sorted(logic_groups.items())],
         "clock_nets": len(nets),
         "clock_roots": sorted(roots),
     }
@@ -721,6 +732,9 @@ def print_level(result):
             for unit, group, count, clock_part, data in sorted(result["groups"], key=lambda row: -(row[3] + row[4]))]
     print(table(f"Flops of {name} at test={result['workload']} by register group.",
                 ["Row", "Register group", "Flops", "Clock (mW)", "Data (mW)", "Total (mW)"], rows))
+    rows = [[unit, group, f"{value:.3f}"] for unit, group, value in sorted(result["logic_groups"], key=lambda row: -row[2])]
+    print(table(f"Logic of {name} at test={result['workload']} by the register group it reaches first.",
+                ["Row", "Register group", "Logic (mW)"], rows))
 
 
 def chip_breakdown(arguments):
@@ -752,6 +766,7 @@ def chip_breakdown(arguments):
         units = collections.defaultdict(lambda: dict.fromkeys(KINDS, 0.0))
         flops = collections.Counter()
         groups = collections.defaultdict(lambda: [0, 0.0, 0.0])
+        logic_groups = collections.Counter()
         for part in parts:
             result = results[workload, part]
             for unit, row in result["units"].items():
@@ -762,6 +777,8 @@ def chip_breakdown(arguments):
                 groups[unit, group][0] += count
                 groups[unit, group][1] += clock_part
                 groups[unit, group][2] += data
+            for unit, group, value in result["logic_groups"]:
+                logic_groups[unit, group] += value
 
         partition_rows, partition_totals, partition_count = unit_rows("rxbf_partition", units, flops)
         top_rows, top_totals, top_count = unit_rows("rxbf_top", units, flops)
@@ -785,6 +802,10 @@ def chip_breakdown(arguments):
                 for (unit, group), (count, clock_part, data) in ranked]
         print(table(f"Register groups of the chip at test={workload}, largest first.",
                     ["Row", "Register group", "Flops", "Clock (mW)", "Data (mW)", "Total (mW)"], rows))
+
+        rows = [[unit, group, f"{value:.3f}"] for (unit, group), value in logic_groups.most_common(arguments.groups)]
+        print(table(f"Logic of the chip at test={workload} by the register group it reaches first, largest first.",
+                    ["Row", "Register group", "Logic (mW)"], rows))
     return 0
 
 
