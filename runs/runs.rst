@@ -292,3 +292,15 @@ each run gives the cause and the fix.
      - not applicable
      - not applicable
      - not applicable
+   * - Power by unit and kind, release 1.1 build (run record "Power
+       breakdown by unit and kind")
+     - both, every copy
+     - 4a4295a on the power runs of d031a9f
+     - power analysis, fifteen runs repeated and with the clocks alone
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - 158.876, 69.503 and 6.913 mW reproduced, clocking 60.3% of full
+       load
