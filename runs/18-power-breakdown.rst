@@ -46,7 +46,7 @@ fifteen runs, against a limit of 0.1%. A cell outside the clock network
 that keeps dynamic power in the second analysis fails the run. The
 router's binary could not stand in for OpenROAD here, because it reads no
 database of this OpenROAD version and gave the flops a third less power
-than the sign-off run on the same inputs (``tools/README.rst``).
+than the sign-off run on the same inputs ("Tools of the flow", section 3).
 
 Each cell is counted as one of five kinds. The rules below decide the
 unit of each.
