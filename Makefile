@@ -384,9 +384,11 @@ equivalence: $(STAGE_RESULT_$(EQUIV_FROM))
 # Mutant proofs
 # ----------------------------------------------------------------------
 
-# Survivors of the sign-off mutants check that no port shows are proved
-# equal to the RTL, each in its own module. The last entry must be found
-# different, so that the target is seen to fail on a real change.
+# Survivors of the sign-off mutants check that change no output are
+# proved equal to the RTL, each in its own module. Survivor 20 changes an
+# output after a reset shorter than the specified minimum, and its check
+# is bounded, not a proof. The self-tests must be found different, so
+# that the target is seen to fail on a real change.
 MUTANT_PROOF_DIR := $(shell mkdir -p build/mutant_proofs && realpath build/mutant_proofs)
 MUTANT_PROOFS    := $(shell python3 scripts/mutant_proofs.py list)
 MUTANT_FORMAL    := $(shell python3 scripts/mutant_proofs.py list formal)
@@ -407,9 +409,10 @@ mutant-proof-%:
 	  fi
 
 # Survivors that the equivalence checker left open, as SymbiYosys proofs
-# on a miter. SymbiYosys exits 0 on a pass and 2 on a counterexample.
-# Anything else, an unknown induction and a time-out among them, is no
-# answer and fails the target.
+# or bounded checks on a miter. SymbiYosys exits 0 on a pass and 2 on a
+# counterexample. Anything else, an unknown induction and a time-out
+# among them, is no answer and fails the target. A self-test that names
+# an assertion must fail at that one.
 mutant-formal-%:
 	rm -rf $(MUTANT_PROOF_DIR)/$*
 	python3 scripts/mutant_proofs.py prepare $* $(MUTANT_PROOF_DIR)/$*
@@ -417,12 +420,18 @@ mutant-formal-%:
 	  start=$$(date +%s) ; status=0 ; \
 	  timeout $$((PROOF_BUDGET_S + 60)) sby -f proof.sby > proof.log 2>&1 || status=$$? ; \
 	  seconds=$$(( $$(date +%s) - start )) ; \
-	  { grep -h ' DONE ' proof.log || true ; } | sed 's/^.*DONE/DONE/' ; \
+	  { grep -h ' DONE \| summary: *failed assertion .* step [0-9]' proof.log || true ; } | sed 's/^.*\(DONE\|failed assertion\)/\1/' ; \
 	  case $$status in 0) verdict=equivalent ;; 2) verdict=different ;; *) verdict=open ;; esac ; \
+	  shown=$$verdict ; \
+	  if [ $$verdict = equivalent ] ; then shown="$$PROOF_EQUAL" ; fi ; \
+	  if [ $$verdict = different ] && [ -n "$$PROOF_FIRES" ] ; then \
+	    shown="different at $$PROOF_FIRES" ; \
+	    grep -q "summary: *failed assertion [^ ]*\.$$PROOF_FIRES at" proof.log || verdict=elsewhere ; \
+	  fi ; \
 	  if [ $$verdict = $$PROOF_EXPECT ] ; then \
-	    echo "PASS mutant proof $*: $$verdict, as expected, $$seconds s" ; \
+	    echo "PASS mutant $$PROOF_KIND $*: $$shown, as expected, $$seconds s" ; \
 	  else \
-	    echo "FAIL mutant proof $*: $$verdict, expected $$PROOF_EXPECT, $$seconds s" ; exit 1 ; \
+	    echo "FAIL mutant $$PROOF_KIND $*: $$verdict, expected $$PROOF_EXPECT$${PROOF_FIRES:+ at $$PROOF_FIRES}, $$seconds s" ; exit 1 ; \
 	  fi
 
 # ----------------------------------------------------------------------

@@ -5,7 +5,7 @@
 
 # Each entry names a survivor of the sign-off mutants check, the module
 # in which the proof is made and the edits that turn a copy of its RTL
-# into the mutant. "different" marks the proof that must fail, so that
+# into the mutant. "different" marks a self-test that must fail, so that
 # the target is seen to find a real change.
 
 import argparse
@@ -116,11 +116,13 @@ MUTANTS = [
     },
 ]
 
-# Survivors that the equivalence checker left open are proved with
+# Survivors that the equivalence checker left open are checked with
 # SymbiYosys on a miter of the RTL and the mutant, each copy renamed
-# with _golden or _mutant. "script" is the Yosys script, in which
-# {golden}, {mutant}, {rtl}, {cases} and {kit} name the copies, the RTL,
-# the miters in tests/cases and the kit's SRAM models.
+# with _golden or _mutant. Mode prove is a proof, and mode bmc only a
+# bounded check. "script" is the Yosys script, in which {golden},
+# {mutant}, {rtl}, {cases} and {kit} name the copies, the RTL, the
+# miters in tests/cases and the kit's SRAM models. "fires" names the
+# assertion at which a self-test must fail.
 FIR_SCRIPT = [
     "read_verilog {golden}",
     "read_verilog {mutant}",
@@ -133,6 +135,8 @@ FIR_SCRIPT = [
     "read_verilog -formal -sv {cases}/fir_weight0_miter.sv",
     "prep -top fir_weight0_miter",
 ]
+
+FIR_OUTPUT_SCRIPT = [line.replace("-formal -sv", "-formal -sv -DOUTPUT_ONLY") for line in FIR_SCRIPT]
 
 SEQUENCER_SCRIPT = [
     "read_verilog -I {rtl} -lib {rtl}/rxbf_partition.v {rtl}/rxbf_memory_banks.v {rtl}/rxbf_mbist.v "
@@ -259,6 +263,20 @@ FORMAL = [
         "edits": weight0_edits("coefficient0 ^ 5'd1"),
     },
     {
+        "name": "selftest_fir_output",
+        "survivor": "none: weight0 loads coefficient0 with bit 0 inverted, outputs alone compared",
+        "top": "rxbf_fir",
+        "edit": "rtl/rxbf_fir.v",
+        "expect": "different",
+        "mode": "bmc",
+        "depth": 8,
+        "engine": "smtbmc z3",
+        "budget_s": 600,
+        "script": FIR_OUTPUT_SCRIPT,
+        "fires": "result_equal",
+        "edits": weight0_edits("coefficient0 ^ 5'd1"),
+    },
+    {
         "name": "selftest_smp_valid_quiet",
         "survivor": "none: a line start after five quiet cycles instead of six",
         "top": "rxbf_sequencer",
@@ -270,6 +288,7 @@ FORMAL = [
         "engine": "smtbmc yices",
         "budget_s": 600,
         "script": SEQUENCER_SCRIPT,
+        "fires": "outputs_equal",
         "edits": [("smp_valid_in && (quiet_count == 3'd6);",
                    "smp_valid_in && (quiet_count == 3'd5);")],
     },
@@ -412,10 +431,16 @@ def prepare_formal(mutant, root, folder):
     lines += [line.format(**names) for line in mutant["script"]]
     (folder / "proof.sby").write_text("\n".join(lines) + "\n")
 
+    # A pass of a bounded check is no proof, and its line says so.
+    bounded = mutant["mode"] == "bmc"
+    cycles = mutant["depth"] // 2 if mutant.get("multiclock") else mutant["depth"]
     write_settings(mutant, folder, {
         "PROOF_NAME": mutant["name"],
         "PROOF_EXPECT": mutant["expect"],
         "PROOF_BUDGET_S": str(mutant["budget_s"]),
+        "PROOF_KIND": "bounded check" if bounded else "proof",
+        "PROOF_EQUAL": f"no difference in {cycles} clk cycles" if bounded else "equivalent",
+        "PROOF_FIRES": mutant.get("fires", ""),
     })
 
 

@@ -89,9 +89,11 @@ module fir_weight0_miter (
 
     // Outputs, then the invariant that makes them inductive. tap0 and
     // weight0 share the reset and the load, so a weight0 that the reset
-    // left alone only ever meets a zero tap0.
+    // left alone only ever meets a zero tap0. OUTPUT_ONLY leaves the
+    // invariant out, so that a self-test must reach the output.
     always @(*) begin
-        assert (golden_result == mutant_result);
+        result_equal: assert (golden_result == mutant_result);
+`ifndef OUTPUT_ONLY
         assert (golden_tap0 == mutant_tap0);
         assert (golden_tap1 == mutant_tap1);
         assert (golden_tap2 == mutant_tap2);
@@ -104,6 +106,7 @@ module fir_weight0_miter (
         assert (golden_product1 == mutant_product1);
         assert (golden_product2 == mutant_product2);
         assert (golden_product3 == mutant_product3);
+`endif
     end
 
 endmodule

@@ -246,7 +246,7 @@ module rxbf_sequencer #(
     // The line start detection of both agrees from eight cycles after a
     // release, and nothing else of the two sequencers can differ.
     always @(*) begin
-        assert (golden_outputs == mutant_outputs);
+        outputs_equal: assert (golden_outputs == mutant_outputs);
         if (released_cycles == 4'd8) begin
             assert (golden_smp_valid_in == mutant_smp_valid_in);
             assert (golden_quiet_count == mutant_quiet_count);
