@@ -470,12 +470,13 @@ commit ``d031a9f`` (README, section 1.2).
        "Floorplan topologies of the top").
      - 62%
    * - mutants, top
-     - 25 of 30 caught (83%); no port shows any of the five survivors.
-       The project's proofs show that each changes no output, four by
-       equivalence or induction in their own module and one by a bounded
-       check from every core reset, while the sign-off command decides
-       none of them on the flat top (run record "Proofs of the remaining
-       mutant survivors")
+     - 25 of 30 caught (83%). The sign-off command decides none of
+       survivors 5, 14, 27 and 28 on the flat top, and the project's
+       proofs show each equal to the RTL in its own module. With these
+       four replaced, 29 of 30 would be caught. Survivor 20 changes
+       ``late_arm`` only after a core reset shorter than the minimum of
+       section 5, and its check is bounded, not a proof (run record
+       "Proofs of the remaining mutant survivors")
      - 85%
    * - global routing, top
      - one gcell edge, one track over the router's reduced capacity after
@@ -484,5 +485,6 @@ commit ``d031a9f`` (README, section 1.2).
        goals", section 12.2, and "Clock branch and the last gcell edge")
      - no edge over capacity
 
-The survivors of the top's mutants, and the reason why no port shows
-them, are named in the pending list.
+The survivors of the top's mutants, the proofs that stand in for four of
+them and the reset sequence that shows survivor 20 are given in the
+pending list.

@@ -11,22 +11,27 @@
 ==============
 
 The top's mutants check leaves five survivors of the draw over all
-modules, and no port shows any of them. Three were proved equal to the RTL
-in their own module by the equivalence checker (record "Release 1.0",
-section 13.4). Survivor 27, the lost reset of ``mbist.element``, was
-proved there at the macro pins through a wrapper that ANDs every BIST
-output with ``bist_en``, which is a stand-in for the model's BIST
-multiplexer and not the model itself. Survivors 14 (``fir.weight0``) and
-20 (``sequencer.smp_valid_in``) were not proved.
+modules. Survivors 5, 14, 27 and 28 change no output under any input from
+a start of zeros. Survivor 20 (``sequencer.smp_valid_in`` without reset)
+changes ``late_arm`` after a core reset shorter than the specification's
+minimum (section 15.3), so the sign-off command is right to keep it. It is
+a survivor of the kind that the bar allows for: with the other four
+replaced, 29 of 30 would be caught against the bar of 26. Three survivors
+were proved equal to the RTL in their own module by the equivalence
+checker (record "Release 1.0", section 13.4). Survivor 27, the lost reset
+of ``mbist.element``, was proved there at the macro pins through a wrapper
+that ANDs every BIST output with ``bist_en``, which is a stand-in for the
+model's BIST multiplexer and not the model itself. Survivors 14
+(``fir.weight0``) and 20 (``sequencer.smp_valid_in``) were not proved.
 
-``make mutant-proofs`` now also runs three SymbiYosys proofs, one for each
-of these, and a self-test mutant for each proof that must be found
-different. Every proof is made on a miter of a renamed copy of the RTL
-module (``_golden``) and the mutated copy (``_mutant``), which
-``scripts/mutant_proofs.py`` writes. A lost reset keeps the register's
-next-state logic, as the mutant has it. The miters are in
-``tests/cases/mutant_proofs``. SymbiYosys 0.68 was run with Yosys 0.69,
-Yices 2.7.0 and Z3 4.13.3, one engine a proof.
+``make mutant-proofs`` now also runs two SymbiYosys proofs, for survivors
+14 and 27, and a bounded check for survivor 20, which is not a proof. Each
+has a self-test mutant that must be found different. Every proof and check
+is made on a miter of a renamed copy of the RTL module (``_golden``) and
+the mutated copy (``_mutant``), which ``scripts/mutant_proofs.py`` writes.
+A lost reset keeps the register's next-state logic, as the mutant has it.
+The miters are in ``tests/cases/mutant_proofs``. SymbiYosys 0.68 was run
+with Yosys 0.69, Yices 2.7.0 and Z3 4.13.3, one engine a proof.
 
 15.2 FIR weight without reset
 =============================
@@ -46,7 +51,26 @@ invariant that makes them inductive: every other register of the two
 copies is equal, and ``tap0`` is zero or ``weight0`` is the RTL's. Both
 copies start in reset. k-induction at depth 2 passes. Yices gave no answer
 in 10 minutes on the induction step, which compares the products, and Z3
-proves it in about 110 s.
+proves it in 18 s to 142 s from run to run.
+
+Two self-tests load ``weight0`` with bit 0 of ``coefficient0`` inverted.
+The first (``selftest_fir_weight0``) uses the proof's miter and fails at
+step 2 on the invariant, two steps before the change can reach the
+result, so it never shows the output assertion firing. The second
+(``selftest_fir_output``) reads the miter with ``OUTPUT_ONLY``, which
+leaves only the result's assertion (``result_equal``), and runs a bounded
+check of 8 cycles. The target requires that it fails at that assertion.
+Its counterexample, read from the trace, is given below.
+
+=====  =========================================================================
+Step   Miter
+=====  =========================================================================
+0      both copies in reset, ``load`` at 1
+1      reset released, a load
+2      ``tap0`` 7,680 in both, ``weight0`` 23 in the RTL and 22 in the mutant
+3      ``product0`` differs by 7,680, one ``tap0``
+4      ``result`` 333 in the RTL and 303 in the mutant, ``result_equal`` fails
+=====  =========================================================================
 
 15.3 Line start detection without reset
 =======================================
@@ -71,21 +95,22 @@ in that window can act on nothing but ``late_arm``, an output. The two
 sequencers therefore hold the same state from then on, and the bound
 covers every cycle in which they can differ.
 
-The harness is a bounded check of 60 steps of half a ``clk`` period, with
-``s_axi_aclk`` rising on every second ``clk`` edge. It opens with a core
-reset of four ``clk`` periods from any state of the AXI slave, and then
-leaves both resets free, with every pulse at least as long as the
-specification's minimum (four ``clk`` or two ``s_axi_aclk`` periods). The
-AXI inputs and ``smp_valid`` are free. ``test_mode`` and ``scan_en`` are
-held at 0, because shift mode is the only mode with ``test_mode`` at 1.
-The check passes in 14 s. A copy of the harness with an assertion that
-fails at step 59 failed there, so the assumptions leave the whole window
-open.
+The check ``top_20_smp_valid_in`` is bounded, not a proof. Its harness
+runs 60 steps of half a ``clk`` period, with ``s_axi_aclk`` rising on
+every second ``clk`` edge. It opens with a core reset of four ``clk``
+periods from any state of the AXI slave, and then leaves both resets free,
+with every pulse at least as long as the specification's minimum (four
+``clk`` or two ``s_axi_aclk`` periods). The AXI inputs and ``smp_valid``
+are free. ``test_mode`` and ``scan_en`` are held at 0, because shift mode
+is the only mode with ``test_mode`` at 1. The check passes in 14 s. A copy
+of the harness with an assertion that fails at step 59 failed there, so
+the assumptions leave the whole window open.
 
 The self-test mutant starts a line after five quiet cycles instead of six.
-Its difference was found at step 33, ten cycles after the core's release,
-where an arm written through the AXI port meets a line start in state
-LOAD. The bound therefore holds an arm that reaches the sequencer.
+Its difference was found at step 33 on the outputs' assertion
+(``outputs_equal``), ten cycles after the core's release, where an arm
+written through the AXI port meets a line start in state LOAD. The bound
+therefore holds an arm that reaches the sequencer.
 
 A variant of the harness with ``test_mode`` at 1 and a core pulse shorter
 than one ``clk`` period found the sequence outside the specification that
@@ -112,6 +137,11 @@ Within the specification the core leaves reset three edges after
 ``rst_n`` rises, and the AXI slave answers no command before the third
 ``s_axi_aclk`` edge after the release, so no arm reaches the sequencer in
 the seven cycles.
+
+The sign-off command's proof starts from zeros and takes any input, a
+reset pulse of any length and test mode among them, so this sequence is
+within its reach and the survivor stands. The specification's minimum
+reset length keeps the sequence out of use, not the logic.
 
 15.4 BIST element without reset
 ===============================
@@ -141,23 +171,40 @@ Equal contents give equal reads, since the array is written and read
 only through these signals. The earlier proof with the AND wrapper stays
 in ``make mutant-proofs``.
 
-The self-test mutant starts a BIST run at March element 1, and is found
-different at step 2 on the multiplexed enables of all three models.
+The self-test mutant starts a BIST run at March element 1. It is found
+different at step 2 on the multiplexed write and read enables of all three
+models, and at the same step on the invariant of ``element``.
 
 15.5 Results
 ============
 
-The results of ``make mutant-proofs`` at four threads are given below.
-The whole target, with the checker's four proofs, took 2 min 41 s.
+The results of ``make mutant-proofs`` at four threads, from an empty
+build folder in a worktree of the commit that added the output
+self-test, are given below. The whole target, with the checker's four
+proofs, took 1 min 20 s, and 3 min 10 s in a run just before it, where
+the FIR proof took 142 s. The target prints the failing assertion and
+step of each self-test, and a bounded check says so in its line.
 
 .. code-block:: text
 
-   PASS mutant proof top_14_fir_weight0: equivalent, as expected, 109 s
-   PASS mutant proof top_20_smp_valid_in: equivalent, as expected, 14 s
+   PASS mutant proof top_14_fir_weight0: equivalent, as expected, 18 s
+   PASS mutant bounded check top_20_smp_valid_in: no difference in 30 clk cycles, as expected, 15 s
    PASS mutant proof top_27_mbist_model: equivalent, as expected, 1 s
-   PASS mutant proof selftest_fir_weight0: different, as expected, 0 s
-   PASS mutant proof selftest_smp_valid_quiet: different, as expected, 7 s
+   failed assertion fir_weight0_miter._witness_.check_assert_..._fir_weight0_miter_sv_101_289 ... step 2
+   PASS mutant proof selftest_fir_weight0: different, as expected, 1 s
+   failed assertion fir_weight0_miter.result_equal at .../fir_weight0_miter.sv:95.9-95.62 step 4
+   PASS mutant bounded check selftest_fir_output: different at result_equal, as expected, 1 s
+   failed assertion sequencer_reset_harness.top.u_sequencer.outputs_equal at .../sequencer_pair.sv:249.9-249.65 step 33
+   PASS mutant bounded check selftest_smp_valid_quiet: different at outputs_equal, as expected, 7 s
+   failed assertion mbist_macros_miter._witness_.check_assert_..._mbist_macros_miter_sv_201_1154 ... step 2
    PASS mutant proof selftest_mbist_model: different, as expected, 1 s
+
+Line 101 of the FIR miter is the invariant on ``tap0`` and ``weight0``.
+The BIST miter failed at step 2 on lines 201, 202, 207, 208, 213 and 214,
+the write and read enables of the three models, and on line 220, the
+invariant of ``element``. The target checks a named assertion: the first
+FIR self-test, run once with ``result_equal`` named, failed it
+("elsewhere, expected different at result_equal").
 
 The table gives each survivor with its proof, the scope at which it holds
 and its time.
@@ -174,14 +221,15 @@ and its time.
      - k-induction with the tap invariant, depth 2, Z3
      - ``rxbf_fir`` outputs, from reset
      - equal
-     - 109 s
+     - 18 to 142 s
    * - 20, ``sequencer.smp_valid_in`` without reset
-     - bounded check of 30 ``clk`` cycles from every core reset of minimum
-       length, Yices
+     - bounded check, not a proof, of 30 ``clk`` cycles from every core
+       reset of minimum length, Yices
      - outputs of the sequencer inside ``rxbf_top``, with the AXI slave
        and registers, in functional mode
-     - equal, and different only outside the specification (section 15.3)
-     - 14 s
+     - no difference within the bound, and different after a shorter
+       reset (section 15.3)
+     - 15 s
    * - 27, ``mbist.element`` without reset
      - k-induction with the BIST invariant, depth 2, Yices
      - ``done``, ``fail`` and the multiplexed pins inside the kit's SRAM
@@ -189,18 +237,22 @@ and its time.
      - equal, and different at the module's BIST outputs
      - 1 s
    * - self-tests (real changes)
-     - the same proofs
+     - the same proofs and check, and a bounded check of the FIR result
+       alone
      - the same scopes
-     - different, as expected
-     - 0 to 7 s
+     - different, as expected, the FIR output test at ``result_equal``
+     - 1 to 7 s
 
 15.6 What was not checked
 =========================
 
-The FIR and BIST self-tests fail first on an invariant of the miter, two
-steps before the change reaches an output. The sequencer check is
-bounded, and its completeness rests on the convergence assertion and the
-argument in section 15.3, not on an induction. It covers functional mode
+The FIR self-test with the proof's miter fails first on its invariant,
+two steps before the change reaches the result, and only the output-only
+self-test shows the result's assertion firing. The BIST self-test fails
+at step 2 on the multiplexed enables and the invariant together. The
+sequencer check is bounded and is not a proof. Within the specification
+its completeness rests on the convergence assertion and the argument in
+section 15.3, not on an induction. It covers functional mode
 alone. The AXI inputs follow no protocol rule in it, which only widens
 what is checked. No proof compares the arrays or ``A_DOUT`` of the SRAM
 models. The equivalence checker was not given the FIR invariant.

@@ -36,11 +36,12 @@ byte 18 of their header on, where the time stamp lies. The GDS were not
 compared shape by shape.
 
 Since release 1.0 the partition's design bench is its own bench (run
-record "The partition's own bench as its design bench"), the project's
-proofs of the top's five mutant survivors are complete (run record
-"Proofs of the remaining mutant survivors"), the top's ``extra_rules``
-setting, which did nothing at 9,458 cells, is gone, and ``make signoff``
-also proves the final netlist of each level equal to the RTL.
+record "The partition's own bench as its design bench"), each of the top's
+five mutant survivors has a proof or, for survivor 20, a bounded check
+(run record "Proofs of the remaining mutant survivors"), the top's
+``extra_rules`` setting, which did nothing at 9,458 cells, is gone, and
+``make signoff`` also proves the final netlist of each level equal to the
+RTL.
 
 17.2 Whole sign-off runs
 ========================
@@ -127,17 +128,26 @@ workloads (158.876, 6.913 and 69.503 mW) equal those of release 1.0, since
 the layouts and the top's bench are the same. The IR drop moved by
 0.001% because each partition is now drawn at 38.78 mW. The equivalence
 step proves the 439 compare points that the partition's sign-off rtl
-check leaves to random simulation. All ten mutant proofs passed, four of
-them self-tests found different as they must.
+check leaves to random simulation. All ten mutant proofs and checks
+passed, four of them self-tests found different as they must. The line of
+``top_20_smp_valid_in`` is as the target printed it at ``d031a9f``. The
+check is bounded and not a proof, and the target now prints it as "mutant
+bounded check" with "no difference in 30 clk cycles" (run record "Proofs
+of the remaining mutant survivors", section 15.5).
 
 17.5 Mutants of the top
 =======================
 
 The sign-off command replaces a mutant that its own proof shows equal, and
-on the flat top it decided none of the five survivors. One trial of the
-check alone, in a copy of the configuration with ``patience = 10``
-instead of 3 (``signoff run ... --only mutants -j 4``, commit ``8245b74``,
-its own folder), took 617 s and ended as the whole runs do:
+on the flat top it decided none of the five survivors. Four of them,
+survivors 5, 14, 27 and 28, change no output under any input from a start
+of zeros, so its proofs should have replaced them, and with them replaced
+29 of 30 would be caught. Survivor 20 changes ``late_arm`` after a core
+reset shorter than the specified minimum, and the command is right to keep
+it. One trial of the check alone, in a copy of the configuration with
+``patience = 10`` instead of 3 (``signoff run ... --only mutants -j 4``,
+commit ``8245b74``, its own folder), took 617 s and ended as the whole
+runs do:
 
 .. code-block:: text
 
@@ -145,10 +155,11 @@ its own folder), took 617 s and ended as the whole runs do:
 
 Its proof logs of the five survivors are empty, so no proof reached an
 answer. The configuration keeps patience 3. ``make mutant-proofs``
-stands in, with one proof for each survivor (run record "Proofs of the
-remaining mutant survivors"), and the pending row names each proof and
-gives the count without them: the other 25 mutants of the draw are all
-caught.
+stands in with a proof for each of the four (run record "Proofs of the
+remaining mutant survivors"), and the pending row, whose 'tool:' reason
+covers these four alone, names each proof. Survivor 20 is of the kind
+that the bar allows for. Its check is bounded, not a proof, and the
+pending row gives the sequence that shows it.
 
 17.6 Hand-off
 =============
