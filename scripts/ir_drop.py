@@ -212,8 +212,10 @@ def main():
         print(f"FAIL {error}")
         return 1
 
-    print(f"supply {volts:.2f} V, partitions drawn at {drawn_mw:.2f} mW by the top, "
-          f"measured at most {measured_mw:.3f} mW")
+    # Every percentage is of the nominal supply of the power corner, which
+    # the static solves ran at.
+    print(f"base {volts:.2f} V, the nominal supply of the power corner in the IR logs")
+    print(f"partitions drawn at {drawn_mw:.2f} mW by the top, measured at most {measured_mw:.3f} mW")
     print(f"factor {arguments.factor:.3f} on the partitions, {top_factor:.4f} on the top")
     print(f"{'rail':<5}{'partition_mv':>14}{'copy':>14}{'top_mv':>10}{'sum_mv':>10}{'sum_pct':>9}{'limit':>7}")
     failed = False
@@ -226,6 +228,8 @@ def main():
         failed |= total_pct > LIMIT_PCT
         print(f"{rail:<5}{partition_mv:14.3f}{copy:>14}{top_mv:10.3f}{partition_mv + top_mv:10.3f}"
               f"{total_pct:9.3f}{LIMIT_PCT:7.1f} {verdict}")
+        print(f"      at full load: partition {drops[rail][0]:.3f} mV ({drops[rail][0] / volts / 10.0:.3f}%), "
+              f"top {top_drops[rail][0]:.3f} mV ({top_drops[rail][0] / volts / 10.0:.3f}%)")
         print(f"      worst in the partition at {drops[rail][1]}, in the top at {top_drops[rail][1]}")
 
     if arguments.picture:
