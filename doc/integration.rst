@@ -197,9 +197,10 @@ specification, section 11.
        two cuts wide
 
 The static drop limit of 2% per rail at 1.25 times full-load power is
-shared as 0.8% of the supply at full load in each level, from the taps to
-the partition pins in the top and from the pins to the cells in the
-partition. The SRAMs' ``VDD!`` and ``VDDARRAY!`` pins are on VDD.
+shared as 0.8% at full load in each level, from the taps to the partition
+pins in the top and from the pins to the cells in the partition. Every
+drop percentage is of 1.20 V, the nominal supply of the power corner, on
+which 0.8% is 9.6 mV. The SRAMs' ``VDD!`` and ``VDDARRAY!`` pins are on VDD.
 
 4 Clocks
 ========
@@ -433,8 +434,8 @@ Figure                          Measured            Limit
 full load (``test=workload``)   158.876 mW
 idle (``test=idle``)            6.913 mW, 4.4%      15% of full load
 half aperture (``test=half``)   69.503 mW, 43.7%    45% of full load
-static drop at 1.25 times       0.352% VDD,         2% per rail
-full load, both levels          0.362% VSS
+static drop at 1.25 times       0.352% VDD,         2% of 1.20 V
+full load, both levels          0.362% VSS          per rail
 ==============================  ==================  ===================
 
 The sign-off command's whole runs give 38.78 mW for the partition, from

@@ -707,19 +707,26 @@ VSS     north       239.58, 838.14, 1,367.34, 1,890.30, 2,413.26
 ----------------
 
 The limit is a static drop of 2% per rail at 1.25 times full-load power,
-which is 1.6% at full load. It is shared as 0.8% in the partition, from its
-pins, and 0.8% in the top, from the ten taps per rail to the partition pins.
+which is 1.6% at full load. Every drop percentage is taken of 1.20 V, the
+nominal supply of the power corner (typical, 25 C), at which the power
+and the static solves are computed. The limit is shared as 0.8% (9.6 mV)
+in the partition, from its pins, and 0.8% (9.6 mV) in the top, from the
+ten taps per rail to the partition pins.
+
 The top's grid feeds the top and the four partitions, 158.9 mW of cells
-at full load, so each rail carries 147 mA at 1.08 V. One TopMetal2 strap
-per rail on each partition pin column carries about 3.7 mA over 1,880 um,
-fed at both ends, and drops I L R / (8 w) with 0.0145 ohm a square. The
-ring takes about 2.9 mV between its taps, so 2.2 um would meet the
-5.7 mV left for the straps. The straps are 10 um wide, which also meets
-the 25% density of TopMetal2, and drop about 1.3 mV. Each partition copy draws from the top's grid
-the full-load power of the partition's own whole run. A static drop is
-linear in the cells' currents, so the drop at 1.25 times full load is the
-full-load drop times 1.25. The measured drops and the drop map of the top
-are given in the run record "Power at the three workloads".
+at full load (power runs of the release 1.1 build, commit ``d031a9f``), so
+each rail carries 132 mA at 1.20 V. One TopMetal2 strap per rail on each
+partition pin column carries about 3.4 mA over 1,880 um, fed at both
+ends, and drops I L R / (8 w) with 0.0145 ohm a square. The ring takes
+about 2.6 mV between its taps, so 1.7 um would meet the 7.0 mV left for
+the straps. The straps are 10 um wide, which also meets the 25% density
+of TopMetal2, and drop about 1.1 mV. Each partition copy draws from the
+top's grid the full-load power of the partition's own whole run. A static
+drop is linear in the cells' currents, so the drop at 1.25 times full
+load is the full-load drop times 1.25.
+
+The measured drops of both levels and the drop map of the top are given
+in the run record "Power at the three workloads".
 
 12 Timing budgets
 =================

@@ -139,8 +139,11 @@ the power of the partition's own whole run, and the largest copy measured
 38.883 mW, so the top's drops were scaled by 1.25 x 38.883 / 38.80 =
 1.2527. The worst drop of the worst copy and the worst drop of the top are
 added, which bounds the drop from a tap to any cell in a partition.
-Percentages are of the 1.20 V supply of the power corner. The figures are
-those that ``make ir-drop`` printed in the release build.
+Percentages are of 1.20 V, the nominal supply of the power corner
+(typical, 25 C), at which the power runs and their static solves are
+made. The sign-off command's ir check takes the same base, and each
+level's share of 0.8% is 9.6 mV on it. The figures are those that ``make
+ir-drop`` printed in the release build of commit ``060ce6c``.
 
 ======  =====================  ==========  ==========  ==========  ============  =====
 Rail    Partition at 1.0       at 1.25     Top at 1.0  at 1.25     Sum at 1.25   Limit
@@ -149,10 +152,19 @@ VDD     0.408 mV (copy 0)      0.510 mV    2.960 mV    3.708 mV    0.351%       
 VSS     0.623 mV (copy 2)      0.779 mV    2.840 mV    3.558 mV    0.361%        2%
 ======  =====================  ==========  ==========  ==========  ============  =====
 
-On the interim layouts the sums were 0.245% on VDD and 0.216% on VSS; the
-top's share is larger on the final layout, and its cause was not traced.
-The drop check's self-test (``make ir-drop-selftest``) failed, as it must, at ten
-times the factor (3.515% and 3.614%).
+At full load the worst partition copy drops 0.034% on VDD and 0.052% on
+VSS, and the top 0.247% and 0.237%, each against its share of 0.8%. The
+release build of commit ``d031a9f`` (release 1.1), whose top draws each
+copy at 38.78 mW, gave sums of 0.352% and 0.362% with the same drops at
+full load (run record "Release 1.1", section 17.4). On the interim layouts
+the sums were 0.245% on VDD and 0.216% on VSS; the top's share is larger
+on the final layout, and its cause was not traced. The drop check's
+self-test (``make ir-drop-selftest``) failed, as it must, at ten times the
+factor (3.515% and 3.614%). Once the script printed its base and each
+level's drop at full load, ``make ir-drop`` (without the picture) and
+``make ir-drop-selftest`` were run again on a copy of the release 1.1
+build's power reports: the check passed with the sums of release 1.1, and
+the self-test failed at 3.516% and 3.615%.
 
 The worst places are a cell at (153.6, 960.6) um in the partition on VDD
 and one at (328.9, 767.6) um on VSS, and in the top a cell at

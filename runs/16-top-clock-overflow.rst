@@ -92,13 +92,13 @@ lay at a strap column, the TopMetal1 straps above the partitions, to which
 the top region's rails join by via stacks, were drawn in every second
 column of each net, and then in every fourth. Along a rail the added drop
 is estimated at 0.3 mV at a join pitch of 302 um (Metal1 of 0.44 um, the
-top's 13.6 mW over about 40 VDD rails), against the top's share of 8.64 mV,
-but no IR run was made on either form. Both were judged at global route.
-With every second column the edge lay in a column that kept its joins, at
-(1130.4, 1720.8) um with capacity 19 and usage 20. With every fourth
-column it lay at (1137.6, 1713.6) um, in a gcell of capacity 24, and the
-router's tightest area below bank memory 1 rose from 88% to 92%. The
-cascade input and bank 1's read data crossed that edge.
+top's 13.6 mW over about 40 VDD rails), against the top's share of 9.6 mV
+(0.8% of 1.20 V), but no IR run was made on either form. Both were judged
+at global route. With every second column the edge lay in a column that
+kept its joins, at (1130.4, 1720.8) um with capacity 19 and usage 20. With
+every fourth column it lay at (1137.6, 1713.6) um, in a gcell of capacity
+24, and the router's tightest area below bank memory 1 rose from 88% to
+92%. The cascade input and bank 1's read data crossed that edge.
 
 **Trial 5, trial 2 and a lower routability aim.** The global placer's own
 estimate put its busiest 1% of gcells at 0.877 of its aim, so it swelled
