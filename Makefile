@@ -337,6 +337,32 @@ synth-count:
 	  fi ; \
 	done
 
+# Cells of each level and of the chip by kind, from the synthesized
+# netlists and final layouts that the sign-off configurations name
+CELL_COUNTS_BUILD    ?= build
+CELL_COUNTS_SELFTEST := build/cell-counts-selftest
+
+.PHONY: cell-counts cell-counts-selftest
+cell-counts:
+	python3 scripts/cell_counts.py --build $(CELL_COUNTS_BUILD)
+
+# The small case must give its known counts, and a master that is neither
+# a kit cell nor a macro and a component list cut short must fail.
+cell-counts-selftest:
+	rm -rf $(CELL_COUNTS_SELFTEST)
+	@mkdir -p $(CELL_COUNTS_SELFTEST)
+	python3 scripts/cell_counts.py --build tests/cases/cell_counts > $(CELL_COUNTS_SELFTEST)/small.txt
+	diff tests/cases/cell_counts/expected.txt $(CELL_COUNTS_SELFTEST)/small.txt
+	cp -r tests/cases/cell_counts $(CELL_COUNTS_SELFTEST)/unknown
+	sed -i 's/ sg13g2_xor2_1 / sg13g2_xor9_1 /' $(CELL_COUNTS_SELFTEST)/unknown/rxbf_top/def/7_eco.def
+	! python3 scripts/cell_counts.py --build $(CELL_COUNTS_SELFTEST)/unknown | tee $(CELL_COUNTS_SELFTEST)/unknown.txt
+	grep -q '^FAIL cell counts: .* sg13g2_xor9_1 is neither' $(CELL_COUNTS_SELFTEST)/unknown.txt
+	cp -r tests/cases/cell_counts $(CELL_COUNTS_SELFTEST)/short
+	sed -i '/ rebuffer1 /d' $(CELL_COUNTS_SELFTEST)/short/rxbf_partition/def/7_eco.def
+	! python3 scripts/cell_counts.py --build $(CELL_COUNTS_SELFTEST)/short | tee $(CELL_COUNTS_SELFTEST)/short.txt
+	grep -q '^FAIL cell counts: .* COMPONENTS gives 8 and lists 7' $(CELL_COUNTS_SELFTEST)/short.txt
+	@echo "PASS cell counts self-test: the small case counted as expected, the unknown master and the short list failed"
+
 # The placed layout against the floorplan and scan targets
 CHECK_FROM ?= place
 .PHONY: check-floorplan
@@ -929,7 +955,7 @@ all-levels:
 SIGNOFF_STEPS := $(foreach level,$(LEVELS),signoff-$(level)) \
                  $(foreach level,$(LEVELS),scan-shift-$(level)) \
                  $(foreach level,$(LEVELS),equivalence-$(level)) x-check flat-timing power-check \
-                 mutant-proofs signoff-figures
+                 mutant-proofs signoff-figures cell-counts
 
 .PHONY: signoff $(SIGNOFF_STEPS)
 signoff: all-levels
@@ -987,5 +1013,5 @@ help:
 	@echo "make ir-drop | ir-drop-selftest | partition-designs"
 	@echo "make partition-cases | partition-cases-check | partition-cases-selftest"
 	@echo "make handoff | handoff-selftest"
-	@echo "make synth-count | all-levels | ci | tool-versions | signoff-figures"
+	@echo "make synth-count | cell-counts | cell-counts-selftest | all-levels | ci | tool-versions | signoff-figures"
 	@echo "levels: $(LEVELS)"

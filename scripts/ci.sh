@@ -73,6 +73,7 @@ partition_designs() {
 }
 step partition_designs partition_designs
 step partition_cases python3 model/partition_cases.py --check
+step cell_counts_selftest make cell-counts-selftest
 step function_rxbf_partition verdict signoff/rxbf_partition.toml --only lock,design,bench,coverage,mutants \
     --out "$out/function_rxbf_partition"
 step function_rxbf_top verdict signoff/rxbf_top.toml --only lock,design,bench,coverage,mutants \
