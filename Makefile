@@ -382,6 +382,31 @@ check-floorplan-selftest: $(STAGE_RESULT_$(CHECK_FROM))
 	  --lef $(LEVEL_TECH_LEF) $(LEVEL_SC_LEF) $(LEVEL_ADDITIONAL_LEFS) | tee $(DEFS)/turned_macro.txt
 	grep -q '^FAIL macros' $(DEFS)/turned_macro.txt
 
+# Highest utilization of the top that its outline allows, from the
+# floorplan's numbers and the placed top
+BOUND_DEF      ?= build/rxbf_top/def/3_place.def
+BOUND_SELFTEST := build/bound-selftest
+
+.PHONY: top-utilization-bound top-utilization-bound-selftest
+top-utilization-bound:
+	python3 scripts/top_utilization_bound.py --def $(BOUND_DEF)
+
+# A core too narrow for the partitions and a floorplan without its
+# keep-out must fail.
+top-utilization-bound-selftest:
+	rm -rf $(BOUND_SELFTEST)
+	@mkdir -p $(BOUND_SELFTEST)
+	sed -E 's/^(export CORE_AREA += [0-9.]+ [0-9.]+) [0-9.]+/\1 2896.16/' flow/rxbf_top/config.mk > $(BOUND_SELFTEST)/narrow.mk
+	! cmp -s flow/rxbf_top/config.mk $(BOUND_SELFTEST)/narrow.mk
+	! python3 scripts/top_utilization_bound.py --def $(BOUND_DEF) --config $(BOUND_SELFTEST)/narrow.mk \
+	  | tee $(BOUND_SELFTEST)/narrow.txt
+	grep -q '^FAIL top utilization bound: channels of -3.57 um' $(BOUND_SELFTEST)/narrow.txt
+	grep -v 'variable keepout_size' flow/rxbf_top/floorplan.tcl > $(BOUND_SELFTEST)/no_keepout.tcl
+	! python3 scripts/top_utilization_bound.py --def $(BOUND_DEF) --floorplan $(BOUND_SELFTEST)/no_keepout.tcl \
+	  | tee $(BOUND_SELFTEST)/no_keepout.txt
+	grep -q '^FAIL top utilization bound: .* no variable keepout_size' $(BOUND_SELFTEST)/no_keepout.txt
+	@echo "PASS top utilization bound self-test: the narrow core and the missing keep-out failed"
+
 # The last netlist of the flow against the RTL. Macros and hardened
 # blocks are compared at their pins.
 EQUIV_FROM   ?= place
@@ -1006,6 +1031,7 @@ clean:
 help:
 	@echo "make synth|floorplan|place|cts|route|final|eco|abstract|picture|check-floorplan LEVEL=name"
 	@echo "make timing|check-floorplan-selftest LEVEL=name"
+	@echo "make top-utilization-bound | top-utilization-bound-selftest"
 	@echo "make scan-shift|scan-shift-selftest LEVEL=name"
 	@echo "make x-check | x-check-selftest | flat-timing | flat-timing-selftest | mutant-proofs"
 	@echo "make reset-random | reset-random-selftest"
