@@ -466,9 +466,10 @@ commit ``d031a9f`` (README, section 1.2).
      - Limit
    * - top utilization
      - 23.4% of the top region's rows (floorplan check on the final
-       placement). The keep-out fixes the region's height and the four
-       partitions its width (run records "Outline at 62% utilization" and
-       "Floorplan topologies of the top").
+       placement), and at most 24.5% in this outline. The keep-out fixes
+       the region's height and the four partitions its width (run records
+       "Outline at 62% utilization", section 8.3, and "Floorplan
+       topologies of the top").
      - 62%
    * - mutants, top
      - 25 of 30 caught (83%). The sign-off command decides none of

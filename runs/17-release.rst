@@ -256,7 +256,7 @@ none of its 343 buffers of synthesis is left. The chip as placed holds
 158,046 cells without fill and macros, and 16 SRAMs.
 
 17.9 Integration notes of the release
-====================================
+=====================================
 
 The integration notes at commit ``d031a9f``, from which this release was
 built, still gave the figures of release 1.0 (commit ``060ce6c``) in
