@@ -423,10 +423,11 @@ sections 4.4, 5.3 and 7.
 ========
 
 The power figures are those of the run record "Power at the three
-workloads" (sections 10.3 and 10.4), measured again in the release
-build of commit ``d031a9f`` (run record "Release 1.1"). They are the standard-cell power of the whole block, without
-the SRAMs, from the bench's activity, with every partition copy measured
-from its own activity.
+workloads" (sections 10.3 and 10.4), measured again in the release build
+of commit ``d031a9f`` (run record "Release 1.1"). They are the
+standard-cell power of the whole block, without the SRAMs, from the
+bench's activity, with every partition copy measured from its own
+activity.
 
 ==============================  ==================  ===================
 Figure                          Measured            Limit
@@ -444,9 +445,8 @@ them in the top's bench, and 168.66 mW for the top, which counts each
 partition at that 38.78 mW. Copy 1 in the top's bench gives 38.80 mW on
 the same layout (run record "The partition's own bench as its design
 bench"). The idle and half figures, and every copy's figures above, come
-from the top's bench. Glitch power
-is left out, because the activity comes from a simulation without cell
-delays.
+from the top's bench. Glitch power is left out, because the activity comes
+from a simulation without cell delays.
 
 11 Listed misses
 ================

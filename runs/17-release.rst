@@ -205,7 +205,10 @@ beside the release runs: 31 steps passed in 16 minutes and none failed,
 and two missed on items of the pending list (``floorplan_rxbf_top``, and
 ``overflow_rxbf_top`` with its one edge at (1130.4, 1569.6) um, as
 before). It now also checks the partition's cases against a fresh
-generation and runs the partition's mutants.
+generation and runs the partition's mutants. A clean clone of commit
+``d9eeb2a``, which also runs the cell count self-test, passed 32 steps
+in 17 minutes with the same two misses, and its final DEF of each level
+is byte-identical to this build's.
 
 17.8 Cell counts
 ================
