@@ -337,6 +337,32 @@ synth-count:
 	  fi ; \
 	done
 
+# Cells of each level and of the chip by kind, from the synthesized
+# netlists and final layouts that the sign-off configurations name
+CELL_COUNTS_BUILD    ?= build
+CELL_COUNTS_SELFTEST := build/cell-counts-selftest
+
+.PHONY: cell-counts cell-counts-selftest
+cell-counts:
+	python3 scripts/cell_counts.py --build $(CELL_COUNTS_BUILD)
+
+# The small case must give its known counts, and a master that is neither
+# a kit cell nor a macro and a component list cut short must fail.
+cell-counts-selftest:
+	rm -rf $(CELL_COUNTS_SELFTEST)
+	@mkdir -p $(CELL_COUNTS_SELFTEST)
+	python3 scripts/cell_counts.py --build tests/cases/cell_counts > $(CELL_COUNTS_SELFTEST)/small.txt
+	diff tests/cases/cell_counts/expected.txt $(CELL_COUNTS_SELFTEST)/small.txt
+	cp -r tests/cases/cell_counts $(CELL_COUNTS_SELFTEST)/unknown
+	sed -i 's/ sg13g2_xor2_1 / sg13g2_xor9_1 /' $(CELL_COUNTS_SELFTEST)/unknown/rxbf_top/def/7_eco.def
+	! python3 scripts/cell_counts.py --build $(CELL_COUNTS_SELFTEST)/unknown | tee $(CELL_COUNTS_SELFTEST)/unknown.txt
+	grep -q '^FAIL cell counts: .* sg13g2_xor9_1 is neither' $(CELL_COUNTS_SELFTEST)/unknown.txt
+	cp -r tests/cases/cell_counts $(CELL_COUNTS_SELFTEST)/short
+	sed -i '/ rebuffer1 /d' $(CELL_COUNTS_SELFTEST)/short/rxbf_partition/def/7_eco.def
+	! python3 scripts/cell_counts.py --build $(CELL_COUNTS_SELFTEST)/short | tee $(CELL_COUNTS_SELFTEST)/short.txt
+	grep -q '^FAIL cell counts: .* COMPONENTS gives 8 and lists 7' $(CELL_COUNTS_SELFTEST)/short.txt
+	@echo "PASS cell counts self-test: the small case counted as expected, the unknown master and the short list failed"
+
 # The placed layout against the floorplan and scan targets
 CHECK_FROM ?= place
 .PHONY: check-floorplan
@@ -355,6 +381,31 @@ check-floorplan-selftest: $(STAGE_RESULT_$(CHECK_FROM))
 	  --def $(DEFS)/turned_macro.def --config $(CONFIG) --limits signoff/$(LEVEL).limits.toml \
 	  --lef $(LEVEL_TECH_LEF) $(LEVEL_SC_LEF) $(LEVEL_ADDITIONAL_LEFS) | tee $(DEFS)/turned_macro.txt
 	grep -q '^FAIL macros' $(DEFS)/turned_macro.txt
+
+# Highest utilization of the top that its outline allows, from the
+# floorplan's numbers and the placed top
+BOUND_DEF      ?= build/rxbf_top/def/3_place.def
+BOUND_SELFTEST := build/bound-selftest
+
+.PHONY: top-utilization-bound top-utilization-bound-selftest
+top-utilization-bound:
+	python3 scripts/top_utilization_bound.py --def $(BOUND_DEF)
+
+# A core too narrow for the partitions and a floorplan without its
+# keep-out must fail.
+top-utilization-bound-selftest:
+	rm -rf $(BOUND_SELFTEST)
+	@mkdir -p $(BOUND_SELFTEST)
+	sed -E 's/^(export CORE_AREA += [0-9.]+ [0-9.]+) [0-9.]+/\1 2896.16/' flow/rxbf_top/config.mk > $(BOUND_SELFTEST)/narrow.mk
+	! cmp -s flow/rxbf_top/config.mk $(BOUND_SELFTEST)/narrow.mk
+	! python3 scripts/top_utilization_bound.py --def $(BOUND_DEF) --config $(BOUND_SELFTEST)/narrow.mk \
+	  | tee $(BOUND_SELFTEST)/narrow.txt
+	grep -q '^FAIL top utilization bound: channels of -3.57 um' $(BOUND_SELFTEST)/narrow.txt
+	grep -v 'variable keepout_size' flow/rxbf_top/floorplan.tcl > $(BOUND_SELFTEST)/no_keepout.tcl
+	! python3 scripts/top_utilization_bound.py --def $(BOUND_DEF) --floorplan $(BOUND_SELFTEST)/no_keepout.tcl \
+	  | tee $(BOUND_SELFTEST)/no_keepout.txt
+	grep -q '^FAIL top utilization bound: .* no variable keepout_size' $(BOUND_SELFTEST)/no_keepout.txt
+	@echo "PASS top utilization bound self-test: the narrow core and the missing keep-out failed"
 
 # The last netlist of the flow against the RTL. Macros and hardened
 # blocks are compared at their pins.
@@ -384,9 +435,11 @@ equivalence: $(STAGE_RESULT_$(EQUIV_FROM))
 # Mutant proofs
 # ----------------------------------------------------------------------
 
-# Survivors of the sign-off mutants check that no port shows are proved
-# equal to the RTL, each in its own module. The last entry must be found
-# different, so that the target is seen to fail on a real change.
+# Survivors of the sign-off mutants check that change no output are
+# proved equal to the RTL, each in its own module. Survivor 20 changes an
+# output after a reset shorter than the specified minimum, and its check
+# is bounded, not a proof. The self-tests must be found different, so
+# that the target is seen to fail on a real change.
 MUTANT_PROOF_DIR := $(shell mkdir -p build/mutant_proofs && realpath build/mutant_proofs)
 MUTANT_PROOFS    := $(shell python3 scripts/mutant_proofs.py list)
 MUTANT_FORMAL    := $(shell python3 scripts/mutant_proofs.py list formal)
@@ -407,9 +460,10 @@ mutant-proof-%:
 	  fi
 
 # Survivors that the equivalence checker left open, as SymbiYosys proofs
-# on a miter. SymbiYosys exits 0 on a pass and 2 on a counterexample.
-# Anything else, an unknown induction and a time-out among them, is no
-# answer and fails the target.
+# or bounded checks on a miter. SymbiYosys exits 0 on a pass and 2 on a
+# counterexample. Anything else, an unknown induction and a time-out
+# among them, is no answer and fails the target. A self-test that names
+# an assertion must fail at that one.
 mutant-formal-%:
 	rm -rf $(MUTANT_PROOF_DIR)/$*
 	python3 scripts/mutant_proofs.py prepare $* $(MUTANT_PROOF_DIR)/$*
@@ -417,12 +471,18 @@ mutant-formal-%:
 	  start=$$(date +%s) ; status=0 ; \
 	  timeout $$((PROOF_BUDGET_S + 60)) sby -f proof.sby > proof.log 2>&1 || status=$$? ; \
 	  seconds=$$(( $$(date +%s) - start )) ; \
-	  { grep -h ' DONE ' proof.log || true ; } | sed 's/^.*DONE/DONE/' ; \
+	  { grep -h ' DONE \| summary: *failed assertion .* step [0-9]' proof.log || true ; } | sed 's/^.*\(DONE\|failed assertion\)/\1/' ; \
 	  case $$status in 0) verdict=equivalent ;; 2) verdict=different ;; *) verdict=open ;; esac ; \
+	  shown=$$verdict ; \
+	  if [ $$verdict = equivalent ] ; then shown="$$PROOF_EQUAL" ; fi ; \
+	  if [ $$verdict = different ] && [ -n "$$PROOF_FIRES" ] ; then \
+	    shown="different at $$PROOF_FIRES" ; \
+	    grep -q "summary: *failed assertion [^ ]*\.$$PROOF_FIRES at" proof.log || verdict=elsewhere ; \
+	  fi ; \
 	  if [ $$verdict = $$PROOF_EXPECT ] ; then \
-	    echo "PASS mutant proof $*: $$verdict, as expected, $$seconds s" ; \
+	    echo "PASS mutant $$PROOF_KIND $*: $$shown, as expected, $$seconds s" ; \
 	  else \
-	    echo "FAIL mutant proof $*: $$verdict, expected $$PROOF_EXPECT, $$seconds s" ; exit 1 ; \
+	    echo "FAIL mutant $$PROOF_KIND $*: $$verdict, expected $$PROOF_EXPECT$${PROOF_FIRES:+ at $$PROOF_FIRES}, $$seconds s" ; exit 1 ; \
 	  fi
 
 # ----------------------------------------------------------------------
@@ -978,7 +1038,7 @@ all-levels:
 SIGNOFF_STEPS := $(foreach level,$(LEVELS),signoff-$(level)) \
                  $(foreach level,$(LEVELS),scan-shift-$(level)) \
                  $(foreach level,$(LEVELS),equivalence-$(level)) x-check flat-timing power-check \
-                 mutant-proofs signoff-figures
+                 mutant-proofs signoff-figures cell-counts
 
 .PHONY: signoff $(SIGNOFF_STEPS)
 signoff: all-levels
@@ -1029,6 +1089,7 @@ clean:
 help:
 	@echo "make synth|floorplan|place|cts|route|final|eco|abstract|picture|check-floorplan LEVEL=name"
 	@echo "make timing|check-floorplan-selftest LEVEL=name"
+	@echo "make top-utilization-bound | top-utilization-bound-selftest"
 	@echo "make scan-shift|scan-shift-selftest LEVEL=name"
 	@echo "make x-check | x-check-selftest | flat-timing | flat-timing-selftest | mutant-proofs"
 	@echo "make reset-random | reset-random-selftest"
@@ -1036,5 +1097,5 @@ help:
 	@echo "make ir-drop | ir-drop-selftest | power-breakdown | power-breakdown-selftest | partition-designs"
 	@echo "make partition-cases | partition-cases-check | partition-cases-selftest"
 	@echo "make handoff | handoff-selftest"
-	@echo "make synth-count | all-levels | ci | tool-versions | signoff-figures"
+	@echo "make synth-count | cell-counts | cell-counts-selftest | all-levels | ci | tool-versions | signoff-figures"
 	@echo "levels: $(LEVELS)"
