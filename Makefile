@@ -337,6 +337,32 @@ synth-count:
 	  fi ; \
 	done
 
+# Cells of each level and of the chip by kind, from the synthesized
+# netlists and final layouts that the sign-off configurations name
+CELL_COUNTS_BUILD    ?= build
+CELL_COUNTS_SELFTEST := build/cell-counts-selftest
+
+.PHONY: cell-counts cell-counts-selftest
+cell-counts:
+	python3 scripts/cell_counts.py --build $(CELL_COUNTS_BUILD)
+
+# The small case must give its known counts, and a master that is neither
+# a kit cell nor a macro and a component list cut short must fail.
+cell-counts-selftest:
+	rm -rf $(CELL_COUNTS_SELFTEST)
+	@mkdir -p $(CELL_COUNTS_SELFTEST)
+	python3 scripts/cell_counts.py --build tests/cases/cell_counts > $(CELL_COUNTS_SELFTEST)/small.txt
+	diff tests/cases/cell_counts/expected.txt $(CELL_COUNTS_SELFTEST)/small.txt
+	cp -r tests/cases/cell_counts $(CELL_COUNTS_SELFTEST)/unknown
+	sed -i 's/ sg13g2_xor2_1 / sg13g2_xor9_1 /' $(CELL_COUNTS_SELFTEST)/unknown/rxbf_top/def/7_eco.def
+	! python3 scripts/cell_counts.py --build $(CELL_COUNTS_SELFTEST)/unknown | tee $(CELL_COUNTS_SELFTEST)/unknown.txt
+	grep -q '^FAIL cell counts: .* sg13g2_xor9_1 is neither' $(CELL_COUNTS_SELFTEST)/unknown.txt
+	cp -r tests/cases/cell_counts $(CELL_COUNTS_SELFTEST)/short
+	sed -i '/ rebuffer1 /d' $(CELL_COUNTS_SELFTEST)/short/rxbf_partition/def/7_eco.def
+	! python3 scripts/cell_counts.py --build $(CELL_COUNTS_SELFTEST)/short | tee $(CELL_COUNTS_SELFTEST)/short.txt
+	grep -q '^FAIL cell counts: .* COMPONENTS gives 8 and lists 7' $(CELL_COUNTS_SELFTEST)/short.txt
+	@echo "PASS cell counts self-test: the small case counted as expected, the unknown master and the short list failed"
+
 # The placed layout against the floorplan and scan targets
 CHECK_FROM ?= place
 .PHONY: check-floorplan
@@ -355,6 +381,31 @@ check-floorplan-selftest: $(STAGE_RESULT_$(CHECK_FROM))
 	  --def $(DEFS)/turned_macro.def --config $(CONFIG) --limits signoff/$(LEVEL).limits.toml \
 	  --lef $(LEVEL_TECH_LEF) $(LEVEL_SC_LEF) $(LEVEL_ADDITIONAL_LEFS) | tee $(DEFS)/turned_macro.txt
 	grep -q '^FAIL macros' $(DEFS)/turned_macro.txt
+
+# Highest utilization of the top that its outline allows, from the
+# floorplan's numbers and the placed top
+BOUND_DEF      ?= build/rxbf_top/def/3_place.def
+BOUND_SELFTEST := build/bound-selftest
+
+.PHONY: top-utilization-bound top-utilization-bound-selftest
+top-utilization-bound:
+	python3 scripts/top_utilization_bound.py --def $(BOUND_DEF)
+
+# A core too narrow for the partitions and a floorplan without its
+# keep-out must fail.
+top-utilization-bound-selftest:
+	rm -rf $(BOUND_SELFTEST)
+	@mkdir -p $(BOUND_SELFTEST)
+	sed -E 's/^(export CORE_AREA += [0-9.]+ [0-9.]+) [0-9.]+/\1 2896.16/' flow/rxbf_top/config.mk > $(BOUND_SELFTEST)/narrow.mk
+	! cmp -s flow/rxbf_top/config.mk $(BOUND_SELFTEST)/narrow.mk
+	! python3 scripts/top_utilization_bound.py --def $(BOUND_DEF) --config $(BOUND_SELFTEST)/narrow.mk \
+	  | tee $(BOUND_SELFTEST)/narrow.txt
+	grep -q '^FAIL top utilization bound: channels of -3.57 um' $(BOUND_SELFTEST)/narrow.txt
+	grep -v 'variable keepout_size' flow/rxbf_top/floorplan.tcl > $(BOUND_SELFTEST)/no_keepout.tcl
+	! python3 scripts/top_utilization_bound.py --def $(BOUND_DEF) --floorplan $(BOUND_SELFTEST)/no_keepout.tcl \
+	  | tee $(BOUND_SELFTEST)/no_keepout.txt
+	grep -q '^FAIL top utilization bound: .* no variable keepout_size' $(BOUND_SELFTEST)/no_keepout.txt
+	@echo "PASS top utilization bound self-test: the narrow core and the missing keep-out failed"
 
 # The last netlist of the flow against the RTL. Macros and hardened
 # blocks are compared at their pins.
@@ -384,9 +435,11 @@ equivalence: $(STAGE_RESULT_$(EQUIV_FROM))
 # Mutant proofs
 # ----------------------------------------------------------------------
 
-# Survivors of the sign-off mutants check that no port shows are proved
-# equal to the RTL, each in its own module. The last entry must be found
-# different, so that the target is seen to fail on a real change.
+# Survivors of the sign-off mutants check that change no output are
+# proved equal to the RTL, each in its own module. Survivor 20 changes an
+# output after a reset shorter than the specified minimum, and its check
+# is bounded, not a proof. The self-tests must be found different, so
+# that the target is seen to fail on a real change.
 MUTANT_PROOF_DIR := $(shell mkdir -p build/mutant_proofs && realpath build/mutant_proofs)
 MUTANT_PROOFS    := $(shell python3 scripts/mutant_proofs.py list)
 MUTANT_FORMAL    := $(shell python3 scripts/mutant_proofs.py list formal)
@@ -407,9 +460,10 @@ mutant-proof-%:
 	  fi
 
 # Survivors that the equivalence checker left open, as SymbiYosys proofs
-# on a miter. SymbiYosys exits 0 on a pass and 2 on a counterexample.
-# Anything else, an unknown induction and a time-out among them, is no
-# answer and fails the target.
+# or bounded checks on a miter. SymbiYosys exits 0 on a pass and 2 on a
+# counterexample. Anything else, an unknown induction and a time-out
+# among them, is no answer and fails the target. A self-test that names
+# an assertion must fail at that one.
 mutant-formal-%:
 	rm -rf $(MUTANT_PROOF_DIR)/$*
 	python3 scripts/mutant_proofs.py prepare $* $(MUTANT_PROOF_DIR)/$*
@@ -417,12 +471,18 @@ mutant-formal-%:
 	  start=$$(date +%s) ; status=0 ; \
 	  timeout $$((PROOF_BUDGET_S + 60)) sby -f proof.sby > proof.log 2>&1 || status=$$? ; \
 	  seconds=$$(( $$(date +%s) - start )) ; \
-	  { grep -h ' DONE ' proof.log || true ; } | sed 's/^.*DONE/DONE/' ; \
+	  { grep -h ' DONE \| summary: *failed assertion .* step [0-9]' proof.log || true ; } | sed 's/^.*\(DONE\|failed assertion\)/\1/' ; \
 	  case $$status in 0) verdict=equivalent ;; 2) verdict=different ;; *) verdict=open ;; esac ; \
+	  shown=$$verdict ; \
+	  if [ $$verdict = equivalent ] ; then shown="$$PROOF_EQUAL" ; fi ; \
+	  if [ $$verdict = different ] && [ -n "$$PROOF_FIRES" ] ; then \
+	    shown="different at $$PROOF_FIRES" ; \
+	    grep -q "summary: *failed assertion [^ ]*\.$$PROOF_FIRES at" proof.log || verdict=elsewhere ; \
+	  fi ; \
 	  if [ $$verdict = $$PROOF_EXPECT ] ; then \
-	    echo "PASS mutant proof $*: $$verdict, as expected, $$seconds s" ; \
+	    echo "PASS mutant $$PROOF_KIND $*: $$shown, as expected, $$seconds s" ; \
 	  else \
-	    echo "FAIL mutant proof $*: $$verdict, expected $$PROOF_EXPECT, $$seconds s" ; exit 1 ; \
+	    echo "FAIL mutant $$PROOF_KIND $*: $$verdict, expected $$PROOF_EXPECT$${PROOF_FIRES:+ at $$PROOF_FIRES}, $$seconds s" ; exit 1 ; \
 	  fi
 
 # ----------------------------------------------------------------------
@@ -698,6 +758,64 @@ ir-drop-selftest:
 	@echo "IR drop self-test: ten times 1.25 times full load failed"
 
 # ----------------------------------------------------------------------
+# Power by unit and kind
+# ----------------------------------------------------------------------
+
+# Every sign-off power run in POWER_DIR is analysed again on its own
+# layout, parasitics and activity, once as it ran and once with only the
+# clock nets switching, and the levels are then summed to the chip. The
+# router's binary reads no database of this OpenROAD version, and its
+# power engine gave the flops a third less than the sign-off run, so
+# OpenROAD runs these analyses.
+BREAKDOWN_DIR      := build/power_breakdown
+BREAKDOWN_JOBS     ?= 8
+BREAKDOWN_CELL_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+BREAKDOWN_RUN      := openroad -no_init -no_splash -threads 1 -exit
+BREAKDOWN_LEVEL     = python3 scripts/power_breakdown.py level --cell-lib $(BREAKDOWN_CELL_LIB)
+
+.PHONY: power-breakdown power-breakdown-selftest
+power-breakdown:
+	rm -rf $(BREAKDOWN_DIR)
+	mkdir -p $(BREAKDOWN_DIR)
+	ls -d $(POWER_DIR)/rxbf_*-*/ | xargs -P $(BREAKDOWN_JOBS) -I {} sh -c \
+	  'name=$$(basename {}) ; $(BREAKDOWN_LEVEL) {} --out $(BREAKDOWN_DIR)/$$name --tool "$(BREAKDOWN_RUN)" \
+	     > $(BREAKDOWN_DIR)/$$name.txt' \
+	  || { grep -h '^FAIL' $(BREAKDOWN_DIR)/*.txt ; exit 1 ; }
+	python3 scripts/power_breakdown.py chip $(BREAKDOWN_DIR) | tee $(BREAKDOWN_DIR)/chip.rst
+
+# The breakdown must fail on a sign-off table with a renamed column, on a
+# register that matches no unit, and on instance power that no longer
+# adds up to the sign-off run. Each case reuses the power tables of one
+# good run, so no analysis is repeated.
+BREAKDOWN_SELFTEST     := $(BREAKDOWN_DIR)/selftest
+BREAKDOWN_SELFTEST_RUN := rxbf_partition-workload-u_partition1
+BREAKDOWN_SELFTEST_IN   = $(POWER_DIR)/$(BREAKDOWN_SELFTEST_RUN)
+breakdown_case = $(BREAKDOWN_LEVEL) $(BREAKDOWN_SELFTEST)/$(1) --out $(BREAKDOWN_SELFTEST)/$(1)/out --reuse \
+                 > $(BREAKDOWN_SELFTEST)/$(1).txt
+
+power-breakdown-selftest:
+	test -f $(BREAKDOWN_DIR)/$(BREAKDOWN_SELFTEST_RUN)/clock.txt
+	rm -rf $(BREAKDOWN_SELFTEST)
+	for case in column register total ; do \
+	  mkdir -p $(BREAKDOWN_SELFTEST)/$$case/power $(BREAKDOWN_SELFTEST)/$$case/layout $(BREAKDOWN_SELFTEST)/$$case/out ; \
+	  ln -s $(abspath $(BREAKDOWN_SELFTEST_IN))/report.json $(BREAKDOWN_SELFTEST)/$$case/ ; \
+	  cp $(BREAKDOWN_SELFTEST_IN)/power/instances.tsv $(BREAKDOWN_SELFTEST_IN)/power/macro*.lib $(BREAKDOWN_SELFTEST)/$$case/power/ ; \
+	  cp $(BREAKDOWN_SELFTEST_IN)/layout/final.v $(BREAKDOWN_SELFTEST)/$$case/layout/ ; \
+	  cp $(BREAKDOWN_DIR)/$(BREAKDOWN_SELFTEST_RUN)/*.txt $(BREAKDOWN_SELFTEST)/$$case/out/ ; \
+	done
+	sed -i '1s/total_w/total_mw/' $(BREAKDOWN_SELFTEST)/column/power/instances.tsv
+	! $(call breakdown_case,column)
+	grep -q '^FAIL .*columns .*total_mw' $(BREAKDOWN_SELFTEST)/column.txt
+	sed -i 's/\\control\.phase\[0\]/\\stray.phase[0]/' $(BREAKDOWN_SELFTEST)/register/layout/final.v
+	! $(call breakdown_case,register)
+	grep -q '^FAIL .*match no unit.*stray\.phase' $(BREAKDOWN_SELFTEST)/register.txt
+	awk -F '\t' -v OFS='\t' '$$2 ~ /^RM_/ && !done { $$6 = 2 * $$6 ; done = 1 } { print }' \
+	  $(BREAKDOWN_SELFTEST_IN)/power/instances.tsv > $(BREAKDOWN_SELFTEST)/total/power/instances.tsv
+	! $(call breakdown_case,total)
+	grep -q "^FAIL instances sum to .* the sign-off run's" $(BREAKDOWN_SELFTEST)/total.txt
+	@echo "power breakdown self-test: a renamed column, a register of no unit and a changed total failed"
+
+# ----------------------------------------------------------------------
 # Flat timing of both levels
 # ----------------------------------------------------------------------
 
@@ -920,7 +1038,7 @@ all-levels:
 SIGNOFF_STEPS := $(foreach level,$(LEVELS),signoff-$(level)) \
                  $(foreach level,$(LEVELS),scan-shift-$(level)) \
                  $(foreach level,$(LEVELS),equivalence-$(level)) x-check flat-timing power-check \
-                 mutant-proofs signoff-figures
+                 mutant-proofs signoff-figures cell-counts
 
 .PHONY: signoff $(SIGNOFF_STEPS)
 signoff: all-levels
@@ -971,12 +1089,13 @@ clean:
 help:
 	@echo "make synth|floorplan|place|cts|route|final|eco|abstract|picture|check-floorplan LEVEL=name"
 	@echo "make timing|check-floorplan-selftest LEVEL=name"
+	@echo "make top-utilization-bound | top-utilization-bound-selftest"
 	@echo "make scan-shift|scan-shift-selftest LEVEL=name"
 	@echo "make x-check | x-check-selftest | flat-timing | flat-timing-selftest | mutant-proofs"
 	@echo "make reset-random | reset-random-selftest"
 	@echo "make power-workloads | power-ratios | power-ratios-selftest | power-table | signoff"
-	@echo "make ir-drop | ir-drop-selftest | partition-designs"
+	@echo "make ir-drop | ir-drop-selftest | power-breakdown | power-breakdown-selftest | partition-designs"
 	@echo "make partition-cases | partition-cases-check | partition-cases-selftest"
 	@echo "make handoff | handoff-selftest"
-	@echo "make synth-count | all-levels | ci | tool-versions | signoff-figures"
+	@echo "make synth-count | cell-counts | cell-counts-selftest | all-levels | ci | tool-versions | signoff-figures"
 	@echo "levels: $(LEVELS)"

@@ -197,9 +197,10 @@ specification, section 11.
        two cuts wide
 
 The static drop limit of 2% per rail at 1.25 times full-load power is
-shared as 0.8% of the supply at full load in each level, from the taps to
-the partition pins in the top and from the pins to the cells in the
-partition. The SRAMs' ``VDD!`` and ``VDDARRAY!`` pins are on VDD.
+shared as 0.8% at full load in each level, from the taps to the partition
+pins in the top and from the pins to the cells in the partition. Every
+drop percentage is of 1.20 V, the nominal supply of the power corner, on
+which 0.8% is 9.6 mV. The SRAMs' ``VDD!`` and ``VDDARRAY!`` pins are on VDD.
 
 4 Clocks
 ========
@@ -422,10 +423,11 @@ sections 4.4, 5.3 and 7.
 ========
 
 The power figures are those of the run record "Power at the three
-workloads" (sections 10.3 and 10.4), measured again in the release
-build of commit ``d031a9f`` (run record "Release 1.1"). They are the standard-cell power of the whole block, without
-the SRAMs, from the bench's activity, with every partition copy measured
-from its own activity.
+workloads" (sections 10.3 and 10.4), measured again in the release build
+of commit ``d031a9f`` (run record "Release 1.1"). They are the
+standard-cell power of the whole block, without the SRAMs, from the
+bench's activity, with every partition copy measured from its own
+activity.
 
 ==============================  ==================  ===================
 Figure                          Measured            Limit
@@ -433,8 +435,8 @@ Figure                          Measured            Limit
 full load (``test=workload``)   158.876 mW
 idle (``test=idle``)            6.913 mW, 4.4%      15% of full load
 half aperture (``test=half``)   69.503 mW, 43.7%    45% of full load
-static drop at 1.25 times       0.352% VDD,         2% per rail
-full load, both levels          0.362% VSS
+static drop at 1.25 times       0.352% VDD,         2% of 1.20 V
+full load, both levels          0.362% VSS          per rail
 ==============================  ==================  ===================
 
 The sign-off command's whole runs give 38.78 mW for the partition, from
@@ -443,9 +445,8 @@ them in the top's bench, and 168.66 mW for the top, which counts each
 partition at that 38.78 mW. Copy 1 in the top's bench gives 38.80 mW on
 the same layout (run record "The partition's own bench as its design
 bench"). The idle and half figures, and every copy's figures above, come
-from the top's bench. Glitch power
-is left out, because the activity comes from a simulation without cell
-delays.
+from the top's bench. Glitch power is left out, because the activity comes
+from a simulation without cell delays.
 
 11 Listed misses
 ================
@@ -465,17 +466,19 @@ commit ``d031a9f`` (README, section 1.2).
      - Limit
    * - top utilization
      - 23.4% of the top region's rows (floorplan check on the final
-       placement). The keep-out fixes the region's height and the four
-       partitions its width (run records "Outline at 62% utilization" and
-       "Floorplan topologies of the top").
+       placement), and at most 24.5% in this outline. The keep-out fixes
+       the region's height and the four partitions its width (run records
+       "Outline at 62% utilization", section 8.3, and "Floorplan
+       topologies of the top").
      - 62%
    * - mutants, top
-     - 25 of 30 caught (83%); no port shows any of the five survivors.
-       The project's proofs show that each changes no output, four by
-       equivalence or induction in their own module and one by a bounded
-       check from every core reset, while the sign-off command decides
-       none of them on the flat top (run record "Proofs of the remaining
-       mutant survivors")
+     - 25 of 30 caught (83%). The sign-off command decides none of
+       survivors 5, 14, 27 and 28 on the flat top, and the project's
+       proofs show each equal to the RTL in its own module. With these
+       four replaced, 29 of 30 would be caught. Survivor 20 changes
+       ``late_arm`` only after a core reset shorter than the minimum of
+       section 5, and its check is bounded, not a proof (run record
+       "Proofs of the remaining mutant survivors")
      - 85%
    * - global routing, top
      - one gcell edge, one track over the router's reduced capacity after
@@ -484,5 +487,6 @@ commit ``d031a9f`` (README, section 1.2).
        goals", section 12.2, and "Clock branch and the last gcell edge")
      - no edge over capacity
 
-The survivors of the top's mutants, and the reason why no port shows
-them, are named in the pending list.
+The survivors of the top's mutants, the proofs that stand in for four of
+them and the reset sequence that shows survivor 20 are given in the
+pending list.

@@ -120,10 +120,8 @@ class Stream:
         self.pins["ld_data"] = 0
         self.pins["smp_data"] = 0
         self.trace = []
+        self.control = [(0, 0, 0)]
         self.psum = {}
-        self.lines = []
-        self.done = []
-        self.bist_start = None
         self.figures = []
         self.bus = {}
 
@@ -142,6 +140,9 @@ class Stream:
             if cycle % 47 == 0:
                 self.pins["scan_in"] = self.rng.getrandbits(4)
             self.trace.append(dict(self.pins))
+            model = self.partition
+            model.clock(self.pins)
+            self.control.append((model.ctl_slot_error, model.mbist_done, model.mbist_fail))
 
     def drive(self, **fields):
         self.pins.update(fields)
@@ -166,35 +167,14 @@ class Stream:
             del self.psum[cycle]
         for cycle in [c for c in self.bus if c > assert_cycle]:
             del self.bus[cycle]
-        for line in self.lines:
-            line[1] = min(line[1], assert_cycle - 1)
-        self.bist_start = None
-        if self.done and self.done[-1][0] > assert_cycle:
-            self.done.pop()
-        if self.done and self.done[-1][1] is None:
-            self.done[-1][1] = assert_cycle + 1
-        self.partition.reset()
 
-    def bist(self):
-        start = self.cycle
-        if self.bist_start is not None and start < self.bist_start + model.BIST_CYCLES:
-            # A start during a run is ignored
-            self.drive(mbist_start=1)
-            self.tick()
-            self.drive(mbist_start=0)
-            return
-        if self.done and self.done[-1][1] is None:
-            self.done[-1][1] = start + 2
-        self.bist_start = start
-        self.done.append([start + model.BIST_CYCLES, None])
-        self.partition.scrub()
+    def bist(self, cycles=1):
         self.drive(mbist_start=1)
-        self.tick()
+        self.tick(cycles)
         self.drive(mbist_start=0)
 
     def bist_wait(self):
-        end = self.bist_start + model.BIST_CYCLES + 4
-        self.tick(end - self.cycle)
+        self.tick(self.partition.bist_end + 4 - self.cycle)
 
     # Load bus
 
@@ -228,12 +208,14 @@ class Stream:
     # Line
 
     def line(self, delay, zones, channels, weights, samples, beams=None, partition=None,
-             extra_sample=None, missing_sample=None, abort_slot=None, zone_loads=True, power=False):
+             extra_sample=None, missing_sample=None, abort_slot=None, zone_loads=True, feed=None,
+             power=False):
         """A line as the sequencer runs it.
 
         zones are (length, beam mask) pairs, weights[z][c] the weight word
         of zone z and channel c (zone 0 already loaded), samples[s][c] the
-        converter data.
+        converter data. feed names a channel outside the line that takes a
+        weight word in every bus cycle of the line that no zone load uses.
         """
         outputs = []
         first = []
@@ -251,11 +233,6 @@ class Stream:
         self.drive(ctl_line_channels=channels, ctl_line_beams=beams)
         self.align()
         t0 = self.cycle
-
-        # Written samples, with a missing pulse leaving the last one
-        rows = [list(samples[s]) for s in range(pulses)]
-        if missing_sample is not None:
-            rows[missing_sample] = rows[missing_sample - 1]
 
         schedule = collections.defaultdict(dict)
         for s in range(pulses):
@@ -291,14 +268,32 @@ class Stream:
                 schedule[start + 2 * k + 1]["ld_valid"] = 0
             loads[delay + first[z + 1]] = [(3, c, (z + 1) % 2, weights[z + 1][c]) for c in range(CH)]
 
-        words = self.partition.run_line(delay, outputs, channels, beams, rows, loads)
+        # The feed channel adds nothing to this line, so only the order of
+        # its words matters, and the model takes them after the line
+        fed = []
+        if feed is not None:
+            for t in range(6 * slots):
+                fields = schedule[t]
+                if "ld_kind" in fields:
+                    if fields["ld_valid"] and fields["ld_channel"] == feed:
+                        fed.append((fields["ld_beam"], fields["ld_data"]))
+                    continue
+                half = self.rng.getrandbits(1)
+                data = self.rng.getrandbits(32)
+                fields.update(ld_valid=1, ld_kind=3, ld_channel=feed, ld_beam=half, ld_data=data)
+                fed.append((half, data))
+            schedule[6 * slots]["ld_valid"] = 0
+
+        missing = () if missing_sample is None else (missing_sample,)
+        words = self.partition.run_line(delay, outputs, channels, beams, samples[:pulses], loads, missing)
+        for half, data in fed:
+            self.partition.load(3, feed, half, data)
 
         end = 6 * slots + LINE_END_OFFSET
         span = end if abort_slot is None else 6 * abort_slot + 3
         for n, b, value in words:
             cycle = t0 + 6 * (delay + n) + 3 + b + model.PSUM_LATENCY
             self.psum[cycle] = (b, value)
-        self.lines.append([t0, t0 + 6 * slots + 2])
         if power:
             self.figures.append((T_POWER_FROM, t0))
         for t in range(span):
@@ -315,23 +310,12 @@ class Stream:
     # Expected outputs and the file
 
     def expected(self):
-        valid = [pins["smp_valid"] for pins in self.trace]
-        errors = set()
-        for t0, last in self.lines:
-            for k in range(t0 + 3, min(last + 1, self.cycle)):
-                if valid[k - 1] != int((k - 1 - t0) % 6 == 0):
-                    errors.add(k + 1)
         words = []
-        for k in range(self.cycle + 1):
-            word = 0
+        for k, (slot_error, done, fail) in enumerate(self.control):
+            word = slot_error << E_SLOT_ERROR | done << E_DONE | fail << E_FAIL
             if k in self.psum:
                 beam, value = self.psum[k]
                 word |= value << E_SUM | beam << E_BEAM | 1 << E_VALID
-            if k in errors:
-                word |= 1 << E_SLOT_ERROR
-            for rise, fall in self.done:
-                if rise <= k and (fall is None or k < fall):
-                    word |= 1 << E_DONE
             words.append(word)
         return words
 
@@ -658,7 +642,101 @@ def resets():
     return stream
 
 
-RUNS = [workload, zones, steered, lags, held, slot, resets]
+def loads():
+    """Load orders that the other runs leave out."""
+    stream = Stream("loads", 10)
+    stream.reset()
+    full = model.law_terms(1, cases.PARALLEL_BEAMS)
+    terms = partition_terms(full, 1)
+    layout = [(24, ALL_BEAMS), (16, 0x5)]
+    outputs = sum(length for length, _ in layout)
+    delay = 110
+    lowest, highest = delay_range(terms, outputs)
+    assert lowest <= delay <= highest
+    last = CH - 1
+
+    # Both weight halves ahead of the terms
+    weights = zone_weights(stream.rng, layout)
+    stream.load_weights(0, weights[0])
+    stream.load_weights(1, weights[1])
+    stream.load_terms(terms)
+    stream.tick(4)
+    samples = local_samples(101, 0, delay + outputs + 2)
+    stream.line(delay, layout, ALL_LOCAL, weights, samples, zone_loads=False)
+
+    # Weights between the terms of each channel
+    weights = zone_weights(stream.rng, layout)
+    for c in range(CH):
+        stream.load(3, c, 0, weights[0][c])
+        for b in range(model.BEAMS):
+            for kind in range(3):
+                stream.load(kind, c, b, terms[c][b][kind])
+        stream.load(3, c, 1, weights[1][c])
+    stream.tick(4)
+    samples = local_samples(102, 0, delay + outputs + 2)
+    stream.line(delay, layout, ALL_LOCAL, weights, samples, zone_loads=False)
+
+    # The last channel holds non-zero weights outside the aperture, and
+    # takes weight words in every free bus cycle of the line
+    weights = zone_weights(stream.rng, layout)
+    plain_line(stream, terms, layout, weights, delay, 103, channels=ALL_LOCAL >> 1, feed=last)
+
+    # The last channel back in the aperture on the weights that the feed
+    # left in both halves
+    weights = zone_weights(stream.rng, layout)
+    stream.load_terms(terms)
+    for half in range(2):
+        for c in range(last):
+            stream.load(3, c, half, weights[half][c])
+    stream.tick(4)
+    samples = local_samples(104, 0, delay + outputs + 2)
+    stream.line(delay, layout, ALL_LOCAL, weights, samples, zone_loads=False)
+
+    # One extra sample pulse before the first output
+    weights = zone_weights(stream.rng, layout)
+    plain_line(stream, terms, layout, weights, delay, 105, extra_sample=delay // 2)
+    return stream
+
+
+def bist():
+    """BIST starts at the edges of a run."""
+    stream = Stream("bist", 11)
+    stream.reset()
+
+    # A start held for two cycles, then a reset in mid-run
+    stream.bist(2)
+    stream.tick(1000)
+    stream.reset()
+    stream.tick(32)
+
+    # Starts in mid-run and in the last cycle that ignores one
+    stream.bist()
+    first = stream.partition.bist_taken
+    stream.tick(2000)
+    stream.bist()
+    stream.tick(first + model.BIST_CYCLES - 2 - stream.cycle)
+    stream.bist()
+    stream.bist_wait()
+    stream.tick(200)
+
+    # A start while done is shown, then one in the first cycle that takes
+    # a start, so that done is shown for one cycle
+    stream.bist()
+    second = stream.partition.bist_taken
+    stream.tick(second + model.BIST_CYCLES - 1 - stream.cycle)
+    stream.bist()
+    stream.bist_wait()
+    stream.tick(16)
+
+    # A reset while done is shown, and a start in the first cycle after it
+    stream.reset()
+    stream.bist()
+    stream.bist_wait()
+    stream.tick(16)
+    return stream
+
+
+RUNS = [workload, zones, steered, lags, held, slot, resets, loads, bist]
 
 
 def generate(folder):
