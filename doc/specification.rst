@@ -473,26 +473,44 @@ Clocks are gated in the hierarchy below. Every gate is the kit's
 enable on ``scan_en``. An enable is computed by a register of the gate's own
 level.
 
-===========  =========  =================  ======================================  ==================================================
-Gate         Level      Count              Clocks                                  Enabled while
-===========  =========  =================  ======================================  ==================================================
-root         top        one per partition  the whole partition                     reset release, a line that uses any of its
-                                                                                   channels, BIST, or shift
-channel      partition  one per channel    sample register, write side, generator  the channel is in the aperture of any zone
-                                           bookkeeping, weight buffer              of the line
-beam         partition  four per channel   that beam's terms and window            the beam is used in the line, in its G cycle
-                                                                                   and in its W cycle after a read
-compute      partition  one per channel    FIR and apodization pipeline            a used beam with a non-zero weight is in the
-                                                                                   pipeline
-datapath     top        one                sum pipeline, FIFO, cascade registers   a line is running or the FIFO holds data
-bank         top        one per bank       bank wrapper registers                  the bank is accessed
-===========  =========  =================  ======================================  ==================================================
+==============  =========  =================  ========================================  ==================================================
+Gate            Level      Count              Clocks                                    Enabled while
+==============  =========  =================  ========================================  ==================================================
+root            top        one per partition  the whole partition                       reset release, a line that uses any of its
+                                                                                        channels, BIST, or shift
+datapath        top        one                sum pipeline, FIFO, cascade registers     a line is running or the FIFO holds data
+bank            top        one per bank       bank wrapper registers                    the bank is accessed
+channel         partition  one per channel    sample register, stage flags, SRAM        the channel is in the line's aperture, a load
+                                              controls                                  for the channel, BIST
+SRAM output     partition  one per channel    line-buffer output register               the cycle after a read, BIST
+gather          partition  one per channel    generator gather stage                    a gather for a beam of the line, and every
+                                                                                        gather outside the slots of a line
+test            partition  one per channel    generator test stage                      the cycle after an enabled gather
+term            partition  four per channel   that beam's terms and newest index        the beam's G cycle in a line that uses it, a
+                                                                                        term load for the beam
+shift           partition  four per channel   that beam's window words                  the beam's W cycle after a fetch shift
+tag field       partition  five per channel   tag fields of A, M, W, F1, and F2 to P1   a tag that may carry a flag is in the stage
+weight          partition  one per channel    weight buffer                             a weight load for the channel
+FIR and         partition  five per channel   FIR taps, products and result,            a flagged beam is in the stage
+apodization                                   apodization product and output
+load            partition  two                load pipeline stages 1 and 2              a load word is in the stage
+slot index      partition  one                slot index, position base, word limit     slot cycle 3
+==============  =========  =================  ========================================  ==================================================
 
-The generators, windows and weight buffers run for the whole line, because
-every zone continues the recursion of the zones before it. Only the
-arithmetic is gated per zone. A channel's contribution is masked to zero at
-the adder-tree input by its compute enable delayed to stage S. The partial
-sum of a partition that is off for the line is masked to zero in the top.
+A tag may carry a flag when its G cycle belongs to a beam of the line or
+to a beam of an advancing zone. The read, shift and compute flags of the
+stage tags are clocked by the channel gate in every cycle, so that they
+clear behind a flagged beam. The generators' pick selects hold their last
+beam in the cycles that gather or update no beam of the line, so that the
+arithmetic behind them does not switch. A channel's contribution is masked
+to zero at the adder-tree input by its compute flag delayed to stage S.
+The partial sum of a partition that is off for the line is masked to zero
+in the top.
+
+Each partition has 72 gates, whose enables are registers on the ungated
+clock, except the SRAM output gate, which sits behind the channel gate.
+The reasons and the power of each are given in the power breakdown of
+release 1.1 and the record of release 1.2's power recovery.
 
 9 Test
 ======
