@@ -60,6 +60,27 @@ def read_window(folder):
     return window["power_from_ns"], window["power_to_ns"]
 
 
+# Power of the SRAMs of one part, from the same instances and activity,
+# in mW
+def sram_mw(report, sram_cells):
+    path = os.path.join(run_folder(report), "power", "instances.tsv")
+    total = 0.0
+    count = 0
+    try:
+        with open(path) as handle:
+            handle.readline()
+            for line in handle:
+                fields = line.rstrip("\n").split("\t")
+                if fields[1] in sram_cells:
+                    total += float(fields[5]) * 1e3
+                    count += 1
+    except (OSError, IndexError, ValueError) as error:
+        raise ReportError(f"cannot read {path}: {error}")
+    if count == 0:
+        raise ReportError(f"{path}: no SRAM instance")
+    return total
+
+
 # Internal, switching and leakage power of the standard cells, from each
 # instance, in mW
 def standard_cell_parts(report, macro_cells):
@@ -106,9 +127,13 @@ def main():
     arguments = parser.parse_args()
 
     macro_cells = set()
+    blocks = set()
     for design in DESIGNS:
         with open(design) as handle:
-            macro_cells.update(json.load(handle)["macros"])
+            contents = json.load(handle)
+            macro_cells.update(contents["macros"])
+            blocks.add(contents["top"])
+    sram_cells = macro_cells - blocks
 
     try:
         reports = read_all(arguments.top, arguments.partition)
@@ -128,12 +153,12 @@ def main():
         full = chip_mw(reports, "workload")
         for workload in WORKLOADS:
             rows = []
-            total = [0.0] * 5
+            total = [0.0] * 6
             for part in ["top"] + COPIES:
                 report = reports[workload, part]
                 internal, switching, leakage = standard_cell_parts(report, macro_cells)
                 values = [internal, switching, leakage * 1e3, standard_cell_mw(report),
-                          report["figures"]["clock_power_mw"]]
+                          report["figures"]["clock_power_mw"], sram_mw(report, sram_cells)]
                 total = [sum(pair) for pair in zip(total, values)]
                 rows.append([part] + [f"{value:.3f}" for value in values])
             rows.append(["chip"] + [f"{value:.3f}" for value in total])
@@ -142,7 +167,7 @@ def main():
             bound = "" if limit is None else f", limit {limit:.0%}"
             print(table(f"Standard-cell power at test={workload}, {ratio:.1%} of full load{bound}.",
                         ["Part", "Internal (mW)", "Switching (mW)", "Leakage (uW)", "Total (mW)",
-                         "Clock network (mW)"], rows))
+                         "Clock network (mW)", "SRAMs (mW)"], rows))
 
         # Root gates and sample bus, from the top's activity
         rows = []
