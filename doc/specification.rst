@@ -495,6 +495,7 @@ FIR and         partition  five per channel   FIR taps, products and result,    
 apodization                                   apodization product and output
 load            partition  two                load pipeline stages 1 and 2              a load word is in the stage
 slot index      partition  one                slot index, position base, word limit     slot cycle 3
+BIST            partition  one                BIST controller                           a start, and the run until done
 ==============  =========  =================  ========================================  ==================================================
 
 A tag may carry a flag when its G cycle belongs to a beam of the line or
@@ -507,7 +508,7 @@ to zero at the adder-tree input by its compute flag delayed to stage S.
 The partial sum of a partition that is off for the line is masked to zero
 in the top.
 
-Each partition has 72 gates, whose enables are registers on the ungated
+Each partition has 73 gates, whose enables are registers on the ungated
 clock, except the SRAM output gate, which sits behind the channel gate.
 The reasons and the power of each are given in the power breakdown of
 release 1.1 and the record of release 1.2's power recovery.
