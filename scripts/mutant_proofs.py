@@ -23,7 +23,7 @@ MUTANTS = [
         "top": "rxbf_delay_generator",
         "files": ["rtl/rxbf_delay_generator.v"],
         "edit": "rtl/rxbf_delay_generator.v",
-        "clocks": ["clk", "beam_clk[0]", "beam_clk[1]", "beam_clk[2]", "beam_clk[3]"],
+        "clocks": ["gather_clk", "test_clk", "term_clk[0]", "term_clk[1]", "term_clk[2]", "term_clk[3]"],
         "expect": "equivalent",
         # The compare is shared by the zero test and the fresh-shift bit of
         # one fetch call, so both take the stuck bit in fetch_lo alone.
@@ -108,7 +108,7 @@ MUTANTS = [
         "top": "rxbf_delay_generator",
         "files": ["rtl/rxbf_delay_generator.v"],
         "edit": "rtl/rxbf_delay_generator.v",
-        "clocks": ["clk", "beam_clk[0]", "beam_clk[1]", "beam_clk[2]", "beam_clk[3]"],
+        "clocks": ["gather_clk", "test_clk", "term_clk[0]", "term_clk[1]", "term_clk[2]", "term_clk[3]"],
         "expect": "different",
         "edits": [
             ("first       = newest_wide + 15'sd1;", "first       = newest_wide + 15'sd2;"),

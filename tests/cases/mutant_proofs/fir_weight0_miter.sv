@@ -29,7 +29,9 @@ module fir_weight0_miter (
     wire [18:0] golden_product3, mutant_product3;
 
     rxbf_fir_golden golden (
-        .clk      (clk),
+        .tap_clk     (clk),
+        .product_clk (clk),
+        .result_clk  (clk),
         .rst_n    (rst_n),
         .load     (load),
         .words    (words),
@@ -52,7 +54,9 @@ module fir_weight0_miter (
     );
 
     rxbf_fir_mutant mutant (
-        .clk      (clk),
+        .tap_clk     (clk),
+        .product_clk (clk),
+        .result_clk  (clk),
         .rst_n    (rst_n),
         .load     (load),
         .words    (words),
