@@ -37,16 +37,16 @@ Step   Commit       Change                                                      
                     gate open from F1 to P2)
 1      ``1164a01``  Weight buffer clocked only on a weight load                        P3
 1      ``1164a01``  Load pipeline stages 1 and 2 clocked only with a load word         P10
-1      ``1164a01``  Line-buffer output register clocked only after a read or in BIST   P7
+1      ``1164a01``  Line-buffer output register clocked after a read or in BIST        P7
 2      ``cd87c59``  Beam gate split into a term gate (G cycle, term load) and a        P1, P2
                     shift gate (W cycle after a fetch shift)
-2      ``cd87c59``  Slot index, position base and word limit clocked in slot cycle 3   P10
+2      ``cd87c59``  Slot index, position base and word limit clocked in cycle 3        P10
 3      ``7f9155f``  Generators' pick selects held through cycles that gather or        P1
                     update no beam of the line, so that the arithmetic behind them
                     does not switch
 3      ``7f9155f``  Stage tags split into flags, clocked every cycle, and fields,      P9, P4, P5
                     clocked only behind a tag that may carry a flag
-4      ``see 19.5`` BIST controller clocked only for a start and its run               P11
+4      ``2d108a6``  BIST controller clocked only for a start and its run               P11
 =====  ===========  ===============================================================  ========
 
 The three groups of steps 1 to 3 were judged on the routed layout, each
@@ -63,16 +63,15 @@ The chip's standard-cell power after each step is given below, from
 that of release 1.1 in every row, since its own changes (section 19.4)
 were made apart.
 
-==========  ===========  =========  =========  ========  =====  ======
-Step        Commit       Full (mW)  Half (mW)  Idle      Half   Idle
-                                                (mW)      ratio  ratio
-==========  ===========  =========  =========  ========  =====  ======
-release     ``d031a9f``  158.876    69.503     6.913     43.7%  4.4%
-1.1
-1           ``1164a01``  135.390    47.605     6.865     35.2%  5.1%
-2           ``cd87c59``  126.663    46.579     6.983     36.8%  5.5%
-3           ``7f9155f``  126.541    37.949     6.957     30.0%  5.5%
-==========  ===========  =========  =========  ========  =====  ======
+===========  ===========  =========  =========  =========  =========  =========
+Step         Commit       Full (mW)  Half (mW)  Idle (mW)  Half/full  Idle/full
+===========  ===========  =========  =========  =========  =========  =========
+release 1.1  ``d031a9f``  158.876    69.503     6.913      43.7%      4.4%
+1            ``1164a01``  135.390    47.605     6.865      35.2%      5.1%
+2            ``cd87c59``  126.663    46.579     6.983      36.8%      5.5%
+3            ``7f9155f``  126.541    37.949     6.957      30.0%      5.5%
+4            ``2d108a6``  123.764    36.287     6.811      29.3%      5.5%
+===========  ===========  =========  =========  =========  =========  =========
 
 A partition copy went from 36.6 to 28.5 mW at full load and from 28.5 to
 12.5 mW at half aperture. Step 3 saved nothing at full load, where every
@@ -86,23 +85,50 @@ from 7.96 to 6.35 mW at full load.
 
 The partition's whole sign-off run on commit ``93c5f78`` (step 3) passed
 every check but the record, with setup slack +0.140 ns (release 1.1:
-+0.589 ns) and hold slack +0.059 ns (+0.046 ns). The worst setup path
++0.589 ns) and hold slack +0.059 ns (+0.046 ns). The whole run on commit
+``2d108a6`` (step 4) ended in SIGNOFF PASS with 29 checks, setup +0.198 ns
+and hold +0.043 ns, and its figures are now in ``runs/signoff.csv``. The worst setup path
 now runs from ``control.load2_beam`` to a beam term's ``q_next``, through
 the load sum. Its launch register moved behind the load stage 2 gate, so
 it launches later by that gate's delay and the subtree behind it, while
 its capture register sits behind a term gate as before.
 
-19.4 Top changes
-================
+19.4 Top level
+==============
 
-(top changes)
+The top's own RTL was not changed. Its rows of the power breakdown (the
+FIFO entries, sequencer, configuration registers and MBIST, 8.7 mW at full
+load) are not yet gated. The top's whole run on commit ``2d108a6``
+failed on DRC (6,144 off-grid Metal1 pin shapes in the top's GDS, cause
+not traced), and on LVS and levels, because the partition's whole run ran
+beside it and had not yet judged the partition's GDS.
 
-19.5 Possible specification changes
-===================================
+The top's mutant draw covers the partitions' RTL too. On commit
+``2d108a6`` it catches 25 of 30. Survivors 4, 27 and 28 are release 1.1's
+5, 27 and 28 and keep their proofs, survivor 21 is release 1.1's 20, and
+survivor 25 (``test_enable`` stuck at 1 in one channel) is new and has no
+own proof. Release 1.1's survivor 14 is not drawn, and its proof
+``top_14_fir_weight0`` gave no answer within its 600 s budget on the FIR
+with stage clocks, so ``make mutant-proofs`` fails on it.
 
-(spec changes)
+19.5 Possible specification change
+==================================
+
+The sample register of a channel (breakdown row P8, 1.9 mW of the chip
+at full load) is clocked in every cycle of a line but loads once a slot.
+Its enable is the pin ``smp_valid``, which the partition cannot know a
+cycle ahead, so it cannot be gated without a change of what the pins do:
+if the interface specification required ``smp_valid`` only in slot cycle
+4 during a line, and an extra pulse were ignored rather than reloading
+the sample, a gate opened by the slot schedule would save most of that
+row.
 
 19.6 Not done
 =============
 
-(not done)
+* Release 1.2 was not built, and none of these figures comes from a
+  release build.
+* The power breakdown script was not run on the gated partition, whose
+  register names it does not yet map.
+* The partition's new mutant survivors (three stage flags and a gather
+  enable without reset) have no better test or proof yet.
