@@ -15,6 +15,8 @@ import re
 import shlex
 import sys
 
+GENERATOR_CLOCKS = ["gather_clk", "test_clk", "term_clk[0]", "term_clk[1]", "term_clk[2]", "term_clk[3]"]
+
 MUTANTS = [
     {
         "name": "top_28_fetch_last",
@@ -23,7 +25,7 @@ MUTANTS = [
         "top": "rxbf_delay_generator",
         "files": ["rtl/rxbf_delay_generator.v"],
         "edit": "rtl/rxbf_delay_generator.v",
-        "clocks": ["gather_clk", "test_clk", "term_clk[0]", "term_clk[1]", "term_clk[2]", "term_clk[3]"],
+        "clocks": GENERATOR_CLOCKS,
         "expect": "equivalent",
         # The compare is shared by the zero test and the fresh-shift bit of
         # one fetch call, so both take the stuck bit in fetch_lo alone.
@@ -108,7 +110,7 @@ MUTANTS = [
         "top": "rxbf_delay_generator",
         "files": ["rtl/rxbf_delay_generator.v"],
         "edit": "rtl/rxbf_delay_generator.v",
-        "clocks": ["gather_clk", "test_clk", "term_clk[0]", "term_clk[1]", "term_clk[2]", "term_clk[3]"],
+        "clocks": GENERATOR_CLOCKS,
         "expect": "different",
         "edits": [
             ("first       = newest_wide + 15'sd1;", "first       = newest_wide + 15'sd2;"),
