@@ -111,6 +111,12 @@ own proof. Release 1.1's survivor 14 is not drawn, and its proof
 ``top_14_fir_weight0`` gave no answer within its 600 s budget on the FIR
 with stage clocks, so ``make mutant-proofs`` fails on it.
 
+CI on a clean clone of ``fb66237`` ended with 30 steps passed and two
+failed on the gated partition: one global-route gcell edge over capacity
+at (209, 1346) um, and the ECO self-test, which shortens the period to
+6.0 ns and was left at -0.076 ns after three rounds. Both now stand in
+signoff/pending, as does the top's DRC.
+
 19.5 Possible specification change
 ==================================
 

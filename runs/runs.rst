@@ -304,3 +304,25 @@ each run gives the cause and the fix.
      - not applicable
      - 158.876, 69.503 and 6.913 mW reproduced, clocking 60.3% of full
        load
+   * - Partition whole run on the gated partition (run record "Power
+       recovery", section 19.3)
+     - rxbf_partition
+     - 2d108a6
+     - sign-off
+     - +0.198
+     - 0
+     - +0.043
+     - 1 gcell edge in CI of fb66237 (pending row)
+     - 0 (KLayout DRC, extra rules)
+     - 594,334
+   * - Top whole run on the gated partition (run record "Power recovery",
+       section 19.4)
+     - rxbf_top
+     - 2d108a6
+     - sign-off, SIGNOFF FAIL on drc, lvs and levels
+     - +0.723
+     - 0
+     - +0.065
+     - 1 gcell edge (pending row)
+     - 6,144 off-grid Metal1 pin shapes
+     - 164,288
