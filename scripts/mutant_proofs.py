@@ -173,6 +173,71 @@ MBIST_SCRIPT = [
     "prep -top mbist_macros_miter",
 ]
 
+# A channel and its mutated copy are flattened, and the kit's macro is
+# cut, so that both line buffers read one free word. The submodules in
+# "cut" are cut the same way, each output a free input that both sides
+# share. Every register and gate latch of each side is shown as an output
+# but those in "pairs", which the mutant may hold differently and which
+# the harness reads from both sides inside the pair. The gates run on a
+# latch model of the kit's cell. A case table kept as a ROM would be a
+# memory whose words an induction step may choose, so it stays logic.
+CHANNEL_MODULES = {
+    "rxbf_delay_generator": ("{rtl}/rxbf_delay_generator.v",
+                             ["window_index", "index_write", "index_value", "read_request",
+                              "read_address", "fetch_shift", "tap_offset", "tap_odd", "tap_phase"]),
+    "rxbf_beam_window": ("{rtl}/rxbf_beam_window.v", ["window_words"]),
+    "rxbf_fir": ("{rtl}/rxbf_fir.v", ["fir_result"]),
+    "rxbf_apodization": ("{rtl}/rxbf_apodization.v", ["query_nonzero", "contribution"]),
+    "rxbf_line_buffer": ("{rtl}/rxbf_line_buffer.v", []),
+}
+
+
+def channel_script(cut, pairs, defines):
+    sides = ("rxbf_channel_golden", "rxbf_channel_mutant")
+    kept = [CHANNEL_MODULES[name][0] for name in CHANNEL_MODULES if name not in cut]
+    wires = ["line_buffer.macro_dout"] + [wire for name in cut for wire in CHANNEL_MODULES[name][1]]
+    cells = ["rxbf_sram_256x32"] + cut
+    lines = [
+        "read_verilog -lib {rtl}/rxbf_sram_256x32.v " + " ".join(CHANNEL_MODULES[name][0] for name in cut),
+        "read_verilog {cases}/clock_gate_model.v {rtl}/rxbf_clock_gate.v " + " ".join(kept)
+        + " {golden} {mutant}",
+        "proc -norom",
+        "flatten " + " ".join(sides),
+        "expose -input " + " ".join(f"{side}/w:{wire}" for side in sides for wire in wires),
+        "delete " + " ".join(f"{side}/t:{cell}" for side in sides for cell in cells),
+    ]
+    lines += [f"expose -dff {side}/w:* " + " ".join(f"{side}/w:{name} %d" for name in pairs)
+              for side in sides]
+
+    # A pair that only a cut submodule reads would be cleaned away
+    lines += [
+        "setattr -set keep 1 " + " ".join(f"{side}/w:{name}" for side in sides for name in pairs),
+        "miter -equiv -flatten " + " ".join(sides) + " channel_pair",
+        "expose " + " ".join(f"channel_pair/w:{side}.{name}" for side in ("gold", "gate") for name in pairs),
+        "read_verilog -formal -sv " + " ".join(f"-D{define}" for define in defines)
+        + " {cases}/channel_harness.sv",
+        "prep -top channel_harness",
+    ]
+    return lines
+
+
+# test_enable reaches only the test stage of the generator through
+# test_clk, and every register on test_clk is reset by rst_n, which holds
+# it while rst_n is low. So the generator is cut with the rest, and
+# test_clk is compared whenever rst_n is high.
+TEST_CUT   = ["rxbf_delay_generator", "rxbf_beam_window", "rxbf_fir", "rxbf_apodization"]
+TEST_PAIRS = ["test_enable", "test_gate.gate.enable", "test_clk"]
+
+TEST_ENABLE_EDITS = [
+    ("            test_enable   <= 1'b0;\n", ""),
+    ("            test_enable   <= line_channel & gather_enable;\n", ""),
+    ("    // Weight buffer for a weight load\n",
+     "    always @(posedge clk) begin\n"
+     "        test_enable <= line_channel & gather_enable;\n"
+     "    end\n\n"
+     "    // Weight buffer for a weight load\n"),
+]
+
 FIR_WEIGHT0_EDITS = [
     ("            weight0 <= 5'd0;\n", ""),
     ("            weight0 <= coefficient0;\n", ""),
@@ -250,6 +315,20 @@ FORMAL = [
         "edits": next(entry["edits"] for entry in MUTANTS if entry["name"] == "top_27_mbist_element"),
     },
     {
+        "name": "partition_106_test_enable",
+        "survivor": "rxbf_partition 106: rtl/rxbf_channel.v:383, channels[1].unit.test_enable is never reset",
+        "top": "rxbf_channel",
+        "edit": "rtl/rxbf_channel.v",
+        "expect": "equivalent",
+        "mode": "prove",
+        "depth": 4,
+        "multiclock": True,
+        "engine": "smtbmc yices",
+        "budget_s": 600,
+        "script": channel_script(TEST_CUT, TEST_PAIRS, ["RESET_RULE"]),
+        "edits": TEST_ENABLE_EDITS,
+    },
+    {
         "name": "selftest_fir_weight0",
         "survivor": "none: weight0 loads coefficient0 with bit 0 inverted",
         "top": "rxbf_fir",
@@ -307,6 +386,22 @@ FORMAL = [
                    "                element   <= 3'd0;\n",
                    "                checkerboard   <= 1'b0;\n"
                    "                element   <= 3'd1;\n")],
+    },
+    {
+        "name": "selftest_test_enable",
+        "survivor": "none: test_enable follows gather_enable without line_channel, test_clk alone compared",
+        "top": "rxbf_channel",
+        "edit": "rtl/rxbf_channel.v",
+        "expect": "different",
+        "mode": "bmc",
+        "depth": 12,
+        "multiclock": True,
+        "engine": "smtbmc yices",
+        "budget_s": 600,
+        "script": channel_script(TEST_CUT, TEST_PAIRS, ["RESET_RULE", "CLOCK_ONLY"]),
+        "fires": "test_clock_equal",
+        "edits": [("            test_enable   <= line_channel & gather_enable;\n",
+                   "            test_enable   <= gather_enable;\n")],
     },
 ]
 
