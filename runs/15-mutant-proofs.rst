@@ -256,3 +256,158 @@ section 15.3, not on an induction. It covers functional mode
 alone. The AXI inputs follow no protocol rule in it, which only widens
 what is checked. No proof compares the arrays or ``A_DOUT`` of the SRAM
 models. The equivalence checker was not given the FIR invariant.
+
+15.7 Partition survivors of release 1.2
+=======================================
+
+The clock gates of release 1.2 split each stage tag of a channel into
+flags, which the channel clock moves in every cycle, and gated fields.
+The partition's mutants check (``signoff run signoff/rxbf_partition.toml
+--only mutants -j 4``) on the gated RTL of commit 93c5f78 left six
+survivors. After the merge of the gated BIST clock (commit 2d108a6) the
+same check at commit eb7f6f8 catches survivor 92, and the run of
+``--only design,bench,coverage,mutants`` on the proof of commit 658a2f0
+gives the same figures with design, bench and coverage passed. The
+figures of both runs are given below.
+
+=====================  ==========================  ==========================
+Figure                 Commit 93c5f78              Commits eb7f6f8, 658a2f0
+=====================  ==========================  ==========================
+all modules, caught    28 of 30 (93.3%, bar 26)    28 of 30 (93.3%, bar 26)
+all, survivors         5, 16                       5, 16
+control, caught        16 of 20 (80%, bar 14)      17 of 20 (85%, bar 14)
+control, survivors     92, 95, 99, 106             95, 99, 106
+=====================  ==========================  ==========================
+
+The table gives each survivor with what was found and how it is
+answered.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Change
+     - Finding
+     - Answer
+   * - 5
+     - ``bist_wen`` of the BIST controller inverted
+     - no pin sequence shows it with fault-free SRAM models
+     - none, listed in ``signoff/pending``
+   * - 16, 95, 99
+     - ``flag_f1``, ``flag_f3`` or ``flag_f2`` of a channel without reset
+     - no difference at the pins in the bench nor in 121 reset pulses
+       shorter than a cycle
+     - none, listed in ``signoff/pending``
+   * - 92
+     - ``mbist.busy`` without reset
+     - ``mbist_done`` after a reset, once the BIST clock is gated
+     - caught by ``test=held`` from commit eb7f6f8 on
+   * - 106
+     - ``test_enable`` of a channel without reset
+     - differs only while ``rst_n`` is low, before its first ``clk`` edge
+     - proof ``partition_106_test_enable``
+
+Survivor 5 drops every March write of the BIST, while each read also
+writes the expected word. The kit's SRAM model writes through to its
+output when write and read enable are both set, so every read returns
+the expected word and a run passes with fault-free models in both
+copies. The arrays differ only inside a run or after a reset that cancels
+one, and no line reads a word that it has not written (the reference
+model raises an error on such a read). The mutant is real, because a BIST
+that writes before each read can no longer find a stuck cell. A copy of
+the partition's bench that flips one bit of every array between the
+write of element 0 and the read of element 1 found it (``mbist_fail``
+000 against 111 of the RTL), run once in the build folder. The sign-off
+design check does not accept a bench that reaches inside the design
+(``fail bench/inside``, from a ``bind`` into the kit's model), so that
+check is not part of the bench, and the survivor stays listed.
+
+Survivors 16, 95 and 99 keep a compute flag through a reset, because the
+channel gate is closed while ``rst_n`` is low. The extra flag then moves
+ahead of every flag of the RTL, at least four positions in front, and
+each stage that it clocks holds the zero of the reset, so it adds zero to
+the partial sum. A copy of the bench applied a pulse of 1 ns between two
+``clk`` edges at 121 points of a line (cycles 100 to 460 in steps of 3),
+followed by a second line, and found no difference at the pins for any of
+the three. A proof was tried on the channel miter of section 15.8 with
+this invariant (extra flag at most one, no flag of the RTL within three
+positions of it, zero data in every stage from one before it on, and the
+extra stage enables that follow it). Its induction step gave no answer
+within 600 s to 900 s with Yices and Z3 at depths of two to four half
+periods, nor did ABC's PDR within 600 s, because both copies of the four
+FIR products and the apodization product must be compared. The three
+survivors are therefore not proved.
+
+Survivor 92 holds ``busy`` through a reset, because the BIST gate of
+commit 2d108a6 closes while ``rst_n`` is low. The controller then ends
+the stale run and raises ``mbist_done`` after the release, which the
+bench's runs see from the random start state of their simulator. On the
+RTL of commit 93c5f78 the BIST clock ran through a reset, and ``busy``
+differed only in a pulse without a ``clk`` edge: a 1 ns pulse in a BIST
+run made the mutant raise ``mbist_done`` one cycle after it, which the
+specification's minimum reset rules out.
+
+15.8 Channel miter
+==================
+
+``partition_106_test_enable`` is a SymbiYosys proof on a miter of
+``rxbf_channel`` and its mutated copy, which ``scripts/mutant_proofs.py``
+builds from the miter command. Both copies are flattened with the kit's
+clock gate replaced by a latch and AND model
+(``tests/cases/mutant_proofs/clock_gate_model.v``), and one step is half
+a ``clk`` period. The SRAM macro, the generator, the beam window, the FIR
+and the apodization are cut, and each of their outputs is a free input
+that both copies share. Every other register and gate latch is compared
+in every step, and the harness (``channel_harness.sv``) checks
+``test_enable``, its gate latch and ``test_clk``. ``scan_en`` is 0, and
+every ``rst_n`` pulse holds three rising ``clk`` edges, as the
+specification requires.
+
+``test_enable`` reaches only the test stage of the generator, and every
+register on ``test_clk`` is reset by ``rst_n``, so the proof compares
+``test_clk`` whenever ``rst_n`` is high. The mutant's ``test_enable``
+and latch may differ only while ``rst_n`` is low and before its first
+``clk`` edge. k-induction at depth 4 passes in 1 s. The self-test
+``selftest_test_enable`` drops ``line_channel`` from ``test_enable`` and
+leaves only the ``test_clk`` assertion, and its bounded check of six
+cycles fails there at step 11.
+
+A reset pulse without a ``clk`` edge lets the mutant's test stage take
+one more edge after the release. In the bench copy of section 15.7 such
+pulses at 181 points of a line (cycles 100 to 460 in steps of 2) changed
+no output.
+
+The results of ``make mutant-proofs`` at commit 658a2f0 are given below.
+The target stops at ``top_14_fir_weight0``, which gives no answer within
+its budget on the FIR with stage clocks (run record "Power recovery",
+section 19.4), so the entries after it were run with ``make -k`` on their
+own targets.
+
+.. code-block:: text
+
+   PASS mutant proof top_28_fetch_last: equivalent, as expected
+   PASS mutant proof top_5_zone_beams: equivalent, as expected
+   PASS mutant proof top_27_mbist_element: equivalent, as expected
+   PASS mutant proof selftest_fetch_first: different, as expected
+   FAIL mutant proof top_14_fir_weight0: open, expected equivalent, 601 s
+   PASS mutant bounded check top_20_smp_valid_in: no difference in 30 clk cycles, as expected, 15 s
+   PASS mutant proof top_27_mbist_model: equivalent, as expected, 2 s
+   PASS mutant proof partition_106_test_enable: equivalent, as expected, 1 s
+   PASS mutant proof selftest_fir_weight0: different, as expected, 1 s
+   PASS mutant bounded check selftest_fir_output: different at result_equal, as expected, 1 s
+   PASS mutant bounded check selftest_smp_valid_quiet: different at outputs_equal, as expected, 7 s
+   PASS mutant proof selftest_mbist_model: different, as expected, 1 s
+   failed assertion channel_harness.test_clock_equal at .../channel_harness.sv:152.13-152.74 step 11
+   PASS mutant bounded check selftest_test_enable: different at test_clock_equal, as expected, 2 s
+
+15.9 What was not checked
+=========================
+
+Survivors 5, 16, 95 and 99 are neither caught nor proved. The bench
+has no memory fault, so ``mbist_fail`` is never seen at 1. The channel
+proof rests on the cut submodules, whose inputs are registers and pins
+that the miter compares, and on the asynchronous reset of every
+register on ``test_clk`` (``rtl/rxbf_delay_generator.v``, the test stage),
+which the proof does not check. The pulse sweeps and the fault
+injection ran once on the mutated netlists of the check and are not
+tests.
