@@ -15,6 +15,13 @@ import re
 import shlex
 import sys
 
+# The sequencer's only clock gate left out, with its registers on clk
+CONTROL_GATE_BYPASS = [("    wire control_clk;\n", "    wire control_clk = clk;\n"),
+                       ("        .gated_clk   (control_clk)", "        .gated_clk   ()")]
+
+# The FIFO entry gates in functional mode
+ENTRY_GATE_FUNCTIONAL = ("                .test_enable (scan_en),", "                .test_enable (1'b0),")
+
 MUTANTS = [
     {
         "name": "top_28_fetch_last",
@@ -52,14 +59,44 @@ MUTANTS = [
         "survivor": "rxbf_top 5: rtl/rxbf_sequencer.v:615, phase_next[0] stuck at 1 "
                     "in 'phase_next != PHASE_OUT' of ctl_zone_beams",
         "top": "rxbf_sequencer",
-        "files": ["rtl/rxbf_sequencer.v"],
+        "files": ["rtl/rxbf_clock_gate.v", "rtl/rxbf_sequencer.v"],
         "edit": "rtl/rxbf_sequencer.v",
         "clocks": ["clk"],
         "expect": "equivalent",
+        # Both copies leave the control gate out. gate_control shows that
+        # its closed edges change no output.
+        "shared_edits": CONTROL_GATE_BYPASS,
         "edits": [
             ("end else if (phase_next != PHASE_OUT) begin",
              "end else if ({phase_next[1], 1'b1} != PHASE_OUT) begin"),
         ],
+    },
+    {
+        "name": "gate_control",
+        "survivor": "none: the sequencer with its control gate, against the sequencer without it",
+        "top": "rxbf_sequencer",
+        "files": ["rtl/rxbf_clock_gate.v", "rtl/rxbf_sequencer.v"],
+        "edit": "rtl/rxbf_sequencer.v",
+        "clocks": ["clk"],
+        "expect": "equivalent",
+        # The golden leaves the gate out and the mutant is the RTL.
+        "shared_edits": CONTROL_GATE_BYPASS,
+        "edits": [(new, old) for old, new in CONTROL_GATE_BYPASS],
+    },
+    {
+        "name": "top_101_entry_pointer",
+        "survivor": "rxbf_top 101 (control draw): rtl/rxbf_cascade.v:154, 'write_pointer == index' "
+                    "stuck at 1 in 'push && (write_pointer == index)' of u_cascade.entries[11].word",
+        "top": "rxbf_cascade",
+        "files": ["rtl/rxbf_clock_gate.v", "rtl/rxbf_cascade.v"],
+        "edit": "rtl/rxbf_cascade.v",
+        "clocks": ["clk", "datapath_clk"],
+        "expect": "equivalent",
+        # An entry's gate passes an edge only while the write pointer is
+        # on that entry, which makes the compare redundant outside shift.
+        "shared_edits": [ENTRY_GATE_FUNCTIONAL],
+        "edits": [("end else if (push && (write_pointer == index)) begin",
+                   "end else if (push && ((write_pointer == index) || (index == 11))) begin")],
     },
     {
         "name": "top_27_mbist_element",
@@ -136,9 +173,9 @@ FIR_SCRIPT = [
 
 SEQUENCER_SCRIPT = [
     "read_verilog -I {rtl} -lib {rtl}/rxbf_partition.v {rtl}/rxbf_memory_banks.v {rtl}/rxbf_mbist.v "
-    "{rtl}/rxbf_beam_sum.v {rtl}/rxbf_cascade.v {rtl}/rxbf_clock_gate.v",
-    "read_verilog -I {rtl} {rtl}/rxbf_top.v {rtl}/rxbf_axi_slave.v {rtl}/rxbf_registers.v "
-    "{rtl}/rxbf_reset_sync.v {golden} {mutant}",
+    "{rtl}/rxbf_beam_sum.v {rtl}/rxbf_cascade.v",
+    "read_verilog -I {rtl} {cases}/clock_gate_model.v {rtl}/rxbf_top.v {rtl}/rxbf_axi_slave.v "
+    "{rtl}/rxbf_registers.v {rtl}/rxbf_reset_sync.v {golden} {mutant}",
     "proc",
     "expose " + " ".join(f"rxbf_sequencer_{side}/{register}"
                          for side in ("golden", "mutant")
@@ -356,14 +393,24 @@ def find(name):
     sys.exit(f"FAIL mutant proof: no entry {name}")
 
 
-def mutate(mutant, root):
-    text = (root / mutant["edit"]).read_text()
-    for old, new in mutant["edits"]:
+def apply_edits(mutant, text, edits):
+    for old, new in edits:
         count = text.count(old)
         if count != 1:
             sys.exit(f"FAIL mutant proof {mutant['name']}: edit matches {count} times: {old!r}")
         text = text.replace(old, new)
-    if text == (root / mutant["edit"]).read_text():
+    return text
+
+
+# Shared edits go into both copies, the edits into the mutant alone
+def golden_text(mutant, root):
+    return apply_edits(mutant, (root / mutant["edit"]).read_text(), mutant.get("shared_edits", []))
+
+
+def mutate(mutant, root):
+    golden = golden_text(mutant, root)
+    text = apply_edits(mutant, golden, mutant["edits"])
+    if text == golden:
         sys.exit(f"FAIL mutant proof {mutant['name']}: the copy is unchanged")
     return text
 
@@ -438,7 +485,7 @@ def prepare(mutant, root, folder):
         source = root / path
         golden_copy = golden / source.name
         mutant_copy = candidate / source.name
-        golden_copy.write_text(source.read_text())
+        golden_copy.write_text(golden_text(mutant, root) if path == mutant["edit"] else source.read_text())
         mutant_copy.write_text(text if path == mutant["edit"] else source.read_text())
         golden_files.append(golden_copy)
         mutant_files.append(mutant_copy)

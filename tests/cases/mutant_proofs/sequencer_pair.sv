@@ -10,6 +10,7 @@ module rxbf_sequencer #(
 ) (
     input             clk,
     input             rst_n,
+    input             scan_en,
     input             smp_valid,
     input             arm,
     input  [8:0]      start_delay,
@@ -87,6 +88,7 @@ module rxbf_sequencer #(
     rxbf_sequencer_golden golden (
         .clk               (clk),
         .rst_n             (rst_n),
+        .scan_en           (scan_en),
         .smp_valid         (smp_valid),
         .arm               (arm),
         .start_delay       (start_delay),
@@ -129,6 +131,7 @@ module rxbf_sequencer #(
     rxbf_sequencer_mutant mutant (
         .clk               (clk),
         .rst_n             (rst_n),
+        .scan_en           (scan_en),
         .smp_valid         (smp_valid),
         .arm               (arm),
         .start_delay       (start_delay),
