@@ -300,7 +300,7 @@ Chain           ``scan_in`` bits    Clock             Flops       Path
 ==============  ==================  ================  ==========  ===============================
 0 to 15         4p + k              ``clk``           1,112 or    chain k of partition p
                                                       1,113
-16, 17          16, 17              ``clk``           685 each    the top's core registers
+16, 17          16, 17              ``clk``           694, 695    the top's core registers
 18              18                  ``s_axi_aclk``    166         the AXI slave
 ==============  ==================  ================  ==========  ===============================
 

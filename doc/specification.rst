@@ -485,6 +485,15 @@ beam         partition  four per channel   that beam's terms and window         
 compute      partition  one per channel    FIR and apodization pipeline            a used beam with a non-zero weight is in the
                                                                                    pipeline
 datapath     top        one                sum pipeline, FIFO, cascade registers   a line is running or the FIFO holds data
+sum stage    top        three              partition sum inputs, pair sums, local  the schedule brings a local sum into the stage
+                                           sum
+FIFO entry   top        one per entry      one local-sum FIFO entry                a local sum is written into the entry
+control      top        one                sequencer read engine, read data, slot  a load, a drain, a job or its reads, a slot step or
+                                           state, line count                       line start, the cycle after a job start, or reset
+command      top        one                configuration and bank request          a command copy is new, or reset
+                                           registers
+BIST         top        two                the top's BIST controller, the          a BIST run, from its request to the done flags, or
+                                           partitions' BIST flags in the top       reset
 bank         top        one per bank       bank wrapper registers                  the bank is accessed
 ===========  =========  =================  ======================================  ==================================================
 
@@ -493,6 +502,12 @@ every zone continues the recursion of the zones before it. Only the
 arithmetic is gated per zone. A channel's contribution is masked to zero at
 the adder-tree input by its compute enable delayed to stage S. The partial
 sum of a partition that is off for the line is masked to zero in the top.
+
+The sum stage and FIFO entry gates take the datapath gate's output as
+their clock. The control, command and BIST gates are open in reset, so
+that the registers behind them also see clock edges while their reset is
+low. A simulation whose reset net starts low gives those registers no
+reset edge.
 
 9 Test
 ======
