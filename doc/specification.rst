@@ -479,6 +479,15 @@ Gate            Level      Count              Clocks                            
 root            top        one per partition  the whole partition                       reset release, a line that uses any of its
                                                                                         channels, BIST, or shift
 datapath        top        one                sum pipeline, FIFO, cascade registers     a line is running or the FIFO holds data
+sum stage       top        three              partition sum inputs, pair sums, local    the schedule brings a local sum into the stage
+                                              sum
+FIFO entry      top        one per entry      one local-sum FIFO entry                  a local sum is written into the entry
+control         top        one                sequencer read engine, read data, slot    a load, a drain, a job or its reads, a slot step
+                                              state, line count                         or line start, the cycle after a job start, or
+                                                                                        reset
+command         top        one                configuration and bank request registers  a command copy is new, or reset
+BIST            top        two                the top's BIST controller, the            a BIST run, from its request to the done flags, or
+                                              partitions' BIST flags in the top         reset
 bank            top        one per bank       bank wrapper registers                    the bank is accessed
 channel         partition  one per channel    sample register, stage flags, SRAM        the channel is in the line's aperture, a load
                                               controls                                  for the channel, BIST
@@ -512,6 +521,12 @@ Each partition has 73 gates, whose enables are registers on the ungated
 clock, except the SRAM output gate, which sits behind the channel gate.
 The reasons and the power of each are given in the power breakdown of
 release 1.1 and the record of release 1.2's power recovery.
+
+The sum stage and FIFO entry gates take the datapath gate's output as
+their clock. The control, command and BIST gates are open in reset, so
+that the registers behind them also see clock edges while their reset is
+low. A simulation whose reset net starts low gives those registers no
+reset edge.
 
 9 Test
 ======
