@@ -504,7 +504,7 @@ FIR and         partition  five per channel   FIR taps, products and result,    
 apodization                                   apodization product and output
 load            partition  two                load pipeline stages 1 and 2              a load word is in the stage
 slot index      partition  one                slot index, position base, word limit     slot cycle 3
-BIST            partition  one                BIST controller                           a start, and the run until done
+BIST            partition  one                BIST controller                           a start, the run until done, and reset
 ==============  =========  =================  ========================================  ==================================================
 
 A tag may carry a flag when its G cycle belongs to a beam of the line or
