@@ -153,6 +153,66 @@ if { $mode eq "func" } {
 }
 
 # ----------------------------------------------------------------------
+# Clock insertion
+# ----------------------------------------------------------------------
+
+# Rising-edge arrival at a clock pin, midway between early and late
+proc rising_arrival { pin } {
+  with_output_to_variable text [list report_arrival -digits 4 $pin]
+  if { ![regexp {\(\S+ \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late] } {
+    return ""
+  }
+  return [expr { ($early + $late) / 2.0 }]
+}
+
+proc report_insertion { mode corner label arrivals } {
+  if { [llength $arrivals] == 0 } {
+    puts "FLAT $mode $corner FAIL no clock arrival for $label"
+    return 1
+  }
+  set sorted [lsort -real $arrivals]
+  set mean [expr { [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] }]
+  puts [format "FLAT %s %s insertion %-22s %6d pins  %.3f to %.3f ns (mean %.3f)" \
+    $mode $corner $label [llength $arrivals] [lindex $sorted 0] [lindex $sorted end] $mean]
+  return 0
+}
+
+if { $mode eq "func" } {
+  set groups [dict create root_gates {} partition_pins {} partition_registers {} \
+    core_registers {} axi_registers {}]
+  foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1" *u_root_gate*] \
+                 -filter "lib_pin_name == CLK"] {
+    dict lappend groups root_gates [rising_arrival $pin]
+  }
+  foreach partition $partitions {
+    set pin_arrival([get_full_name $partition]) [rising_arrival [get_pins [get_full_name $partition]/clk]]
+    dict lappend groups partition_pins $pin_arrival([get_full_name $partition])
+  }
+  foreach {clock group} {clk core_registers s_axi_aclk axi_registers} {
+    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+      if { [get_property [$pin instance] is_macro] } {
+        continue
+      }
+      set arrival [rising_arrival $pin]
+      if { $arrival eq "" } {
+        continue
+      }
+      set name [get_full_name $pin]
+      if { [regexp {^(u_partition[0-9]+)/} $name -> owner] } {
+        dict lappend groups partition_registers [expr { $arrival - $pin_arrival($owner) }]
+      } else {
+        dict lappend groups $group $arrival
+      }
+    }
+  }
+  dict for {label arrivals} $groups {
+    if { [report_insertion $mode $corner $label [lsearch -all -inline -not -exact $arrivals ""]] } {
+      lappend faults "no clock arrival for $label"
+    }
+  }
+}
+
+# ----------------------------------------------------------------------
 # Slack
 # ----------------------------------------------------------------------
 
