@@ -411,3 +411,115 @@ register on ``test_clk`` (``rtl/rxbf_delay_generator.v``, the test stage),
 which the proof does not check. The pulse sweeps and the fault
 injection ran once on the mutated netlists of the check and are not
 tests.
+
+15.10 Test gate held open
+=========================
+
+Survivor 25 of the top's draw holds ``test_enable`` of
+``u_partition3.channels[0].unit`` at 1, so the generator's test stage is
+clocked in every cycle. That stage reads only the gather registers and
+``word_limit``. In a channel of the line every beam that reaches G was
+gathered two cycles and tested one cycle before, and ``word_limit``
+changes only at the end of slot cycle 3, so in every G cycle both copies
+hold the same test-stage word.
+
+The difference arises in a channel outside the line (its bit of
+``ctl_line_channels`` at 0). Its gather registers keep the last beam of an
+earlier line, and the RTL's test stage keeps the word computed then
+against the ``word_limit`` of 0x3FFF between lines. The mutant computes it
+again against the ``word_limit`` of the running line. ``read_request`` and
+``fetch_shift`` are gated by the slot and the line's beams, not by
+``line_channel``. They therefore differ in a G cycle once the needed word
+is complete, and a weight load into that channel opens its channel clock
+for that cycle. The interface specification (section 4) allows weight
+loads into a channel outside the line in any cycle of the line.
+
+A directed run of ``rxbf_partition`` was made with the simulator on the
+RTL of commit 303f3ea and on a copy with the test gate's enable tied to 1
+in every channel. It was run once in the build folder and is not a test.
+Its pins are given below, by the cycle at the pin.
+
+=========  ================================================================
+Cycles     Pins
+=========  ================================================================
+0 to 4     ``rst_n`` low
+10 to 13   U of 40 loaded into beams 0 to 3 of channel 0 (kind 2)
+30         ``ctl_line_channels`` 111, ``ctl_line_beams`` and
+           ``ctl_zone_beams`` 0001
+40 to 53   line 1 of two slots without an advance, ``smp_valid`` every
+           sixth cycle from 40, ``ctl_line_start`` at 42
+80         ``ctl_line_channels`` 110
+100 to 221 line 2 of 20 slots without an advance, ``smp_valid`` every
+           sixth cycle from 100, ``ctl_line_start`` at 102
+130 to 199 a weight word for half 0 of channel 0 in every cycle
+240        ``ctl_line_channels`` 111
+260 to 405 line 3 of 24 slots, ``ctl_advance`` from cycle 282
+=========  ================================================================
+
+``ctl_slot_error`` stays 0 in both runs. Channel 0 reads its SRAM 12 times
+in line 2 in the mutant (cycles 134 to 200, one in slot cycle 0 of each
+slot with a weight word) and never in the RTL. The lines below show the
+first difference, with ``read_data`` of channel 0, the line buffer's
+``read_enable`` and the A, M and W flags.
+
+.. code-block:: text
+
+   RTL     134 rd 00000000 req 0 ad 01 fl 000
+   mutant  134 rd 00000000 req 1 ad 01 fl 0c0
+   RTL     136 rd 00000000 req 0 ad 01 fl 000
+   mutant  136 rd xxxx0784 req 0 ad 01 fl 003
+
+The unknown half is a word that the line has not written yet.
+
+The table gives the signals of channel 0 that differ and the cycles in
+which they do.
+
+========================  ===================  ================================
+Signal                    Cycles that differ   Cleared by
+========================  ===================  ================================
+A, M and W flags          134 to 202           a load edge outside a G cycle
+line buffer address       140 to 262           the next write
+``read_data``             136 to 283           the first read of line 3
+``psum_*``                none                 no word is valid in this run
+========================  ===================  ================================
+
+The mutant therefore shows at an output of ``rxbf_channel``
+(``read_data``, the line buffer's DOUT register) under pins that the
+specification allows, and no proof of equality at the channel's outputs
+can be made. ``scripts/mutant_proofs.py`` has no entry for it.
+``read_data`` leaves the channel only to the BIST controller, which
+compares it two cycles after each of its own reads, and a window shift
+takes it only with the read flag of its own G cycle. No partition output
+was seen to change: the nine runs of the partition's bench with the
+mutant in all three channels gave the same ``read_data``, line buffer
+requests, flags and ``psum_*`` as the RTL in every cycle. The extra reads
+enable the SRAM of a channel outside the line, against the requirement
+that each SRAM is enabled only in its access slots, and their power was
+not measured.
+
+The results of ``make -k mutant-proofs`` at commit 303f3ea are given
+below.
+
+.. code-block:: text
+
+   PASS mutant proof top_28_fetch_last: equivalent, as expected
+   PASS mutant proof top_5_zone_beams: equivalent, as expected
+   PASS mutant proof gate_control: equivalent, as expected
+   PASS mutant proof top_101_entry_pointer: equivalent, as expected
+   PASS mutant proof top_27_mbist_element: equivalent, as expected
+   PASS mutant proof selftest_fetch_first: different, as expected
+   FAIL mutant proof top_14_fir_weight0: open, expected equivalent, 602 s
+   PASS mutant bounded check top_20_smp_valid_in: no difference in 30 clk cycles, as expected, 16 s
+   PASS mutant proof top_27_mbist_model: equivalent, as expected, 1 s
+   PASS mutant proof partition_106_test_enable: equivalent, as expected, 1 s
+   PASS mutant proof selftest_fir_weight0: different, as expected, 0 s
+   PASS mutant bounded check selftest_fir_output: different at result_equal, as expected, 1 s
+   PASS mutant bounded check selftest_smp_valid_quiet: different at outputs_equal, as expected, 7 s
+   PASS mutant proof selftest_mbist_model: different, as expected, 1 s
+   PASS mutant bounded check selftest_test_enable: different at test_clock_equal, as expected, 2 s
+
+The whole target took 11 min 18 s, of which the FIR proof took its full
+budget. That proof stays a listed miss, and no strengthening of it was
+tried in this run. Survivor 25 is neither caught nor proved, and its
+effect on the partition's outputs rests on the argument above and on
+simulation, not on a proof.
