@@ -439,22 +439,22 @@ RTL of commit 303f3ea and on a copy with the test gate's enable tied to 1
 in every channel. It was run once in the build folder and is not a test.
 Its pins are given below, by the cycle at the pin.
 
-=========  ================================================================
-Cycles     Pins
-=========  ================================================================
-0 to 4     ``rst_n`` low
-10 to 13   U of 40 loaded into beams 0 to 3 of channel 0 (kind 2)
-30         ``ctl_line_channels`` 111, ``ctl_line_beams`` and
-           ``ctl_zone_beams`` 0001
-40 to 53   line 1 of two slots without an advance, ``smp_valid`` every
-           sixth cycle from 40, ``ctl_line_start`` at 42
-80         ``ctl_line_channels`` 110
-100 to 221 line 2 of 20 slots without an advance, ``smp_valid`` every
-           sixth cycle from 100, ``ctl_line_start`` at 102
-130 to 199 a weight word for half 0 of channel 0 in every cycle
-240        ``ctl_line_channels`` 111
-260 to 405 line 3 of 24 slots, ``ctl_advance`` from cycle 282
-=========  ================================================================
+===========  ================================================================
+Cycles       Pins
+===========  ================================================================
+0 to 4       ``rst_n`` low
+10 to 13     U of 40 loaded into beams 0 to 3 of channel 0 (kind 2)
+30           ``ctl_line_channels`` 111, ``ctl_line_beams`` and
+             ``ctl_zone_beams`` 0001
+40 to 53     line 1 of two slots without an advance, ``smp_valid`` every
+             sixth cycle from 40, ``ctl_line_start`` at 42
+80           ``ctl_line_channels`` 110
+100 to 221   line 2 of 20 slots without an advance, ``smp_valid`` every
+             sixth cycle from 100, ``ctl_line_start`` at 102
+130 to 199   a weight word for half 0 of channel 0 in every cycle
+240          ``ctl_line_channels`` 111
+260 to 405   line 3 of 24 slots, ``ctl_advance`` from cycle 282
+===========  ================================================================
 
 ``ctl_slot_error`` stays 0 in both runs. Channel 0 reads its SRAM 12 times
 in line 2 in the mutant (cycles 134 to 200, one in slot cycle 0 of each
