@@ -277,6 +277,34 @@ TEST_ENABLE_EDITS = [
      "    // Weight buffer for a weight load\n"),
 ]
 
+MBIST_BUSY_SCRIPT = [line.replace("-formal -sv {cases}/mbist_macros_miter.sv",
+                                   "-formal -sv -DBUSY_RESET {cases}/mbist_macros_miter.sv")
+                     for line in MBIST_SCRIPT]
+
+MBIST_BUSY_OUTPUT_SCRIPT = [line.replace("-DBUSY_RESET", "-DBUSY_RESET -DOUTPUT_ONLY")
+                            for line in MBIST_BUSY_SCRIPT]
+
+# The lost reset keeps the next-state logic of busy, which a reset step
+# then clears, because active and check_valid1 read 0 in it
+BUSY_EDITS = [
+    ("            busy      <= 1'b0;\n            active    <= 1'b0;\n",
+     "            active    <= 1'b0;\n"),
+    ("                busy      <= 1'b1;\n", ""),
+    ("        end else if (!check_valid1) begin\n            busy <= 1'b0;\n        end\n",
+     "        end\n"),
+    ("    // Read check pipeline\n",
+     "    always @(posedge clk) begin\n"
+     "        if (!busy) begin\n"
+     "            if (start) begin\n"
+     "                busy <= 1'b1;\n"
+     "            end\n"
+     "        end else if (!active && !check_valid1) begin\n"
+     "            busy <= 1'b0;\n"
+     "        end\n"
+     "    end\n\n"
+     "    // Read check pipeline\n"),
+]
+
 FIR_WEIGHT0_EDITS = [
     ("            weight0 <= 5'd0;\n", ""),
     ("            weight0 <= coefficient0;\n", ""),
@@ -368,6 +396,19 @@ FORMAL = [
         "edits": TEST_ENABLE_EDITS,
     },
     {
+        "name": "partition_92_mbist_busy",
+        "survivor": "rxbf_partition 92: rtl/rxbf_mbist.v:56, mbist.busy is never reset",
+        "top": "rxbf_mbist",
+        "edit": "rtl/rxbf_mbist.v",
+        "expect": "equivalent",
+        "mode": "prove",
+        "depth": 2,
+        "engine": "smtbmc yices",
+        "budget_s": 600,
+        "script": MBIST_BUSY_SCRIPT,
+        "edits": BUSY_EDITS,
+    },
+    {
         "name": "selftest_fir_weight0",
         "survivor": "none: weight0 loads coefficient0 with bit 0 inverted",
         "top": "rxbf_fir",
@@ -441,6 +482,21 @@ FORMAL = [
         "fires": "test_clock_equal",
         "edits": [("            test_enable   <= line_channel & gather_enable;\n",
                    "            test_enable   <= gather_enable;\n")],
+    },
+    {
+        "name": "selftest_mbist_busy",
+        "survivor": "none: a reset sets busy, outputs alone compared",
+        "top": "rxbf_mbist",
+        "edit": "rtl/rxbf_mbist.v",
+        "expect": "different",
+        "mode": "bmc",
+        "depth": 8,
+        "engine": "smtbmc yices",
+        "budget_s": 600,
+        "script": MBIST_BUSY_OUTPUT_SCRIPT,
+        "fires": "outputs_equal",
+        "edits": [("            busy      <= 1'b0;\n            active    <= 1'b0;\n",
+                   "            busy      <= 1'b1;\n            active    <= 1'b0;\n")],
     },
 ]
 

@@ -187,6 +187,53 @@ module mbist_macros_miter (
         end
     end
 
+`ifdef BUSY_RESET
+    // The partition clears the start register at its pin and the request
+    // registers of its line buffers in a reset, so that neither a start
+    // nor a functional access reaches these pins while rst_n is low.
+    always @(*) begin
+        if (!rst_n) begin
+            assume (!start);
+            assume (men == 3'd0);
+        end
+    end
+
+    // Outputs and the access that each array makes, then the invariant.
+    // A model without its enable leaves the array and its output as they
+    // are, so the other pins count only with it. busy may differ only
+    // while rst_n is low, and every step of a reset holds a clk edge.
+    // OUTPUT_ONLY leaves the invariant out, so that a self-test must
+    // reach the outputs.
+    always @(*) begin
+        outputs_equal: assert (golden_done == mutant_done && golden_fail == mutant_fail &&
+                           golden_men0 == mutant_men0 &&
+                           (!golden_men0 || (golden_addr0 == mutant_addr0 && golden_din0 == mutant_din0 &&
+                                           golden_bm0 == mutant_bm0 && golden_wen0 == mutant_wen0 &&
+                                           golden_ren0 == mutant_ren0)) &&
+                           golden_men1 == mutant_men1 &&
+                           (!golden_men1 || (golden_addr1 == mutant_addr1 && golden_din1 == mutant_din1 &&
+                                           golden_bm1 == mutant_bm1 && golden_wen1 == mutant_wen1 &&
+                                           golden_ren1 == mutant_ren1)) &&
+                           golden_men2 == mutant_men2 &&
+                           (!golden_men2 || (golden_addr2 == mutant_addr2 && golden_din2 == mutant_din2 &&
+                                           golden_bm2 == mutant_bm2 && golden_wen2 == mutant_wen2 &&
+                                           golden_ren2 == mutant_ren2)));
+`ifndef OUTPUT_ONLY
+        assert (!rst_n || golden_busy == mutant_busy);
+        assert (golden_active == mutant_active);
+        assert (golden_done_flag == mutant_done_flag);
+        assert (golden_fail_flags == mutant_fail_flags);
+        assert (golden_checkerboard == mutant_checkerboard);
+        assert (golden_element == mutant_element);
+        assert (golden_operation == mutant_operation);
+        assert (golden_step == mutant_step);
+        assert (golden_check_valid1 == mutant_check_valid1);
+        assert (golden_check_valid2 == mutant_check_valid2);
+        assert (golden_expected1 == mutant_expected1);
+        assert (golden_expected2 == mutant_expected2);
+`endif
+    end
+`else
     // Outputs and the pins that each array takes, then the invariant.
     // element may differ only while the controller is idle, when every
     // model takes its functional pins, and so may the expected words
@@ -225,5 +272,6 @@ module mbist_macros_miter (
         assert (!golden_check_valid1 || golden_expected1 == mutant_expected1);
         assert (!golden_check_valid2 || golden_expected2 == mutant_expected2);
     end
+`endif
 
 endmodule
