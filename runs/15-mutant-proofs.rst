@@ -523,3 +523,36 @@ budget. That proof stays a listed miss, and no strengthening of it was
 tried in this run. Survivor 25 is neither caught nor proved, and its
 effect on the partition's outputs rests on the argument above and on
 simulation, not on a proof.
+
+15.11 BIST gate open in reset
+=============================
+
+The partition's BIST gate was then opened in reset (commit ``4ab2e86``),
+because the top's gate-level runs from random starts read partition 1's
+BIST fail flags at their start values: a simulation whose reset net
+starts low gives the controller's registers no falling reset edge, and
+the closed gate gave them no clock edge either. With the gate open, every
+reset of the specified length again holds a ``clk`` edge at the
+controller, which is the assumption of the proof of survivor 92
+(``mbist.busy`` without reset). The proof ``partition_92_mbist_busy`` and
+its self-test ``selftest_mbist_busy`` were restored (commit ``a1290e9``),
+and both pass as before:
+
+.. code-block:: text
+
+   PASS mutant proof partition_92_mbist_busy: equivalent, as expected, 1 s
+   PASS mutant bounded check selftest_mbist_busy: different at outputs_equal, as expected, 1 s
+
+The partition's whole run on the layout of commit ``22295b5`` (work
+build) draws the same survivors as before the change, with 92 among them
+again, since ``test=held`` no longer shows it:
+
+.. code-block:: text
+
+   all: 93.333 % (at least 85), 28 of 30 caught (3 others proved equivalent, 1 set aside)
+   control: 80 % (at least 70), 16 of 20 caught (0 others proved equivalent)
+
+The survivors are 5 and 16 over all modules, and 92, 95, 99 and 106 in
+control. Survivors 92 and 106 are proved equal by the project's own
+proofs, survivor 5 is the weakness of section 15.7, and survivors 16, 95
+and 99 stay undecided.
