@@ -326,3 +326,45 @@ each run gives the cause and the fix.
      - 1 gcell edge (pending row)
      - 6,144 off-grid Metal1 pin shapes
      - 164,288
+   * - Top whole run on the gated partition, run alone after the
+       partition's run (run record "Release 1.2", section 20.1)
+     - rxbf_top
+     - 15ee0cc (work build)
+     - sign-off, SIGNOFF FAIL on gatesim and record, mutants open
+     - +0.696
+     - 0
+     - +0.074
+     - not run
+     - 0, and the row of 2d108a6 removed
+     - 171,090
+   * - Partition with its rail stacks of two cuts (run record "Release
+       1.2", section 20.1)
+     - rxbf_partition
+     - 22295b5 (work build)
+     - ECO stage, before repair
+     - +0.277
+     - 0
+     - +0.054
+     - none, against six edges with stacks as wide as the strap
+     - not run
+     - not measured
+   * - Partition whole run, work build before release 1.2
+     - rxbf_partition
+     - 22295b5 (work build of 2027c96)
+     - sign-off PASS, figures recorded
+     - +0.347
+     - 0
+     - +0.064
+     - none
+     - 0 (KLayout DRC, extra rules)
+     - 591,291
+   * - Top whole run, work build before release 1.2
+     - rxbf_top
+     - 22295b5 (work build of 2027c96)
+     - sign-off OPEN (mutants), figures recorded
+     - +0.471
+     - 0
+     - +0.077
+     - 4 gcell edges of one track (pending row)
+     - 0 (KLayout DRC, extra rules)
+     - 167,542
