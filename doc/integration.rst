@@ -171,7 +171,8 @@ specification, section 11.
      - Shapes
    * - partition
      - Metal1
-     - rails on every row
+     - rails on every row, joined to the TopMetal1 straps by via stacks
+       two cuts wide
    * - partition
      - TopMetal1
      - ten VDD and nine VSS straps over the full height, which are the
@@ -212,6 +213,12 @@ either direction, in functional and in shift mode (interface
 specification, section 1). The constraints add this skew to the clock
 uncertainty of every path between the two clocks. In shift mode both pins
 are driven with the same 20 MHz clock.
+
+Inside the block ``clk`` passes through clock gates: a root gate for each
+partition, the top's gates and 73 gates in each partition, listed in the
+specification's gating table (section 8). Each gate's enable comes from a
+register of its own level, and ``scan_en`` opens every gate. The insertion
+figures below run through the gates.
 
 The clock insertion inside the block is given below. It was measured on
 the netlists and SPEF of the ECO stage with OpenSTA, from the constraints'
