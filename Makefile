@@ -1039,7 +1039,8 @@ all-levels:
 
 # Every level to GDS, a whole sign-off run of each, partition first, and
 # the project's own checks of the results. A failing step stops nothing
-# after it, and the target fails at the end if any step failed.
+# after it, a step runs every target it can (-k), and the target fails at
+# the end if any step failed.
 SIGNOFF_STEPS := $(foreach level,$(LEVELS),signoff-$(level)) \
                  $(foreach level,$(LEVELS),scan-shift-$(level)) \
                  $(foreach level,$(LEVELS),equivalence-$(level)) x-check flat-timing power-check \
@@ -1048,7 +1049,7 @@ SIGNOFF_STEPS := $(foreach level,$(LEVELS),signoff-$(level)) \
 .PHONY: signoff $(SIGNOFF_STEPS)
 signoff: all-levels
 	failed= ; for step in $(SIGNOFF_STEPS) ; do \
-	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step" ; \
+	  $(MAKE) -k --no-print-directory $$step || failed="$$failed $$step" ; \
 	done ; \
 	if [ -n "$$failed" ] ; then echo "failed:$$failed" ; exit 1 ; fi
 
