@@ -220,28 +220,30 @@ specification's gating table (section 8). Each gate's enable comes from a
 register of its own level, and ``scan_en`` opens every gate. The insertion
 figures below run through the gates.
 
-The clock insertion inside the block is given below. It was measured on
-the netlists and SPEF of the ECO stage with OpenSTA, from the constraints'
-own mean-arrival procedure, with the slow (1.08 V, 125 C) and fast
-(1.32 V, -40 C) libraries. The partition's figures are those of its own
-layout, counted from its clock pin.
+The clock insertion inside the block is given below. It was measured by
+the flat functional timing of both levels (``make flat-timing``) on the
+sign-off netlists and extracted parasitics of release 1.2 (commit
+``2027c96``), with the slow (1.08 V, 125 C) and fast (1.32 V, -40 C)
+libraries. Each arrival is the mean of the early and late rising edge. The
+partition's registers are counted from the clock pin of their copy.
 
 ====================================================  =====================  =====================
 Clock pins reached                                    Slow (ns)              Fast (ns)
 ====================================================  =====================  =====================
-root gates, from ``clk``                              0.65 to 0.84           0.28 to 0.36
-partition clock pins, from ``clk``                    0.86 to 0.97           0.37 to 0.42
-partition registers, from the partition's clock pin   1.24 to 1.82 (1.76)    0.53 to 0.77 (0.75)
-top core registers, from ``clk``                      2.01 to 2.70 (2.64)    0.84 to 1.14 (1.12)
-AXI registers, from ``s_axi_aclk``                    2.54 to 2.55 (2.55)    1.10 (1.10)
+root gates, from ``clk``                              0.77 to 0.81           0.33 to 0.34
+partition clock pins, from ``clk``                    0.94 to 0.99           0.40 to 0.42
+partition registers, from the partition's clock pin   0.91 to 1.53 (1.47)    0.40 to 0.66 (0.64)
+top core registers, from ``clk``                      1.87 to 2.57 (2.49)    0.78 to 1.05 (1.04)
+AXI registers, from ``s_axi_aclk``                    2.42 to 2.44 (2.43)    1.04 to 1.05 (1.04)
 ====================================================  =====================  =====================
 
 The means are given in parentheses. The top's core registers are balanced
 to the partitions' leaves, and the AXI clock's tree is delayed at its root
-to the core's mean arrival. The flow's clock balance step put five delay
-cells at that root and left a gap of 0.048 ns at the slow corner and
-0.007 ns at the fast one on placement parasitics. With extracted
-parasitics the gap is 0.094 ns and 0.014 ns. The cause and the step are
+by the flow's clock balance step to the core's mean arrival. Over every
+register of both levels the mean arrival of ``clk`` leads that of
+``s_axi_aclk`` by 0.011 ns at the slow corner and 0.007 ns at the fast
+one. Over the top's own registers, as the top's whole sign-off run reads
+them, the gap is 0.061 ns and -0.006 ns. The cause and the step are
 described in the run record "AXI clock balance at the top".
 
 Port budgets count from the mean arrival at the block's own registers
@@ -306,8 +308,8 @@ reported for the final layouts.
 ==============  ==================  ================  ==========  ===============================
 Chain           ``scan_in`` bits    Clock             Flops       Path
 ==============  ==================  ================  ==========  ===============================
-0 to 15         4p + k              ``clk``           1,112 or    chain k of partition p
-                                                      1,113
+0 to 15         4p + k              ``clk``           1,129 or    chain k of partition p
+                                                      1,130
 16, 17          16, 17              ``clk``           694, 695    the top's core registers
 18              18                  ``s_axi_aclk``    166         the AXI slave
 ==============  ==================  ================  ==========  ===============================
@@ -322,13 +324,14 @@ inverted. Shift mode is applied as follows.
   test enable. It is a timed input in shift mode, with the 10 ns budget of
   the scan inputs, and it must change only between shift clock edges.
 * Both clock pins are driven with the same 20 MHz clock. A full load of
-  the longest chain takes 1,113 shift cycles.
+  the longest chain takes 1,130 shift cycles.
 
 In functional mode ``test_mode`` and ``scan_en`` are 0. Only the
 functional and shift modes are constrained and signed off, and a capture
 cycle with ``test_mode`` at 1 and ``scan_en`` at 0 is not timed as a mode
 of its own. The routed netlists of both levels shift a pattern through
-every chain (``make scan-shift``, runs of commit ``290080a``).
+every chain (``make scan-shift`` in the release build of commit
+``2027c96``).
 
 8 Memory BIST
 =============
@@ -392,7 +395,7 @@ the head as chip 0, receives that word 3 (k - 1) cycles later and sends
 its own sum 3 cycles after it receives it (interface specification,
 section 2.2). The latency from ``cas_in_*`` to ``cas_out_*`` is 3 cycles
 per chip against the limit of 4, and the bench measured 3 (``test=workload``,
-whole sign-off runs of commit ``290080a``). This schedule takes the link
+whole sign-off run of the top in the release build of commit ``2027c96``). This schedule takes the link
 between two chips as part of the same cycle. A word whose beam index
 differs from the FIFO head, or that finds the FIFO empty, sets an error
 bit with the outcome given in the specification, section 6.
@@ -429,31 +432,32 @@ sections 4.4, 5.3 and 7.
 10 Power
 ========
 
-The power figures are those of the run record "Power at the three
-workloads" (sections 10.3 and 10.4), measured again in the release build
-of commit ``d031a9f`` (run record "Release 1.1"). They are the
-standard-cell power of the whole block, without the SRAMs, from the
-bench's activity, with every partition copy measured from its own
-activity.
+The power figures come from the release build of commit ``2027c96`` (run
+record "Release 1.2", section 20.7), by the method of the run record
+"Power at the three workloads" (sections 10.3 and 10.4). They are the
+standard-cell power of the whole block from the bench's activity, with
+every partition copy measured from its own activity, and the SRAMs from
+the macro's Liberty and the same activity.
 
-==============================  ==================  ===================
-Figure                          Measured            Limit
-==============================  ==================  ===================
-full load (``test=workload``)   158.876 mW
-idle (``test=idle``)            6.913 mW, 4.4%      15% of full load
-half aperture (``test=half``)   69.503 mW, 43.7%    45% of full load
-static drop at 1.25 times       0.352% VDD,         2% of 1.20 V
-full load, both levels          0.362% VSS          per rail
-==============================  ==================  ===================
+==============================  ==================  ===================  ===================
+Figure                          Standard cells      SRAMs                Limit
+==============================  ==================  ===================  ===================
+full load (``test=workload``)   115.780 mW          9.070 mW             135.0 mW
+idle (``test=idle``)            3.765 mW, 3.3%      0.002 mW             15% of full load
+half aperture (``test=half``)   30.264 mW, 26.1%    2.124 mW             55.0 mW and 45%
+static drop at 1.25 times       0.480% VDD,                              2% of 1.20 V
+full load, both levels          0.445% VSS                               per rail
+==============================  ==================  ===================  ===================
 
-The sign-off command's whole runs give 38.78 mW for the partition, from
-the full-load run of its own bench, which drives the pins as copy 1 sees
-them in the top's bench, and 168.66 mW for the top, which counts each
-partition at that 38.78 mW. Copy 1 in the top's bench gives 38.80 mW on
-the same layout (run record "The partition's own bench as its design
-bench"). The idle and half figures, and every copy's figures above, come
-from the top's bench. Glitch power is left out, because the activity comes
-from a simulation without cell delays.
+The clock gates of section 4 pass edges only to registers that load a
+value that an output uses, so the partitions outside a half-aperture line
+draw 0.13 mW each and the two in it 11.6 mW each. The sign-off command's
+whole runs give 29.33 mW for the partition, from the full-load run of its
+own bench, which drives the pins as copy 1 sees them in the top's bench,
+and 125.75 mW for the top, which counts each partition at that 29.33 mW.
+The idle and half figures, and every copy's figures above, come from the
+top's bench. Glitch power is left out, because the activity comes from a
+simulation without cell delays.
 
 11 Listed misses
 ================
@@ -462,7 +466,7 @@ The partition is signed off, in its whole and its release run. The top is
 not: its whole sign-off run ends in SIGNOFF OPEN and its release run in
 SIGNOFF FAIL, on its mutants alone, and the misses below stand in the
 project's pending list. The figures come from the release build of
-commit ``d031a9f`` (README, section 1.2).
+commit ``2027c96`` (README, section 1.2).
 
 .. list-table::
    :header-rows: 1
@@ -472,28 +476,37 @@ commit ``d031a9f`` (README, section 1.2).
      - Figure and cause
      - Limit
    * - top utilization
-     - 23.4% of the top region's rows (floorplan check on the final
-       placement), and at most 24.5% in this outline. The keep-out fixes
+     - 23.7% of the top region's rows (floorplan check on the final
+       placement), and at most 24.9% in this outline. The keep-out fixes
        the region's height and the four partitions its width (run records
        "Outline at 62% utilization", section 8.3, and "Floorplan
        topologies of the top").
      - 62%
    * - mutants, top
      - 25 of 30 caught (83%). The sign-off command decides none of
-       survivors 5, 14, 27 and 28 on the flat top, and the project's
-       proofs show each equal to the RTL in its own module. With these
-       four replaced, 29 of 30 would be caught. Survivor 20 changes
+       survivors 4, 27 and 28 on the flat top, and the project's proofs
+       show each equal to the RTL in its own module. With these three
+       replaced, 28 of 30 would be caught. Survivor 21 changes
        ``late_arm`` only after a core reset shorter than the minimum of
-       section 5, and its check is bounded, not a proof (run record
-       "Proofs of the remaining mutant survivors")
+       section 5, and its check is bounded, not a proof. Survivor 25 (a
+       test gate's enable stuck at 1) changes the SRAM reads of a channel
+       outside the line and shows at no pin, and it has no proof (run
+       record "Proofs of the remaining mutant survivors")
      - 85%
    * - global routing, top
-     - one gcell edge, one track over the router's reduced capacity after
-       the repair at global route, short of no real track; detailed
-       routing is clean (run records "Closure at the outline of the area
-       goals", section 12.2, and "Clock branch and the last gcell edge")
+     - four gcell edges, each one track over the router's reduced capacity
+       after the repair at global route, in the band below the banks,
+       short of no real track; detailed routing is clean (run records
+       "Closure at the outline of the area goals", section 12.2, and
+       "Clock branch and the last gcell edge")
      - no edge over capacity
+   * - route-stage timing, top
+     - -0.376 ns from ``smp_valid`` to two partitions' pins, with
+       placement estimates of the routed wires; the extracted sign-off
+       run gives +0.471 ns and flat timing +0.347 ns (run record "Release
+       1.2", section 20.10)
+     - no negative slack
 
-The survivors of the top's mutants, the proofs that stand in for four of
-them and the reset sequence that shows survivor 20 are given in the
+The survivors of the top's mutants, the proofs that stand in for three of
+them and the reset sequence that shows survivor 21 are given in the
 pending list.
