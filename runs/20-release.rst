@@ -15,8 +15,8 @@ The partition has 73 gates and the top 32 cells of the kit's gate, listed
 in the specification's gating table (section 8), with the reason and the
 power of each step in the run records "Power breakdown by unit and kind"
 and "Power recovery". No port behaves otherwise in any cycle that the
-locked top bench checks, and the partition's own bench gained the load
-and BIST cases of the review's finding B2. Five more changes were made
+locked top bench checks, and the partition's own bench gained cases of
+both load orders and BIST outputs checked against the model. Five more changes were made
 after the work builds of the power recovery record:
 
 * The top's gates (command, BIST, sum-stage, FIFO-entry and sequencer

@@ -368,3 +368,34 @@ each run gives the cause and the fix.
      - 4 gcell edges of one track (pending row)
      - 0 (KLayout DRC, extra rules)
      - 167,542
+   * - Partition, whole and release sign-off, release 1.2 build (run
+       record "Release 1.2")
+     - rxbf_partition
+     - 2027c96
+     - GDS, sign-off PASS, release PASS
+     - +0.347
+     - 0
+     - +0.064
+     - none
+     - 0 (router, KLayout DRC)
+     - 591,291 of cells, 68.5% of the core with macros
+   * - Top, whole sign-off, release 1.2 build
+     - rxbf_top
+     - 2027c96
+     - GDS, sign-off OPEN, release FAIL (mutants)
+     - +0.471
+     - 0
+     - +0.077
+     - 4 edges over reduced capacity (CI of 2027c96)
+     - 0 (router, KLayout DRC)
+     - 167,542 of cells, 86.8% of the core with macros
+   * - Both levels flat, release 1.2 build
+     - both
+     - 2027c96
+     - flat timing
+     - +0.347
+     - 0
+     - +0.064
+     - not applicable
+     - not applicable
+     - not applicable
