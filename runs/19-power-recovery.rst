@@ -122,7 +122,11 @@ target and so more than the gated partition's setup slack of +0.198 ns:
 the copy starts with violations, and the stage must still repair them.
 On the gated partition (work build of ``15ee0cc``) two rounds resized 224
 and 41 cells and ended at setup +0.028 ns and hold +0.039 ns, so the
-self-test passes, and its pending row was removed.
+self-test passes, and its pending row was removed. The rows of the top's
+DRC and of the partition's global route were removed later, and release
+1.2 measured the chip at 115.780 mW at full load, 30.264 mW at half
+aperture and 3.765 mW idle with the top's gates added (run record
+"Release 1.2", sections 20.1 and 20.7).
 
 19.5 Possible specification change
 ==================================
