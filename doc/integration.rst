@@ -172,7 +172,7 @@ specification, section 11.
    * - partition
      - Metal1
      - rails on every row, joined to the TopMetal1 straps by via stacks
-       two cuts wide
+       of three single Via1 and Via2 cuts and strap-wide cuts above
    * - partition
      - TopMetal1
      - ten VDD and nine VSS straps over the full height, which are the

@@ -689,6 +689,21 @@ SRAMs' Metal4 supply pins run east to west, and each TopMetal1 strap that
 crosses one joins it by a stack of Via4 and TopVia1, with no Metal5 strap
 between them.
 
+The cuts of a rail's stack are given below. Metal2 is the one layer that
+runs short of tracks under the straps, so only the two vias that land on
+it are split into single cuts on its tracks, with free tracks between
+them. The vias above fill the strap's width.
+
+========  ====  ===================================================
+Via       Cuts  Arrangement
+========  ====  ===================================================
+Via1      3     single cuts on every fourth Metal2 track (1.92 um)
+Via2      3     on the same tracks as Via1
+Via3      14    one row across the strap
+Via4      14    one row across the strap
+TopVia1   6     one row across the strap
+========  ====  ===================================================
+
 11.2 Top grid
 -------------
 
