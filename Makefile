@@ -192,7 +192,9 @@ ECO_BUFFER_CELL  ?= sg13g2_buf_4
 
 # The sign-off command takes the slow and fast corners' capacitance as
 # 1.12 and 0.88 times that of the kit's nominal rules.
-ECO_C_FACTORS    := ECO_C_FACTOR_slow=1.12 ECO_C_FACTOR_fast=0.88
+C_FACTOR_slow    := 1.12
+C_FACTOR_fast    := 0.88
+ECO_C_FACTORS    := ECO_C_FACTOR_slow=$(C_FACTOR_slow) ECO_C_FACTOR_fast=$(C_FACTOR_fast)
 
 # One ECO run on the final layout, with its SDC and output folder
 eco_run = ECO_ODB=$(RESULTS)/6_final.odb ECO_SPEF=$(RESULTS)/6_final.spef ECO_SDC=$(1) ECO_OUT=$(2) \
@@ -327,6 +329,8 @@ timing: $(STAGE_RESULT_$(TIMING_FROM))
 	TIMING_ODB=$(call stage_dir,$(TIMING_FROM))/$(STAGE_ODB_$(TIMING_FROM)).odb TIMING_SDC=$(LEVEL_SDC_FILE) \
 	TIMING_TREE=$(if $(filter floorplan place,$(TIMING_FROM)),0,1) TIMING_RC=$(LEVEL_PLATFORM_DIR)/setRC.tcl \
 	TIMING_CORNERS="slow fast" TIMING_LIBS_slow="$(LEVEL_SLOW_LIB_FILES)" TIMING_LIBS_fast="$(LEVEL_FAST_LIB_FILES)" \
+	TIMING_ROUTED=$(if $(filter route final eco,$(TIMING_FROM)),1,0) TIMING_RCX_RULES=$(LEVEL_RCX_RULES) \
+	TIMING_C_FACTOR_slow=$(C_FACTOR_slow) TIMING_C_FACTOR_fast=$(C_FACTOR_fast) TIMING_OUT=$(BUILD)/timing_$(TIMING_FROM) \
 	FLOW_SCAN_CONTROLS_FREE=1 $(PNR_RUN) flow/common/report_timing.tcl 2>&1 | tee $(BUILD)/timing_$(TIMING_FROM).txt
 
 # Cells of each synthesized level, with and without buffers

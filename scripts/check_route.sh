@@ -21,6 +21,10 @@ echo "pass router violations: none"
 
 # Routed slack at both corners
 timing=${TIMING_TEXT:-$(make -s --no-print-directory timing LEVEL="$level" TIMING_FROM=route 2>&1)}
+if ! grep -q '^parasitics extracted from the routed layout' <<<"$timing"; then
+    echo "FAIL the routed stage was not timed with extracted parasitics"
+    exit 1
+fi
 corners=$(grep -c '^corner ' <<<"$timing")
 if [ "$corners" -ne 2 ]; then
     echo "FAIL expected two corners in the timing report, found $corners"

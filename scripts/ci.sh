@@ -83,12 +83,25 @@ step function_rxbf_top verdict signoff/rxbf_top.toml --only lock,design,bench,co
 # Flow at full size, partition first
 # ----------------------------------------------------------------------
 
-# The route check must fail on a report with a violation
+# The route check must fail on a report with a violation, on negative
+# slack and on timing without extracted parasitics, and pass on a clean
+# report with positive slack.
 route_selftest() {
     local folder=$out/route_selftest
+    local extracted="parasitics extracted from the routed layout"
+    local slow="corner slow  setup wns   0.120 tns     0.000  hold wns   0.210 tns     0.000"
+    local fast="corner fast  setup wns   2.400 tns     0.000  hold wns   0.060 tns     0.000"
+    local late="corner slow  setup wns  -0.376 tns    -0.895  hold wns   0.210 tns     0.000"
     mkdir -p "$folder"
     echo "Metal2 spacing violation" > "$folder/5_route_drc.rpt"
-    ! scripts/check_route.sh rxbf_partition "$folder"
+    ! scripts/check_route.sh rxbf_partition "$folder" || return 1
+    : > "$folder/5_route_drc.rpt"
+    TIMING_TEXT=$(printf '%s\n' "$extracted" "$slow" "$fast") \
+        scripts/check_route.sh rxbf_partition "$folder" || return 1
+    ! TIMING_TEXT=$(printf '%s\n' "$extracted" "$late" "$fast") \
+        scripts/check_route.sh rxbf_partition "$folder" || return 1
+    ! TIMING_TEXT=$(printf '%s\n' "parasitics estimated from the placement" "$slow" "$fast") \
+        scripts/check_route.sh rxbf_partition "$folder"
 }
 step route_selftest route_selftest
 

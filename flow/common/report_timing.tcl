@@ -19,7 +19,27 @@ source $::env(TIMING_RC)
 if { $::clock_tree_built } {
   set_propagated_clock [all_clocks]
 }
-estimate_parasitics -placement
+
+# A routed stage is extracted with the kit's rules, and each corner reads
+# the result with its capacitance scaled as the sign-off corners scale it.
+# Placement estimates of the routed top were 0.8 ns short of the extracted
+# slack on its long input nets.
+if { $::env(TIMING_ROUTED) } {
+  set spef_dir $::env(TIMING_OUT)
+  file mkdir $spef_dir
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(TIMING_RCX_RULES)
+  write_spef $spef_dir/extracted.spef
+  foreach corner $::env(TIMING_CORNERS) {
+    set scaled $spef_dir/extracted_$corner.spef
+    exec python3 scripts/scale_spef.py $spef_dir/extracted.spef $scaled $::env(TIMING_C_FACTOR_$corner)
+    read_spef -corner $corner $scaled
+  }
+  puts "parasitics extracted from the routed layout"
+} else {
+  estimate_parasitics -placement
+  puts "parasitics estimated from the placement"
+}
 
 foreach corner $::env(TIMING_CORNERS) {
   puts [format "corner %-5s setup wns %7.3f tns %9.3f  hold wns %7.3f tns %9.3f" $corner \
