@@ -500,12 +500,6 @@ commit ``2027c96`` (README, section 1.2).
        "Closure at the outline of the area goals", section 12.2, and
        "Clock branch and the last gcell edge")
      - no edge over capacity
-   * - route-stage timing, top
-     - -0.376 ns from ``smp_valid`` to two partitions' pins, with
-       placement estimates of the routed wires; the extracted sign-off
-       run gives +0.471 ns and flat timing +0.347 ns (run record "Release
-       1.2", section 20.10)
-     - no negative slack
 
 The survivors of the top's mutants, the proofs that stand in for three of
 them and the reset sequence that shows survivor 21 are given in the
