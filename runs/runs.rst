@@ -399,3 +399,28 @@ each run gives the cause and the fix.
      - not applicable
      - not applicable
      - not applicable
+   * - Partition with Via1 and Via2 split into single cuts (run record
+       "Partition grid vias")
+     - rxbf_partition
+     - 3aac89a (work build)
+     - ECO stage, sign-off grid, ir, routing, drc, lvs, slack and
+       electrical
+     - +0.276 (+0.180 before the ECO stage)
+     - 0
+     - +0.063
+     - none
+     - 0 (router, KLayout DRC, extra rules)
+     - 743,832 with macros (flow report); drop 0.824 mV VDD and
+       0.845 mV VSS at full load
+   * - Top route check with extracted parasitics (run record "Partition
+       grid vias", section 22.5)
+     - rxbf_top
+     - cf1ba41 on the release 1.2 layout and the work build of 3aac89a
+     - route check
+     - +0.454 on release 1.2 (-0.376 with estimates), +0.617 on the work
+       build
+     - 0
+     - +0.071 and +0.082
+     - 3 gcell edges of one track on the work build (pending row)
+     - 0 (router)
+     - not measured
