@@ -201,12 +201,12 @@ and +0.048 ns, also the ECO stage's figures. The pending row
 ================
 
 Of the partition's sign-off checks only grid, ir, routing, drc, lvs, slack
-and electrical were run on the new layout, and CI's floorplan and early
-checks were not run. The copies' full-load runs and ``make ir-drop`` were
-not repeated, so the summed drop of both levels and its picture still
-stand at release 1.2's figures, and the top's own grid was not changed.
-The top's whole run was not made on the new partition views. The top's
-global route after repair left three gcell edges of one track (at x =
-1,130, 1,138 and 1,850 um below the banks), which stay under the pending
-row ``overflow_rxbf_top``. The Metal2 margin of section 22.3 was seen on
-one placement only.
+and electrical were run on the new layout, and of CI's layout checks the
+floorplan check passed (0 misses) and the early check was not run. The
+copies' full-load runs and ``make ir-drop`` were not repeated, so the
+summed drop of both levels and its picture still stand at release 1.2's
+figures, and the top's own grid was not changed. The top's whole run was
+not made on the new partition views. The top's global route after repair
+left three gcell edges of one track (at x = 1,130, 1,138 and 1,850 um
+below the banks), which stay under the pending row ``overflow_rxbf_top``.
+The Metal2 margin of section 22.3 was seen on one placement only.
