@@ -64,6 +64,20 @@ typical = "build/rxbf_partition/abstract/rxbf_partition_typ.lib"
 fast    = "build/rxbf_partition/abstract/rxbf_partition_fast.lib"
 
 # ----------------------------------------------------------------------
+# Extra bench
+# ----------------------------------------------------------------------
+
+# The top's bench again, with a check-only file that binds monitors to
+# the kit's clock gates. It observes the channels' test gates, whose
+# schedule no port shows, and drives nothing. The main bench may not
+# reach inside the design, so the file joins this bench alone.
+[[extra_bench]]
+top      = "rxbf_top_tb"
+files    = ["tb/rxbf_top_tb.sv", "tb/rxbf_gate_checks.sv"]
+inc      = ["tb", "rtl"]
+plusargs = ["+test=workload", "+test=zones"]
+
+# ----------------------------------------------------------------------
 # Resets
 # ----------------------------------------------------------------------
 
