@@ -646,6 +646,54 @@ reset-random-selftest:
 	@echo "PASS reset self-test: the short reset and the lost reset were found"
 
 # ----------------------------------------------------------------------
+# Test gate check of the extra bench
+# ----------------------------------------------------------------------
+
+# The top's extra bench adds a check-only file to the bench, which the
+# sign-off command runs only in its mutants and coverage checks. These
+# rules run it in the simulator on the RTL, and on a copy in which the
+# test gate of one channel is held open, as survivor 25 of the top's draw
+# holds it.
+GATE_CHECK_DIR   := build/gate-checks
+GATE_CHECK_TESTS := workload zones
+GATE_CHECK_HELD  := rxbf_top_tb.dut.u_partition3.channels[0].unit
+
+# $(call gate_check_run,RTL DIR,BENCH FILES,TEST,LOG)
+gate_check_run = timeout $(CHECK_TIMEOUT) $(SIM_RUN) $(SIM_INCLUDE) $(1) $(SIM_INCLUDE) tb \
+                 $(SIM_TOP) rxbf_top_tb $(SIM_MODELS) $(patsubst rtl/%,$(1)/%,$(XCHECK_FILES)) \
+                 $(2) +test=$(3) > $(4) 2>&1
+
+GATE_CHECK_BENCH := tb/rxbf_top_tb.sv tb/rxbf_gate_checks.sv
+
+.PHONY: gate-checks gate-checks-selftest
+gate-checks:
+	rm -rf $(GATE_CHECK_DIR)/rtl
+	@mkdir -p $(GATE_CHECK_DIR)/rtl
+	for test in $(GATE_CHECK_TESTS) ; do \
+	  log=$(GATE_CHECK_DIR)/rtl/$$test.log ; \
+	  $(call gate_check_run,rtl,$(GATE_CHECK_BENCH),$$test,$$log) || { echo "FAIL test=$$test: $$(grep -m1 -e 'gate check' -e 'BENCH FAIL' $$log)" ; exit 1 ; } ; \
+	  $(call reset_passed,$$log) ; \
+	done
+	@echo "PASS test gate check on the RTL: $(GATE_CHECK_TESTS)"
+
+# The bench alone must pass on the copy, and the bench with the check
+# must fail on that channel's gate and no other.
+gate-checks-selftest:
+	rm -rf $(GATE_CHECK_DIR)/selftest
+	mkdir -p $(GATE_CHECK_DIR)/selftest/rtl
+	cp rtl/*.v rtl/*.vh $(GATE_CHECK_DIR)/selftest/rtl/
+	sed -i -e 's/(test_enable),/(test_enable | held_open),/' \
+	  -e '/^ *reg *test_enable;/a\    reg        held_open;\n    initial held_open = ($$sformatf("%m") == "$(GATE_CHECK_HELD)");' \
+	  $(GATE_CHECK_DIR)/selftest/rtl/rxbf_channel.v
+	test $$(grep -c held_open $(GATE_CHECK_DIR)/selftest/rtl/rxbf_channel.v) -eq 3
+	$(call gate_check_run,$(GATE_CHECK_DIR)/selftest/rtl,tb/rxbf_top_tb.sv,zones,$(GATE_CHECK_DIR)/selftest/bench.log)
+	$(call reset_passed,$(GATE_CHECK_DIR)/selftest/bench.log)
+	! $(call gate_check_run,$(GATE_CHECK_DIR)/selftest/rtl,$(GATE_CHECK_BENCH),zones,$(GATE_CHECK_DIR)/selftest/held.log)
+	grep -F -q 'gate check: test gate of $(GATE_CHECK_HELD) open' $(GATE_CHECK_DIR)/selftest/held.log
+	test $$(grep -c 'gate check:' $(GATE_CHECK_DIR)/selftest/held.log) -eq 1
+	@echo "PASS test gate check self-test: the held test gate passed the bench and failed the check"
+
+# ----------------------------------------------------------------------
 # Partition bench cases
 # ----------------------------------------------------------------------
 
@@ -1098,7 +1146,7 @@ help:
 	@echo "make top-utilization-bound | top-utilization-bound-selftest"
 	@echo "make scan-shift|scan-shift-selftest LEVEL=name"
 	@echo "make x-check | x-check-selftest | flat-timing | flat-timing-selftest | mutant-proofs"
-	@echo "make reset-random | reset-random-selftest"
+	@echo "make reset-random | reset-random-selftest | gate-checks | gate-checks-selftest"
 	@echo "make power-workloads | power-ratios | power-ratios-selftest | power-table | signoff"
 	@echo "make ir-drop | ir-drop-selftest | power-breakdown | power-breakdown-selftest | partition-designs"
 	@echo "make partition-cases | partition-cases-check | partition-cases-selftest"

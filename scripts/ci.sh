@@ -78,6 +78,8 @@ step function_rxbf_partition verdict signoff/rxbf_partition.toml --only lock,des
     --out "$out/function_rxbf_partition"
 step function_rxbf_top verdict signoff/rxbf_top.toml --only lock,design,bench,coverage,mutants \
     --out "$out/function_rxbf_top"
+step gate_checks make gate-checks
+step gate_checks_selftest make gate-checks-selftest
 
 # ----------------------------------------------------------------------
 # Flow at full size, partition first
