@@ -523,10 +523,64 @@ The reasons and the power of each are given in the power breakdown of
 release 1.1 and the record of release 1.2's power recovery.
 
 The sum stage and FIFO entry gates take the datapath gate's output as
-their clock. The control, command and BIST gates are open in reset, so
-that the registers behind them also see clock edges while their reset is
-low. A simulation whose reset net starts low gives those registers no
-reset edge.
+their clock.
+
+Every register of the partition has an asynchronous reset, which clears
+it in silicon with no clock edge. A simulation whose reset net starts low
+gives the registers no falling reset edge, and they then clear only at a
+clock edge while the reset is low. A gate is therefore open in reset where
+the registers behind it must hold their reset values before anything else
+opens it. These are the root gates, the top's control, command and BIST
+gates, and the partition's BIST gate. The partition's BIST controller
+drives ``mbist_done``, ``mbist_fail`` and the BIST select of its SRAMs
+(its busy flag) from the first cycle after a reset, and the top shows the
+done and fail flags in ``STATUS`` bit 6 and in ``BIST_FAIL``, while only a
+start opens the controller's gate. Because the root gate is open in reset,
+every register on a partition's ungated clock sees such an edge too.
+
+The other 72 gates of a partition are closed in reset, so in such a
+simulation the registers behind them keep their start values until the
+gate first opens. No partition output leaves from them, because the
+partial-sum port is masked by the valid bits of the partition sum and the
+slot error comes from the slot check, both on the ungated clock. The table
+below gives the reason that none of the start values is used at the top.
+
+==================  ========================================  ================================================
+Gate                Registers behind it                       Reason that no reset value is needed
+==================  ========================================  ================================================
+channel             sample register, stage flags, SRAM        The channel clock runs from cycle t0 at the
+                    request registers, DOUT enable            latest. The read and shift flags and the
+                                                              requests are replaced before the first G cycle
+                                                              in t0 + 3, and the compute flags, which leave
+                                                              by t0 + 9, are masked by the partition sum. A
+                                                              stale request makes at most one SRAM access, to
+                                                              a word that the line writes before it reads it.
+                                                              Each sample is loaded before its write.
+SRAM output         DOUT register                             A window shift takes it only with the read flag
+                                                              of its own G cycle, and BIST reads it two cycles
+                                                              after its own read.
+gather, test        generator gather and test stages          The gather and the test of each beam load them
+                                                              before its G cycle reads them.
+term                terms, newest index                       The sequencer loads every term before each line
+                                                              (section 5.1), and the first slot of a line sets
+                                                              the index of each of its beams to -8192.
+shift               window words                              A window reads as zero until its words are
+                                                              fetched (section 4.4).
+tag field           tag fields                                They are read only with a flag of the same tag.
+weight              weight buffer                             The sequencer loads zone 0 before each line and
+                                                              each next zone before its boundary (section 5.3).
+FIR, apodization    stage registers                           They are loaded when a flagged beam passes and
+                                                              read only behind that flag.
+load                load pipeline stages 1 and 2              They are read only with their valid bits, which
+                                                              run on the ungated clock.
+slot index          slot index, position base, word limit     They are set in the first slot cycle 3 after the
+                                                              release, at most six cycles after it and before
+                                                              any line.
+==================  ========================================  ================================================
+
+Rule P4 of the interface specification, by which a reset clears every
+term and both weight halves, therefore holds in simulation only for a
+reset with a falling edge.
 
 9 Test
 ======
