@@ -556,3 +556,83 @@ The survivors are 5 and 16 over all modules, and 92, 95, 99 and 106 in
 control. Survivors 92 and 106 are proved equal by the project's own
 proofs, survivor 5 is the weakness of section 15.7, and survivors 16, 95
 and 99 stay undecided.
+
+15.12 Test gate check in the extra bench
+========================================
+
+Survivor 25 (section 15.10) cannot be caught by an assertion on the SRAM
+reads with the top's bench. In no run of that bench is a channel of a
+clocked partition outside the line. A trace of the SRAM accesses of
+``u_partition3.channels[0]`` (cycle, kind and address at each edge of
+the channel clock) was taken with Verilator on the RTL and on a copy with
+that test gate held open, and it was the same in all twelve runs. No
+channel of the chip made an access outside the line in any run. The
+trace was taken once in the build folder and is not a test. The bench and
+its cases are locked, so no run can be added.
+
+The mutant does break the gating rule of the test gate (specification,
+section 8), which is open only in the cycle after an enabled gather. The
+check asserts that a channel's test gate is open at a rising edge only if
+its gather gate was open at the edge before. The RTL meets this from any
+start state from the second falling edge on, because ``test_enable``
+takes ``line_channel & gather_enable`` at every edge of the same clock.
+The mutant breaks it from the first cycles of every run.
+
+The check stands in ``tb/rxbf_gate_checks.sv``. Its monitors are bound to
+the kit's clock gate cell, whose instance names are kept in the RTL, in
+the netlists and in the flattened copy that the mutants check simulates,
+and they read only the cell's clock and enable pins. Placed in the bench
+list of the design file, the file failed the design check:
+
+.. code-block:: text
+
+   fail bench/inside: 2 places where the bench reaches inside the design:
+        tb/rxbf_gate_checks.sv:140 bind sg13g2_slgcp_1, tb/rxbf_gate_checks.sv:145 bind rxbf_top
+
+It therefore runs in the top's extra bench, which is the locked bench with
+this file and the runs ``test=workload`` and ``test=zones``. The sign-off
+command runs an extra bench in its coverage and mutants checks only, and
+not at a release. ``make gate-checks`` runs both runs with the simulator
+on the RTL, and ``make gate-checks-selftest`` holds the test gate of
+``u_partition3.channels[0]`` open in a copy of the RTL in the build
+folder. The bench alone passes on that copy, and the bench with the check
+fails with one message:
+
+.. code-block:: text
+
+   ERROR: tb/rxbf_gate_checks.sv:111: gate check: test gate of rxbf_top_tb.dut.u_partition3.channels[0].unit open in a cycle after no gather
+   PASS test gate check self-test: the held test gate passed the bench and failed the check
+
+The sign-off command was then run on the tree of commit ``6c47e63`` (work
+build of this branch, the RTL of release 1.2) with ``--only design,bench``
+and then ``--only mutants``. The draw is that of release 1.2, and survivor
+25 is now caught by the extra bench:
+
+.. code-block:: text
+
+   PASS  design       14 of 14 items passed, 1 s
+   PASS  bench        16 of 16 items passed, 51 s
+   PASS  mutants      2 of 2 items passed, 942 s
+           note: all: 83.3% by the design's own bench alone, which is what binds at a release
+   25,all,caught,rxbf_top_tb.test=zones,rtl/rxbf_channel.v:383: u_partition3.channels[0].unit.test_enable stuck at 1
+
+The table compares the top's mutants check of the release 1.2 build with
+this run.
+
+==============  =============================  =============================
+Draw            Release 1.2 (commit 2027c96)   This run (commit 6c47e63)
+==============  =============================  =============================
+all             25 of 30 (83.3%), fail         26 of 30 (86.7%), pass
+control         18 of 20 (90%), pass           18 of 20 (90%), pass
+survivors       4, 21, 25, 27, 28              4, 21, 27, 28
+==============  =============================  =============================
+
+Nothing now fails under the pending row of the top's mutants, so it was
+removed. Survivors 4, 27 and 28 stay undecided by the command and are
+covered by the project's own proofs (section 15.10), and survivor 21
+stays a survivor of the kind that the bar allows for. At a release the extra bench does
+not count, so the release run of the top still finds 25 of 30. The
+coverage check alone, with the extra bench, passed in 134 s (lines 99.6%
+and branches 98.1% by the main bench alone). The gate-level check does
+not run an extra bench, the check has not been run on a netlist, and no
+whole run of either level was made.
