@@ -352,7 +352,8 @@ cell-counts:
 	python3 scripts/cell_counts.py --build $(CELL_COUNTS_BUILD)
 
 # The small case must give its known counts, and a master that is neither
-# a kit cell nor a macro and a component list cut short must fail.
+# a kit cell nor a macro, a component list cut short and a synthesized
+# cell under the spare prefix must fail.
 cell-counts-selftest:
 	rm -rf $(CELL_COUNTS_SELFTEST)
 	@mkdir -p $(CELL_COUNTS_SELFTEST)
@@ -365,8 +366,12 @@ cell-counts-selftest:
 	cp -r tests/cases/cell_counts $(CELL_COUNTS_SELFTEST)/short
 	sed -i '/ rebuffer1 /d' $(CELL_COUNTS_SELFTEST)/short/rxbf_partition/def/7_eco.def
 	! python3 scripts/cell_counts.py --build $(CELL_COUNTS_SELFTEST)/short | tee $(CELL_COUNTS_SELFTEST)/short.txt
-	grep -q '^FAIL cell counts: .* COMPONENTS gives 8 and lists 7' $(CELL_COUNTS_SELFTEST)/short.txt
-	@echo "PASS cell counts self-test: the small case counted as expected, the unknown master and the short list failed"
+	grep -q '^FAIL cell counts: .* COMPONENTS gives 10 and lists 9' $(CELL_COUNTS_SELFTEST)/short.txt
+	cp -r tests/cases/cell_counts $(CELL_COUNTS_SELFTEST)/spare_name
+	sed -i 's/ _2_ (/ spare_00_inv_1_1 (/' $(CELL_COUNTS_SELFTEST)/spare_name/rxbf_partition/synth/rxbf_partition.v
+	! python3 scripts/cell_counts.py --build $(CELL_COUNTS_SELFTEST)/spare_name | tee $(CELL_COUNTS_SELFTEST)/spare_name.txt
+	grep -q '^FAIL cell counts: .* spare_00_inv_1_1 has the spare prefix' $(CELL_COUNTS_SELFTEST)/spare_name.txt
+	@echo "PASS cell counts self-test: the small case counted as expected, the unknown master, the short list and the spare name failed"
 
 # The placed layout against the floorplan and scan targets
 CHECK_FROM ?= place

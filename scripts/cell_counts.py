@@ -12,7 +12,10 @@ import tomllib
 
 LEVELS = ["rxbf_partition", "rxbf_top"]
 PARTITION = "rxbf_partition"
-KINDS = ["logic", "flops", "gates", "ties", "buffers", "clock", "repair", "diodes", "taps", "fill", "macros"]
+KINDS = ["logic", "flops", "gates", "ties", "buffers", "clock", "repair", "diodes", "taps", "fill", "spares", "macros"]
+
+# The flow names every spare cell and its tie with this prefix.
+SPARE_PREFIX = "spare_"
 DEFAULT_LIBERTY = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref",
                                "sg13g2_stdcell", "lib", "sg13g2_stdcell_typ_1p20V_25C.lib")
 
@@ -167,21 +170,26 @@ def kind_of(master, cells, macros, where):
 
 def count_synthesis(instances, cells, macros, where):
     counts = dict.fromkeys(KINDS, 0)
-    for _, master in instances:
+    for instance, master in instances:
+        if instance.startswith(SPARE_PREFIX):
+            raise CountError(f"{where}: {instance} has the spare prefix, which only the layout may give")
         kind, _ = kind_of(master, cells, macros, where)
         kind = {"buffer": "buffers", "inverter": "logic"}.get(kind, kind)
         counts[kind] += 1
     return counts
 
 
-# A buffer, an inverter or a delay cell is a clock buffer where it drives a
-# clock net, is kept from synthesis where the synthesized netlist has its
-# name, and is a repair buffer otherwise.
+# A spare or its tie counts as a spare, whatever its kind. A buffer, an
+# inverter or a delay cell is a clock buffer where it drives a clock net,
+# is kept from synthesis where the synthesized netlist has its name, and
+# is a repair buffer otherwise.
 def count_final(instances, clock_pins, synthesized, cells, macros, where):
     counts = dict.fromkeys(KINDS, 0)
     for instance, master in instances:
         kind, outputs = kind_of(master, cells, macros, where)
-        if kind in ("buffer", "inverter"):
+        if instance.startswith(SPARE_PREFIX):
+            kind = "spares"
+        elif kind in ("buffer", "inverter"):
             if any((instance, pin) in clock_pins for pin in outputs):
                 kind = "clock"
             elif instance in synthesized:
@@ -270,9 +278,9 @@ def main():
         final = counts[level, "final"]
         without_macros = sum(synthesis.values()) - synthesis["macros"]
         logic = without_macros - synthesis["buffers"] - synthesis["ties"]
-        placed = sum(final.values()) - final["fill"] - final["macros"]
+        placed = sum(final.values()) - final["fill"] - final["macros"] - final["spares"]
         print(f"{level:<16}synthesis without macros {without_macros:>8,}, and without buffers and ties "
-              f"{logic:>8,}; final without fill and macros {placed:>8,}")
+              f"{logic:>8,}; final without fill, macros and spares {placed:>8,}, and spares {final['spares']:>6,}")
     print("PASS cell counts")
     return 0
 
