@@ -381,7 +381,8 @@ check-floorplan: $(STAGE_RESULT_$(CHECK_FROM))
 	  --def $(call stage_def,$(CHECK_FROM)) --config $(CONFIG) \
 	  --limits signoff/$(LEVEL).limits.toml --lef $(LEVEL_TECH_LEF) $(LEVEL_SC_LEF) $(LEVEL_ADDITIONAL_LEFS)
 
-# The check must miss a layout with one SRAM turned the wrong way.
+# The check must miss a layout with one SRAM turned the wrong way, and
+# one whose first spare NAND has lost the spare prefix.
 .PHONY: check-floorplan-selftest
 check-floorplan-selftest: $(STAGE_RESULT_$(CHECK_FROM))
 	awk '!done && /RM_IHPSG13.*FIXED/ { sub(/\) W /, ") TURN ") || sub(/\) E /, ") W ") || sub(/\) N /, ") S ") \
@@ -391,6 +392,12 @@ check-floorplan-selftest: $(STAGE_RESULT_$(CHECK_FROM))
 	  --def $(DEFS)/turned_macro.def --config $(CONFIG) --limits signoff/$(LEVEL).limits.toml \
 	  --lef $(LEVEL_TECH_LEF) $(LEVEL_SC_LEF) $(LEVEL_ADDITIONAL_LEFS) | tee $(DEFS)/turned_macro.txt
 	grep -q '^FAIL macros' $(DEFS)/turned_macro.txt
+	sed -E 's/\<spare_00_nand2_1_1\>/renamed_00_nand2_1_1/g' $(call stage_def,$(CHECK_FROM)) > $(DEFS)/renamed_spare.def
+	! cmp -s $(call stage_def,$(CHECK_FROM)) $(DEFS)/renamed_spare.def
+	! openroad -python -exit -no_splash scripts/check_floorplan.py --level $(LEVEL) \
+	  --def $(DEFS)/renamed_spare.def --config $(CONFIG) --limits signoff/$(LEVEL).limits.toml \
+	  --lef $(LEVEL_TECH_LEF) $(LEVEL_SC_LEF) $(LEVEL_ADDITIONAL_LEFS) | tee $(DEFS)/renamed_spare.txt
+	grep -q '^FAIL spares: count: ' $(DEFS)/renamed_spare.txt
 
 # Highest utilization of the top that its outline allows, from the
 # floorplan's numbers and the placed top

@@ -22,6 +22,9 @@ CLOCK_PIN_SPAN = 0.10
 FANOUT_LIMIT = 8
 PHYSICAL_ONLY = ("sg13g2_fill_", "sg13g2_decap_")
 
+# The flow names every spare cell and its tie with this prefix.
+SPARE_PREFIX = "spare_"
+
 
 class Report:
     def __init__(self):
@@ -36,7 +39,7 @@ class Report:
 def make_variables(path):
     """Assignments of a config.mk that hold no make functions."""
     found = {}
-    for line in open(path):
+    for line in open(path).read().replace("\\\n", " ").splitlines():
         match = re.match(r"\s*(?:export\s+)?([A-Z_0-9]+)\s*[?:]?=\s*(.*?)\s*$", line)
         if match and "$(" not in match.group(2):
             found[match.group(1)] = match.group(2)
@@ -113,6 +116,7 @@ def check_utilization(report, block, level, settings):
     pin_halo = float(settings.get("MACRO_PIN_HALO", str(halo)))
 
     cell_area = 0.0
+    spare_area = 0.0
     taken = []
     partitions = []
     for inst in block.getInsts():
@@ -126,6 +130,8 @@ def check_utilization(report, block, level, settings):
                               box[2] + grow["east"], box[3] + grow["north"]))
             else:
                 partitions.append(box)
+        elif inst.getName().startswith(SPARE_PREFIX):
+            spare_area += microns(block, master.getWidth()) * microns(block, master.getHeight())
         elif not master.getName().startswith(PHYSICAL_ONLY):
             cell_area += microns(block, master.getWidth()) * microns(block, master.getHeight())
 
@@ -139,9 +145,55 @@ def check_utilization(report, block, level, settings):
     taken = [c for c in (clip(b, core) for b in taken) if c]
     free = (core[2] - core[0]) * (core[3] - core[1]) - area_of_union(taken)
     utilization = 100.0 * cell_area / free
+    with_spares = 100.0 * (cell_area + spare_area) / free
     report.check("utilization", abs(utilization - UTILIZATION_TARGET) <= UTILIZATION_TOLERANCE,
-                 f"{utilization:.1f}% of {free:,.0f} um2 for {cell_area:,.0f} um2 of cells "
-                 f"(target {UTILIZATION_TARGET:.0f} +- {UTILIZATION_TOLERANCE:.0f})")
+                 f"{utilization:.1f}% of {free:,.0f} um2 for {cell_area:,.0f} um2 of cells without spares "
+                 f"(target {UTILIZATION_TARGET:.0f} +- {UTILIZATION_TOLERANCE:.0f}), {with_spares:.1f}% "
+                 f"with {spare_area:,.0f} um2 of spares and their ties")
+
+
+# ----------------------------------------------------------------------
+# Spares
+# ----------------------------------------------------------------------
+
+def check_spares(report, block, settings):
+    clusters = int(settings.get("SPARE_CLUSTERS", "0"))
+    mix = settings.get("SPARE_MIX", "").split()
+    wanted = {cell: clusters * int(count) for cell, count in zip(mix[::2], mix[1::2])}
+    tie_cell = settings.get("SPARE_TIE_CELL", "")
+    spares = [i for i in block.getInsts() if i.getName().startswith(SPARE_PREFIX)]
+    ties = [i for i in spares if i.getName().endswith("_tie")]
+    cells = [i for i in spares if not i.getName().endswith("_tie")]
+
+    found = {}
+    for inst in cells:
+        found[inst.getMaster().getName()] = found.get(inst.getMaster().getName(), 0) + 1
+    report.check("spares: count", found == wanted and len(ties) == len(cells),
+                 f"{len(cells)} spares and {len(ties)} ties, {clusters} clusters of "
+                 + ", ".join(f"{count} {cell}" for cell, count in sorted(found.items()))
+                 + ("" if found == wanted else f"; wanted {sum(wanted.values())}"))
+
+    wrong_tie = [i.getName() for i in ties if i.getMaster().getName() != tie_cell]
+    report.check("spares: ties", not wrong_tie, f"{len(ties)} of {tie_cell}" +
+                 (f", not {wrong_tie[0]}" if wrong_tie else ""))
+
+    centres = {}
+    for inst in cells:
+        cluster = inst.getName().split("_")[1]
+        x, y = inst.getLocation()
+        centres.setdefault(cluster, []).append((microns(block, x), microns(block, y)))
+    report.check("spares: clusters", len(centres) == clusters, f"{len(centres)} of {clusters}" + (
+        ", centres from ({:.0f}, {:.0f}) to ({:.0f}, {:.0f}) um".format(
+            *(f(sum(p[axis] for p in points) / len(points) for points in centres.values())
+              for f, axis in ((min, 0), (min, 1), (max, 0), (max, 1))))
+        if centres else ""))
+
+    clock = settings.get("SPARE_CLOCK", "")
+    flops = [i for i in cells if i.getMaster().findMTerm("CLK") is not None]
+    unclocked = [i.getName() for i in flops if i.findITerm("CLK").getNet() is None
+                 or clock_port(i.findITerm("CLK").getNet()) != clock]
+    report.check("spares: flops on the clock", not unclocked, f"{len(flops) - len(unclocked)} of {len(flops)} on {clock}" +
+                 (f", not {unclocked[0]}" if unclocked else ""))
 
 
 # ----------------------------------------------------------------------
@@ -297,7 +349,10 @@ def check_chains(report, block, settings):
     longest = int(settings["SCAN_MAX_LENGTH"])
     not_last = settings.get("SCAN_NOT_LAST", "").split()
 
+    # Spare flops stand off the chains, with their scan pins tied.
     flops = [i for i in block.getInsts() if i.getMaster().findMTerm("SCD") is not None]
+    spare_flops = [i.getName() for i in flops if i.getName().startswith(SPARE_PREFIX)]
+    flops = [i for i in flops if not i.getName().startswith(SPARE_PREFIX)]
 
     # Repair puts buffers and pairs of inverters into the links.
     repeaters = {"sg13g2_buf_": "X", "sg13g2_inv_": "Y"}
@@ -386,9 +441,14 @@ def check_chains(report, block, settings):
                 reached += 1
             elif cell.startswith(("sg13g2_buf_", "sg13g2_inv_")):
                 nets.append(iterm.getInst().findITerm("Y" if "_inv_" in cell else "X").getNet())
-    gates = [i for i in block.getInsts() if i.getMaster().findMTerm("SCE") is not None]
+    gates = [i for i in block.getInsts() if i.getMaster().findMTerm("SCE") is not None
+             and not i.getName().startswith(SPARE_PREFIX)]
     report.check("chains: scan_en tree", reached == len(gates) and widest <= FANOUT_LIMIT,
                  f"reaches {reached} of {len(gates)} scan enables, widest net {widest} loads")
+
+    chained = [name for name in spare_flops if name in stitched]
+    report.check("chains: spare flops off the chains", not chained, f"{len(spare_flops) - len(chained)} of "
+                 f"{len(spare_flops)}" + (f", not {chained[0]}" if chained else ""))
 
     loose = [f.getName() for f in flops if f.getName() not in stitched]
     report.check("chains: every scan flop stitched", not loose,
@@ -463,6 +523,7 @@ def main():
 
     report = Report()
     check_utilization(report, block, args.level, settings)
+    check_spares(report, block, settings)
     check_macros(report, block, args.level)
     if args.level == "rxbf_top":
         check_partitions(report, block)

@@ -13,6 +13,7 @@ LATCH = re.compile(r"^sg13g2_dl[hl]")
 BUFFER = re.compile(r"^sg13g2_(buf|dlygate)")
 INVERTER = re.compile(r"^sg13g2_inv")
 AND2 = re.compile(r"^sg13g2_and2")
+SPARE_PREFIX = "spare_"
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[bBhHdD][0-9a-fA-FxXzZ_]+|\d+|\S")
 
 
@@ -316,14 +317,16 @@ def chains_of(modules, top):
             "clock": clock,
         })
 
-    # Every scan flop of the level stands on exactly one chain.
+    # Every scan flop of the level stands on exactly one chain, but for the
+    # spare flops, which the layout holds off the chains.
     on_chain = {}
     for chain in chains:
         for name in chain["flops"]:
             if name in on_chain:
                 raise NetlistError("scan flop %s is on chains %d and %d" % (name, on_chain[name], chain["index"]))
             on_chain[name] = chain["index"]
-    all_flops = [name for name, (cell, _) in level.module.instances.items() if SCAN_FLOP.match(cell)]
+    all_flops = [name for name, (cell, _) in level.module.instances.items()
+                 if SCAN_FLOP.match(cell) and not name.startswith(SPARE_PREFIX)]
     missed = [name for name in all_flops if name not in on_chain]
     if missed:
         raise NetlistError("%d scan flops of %s are on no chain, such as %s" % (len(missed), top, missed[0]))
