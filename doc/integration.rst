@@ -510,3 +510,71 @@ commit ``2027c96`` (README, section 1.2).
 The survivors of the top's mutants, the proofs that stand in for three of
 them and the reset sequence that shows survivor 21 are given in the
 pending list.
+
+12 Spare cells
+==============
+
+Both levels carry spare cells for a later change in metal alone. They stand
+in clusters among each level's logic (specification, section 10.2), and
+each spare has a ``sg13g2_tielo`` of its own that holds every input low.
+Outputs are left open. A spare is named ``spare_CC_KIND_N`` for cluster CC,
+its tie ``spare_CC_KIND_N_tie`` and the tie's net ``spare_CC_KIND_N_tied``.
+The spares and ties are dont_touch, except the flops, which the clock tree
+builder must be free to reach.
+
+The spare flops hang on the net of their level's ``clk`` port, so that
+the tree reaches them and sizes its buffers with their load, and a change
+that uses one moves no clock load. Between lines the root gates stop the
+partitions' clock, so only the top's eight spare flops still see clock
+edges at idle. Their reset input is tied low, so they hold 0 and their data pins never
+switch. They are on no scan chain, so the chain lengths of section 7 stand,
+and their outputs reach no compare point of the equivalence checks.
+
+The spares of each level are listed below, from a work build of commit
+``880c83f`` (``7_eco.def`` of each level, and the floorplan check on the
+placed layout).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Partition
+     - Top
+   * - clusters
+     - 16, in 6 bands
+     - 8, in 1 band
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_inv_1``
+     - 32 each
+     - 16 each
+   * - ``sg13g2_buf_1``, ``sg13g2_mux2_1``, ``sg13g2_xor2_1``
+     - 16 each
+     - 8 each
+   * - ``sg13g2_sdfrbpq_1``
+     - 16
+     - 8
+   * - ``sg13g2_tielo``
+     - 160
+     - 80
+   * - area of spares and ties
+     - 3,455 um2
+     - 1,727 um2
+   * - utilization without and with spares
+     - 62.5%, 62.9%
+     - 23.8%, 24.0%
+   * - cluster centres, x
+     - 122 to 647 um
+     - 440 to 2,291 um
+   * - cluster centres, y
+     - 188 to 1,411 um
+     - 1,650 to 1,793 um
+   * - distance from a cell to the nearest cluster centre
+     - 89 um median, 223 um at most
+     - 75 um median, 447 um at most
+
+A cluster stretches over 35 to 66 um of one to five rows. Coordinates are
+from each level's own origin. The chip holds four partitions, so it has 72
+clusters, 648 spare gates and 72 spare flops in all. Every cell of the top
+lies in its top region, and 295 of its 5,712 cells are farther than 150 um
+from a cluster, most of them in the middle of the region (x 1,200 to
+1,800 um), between clusters 3 and 4.

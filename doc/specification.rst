@@ -535,7 +535,7 @@ Every flop is a scan flop. Scan flops are swapped in after the floorplan
 and stitched by location after the first global placement. A chain holds at
 most 2,000 flops of one clock domain. Each partition has four chains, and the
 top has two core chains and one AXI chain, 19 in all. ``scan_out`` is gated
-with ``test_mode``.
+with ``test_mode``. The spare flops of section 10.2 are on no chain.
 
 Memory BIST runs March C- (up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0,
 down r0) with a solid and a checkerboard background on every SRAM of a level
@@ -661,6 +661,25 @@ vertical, with channels 0 and 1 on the west edge and channel 2 on the east
 edge, in the south half, pins facing the centre. Each channel's generator,
 address and DOUT registers sit at its macro's pins. Macro halos are 5 um
 on the sides without pins and 10 um on the pin edge.
+
+Both levels carry spare cells, so that a later functional change of a few
+tens of gates can be made in metal alone. They are placed in clusters after
+the first global placement, among the logic as the placer spread it: the
+level's cells are cut into bands of equal count from south to north, each
+band into groups of equal count from west to east, and a cluster stands at
+the median of each group. The band count follows the aspect of the middle
+90% of the cells, which gives six bands in the partition and one along the
+top region. Each cluster holds two NAND2, two NOR2, two inverters, a
+buffer, a MUX2, an XOR2 and a scan flop with reset (``sg13g2_sdfrbpq_1``),
+and every spare has a tie cell of its own. The partition has 16 clusters,
+so a core of 1.08 mm2 leaves about 0.067 mm2 to each, a square of about
+260 um, and a change anywhere in it finds a cluster within about half that
+square's diagonal (about 180 um). Sixteen clusters give 144 gates and 16 flops a
+partition, several times a change of a few tens of gates, because a change
+can use only the clusters near it. The top has 8 clusters along its
+region, 72 gates and 8 flops. The spares and their ties take 0.4 points of
+the partition's utilization and 0.2 points of the top's, which the
+floorplan check gives apart.
 
 11 Power grid and IR drop
 =========================
