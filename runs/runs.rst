@@ -399,3 +399,23 @@ each run gives the cause and the fix.
      - not applicable
      - not applicable
      - not applicable
+   * - Partition with 16 spare clusters (run record "Spare cells")
+     - rxbf_partition
+     - 880c83f (work build)
+     - ECO stage, sign-off slack, clocks, electrical, routing
+     - +0.206
+     - 0
+     - +0.043
+     - none
+     - 0 (router)
+     - 572,730 of cells and 3,455 of spares at placement, 62.9% with spares
+   * - Top with 8 spare clusters (run record "Spare cells")
+     - rxbf_top
+     - 880c83f (work build)
+     - ECO stage, sign-off slack, clocks, electrical, routing
+     - +0.614
+     - 0
+     - +0.070
+     - 1 edge over reduced capacity (pending row)
+     - 0 (router)
+     - 155,429 of cells and 1,727 of spares at placement, 24.0% with spares
