@@ -356,7 +356,8 @@ cell-counts:
 	python3 scripts/cell_counts.py --build $(CELL_COUNTS_BUILD)
 
 # The small case must give its known counts, and a master that is neither
-# a kit cell nor a macro and a component list cut short must fail.
+# a kit cell nor a macro, a component list cut short and a synthesized
+# cell under the spare prefix must fail.
 cell-counts-selftest:
 	rm -rf $(CELL_COUNTS_SELFTEST)
 	@mkdir -p $(CELL_COUNTS_SELFTEST)
@@ -369,8 +370,12 @@ cell-counts-selftest:
 	cp -r tests/cases/cell_counts $(CELL_COUNTS_SELFTEST)/short
 	sed -i '/ rebuffer1 /d' $(CELL_COUNTS_SELFTEST)/short/rxbf_partition/def/7_eco.def
 	! python3 scripts/cell_counts.py --build $(CELL_COUNTS_SELFTEST)/short | tee $(CELL_COUNTS_SELFTEST)/short.txt
-	grep -q '^FAIL cell counts: .* COMPONENTS gives 8 and lists 7' $(CELL_COUNTS_SELFTEST)/short.txt
-	@echo "PASS cell counts self-test: the small case counted as expected, the unknown master and the short list failed"
+	grep -q '^FAIL cell counts: .* COMPONENTS gives 10 and lists 9' $(CELL_COUNTS_SELFTEST)/short.txt
+	cp -r tests/cases/cell_counts $(CELL_COUNTS_SELFTEST)/spare_name
+	sed -i 's/ _2_ (/ spare_00_inv_1_1 (/' $(CELL_COUNTS_SELFTEST)/spare_name/rxbf_partition/synth/rxbf_partition.v
+	! python3 scripts/cell_counts.py --build $(CELL_COUNTS_SELFTEST)/spare_name | tee $(CELL_COUNTS_SELFTEST)/spare_name.txt
+	grep -q '^FAIL cell counts: .* spare_00_inv_1_1 has the spare prefix' $(CELL_COUNTS_SELFTEST)/spare_name.txt
+	@echo "PASS cell counts self-test: the small case counted as expected, the unknown master, the short list and the spare name failed"
 
 # The placed layout against the floorplan and scan targets
 CHECK_FROM ?= place
@@ -380,7 +385,8 @@ check-floorplan: $(STAGE_RESULT_$(CHECK_FROM))
 	  --def $(call stage_def,$(CHECK_FROM)) --config $(CONFIG) \
 	  --limits signoff/$(LEVEL).limits.toml --lef $(LEVEL_TECH_LEF) $(LEVEL_SC_LEF) $(LEVEL_ADDITIONAL_LEFS)
 
-# The check must miss a layout with one SRAM turned the wrong way.
+# The check must miss a layout with one SRAM turned the wrong way, and
+# one whose first spare NAND has lost the spare prefix.
 .PHONY: check-floorplan-selftest
 check-floorplan-selftest: $(STAGE_RESULT_$(CHECK_FROM))
 	awk '!done && /RM_IHPSG13.*FIXED/ { sub(/\) W /, ") TURN ") || sub(/\) E /, ") W ") || sub(/\) N /, ") S ") \
@@ -390,6 +396,12 @@ check-floorplan-selftest: $(STAGE_RESULT_$(CHECK_FROM))
 	  --def $(DEFS)/turned_macro.def --config $(CONFIG) --limits signoff/$(LEVEL).limits.toml \
 	  --lef $(LEVEL_TECH_LEF) $(LEVEL_SC_LEF) $(LEVEL_ADDITIONAL_LEFS) | tee $(DEFS)/turned_macro.txt
 	grep -q '^FAIL macros' $(DEFS)/turned_macro.txt
+	sed -E 's/\<spare_00_nand2_1_1\>/renamed_00_nand2_1_1/g' $(call stage_def,$(CHECK_FROM)) > $(DEFS)/renamed_spare.def
+	! cmp -s $(call stage_def,$(CHECK_FROM)) $(DEFS)/renamed_spare.def
+	! openroad -python -exit -no_splash scripts/check_floorplan.py --level $(LEVEL) \
+	  --def $(DEFS)/renamed_spare.def --config $(CONFIG) --limits signoff/$(LEVEL).limits.toml \
+	  --lef $(LEVEL_TECH_LEF) $(LEVEL_SC_LEF) $(LEVEL_ADDITIONAL_LEFS) | tee $(DEFS)/renamed_spare.txt
+	grep -q '^FAIL spares: count: ' $(DEFS)/renamed_spare.txt
 
 # Highest utilization of the top that its outline allows, from the
 # floorplan's numbers and the placed top
