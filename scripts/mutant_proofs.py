@@ -162,6 +162,13 @@ MUTANTS = [
 # {mutant}, {rtl}, {cases} and {kit} name the copies, the RTL, the
 # miters in tests/cases and the kit's SRAM models. "fires" names the
 # assertion at which a self-test must fail.
+#
+# The FIR miter is flattened and optimized before the proof, so that the
+# registers and multipliers that the two copies share become one. Only
+# weight0, product0 and the result are then left to compare, and the
+# solver no longer proves three pairs of equal multipliers equal. Both
+# copies start in reset, so registers merged without an initial value
+# hold the same state from the first step on.
 FIR_SCRIPT = [
     "read_verilog {golden}",
     "read_verilog {mutant}",
@@ -171,7 +178,12 @@ FIR_SCRIPT = [
                          for register in ("tap0", "tap1", "tap2", "tap3",
                                           "weight0", "weight1", "weight2", "weight3",
                                           "product0", "product1", "product2", "product3")),
+    "read_verilog {cases}/clock_gate_model.v {rtl}/rxbf_clock_gate.v",
     "read_verilog -formal -sv {cases}/fir_weight0_miter.sv",
+    "hierarchy -top fir_weight0_miter",
+    "proc",
+    "flatten",
+    "opt",
     "prep -top fir_weight0_miter",
 ]
 
@@ -310,7 +322,7 @@ FIR_WEIGHT0_EDITS = [
     ("            weight0 <= coefficient0;\n", ""),
     ("    // ------------------------------------------------------------------\n"
      "    // F2: products\n",
-     "    always @(posedge clk) begin\n"
+     "    always @(posedge tap_clk) begin\n"
      "        if (load) begin\n"
      "            weight0 <= WEIGHT0_NEXT;\n"
      "        end\n"
@@ -343,7 +355,8 @@ FORMAL = [
         "edit": "rtl/rxbf_fir.v",
         "expect": "equivalent",
         "mode": "prove",
-        "depth": 2,
+        "depth": 4,
+        "multiclock": True,
         # z3, because yices gave no answer in 10 minutes on the products
         "engine": "smtbmc z3",
         "budget_s": 600,
@@ -415,7 +428,8 @@ FORMAL = [
         "edit": "rtl/rxbf_fir.v",
         "expect": "different",
         "mode": "prove",
-        "depth": 6,
+        "depth": 12,
+        "multiclock": True,
         "engine": "smtbmc z3",
         "budget_s": 600,
         "script": FIR_SCRIPT,
@@ -428,7 +442,8 @@ FORMAL = [
         "edit": "rtl/rxbf_fir.v",
         "expect": "different",
         "mode": "bmc",
-        "depth": 8,
+        "depth": 16,
+        "multiclock": True,
         "engine": "smtbmc z3",
         "budget_s": 600,
         "script": FIR_OUTPUT_SCRIPT,

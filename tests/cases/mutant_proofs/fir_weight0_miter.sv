@@ -4,14 +4,58 @@
 // ----------------------------------------------------------------------
 
 module fir_weight0_miter (
-    input         clk,
     input         rst_n,
+    input         tap_enable,
+    input         product_enable,
+    input         result_enable,
     input         load,
     input  [83:0] words,
     input  [1:0]  offset,
     input         odd,
     input  [2:0]  phase
 );
+
+    // ------------------------------------------------------------------
+    // Clock and stage gates
+    // ------------------------------------------------------------------
+
+    // One step is half a clk period. Each stage has its own gate with a
+    // free enable, so that the proof covers every pattern of stage clocks
+    // that the channel can give.
+    reg clk = 1'b0;
+
+    always @($global_clock) begin
+        clk <= !clk;
+    end
+
+    wire tap_clk;
+    wire product_clk;
+    wire result_clk;
+
+    rxbf_clock_gate tap_gate (
+        .clk         (clk),
+        .enable      (tap_enable),
+        .test_enable (1'b0),
+        .gated_clk   (tap_clk)
+    );
+
+    rxbf_clock_gate product_gate (
+        .clk         (clk),
+        .enable      (product_enable),
+        .test_enable (1'b0),
+        .gated_clk   (product_clk)
+    );
+
+    rxbf_clock_gate result_gate (
+        .clk         (clk),
+        .enable      (result_enable),
+        .test_enable (1'b0),
+        .gated_clk   (result_clk)
+    );
+
+    // ------------------------------------------------------------------
+    // RTL and mutant
+    // ------------------------------------------------------------------
 
     wire [14:0] golden_result;
     wire [14:0] mutant_result;
@@ -29,9 +73,9 @@ module fir_weight0_miter (
     wire [18:0] golden_product3, mutant_product3;
 
     rxbf_fir_golden golden (
-        .tap_clk     (clk),
-        .product_clk (clk),
-        .result_clk  (clk),
+        .tap_clk     (tap_clk),
+        .product_clk (product_clk),
+        .result_clk  (result_clk),
         .rst_n       (rst_n),
         .load        (load),
         .words       (words),
@@ -54,9 +98,9 @@ module fir_weight0_miter (
     );
 
     rxbf_fir_mutant mutant (
-        .tap_clk     (clk),
-        .product_clk (clk),
-        .result_clk  (clk),
+        .tap_clk     (tap_clk),
+        .product_clk (product_clk),
+        .result_clk  (result_clk),
         .rst_n       (rst_n),
         .load        (load),
         .words       (words),
@@ -78,10 +122,14 @@ module fir_weight0_miter (
         .product3    (mutant_product3)
     );
 
+    // ------------------------------------------------------------------
+    // Reset and assertions
+    // ------------------------------------------------------------------
+
     // Both start in reset
     reg first = 1'b1;
 
-    always @(posedge clk) begin
+    always @($global_clock) begin
         first <= 1'b0;
     end
 
@@ -92,9 +140,9 @@ module fir_weight0_miter (
     end
 
     // Outputs, then the invariant that makes them inductive. tap0 and
-    // weight0 share the reset and the load, so a weight0 that the reset
-    // left alone only ever meets a zero tap0. OUTPUT_ONLY leaves the
-    // invariant out, so that a self-test must reach the output.
+    // weight0 share the reset, the tap clock and the load, so a weight0
+    // that the reset left alone only ever meets a zero tap0. OUTPUT_ONLY
+    // leaves the invariant out, so that a self-test must reach the output.
     always @(*) begin
         result_equal: assert (golden_result == mutant_result);
 `ifndef OUTPUT_ONLY
