@@ -229,9 +229,18 @@ MBIST_SCRIPT = [
 # "cut" are cut the same way, each output a free input that both sides
 # share. Every register and gate latch of each side is shown as an output
 # but those in "pairs", which the mutant may hold differently and which
-# the harness reads from both sides inside the pair. The gates run on a
-# latch model of the kit's cell. A case table kept as a ROM would be a
-# memory whose words an induction step may choose, so it stays logic.
+# the harness reads from both sides inside the pair. "shown" are read
+# from the RTL's side alone and stay compared. The gates run on a latch
+# model of the kit's cell. A case table kept as a ROM would be a memory
+# whose words an induction step may choose, so it stays logic.
+#
+# The logic of both sides reads the RTL's copy of each register in
+# "shared", while the mutant's own copy is still compared in every step.
+# Up to the first step in which any compared register differs this
+# changes nothing, so the proof holds for the channels as they are. It
+# makes the multipliers of the two sides one, which the solver then no
+# longer has to prove equal. "outputs" compares the channel outputs alone,
+# for a self-test that must reach them.
 CHANNEL_MODULES = {
     "rxbf_delay_generator": ("{rtl}/rxbf_delay_generator.v",
                              ["window_index", "index_write", "index_value", "read_request",
@@ -243,11 +252,20 @@ CHANNEL_MODULES = {
 }
 
 
-def channel_script(cut, pairs, defines):
+# Brackets in a selection are a set of characters, so a bit of a
+# generated name is matched as any character
+def pattern(name):
+    return name.replace("[", "?").replace("]", "?")
+
+
+def channel_script(cut, pairs, defines, shown=(), shared=(), outputs=False):
     sides = ("rxbf_channel_golden", "rxbf_channel_mutant")
+    pairs = [pattern(name) for name in pairs]
     kept = [CHANNEL_MODULES[name][0] for name in CHANNEL_MODULES if name not in cut]
     wires = ["line_buffer.macro_dout"] + [wire for name in cut for wire in CHANNEL_MODULES[name][1]]
     cells = ["rxbf_sram_256x32"] + cut
+    if outputs:
+        shared = ()
     lines = [
         "read_verilog -lib {rtl}/rxbf_sram_256x32.v " + " ".join(CHANNEL_MODULES[name][0] for name in cut),
         "read_verilog {cases}/clock_gate_model.v {rtl}/rxbf_clock_gate.v " + " ".join(kept)
@@ -257,14 +275,28 @@ def channel_script(cut, pairs, defines):
         "expose -input " + " ".join(f"{side}/w:{wire}" for side in sides for wire in wires),
         "delete " + " ".join(f"{side}/t:{cell}" for side in sides for cell in cells),
     ]
-    lines += [f"expose -dff {side}/w:* " + " ".join(f"{side}/w:{name} %d" for name in pairs)
-              for side in sides]
+    if shared:
+        lines.append("expose -cut " + " ".join(f"{side}/w:{name}" for side in sides for name in shared))
+    if not outputs:
+        lines += [f"expose -dff {side}/w:* " + " ".join(f"{side}/w:{name} %d" for name in pairs)
+                  for side in sides]
 
     # A pair that only a cut submodule reads would be cleaned away
     lines += [
         "setattr -set keep 1 " + " ".join(f"{side}/w:{name}" for side in sides for name in pairs),
         "miter -equiv -flatten " + " ".join(sides) + " channel_pair",
-        "expose " + " ".join(f"channel_pair/w:{side}.{name}" for side in ("gold", "gate") for name in pairs),
+    ]
+
+    # The cut leaves each shared register an input of both sides, which
+    # the miter joins into one. That input is driven from the RTL's copy.
+    if shared:
+        lines += ["cd channel_pair",
+                  "delete -port " + " ".join(f"w:in_{name}.i" for name in shared)]
+        lines += [f"connect -set in_{name}.i gold.{name}" for name in shared]
+        lines.append("cd ..")
+    lines += [
+        "expose " + " ".join([f"channel_pair/w:{side}.{name}" for side in ("gold", "gate") for name in pairs]
+                             + [f"channel_pair/w:gold.{name}" for name in shown]),
         "read_verilog -formal -sv " + " ".join(f"-D{define}" for define in defines)
         + " {cases}/channel_harness.sv",
         "prep -top channel_harness",
@@ -288,6 +320,55 @@ TEST_ENABLE_EDITS = [
      "    end\n\n"
      "    // Weight buffer for a weight load\n"),
 ]
+
+# A compute flag that keeps its value through a reset can only run ahead
+# of every flag of the RTL, and each stage that it clocks still holds the
+# zero of the reset. The FIR and the apodization are therefore kept, with
+# their registers shared as above, and the generator and the window are
+# cut. No reset length is assumed.
+FLAG_CUT    = ["rxbf_delay_generator", "rxbf_beam_window"]
+FLAG_PAIRS  = (["flag_f1", "flag_f2", "flag_f3", "flag_p1", "tag_p2", "tag_s", "stage_enable"]
+               + [f"stage_gates[{stage}].gate.gate.enable" for stage in range(1, 5)])
+FLAG_SHOWN  = (["flags_a", "flags_m", "flags_w"]
+               + [f"fir.{register}" for register in ("tap0", "tap1", "tap2", "tap3", "product0",
+                                                     "product1", "product2", "product3", "result_q")]
+               + ["apodization.product_q", "apodization.output_q"])
+FLAG_SHARED = (["fields_f1", "fields_p1"]
+               + [f"fir.{register}{index}" for register in ("tap", "weight", "product") for index in range(4)]
+               + ["fir.result_q", "apodization.weights0", "apodization.weights1",
+                  "apodization.product_q", "apodization.output_q"])
+
+# Position of each flag in the chain from A (0) to S (8), and the flag
+# ahead of it
+FLAG_CHAIN = {"flag_f1": (3, "flags_w[2]"), "flag_f2": (4, "flag_f1"), "flag_f3": (5, "flag_f2")}
+
+
+def flag_script(flag, outputs=False):
+    defines = [f"FLAG_FIRST={FLAG_CHAIN[flag][0]}"] + (["OUTPUT_ONLY"] if outputs else [])
+    return channel_script(FLAG_CUT, FLAG_PAIRS, defines, FLAG_SHOWN, FLAG_SHARED, outputs)
+
+
+def flag_edits(flag):
+    source = FLAG_CHAIN[flag][1]
+    return [
+        (f"            {flag} <= 1'b0;\n", ""),
+        (f"            {flag} <= {source};\n", ""),
+        ("    wire [4:0] field_enable;\n",
+         "    always @(posedge channel_clk) begin\n"
+         f"        {flag} <= {source};\n"
+         "    end\n\n"
+         "    wire [4:0] field_enable;\n"),
+    ]
+
+
+# Self-tests: the flag takes the one two positions ahead, so that its beam
+# skips a stage
+FLAG_SKIPS = {"flag_f1": "flags_m[2]", "flag_f2": "flags_w[2]", "flag_f3": "flag_f1"}
+
+
+def flag_skip_edits(flag):
+    return [(f"            {flag} <= {FLAG_CHAIN[flag][1]};\n", f"            {flag} <= {FLAG_SKIPS[flag]};\n")]
+
 
 MBIST_BUSY_SCRIPT = [line.replace("-formal -sv {cases}/mbist_macros_miter.sv",
                                    "-formal -sv -DBUSY_RESET {cases}/mbist_macros_miter.sv")
@@ -422,6 +503,48 @@ FORMAL = [
         "edits": BUSY_EDITS,
     },
     {
+        "name": "partition_16_flag_f1",
+        "survivor": "rxbf_partition 16: rtl/rxbf_channel.v:242, channels[0].unit.flag_f1 is never reset",
+        "top": "rxbf_channel",
+        "edit": "rtl/rxbf_channel.v",
+        "expect": "equivalent",
+        "mode": "prove",
+        "depth": 4,
+        "multiclock": True,
+        "engine": "smtbmc z3",
+        "budget_s": 600,
+        "script": flag_script("flag_f1"),
+        "edits": flag_edits("flag_f1"),
+    },
+    {
+        "name": "partition_95_flag_f3",
+        "survivor": "rxbf_partition 95: rtl/rxbf_channel.v:242, channels[0].unit.flag_f3 is never reset",
+        "top": "rxbf_channel",
+        "edit": "rtl/rxbf_channel.v",
+        "expect": "equivalent",
+        "mode": "prove",
+        "depth": 4,
+        "multiclock": True,
+        "engine": "smtbmc z3",
+        "budget_s": 600,
+        "script": flag_script("flag_f3"),
+        "edits": flag_edits("flag_f3"),
+    },
+    {
+        "name": "partition_99_flag_f2",
+        "survivor": "rxbf_partition 99: rtl/rxbf_channel.v:242, channels[2].unit.flag_f2 is never reset",
+        "top": "rxbf_channel",
+        "edit": "rtl/rxbf_channel.v",
+        "expect": "equivalent",
+        "mode": "prove",
+        "depth": 4,
+        "multiclock": True,
+        "engine": "smtbmc z3",
+        "budget_s": 600,
+        "script": flag_script("flag_f2"),
+        "edits": flag_edits("flag_f2"),
+    },
+    {
         "name": "selftest_fir_weight0",
         "survivor": "none: weight0 loads coefficient0 with bit 0 inverted",
         "top": "rxbf_fir",
@@ -497,6 +620,67 @@ FORMAL = [
         "fires": "test_clock_equal",
         "edits": [("            test_enable   <= line_channel & gather_enable;\n",
                    "            test_enable   <= gather_enable;\n")],
+    },
+    {
+        "name": "selftest_flag_f1",
+        "survivor": "none: flag_f1 takes the flag two positions ahead, outputs alone compared",
+        "top": "rxbf_channel",
+        "edit": "rtl/rxbf_channel.v",
+        "expect": "different",
+        "mode": "bmc",
+        "depth": 40,
+        "multiclock": True,
+        "engine": "smtbmc z3",
+        "budget_s": 600,
+        "script": flag_script("flag_f1", outputs=True),
+        "fires": "outputs_equal",
+        "edits": flag_skip_edits("flag_f1"),
+    },
+    {
+        "name": "selftest_flag_f3",
+        "survivor": "none: flag_f3 takes the flag two positions ahead, outputs alone compared",
+        "top": "rxbf_channel",
+        "edit": "rtl/rxbf_channel.v",
+        "expect": "different",
+        "mode": "bmc",
+        "depth": 40,
+        "multiclock": True,
+        "engine": "smtbmc z3",
+        "budget_s": 600,
+        "script": flag_script("flag_f3", outputs=True),
+        "fires": "outputs_equal",
+        "edits": flag_skip_edits("flag_f3"),
+    },
+    {
+        "name": "selftest_flag_f2",
+        "survivor": "none: flag_f2 takes the flag two positions ahead, outputs alone compared",
+        "top": "rxbf_channel",
+        "edit": "rtl/rxbf_channel.v",
+        "expect": "different",
+        "mode": "bmc",
+        "depth": 40,
+        "multiclock": True,
+        "engine": "smtbmc z3",
+        "budget_s": 600,
+        "script": flag_script("flag_f2", outputs=True),
+        "fires": "outputs_equal",
+        "edits": flag_skip_edits("flag_f2"),
+    },
+    {
+        "name": "selftest_shared_beam",
+        "survivor": "none: fields_p1 takes the beam of F3 with bit 0 inverted, on the miter of "
+                    "partition_95_flag_f3, whose logic reads the RTL's copy of fields_p1",
+        "top": "rxbf_channel",
+        "edit": "rtl/rxbf_channel.v",
+        "expect": "different",
+        "mode": "bmc",
+        "depth": 24,
+        "multiclock": True,
+        "engine": "smtbmc z3",
+        "budget_s": 600,
+        "script": flag_script("flag_f3"),
+        "fires": "pair_equal",
+        "edits": [("            fields_p1 <= fields_f3;\n", "            fields_p1 <= fields_f3 ^ 3'd1;\n")],
     },
     {
         "name": "selftest_mbist_busy",
