@@ -292,12 +292,13 @@ answered.
    * - 5
      - ``bist_wen`` of the BIST controller inverted
      - no pin sequence shows it with fault-free SRAM models
-     - none, listed in ``signoff/pending``
+     - none, a weakness of the bench (below)
    * - 16, 95, 99
      - ``flag_f1``, ``flag_f3`` or ``flag_f2`` of a channel without reset
      - no difference at the pins in the bench nor in 121 reset pulses
        shorter than a cycle
-     - none, listed in ``signoff/pending``
+     - proofs ``partition_16_flag_f1``, ``partition_95_flag_f3`` and
+       ``partition_99_flag_f2`` (section 15.12)
    * - 92
      - ``mbist.busy`` without reset
      - ``mbist_done`` after a reset, once the BIST clock is gated
@@ -320,7 +321,7 @@ write of element 0 and the read of element 1 found it (``mbist_fail``
 000 against 111 of the RTL), run once in the build folder. The sign-off
 design check does not accept a bench that reaches inside the design
 (``fail bench/inside``, from a ``bind`` into the kit's model), so that
-check is not part of the bench, and the survivor stays listed.
+check is not part of the bench, and the survivor stays a weakness of it.
 
 Survivors 16, 95 and 99 keep a compute flag through a reset, because the
 channel gate is closed while ``rst_n`` is low. The extra flag then moves
@@ -336,7 +337,8 @@ extra stage enables that follow it). Its induction step gave no answer
 within 600 s to 900 s with Yices and Z3 at depths of two to four half
 periods, nor did ABC's PDR within 600 s, because both copies of the four
 FIR products and the apodization product must be compared. The three
-survivors are therefore not proved.
+survivors were therefore not proved here. Section 15.12 proves them on a
+miter whose two sides share one set of multipliers.
 
 Survivor 92 holds ``busy`` through a reset, because the BIST gate of
 commit 2d108a6 closes while ``rst_n`` is low. The controller then ends
@@ -556,3 +558,189 @@ The survivors are 5 and 16 over all modules, and 92, 95, 99 and 106 in
 control. Survivors 92 and 106 are proved equal by the project's own
 proofs, survivor 5 is the weakness of section 15.7, and survivors 16, 95
 and 99 stay undecided.
+
+15.12 Compute flags without reset
+=================================
+
+Survivors 16, 95 and 99 of the partition's draw in release 1.2 are given
+below as the mutants report of the release build names them, with the
+proof that now answers each.
+
+========  ============================================================  ==========================
+Survivor  Change                                                        Proof
+========  ============================================================  ==========================
+16        ``rtl/rxbf_channel.v:242``, ``channels[0].unit.flag_f1``      ``partition_16_flag_f1``
+          is never reset
+95        ``rtl/rxbf_channel.v:242``, ``channels[0].unit.flag_f3``      ``partition_95_flag_f3``
+          is never reset
+99        ``rtl/rxbf_channel.v:242``, ``channels[2].unit.flag_f2``      ``partition_99_flag_f2``
+          is never reset
+========  ============================================================  ==========================
+
+A reset clears every compute flag but the mutated one, which keeps its
+value. The mutant can therefore carry one flag that the RTL has not, and
+it runs at least four positions ahead of every flag of the RTL, because
+both copies take new flags only at A. Each stage that the extra flag
+clocks (the FIR products, the result, the apodization product and its
+output) still holds the zero of the reset and loads zero again, and the
+extra ``tag_s`` gates a zero output. The taps are loaded only with a flag
+of the RTL, since the extra flag never meets the tap clock.
+
+Each proof is made on the channel miter of section 15.8, with the
+generator and the beam window cut and the FIR and the apodization kept.
+The earlier attempt failed on the two sides' multipliers, which the
+solver had to prove equal. Here the logic of both sides reads the RTL's
+copy of the FIR and apodization registers and of ``fields_f1`` and
+``fields_p1``, while the mutant's own copy of each register is still
+compared in every step. Up to the first step in which a compared register
+differs this changes nothing, so the proof holds for the channels as
+they are. The two sides then share one set of multipliers. The flags
+from F1 to S, the five stage enables and the gate latches of stages 1 to
+4 are read from both sides. The invariant states the following:
+
+* The mutant holds every flag of the RTL and at most one more, at or
+  after the mutated position.
+* Every flag of the RTL is at least four positions behind the extra one.
+* Stage enable k of either side follows a flag now at position k + 2 or
+  k + 3, and each gate latch equals its enable while ``clk`` is low.
+* While the extra flag is at P1 or before, the taps and products are
+  zero. The result is zero while it is at P2 or before, and the
+  apodization product and output while it is anywhere.
+
+Every channel input is free, ``channel_enable`` in reset among them, so
+the proofs do not rest on the channel gate being closed in reset. No
+reset length is assumed, unlike the proof of survivor 106. ``scan_en`` is
+0. k-induction at depth 4 (half periods) passes with Z3 in 2 s to 3 s.
+
+Each self-test makes the mutated flag take the flag two positions ahead
+(``flag_f1`` from ``flags_m[2]``, ``flag_f2`` from ``flags_w[2]``,
+``flag_f3`` from ``flag_f1``), so that its beam skips a stage. Its miter
+compares the channel outputs alone, without shared registers, and its
+bounded check of 20 cycles must fail at ``outputs_equal``. All three fail
+there at step 23, where ``contribution`` is 1 in the mutant and 0 in the
+RTL in the trace of ``selftest_flag_f1``. The self-test
+``selftest_shared_beam`` runs the miter of ``partition_95_flag_f3`` on a
+mutant whose ``fields_p1`` takes the beam with bit 0 inverted. Its
+register is one that both sides read from the RTL's copy, and the check
+must fail at ``pair_equal``, which it does at step 13.
+
+A copy of each proof's harness that asserted no extra enable of the
+stage behind the mutated flag out of reset failed at step 3 in all three,
+so the extra flag and its stage clock are reached. The copies were run
+once in the build folder and are not tests.
+
+No output of the channel changes, so no pin sequence is added to the
+weaknesses of the bench. The partition's mutants check passes within its
+bar, so ``signoff/pending`` has no row for these survivors. This
+supersedes the statements of sections 15.7, 15.9 and 15.11 that the
+three are undecided.
+
+15.13 FIR proof with stage clocks
+=================================
+
+The FIR miter tied its three new stage clocks to ``clk``, so its logic
+did not change with them, and the invariant of section 15.2 is still
+inductive. It passes below without a change. The time went into the
+induction step, where the solver proves the two copies' products equal on
+four pairs of multipliers whose operands are equal only through the
+assertions. That step took 18 s to 142 s before and ran out the budget
+of 600 s at release 1.2. The edit that makes the mutant also loaded its
+``weight0`` on ``clk``, a name that the FIR no longer has, which read as
+an undriven net. In a proof with one clock every register steps in every
+step, so this went unseen.
+
+The mutant now loads ``weight0`` on ``tap_clk``. Each stage clock comes
+from its own gate model with a free enable, so the proof covers every
+pattern of stage clocks that the channel can give, and one step is half a
+``clk`` period. The miter is flattened and optimized before the proof,
+which merges the registers that the two copies drive alike (the taps,
+``weight1`` to ``weight3`` and ``product1`` to ``product3``) together
+with their multipliers. Only ``weight0``, ``product0`` and the result are
+left to compare. Both copies start in reset, so a merged register without
+an initial value holds the same state in both from the first step on.
+
+The table gives the proof before and after the change.
+
+=============================  ===============================  ===============================
+Figure                         Release build (commit 2027c96)   Work build (commit 73ae314)
+=============================  ===============================  ===============================
+stage clocks                   all three on ``clk``             three gates, free enables
+clock of the mutant's weight0  undriven ``clk``                 ``tap_clk``
+multipliers compared           four pairs                       one pair (``product0``)
+k-induction depth              2 cycles                         4 half periods
+result                         open at 602 s                    equivalent in 103 s
+=============================  ===============================  ===============================
+
+``selftest_fir_weight0`` uses the proof's miter at depth 12 and fails at
+step 3 on the invariant of ``tap0`` and ``weight0`` (line 153).
+``selftest_fir_output`` fails at ``result_equal`` at step 7. Its
+counterexample is given below.
+
+=====  ======================================================================
+Step   Miter
+=====  ======================================================================
+0      both copies in reset, ``clk`` low
+2      reset released, ``tap_enable``, ``product_enable`` and ``load`` at 1,
+       ``phase`` 5
+3      tap edge: ``tap0`` 2,078 in both, ``weight0`` -14 in the RTL and -13 in
+       the mutant
+5      product edge: ``product0`` -29,092 and -27,014, one ``tap0`` apart
+7      result edge: ``result`` -4,274 and -4,266, ``result_equal`` fails
+=====  ======================================================================
+
+15.14 Results
+=============
+
+The results of ``make -j2 NUM_CORES=2 mutant-proofs`` in the worktree of
+commit 73ae314 (work build) are given below. Two entries ran at a time,
+and the whole target passed in 2 min 9 s. Of the lines that name the
+failing assertion of a self-test, only those of the new channel
+self-tests are kept.
+
+.. code-block:: text
+
+   PASS mutant proof top_28_fetch_last: equivalent, as expected
+   PASS mutant proof top_5_zone_beams: equivalent, as expected
+   PASS mutant proof top_101_entry_pointer: equivalent, as expected
+   PASS mutant proof top_27_mbist_element: equivalent, as expected
+   PASS mutant proof selftest_fetch_first: different, as expected
+   PASS mutant proof gate_control: equivalent, as expected
+   PASS mutant bounded check top_20_smp_valid_in: no difference in 30 clk cycles, as expected, 17 s
+   PASS mutant proof top_27_mbist_model: equivalent, as expected, 1 s
+   PASS mutant proof partition_106_test_enable: equivalent, as expected, 1 s
+   PASS mutant proof partition_92_mbist_busy: equivalent, as expected, 1 s
+   PASS mutant proof partition_16_flag_f1: equivalent, as expected, 3 s
+   PASS mutant proof partition_95_flag_f3: equivalent, as expected, 3 s
+   PASS mutant proof partition_99_flag_f2: equivalent, as expected, 2 s
+   PASS mutant proof selftest_fir_weight0: different, as expected, 1 s
+   PASS mutant bounded check selftest_fir_output: different at result_equal, as expected, 1 s
+   PASS mutant bounded check selftest_smp_valid_quiet: different at outputs_equal, as expected, 7 s
+   PASS mutant proof selftest_mbist_model: different, as expected, 1 s
+   PASS mutant bounded check selftest_test_enable: different at test_clock_equal, as expected, 2 s
+   failed assertion channel_harness.outputs_equal at .../channel_harness.sv:216.9-216.41 step 23
+   PASS mutant bounded check selftest_flag_f1: different at outputs_equal, as expected, 12 s
+   PASS mutant bounded check selftest_flag_f3: different at outputs_equal, as expected, 14 s
+   PASS mutant bounded check selftest_flag_f2: different at outputs_equal, as expected, 14 s
+   failed assertion channel_harness.pair_equal at .../channel_harness.sv:218.9-218.38 step 13
+   PASS mutant bounded check selftest_shared_beam: different at pair_equal, as expected, 5 s
+   PASS mutant bounded check selftest_mbist_busy: different at outputs_equal, as expected, 1 s
+   PASS mutant proof top_14_fir_weight0: equivalent, as expected, 103 s
+
+``make mutant-proofs`` passes whole, so its row in ``signoff/pending`` is
+removed. ``make signoff`` was not run.
+
+15.15 What was not checked
+==========================
+
+The flag proofs hold at the channel's pins in functional mode, with
+``scan_en`` at 0. That the shared registers change nothing rests on the
+argument of section 15.12, which no tool checks, and
+``selftest_shared_beam`` shows for one of them that a change is still
+found. The cut generator and window take no input from a flag at F1 or
+after. The FIR proof merges registers by the optimizer's rule for
+registers with the same inputs, and its free stage enables cover more
+patterns than the channel gives. The proofs name the channel's flags,
+stage enables and gate instances and the registers of the FIR and the
+apodization, so they must follow a change of ``rtl/rxbf_channel.v``,
+``rtl/rxbf_fir.v`` or ``rtl/rxbf_apodization.v``. They leave every input
+of the channel free and read nothing of ``rtl/rxbf_partition_control.v``.
