@@ -612,8 +612,8 @@ the proofs do not rest on the channel gate being closed in reset. No
 reset length is assumed, unlike the proof of survivor 106. ``scan_en`` is
 0. k-induction at depth 4 (half periods) passes with Z3 in 2 s to 3 s.
 
-Each self-test makes the mutated flag take the flag two positions ahead
-(``flag_f1`` from ``flags_m[2]``, ``flag_f2`` from ``flags_w[2]``,
+Each self-test makes the mutated flag take the flag two positions before
+it (``flag_f1`` from ``flags_m[2]``, ``flag_f2`` from ``flags_w[2]``,
 ``flag_f3`` from ``flag_f1``), so that its beam skips a stage. Its miter
 compares the channel outputs alone, without shared registers, and its
 bounded check of 20 cycles must fail at ``outputs_equal``. All three fail
@@ -693,7 +693,9 @@ Step   Miter
 
 The results of ``make -j2 NUM_CORES=2 mutant-proofs`` in the worktree of
 commit 73ae314 (work build) are given below. Two entries ran at a time,
-and the whole target passed in 2 min 9 s. Of the lines that name the
+and the whole target passed in 2 min 9 s. A second run at commit b8ddf28,
+which changes only this record and ``signoff/pending``, gave the same
+verdicts and steps, with times within 2 s of these, in 2 min 8 s. Of the lines that name the
 failing assertion of a self-test, only those of the new channel
 self-tests are kept.
 

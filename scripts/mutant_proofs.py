@@ -339,7 +339,7 @@ FLAG_SHARED = (["fields_f1", "fields_p1"]
                   "apodization.product_q", "apodization.output_q"])
 
 # Position of each flag in the chain from A (0) to S (8), and the flag
-# ahead of it
+# that it takes
 FLAG_CHAIN = {"flag_f1": (3, "flags_w[2]"), "flag_f2": (4, "flag_f1"), "flag_f3": (5, "flag_f2")}
 
 
@@ -361,7 +361,7 @@ def flag_edits(flag):
     ]
 
 
-# Self-tests: the flag takes the one two positions ahead, so that its beam
+# Self-tests: the flag takes the one two positions before it, so that its beam
 # skips a stage
 FLAG_SKIPS = {"flag_f1": "flags_m[2]", "flag_f2": "flags_w[2]", "flag_f3": "flag_f1"}
 
@@ -623,7 +623,7 @@ FORMAL = [
     },
     {
         "name": "selftest_flag_f1",
-        "survivor": "none: flag_f1 takes the flag two positions ahead, outputs alone compared",
+        "survivor": "none: flag_f1 takes the flag two positions before it, outputs alone compared",
         "top": "rxbf_channel",
         "edit": "rtl/rxbf_channel.v",
         "expect": "different",
@@ -638,7 +638,7 @@ FORMAL = [
     },
     {
         "name": "selftest_flag_f3",
-        "survivor": "none: flag_f3 takes the flag two positions ahead, outputs alone compared",
+        "survivor": "none: flag_f3 takes the flag two positions before it, outputs alone compared",
         "top": "rxbf_channel",
         "edit": "rtl/rxbf_channel.v",
         "expect": "different",
@@ -653,7 +653,7 @@ FORMAL = [
     },
     {
         "name": "selftest_flag_f2",
-        "survivor": "none: flag_f2 takes the flag two positions ahead, outputs alone compared",
+        "survivor": "none: flag_f2 takes the flag two positions before it, outputs alone compared",
         "top": "rxbf_channel",
         "edit": "rtl/rxbf_channel.v",
         "expect": "different",
