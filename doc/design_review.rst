@@ -251,3 +251,115 @@ each.
        5,129) in the event table of specification section 9, whose end the
        top's bench checks at the AXI port to within two cycles.
      - ``test=bist``, ``test=resets``, the top's ``test=bist``
+
+4 Review of the two-row outline
+===============================
+
+The plan of two rows of two partitions with a band of top rows between
+them and an east column (run record "Arrangements of the outline at 62%
+utilization") was reviewed before it could replace the row of four. The
+reviewer had no part in the plan, got the requirements and the plan, and
+worked the cases below on the trial layouts of section 21.9 of that
+record. The plan was not adopted for release 1.3, so each finding stays
+with the trial, and the fix column says what the trial settings already
+hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - F1
+     - The north row's sample ports stand 506 to 798 um east of their
+       pins, which lie on the die's north side where only the ring margin
+       runs east to west. No route is shorter than 2.33 mm, the trial's
+       run 2.35 to 3.89 mm, and ``smp_data[162]`` to partition 3 takes
+       1.67 ns of the top's 1.544 ns share (slow, capacitance x 1.12).
+     - serious
+     - Open. Jog in the band on reserved Metal5 tracks with one repeater,
+       and budget the north row's sample ports apart.
+     - flat timing of the north row's sample pins at both corners
+   * - F2
+     - The 112 AXI wires fall 326 um through the 51.84 um gap, two to a
+       place. ``s_axi_aresetn`` runs 313 um of Metal4 between data wires,
+       and the repair reports a possible coupled swing of 0.64 to 0.68 of
+       the supply on it. No sign-off check reads crosstalk.
+     - serious
+     - The trial's last run places the AXI clock and reset apart at the
+       gap's west side on Metal4 and gives the reset twice the spacing.
+       Not measured again.
+     - the repair's coupling report at every stage
+   * - F3
+     - About 226 nets cross the column's west edge against about 284
+       tracks, but the east pair's 186 pins drop into the band where the
+       west pair's 114 nets pass. Global routing ends with 55 to 66 edges
+       over capacity in the band at x 2,070 to 2,488 um, against 4 in
+       release 1.2.
+     - moderate
+     - Open. The trial's last run holds the band to repeaters and leaves
+       three of four rail stacks out of it, and still ends with 274 edges
+       (section 21.9).
+     - ``scripts/check_overflow.sh``
+   * - F4
+     - The floorplan check gives 32.3% on the trial's placement, about 35%
+       after repair. 62% would need at most 249,800 um2 of free rows,
+       230,000 um2 less than this outline, and the band's rows alone are
+       about 164,000 um2.
+     - moderate
+     - None in this outline. The row ``floorplan_rxbf_top`` keeps the
+       target open with the three arrangements.
+     - ``make check-floorplan``
+   * - F5
+     - The partition's abstract had no ``SYMMETRY`` line, so a LEF reader
+       allows only R0, while the top placed the north row MX.
+     - moderate
+     - The abstract now states ``SYMMETRY X Y``, and the floorplan check
+       fails an orientation that the view does not allow.
+     - ``make check-floorplan``
+   * - F6
+     - The cascade input pins at y 26 to 497 um stand beside partition 0,
+       where no rows are, so its input register landed at x 1,306 to
+       1,856 um, seven registers and 14 gates inside the buffer channel.
+     - moderate
+     - The trial's last run puts the cascade input on the west edge at the
+       band, beside the west pair's scan ports.
+     - flat timing of ``cas_in_*``
+   * - F7
+     - The die of 2,961.12 x 1,855.98 um is 5.4958 mm2, 4,200 um2 under
+       the 5.50 mm2 goal; one more row gives 5.507 mm2.
+     - minor
+     - None. Any added height must be bought back in width.
+     - the outline arithmetic of section 21.9
+   * - F8
+     - The diode step puts each partition input's diode one row beyond its
+       pin. For the north row's sample inputs that place has no row, and
+       legalization moved them up to 876 um.
+     - minor
+     - Open. The antenna check passed on the trial.
+     - sign-off antenna check
+   * - F9
+     - On the routed trial the mean register arrivals are 2.853 ns (clk)
+       and 2.716 ns (``s_axi_aclk``) at the slow corner, 0.137 ns apart
+       against the specification's 0.10 ns.
+     - minor
+     - Open. Balance again on the extracted layout.
+     - the clock balance report of the final layout
+   * - F10
+     - The plan moves ``rst_n``, ``test_mode``, ``scan_en`` and 38 scan
+       ports off the north edge, where the integration notes place them.
+     - minor
+     - Open. The pin tables change with the floorplan. The floorplan
+       check reports these ports on the trial.
+     - ``make check-floorplan``
+   * - F11
+     - The outside share of an input budget is sized for 1.2 mm of wire,
+       but the west pair's load-bus inputs come 1.45 to 2.06 mm from the
+       column (``u_partition0/ld_data[0]``, 2,058 um, +1.35 ns).
+     - minor
+     - Open. State the budget for 2.1 mm or add a register stage in the
+       band.
+     - flat timing

@@ -19,9 +19,9 @@ most 30 um and one partition placed four times, mirrored but not turned.
 Partition k serves channels 3k to 3k + 2 (``CHANNELS`` = 3), and any copy
 may take any site.
 
-Nothing was laid out for this record. The figures of section 21.1 were
-read from the release 1.2 build, and every other figure is arithmetic on
-them.
+The figures of section 21.1 were read from the release 1.2 build, and the
+figures of sections 21.2 to 21.8 are arithmetic on them. The trial layouts
+that followed, and the decision, are in sections 21.9 and 21.10.
 
 21.1 Figures of release 1.2
 ===========================
@@ -486,9 +486,98 @@ The risks are as follows.
 21.8 Measured and not run
 =========================
 
-Only the figures of section 21.1 were measured, from the files of the
+For sections 21.2 to 21.7 only the figures of section 21.1 were measured, from the files of the
 release 1.2 build. The outlines, utilizations, net counts, track counts
 and delays are arithmetic, and the delays rest on an assumed wire
 capacitance of 0.20 fF/um. No arrangement was floorplanned, placed or
 routed, no timing, IR drop or floorplan check was run, and no figure here
 comes from the sign-off command.
+
+21.9 Trial layouts
+==================
+
+Arrangements (a) and (b) were laid out on commit ``13c5605``'s RTL, at
+four threads, in a build folder of their own, with the partition's router
+stopped at Metal5, a Metal5 band of 13.06 um along the partition's control
+edge open to the top, TopMetal1 open over the partition between its
+straps, and the north row mirrored (MX). The partition is 1,275.84 x
+861.84 um (2,658 sites by 228 rows, 1.0996 mm2), with its control pins in
+the east half of the north edge and its samples in the west half of the
+south edge. The settings are those of ``flow/outline_2x2`` (commits
+``2fd7a58``, ``43e6030`` and ``e508522`` of the trial), which takes the
+main partition grid. The runs are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 14 14 36
+
+   * - Run
+     - Outline
+     - Utilization
+     - Global route
+     - Result
+   * - T1
+     - (a): plain channel of 29.82 um between the rows, column 301.92 um,
+       die 2,938.08 x 1,818.18 um (5.342 mm2, 1.616:1)
+     - 61.9% at placement (155,565 um2 of 251,405)
+     - failed
+     - setup +0.402 ns on placement estimates. Global routing stopped
+       (GRT-0116): 645 nets must cross the column's west edge over 486
+       tracks, and the channel next to the column is at 486% of what
+       detailed routing can fill (capacity 20, usage 36 a gcell)
+   * - T2
+     - (b): band of 68.04 um of top rows, column 303.84 um, die
+       2,940.00 x 1,855.98 um (5.457 mm2, 1.584:1)
+     - 34.7% (153,270 um2 of 441,950)
+     - 739 edges
+     - routed with no router violation; setup +0.569 ns and hold
+       +0.050 ns before the ECO stage. With the top's reductions at 0.5,
+       0.35 and 0.15 (Metal2, Metal3, above), 298 edges, most in the AXI
+       gap
+   * - T3
+     - (b) with a gap of 51.84 um, die 2,961.12 x 1,855.98 um (5.496 mm2,
+       1.595:1)
+     - about 35%
+     - 55 edges
+     - routed with no router violation; the edges lie in the band over the
+       east pair's pins (x 2,070 to 2,488 um) and between the bank stacks.
+       The partition's whole sign-off run on this partition passed 29
+       checks and failed only the record, whose figures are release
+       1.2's; DRC, LVS, IR, antennas and mutants passed
+   * - T4
+     - T3 with the partition's control pins out to its east edge, the
+       cascade input at the band, the AXI clock and reset apart, and rail
+       stacks on one partition column in four in the band
+     - 31.9%
+     - 1,045 edges
+     - the top's logic spread along the whole band and took the buses'
+       tracks from x 1,200 to 2,000 um; setup -0.076 ns before and
+       +0.093 ns after the ECO stage, hold +0.021 ns
+   * - T5
+     - T4 with the band held to repeaters
+     - 31.9%
+     - 274 edges
+     - setup +0.098 ns before the ECO stage
+
+The plain channel of T1 is what the specification's utilization needs,
+and it cannot carry the partitions' buses: every partition's own nets and
+the shared load bus reach the column through the channel's mouth and the
+two partitions' Metal5 bands, about 150 tracks for about 230 nets. The
+band of T2 to T5 carries them, but its rows count as top region and bring
+the utilization to 32 to 35%. Routing capacity into the column, not the
+placer, bounds the top's utilization in two rows.
+
+21.10 Decision
+==============
+
+Release 1.3 keeps release 1.2's row of four. The best trial, T3, is
+smaller than release 1.2 (5.496 against 5.748 mm2) and reaches about 35%
+against 23.7%, but it does not close yet. Its global routing leaves 55
+edges over capacity against release 1.2's four, the top's whole sign-off
+run was not made on it, and the review of the plan (design review,
+section 4) found two serious faults that are still open (F1, the north
+row's sample routes, and F2, the AXI reset in the gap). The target of 62%
+stays open with its three arrangements: the row of four (23.7%), two rows
+with a plain channel (61.9% at placement, not routable) and two rows with
+a band (about 35%, routed with 55 edges over capacity). The die-area goal
+of 5.50 mm2 stays open with them.
