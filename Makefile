@@ -491,6 +491,47 @@ mutant-formal-%:
 	  fi
 
 # ----------------------------------------------------------------------
+# Input registers
+# ----------------------------------------------------------------------
+
+# The port budgets give the inside of a partition pin a third of the
+# period, which holds only while every input but the clock, reset and
+# scan controls goes straight to a register at its pin. The synthesized
+# netlist is checked in functional mode, and INPUT_NETLIST may name
+# another build's.
+INPUT_NETLIST  ?= $(SYNTH_OUT)/$(TOP).v
+INPUT_SELFTEST := $(BUILD)/input-registers-selftest
+INPUT_FREE     := clk rst_n test_mode scan_en scan_in
+
+# $(call input_check,NETLIST,LIBERTY)
+input_check = python3 scripts/check_input_registers.py --netlist $(1) --top $(TOP) --liberty $(2) \
+              --free $(INPUT_FREE) --constant test_mode=0 scan_en=0
+
+.PHONY: check-input-registers check-input-registers-selftest
+check-input-registers: $(INPUT_NETLIST)
+	$(call input_check,$(INPUT_NETLIST),$(LEVEL_SLOW_LIB_FILES)) | tee $(BUILD)/input_registers.txt
+
+# A copy in which ld_valid reaches its register through an AND with
+# ld_kind[0] must fail on ld_valid, and the netlist read without the
+# standard cells' library must fail as unreadable.
+check-input-registers-selftest: $(SYNTH_OUT)/$(TOP).v
+	rm -rf $(INPUT_SELFTEST)
+	@mkdir -p $(INPUT_SELFTEST)
+	awk '/^  sg13g2_dfrbpq_[0-9] \\control\.load_valid_q\$$/ { inside = 1 } \
+	  inside && sub(/\.D\(ld_valid\)/, ".D(selftest_gated)") { inside = 0 ; planted++ } \
+	  /^endmodule/ && planted == 1 { print "  wire selftest_gated;" ; \
+	    print "  sg13g2_and2_1 selftest_gate (.X(selftest_gated), .A(ld_valid), .B(ld_kind[0]));" } \
+	  { print }' $(SYNTH_OUT)/$(TOP).v > $(INPUT_SELFTEST)/gated.v
+	test $$(grep -c selftest_gated $(INPUT_SELFTEST)/gated.v) -eq 3
+	! $(call input_check,$(INPUT_SELFTEST)/gated.v,$(LEVEL_SLOW_LIB_FILES)) | tee $(INPUT_SELFTEST)/gated.txt
+	grep -q '^fault ld_valid reaches control\.load_valid_q.* through logic of 2 signals' $(INPUT_SELFTEST)/gated.txt
+	grep -q '^FAIL input registers: .* (ld_valid, ld_kind)$$' $(INPUT_SELFTEST)/gated.txt
+	! $(call input_check,$(SYNTH_OUT)/$(TOP).v,$(filter-out %sg13g2_stdcell_slow_1p08V_125C.lib,$(LEVEL_SLOW_LIB_FILES))) \
+	  | tee $(INPUT_SELFTEST)/no_cells.txt
+	grep -q '^FAIL input registers: no library cell for sg13g2_' $(INPUT_SELFTEST)/no_cells.txt
+	@echo "PASS input register self-test: the gated ld_valid and the missing cell library failed"
+
+# ----------------------------------------------------------------------
 # Scan shift and four-state reset checks
 # ----------------------------------------------------------------------
 
@@ -1099,6 +1140,7 @@ help:
 	@echo "make scan-shift|scan-shift-selftest LEVEL=name"
 	@echo "make x-check | x-check-selftest | flat-timing | flat-timing-selftest | mutant-proofs"
 	@echo "make reset-random | reset-random-selftest"
+	@echo "make check-input-registers | check-input-registers-selftest [INPUT_NETLIST=file]"
 	@echo "make power-workloads | power-ratios | power-ratios-selftest | power-table | signoff"
 	@echo "make ir-drop | ir-drop-selftest | power-breakdown | power-breakdown-selftest | partition-designs"
 	@echo "make partition-cases | partition-cases-check | partition-cases-selftest"

@@ -130,6 +130,13 @@ step eco_selftest make eco-selftest LEVEL=rxbf_partition
 echo "flow wall time $((SECONDS - flow_started)) s" >> "$out/seconds.txt"
 
 # ----------------------------------------------------------------------
+# Own checks of the synthesized netlists
+# ----------------------------------------------------------------------
+
+step input_registers make check-input-registers LEVEL=rxbf_partition
+step input_registers_selftest make check-input-registers-selftest LEVEL=rxbf_partition
+
+# ----------------------------------------------------------------------
 # Layout checks
 # ----------------------------------------------------------------------
 
