@@ -20,6 +20,7 @@ module channel_harness (
     input  [3:0]  in_gather_select,
     input         in_gather_next,
     input  [3:0]  in_update_pick,
+    input  [3:0]  in_term_pick,
     input         in_tag_next,
     input  [3:0]  in_test_select,
     input  [3:0]  in_update_select,
