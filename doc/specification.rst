@@ -493,12 +493,13 @@ channel         partition  one per channel    sample register, stage flags, SRAM
                                               controls                                  for the channel, BIST
 SRAM output     partition  one per channel    line-buffer output register               the cycle after a read, BIST
 gather          partition  one per channel    generator gather stage                    a gather for a beam of the line, and every
-                                                                                        gather outside the slots of a line
+                                                                                        cycle outside the slots of a line
 test            partition  one per channel    generator test stage                      the cycle after an enabled gather
 term            partition  four per channel   that beam's terms and newest index        the beam's G cycle in a line that uses it, a
                                                                                         term load for the beam
 shift           partition  four per channel   that beam's window words                  the beam's W cycle after a fetch shift
-tag field       partition  five per channel   tag fields of A, M, W, F1, and F2 to P1   a tag that may carry a flag is in the stage
+tag field       partition  five per channel   tag fields of A, M, W, F1, and F2 to P1   a tag that may carry a flag, or beam 0's tag,
+                                                                                        is in the stage
 weight          partition  one per channel    weight buffer                             a weight load for the channel
 FIR and         partition  five per channel   FIR taps, products and result,            a flagged beam is in the stage
 apodization                                   apodization product and output
@@ -517,10 +518,32 @@ to zero at the adder-tree input by its compute flag delayed to stage S.
 The partial sum of a partition that is off for the line is masked to zero
 in the top.
 
+Every enable of a partition gate is computed from registers alone, because
+the partition's inputs go straight into registers at their pins (section
+12). The per-slot inputs reach their registers at the end of slot cycle 5,
+so the enables for slot cycle 0 that depend on them are taken wider, and
+the extra clock edges change no output:
+
+* Beam 0's tag fields are taken in every slot of a channel of the line,
+  because its test cycle is slot cycle 5.
+* The gather stage is clocked in every cycle outside the slots of a line,
+  because a realign may come in any of them. The registered
+  ``smp_valid`` picks beam 0 for the realign's cycle.
+* In slot cycle 5 the gather of slot cycle 0 (beam 2) follows the slot
+  that is ending. A line's first slot therefore gathers beam 2 whether or
+  not the line uses it, and the first slot after a line gathers it only for
+  a line that uses it. No stage reads that gather outside a line.
+
+The term select of each channel, which a term load takes over from the
+update pick, is registered a cycle ahead from the load word in stage 1.
+
 Each partition has 73 gates, whose enables are registers on the ungated
-clock, except the SRAM output gate, which sits behind the channel gate.
-The reasons and the power of each are given in the power breakdown of
-release 1.1 and the record of release 1.2's power recovery.
+clock, with two exceptions. The SRAM output gate sits behind the channel
+gate. The BIST gate's enable is the OR of the ``mbist_start`` pin register
+and a run register, because a start must open the gate in the cycle after
+the pin. Both change just after a rising edge, while the gate's latch is
+closed. The reasons and the power of each are given in the power breakdown
+of release 1.1 and the record of release 1.2's power recovery.
 
 The sum stage and FIFO entry gates take the datapath gate's output as
 their clock. The control, command and BIST gates are open in reset, so
@@ -789,6 +812,16 @@ Each side of a partition pin therefore takes a fixed share of the period.
 The outside two thirds (4.444 ns) cover the top's register and up to
 1.2 mm of wire. The reset and scan controls get the other split, because
 their inside part is the buffer tree to every register.
+
+A load enable in front of a pin register counts as part of the register,
+because the kit has no enable flop and synthesis builds the hold
+multiplexer of gates. The input may be the data of that multiplexer or its
+enable (``smp_valid`` enables the sample registers). A clock gate's enable
+and a macro's input count as register data pins, and any other logic
+between a pin and its register is a fault. ``make check-input-registers``
+checks the partition's synthesized netlist for this rule, with
+``test_mode`` and ``scan_en`` at 0, so that a scan flop's functional D pin
+is its data pin and a scan multiplexer passes its functional input.
 
 The clock trees are built as follows. Each partition's tree starts at its
 clock pin, which the top's root gate drives, and reaches the partition's

@@ -399,3 +399,25 @@ each run gives the cause and the fix.
      - not applicable
      - not applicable
      - not applicable
+   * - Partition with its inputs at their registers alone (run record
+       "Partition inputs at their registers", section 23.3)
+     - rxbf_partition
+     - bcb9590 (work build)
+     - ECO stage, before repair
+     - +0.491
+     - 0
+     - +0.039
+     - none
+     - 0 (router)
+     - 595,958 of cells (flow report)
+   * - Partition with its inputs at their registers and the term select
+       registered (run record "Partition inputs at their registers")
+     - rxbf_partition
+     - 8460817 (work build)
+     - ECO stage (+0.533 before repair, nothing to fix), sign-off slack check
+     - +0.572
+     - 0
+     - +0.059
+     - none
+     - 0 (router)
+     - 595,330 of cells (flow report)
