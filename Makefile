@@ -687,6 +687,46 @@ reset-random-selftest:
 	@echo "PASS reset self-test: the short reset and the lost reset were found"
 
 # ----------------------------------------------------------------------
+# Slot phase at line start
+# ----------------------------------------------------------------------
+
+# Seven copies of the partition play a bench case, six of them with one
+# extra sample pulse ahead of each line, so that they start every line
+# in each of the six slot phases. Their outputs must equal those of the
+# copy that plays the case as it stands, in every cycle. The partition's
+# benches start every line in the phase that the last pulses left.
+PHASE_DIR      := build/phase
+PHASE_CASES    ?= workload zones held
+PARTITION_RTL   = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/rxbf_partition.json"))["files"]))')
+
+# $(call phase_run,RTL DIR,CASE,LOG)
+phase_run = timeout $(CHECK_TIMEOUT) $(SIM_RUN) $(SIM_INCLUDE) $(1) $(SIM_TOP) rxbf_partition_phase_tb $(SIM_MODELS) \
+            $(patsubst rtl/%,$(1)/%,$(PARTITION_RTL)) tb/rxbf_partition_phase_tb.sv \
+            +case=tests/cases/partition_$(2).hex > $(3) 2>&1
+
+.PHONY: phase-check phase-check-selftest
+phase-check:
+	rm -rf $(PHASE_DIR)/runs
+	@mkdir -p $(PHASE_DIR)/runs
+	for name in $(PHASE_CASES) ; do \
+	  $(call phase_run,rtl,$$name,$(PHASE_DIR)/runs/$$name.log) || true ; \
+	  grep -h -e '^PASS phase check' -e 'FAIL phase check' $(PHASE_DIR)/runs/$$name.log || echo "FAIL phase check: $$name gave no verdict" ; \
+	done | tee $(PHASE_DIR)/runs/verdicts.txt
+	test $$(grep -c '^PASS phase check' $(PHASE_DIR)/runs/verdicts.txt) -eq $(words $(PHASE_CASES))
+
+# A copy of the RTL whose realign is ignored in slot cycle 2 must fail.
+phase-check-selftest:
+	rm -rf $(PHASE_DIR)/selftest
+	mkdir -p $(PHASE_DIR)/selftest/rtl
+	cp rtl/*.v rtl/*.vh $(PHASE_DIR)/selftest/rtl/
+	sed -i 's/^    wire       realign = smp_valid_q & ~slot_active_q;/    wire       realign = smp_valid_q \& ~slot_active_q \& ~phase[2];/' \
+	  $(PHASE_DIR)/selftest/rtl/rxbf_partition_control.v
+	! cmp -s rtl/rxbf_partition_control.v $(PHASE_DIR)/selftest/rtl/rxbf_partition_control.v
+	! $(call phase_run,$(PHASE_DIR)/selftest/rtl,workload,$(PHASE_DIR)/selftest/workload.log)
+	grep -q 'FAIL phase check: .* mismatches over 4 line starts' $(PHASE_DIR)/selftest/workload.log
+	@echo "PASS phase check self-test: a realign ignored in slot cycle 2 failed"
+
+# ----------------------------------------------------------------------
 # Partition bench cases
 # ----------------------------------------------------------------------
 
@@ -1141,6 +1181,7 @@ help:
 	@echo "make x-check | x-check-selftest | flat-timing | flat-timing-selftest | mutant-proofs"
 	@echo "make reset-random | reset-random-selftest"
 	@echo "make check-input-registers | check-input-registers-selftest [INPUT_NETLIST=file]"
+	@echo "make phase-check | phase-check-selftest"
 	@echo "make power-workloads | power-ratios | power-ratios-selftest | power-table | signoff"
 	@echo "make ir-drop | ir-drop-selftest | power-breakdown | power-breakdown-selftest | partition-designs"
 	@echo "make partition-cases | partition-cases-check | partition-cases-selftest"

@@ -73,6 +73,8 @@ partition_designs() {
 }
 step partition_designs partition_designs
 step partition_cases python3 model/partition_cases.py --check
+step phase_check make phase-check
+step phase_check_selftest make phase-check-selftest
 step cell_counts_selftest make cell-counts-selftest
 step function_rxbf_partition verdict signoff/rxbf_partition.toml --only lock,design,bench,coverage,mutants \
     --out "$out/function_rxbf_partition"
