@@ -21,7 +21,9 @@ record "Release 1.2", section 20.10).
 
 Unless another build is named, the figures below come from a work build of
 commit ``8460817`` in this worktree, taken through the ECO stage with
-``make eco LEVEL=rxbf_partition``.
+``make eco LEVEL=rxbf_partition``. Commit ``df72b4a`` only moves a
+declaration, and its synthesized netlist is the same file byte for byte,
+so the figures hold for it too.
 
 23.1 Change
 ===========
@@ -257,6 +259,9 @@ Run                                                                    Result
 ``-selftest_test_enable``
 =====================================================================  ==============================================
 
+``make phase-check`` and its self-test (commit ``1b557ee``) passed as well,
+and the phase check also passes on release 1.2's RTL (section 23.6).
+
 No mutant proof has ``rxbf_partition_control`` as its module. The four
 proofs above are those of the two changed modules below it, the generator
 and the channel. The channel's harness
@@ -264,12 +269,58 @@ and the channel. The channel's harness
 input ``term_pick``. The partition bench and the top bench both passed on
 the input register change alone as well.
 
-23.6 Not run
+23.6 Mutants and the slot phase
+===============================
+
+The partition's mutants were run on ``8460817`` (``signoff run
+signoff/rxbf_partition.toml --only coverage,mutants``), with the partition's
+own bench alone:
+
+=========================  ========================  ========================
+Figure                     Release 1.2               ``8460817``
+=========================  ========================  ========================
+mutants, all               28 of 30 (93.3%)          27 of 30 (90.0%), bar 85%
+mutants, control           16 of 20 (80%)            15 of 20 (75%), bar 70%
+lines, branches            99.6%, 97.7%              99.6%, 97.6%
+=========================  ========================  ========================
+
+The draw follows the RTL, so it changed. Two survivors are in the new
+logic:
+
+.. code-block:: text
+
+   survivor 28 (all): rtl/rxbf_partition_control.v:407: bit 0 of 'slot_beams_q[3:1] & {3{slot_advance_q}}' inverted in ...
+   survivor 96 (control): rtl/rxbf_partition_control.v:400: '~slot_active_q' stuck at 0 in '~slot_active_q | |gather_want', ...
+
+Survivor 28 takes beam 1's tag fields in slots in which it carries no flag,
+and leaves them out only where beam 1 is in an advancing zone but not in
+the line. The sequencer sends every zone's beams in ``ctl_line_beams``, so
+no pin sees it. Survivor 96 closes the gather gate outside a line in the
+cycles that gather no beam by the free-running schedule, so a realign in
+such a cycle gathers nothing. The locked benches start every line in the
+phase that the last pulses left, in which the realign's cycle is a
+scheduled gather of beam 0.
+
+``make phase-check`` therefore plays the cases ``workload``, ``zones`` and
+``held`` on seven copies of the partition. Six copies take one extra
+sample pulse 18 to 23 cycles ahead of each line, so that between them they
+meet every line start in each of the six slot phases, and every output of
+every copy must equal that of the copy that plays the case as it stands.
+It passes on this RTL and on release 1.2's, 4 line starts a case, and its
+self-test, a realign ignored in slot cycle 2, fails with 12,868
+mismatches. Survivor 96 passes it as well, so in these cases the gather of
+a realign's cycle reaches no output. It feeds only the first slot's G
+stage, which advances no term, because a start delay must be at least
+three slots. Neither survivor has a proof. Both bars are met, and both benches are
+locked, so no bench run was added.
+
+23.7 Not run
 ============
 
 The netlist half of ``make x-check``, the scan shift, flat timing and the
 chip's power need the top's layout, which was not built. The top's route
 check was not run again. No whole sign-off run was made, so the partition's
-mutants, coverage, DRC, LVS and IR drop were not judged on this RTL. The
+DRC, LVS, IR drop and gate-level bench were not judged on this RTL, and
+the top's mutants, whose draw covers the partition's RTL, were not run. The
 partition's whole-run figures in ``runs/signoff.csv`` remain those of
 release 1.2.
