@@ -508,6 +508,47 @@ mutant-formal-%:
 	  fi
 
 # ----------------------------------------------------------------------
+# Input registers
+# ----------------------------------------------------------------------
+
+# The port budgets give the inside of a partition pin a third of the
+# period, which holds only while every input but the clock, reset and
+# scan controls goes straight to a register at its pin. The synthesized
+# netlist is checked in functional mode, and INPUT_NETLIST may name
+# another build's.
+INPUT_NETLIST  ?= $(SYNTH_OUT)/$(TOP).v
+INPUT_SELFTEST := $(BUILD)/input-registers-selftest
+INPUT_FREE     := clk rst_n test_mode scan_en scan_in
+
+# $(call input_check,NETLIST,LIBERTY)
+input_check = python3 scripts/check_input_registers.py --netlist $(1) --top $(TOP) --liberty $(2) \
+              --free $(INPUT_FREE) --constant test_mode=0 scan_en=0
+
+.PHONY: check-input-registers check-input-registers-selftest
+check-input-registers: $(INPUT_NETLIST)
+	$(call input_check,$(INPUT_NETLIST),$(LEVEL_SLOW_LIB_FILES)) | tee $(BUILD)/input_registers.txt
+
+# A copy in which ld_valid reaches its register through an AND with
+# ld_kind[0] must fail on ld_valid, and the netlist read without the
+# standard cells' library must fail as unreadable.
+check-input-registers-selftest: $(SYNTH_OUT)/$(TOP).v
+	rm -rf $(INPUT_SELFTEST)
+	@mkdir -p $(INPUT_SELFTEST)
+	awk '/^  sg13g2_dfrbpq_[0-9] \\control\.load_valid_q\$$/ { inside = 1 } \
+	  inside && sub(/\.D\(ld_valid\)/, ".D(selftest_gated)") { inside = 0 ; planted++ } \
+	  /^endmodule/ && planted == 1 { print "  wire selftest_gated;" ; \
+	    print "  sg13g2_and2_1 selftest_gate (.X(selftest_gated), .A(ld_valid), .B(ld_kind[0]));" } \
+	  { print }' $(SYNTH_OUT)/$(TOP).v > $(INPUT_SELFTEST)/gated.v
+	test $$(grep -c selftest_gated $(INPUT_SELFTEST)/gated.v) -eq 3
+	! $(call input_check,$(INPUT_SELFTEST)/gated.v,$(LEVEL_SLOW_LIB_FILES)) | tee $(INPUT_SELFTEST)/gated.txt
+	grep -q '^fault ld_valid reaches control\.load_valid_q.* through logic of 2 signals' $(INPUT_SELFTEST)/gated.txt
+	grep -q '^FAIL input registers: .* (ld_valid, ld_kind)$$' $(INPUT_SELFTEST)/gated.txt
+	! $(call input_check,$(SYNTH_OUT)/$(TOP).v,$(filter-out %sg13g2_stdcell_slow_1p08V_125C.lib,$(LEVEL_SLOW_LIB_FILES))) \
+	  | tee $(INPUT_SELFTEST)/no_cells.txt
+	grep -q '^FAIL input registers: no library cell for sg13g2_' $(INPUT_SELFTEST)/no_cells.txt
+	@echo "PASS input register self-test: the gated ld_valid and the missing cell library failed"
+
+# ----------------------------------------------------------------------
 # Scan shift and four-state reset checks
 # ----------------------------------------------------------------------
 
@@ -709,6 +750,46 @@ gate-checks-selftest:
 	grep -F -q 'gate check: test gate of $(GATE_CHECK_HELD) open' $(GATE_CHECK_DIR)/selftest/held.log
 	test $$(grep -c 'gate check:' $(GATE_CHECK_DIR)/selftest/held.log) -eq 1
 	@echo "PASS test gate check self-test: the held test gate passed the bench and failed the check"
+
+# ----------------------------------------------------------------------
+# Slot phase at line start
+# ----------------------------------------------------------------------
+
+# Seven copies of the partition play a bench case, six of them with one
+# extra sample pulse ahead of each line, so that they start every line
+# in each of the six slot phases. Their outputs must equal those of the
+# copy that plays the case as it stands, in every cycle. The partition's
+# benches start every line in the phase that the last pulses left.
+PHASE_DIR      := build/phase
+PHASE_CASES    ?= workload zones held
+PARTITION_RTL   = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/rxbf_partition.json"))["files"]))')
+
+# $(call phase_run,RTL DIR,CASE,LOG)
+phase_run = timeout $(CHECK_TIMEOUT) $(SIM_RUN) $(SIM_INCLUDE) $(1) $(SIM_TOP) rxbf_partition_phase_tb $(SIM_MODELS) \
+            $(patsubst rtl/%,$(1)/%,$(PARTITION_RTL)) tb/rxbf_partition_phase_tb.sv \
+            +case=tests/cases/partition_$(2).hex > $(3) 2>&1
+
+.PHONY: phase-check phase-check-selftest
+phase-check:
+	rm -rf $(PHASE_DIR)/runs
+	@mkdir -p $(PHASE_DIR)/runs
+	for name in $(PHASE_CASES) ; do \
+	  $(call phase_run,rtl,$$name,$(PHASE_DIR)/runs/$$name.log) || true ; \
+	  grep -h -e '^PASS phase check' -e 'FAIL phase check' $(PHASE_DIR)/runs/$$name.log || echo "FAIL phase check: $$name gave no verdict" ; \
+	done | tee $(PHASE_DIR)/runs/verdicts.txt
+	test $$(grep -c '^PASS phase check' $(PHASE_DIR)/runs/verdicts.txt) -eq $(words $(PHASE_CASES))
+
+# A copy of the RTL whose realign is ignored in slot cycle 2 must fail.
+phase-check-selftest:
+	rm -rf $(PHASE_DIR)/selftest
+	mkdir -p $(PHASE_DIR)/selftest/rtl
+	cp rtl/*.v rtl/*.vh $(PHASE_DIR)/selftest/rtl/
+	sed -i 's/^    wire       realign = smp_valid_q & ~slot_active_q;/    wire       realign = smp_valid_q \& ~slot_active_q \& ~phase[2];/' \
+	  $(PHASE_DIR)/selftest/rtl/rxbf_partition_control.v
+	! cmp -s rtl/rxbf_partition_control.v $(PHASE_DIR)/selftest/rtl/rxbf_partition_control.v
+	! $(call phase_run,$(PHASE_DIR)/selftest/rtl,workload,$(PHASE_DIR)/selftest/workload.log)
+	grep -q 'FAIL phase check: .* mismatches over 4 line starts' $(PHASE_DIR)/selftest/workload.log
+	@echo "PASS phase check self-test: a realign ignored in slot cycle 2 failed"
 
 # ----------------------------------------------------------------------
 # Partition bench cases
@@ -1164,6 +1245,8 @@ help:
 	@echo "make scan-shift|scan-shift-selftest LEVEL=name"
 	@echo "make x-check | x-check-selftest | flat-timing | flat-timing-selftest | mutant-proofs"
 	@echo "make reset-random | reset-random-selftest | gate-checks | gate-checks-selftest"
+	@echo "make check-input-registers | check-input-registers-selftest [INPUT_NETLIST=file]"
+	@echo "make phase-check | phase-check-selftest"
 	@echo "make power-workloads | power-ratios | power-ratios-selftest | power-table | signoff"
 	@echo "make ir-drop | ir-drop-selftest | power-breakdown | power-breakdown-selftest | partition-designs"
 	@echo "make partition-cases | partition-cases-check | partition-cases-selftest"

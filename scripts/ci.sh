@@ -73,6 +73,8 @@ partition_designs() {
 }
 step partition_designs partition_designs
 step partition_cases python3 model/partition_cases.py --check
+step phase_check make phase-check
+step phase_check_selftest make phase-check-selftest
 step cell_counts_selftest make cell-counts-selftest
 step function_rxbf_partition verdict signoff/rxbf_partition.toml --only lock,design,bench,coverage,mutants \
     --out "$out/function_rxbf_partition"
@@ -143,6 +145,13 @@ for level in rxbf_partition rxbf_top; do
 done
 step eco_selftest make eco-selftest LEVEL=rxbf_partition
 echo "flow wall time $((SECONDS - flow_started)) s" >> "$out/seconds.txt"
+
+# ----------------------------------------------------------------------
+# Own checks of the synthesized netlists
+# ----------------------------------------------------------------------
+
+step input_registers make check-input-registers LEVEL=rxbf_partition
+step input_registers_selftest make check-input-registers-selftest LEVEL=rxbf_partition
 
 # ----------------------------------------------------------------------
 # Layout checks
