@@ -766,47 +766,63 @@ ir-drop-selftest:
 # Power by unit and kind
 # ----------------------------------------------------------------------
 
-# Every sign-off power run in POWER_DIR is analysed again on its own
-# layout, parasitics and activity, once as it ran and once with only the
-# clock nets switching, and the levels are then summed to the chip. The
+# Every sign-off power run under BUILD_ROOT is analysed again on its own
+# layout, parasitics and activity, once as it ran, once with only the
+# clock nets switching and once with each gate group held open, and the
+# levels are then summed to the chip. The partition copies are analysed
+# a second time on the placed partition with the same activity. The
 # router's binary reads no database of this OpenROAD version, and its
 # power engine gave the flops a third less than the sign-off run, so
 # OpenROAD runs these analyses.
-BREAKDOWN_DIR      := build/power_breakdown
-BREAKDOWN_JOBS     ?= 8
-BREAKDOWN_CELL_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-BREAKDOWN_RUN      := openroad -no_init -no_splash -threads 1 -exit
-BREAKDOWN_LEVEL     = python3 scripts/power_breakdown.py level --cell-lib $(BREAKDOWN_CELL_LIB)
+BUILD_ROOT            ?= build
+BREAKDOWN_POWER_DIR    = $(BUILD_ROOT)/power
+BREAKDOWN_PLACED_DEF   = $(BUILD_ROOT)/rxbf_partition/def/3_place.def
+BREAKDOWN_DIR         := build/power_breakdown
+BREAKDOWN_JOBS        ?= 4
+BREAKDOWN_PLATFORM    := $(FLOW_HOME)/platforms/ihp-sg13g2
+BREAKDOWN_CELL_LIB    := $(BREAKDOWN_PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+BREAKDOWN_LEFS        := $(BREAKDOWN_PLATFORM)/lef/sg13g2_tech.lef $(BREAKDOWN_PLATFORM)/lef/sg13g2_stdcell.lef \
+                         $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
+BREAKDOWN_PLACED       = --placed $(BREAKDOWN_PLACED_DEF) --lef $(BREAKDOWN_LEFS) --rc $(BREAKDOWN_PLATFORM)/setRC.tcl
+BREAKDOWN_RUN         := openroad -no_init -no_splash -threads 1 -exit
+BREAKDOWN_LEVEL        = python3 scripts/power_breakdown.py level --cell-lib $(BREAKDOWN_CELL_LIB)
 
 .PHONY: power-breakdown power-breakdown-selftest
 power-breakdown:
 	rm -rf $(BREAKDOWN_DIR)
-	mkdir -p $(BREAKDOWN_DIR)
-	ls -d $(POWER_DIR)/rxbf_*-*/ | xargs -P $(BREAKDOWN_JOBS) -I {} sh -c \
-	  'name=$$(basename {}) ; $(BREAKDOWN_LEVEL) {} --out $(BREAKDOWN_DIR)/$$name --tool "$(BREAKDOWN_RUN)" \
-	     > $(BREAKDOWN_DIR)/$$name.txt' \
-	  || { grep -h '^FAIL' $(BREAKDOWN_DIR)/*.txt ; exit 1 ; }
-	python3 scripts/power_breakdown.py chip $(BREAKDOWN_DIR) | tee $(BREAKDOWN_DIR)/chip.rst
+	mkdir -p $(BREAKDOWN_DIR)/routed $(BREAKDOWN_DIR)/placed
+	test -f $(BREAKDOWN_PLACED_DEF)
+	{ ls -d $(BREAKDOWN_POWER_DIR)/rxbf_*-*/ | sed 's/^/routed /' ; \
+	  ls -d $(BREAKDOWN_POWER_DIR)/rxbf_partition-*/ | sed 's/^/placed /' ; } \
+	  | xargs -P $(BREAKDOWN_JOBS) -L 1 sh -c 'layout=$$0 ; name=$$(basename $$1) ; \
+	      $(BREAKDOWN_LEVEL) $$1 --out $(BREAKDOWN_DIR)/$$layout/$$name --tool "$(BREAKDOWN_RUN)" \
+	        $$([ $$layout = routed ] || echo "$(BREAKDOWN_PLACED)") > $(BREAKDOWN_DIR)/$$layout/$$name.txt' \
+	  || { grep -h '^FAIL' $(BREAKDOWN_DIR)/*/*.txt ; exit 1 ; }
+	python3 scripts/power_breakdown.py chip $(BREAKDOWN_DIR)/routed | tee $(BREAKDOWN_DIR)/chip.rst
+	python3 scripts/power_breakdown.py chip $(BREAKDOWN_DIR)/placed --routed $(BREAKDOWN_DIR)/routed \
+	  | tee $(BREAKDOWN_DIR)/placed.rst
 
 # The breakdown must fail on a sign-off table with a renamed column, on a
-# register that matches no unit, and on instance power that no longer
-# adds up to the sign-off run. Each case reuses the power tables of one
-# good run, so no analysis is repeated.
+# register that matches no unit, on a gate that matches no gate group,
+# on instance power that no longer adds up to the sign-off run, and on a
+# placed layout that the activity does not reach. Each case reuses the
+# power tables of one good run, so no analysis is repeated.
 BREAKDOWN_SELFTEST     := $(BREAKDOWN_DIR)/selftest
 BREAKDOWN_SELFTEST_RUN := rxbf_partition-workload-u_partition1
-BREAKDOWN_SELFTEST_IN   = $(POWER_DIR)/$(BREAKDOWN_SELFTEST_RUN)
-breakdown_case = $(BREAKDOWN_LEVEL) $(BREAKDOWN_SELFTEST)/$(1) --out $(BREAKDOWN_SELFTEST)/$(1)/out --reuse \
+BREAKDOWN_SELFTEST_IN   = $(BREAKDOWN_POWER_DIR)/$(BREAKDOWN_SELFTEST_RUN)
+breakdown_case = $(BREAKDOWN_LEVEL) $(BREAKDOWN_SELFTEST)/$(1) --out $(BREAKDOWN_SELFTEST)/$(1)/out --reuse $(2) \
                  > $(BREAKDOWN_SELFTEST)/$(1).txt
 
 power-breakdown-selftest:
-	test -f $(BREAKDOWN_DIR)/$(BREAKDOWN_SELFTEST_RUN)/clock.txt
+	test -f $(BREAKDOWN_DIR)/routed/$(BREAKDOWN_SELFTEST_RUN)/clock.txt
+	test -f $(BREAKDOWN_DIR)/placed/$(BREAKDOWN_SELFTEST_RUN)/layout.v
 	rm -rf $(BREAKDOWN_SELFTEST)
-	for case in column register total ; do \
+	for case in column register gate total placed ; do \
 	  mkdir -p $(BREAKDOWN_SELFTEST)/$$case/power $(BREAKDOWN_SELFTEST)/$$case/layout $(BREAKDOWN_SELFTEST)/$$case/out ; \
 	  ln -s $(abspath $(BREAKDOWN_SELFTEST_IN))/report.json $(BREAKDOWN_SELFTEST)/$$case/ ; \
 	  cp $(BREAKDOWN_SELFTEST_IN)/power/instances.tsv $(BREAKDOWN_SELFTEST_IN)/power/macro*.lib $(BREAKDOWN_SELFTEST)/$$case/power/ ; \
 	  cp $(BREAKDOWN_SELFTEST_IN)/layout/final.v $(BREAKDOWN_SELFTEST)/$$case/layout/ ; \
-	  cp $(BREAKDOWN_DIR)/$(BREAKDOWN_SELFTEST_RUN)/*.txt $(BREAKDOWN_SELFTEST)/$$case/out/ ; \
+	  cp $(BREAKDOWN_DIR)/routed/$(BREAKDOWN_SELFTEST_RUN)/*.txt $(BREAKDOWN_SELFTEST)/$$case/out/ ; \
 	done
 	sed -i '1s/total_w/total_mw/' $(BREAKDOWN_SELFTEST)/column/power/instances.tsv
 	! $(call breakdown_case,column)
@@ -814,11 +830,20 @@ power-breakdown-selftest:
 	sed -i 's/\\control\.phase\[0\]/\\stray.phase[0]/' $(BREAKDOWN_SELFTEST)/register/layout/final.v
 	! $(call breakdown_case,register)
 	grep -q '^FAIL .*match no unit.*stray\.phase' $(BREAKDOWN_SELFTEST)/register.txt
+	sed -i 's/\\control\.index_gate\.gate /\\control.stray_gate.gate /' $(BREAKDOWN_SELFTEST)/gate/layout/final.v
+	! $(call breakdown_case,gate)
+	grep -q '^FAIL .*match no gate group.*stray_gate' $(BREAKDOWN_SELFTEST)/gate.txt
 	awk -F '\t' -v OFS='\t' '$$2 ~ /^RM_/ && !done { $$6 = 2 * $$6 ; done = 1 } { print }' \
 	  $(BREAKDOWN_SELFTEST_IN)/power/instances.tsv > $(BREAKDOWN_SELFTEST)/total/power/instances.tsv
 	! $(call breakdown_case,total)
 	grep -q "^FAIL instances sum to .* the sign-off run's" $(BREAKDOWN_SELFTEST)/total.txt
-	@echo "power breakdown self-test: a renamed column, a register of no unit and a changed total failed"
+	cp $(BREAKDOWN_DIR)/placed/$(BREAKDOWN_SELFTEST_RUN)/*.txt $(BREAKDOWN_DIR)/placed/$(BREAKDOWN_SELFTEST_RUN)/layout.v \
+	  $(BREAKDOWN_SELFTEST)/placed/out/
+	sed -i -E 's/^annotated [0-9]+ /annotated 1000 /' $(BREAKDOWN_SELFTEST)/placed/out/annotation.txt
+	! $(call breakdown_case,placed,$(BREAKDOWN_PLACED))
+	grep -q '^FAIL the activity reaches 1000 of .* pins of the placed layout' $(BREAKDOWN_SELFTEST)/placed.txt
+	@echo "power breakdown self-test: a renamed column, a register of no unit, a gate of no group, a changed total" \
+	  "and an unannotated placed layout failed"
 
 # ----------------------------------------------------------------------
 # Flat timing of both levels

@@ -15,6 +15,7 @@ import subprocess
 import sys
 
 TOLERANCE = 0.001
+PLACED_UNANNOTATED = 0.02
 COPIES = [f"u_partition{index}" for index in range(4)]
 WORKLOADS = ["workload", "half", "idle"]
 KINDS = ["clock_tree", "clock_gates", "clock_pins", "data", "logic"]
@@ -35,13 +36,14 @@ UNITS = {
         ("P6",  "Adder tree",                r"sum\."),
         ("P7",  "Line-buffer wrapper",       CHANNEL + r"line_buffer\."),
         ("P8",  "Sample register",           CHANNEL + r"sample\["),
-        ("P9",  "Stage tags, gate enables",  CHANNEL + r"(tag_\w+|beam_enable\[|compute_enable\$)"),
+        ("P9",  "Stage tags, gate enables",  CHANNEL + r"(tag_\w+|flags?_\w+|fields?_\w+|\w+_enable)(\[|\$)"),
         ("P10", "Partition control",         r"control\."),
         ("P11", "MBIST",                     r"mbist\."),
     ],
     "rxbf_top": [
         ("T1",  "Beam sum",                  r"u_beam_sum\."),
-        ("T2",  "Local-sum FIFO",            r"u_cascade\.(storage|fill|write_pointer|read_pointer|head_word)\["),
+        ("T2",  "Local-sum FIFO",            r"u_cascade\.(storage|entries\[\d+\]\.word|entry_enable|fill|write_pointer|"
+                                             r"read_pointer|head_word)\["),
         ("T3",  "Cascade",                   r"u_cascade\."),
         ("T4",  "Sequencer",                 r"u_sequencer\."),
         ("T5",  "AXI slave",                 r"u_axi_slave\."),
@@ -49,6 +51,35 @@ UNITS = {
         ("T7",  "Bank wrappers",             r"u_memory_banks\."),
         ("T8",  "MBIST",                     r"u_mbist\."),
         ("T9",  "Root gates and resets",     r"(root\[\d+\]\.|core_release\$|u_core_reset_sync\.|u_axi_reset_sync\.|u_partition\d+$)"),
+    ],
+}
+
+# Clock gates by instance name, in the order of the specification's
+# gating table. A gate that matches no group fails the run.
+GATES = {
+    "rxbf_partition": [
+        ("PG1",  "Channel",                  CHANNEL + r"channel_gate\."),
+        ("PG2",  "SRAM output",              CHANNEL + r"line_buffer\.dout_gate\."),
+        ("PG3",  "Gather",                   CHANNEL + r"gather_gate\."),
+        ("PG4",  "Test",                     CHANNEL + r"test_gate\."),
+        ("PG5",  "Term",                     CHANNEL + r"beam_gates\[\d+\]\.term_gate\."),
+        ("PG6",  "Shift",                    CHANNEL + r"beam_gates\[\d+\]\.shift_gate\."),
+        ("PG7",  "Tag field",                CHANNEL + r"field_gates\[\d+\]\.gate\."),
+        ("PG8",  "Weight",                   CHANNEL + r"weight_gate\."),
+        ("PG9",  "FIR and apodization",      CHANNEL + r"stage_gates\[\d+\]\.gate\."),
+        ("PG10", "Load",                     r"control\.load[12]_gate\."),
+        ("PG11", "Slot index",               r"control\.index_gate\."),
+        ("PG12", "BIST",                     r"bist_gate\."),
+    ],
+    "rxbf_top": [
+        ("TG1",  "Root",                     r"root\[\d+\]\.u_root_gate\."),
+        ("TG2",  "Datapath",                 r"u_datapath_gate\."),
+        ("TG3",  "Sum stage",                r"u_beam_sum\.u_(input|pair|local)_gate\."),
+        ("TG4",  "FIFO entry",               r"u_cascade\.entries\[\d+\]\.u_entry_gate\."),
+        ("TG5",  "Control",                  r"u_sequencer\.u_control_gate\."),
+        ("TG6",  "Command",                  r"u_registers\.u_command_gate\."),
+        ("TG7",  "BIST",                     r"(u_mbist_gate|u_registers\.u_status_gate)\."),
+        ("TG8",  "Bank",                     r"u_memory_banks\.memory\[\d+\]\.u_bank_gate\."),
     ],
 }
 ROOT = {"rxbf_partition": ("P12", "Clock root"), "rxbf_top": ("T10", "Clock root")}
@@ -69,6 +100,7 @@ class Cell:
         self.macro = macro
         self.sequential = False
         self.gate = False
+        self.inverting = False
         self.block = macro and name in UNITS
         self.directions = {}
         self.clocks = set()
@@ -79,7 +111,8 @@ class Cell:
 
 
 GROUP = re.compile(r'^\s*(cell|pin|bus|ff|latch)\s*\(\s*"?([^")]*?)"?\s*\)\s*\{')
-ATTRIBUTE = re.compile(r'^\s*(direction|clock|clock_gating_integrated_cell)\s*:\s*"?([^";]*)"?\s*;')
+ATTRIBUTE = re.compile(r'^\s*(direction|clock|clock_gating_integrated_cell|function)\s*:\s*"?([^";]*)"?\s*;')
+INVERSION = re.compile(r"!\(?\w+\)?")
 
 
 def read_liberty(path, macro, cells):
@@ -114,6 +147,8 @@ def read_liberty(path, macro, cells):
                 cell.directions[pins[-1][1]] = value
             elif pins and key == "clock" and value == "true":
                 cell.clocks.add(pins[-1][1])
+            elif pins and key == "function" and INVERSION.fullmatch(value.replace(" ", "")):
+                cell.inverting = True
 
         depth += line.count("{") - line.count("}")
         while pins and depth < pins[-1][0]:
@@ -355,6 +390,108 @@ def clock_sinks(netlist, units, nets):
 
 
 # ----------------------------------------------------------------------
+# Clock gates and the nets behind them
+# ----------------------------------------------------------------------
+
+def classify_gates(level, netlist):
+    groups = {}
+    unmatched = []
+    for instance, (cell, _) in netlist.instances.items():
+        if not cell.gate:
+            continue
+        for identifier, _, pattern in GATES[level]:
+            if re.match(pattern, instance):
+                groups[instance] = identifier
+                break
+        else:
+            unmatched.append(instance)
+    if unmatched:
+        shown = ", ".join(unmatched[:5])
+        raise BreakdownError(f"{len(unmatched)} clock gates match no gate group of {level}: {shown}")
+    return groups
+
+
+# The clock nets that a gate drives down to the clock pins of registers,
+# macros and further gates, each net with its inversion from the gate.
+def gate_domain(netlist, gate, nets):
+    cell, pins = netlist.instances[gate]
+    domain = {"nets": {}, "tree": set(), "sinks": set(), "nested": set()}
+    pending = [(net, 0) for net in output_nets(cell, pins) if net in nets]
+    while pending:
+        net, parity = pending.pop()
+        if net in domain["nets"]:
+            if domain["nets"][net] != parity:
+                raise BreakdownError(f"clock net {net} behind {gate} is reached with both polarities")
+            continue
+        domain["nets"][net] = parity
+        for instance, pin in netlist.loads.get(net, []):
+            if instance == "port":
+                continue
+            load_cell, load_pins = netlist.instances[instance]
+            if load_cell.gate:
+                domain["nested"].add(instance)
+            elif load_cell.sequential or load_cell.macro:
+                if pin in load_cell.clocks:
+                    domain["sinks"].add(instance)
+            else:
+                domain["tree"].add(instance)
+                flip = parity ^ int(load_cell.inverting)
+                pending += [(output, flip) for output in output_nets(load_cell, load_pins) if output in nets]
+
+    domain["pins"] = {}
+    for net, parity in domain["nets"].items():
+        instance, pin = netlist.drivers[net]
+        domain["pins"][f"{instance}/{pin}"] = parity
+        for instance, pin in netlist.loads.get(net, []):
+            if instance != "port":
+                domain["pins"][f"{instance}/{pin}"] = parity
+    return domain
+
+
+def write_gate_file(path, netlist, gate_groups, domains):
+    lines = []
+    for gate, group in sorted(gate_groups.items()):
+        cell, pins = netlist.instances[gate]
+        clock = sorted(cell.clocks)[0]
+        output = [pin for pin in pins if cell.direction(pin) == "output"][0]
+        lines.append(f"gate {group} {gate} {gate}/{clock} {gate}/{output}")
+        domain = domains[gate]
+        lines += [f"pin {group} {gate} {pin} {parity}" for pin, parity in sorted(domain["pins"].items())]
+        cells = {gate} | domain["tree"] | domain["sinks"] | domain["nested"]
+        lines += [f"cell {group} {instance}" for instance in sorted(cells)]
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
+def read_annotation(path):
+    try:
+        with open(path) as handle:
+            match = re.fullmatch(r"annotated (\d+) of (\d+) pins", handle.read().strip())
+    except OSError as error:
+        raise BreakdownError(f"cannot read {path}: {error}")
+    if match is None:
+        raise BreakdownError(f"{path}: no pin count")
+    return int(match.group(1)), int(match.group(2))
+
+
+GATE_ACTIVITY = re.compile(r"^gate (\S+) (\S+) ([-+.\deE]+) ([-+.\deE]+)$")
+
+
+def read_gate_activity(path):
+    activity = {}
+    try:
+        with open(path) as handle:
+            for line in handle:
+                match = GATE_ACTIVITY.match(line.strip())
+                if match is None:
+                    raise BreakdownError(f"{path}: unread line {line.strip()[:80]}")
+                activity[match.group(2)] = (float(match.group(3)), float(match.group(4)))
+    except OSError as error:
+        raise BreakdownError(f"cannot read {path}: {error}")
+    return activity
+
+
+# ----------------------------------------------------------------------
 # Logic cones
 # ----------------------------------------------------------------------
 
@@ -486,35 +623,43 @@ def read_run(run):
     return workload.group(1), copies, standard
 
 
-def run_tool(arguments, clock_pins):
-    os.makedirs(arguments.out, exist_ok=True)
-    with open(os.path.join(arguments.out, "clock_pins.txt"), "w") as handle:
-        handle.write("\n".join(sorted(clock_pins)) + "\n")
-    environment = dict(os.environ, BREAKDOWN_RUN=os.path.abspath(arguments.run),
+def run_tool(arguments, stage):
+    environment = dict(os.environ, BREAKDOWN_RUN=os.path.abspath(arguments.run), BREAKDOWN_STAGE=stage,
                        BREAKDOWN_OUT=os.path.abspath(arguments.out), BREAKDOWN_CELL_LIB=arguments.cell_lib)
-    log = os.path.join(arguments.out, "power.log")
+    if arguments.placed:
+        environment.update(BREAKDOWN_DEF=os.path.abspath(arguments.placed), BREAKDOWN_LEFS=" ".join(arguments.lef),
+                           BREAKDOWN_RC=arguments.rc)
+    log = os.path.join(arguments.out, f"{stage}.log")
     with open(log, "w") as handle:
         result = subprocess.run(shlex.split(arguments.tool) + [arguments.script], env=environment,
                                 stdout=handle, stderr=subprocess.STDOUT)
     if result.returncode != 0:
-        raise BreakdownError(f"the power runs ended with exit {result.returncode}, see {log}")
+        raise BreakdownError(f"the {stage} run ended with exit {result.returncode}, see {log}")
 
 
 def level_breakdown(arguments):
     run = arguments.run
     workload, copies, standard = read_run(run)
     reference = read_instances(os.path.join(run, "power", "instances.tsv"))
+    os.makedirs(arguments.out, exist_ok=True)
 
+    # A placed layout has no netlist of its own, so the tool writes one.
     cells = {}
     read_liberty(arguments.cell_lib, False, cells)
     macro_libs = sorted(glob.glob(os.path.join(run, "power", "macro*.lib")))
     for path in macro_libs:
         read_liberty(path, True, cells)
-    netlist = read_netlist(os.path.join(run, "layout", "final.v"), cells)
+    if arguments.placed:
+        if not arguments.reuse:
+            run_tool(arguments, "netlist")
+        netlist = read_netlist(os.path.join(arguments.out, "layout.v"), cells)
+    else:
+        netlist = read_netlist(os.path.join(run, "layout", "final.v"), cells)
     level = netlist.module
     if level not in UNITS:
         raise BreakdownError(f"{run}: no unit table for {level}")
     units = classify(level, netlist)
+    gate_groups = classify_gates(level, netlist)
     if level == "rxbf_top":
         copy = "top"
     elif len(copies) == 1:
@@ -529,20 +674,31 @@ def level_breakdown(arguments):
         for instance, pin in [driver] + netlist.loads.get(net, []):
             if instance != "port":
                 clock_pins.add(f"{instance}/{pin}")
+    domains = {gate: gate_domain(netlist, gate, nets) for gate in gate_groups}
 
+    reports = ["real.txt", "clock.txt", "gate_activity.txt", "annotation.txt"]
+    reports += [f"gate_{identifier}.txt" for identifier in sorted(set(gate_groups.values()))]
     if arguments.reuse:
-        for name in ("real.txt", "clock.txt"):
+        for name in reports:
             if not os.path.exists(os.path.join(arguments.out, name)):
                 raise BreakdownError(f"{arguments.out}: no {name} to reuse")
     else:
-        run_tool(arguments, clock_pins)
+        with open(os.path.join(arguments.out, "clock_pins.txt"), "w") as handle:
+            handle.write("\n".join(sorted(clock_pins)) + "\n")
+        write_gate_file(os.path.join(arguments.out, "gates.txt"), netlist, gate_groups, domains)
+        run_tool(arguments, "power")
     real = read_report(os.path.join(arguments.out, "real.txt"))
     clock = read_report(os.path.join(arguments.out, "clock.txt"))
+    annotated, pin_count = read_annotation(os.path.join(arguments.out, "annotation.txt"))
 
-    # The real run must repeat the sign-off run
+    # The real run must repeat the sign-off run. A placed layout has none
+    # to repeat, so there the activity must reach nearly every pin.
     reference_total = sum(values[3] for _, values in reference.values())
     real_total = sum(values[3] for values in real.values())
-    if abs(real_total - reference_total) > TOLERANCE * reference_total:
+    if arguments.placed:
+        if pin_count - annotated > PLACED_UNANNOTATED * pin_count:
+            raise BreakdownError(f"the activity reaches {annotated} of {pin_count} pins of the placed layout")
+    elif abs(real_total - reference_total) > TOLERANCE * reference_total:
         raise BreakdownError(f"instances sum to {real_total * 1e3:.4f} mW, the sign-off run's "
                              f"instances.tsv to {reference_total * 1e3:.4f} mW")
     missing = [name for name in netlist.instances if name not in real or name not in clock]
@@ -659,8 +815,39 @@ def level_breakdown(arguments):
             raise BreakdownError(f"{instance} keeps {sum(clock[instance][:2]):.3e} W in the clock run")
 
     cells_total = sum(sum(row.values()) for row in table.values())
-    if abs(cells_total * 1e3 - standard) > TOLERANCE * standard + 1e-4:
+    if not arguments.placed and abs(cells_total * 1e3 - standard) > TOLERANCE * standard + 1e-4:
         raise BreakdownError(f"standard cells sum to {cells_total * 1e3:.4f} mW, the report gives {standard:.4f} mW")
+
+    # Each gate group against the same registers on the gate's own input
+    # clock. Without the gate its output net stays and switches at the
+    # input rate, so only the gate's switching power counts there.
+    activity = read_gate_activity(os.path.join(arguments.out, "gate_activity.txt"))
+    gates = []
+    for identifier, _, _ in GATES[level]:
+        members = sorted(gate for gate, group in gate_groups.items() if group == identifier)
+        if not members:
+            continue
+        opened = read_report(os.path.join(arguments.out, f"gate_{identifier}.txt"))
+        sinks = set().union(*(domains[gate]["sinks"] for gate in members))
+        tree = set().union(*(domains[gate]["tree"] for gate in members))
+        nested = set().union(*(domains[gate]["nested"] for gate in members)) - set(members)
+        absent = [name for name in sinks | tree | nested | set(members) if name not in opened]
+        if absent:
+            raise BreakdownError(f"gate group {identifier}: {len(absent)} cells without power, first {absent[0]}")
+        gated = sum(clock[name][3] for name in sinks | tree) + sum(real[gate][3] for gate in members)
+        ungated = sum(opened[name][3] for name in sinks | tree)
+        ungated += sum(opened[name][3] - clock[name][3] for name in nested)
+        ungated += sum(opened[gate][1] for gate in members)
+        enables = set()
+        for gate in members:
+            cell, pins = netlist.instances[gate]
+            for pin in input_pins(cell, pins):
+                if pin not in cell.clocks:
+                    enables |= {name for name in backward(pins[pin]) if netlist.instances[name][0].sequential}
+        flops_behind = sum(1 for name in sinks if netlist.instances[name][0].sequential)
+        gates.append([identifier, len(members), flops_behind,
+                      sum(activity[gate][0] for gate in members), sum(activity[gate][1] for gate in members),
+                      gated * 1e3, ungated * 1e3, len(enables), sum(real[name][3] for name in enables) * 1e3])
 
     return {
         "level": level,
@@ -676,6 +863,9 @@ def level_breakdown(arguments):
         "groups": [[unit, group, count, clock_part * 1e3, data * 1e3]
                    for (unit, group), (count, clock_part, data) in sorted(groups.items())],
         "logic_groups": [[unit, group, value * 1e3] for (unit, group), value in sorted(logic_groups.items())],
+        "layout": "placed" if arguments.placed else "routed",
+        "annotated_pins": [annotated, pin_count],
+        "gates": gates,
         "clock_nets": len(nets),
         "clock_roots": sorted(roots),
     }
@@ -720,14 +910,54 @@ def total_row(name, totals, count):
 UNIT_HEADER = ["Row", "Unit", "Flops"] + [f"{title} (mW)" for title in KIND_TITLES] + ["Total (mW)"]
 
 
+GATE_HEADER = ["Row", "Gate", "Gates", "Flops", "Edges passed", "With (mW)", "Without (mW)", "Saving (mW)",
+               "Enable flops (mW)", "Net (mW)"]
+
+
+def sum_gates(results):
+    gates = collections.defaultdict(lambda: [0, 0, 0.0, 0.0, 0.0, 0.0, 0.0])
+    for result in results:
+        for identifier, count, flops, clock, gated_clock, gated, ungated, _, enables in result["gates"]:
+            row = gates[identifier]
+            for index, value in enumerate([count, flops, clock, gated_clock, gated, ungated, enables]):
+                row[index] += value
+    return gates
+
+
+def gate_rows(level, gates, routed=None):
+    rows = []
+    for identifier, name, _ in GATES[level]:
+        if identifier not in gates:
+            continue
+        count, flops, clock, gated_clock, gated, ungated, enables = gates[identifier]
+        passed = gated_clock / clock if clock else 0.0
+        row = [identifier, name, count, flops, f"{passed:.1%}", f"{gated:.3f}", f"{ungated:.3f}",
+               f"{ungated - gated:.3f}", f"{enables:.3f}", f"{ungated - gated - enables:.3f}"]
+        if routed is not None:
+            other = routed.get(identifier)
+            row.append("" if other is None else f"{other[5] - other[4]:.3f}")
+        rows.append(row)
+    return rows
+
+
 def print_level(result):
     name = result["copy"]
+    layout = result["layout"]
     rows, totals, count = unit_rows(result["level"], result["units"], result["flops"])
     rows.append(total_row("Standard cells", totals, count))
     rows.append(["", "SRAMs", ""] + [""] * len(KINDS) + [f"{result['sram_mw']:.3f}"])
-    print(table(f"Standard-cell power of {name} at test={result['workload']} by unit and kind. The real run's "
-                f"instances sum to {result['real_mw']:.3f} mW with the macros, the sign-off table's to "
-                f"{result['reference_mw']:.3f} mW.", UNIT_HEADER, rows))
+    if layout == "placed":
+        annotated, pin_count = result["annotated_pins"]
+        source = (f"The placed layout's instances sum to {result['real_mw']:.3f} mW with the macros, and the "
+                  f"activity reaches {annotated} of its {pin_count} pins.")
+    else:
+        source = (f"The real run's instances sum to {result['real_mw']:.3f} mW with the macros, the sign-off "
+                  f"table's to {result['reference_mw']:.3f} mW.")
+    print(table(f"Standard-cell power of {name} at test={result['workload']} on the {layout} layout by unit "
+                f"and kind. {source}", UNIT_HEADER, rows))
+    rows = gate_rows(result["level"], sum_gates([result]))
+    print(table(f"Clock gates of {name} at test={result['workload']} on the {layout} layout, against their "
+                f"registers on the gates' input clocks.", GATE_HEADER, rows))
     rows = [[unit, group, count, f"{clock_part:.3f}", f"{data:.3f}", f"{clock_part + data:.3f}"]
             for unit, group, count, clock_part, data in sorted(result["groups"], key=lambda row: -(row[3] + row[4]))]
     print(table(f"Flops of {name} at test={result['workload']} by register group.",
@@ -737,31 +967,57 @@ def print_level(result):
                 ["Row", "Register group", "Logic (mW)"], rows))
 
 
-def chip_breakdown(arguments):
+def read_breakdowns(folder):
     results = {}
-    for path in sorted(glob.glob(os.path.join(arguments.folder, "*", "breakdown.json"))):
+    for path in sorted(glob.glob(os.path.join(folder, "*", "breakdown.json"))):
         with open(path) as handle:
             result = json.load(handle)
         key = (result["workload"], result["copy"])
         if key in results:
             raise BreakdownError(f"two runs of {key[1]} at test={key[0]}")
         results[key] = result
+    layouts = {result["layout"] for result in results.values()}
+    if len(layouts) > 1:
+        raise BreakdownError(f"{folder}: breakdowns of both placed and routed layouts")
 
-    parts = ["top"] + COPIES
-    names = dict(rows_of("rxbf_partition") + rows_of("rxbf_top"))
-    rows = []
+    # A placed breakdown covers the partition copies alone
+    parts = COPIES if layouts == {"placed"} else ["top"] + COPIES
     for workload in WORKLOADS:
         absent = [part for part in parts if (workload, part) not in results]
         if absent:
-            raise BreakdownError(f"test={workload}: no breakdown of {', '.join(absent)}")
+            raise BreakdownError(f"test={workload}: no breakdown of {', '.join(absent)} in {folder}")
+    return results, parts, layouts.pop()
+
+
+def chip_breakdown(arguments):
+    results, parts, layout = read_breakdowns(arguments.folder)
+    routed = None
+    if arguments.routed:
+        routed, _, routed_layout = read_breakdowns(arguments.routed)
+        if routed_layout != "routed":
+            raise BreakdownError(f"{arguments.routed} holds no routed breakdown")
+
+    names = dict(rows_of("rxbf_partition") + rows_of("rxbf_top"))
+    rows = []
+    for workload in WORKLOADS:
         for part in parts:
             result = results[workload, part]
-            deviation = abs(result["real_mw"] / result["reference_mw"] - 1.0)
-            rows.append([f"test={workload}", part, f"{result['real_mw']:.3f}", f"{result['reference_mw']:.3f}",
-                         f"{deviation:.4%}", result["clock_nets"], " ".join(result["clock_roots"])])
-    print(table("Real runs against the sign-off instance tables, with the macros.",
-                ["Run", "Part", "Real run (mW)", "Sign-off (mW)", "Deviation", "Clock nets", "Clock ports"], rows))
+            if layout == "placed":
+                annotated, pin_count = result["annotated_pins"]
+                rows.append([f"test={workload}", part, f"{result['real_mw']:.3f}", f"{annotated} of {pin_count}",
+                             result["clock_nets"], " ".join(result["clock_roots"])])
+            else:
+                deviation = abs(result["real_mw"] / result["reference_mw"] - 1.0)
+                rows.append([f"test={workload}", part, f"{result['real_mw']:.3f}", f"{result['reference_mw']:.3f}",
+                             f"{deviation:.4%}", result["clock_nets"], " ".join(result["clock_roots"])])
+    if layout == "placed":
+        print(table("Placed runs, with the macros, and the pins that the activity reaches.",
+                    ["Run", "Part", "Placed (mW)", "Annotated pins", "Clock nets", "Clock ports"], rows))
+    else:
+        print(table("Real runs against the sign-off instance tables, with the macros.",
+                    ["Run", "Part", "Real run (mW)", "Sign-off (mW)", "Deviation", "Clock nets", "Clock ports"], rows))
 
+    whole = "Chip" if "top" in parts else "Partitions"
     for workload in WORKLOADS:
         units = collections.defaultdict(lambda: dict.fromkeys(KINDS, 0.0))
         flops = collections.Counter()
@@ -781,15 +1037,19 @@ def chip_breakdown(arguments):
                 logic_groups[unit, group] += value
 
         partition_rows, partition_totals, partition_count = unit_rows("rxbf_partition", units, flops)
-        top_rows, top_totals, top_count = unit_rows("rxbf_top", units, flops)
-        chip_totals = {kind: partition_totals[kind] + top_totals[kind] for kind in KINDS}
-        sram = sum(results[workload, part]["sram_mw"] for part in parts)
         rows = partition_rows + [total_row("Partitions", partition_totals, partition_count)]
-        rows += top_rows + [total_row("Top", top_totals, top_count)]
-        rows += [total_row("Chip standard cells", chip_totals, partition_count + top_count)]
+        chip_totals = partition_totals
+        chip_count = partition_count
+        if "top" in parts:
+            top_rows, top_totals, top_count = unit_rows("rxbf_top", units, flops)
+            chip_totals = {kind: partition_totals[kind] + top_totals[kind] for kind in KINDS}
+            chip_count += top_count
+            rows += top_rows + [total_row("Top", top_totals, top_count)]
+            rows += [total_row("Chip standard cells", chip_totals, chip_count)]
+        sram = sum(results[workload, part]["sram_mw"] for part in parts)
         rows += [["", "SRAMs", ""] + [""] * len(KINDS) + [f"{sram:.3f}"]]
-        print(table(f"Chip at test={workload} by unit and kind, the partition rows summed over the four copies.",
-                    UNIT_HEADER, rows))
+        print(table(f"{whole} at test={workload} on the {layout} layout by unit and kind, the partition rows "
+                    f"summed over the four copies.", UNIT_HEADER, rows))
 
         chip = sum(chip_totals.values())
         ranked = sorted(units.items(), key=lambda item: -sum(item[1].values()))[:8]
@@ -797,14 +1057,24 @@ def chip_breakdown(arguments):
                 for unit, row in ranked]
         print(table(f"Largest consumers at test={workload}.", ["Row", "Unit", "Power (mW)", "Share"], rows))
 
+        header = GATE_HEADER + (["Routed saving (mW)"] if routed else [])
+        routed_gates = None
+        if routed:
+            routed_gates = sum_gates([routed[workload, part] for part in COPIES])
+        rows = gate_rows("rxbf_partition", sum_gates([results[workload, part] for part in COPIES]), routed_gates)
+        if "top" in parts:
+            rows += gate_rows("rxbf_top", sum_gates([results[workload, "top"]]))
+        print(table(f"Clock gates at test={workload} on the {layout} layout, the partition rows summed over the "
+                    f"four copies, against their registers on the gates' input clocks.", header, rows))
+
         ranked = sorted(groups.items(), key=lambda item: -(item[1][1] + item[1][2]))[:arguments.groups]
         rows = [[unit, group, count, f"{clock_part:.3f}", f"{data:.3f}", f"{clock_part + data:.3f}"]
                 for (unit, group), (count, clock_part, data) in ranked]
-        print(table(f"Register groups of the chip at test={workload}, largest first.",
+        print(table(f"Register groups at test={workload}, largest first.",
                     ["Row", "Register group", "Flops", "Clock (mW)", "Data (mW)", "Total (mW)"], rows))
 
         rows = [[unit, group, f"{value:.3f}"] for (unit, group), value in logic_groups.most_common(arguments.groups)]
-        print(table(f"Logic of the chip at test={workload} by the register group it reaches first, largest first.",
+        print(table(f"Logic at test={workload} by the register group it reaches first, largest first.",
                     ["Row", "Register group", "Logic (mW)"], rows))
     return 0
 
@@ -819,9 +1089,13 @@ def main():
     level.add_argument("--tool", help="command that runs the script with OpenROAD")
     level.add_argument("--script", default="flow/common/power_breakdown.tcl")
     level.add_argument("--reuse", action="store_true", help="read the power tables already in --out")
+    level.add_argument("--placed", help="placed DEF to analyse in place of the run's routed layout")
+    level.add_argument("--lef", nargs="*", default=[], help="LEF files of the placed DEF")
+    level.add_argument("--rc", help="wire RC settings for the placed DEF")
     chip = commands.add_parser("chip", help="sum of the levels' breakdowns")
     chip.add_argument("folder", help="folder with one subfolder per run")
     chip.add_argument("--groups", type=int, default=30, help="register groups listed")
+    chip.add_argument("--routed", help="folder of the routed breakdowns, whose gate savings are shown beside")
     arguments = parser.parse_args()
 
     try:
@@ -829,6 +1103,8 @@ def main():
             return chip_breakdown(arguments)
         if not arguments.reuse and not arguments.tool:
             raise BreakdownError("either --tool or --reuse is needed")
+        if arguments.placed and (not arguments.lef or not arguments.rc):
+            raise BreakdownError("a placed layout needs --lef and --rc")
         result = level_breakdown(arguments)
         with open(os.path.join(arguments.out, "breakdown.json"), "w") as handle:
             json.dump(result, handle, indent=1)
