@@ -769,8 +769,10 @@ ir-drop-selftest:
 # Every sign-off power run under BUILD_ROOT is analysed again on its own
 # layout, parasitics and activity, once as it ran, once with only the
 # clock nets switching and once with each gate group held open, and the
-# levels are then summed to the chip. The partition copies are analysed
-# a second time on the placed partition with the same activity. The
+# levels are then summed to the chip. A copy's clock port is also held
+# at the clock of its root gate in the top, which gives that gate's
+# saving inside the partition. The partition copies are analysed a
+# second time on the placed partition with the same activity. The
 # router's binary reads no database of this OpenROAD version, and its
 # power engine gave the flops a third less than the sign-off run, so
 # OpenROAD runs these analyses.
@@ -785,6 +787,7 @@ BREAKDOWN_LEFS        := $(BREAKDOWN_PLATFORM)/lef/sg13g2_tech.lef $(BREAKDOWN_P
                          $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
 BREAKDOWN_PLACED       = --placed $(BREAKDOWN_PLACED_DEF) --lef $(BREAKDOWN_LEFS) --rc $(BREAKDOWN_PLATFORM)/setRC.tcl
 BREAKDOWN_RUN         := openroad -no_init -no_splash -threads 1 -exit
+breakdown_root         = --root-activity $(BREAKDOWN_POWER_DIR)/rxbf_top-$(1)/activity/activity.tcl
 BREAKDOWN_LEVEL        = python3 scripts/power_breakdown.py level --cell-lib $(BREAKDOWN_CELL_LIB)
 
 .PHONY: power-breakdown power-breakdown-selftest
@@ -794,9 +797,13 @@ power-breakdown:
 	test -f $(BREAKDOWN_PLACED_DEF)
 	{ ls -d $(BREAKDOWN_POWER_DIR)/rxbf_*-*/ | sed 's/^/routed /' ; \
 	  ls -d $(BREAKDOWN_POWER_DIR)/rxbf_partition-*/ | sed 's/^/placed /' ; } \
-	  | xargs -P $(BREAKDOWN_JOBS) -L 1 sh -c 'layout=$$0 ; name=$$(basename $$1) ; \
-	      $(BREAKDOWN_LEVEL) $$1 --out $(BREAKDOWN_DIR)/$$layout/$$name --tool "$(BREAKDOWN_RUN)" \
-	        $$([ $$layout = routed ] || echo "$(BREAKDOWN_PLACED)") > $(BREAKDOWN_DIR)/$$layout/$$name.txt' \
+	  | xargs -P $(BREAKDOWN_JOBS) -L 1 sh -c 'layout=$$0 ; name=$$(basename $$1) ; options= ; \
+	      case $$layout-$$name in \
+	        placed-*) options="$(BREAKDOWN_PLACED)" ;; \
+	        routed-rxbf_partition-*) options="$(call breakdown_root,$$(echo $$name | cut -d- -f2))" ;; \
+	      esac ; \
+	      $(BREAKDOWN_LEVEL) $$1 --out $(BREAKDOWN_DIR)/$$layout/$$name --tool "$(BREAKDOWN_RUN)" $$options \
+	        > $(BREAKDOWN_DIR)/$$layout/$$name.txt' \
 	  || { grep -h '^FAIL' $(BREAKDOWN_DIR)/*/*.txt ; exit 1 ; }
 	python3 scripts/power_breakdown.py chip $(BREAKDOWN_DIR)/routed | tee $(BREAKDOWN_DIR)/chip.rst
 	python3 scripts/power_breakdown.py chip $(BREAKDOWN_DIR)/placed --routed $(BREAKDOWN_DIR)/routed \

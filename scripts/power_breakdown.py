@@ -15,6 +15,8 @@ import subprocess
 import sys
 
 TOLERANCE = 0.001
+ROOT_GATE = "root"
+ROOT_TOP_GATE = "TG1"
 PLACED_UNANNOTATED = 0.02
 COPIES = [f"u_partition{index}" for index in range(4)]
 WORKLOADS = ["workload", "half", "idle"]
@@ -411,17 +413,17 @@ def classify_gates(level, netlist):
     return groups
 
 
-# The clock nets that a gate drives down to the clock pins of registers,
-# macros and further gates, each net with its inversion from the gate.
-def gate_domain(netlist, gate, nets):
-    cell, pins = netlist.instances[gate]
+# The clock nets from a gate's output or a clock port down to the clock
+# pins of registers, macros and further gates, each net with its
+# inversion from the start.
+def gate_domain(netlist, start, nets):
     domain = {"nets": {}, "tree": set(), "sinks": set(), "nested": set()}
-    pending = [(net, 0) for net in output_nets(cell, pins) if net in nets]
+    pending = [(net, 0) for net in start]
     while pending:
         net, parity = pending.pop()
         if net in domain["nets"]:
             if domain["nets"][net] != parity:
-                raise BreakdownError(f"clock net {net} behind {gate} is reached with both polarities")
+                raise BreakdownError(f"clock net {net} is reached with both polarities")
             continue
         domain["nets"][net] = parity
         for instance, pin in netlist.loads.get(net, []):
@@ -441,15 +443,22 @@ def gate_domain(netlist, gate, nets):
     domain["pins"] = {}
     for net, parity in domain["nets"].items():
         instance, pin = netlist.drivers[net]
-        domain["pins"][f"{instance}/{pin}"] = parity
+        if instance != "port":
+            domain["pins"][f"{instance}/{pin}"] = parity
         for instance, pin in netlist.loads.get(net, []):
             if instance != "port":
                 domain["pins"][f"{instance}/{pin}"] = parity
     return domain
 
 
-def write_gate_file(path, netlist, gate_groups, domains):
+def write_gate_file(path, netlist, gate_groups, domains, root=None):
     lines = []
+    if root is not None:
+        port, density, duty, domain = root
+        lines.append(f"root {ROOT_GATE} {port} {density} {duty}")
+        lines += [f"pin {ROOT_GATE} {port} {pin} {parity}" for pin, parity in sorted(domain["pins"].items())]
+        cells = domain["tree"] | domain["sinks"] | domain["nested"]
+        lines += [f"cell {ROOT_GATE} {instance}" for instance in sorted(cells)]
     for gate, group in sorted(gate_groups.items()):
         cell, pins = netlist.instances[gate]
         clock = sorted(cell.clocks)[0]
@@ -461,6 +470,21 @@ def write_gate_file(path, netlist, gate_groups, domains):
         lines += [f"cell {group} {instance}" for instance in sorted(cells)]
     with open(path, "w") as handle:
         handle.write("\n".join(lines) + "\n")
+
+
+# The partition's clock port without its root gate in the top takes the
+# activity of that gate's clock input in the top's run.
+def read_root_activity(path, copy):
+    key = f"root\\[{copy[len('u_partition'):]}\\].u_root_gate.gate.CLK"
+    try:
+        with open(path) as handle:
+            for line in handle:
+                match = re.match(r'set "::so::activity\((.*)\)" \{(\S+) (\S+)\}$', line.strip())
+                if match is not None and match.group(1) == key:
+                    return float(match.group(2)), float(match.group(3))
+    except OSError as error:
+        raise BreakdownError(f"cannot read {path}: {error}")
+    raise BreakdownError(f"{path}: no activity of {key}")
 
 
 def read_annotation(path):
@@ -674,10 +698,22 @@ def level_breakdown(arguments):
         for instance, pin in [driver] + netlist.loads.get(net, []):
             if instance != "port":
                 clock_pins.add(f"{instance}/{pin}")
-    domains = {gate: gate_domain(netlist, gate, nets) for gate in gate_groups}
+    domains = {}
+    for gate in gate_groups:
+        cell, pins = netlist.instances[gate]
+        domains[gate] = gate_domain(netlist, [net for net in output_nets(cell, pins) if net in nets], nets)
+    root = None
+    if arguments.root_activity:
+        if level != "rxbf_partition" or arguments.placed:
+            raise BreakdownError("a root gate opens only on the routed partition")
+        if len(roots) != 1:
+            raise BreakdownError(f"{run}: clock ports {' '.join(sorted(roots))}, expected one")
+        port = sorted(roots)[0]
+        root = (port, *read_root_activity(arguments.root_activity, copy), gate_domain(netlist, [port], nets))
 
     reports = ["real.txt", "clock.txt", "gate_activity.txt", "annotation.txt"]
     reports += [f"gate_{identifier}.txt" for identifier in sorted(set(gate_groups.values()))]
+    reports += [f"gate_{ROOT_GATE}.txt"] if root else []
     if arguments.reuse:
         for name in reports:
             if not os.path.exists(os.path.join(arguments.out, name)):
@@ -685,7 +721,7 @@ def level_breakdown(arguments):
     else:
         with open(os.path.join(arguments.out, "clock_pins.txt"), "w") as handle:
             handle.write("\n".join(sorted(clock_pins)) + "\n")
-        write_gate_file(os.path.join(arguments.out, "gates.txt"), netlist, gate_groups, domains)
+        write_gate_file(os.path.join(arguments.out, "gates.txt"), netlist, gate_groups, domains, root)
         run_tool(arguments, "power")
     real = read_report(os.path.join(arguments.out, "real.txt"))
     clock = read_report(os.path.join(arguments.out, "clock.txt"))
@@ -849,6 +885,19 @@ def level_breakdown(arguments):
                       sum(activity[gate][0] for gate in members), sum(activity[gate][1] for gate in members),
                       gated * 1e3, ungated * 1e3, len(enables), sum(real[name][3] for name in enables) * 1e3])
 
+    # The partition side of its root gate, which the top's run sees only
+    # as the clock pin of a block
+    root_gate = None
+    if root is not None:
+        port, _, _, domain = root
+        opened = read_report(os.path.join(arguments.out, f"gate_{ROOT_GATE}.txt"))
+        members = domain["sinks"] | domain["tree"]
+        gated = sum(clock[name][3] for name in members)
+        ungated = sum(opened[name][3] for name in members)
+        ungated += sum(opened[name][3] - clock[name][3] for name in domain["nested"])
+        flops_behind = sum(1 for name in domain["sinks"] if netlist.instances[name][0].sequential)
+        root_gate = [flops_behind, activity[port][0], activity[port][1], gated * 1e3, ungated * 1e3]
+
     return {
         "level": level,
         "workload": workload,
@@ -866,6 +915,7 @@ def level_breakdown(arguments):
         "layout": "placed" if arguments.placed else "routed",
         "annotated_pins": [annotated, pin_count],
         "gates": gates,
+        "root_gate": root_gate,
         "clock_nets": len(nets),
         "clock_roots": sorted(roots),
     }
@@ -1063,7 +1113,15 @@ def chip_breakdown(arguments):
             routed_gates = sum_gates([routed[workload, part] for part in COPIES])
         rows = gate_rows("rxbf_partition", sum_gates([results[workload, part] for part in COPIES]), routed_gates)
         if "top" in parts:
-            rows += gate_rows("rxbf_top", sum_gates([results[workload, "top"]]))
+            top_gates = sum_gates([results[workload, "top"]])
+            for part in COPIES:
+                root_gate = results[workload, part].get("root_gate")
+                if root_gate is not None and ROOT_TOP_GATE in top_gates:
+                    flops, _, _, gated, ungated = root_gate
+                    top_gates[ROOT_TOP_GATE][1] += flops
+                    top_gates[ROOT_TOP_GATE][4] += gated
+                    top_gates[ROOT_TOP_GATE][5] += ungated
+            rows += gate_rows("rxbf_top", top_gates)
         print(table(f"Clock gates at test={workload} on the {layout} layout, the partition rows summed over the "
                     f"four copies, against their registers on the gates' input clocks.", header, rows))
 
@@ -1092,6 +1150,7 @@ def main():
     level.add_argument("--placed", help="placed DEF to analyse in place of the run's routed layout")
     level.add_argument("--lef", nargs="*", default=[], help="LEF files of the placed DEF")
     level.add_argument("--rc", help="wire RC settings for the placed DEF")
+    level.add_argument("--root-activity", help="the top's activity file, to open the partition's root gate")
     chip = commands.add_parser("chip", help="sum of the levels' breakdowns")
     chip.add_argument("folder", help="folder with one subfolder per run")
     chip.add_argument("--groups", type=int, default=30, help="register groups listed")

@@ -33,12 +33,31 @@ if { $::env(BREAKDOWN_STAGE) == "netlist" } {
 set_cmd_units -time ns -capacitance pF -resistance kOhm
 source $run/power/ports.sdc
 
+set handle [open $out/clock_pins.txt]
+set clock_pins [dict create]
+foreach name [split [string trim [read $handle]] "\n"] {
+  dict set clock_pins $name 1
+}
+close $handle
+
+# The activity file fills an array in a namespace that it does not
+# create itself.
+namespace eval ::so {}
+
 # Before the clock tree the clocks are ideal. On the unbuffered clock net
 # of a placed layout the power engine would otherwise cut every clock
-# pin's density to one edge a slew, and those slews are several ns.
+# pin's density to one edge a slew, and those slews are several ns. An
+# ideal clock overrides the activity of the nets ahead of the first
+# gates, so its period is set from the port's own activity, and a port
+# that the activity holds still gets no clock.
 if { $placed } {
-  source $run/power/mode.sdc
-  unset_propagated_clock [all_clocks]
+  source $run/activity/activity.tcl
+  foreach port [get_ports -filter "direction == input"] {
+    set name [get_full_name $port]
+    if { [dict exists $clock_pins $name] && [lindex $::so::activity($name) 0] > 0 } {
+      create_clock -name $name -period [expr {2.0 / ([lindex $::so::activity($name) 0] * 1e-9)}] $port
+    }
+  }
   source $::env(BREAKDOWN_RC)
   estimate_parasitics -placement
 } else {
@@ -49,9 +68,6 @@ if { $placed } {
 # Activity of the sign-off run
 # ----------------------------------------------------------------------
 
-# The activity file fills an array in a namespace that it does not
-# create itself.
-namespace eval ::so {}
 source $run/activity/activity.tcl
 
 set annotated 0
@@ -75,13 +91,6 @@ report_power -instances [get_cells *] -digits 9 > $out/real.txt
 # Clock nets alone
 # ----------------------------------------------------------------------
 
-set handle [open $out/clock_pins.txt]
-set clock_pins [dict create]
-foreach name [split [string trim [read $handle]] "\n"] {
-  dict set clock_pins $name 1
-}
-close $handle
-
 set handle [open $out/gates.txt]
 set gate_lines [split [string trim [read $handle]] "\n"]
 close $handle
@@ -89,6 +98,7 @@ close $handle
 # Gates, the pins behind them with their inversion, and the cells whose
 # power changes when a group is held open
 set group_gates [dict create]
+set root_activity [dict create]
 set group_pins [dict create]
 set group_cells [dict create]
 set wanted_pins [dict create]
@@ -102,6 +112,11 @@ foreach line $gate_lines {
       dict set gate_output $gate $output_name
       dict set wanted_pins $clock_name 1
       dict set wanted_pins $output_name 1
+    }
+    root {
+      lassign $fields - group port density duty
+      dict lappend group_gates $group $port
+      dict set root_activity $port [list $density $duty]
     }
     pin {
       lassign $fields - group gate name parity
@@ -156,12 +171,24 @@ foreach cell [get_cells *] {
   }
 }
 
+# A gate opens to the activity of its clock input. The partition's clock
+# port opens to that of its root gate's input in the top.
+proc opened_activity { gate } {
+  if { [dict exists $::root_activity $gate] } {
+    return [dict get $::root_activity $gate]
+  }
+  return [lrange [get_property [dict get $::pin_of [dict get $::gate_clock $gate]] activity] 0 1]
+}
+
 set handle [open $out/gate_activity.txt w]
 dict for {group gates} $group_gates {
   foreach gate $gates {
-    set clock_density [lindex [get_property [dict get $pin_of [dict get $gate_clock $gate]] activity] 0]
-    set output_density [lindex [get_property [dict get $pin_of [dict get $gate_output $gate]] activity] 0]
-    puts $handle "gate $group $gate $clock_density $output_density"
+    if { [dict exists $root_activity $gate] } {
+      set output_density [lindex [get_property [get_ports $gate] activity] 0]
+    } else {
+      set output_density [lindex [get_property [dict get $pin_of [dict get $gate_output $gate]] activity] 0]
+    }
+    puts $handle "gate $group $gate [lindex [opened_activity $gate] 0] $output_density"
   }
 }
 close $handle
@@ -177,7 +204,7 @@ dict for {group gates} $group_gates {
   foreach entry [dict get $group_pins $group] {
     lassign $entry gate name parity
     set pin [dict get $pin_of $name]
-    lassign [get_property [dict get $pin_of [dict get $gate_clock $gate]] activity] density duty
+    lassign [opened_activity $gate] density duty
     if { $parity } {
       set duty [expr {1.0 - $duty}]
     }
@@ -195,9 +222,15 @@ dict for {group gates} $group_gates {
     lassign $setting density duty
     set_power_activity -pins $pins -density [expr {$density * $per_ns}] -duty $duty
   }
+  foreach port $gates {
+    if { [dict exists $root_activity $port] } {
+      lassign [dict get $root_activity $port] density duty
+      set_power_activity -input_ports [get_ports $port] -density [expr {$density * $per_ns}] -duty $duty
+    }
+  }
 
   lassign [lindex [dict get $group_pins $group] 0] gate name
-  set expected [lindex [get_property [dict get $pin_of [dict get $gate_clock $gate]] activity] 0]
+  set expected [lindex [opened_activity $gate] 0]
   set density [lindex [get_property [dict get $pin_of $name] activity] 0]
   if { abs($density - $expected) > 0.01 * $expected } {
     puts "Error: $name took density $density, expected $expected"
@@ -209,5 +242,11 @@ dict for {group gates} $group_gates {
   dict for {setting pins} $saved {
     lassign $setting density duty
     set_power_activity -pins $pins -density [expr {$density * $per_ns}] -duty $duty
+  }
+  foreach port $gates {
+    if { [dict exists $root_activity $port] } {
+      lassign $::so::activity($port) density duty
+      set_power_activity -input_ports [get_ports $port] -density [expr {$density * $per_ns}] -duty $duty
+    }
   }
 }
