@@ -53,7 +53,11 @@ The three groups of steps 1 to 3 were judged on the routed layout, each
 with the three power runs of ``make power-workloads`` replayed on it, and
 not at placement. The flow reaches a routed layout of both levels in
 about five minutes, and the power runs took about twenty. Each group was
-kept because it saved; no step was measured on its own.
+kept because it saved, and no step was measured on its own. The gates of
+each step were later estimated at placement and on the routed layout of
+release 1.2, from that release's activity (run record "Power breakdown by
+unit and kind", section 18.14), and the figures of section 19.2 remain
+the only measured ones.
 
 19.2 Power of each step
 =======================
@@ -96,9 +100,11 @@ its capture register sits behind a term gate as before.
 19.4 Top level
 ==============
 
-The top's own RTL was not changed. Its rows of the power breakdown (the
-FIFO entries, sequencer, configuration registers and MBIST, 8.7 mW at full
-load) are not yet gated. The top's whole run on commit ``2d108a6``
+The top's own RTL was not changed in these steps. Its rows of the power
+breakdown (the FIFO entries, sequencer, configuration registers and MBIST,
+8.7 mW at full load) were gated afterwards, before release 1.2, and the
+saving of each of those gates is given in the run record "Power breakdown
+by unit and kind", section 18.13. The top's whole run on commit ``2d108a6``
 failed on DRC (6,144 off-grid Metal1 pin shapes in the top's GDS, cause
 not traced), and on LVS and levels, because the partition's whole run ran
 beside it and had not yet judged the partition's GDS.
@@ -143,9 +149,8 @@ row.
 19.6 Not done
 =============
 
-* Release 1.2 was not built, and none of these figures comes from a
-  release build.
-* The power breakdown script was not run on the gated partition, whose
-  register names it does not yet map.
+* None of the figures of sections 19.2 and 19.3 comes from a release
+  build. The breakdown of the release 1.2 build is in the run record
+  "Power breakdown by unit and kind", sections 18.8 to 18.16.
 * The partition's new mutant survivors (three stage flags and a gather
   enable without reset) have no better test or proof yet.
