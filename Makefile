@@ -1222,7 +1222,8 @@ all-levels:
 SIGNOFF_STEPS := $(foreach level,$(LEVELS),signoff-$(level)) \
                  $(foreach level,$(LEVELS),scan-shift-$(level)) \
                  $(foreach level,$(LEVELS),equivalence-$(level)) x-check flat-timing power-check \
-                 mutant-proofs signoff-figures cell-counts
+                 mutant-proofs check-input-registers gate-checks phase-check \
+                 signoff-figures cell-counts
 
 .PHONY: signoff $(SIGNOFF_STEPS)
 signoff: all-levels
