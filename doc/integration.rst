@@ -572,3 +572,37 @@ clusters, 648 spare gates and 72 spare flops in all. Every cell of the top
 lies in its top region, and 295 of its 5,712 cells are farther than 150 um
 from a cluster, most of them in the middle of the region (x 1,200 to
 1,800 um), between clusters 3 and 4.
+
+13 Hand-off views
+=================
+
+``make handoff`` collects the views of both levels from their final
+databases into ``build/handoff/LEVEL/`` and starts no stage of the flow.
+The views of each level are listed below.
+
+==========================  ==================================================================
+Folder                      Contents
+==========================  ==================================================================
+``gds/``                    GDS of the level, the top with the partition merged
+``lef/``                    LEF abstract
+``lib/``                    Liberty at the slow, typical and fast corners
+``verilog/``                routed netlist, and ``LEVEL.physical.v`` with fill cells,
+                            antenna diodes and supply pins
+``spef/``                   the flow's SPEF (the platform's nominal rules) and the slow and
+                            fast SPEF of the level's last whole sign-off run
+``sdc/``                    SDC of the func and shift modes, and each written out
+                            without the budget helper (``*.standalone.sdc``)
+``layout/``                 final database (the layout tool's own format) and DEF
+``activity/``               activity of each power run, named LEVEL-WORKLOAD[-COPY]
+==========================  ==================================================================
+
+``build/handoff/MANIFEST.txt`` lists every file with its size and SHA-256,
+and names the generating script and the git commit. The LEF and every
+Liberty view are read back by the timer, by OpenROAD and by the layout
+tool, and the target fails when one can't be read. ``make
+handoff-selftest`` shows that the read-back fails on a LEF and a Liberty
+file cut to half, and on a LEF without one pin. The manifest of release
+1.3 is ``runs/25-release-manifest.txt``, that of release 1.2
+``runs/20-release-manifest.txt``, that of release 1.1
+``runs/17-release-manifest.txt``, and that of release 1.0
+``runs/13-release-manifest.txt``.

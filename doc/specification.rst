@@ -716,6 +716,13 @@ and the four partitions fix its width. The region holds 654,398 um2 of
 free rows, so the top's utilization is 23.4% (floorplan check on the final
 placement).
 
+Two rows of two partitions with an east column were laid out as a trial
+(run record "Arrangements of the outline at 62% utilization"). With a
+plain channel between the rows the top reaches 62% at placement, but the
+partitions' buses cannot reach the column through it, and with a band of
+top rows between them the top's utilization is about 35%. The row of four
+is therefore kept.
+
 10.2 Placement
 --------------
 

@@ -2,18 +2,18 @@ name,figure,value
 rxbf_partition,bench_cycles,16624
 rxbf_partition,bench_power_from_ns,83398
 rxbf_partition,bench_power_to_ns,110362
-rxbf_partition,cell_area_um2,591291
+rxbf_partition,cell_area_um2,600169
 rxbf_partition,core_area_um2,1.0795e+06
 rxbf_partition,die_area_um2,1.09953e+06
 rxbf_partition,excepted_endpoints,0
 rxbf_partition,exceptions,2
-rxbf_partition,hold_slack_ns,0.063653
+rxbf_partition,hold_slack_ns,0.058635
 rxbf_partition,period_ns,6.666
-rxbf_partition,power_mw,29.3324
-rxbf_partition,setup_slack_ns,0.347188
-rxbf_partition,synth_cells,33134
-rxbf_partition,timed_endpoints,32598
-rxbf_partition,wire_length_um,1.57485e+06
+rxbf_partition,power_mw,30.1989
+rxbf_partition,setup_slack_ns,0.534052
+rxbf_partition,synth_cells,33168
+rxbf_partition,timed_endpoints,32766
+rxbf_partition,wire_length_um,1.5752e+06
 rxbf_top,bench_beam_samples_per_kcycle,667
 rxbf_top,bench_cascade_latency_cycles,3
 rxbf_top,bench_power_from_ns,98443
