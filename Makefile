@@ -217,12 +217,13 @@ $(ECO_RESULTS)/6_final.gds: $(STAMPS)/eco.key $(RESULTS)/6_final.gds
 
 # The repair path, on a copy of the final layout timed at a shorter
 # period, must change the layout and end with no setup violation. The
-# period is 0.366 ns short of the target, more than the gated partition's
-# setup slack (+0.198 ns), so that the copy starts with violations; at
-# 6.0 ns three rounds no longer met it (-0.076 ns left).
+# period is 0.666 ns short of the target, more than the partition's
+# setup slack with its inputs registered at the pins (+0.495 ns before
+# the ECO stage), so that the copy starts with violations (-0.171 ns),
+# which two rounds mend. At 6.3 ns it had none left to repair.
 ECO_SELFTEST        := $(BUILD)/eco-selftest
-ECO_SELFTEST_PERIOD := 6.3
-ECO_SELFTEST_HALF   := 3.15
+ECO_SELFTEST_PERIOD := 6.0
+ECO_SELFTEST_HALF   := 3.0
 
 .PHONY: eco-selftest
 eco-selftest: $(RESULTS)/6_final.gds
