@@ -18,17 +18,17 @@ rxbf_top,bench_beam_samples_per_kcycle,667
 rxbf_top,bench_cascade_latency_cycles,3
 rxbf_top,bench_power_from_ns,98443
 rxbf_top,bench_power_to_ns,125361
-rxbf_top,cell_area_um2,167542
+rxbf_top,cell_area_um2,172631
 rxbf_top,core_area_um2,5.48848e+06
 rxbf_top,die_area_um2,5.74783e+06
 rxbf_top,die_aspect_ratio,1.58995
 rxbf_top,excepted_endpoints,22
 rxbf_top,exceptions,7
-rxbf_top,hold_slack_ns,0.076685
+rxbf_top,hold_slack_ns,0.073507
 rxbf_top,max_delays_ns,3.333
 rxbf_top,period_ns,6.666
-rxbf_top,power_mw,125.749
-rxbf_top,setup_slack_ns,0.470702
-rxbf_top,synth_cells,6075
+rxbf_top,power_mw,129.242
+rxbf_top,setup_slack_ns,0.538989
+rxbf_top,synth_cells,6090
 rxbf_top,timed_endpoints,11203
-rxbf_top,wire_length_um,997665
+rxbf_top,wire_length_um,993352
