@@ -466,3 +466,54 @@ each run gives the cause and the fix.
      - none
      - 0 (router)
      - 595,330 of cells (flow report)
+   * - Two rows, plain channel (run record "Arrangements of the outline
+       at 62% utilization", section 21.9, T1)
+     - rxbf_top
+     - 2fd7a58 (trial build)
+     - global route, stopped
+     - +0.402 at placement
+     - 0
+     - -0.464 before the tree
+     - 645 nets over 486 tracks into the column
+     - not routed
+     - 155,565 of cells, 61.9% at placement
+   * - Two rows with a band of top rows (section 21.9, T2 and T3)
+     - rxbf_top
+     - 43e6030 (trial build)
+     - detailed route, before the ECO stage
+     - +0.569 (T2)
+     - 0
+     - +0.050 (T2)
+     - 739 edges (T2), 55 edges (T3)
+     - 0 (router)
+     - 153,270 of cells, 34.7% (T2)
+   * - Two-row partition, whole sign-off run (section 21.9, T3)
+     - rxbf_partition
+     - 43e6030 (trial build)
+     - sign-off, 29 checks passed, record failed on release 1.2's figures
+     - +0.144
+     - 0
+     - +0.054
+     - none
+     - 0 (KLayout DRC, extra rules)
+     - 62.8% of 918,496 um2 of rows
+   * - Two rows, band held to repeaters (section 21.9, T4 and T5)
+     - rxbf_top
+     - e508522 (trial build)
+     - ECO stage
+     - +0.093 after the ECO stage (T4), +0.098 before it (T5)
+     - 0
+     - +0.021 (T4)
+     - 1,045 edges (T4), 274 edges (T5)
+     - 0 (router)
+     - 31.9%
+   * - Release 1.3 code, whole runs that recorded the figures
+     - both
+     - 2a4581e (work build; later commits change documents, the ECO self-test and the record)
+     - sign-off, SIGNOFF PASS at both levels (29 and 30 checks passed)
+     - partition +0.534, top +0.539
+     - 0
+     - partition +0.059, top +0.074
+     - partition none, top one edge (pending row)
+     - 0 (KLayout DRC, extra rules)
+     - 62.8% partition, 23.6% top at placement
