@@ -462,11 +462,13 @@ simulation without cell delays.
 11 Listed misses
 ================
 
-The partition is signed off, in its whole and its release run. The top is
-not: its whole sign-off run ends in SIGNOFF OPEN and its release run in
-SIGNOFF FAIL, on its mutants alone, and the misses below stand in the
-project's pending list. The figures come from the release build of
-commit ``2027c96`` (README, section 1.2).
+Both levels end their whole sign-off runs in SIGNOFF PASS. The partition
+also passes its release run. The top's release run fails on its mutants
+alone, because its extra bench, which catches survivor 25, does not count
+at a release, and the sign-off command decides none of survivors 4, 27
+and 28 on the flat top. The misses below stand in the project's pending
+list or are noted here. The figures come from the release build of
+release 1.3 (run record "Release 1.3").
 
 .. list-table::
    :header-rows: 1
@@ -475,35 +477,30 @@ commit ``2027c96`` (README, section 1.2).
    * - Item
      - Figure and cause
      - Limit
-   * - top utilization
-     - 23.7% of the top region's rows (floorplan check on the final
-       placement), and at most 24.9% in this outline. The keep-out fixes
-       the region's height and the four partitions its width (run records
-       "Outline at 62% utilization", section 8.3, and "Floorplan
-       topologies of the top").
-     - 62%
-   * - mutants, top
-     - 25 of 30 caught (83%). The sign-off command decides none of
-       survivors 4, 27 and 28 on the flat top, and the project's proofs
-       show each equal to the RTL in its own module. With these three
-       replaced, 28 of 30 would be caught. Survivor 21 changes
-       ``late_arm`` only after a core reset shorter than the minimum of
-       section 5, and its check is bounded, not a proof. Survivor 25 (a
-       test gate's enable stuck at 1) changes the SRAM reads of a channel
-       outside the line and shows at no pin, and it has no proof (run
-       record "Proofs of the remaining mutant survivors")
+   * - top utilization and die area
+     - 23.6% of the top region's rows (floorplan check on the final
+       placement) on a die of 5.748 mm2. Two rows of two partitions reach
+       61.9% in 5.342 mm2 with a plain channel between them, which cannot
+       carry the partitions' buses to the column, or about 35% in 5.496
+       mm2 with a band of top rows, which routes but is not closed (run
+       record "Arrangements of the outline at 62% utilization", sections
+       21.9 and 21.10).
+     - 62%, 5.50 mm2
+   * - mutants, top, at a release
+     - 25 of 30 by the locked bench alone. The project's proofs show
+       survivors 4, 27 and 28 equal to the RTL in their own modules, and
+       the extra bench's test gate check catches survivor 25 in the whole
+       run (run record "Proofs of the remaining mutant survivors",
+       section 15.12). Survivor 21 changes ``late_arm`` only after a core
+       reset shorter than the minimum of section 5, and its check is
+       bounded, not a proof.
      - 85%
    * - global routing, top
-     - four gcell edges, each one track over the router's reduced capacity
-       after the repair at global route, in the band below the banks,
-       short of no real track; detailed routing is clean (run records
-       "Closure at the outline of the area goals", section 12.2, and
-       "Clock branch and the last gcell edge")
+     - one gcell edge one track over the router's reduced capacity after
+       the repair at global route, below the west banks, short of no real
+       track; detailed routing is clean (run record "Clock branch and the
+       last gcell edge")
      - no edge over capacity
-
-The survivors of the top's mutants, the proofs that stand in for three of
-them and the reset sequence that shows survivor 21 are given in the
-pending list.
 
 12 Spare cells
 ==============
