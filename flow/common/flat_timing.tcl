@@ -76,6 +76,26 @@ if { ![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
   set partial -1
 } else {
   puts $annotation
+
+  # An output left open, as on every spare cell, drives no wire and so
+  # has no parasitics. Only drivers with a load count.
+  set open_outputs 0
+  foreach line [split $annotation "\n"] {
+    set name [string trim $line]
+    if { ![regexp {^\S+/\S+$} $name] } {
+      continue
+    }
+    set driver [get_pins -quiet $name]
+    if { $driver eq "" } {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $driver]
+    if { $net eq "" || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0 } {
+      incr open_outputs
+    }
+  }
+  set unannotated [expr { $unannotated - $open_outputs }]
+  puts "FLAT $mode $corner open outputs without a load, left out: $open_outputs"
   if { $unannotated + $partial > $limit } {
     lappend faults "[expr { $unannotated + $partial }] drivers without full parasitics, more than $limit"
   }
