@@ -174,19 +174,42 @@ def check_macros(report, block, level):
             report.check(f"macros: {name} in the south half", (box[1] + box[3]) / 2 < (die[1] + die[3]) / 2,
                          f"centre at y = {(box[1] + box[3]) / 2:.0f}")
         else:
-            report.check(f"macros: {name} pins face south", side == "south", f"{inst.getOrient()} faces {side}")
+            # Two upright stacks in the east column face each other.
+            spine = sum((box_of(block, s.getBBox())[0] + box_of(block, s.getBBox())[2]) / 2 for s in srams) / len(srams)
+            wanted = "east" if (box[0] + box[2]) / 2 < spine else "west"
+            report.check(f"macros: {name} pins face the column's spine", side == wanted,
+                         f"{inst.getOrient()} faces {side}")
 
 
 def check_partitions(report, block):
     blocks = sorted((i for i in block.getInsts() if i.getMaster().isBlock()
                      and i.getMaster().getName() == "rxbf_partition"), key=lambda i: i.getName())
     report.check("partitions: count", len(blocks) == 4, f"{len(blocks)} placed")
+    for inst in blocks:
+        report.check(f"partitions: {inst.getName()} not turned", inst.getOrient() in ("R0", "MX", "MY"),
+                     f"{inst.getOrient()}")
     boxes = [box_of(block, i.getBBox()) for i in blocks]
-    west_to_east = [b[0] for b in boxes] == sorted(b[0] for b in boxes)
-    report.check("partitions: west to east", west_to_east, ", ".join(i.getName() for i in blocks))
-    for left, right in zip(boxes, boxes[1:]):
-        channel = right[0] - left[2]
-        report.check("partitions: channel", 0 <= channel <= CHANNEL_MAX, f"{channel:.1f} um")
+
+    # Neighbours share a row or a column of the arrangement, and the
+    # channel between them is their gap across it.
+    for first, a in enumerate(boxes):
+        for b in boxes[first + 1:]:
+            same_row = a[1] < b[3] and b[1] < a[3]
+            same_column = a[0] < b[2] and b[0] < a[2]
+            if same_row == same_column:
+                report.check("partitions: apart", not (same_row and same_column), f"{a} and {b}")
+                continue
+            if same_row:
+                channel = max(b[0] - a[2], a[0] - b[2])
+                between = [c for c in boxes if c not in (a, b) and min(a[2], b[2]) <= c[0] < max(a[0], b[0])
+                           and c[1] < a[3] and a[1] < c[3]]
+            else:
+                channel = max(b[1] - a[3], a[1] - b[3])
+                between = [c for c in boxes if c not in (a, b) and min(a[3], b[3]) <= c[1] < max(a[1], b[1])
+                           and c[0] < a[2] and a[0] < c[2]]
+            if between:
+                continue
+            report.check("partitions: channel", 0 <= channel <= CHANNEL_MAX, f"{channel:.2f} um")
 
 
 # ----------------------------------------------------------------------
@@ -202,12 +225,13 @@ def check_pins(report, block, level):
     if level == "rxbf_partition":
         rules = [("smp_*", "south"), ("*", "north")]
     else:
-        rules = [("smp_*", "south"), ("cas_in_*", "west"), ("cas_out_*", "east"), ("*", "north")]
+        rules = [("smp_*", "south"), ("cas_in_*", "west"), ("cas_out_*", "east"), ("s_axi_*", "north"),
+                 ("clk", "north"), ("*", "any")]
 
     for name, bterm in sorted(ports.items()):
         wanted = next(side for pattern, side in rules if fnmatch.fnmatchcase(name, pattern))
         side = port_side(block, bterm)
-        if side != wanted:
+        if wanted != "any" and side != wanted:
             report.check(f"pins: {name}", False, f"on the {side} edge, wanted {wanted}")
     report.check("pins: edges", True, f"{len(ports)} ports checked by edge")
 
