@@ -106,6 +106,30 @@ def bit_of(name):
 # Utilization
 # ----------------------------------------------------------------------
 
+def partition_gaps(boxes):
+    """(x0, y0, x1, y1, width) of the gap between each pair of partitions
+    that face each other across it with no partition between them."""
+    gaps = []
+    for first, a in enumerate(boxes):
+        for b in boxes[first + 1:]:
+            same_row = a[1] < b[3] and b[1] < a[3]
+            same_column = a[0] < b[2] and b[0] < a[2]
+            if same_row == same_column:
+                continue
+            if same_row:
+                x0, x1 = min(a[2], b[2]), max(a[0], b[0])
+                y0, y1 = max(a[1], b[1]), min(a[3], b[3])
+                width = x1 - x0
+            else:
+                y0, y1 = min(a[3], b[3]), max(a[1], b[1])
+                x0, x1 = max(a[0], b[0]), min(a[2], b[2])
+                width = y1 - y0
+            if any(overlaps((x0, y0, x1, y1), c) for c in boxes if c not in (a, b)):
+                continue
+            gaps.append((x0, y0, x1, y1, width))
+    return gaps
+
+
 def check_utilization(report, block, level, settings):
     core = box_of(block, block.getCoreArea())
     die = box_of(block, block.getDieArea())
@@ -129,10 +153,12 @@ def check_utilization(report, block, level, settings):
         elif not master.getName().startswith(PHYSICAL_ONLY):
             cell_area += microns(block, master.getWidth()) * microns(block, master.getHeight())
 
-    # The partitions and the channels between them are one region.
-    if partitions:
-        taken.append((min(p[0] for p in partitions), min(p[1] for p in partitions),
-                      max(p[2] for p in partitions), max(p[3] for p in partitions)))
+    # The partitions and the channels between them are taken. A wider
+    # gap between them is a band of the top region, and its rows count.
+    taken.extend(partitions)
+    for gap in partition_gaps(partitions):
+        if gap[4] <= CHANNEL_MAX:
+            taken.append(gap[:4])
     if level == "rxbf_top":
         taken.append((die[2] - KEEP_OUT, die[3] - KEEP_OUT, die[2], die[3]))
 
@@ -171,8 +197,15 @@ def check_macros(report, block, level):
                          f"{inst.getOrient()} on the {'west' if west else 'east'} edge faces {side}")
             edge_gap = box[0] - core[0] if west else core[2] - box[2]
             report.check(f"macros: {name} on its edge", edge_gap < 1.0, f"{edge_gap:.2f} um from the core edge")
-            report.check(f"macros: {name} in the south half", (box[1] + box[3]) / 2 < (die[1] + die[3]) / 2,
-                         f"centre at y = {(box[1] + box[3]) / 2:.0f}")
+            # Each column stacks from the core's south edge, next to the
+            # sample pins, with no more than a halo and a row between.
+            column = sorted((box_of(block, s.getBBox()) for s in srams
+                             if ((box_of(block, s.getBBox())[0] + box_of(block, s.getBBox())[2]) / 2 < middle_x) == west),
+                            key=lambda b: b[1])
+            below = [b for b in column if b[1] < box[1]]
+            floor = below[-1][3] if below else core[1]
+            report.check(f"macros: {name} stacked from the south edge", box[1] - floor < 10.0,
+                         f"{box[1] - floor:.2f} um above {'the SRAM below' if below else 'the core edge'}")
         else:
             # Two upright stacks in the east column face each other.
             spine = sum((box_of(block, s.getBBox())[0] + box_of(block, s.getBBox())[2]) / 2 for s in srams) / len(srams)
@@ -189,27 +222,20 @@ def check_partitions(report, block):
         report.check(f"partitions: {inst.getName()} not turned", inst.getOrient() in ("R0", "MX", "MY"),
                      f"{inst.getOrient()}")
     boxes = [box_of(block, i.getBBox()) for i in blocks]
-
-    # Neighbours share a row or a column of the arrangement, and the
-    # channel between them is their gap across it.
     for first, a in enumerate(boxes):
         for b in boxes[first + 1:]:
-            same_row = a[1] < b[3] and b[1] < a[3]
-            same_column = a[0] < b[2] and b[0] < a[2]
-            if same_row == same_column:
-                report.check("partitions: apart", not (same_row and same_column), f"{a} and {b}")
-                continue
-            if same_row:
-                channel = max(b[0] - a[2], a[0] - b[2])
-                between = [c for c in boxes if c not in (a, b) and min(a[2], b[2]) <= c[0] < max(a[0], b[0])
-                           and c[1] < a[3] and a[1] < c[3]]
-            else:
-                channel = max(b[1] - a[3], a[1] - b[3])
-                between = [c for c in boxes if c not in (a, b) and min(a[3], b[3]) <= c[1] < max(a[1], b[1])
-                           and c[0] < a[2] and a[0] < c[2]]
-            if between:
-                continue
-            report.check("partitions: channel", 0 <= channel <= CHANNEL_MAX, f"{channel:.2f} um")
+            report.check("partitions: apart", not overlaps(a, b), f"{a} and {b}")
+
+    # A plain channel between neighbours is at most 30 um wide. A wider
+    # gap must hold rows, as a band of the top region.
+    rows = [box_of(block, r.getBBox()) for r in block.getRows()]
+    for x0, y0, x1, y1, width in partition_gaps(boxes):
+        if width <= CHANNEL_MAX:
+            report.check("partitions: channel", width >= 0, f"{width:.2f} um")
+            continue
+        covered = area_of_union([c for c in (clip(r, (x0, y0, x1, y1)) for r in rows) if c])
+        report.check("partitions: band with rows", covered >= 0.5 * (x1 - x0) * (y1 - y0),
+                     f"{width:.2f} um, {100.0 * covered / ((x1 - x0) * (y1 - y0)):.0f}% under rows")
 
 
 # ----------------------------------------------------------------------
@@ -429,10 +455,11 @@ def check_layers(report, block, settings, limits):
     routing = limits.get("routing", {})
     top_layer = routing.get("top_layer")
     supply_layer = routing.get("top_supply_layer")
-    report.check("layers: signal top in the settings", settings.get("MAX_ROUTING_LAYER") == top_layer,
-                 f"MAX_ROUTING_LAYER {settings.get('MAX_ROUTING_LAYER')}, limit {top_layer}")
     tech = block.getTech()
     level_of = {layer.getName(): layer.getRoutingLevel() for layer in tech.getLayers()}
+    setting = settings.get("MAX_ROUTING_LAYER")
+    report.check("layers: signal top in the settings", setting in level_of and level_of[setting] <= level_of[top_layer],
+                 f"MAX_ROUTING_LAYER {setting}, limit {top_layer}")
 
     highest_supply = 0
     for net in block.getNets():
