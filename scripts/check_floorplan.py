@@ -219,8 +219,12 @@ def check_partitions(report, block):
                      and i.getMaster().getName() == "rxbf_partition"), key=lambda i: i.getName())
     report.check("partitions: count", len(blocks) == 4, f"{len(blocks)} placed")
     for inst in blocks:
-        report.check(f"partitions: {inst.getName()} not turned", inst.getOrient() in ("R0", "MX", "MY"),
-                     f"{inst.getOrient()}")
+        master = inst.getMaster()
+        allowed = {"R0": True, "MX": master.getSymmetryX(), "MY": master.getSymmetryY()}
+        report.check(f"partitions: {inst.getName()} not turned", allowed.get(inst.getOrient(), False),
+                     f"{inst.getOrient()}, the view allows mirroring about"
+                     f"{' x' if master.getSymmetryX() else ''}{' y' if master.getSymmetryY() else ''}"
+                     f"{' neither axis' if not (master.getSymmetryX() or master.getSymmetryY()) else ''}")
     boxes = [box_of(block, i.getBBox()) for i in blocks]
     for first, a in enumerate(boxes):
         for b in boxes[first + 1:]:
