@@ -505,7 +505,13 @@ straps, and the north row mirrored (MX). The partition is 1,275.84 x
 the east half of the north edge and its samples in the west half of the
 south edge. The settings are those of ``flow/outline_2x2`` (commits
 ``2fd7a58``, ``43e6030`` and ``e508522`` of the trial), which takes the
-main partition grid. The runs are listed below.
+main partition grid. The trial's builds ran from those commits, in
+which the settings stood in the main flow folders. In this checkout they
+stand in ``flow/outline_2x2``, which would be built with ``CONFIG`` set
+to its ``config.mk`` files, a build folder of its own and ``-o
+block-views`` for the top, as topology (b) was; that was not run from the
+folder, and the folder does not carry the later spare cells or input
+registers. The runs are listed below.
 
 .. list-table::
    :header-rows: 1
