@@ -222,28 +222,29 @@ figures below run through the gates.
 
 The clock insertion inside the block is given below. It was measured by
 the flat functional timing of both levels (``make flat-timing``) on the
-sign-off netlists and extracted parasitics of release 1.2 (commit
-``2027c96``), with the slow (1.08 V, 125 C) and fast (1.32 V, -40 C)
+sign-off netlists and extracted parasitics of release 1.3 (commit
+``c70147c``), with the slow (1.08 V, 125 C) and fast (1.32 V, -40 C)
 libraries. Each arrival is the mean of the early and late rising edge. The
 partition's registers are counted from the clock pin of their copy.
 
 ====================================================  =====================  =====================
 Clock pins reached                                    Slow (ns)              Fast (ns)
 ====================================================  =====================  =====================
-root gates, from ``clk``                              0.77 to 0.81           0.33 to 0.34
-partition clock pins, from ``clk``                    0.94 to 0.99           0.40 to 0.42
-partition registers, from the partition's clock pin   0.91 to 1.53 (1.47)    0.40 to 0.66 (0.64)
-top core registers, from ``clk``                      1.87 to 2.57 (2.49)    0.78 to 1.05 (1.04)
-AXI registers, from ``s_axi_aclk``                    2.42 to 2.44 (2.43)    1.04 to 1.05 (1.04)
+root gates, from ``clk``                              1.61 to 1.66           0.67 to 0.68
+partition clock pins, from ``clk``                    1.92 to 1.95           0.79 to 0.80
+partition registers, from the partition's clock pin   1.07 to 1.66 (1.59)    0.44 to 0.69 (0.67)
+top core registers, from ``clk``                      3.00 to 3.69 (3.60)    1.23 to 1.50 (1.47)
+AXI registers, from ``s_axi_aclk``                    3.47 to 3.48 (3.47)    1.48 to 1.48 (1.48)
 ====================================================  =====================  =====================
 
 The means are given in parentheses. The top's core registers are balanced
 to the partitions' leaves, and the AXI clock's tree is delayed at its root
-by the flow's clock balance step to the core's mean arrival. Over every
-register of both levels the mean arrival of ``clk`` leads that of
-``s_axi_aclk`` by 0.011 ns at the slow corner and 0.007 ns at the fast
-one. Over the top's own registers, as the top's whole sign-off run reads
-them, the gap is 0.061 ns and -0.006 ns. The cause and the step are
+by the flow's clock balance step to the core's mean arrival. Over the
+top's own registers the mean arrival of ``clk`` trails that of
+``s_axi_aclk`` by 0.062 ns at the slow corner and leads it by 0.021 ns at
+the fast one. The insertion grew by about 0.8 ns at the slow corner
+against release 1.2, with the partition's larger tree around its spare
+clusters (run record "Spare cells"). The cause and the step are
 described in the run record "AXI clock balance at the top".
 
 Port budgets count from the mean arrival at the block's own registers
@@ -308,8 +309,8 @@ reported for the final layouts.
 ==============  ==================  ================  ==========  ===============================
 Chain           ``scan_in`` bits    Clock             Flops       Path
 ==============  ==================  ================  ==========  ===============================
-0 to 15         4p + k              ``clk``           1,129 or    chain k of partition p
-                                                      1,130
+0 to 15         4p + k              ``clk``           1,135 or    chain k of partition p
+                                                      1,136
 16, 17          16, 17              ``clk``           694, 695    the top's core registers
 18              18                  ``s_axi_aclk``    166         the AXI slave
 ==============  ==================  ================  ==========  ===============================
@@ -324,14 +325,14 @@ inverted. Shift mode is applied as follows.
   test enable. It is a timed input in shift mode, with the 10 ns budget of
   the scan inputs, and it must change only between shift clock edges.
 * Both clock pins are driven with the same 20 MHz clock. A full load of
-  the longest chain takes 1,130 shift cycles.
+  the longest chain takes 1,136 shift cycles.
 
 In functional mode ``test_mode`` and ``scan_en`` are 0. Only the
 functional and shift modes are constrained and signed off, and a capture
 cycle with ``test_mode`` at 1 and ``scan_en`` at 0 is not timed as a mode
 of its own. The routed netlists of both levels shift a pattern through
 every chain (``make scan-shift`` in the release build of commit
-``2027c96``).
+``c70147c``).
 
 8 Memory BIST
 =============
@@ -395,7 +396,7 @@ the head as chip 0, receives that word 3 (k - 1) cycles later and sends
 its own sum 3 cycles after it receives it (interface specification,
 section 2.2). The latency from ``cas_in_*`` to ``cas_out_*`` is 3 cycles
 per chip against the limit of 4, and the bench measured 3 (``test=workload``,
-whole sign-off run of the top in the release build of commit ``2027c96``). This schedule takes the link
+whole sign-off run of the top in the release build of commit ``c70147c``). This schedule takes the link
 between two chips as part of the same cycle. A word whose beam index
 differs from the FIFO head, or that finds the FIFO empty, sets an error
 bit with the outcome given in the specification, section 6.
@@ -432,8 +433,8 @@ sections 4.4, 5.3 and 7.
 10 Power
 ========
 
-The power figures come from the release build of commit ``2027c96`` (run
-record "Release 1.2", section 20.7), by the method of the run record
+The power figures come from the release build of commit ``c70147c`` (run
+record "Release 1.3", section 25.6), by the method of the run record
 "Power at the three workloads" (sections 10.3 and 10.4). They are the
 standard-cell power of the whole block from the bench's activity, with
 every partition copy measured from its own activity, and the SRAMs from
@@ -442,19 +443,19 @@ the macro's Liberty and the same activity.
 ==============================  ==================  ===================  ===================
 Figure                          Standard cells      SRAMs                Limit
 ==============================  ==================  ===================  ===================
-full load (``test=workload``)   115.780 mW          9.070 mW             135.0 mW
-idle (``test=idle``)            3.765 mW, 3.3%      0.002 mW             15% of full load
-half aperture (``test=half``)   30.264 mW, 26.1%    2.124 mW             55.0 mW and 45%
-static drop at 1.25 times       0.480% VDD,                              2% of 1.20 V
-full load, both levels          0.445% VSS                               per rail
+full load (``test=workload``)   119.300 mW          9.034 mW             135.0 mW
+idle (``test=idle``)            3.779 mW, 3.2%      0.002 mW             15% of full load
+half aperture (``test=half``)   30.748 mW, 25.8%    2.118 mW             55.0 mW and 45%
+static drop at 1.25 times       0.331% VDD,                              2% of 1.20 V
+full load, both levels          0.342% VSS                               per rail
 ==============================  ==================  ===================  ===================
 
 The clock gates of section 4 pass edges only to registers that load a
 value that an output uses, so the partitions outside a half-aperture line
-draw 0.13 mW each and the two in it 11.6 mW each. The sign-off command's
-whole runs give 29.33 mW for the partition, from the full-load run of its
+draw 0.11 mW each and the two in it 11.9 mW each. The sign-off command's
+whole runs give 30.20 mW for the partition, from the full-load run of its
 own bench, which drives the pins as copy 1 sees them in the top's bench,
-and 125.75 mW for the top, which counts each partition at that 29.33 mW.
+and 129.24 mW for the top, which counts each partition at that 30.20 mW.
 The idle and half figures, and every copy's figures above, come from the
 top's bench. Glitch power is left out, because the activity comes from a
 simulation without cell delays.

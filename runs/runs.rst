@@ -517,3 +517,15 @@ each run gives the cause and the fix.
      - partition none, top one edge (pending row)
      - 0 (KLayout DRC, extra rules)
      - 62.8% partition, 23.6% top at placement
+   * - Release 1.3, whole and release runs (run record "Release 1.3")
+     - both
+     - c70147c (release build)
+     - sign-off: whole runs SIGNOFF PASS at both levels; release runs
+       SIGNOFF PASS (partition) and SIGNOFF FAIL on mutants alone (top)
+     - partition +0.534, top +0.539, flat +0.533
+     - 0
+     - partition +0.059, top +0.074, flat +0.059
+     - partition none, top one edge (pending row)
+     - 0 (KLayout DRC, extra rules in the whole runs)
+     - 600,170 partition and 172,630 top of cell area; 119.300 mW at full
+       load
