@@ -41,7 +41,7 @@ UNITS = {
         ("P9",  "Stage tags, gate enables",  CHANNEL + r"(tag_\w+|flags?_\w+|fields?_\w+|\w+_enable)(\[|\$)"),
         ("P10", "Partition control",         r"control\."),
         ("P11", "MBIST",                     r"mbist\."),
-        ("P12", "Spare cells",               r"spare_\d+_"),
+        ("P14", "Spare cells",               r"spare_\d+_"),
     ],
     "rxbf_top": [
         ("T1",  "Beam sum",                  r"u_beam_sum\."),
@@ -54,7 +54,7 @@ UNITS = {
         ("T7",  "Bank wrappers",             r"u_memory_banks\."),
         ("T8",  "MBIST",                     r"u_mbist\."),
         ("T9",  "Root gates and resets",     r"(root\[\d+\]\.|core_release\$|u_core_reset_sync\.|u_axi_reset_sync\.|u_partition\d+$)"),
-        ("T10", "Spare cells",               r"spare_\d+_"),
+        ("T12", "Spare cells",               r"spare_\d+_"),
     ],
 }
 
