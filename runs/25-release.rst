@@ -276,7 +276,9 @@ A clean clone of commit ``c70147c`` with an empty HOME ran ``.ci/run`` in
 pending list (``overflow_rxbf_top`` and ``floorplan_rxbf_top``). A clean
 clone of ``2a4581e`` had failed the ECO self-test, whose copy at 6.3 ns
 had no violation left to repair, and flat timing, on the 720 open spare
-outputs. Both were mended before the release.
+outputs. Both were mended before the release. A clean clone of ``515fe98``, with the
+mended hand-off step, the breakdown's spare rows and the records, passed
+38 steps in 24 minutes, with the same two listed misses.
 
 25.10 Not checked
 =================
