@@ -69,6 +69,21 @@ foreach partition $partitions {
 }
 
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+
+# Net of each unannotated driver that the report names, empty where the
+# driver's output is open
+set unannotated_nets {}
+foreach line [split $annotation "\n"] {
+  set name [string trim $line]
+  if { ![regexp {^\S+/\S+$} $name] } {
+    continue
+  }
+  set driver [get_pins -quiet $name]
+  if { $driver ne "" } {
+    lappend unannotated_nets [get_nets -quiet -of_objects $driver]
+  }
+}
+
 if { ![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
      || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial] } {
   lappend faults "the parasitic annotation report could not be read"
@@ -80,16 +95,7 @@ if { ![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
   # An output left open, as on every spare cell, drives no wire and so
   # has no parasitics. Only drivers with a load count.
   set open_outputs 0
-  foreach line [split $annotation "\n"] {
-    set name [string trim $line]
-    if { ![regexp {^\S+/\S+$} $name] } {
-      continue
-    }
-    set driver [get_pins -quiet $name]
-    if { $driver eq "" } {
-      continue
-    }
-    set net [get_nets -quiet -of_objects $driver]
+  foreach net $unannotated_nets {
     if { $net eq "" || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0 } {
       incr open_outputs
     }
@@ -126,16 +132,7 @@ foreach {suffix names} [list top $boundary_nets partition $local_nets] {
 }
 
 set boundary_unannotated 0
-foreach line [split $annotation "\n"] {
-  set name [string trim $line]
-  if { ![regexp {^\S+/\S+$} $name] } {
-    continue
-  }
-  set driver [get_pins -quiet $name]
-  if { $driver eq "" } {
-    continue
-  }
-  set net [get_nets -quiet -of_objects $driver]
+foreach net $unannotated_nets {
   if { $net ne "" && [dict exists $boundary_nets [get_full_name $net]] } {
     incr boundary_unannotated
   }
