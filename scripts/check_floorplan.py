@@ -236,14 +236,17 @@ def check_macros(report, block, level):
     else:
         wanted = 4
     report.check("macros: count", len(srams) == wanted, f"{len(srams)} SRAMs, one a channel or bank ({wanted})")
+    boxes = {inst.getName(): box_of(block, inst.getBBox()) for inst in srams}
+    centre_x = {name: (box[0] + box[2]) / 2 for name, box in boxes.items()}
+    spine = sum(centre_x.values()) / len(srams) if srams else 0.0
     for inst in srams:
         name = inst.getName()
-        box = box_of(block, inst.getBBox())
+        box = boxes[name]
         side = pin_side(block, inst)
         inside = box[0] >= core[0] - 1e-6 and box[2] <= core[2] + 1e-6 and box[1] >= core[1] - 1e-6 and box[3] <= core[3] + 1e-6
         report.check(f"macros: {name} inside the core", inside, f"{box}")
         if level == "rxbf_partition":
-            west = (box[0] + box[2]) / 2 < middle_x
+            west = centre_x[name] < middle_x
             wanted = "east" if west else "west"
             report.check(f"macros: {name} pins face the centre", side == wanted,
                          f"{inst.getOrient()} on the {'west' if west else 'east'} edge faces {side}")
@@ -251,8 +254,7 @@ def check_macros(report, block, level):
             report.check(f"macros: {name} on its edge", edge_gap < 1.0, f"{edge_gap:.2f} um from the core edge")
             # Each column stacks from the core's south edge, next to the
             # sample pins, with no more than a halo and a row between.
-            column = sorted((box_of(block, s.getBBox()) for s in srams
-                             if ((box_of(block, s.getBBox())[0] + box_of(block, s.getBBox())[2]) / 2 < middle_x) == west),
+            column = sorted((boxes[other] for other in boxes if (centre_x[other] < middle_x) == west),
                             key=lambda b: b[1])
             below = [b for b in column if b[1] < box[1]]
             floor = below[-1][3] if below else core[1]
@@ -262,8 +264,7 @@ def check_macros(report, block, level):
             report.check(f"macros: {name} pins face south", side == "south", f"{inst.getOrient()} faces {side}")
         else:
             # Upright banks stand in two stacks that face each other.
-            spine = sum((box_of(block, s.getBBox())[0] + box_of(block, s.getBBox())[2]) / 2 for s in srams) / len(srams)
-            wanted = "east" if (box[0] + box[2]) / 2 < spine else "west"
+            wanted = "east" if centre_x[name] < spine else "west"
             report.check(f"macros: {name} pins face the stacks' spine", side == wanted,
                          f"{inst.getOrient()} faces {side}")
 
