@@ -509,9 +509,11 @@ main partition grid. The trial's builds ran from those commits, in
 which the settings stood in the main flow folders. In this checkout they
 stand in ``flow/outline_2x2``, which would be built with ``CONFIG`` set
 to its ``config.mk`` files, a build folder of its own and ``-o
-block-views`` for the top, as topology (b) was; that was not run from the
-folder, and the folder does not carry the later spare cells or input
-registers. The runs are listed below.
+block-views`` for the top, as topology (b) was. Built so on the release
+1.3 code through the top's floorplan, it placed the partitions, banks
+and grid as the trial's last run did (the same positions and 70,733 rows
+of TopVia2 cuts); it was not taken further from the folder, and its
+partition does not carry the spare cells. The runs are listed below.
 
 .. list-table::
    :header-rows: 1

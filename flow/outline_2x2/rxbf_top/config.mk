@@ -66,7 +66,7 @@ export POST_MACRO_PLACE_TCL = flow/outline_2x2/rxbf_top/pins.tcl
 export MACRO_PLACE_HALO     = 10 10
 export TAPCELL_TCL          = $(SCRIPTS_DIR)/noop.tcl
 export PDN_TCL              = flow/outline_2x2/rxbf_top/pdn.tcl
-export POST_PDN_TCL         = flow/outline_2x2/rxbf_top/taps.tcl
+export POST_PDN_TCL         = flow/rxbf_top/taps.tcl
 
 # ----------------------------------------------------------------------
 # Placement

@@ -1,136 +1,12 @@
 # ----------------------------------------------------------------------
 # grid.tcl
-# Geometry and drawing procedures of the top's power grid
+# Strap columns of the two-row trial's power grid
 # ----------------------------------------------------------------------
 
+source [file join [file dirname [info script]] .. .. rxbf_top grid.tcl]
 source [file join [file dirname [info script]] floorplan.tcl]
 
 namespace eval grid {
-
-    # ------------------------------------------------------------------
-    # Dimensions (um)
-    # ------------------------------------------------------------------
-
-    # Strap width from the drop budget and TopMetal2's density (pdn.tcl)
-    variable strap_width         10.0
-    variable channel_strap_width 6.0
-    variable edge_overhang       1.0
-    variable rail_nets           {VDD VSS}
-    variable taps_per_edge       5
-
-    variable cut_size            0.9
-    variable cut_pitch           1.96
-    variable cut_enclosure       0.55
-    variable cut_rows_per_via    5
-
-    # ------------------------------------------------------------------
-    # Shapes
-    # ------------------------------------------------------------------
-
-    proc layer {name} {
-        [[ord::get_db] getTech] findLayer $name
-    }
-
-    proc net {name} {
-        [ord::get_db_block] findNet $name
-    }
-
-    # One special wire per net holds the shapes drawn here.
-    proc wire {net_name} {
-        variable wires
-        if {![info exists wires($net_name)]} {
-            set wires($net_name) [odb::dbSWire_create [net $net_name] ROUTED]
-        }
-        return $wires($net_name)
-    }
-
-    proc rect {net_name layer_name x0 y0 x1 y1 shape} {
-        odb::dbSBox_create [wire $net_name] [layer $layer_name] \
-            [floorplan::dbu $x0] [floorplan::dbu $y0] [floorplan::dbu $x1] [floorplan::dbu $y1] $shape
-    }
-
-    # A TopVia2 array of the given cuts, made once and reused
-    proc via {columns rows} {
-        variable vias
-        variable cut_size
-        variable cut_pitch
-        variable cut_enclosure
-        set key ${columns}x${rows}
-        if {[info exists vias($key)]} { return $vias($key) }
-
-        set block [ord::get_db_block]
-        set via [odb::dbVia_create $block rxbf_topvia2_$key]
-        set params [odb::dbViaParams]
-        $params setBottomLayer [layer TopMetal1]
-        $params setCutLayer    [layer TopVia2]
-        $params setTopLayer    [layer TopMetal2]
-        $params setXCutSize    [floorplan::dbu $cut_size]
-        $params setYCutSize    [floorplan::dbu $cut_size]
-        $params setXCutSpacing [floorplan::dbu [expr {$cut_pitch - $cut_size}]]
-        $params setYCutSpacing [floorplan::dbu [expr {$cut_pitch - $cut_size}]]
-        foreach side {XBottomEnclosure YBottomEnclosure XTopEnclosure YTopEnclosure} {
-            $params set$side [floorplan::dbu $cut_enclosure]
-        }
-        $params setNumCutCols $columns
-        $params setNumCutRows $rows
-        $via setViaGenerateRule [[[ord::get_db] getTech] findViaGenerateRule viagen67]
-        $via setViaParams $params
-        set vias($key) $via
-        return $via
-    }
-
-    # Fills the overlap of a TopMetal1 and a TopMetal2 shape with cuts,
-    # in stacks of a few rows so that the drop is modelled along it.
-    proc join_overlap {net_name x0 y0 x1 y1 shape} {
-        variable cut_size
-        variable cut_pitch
-        variable cut_enclosure
-        variable cut_rows_per_via
-        set width  [expr {$x1 - $x0}]
-        set height [expr {$y1 - $y0}]
-        set columns [expr {int(floor(($width - 2 * $cut_enclosure - $cut_size) / $cut_pitch + 1e-6)) + 1}]
-        set rows    [expr {int(floor(($height - 2 * $cut_enclosure - $cut_size) / $cut_pitch + 1e-6)) + 1}]
-        if {$columns < 1 || $rows < 1} { return 0 }
-
-        set x [expr {($x0 + $x1) / 2.0}]
-        set span [expr {($rows - 1) * $cut_pitch}]
-        set y [expr {($y0 + $y1) / 2.0 - $span / 2.0}]
-        set placed 0
-        while {$placed < $rows} {
-            set stack [expr {min($cut_rows_per_via, $rows - $placed)}]
-            set centre [expr {$y + ($placed + ($stack - 1) / 2.0) * $cut_pitch}]
-            odb::dbSBox_create [wire $net_name] [via $columns $stack] \
-                [floorplan::dbu $x] [floorplan::dbu $centre] $shape
-            incr placed $stack
-        }
-        return $rows
-    }
-
-    # ------------------------------------------------------------------
-    # Ring
-    # ------------------------------------------------------------------
-
-    # {net layer x0 y0 x1 y1} of both rails. The ring follows the die
-    # less the keep-out, with its north and south sides on TopMetal1 and
-    # its east and west sides on TopMetal2.
-    proc ring_pieces {} {
-        variable rail_nets
-        lassign [floorplan::die_box] x0 y0 x1 y1
-        lassign [floorplan::keepout_box] kx0 ky0 - -
-        set w $floorplan::ring_width
-        set pieces {}
-        foreach net_name $rail_nets rail {0 1} {
-            set d [expr {$floorplan::ring_offset + $rail * ($w + $floorplan::ring_spacing)}]
-            lappend pieces \
-                [list $net_name TopMetal1 [expr {$x0 + $d}] [expr {$y0 + $d}] [expr {$x1 - $d}] [expr {$y0 + $d + $w}]] \
-                [list $net_name TopMetal2 [expr {$x1 - $d - $w}] [expr {$y0 + $d}] [expr {$x1 - $d}] [expr {$ky0 - $d}]] \
-                [list $net_name TopMetal1 [expr {$kx0 - $d - $w}] [expr {$ky0 - $d - $w}] [expr {$x1 - $d}] [expr {$ky0 - $d}]] \
-                [list $net_name TopMetal2 [expr {$kx0 - $d - $w}] [expr {$ky0 - $d - $w}] [expr {$kx0 - $d}] [expr {$y1 - $d}]] \
-                [list $net_name TopMetal1 [expr {$x0 + $d}] [expr {$y1 - $d - $w}] [expr {$kx0 - $d}] [expr {$y1 - $d}]] \
-                [list $net_name TopMetal2 [expr {$x0 + $d}] [expr {$y0 + $d}] [expr {$x0 + $d + $w}] [expr {$y1 - $d}]]
-        }
-        return $pieces
-    }
 
     # ------------------------------------------------------------------
     # Strap columns
@@ -254,63 +130,6 @@ namespace eval grid {
         return $pairs
     }
 
-    # {net x0 y0 x1 y1 ...} of one partition's TopMetal1 supply pins. The
-    # abstract gives each strap as several pieces, which are merged.
-    proc partition_pins {partition} {
-        set straps [dict create]
-        set transform [$partition getTransform]
-        foreach mterm [[$partition getMaster] getMTerms] {
-            if {[$mterm getSigType] ni {POWER GROUND}} continue
-            set net_name [[[$partition findITerm [$mterm getName]] getNet] getName]
-            foreach mpin [$mterm getMPins] {
-                foreach box [$mpin getGeometry] {
-                    if {[[$box getTechLayer] getName] ne "TopMetal1"} continue
-                    set rect [$box getBox]
-                    $transform apply $rect
-                    lassign [floorplan::box_um $rect] x0 y0 x1 y1
-                    set key [list $net_name $x0 $x1]
-                    if {[dict exists $straps $key]} {
-                        lassign [dict get $straps $key] low high
-                        set y0 [expr {min($y0, $low)}]
-                        set y1 [expr {max($y1, $high)}]
-                    }
-                    dict set straps $key [list $y0 $y1]
-                }
-            }
-        }
-        set found {}
-        dict for {key span} $straps {
-            lassign $key net_name x0 x1
-            lassign $span y0 y1
-            lappend found $net_name $x0 $y0 $x1 $y1
-        }
-        return $found
-    }
-
-    # North end of a TopMetal2 strap: the ring's north side, or the step
-    # below the keep-out. A strap under the step's upright part stops
-    # short of it and is fed from the south only.
-    proc strap_north {x0 x1} {
-        lassign [floorplan::die_box] - - - y1
-        lassign [floorplan::keepout_box] kx0 ky0 - -
-        set band $floorplan::ring_band
-        if {$x1 < $kx0 - $band} { return [expr {$y1 - $floorplan::ring_offset}] }
-        if {$x0 > $kx0 - $floorplan::ring_offset + 2.0} { return [expr {$ky0 - $floorplan::ring_offset}] }
-        return [expr {$ky0 - $band}]
-    }
-
-    # North end of a TopMetal1 strap: just past the core's edge, so that
-    # the rail on the edge gets its via stack, or the band around the
-    # keep-out, whose ring pieces on TopMetal1 it must not touch.
-    proc column_north {x0 x1} {
-        variable edge_overhang
-        lassign [floorplan::core_box] - - - y1
-        lassign [floorplan::keepout_box] kx0 ky0 - -
-        set band $floorplan::ring_band
-        if {$x1 < $kx0 - $band} { return [expr {$y1 + $edge_overhang}] }
-        return [expr {$ky0 - $band}]
-    }
-
     # {net x0 y0 x1 y1} of the TopMetal1 straps drawn in the top: each
     # partition column in the gaps between its partitions, and the other
     # columns over the full height. Between the rows only every fourth
@@ -353,23 +172,5 @@ namespace eval grid {
             if {$north > $below} { lappend segments [list $net_name $x0 $below $x1 $north] }
         }
         return $segments
-    }
-
-    # Fills the overlaps of two lists of {x0 y0 x1 y1} with TopVia2 cuts
-    proc join_all {net_name uppers lowers shape} {
-        set rows 0
-        foreach upper $uppers {
-            lassign $upper ux0 uy0 ux1 uy1
-            foreach lower $lowers {
-                lassign $lower lx0 ly0 lx1 ly1
-                set ox0 [expr {max($ux0, $lx0)}]
-                set oy0 [expr {max($uy0, $ly0)}]
-                set ox1 [expr {min($ux1, $lx1)}]
-                set oy1 [expr {min($uy1, $ly1)}]
-                if {$ox0 >= $ox1 || $oy0 >= $oy1} continue
-                incr rows [join_overlap $net_name $ox0 $oy0 $ox1 $oy1 $shape]
-            }
-        }
-        return $rows
     }
 }
