@@ -1209,6 +1209,31 @@ handoff-selftest:
 	@echo "PASS hand-off self-test: the cut LEF, the cut Liberty and the LEF without clk failed"
 
 # ----------------------------------------------------------------------
+# ECO 1 at the top
+# ----------------------------------------------------------------------
+
+# The change is made in metal alone on the top's final layout, which the
+# locked sources rebuild as release 1.3 built it. Its RTL and bench are
+# patched copies, written under the ECO's own build folder.
+ECO1          := rxbf_top_eco1
+ECO1_BUILD    := build/$(ECO1)
+ECO1_SRC      := $(ECO1_BUILD)/src
+ECO1_PATCHES  := $(wildcard eco/*.patch)
+ECO1_SOURCES  := $(ECO1_SRC)/stamp
+
+$(ECO1_SOURCES): $(ECO1_PATCHES) $(wildcard rtl/*) $(wildcard tb/*) eco/$(ECO1).json scripts/eco_design.py
+	rm -rf $(ECO1_SRC)
+	@mkdir -p $(ECO1_SRC)
+	cp -r rtl tb $(ECO1_SRC)/
+	for patch in $(ECO1_PATCHES) ; do patch -p1 --no-backup-if-mismatch -s -d $(ECO1_SRC) < $$patch ; done
+	! grep -rl '^<<<<<<<\|\.rej$$' $(ECO1_SRC)
+	python3 scripts/eco_design.py --check
+	touch $@
+
+.PHONY: eco1-sources
+eco1-sources: $(ECO1_SOURCES)
+
+# ----------------------------------------------------------------------
 # Every level
 # ----------------------------------------------------------------------
 
