@@ -1233,6 +1233,78 @@ $(ECO1_SOURCES): $(ECO1_PATCHES) $(wildcard rtl/*) $(wildcard tb/*) eco/$(ECO1).
 .PHONY: eco1-sources
 eco1-sources: $(ECO1_SOURCES)
 
+# The patched RTL is synthesized as the top's is, with the same settings
+# and partition views. Its netlist is the reference of the equivalence
+# checks and the source of the patch's logic. The rules below read the
+# top's flow variables, so they run with LEVEL=rxbf_top.
+ECO1_SYNTH    := $(ECO1_BUILD)/synth
+ECO1_FILES     = $(patsubst rtl/%,$(ECO1_SRC)/rtl/%,$(LEVEL_VERILOG_FILES))
+
+eco1_level = $(if $(filter rxbf_top,$(LEVEL)),,$(error ECO 1 rules run with LEVEL=rxbf_top))
+
+$(ECO1_SYNTH)/rxbf_top.v: $(ECO1_SOURCES) $(SYNTH_SCRIPT) tools/tools.mk | block-views
+	$(eco1_level)
+	@mkdir -p $(ECO1_SYNTH)
+	SYNTH_OUT=$(ECO1_SYNTH) SYNTH_TOP=$(TOP) SYNTH_SOURCES="$(ECO1_FILES)" \
+	SYNTH_INCLUDE="$(ECO1_SRC)/rtl" SYNTH_BLACKBOXES="$(LEVEL_SYNTH_BLACKBOXES)" \
+	SYNTH_LIBS="$(LEVEL_SLOW_LIB_FILES)" SYNTH_LEFS="$(SYNTH_LEFS)" \
+	SYNTH_DONT_USE="$(LEVEL_DONT_USE_CELLS) $(SYNTH_EXTRA_DONT_USE)" \
+	SYNTH_SDC=$(LEVEL_SDC_FILE) SYNTH_SDC_DIR=$(SYNTH_SDC_DIR) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	NUM_CORES=$(NUM_CORES) FLOW_SCAN_CONTROLS_FREE=1 \
+	$(SYNTH_RUN) > $(ECO1_SYNTH)/synth.log 2>&1
+
+.PHONY: eco1-synth
+eco1-synth: $(ECO1_SYNTH)/rxbf_top.v
+
+# The patch is found by comparing the layout's netlist with the patched
+# RTL's, and mapped onto the top's spare cells. Nets routed on the layers
+# above the change are read only where no other net carries the same
+# function.
+ECO1_PATCH        := $(ECO1_BUILD)/patch
+ECO1_TOP_LAYER    := Metal4
+ECO1_KEPT_LAYERS  := Metal5 TopMetal1 TopMetal2
+ECO1_SOLVER       ?= z3
+
+$(ECO1_PATCH)/patch.tsv: $(ECO1_SYNTH)/rxbf_top.v $(STAGE_RESULT_eco) scripts/eco_patch.py
+	$(eco1_level)
+	@mkdir -p $(ECO1_PATCH)
+	NETLIST_ODB=$(ECO_RESULTS)/6_final.odb NETLIST_OUT=$(ECO1_PATCH)/layout.v $(PNR_RUN) \
+	  flow/common/write_netlist.tcl > $(ECO1_PATCH)/layout.log 2>&1
+	python3 scripts/eco_patch.py --layout $(ECO1_PATCH)/layout.v --def $(call stage_def,eco) \
+	  --new $(ECO1_SYNTH)/rxbf_top.v --lib $(LEVEL_SLOW_LIB_FILES) --hold scan_en=0 \
+	  --keep-layers $(ECO1_KEPT_LAYERS) --solver $(ECO1_SOLVER) --out $@.new | tee $(ECO1_PATCH)/patch.log
+	mv $@.new $@
+
+# The change is routed on Metal4 and below, and the flow's final report
+# and GDS merge run on it as a variant of their own.
+ECO1_RESULTS  := $(ECO1_BUILD)/results/ihp-sg13g2/rxbf_top/base
+ECO1_ORFS      = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+                 DESIGN_CONFIG=$(CURDIR)/$(CONFIG) WORK_HOME=$(CURDIR)/$(ECO1_BUILD) \
+                 OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(NUM_CORES) FLOW_SCAN_CONTROLS_FREE=1
+
+$(ECO1_RESULTS)/6_final.gds: $(ECO1_PATCH)/patch.tsv flow/common/spare_eco.tcl $(LEVEL_FASTROUTE_TCL)
+	$(eco1_level)
+	@mkdir -p $(ECO1_RESULTS) $(ECO1_BUILD)/route
+	SPARE_ECO_ODB=$(ECO_RESULTS)/6_final.odb SPARE_ECO_TABLE=$(ECO1_PATCH)/patch.tsv \
+	SPARE_ECO_TOP_LAYER=$(ECO1_TOP_LAYER) SPARE_ECO_FASTROUTE_TCL=$(LEVEL_FASTROUTE_TCL) \
+	SPARE_ECO_OUT=$(ECO1_BUILD)/route MIN_ROUTING_LAYER=$(LEVEL_MIN_ROUTING_LAYER) \
+	MAX_ROUTING_LAYER=$(LEVEL_MAX_ROUTING_LAYER) $(PNR_RUN) flow/common/spare_eco.tcl \
+	  > $(ECO1_BUILD)/route/spare_eco.log 2>&1 || { tail -5 $(ECO1_BUILD)/route/spare_eco.log ; exit 1 ; }
+	grep -E '^\[INFO FLW-09(67|68)\]' $(ECO1_BUILD)/route/spare_eco.log | tee $(ECO1_BUILD)/route/summary.txt
+	cp $(ECO1_BUILD)/route/6_1_fill.odb $(ECO1_RESULTS)/6_1_fill.odb
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO1_RESULTS)/6_1_fill.sdc
+	$(ECO1_ORFS) do-6_report
+	$(ECO1_ORFS) do-gds
+	@mkdir -p $(ECO1_BUILD)/def
+	DEF_ODB=$(ECO1_RESULTS)/6_final.odb DEF_OUT=$(ECO1_BUILD)/def/8_eco1.def $(PNR_RUN) flow/common/write_def.tcl \
+	  > $(ECO1_BUILD)/def/8_eco1.log 2>&1
+
+.PHONY: eco1 eco1-layout
+eco1-layout: $(ECO1_RESULTS)/6_final.gds
+
+eco1:
+	$(MAKE) --no-print-directory LEVEL=rxbf_top eco1-layout
+
 # ----------------------------------------------------------------------
 # Every level
 # ----------------------------------------------------------------------

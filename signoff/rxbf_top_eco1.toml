@@ -34,11 +34,11 @@ plusargs = ["+test=workload", "+test=zones"]
 
 # The start is the top's final layout as the locked sources build it.
 # Only spare cells change their connections, and only wiring on Metal4
-# and below may differ.
+# and below may differ, so the layers above it are held.
 [frozen]
 start  = "build/rxbf_top/def/7_eco.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4"]
+layers = ["Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 reason = "ECO 1 connects spare cells of the top and routes their nets on Metal4 and below"
 
 [[goal]]

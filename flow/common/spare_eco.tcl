@@ -1,0 +1,343 @@
+# ----------------------------------------------------------------------
+# spare_eco.tcl
+# Metal-only change on spare cells of a routed layout
+# ----------------------------------------------------------------------
+
+read_db $::env(SPARE_ECO_ODB)
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ----------------------------------------------------------------------
+# Objects by name
+# ----------------------------------------------------------------------
+
+proc find_net { name } {
+  set block [ord::get_db_block]
+  foreach candidate [list $name [string map {[ \\[ ] \\]} $name]] {
+    set net [$block findNet $candidate]
+    if { $net ne "NULL" } {
+      return $net
+    }
+  }
+  return "NULL"
+}
+
+proc find_inst { name } {
+  set block [ord::get_db_block]
+  foreach candidate [list $name [string map {[ \\[ ] \\]} $name]] {
+    set inst [$block findInst $candidate]
+    if { $inst ne "NULL" } {
+      return $inst
+    }
+  }
+  utl::error FLW 961 "The layout has no instance $name."
+}
+
+# A net of the patch is made once. A net of the layout must exist.
+proc patch_net { name } {
+  set net [find_net $name]
+  if { $net ne "NULL" } {
+    return $net
+  }
+  if { ![string match "eco1_n*" $name] && ![string match "u_registers.errors*" $name] } {
+    utl::error FLW 962 "The layout has no net $name."
+  }
+  return [odb::dbNet_create [ord::get_db_block] $name]
+}
+
+set touched {}
+proc touch { net } {
+  global touched
+  if { [lsearch -exact $touched $net] < 0 } {
+    lappend touched $net
+  }
+}
+
+# Move one pin to a net, leaving the net it was on
+set new_loads [dict create]
+proc move_pin { inst pin net } {
+  global new_loads
+  # Spares and their ties are dont_touch until a change takes them.
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  set iterm [$inst findITerm $pin]
+  if { $iterm eq "NULL" } {
+    utl::error FLW 963 "[$inst getName] has no pin $pin."
+  }
+  set old [$iterm getNet]
+  if { $old ne "NULL" } {
+    touch $old
+    $iterm disconnect
+  }
+  $iterm connect $net
+  $inst setDoNotTouch $kept
+  dict lappend new_loads [$net getName] $iterm
+  touch $net
+}
+
+# ----------------------------------------------------------------------
+# Patch table
+# ----------------------------------------------------------------------
+
+set ties {}
+set flops {}
+set used 0
+set table [open $::env(SPARE_ECO_TABLE)]
+while { [gets $table line] >= 0 } {
+  if { [string match "#*" $line] || [string match "role\t*" $line] } {
+    continue
+  }
+  lassign [split $line "\t"] role name cell inputs output
+  set inst [find_inst $name]
+  if { [[$inst getMaster] getName] ne $cell } {
+    utl::error FLW 964 "$name is a [[$inst getMaster] getName], not a $cell."
+  }
+  if { $role in { gate register } } {
+    # A spare gives up its tie: the tie's net loses its last load.
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net ne "NULL" && [string match "spare_*_tied" [$net getName]] } {
+        lappend ties $net
+      }
+    }
+    incr used
+  }
+  if { $role eq "register" } {
+    lappend flops $name
+  }
+  foreach pair [split $inputs " "] {
+    lassign [split $pair "="] pin net_name
+    move_pin $inst $pin [patch_net $net_name]
+  }
+  if { $output ne "" } {
+    lassign [split $output "="] pin net_name
+    move_pin $inst $pin [patch_net $net_name]
+  }
+}
+close $table
+
+# A net with wire above the change's top layer keeps its wire.
+set top_level [[[ord::get_db_tech] findLayer $::env(SPARE_ECO_TOP_LAYER)] getRoutingLevel]
+proc above_top { wire top_level } {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while { [set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE } {
+    set layer [$decoder getLayer]
+    if { $layer ne "NULL" && [$layer getRoutingLevel] > $top_level } {
+      return 1
+    }
+  }
+  return 0
+}
+
+# ----------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------
+
+# Each new register joins the chain of the nearest scan flop whose scan
+# input comes straight from another flop on the same clock: it takes that
+# flop's scan input and enable, and drives its scan input in turn.
+set flop_count 0
+foreach name $flops {
+  set flop [find_inst $name]
+  lassign [$flop getLocation] x y
+  # Flops on the same leaf of the tree come first, then those on other
+  # leaves of the same ungated clock.
+  set clock [[$flop findITerm CLK] getNet]
+  set domain "clknet_*_[lindex [split [$clock getName] _] end]"
+  set best ""
+  set best_gap 0
+  foreach inst [$block getInsts] {
+    set scan [$inst findITerm SCD]
+    if { $inst eq $flop || $scan eq "NULL" || [$scan getNet] eq "NULL"
+         || [string match "spare_*" [$inst getName]] } {
+      continue
+    }
+    set driver ""
+    foreach iterm [[$scan getNet] getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      }
+    }
+    set wire [[$scan getNet] getWire]
+    if { $wire ne "NULL" && [above_top $wire $top_level] } {
+      continue
+    }
+    if { $driver eq "" || [$driver findITerm SCD] eq "NULL" } {
+      continue
+    }
+    set clocks [list [[$inst findITerm CLK] getNet] [[$driver findITerm CLK] getNet]]
+    if { [lsearch -not -exact $clocks $clock] >= 0 && [lsearch -not -glob [lmap net $clocks { $net getName }] $domain] >= 0 } {
+      continue
+    }
+    lassign [$inst getLocation] ix iy
+    set gap [expr { abs($ix - $x) + abs($iy - $y) }]
+    if { $best eq "" || $gap < $best_gap } {
+      set best $inst
+      set best_gap $gap
+    }
+  }
+  if { $best eq "" } {
+    utl::error FLW 966 "No scan flop on the clock of $name takes its scan input from a flop."
+  }
+  set scan_in [[$best findITerm SCD] getNet]
+  set enable [[$best findITerm SCE] getNet]
+  set output [[$flop findITerm Q] getNet]
+  move_pin $flop SCD $scan_in
+  move_pin $flop SCE $enable
+  move_pin $best SCD $output
+  utl::info FLW 967 [format "Scan: %s between the flop that drives %s and %s, %.1f um away." \
+    $name [$scan_in getName] [$best getName] [expr { $best_gap / double($dbu) }]]
+  incr flop_count
+}
+
+# A tie whose spare is taken keeps its cell and its net, which now holds
+# only the tie, so that net loses its wire.
+foreach net [lsort -unique $ties] {
+  if { [llength [$net getITerms]] > 1 } {
+    utl::error FLW 965 "[$net getName] still has loads after the spare was taken."
+  }
+  set touched [lsearch -all -inline -not -exact $touched $net]
+  if { [$net getWire] ne "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+
+# ----------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------
+
+# Wires of nets that keep layers above the change stay as they are, and
+# the router joins the new pins to them. Every other touched net is
+# routed again, on the change's layers only.
+set held {}
+set rerouted {}
+foreach net $touched {
+  set wire [$net getWire]
+  set keep [expr { $wire ne "NULL" && [above_top $wire $top_level] }]
+  if { $keep } {
+    lappend held $net
+  } else {
+    if { $wire ne "NULL" } {
+      odb::dbWire_destroy $wire
+    }
+    lappend rerouted [$net getName]
+  }
+}
+utl::info FLW 968 "Spares used: $used, flops stitched: $flop_count, nets rerouted: [llength $rerouted], nets kept and joined: [llength $held] ([join [lmap net $held { $net getName }] {, }])."
+
+# A kept net is joined by a stub: a net of its own from each new pin to
+# a pin shape laid on the kept net's nearest wire at or below the
+# change's top layer, routed with the rest and merged into the kept
+# net's wire afterwards. The kept wire is taken off its net meanwhile,
+# so that the stub can reach that shape, and the check at the end finds
+# any wire that was laid across it.
+set stubs {}
+set detached {}
+proc nearest_point { wire top_level x y } {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set best ""
+  while { [set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE } {
+    set layer [$decoder getLayer]
+    if { $opcode != $odb::dbWireDecoder_POINT || $layer eq "NULL"
+         || [$layer getRoutingLevel] < 2 || [$layer getRoutingLevel] > $top_level } {
+      continue
+    }
+    lassign [$decoder getPoint] px py
+    set gap [expr { abs($px - $x) + abs($py - $y) }]
+    if { $best eq "" || $gap < [lindex $best 0] } {
+      set best [list $gap $layer $px $py]
+    }
+  }
+  return $best
+}
+
+foreach net $held {
+  if { ![dict exists $new_loads [$net getName]] } {
+    continue
+  }
+  set wire [$net getWire]
+  foreach iterm [dict get $new_loads [$net getName]] {
+    if { [$iterm getNet] ne $net } {
+      utl::error FLW 969 "A pin that lost its kept net [$net getName] cannot be rerouted in the change's layers."
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    set point [nearest_point $wire $top_level $x $y]
+    if { $point eq "" } {
+      utl::error FLW 970 "The kept net [$net getName] has no wire at or below $::env(SPARE_ECO_TOP_LAYER)."
+    }
+    lassign $point gap layer px py
+    set stub [odb::dbNet_create $block "eco1_stub[llength $stubs]"]
+    set kept [[$iterm getInst] isDoNotTouch]
+    [$iterm getInst] setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $stub
+    [$iterm getInst] setDoNotTouch $kept
+    set half [expr { [$layer getWidth] / 2 }]
+    set bterm [odb::dbBTerm_create $stub "eco1_stub[llength $stubs]"]
+    $bterm setIoType INOUT
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin $layer [expr { $px - $half }] [expr { $py - $half }] [expr { $px + $half }] [expr { $py + $half }]
+    $bpin setPlacementStatus FIRM
+    lappend stubs [list $stub $net $iterm $bterm]
+    lappend rerouted [$stub getName]
+  }
+  $wire detach
+  lappend detached [list $net $wire]
+}
+set touched [concat [lsearch -all -inline -not -regexp $touched {^$}] [lmap entry $stubs { lindex $entry 0 }]]
+set touched [lmap net $touched { expr { [lsearch -exact $held $net] < 0 ? $net : [continue] } }]
+
+# The global route of the touched nets keeps to the change's layers. The
+# detailed route keeps the design's top layer, since a lower one would
+# route every net above it again, routes the touched nets first on their
+# guides, and adds no antenna diode, which would be a new cell.
+set design_top $::env(MAX_ROUTING_LAYER)
+set ::env(MAX_ROUTING_LAYER) $::env(SPARE_ECO_TOP_LAYER)
+source $::env(SPARE_ECO_FASTROUTE_TCL)
+global_route -start_incremental
+global_route -end_incremental
+
+# Every other signal net is special while the router runs, so that the
+# change's top layer does not route it again.
+set frozen_nets {}
+foreach net [$block getNets] {
+  if { ![$net isSpecial] && [lsearch -exact $touched $net] < 0 } {
+    $net setSpecial
+    lappend frozen_nets $net
+  }
+}
+detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(SPARE_ECO_TOP_LAYER) \
+  -skip_antennas -output_drc $::env(SPARE_ECO_OUT)/drc.rpt -verbose 1
+foreach net $frozen_nets {
+  $net clearSpecial
+}
+
+foreach entry $detached {
+  lassign $entry net wire
+  $wire attach $net
+}
+
+foreach entry $stubs {
+  lassign $entry stub net iterm bterm
+  set kept [[$iterm getInst] isDoNotTouch]
+  [$iterm getInst] setDoNotTouch 0
+  $iterm disconnect
+  $iterm connect $net
+  [$iterm getInst] setDoNotTouch $kept
+  if { [$stub getWire] eq "NULL" } {
+    utl::error FLW 971 "The router left no wire on [$stub getName]."
+  }
+  [$net getWire] append [$stub getWire]
+  odb::dbBTerm_destroy $bterm
+  odb::dbNet_destroy $stub
+}
+
+# The whole layout is checked once more with every net in place.
+detailed_route -check_only -output_drc $::env(SPARE_ECO_OUT)/check.rpt -verbose 0
+if { [file exists $::env(SPARE_ECO_OUT)/check.rpt] && [file size $::env(SPARE_ECO_OUT)/check.rpt] > 0 } {
+  utl::error FLW 972 "The changed layout has violations, see $::env(SPARE_ECO_OUT)/check.rpt."
+}
+
+write_db $::env(SPARE_ECO_OUT)/6_1_fill.odb
