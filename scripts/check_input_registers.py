@@ -356,11 +356,15 @@ class Level:
     #   plain     the pin's value is the input (buffers, inverter pairs)
     #   data      the pin takes the input or holds the register's own
     #             output, by a load enable that does not depend on the input
-    #   enable    the input is that load enable, between the register's
-    #             own output and a value that does not depend on the input
+    #   enable    the input alone is that load enable: the register holds
+    #             its own output exactly where the input is inactive
     #
     # The last two are the hold multiplexer of an enable flop, which the
     # kit lacks, so synthesis builds it of gates in front of a plain flop.
+    # The register holds where the pin equals its own output at both of
+    # that output's values. An enable that holds it anywhere else has
+    # logic of other signals in front of the multiplexer's select, as in
+    # (smp_valid & ctl_line_active) ? new : Q, and fails.
     # A scan flop's functional D pin is a data pin, and its scan data and
     # scan enable pins are not. A clock gate's enable is the data pin of
     # its latch, and a macro's inputs are those of its input registers,
@@ -409,14 +413,23 @@ class Level:
         held = []
         for output, inverted in library.held.items():
             for bit in pins.get(output, []):
-                if self.source(bit) in patterns:
-                    held.append(patterns[self.source(bit)] ^ (full if inverted else 0))
+                source = self.source(bit)
+                if source in patterns:
+                    held.append((patterns[source], 1 << order.index(source), inverted))
         enable = low ^ high
-        for own in held:
+        for pattern, own_step, inverted in held:
+            own = pattern ^ (full if inverted else 0)
             if enable and (result & (full ^ enable)) == (own & (full ^ enable)) and (result & enable) == (mine & enable):
                 return "data", where
-            if (low == own) != (high == own):
+
+            same = full ^ result ^ own
+            hold = same & (((same & pattern) >> own_step) | ((same & (full ^ pattern)) << own_step))
+            if hold in (full ^ mine, mine):
                 return "enable", where
+            if (low == own) != (high == own):
+                select = [source for source in order
+                          if ((hold & patterns[source]) >> (1 << order.index(source))) != hold & (full ^ patterns[source])]
+                return None, "reaches %s through a load enable of %d signals (%s)" % (where, len(select), ", ".join(select))
         return None, "reaches %s through logic of %d signals" % (where, len(order))
 
 
