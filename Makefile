@@ -529,25 +529,40 @@ input_check = python3 scripts/check_input_registers.py --netlist $(1) --top $(TO
 check-input-registers: $(INPUT_NETLIST)
 	$(call input_check,$(INPUT_NETLIST),$(LEVEL_SLOW_LIB_FILES)) | tee $(BUILD)/input_registers.txt
 
-# A copy in which ld_valid reaches its register through an AND with
-# ld_kind[0] must fail on ld_valid, and the netlist read without the
-# standard cells' library must fail as unreadable.
-check-input-registers-selftest: $(SYNTH_OUT)/$(TOP).v
+# Three copies must fail: one in which ld_valid reaches its register
+# through an AND with ld_kind[0], one in which ctl_line_active gates the
+# smp_valid load enable of a sample register, as in release 1.2, and the
+# netlist read without the standard cells' library, as unreadable.
+check-input-registers-selftest: $(INPUT_NETLIST)
 	rm -rf $(INPUT_SELFTEST)
 	@mkdir -p $(INPUT_SELFTEST)
 	awk '/^  sg13g2_dfrbpq_[0-9] \\control\.load_valid_q\$$/ { inside = 1 } \
 	  inside && sub(/\.D\(ld_valid\)/, ".D(selftest_gated)") { inside = 0 ; planted++ } \
 	  /^endmodule/ && planted == 1 { print "  wire selftest_gated;" ; \
 	    print "  sg13g2_and2_1 selftest_gate (.X(selftest_gated), .A(ld_valid), .B(ld_kind[0]));" } \
-	  { print }' $(SYNTH_OUT)/$(TOP).v > $(INPUT_SELFTEST)/gated.v
+	  { print }' $(INPUT_NETLIST) > $(INPUT_SELFTEST)/gated.v
 	test $$(grep -c selftest_gated $(INPUT_SELFTEST)/gated.v) -eq 3
 	! $(call input_check,$(INPUT_SELFTEST)/gated.v,$(LEVEL_SLOW_LIB_FILES)) | tee $(INPUT_SELFTEST)/gated.txt
 	grep -q '^fault ld_valid reaches control\.load_valid_q.* through logic of 2 signals' $(INPUT_SELFTEST)/gated.txt
 	grep -q '^FAIL input registers: .* (ld_valid, ld_kind)$$' $(INPUT_SELFTEST)/gated.txt
-	! $(call input_check,$(SYNTH_OUT)/$(TOP).v,$(filter-out %sg13g2_stdcell_slow_1p08V_125C.lib,$(LEVEL_SLOW_LIB_FILES))) \
+
+	awk '/^  sg13g2_dfrbpq_[0-9] \\channels\[1\]\.unit\.sample\[0\]\$$/ { inside = 1 } \
+	  inside && match($$0, /\.D\([^)]*\)/) { load = substr($$0, RSTART + 3, RLENGTH - 4) ; \
+	    sub(/\.D\([^)]*\)/, ".D(selftest_loaded)") ; inside = 0 ; planted++ } \
+	  /^endmodule/ && planted == 1 { print "  wire selftest_loaded;" ; \
+	    print "  sg13g2_mux2_1 selftest_load (.X(selftest_loaded), .A0(\\channels[1].unit.sample[0] ), .A1(" load "), .S(ctl_line_active));" } \
+	  { print }' $(INPUT_NETLIST) > $(INPUT_SELFTEST)/gated_enable.v
+	test $$(grep -c selftest_loaded $(INPUT_SELFTEST)/gated_enable.v) -eq 3
+	! $(call input_check,$(INPUT_SELFTEST)/gated_enable.v,$(LEVEL_SLOW_LIB_FILES)) | tee $(INPUT_SELFTEST)/gated_enable.txt
+	grep -q '^fault smp_valid reaches channels\[1\]\.unit\.sample\[0\].* through a load enable of 2 signals (ctl_line_active, smp_valid)$$' \
+	  $(INPUT_SELFTEST)/gated_enable.txt
+	grep -q '^FAIL input registers: 2 faults on 2 of [0-9]* inputs of $(TOP) (smp_valid, ctl_line_active)$$' \
+	  $(INPUT_SELFTEST)/gated_enable.txt
+
+	! $(call input_check,$(INPUT_NETLIST),$(filter-out %sg13g2_stdcell_slow_1p08V_125C.lib,$(LEVEL_SLOW_LIB_FILES))) \
 	  | tee $(INPUT_SELFTEST)/no_cells.txt
 	grep -q '^FAIL input registers: no library cell for sg13g2_' $(INPUT_SELFTEST)/no_cells.txt
-	@echo "PASS input register self-test: the gated ld_valid and the missing cell library failed"
+	@echo "PASS input register self-test: the gated ld_valid, the gated smp_valid enable and the missing cell library failed"
 
 # ----------------------------------------------------------------------
 # Scan shift and four-state reset checks
