@@ -107,6 +107,7 @@ for mode in $modes ; do
     if [ "${fields:-0}" -eq 17 ] ; then
       echo "  $mode $corner: $unannotated drivers without parasitics, $partial in part, $strays parasitic pins not in the netlist"
       echo "  $mode $corner: on nets through a partition pin, $(grep -oE 'unannotated drivers on them [0-9]+' "$log" | awk '{ print $NF }') drivers without parasitics, $boundary_strays parasitic pins not in the netlist"
+      echo "  $mode $corner: on nets to an output port, $(grep -oE 'unannotated drivers on nets to an output port: [0-9]+' "$log" | awk '{ print $NF }') drivers without parasitics"
       grep -E "^FLAT $mode $corner clock gap" "$log" | sed 's/^FLAT /  /'
     fi
     [ "$result" = PASS ] || failed=1

@@ -70,9 +70,9 @@ foreach partition $partitions {
 
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 
-# Net of each unannotated driver that the report names, empty where the
-# driver's output is open
-set unannotated_nets {}
+# Each unannotated driver that the report names, with its net, which is
+# empty where the driver's output is open
+set unannotated_drivers {}
 foreach line [split $annotation "\n"] {
   set name [string trim $line]
   if { ![regexp {^\S+/\S+$} $name] } {
@@ -80,7 +80,7 @@ foreach line [split $annotation "\n"] {
   }
   set driver [get_pins -quiet $name]
   if { $driver ne "" } {
-    lappend unannotated_nets [get_nets -quiet -of_objects $driver]
+    lappend unannotated_drivers $driver [get_nets -quiet -of_objects $driver]
   }
 }
 
@@ -92,18 +92,36 @@ if { ![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
 } else {
   puts $annotation
 
-  # An output left open, as on every spare cell, drives no wire and so
-  # has no parasitics. Only drivers with a load count.
+  # An output with no net, as on every spare cell, drives no wire and so
+  # has no parasitics. A spare's output is left out as well while its net
+  # reaches no other pin and no port. Every other driver counts, among
+  # them one whose net ends at an output port of the top.
   set open_outputs 0
-  foreach net $unannotated_nets {
-    if { $net eq "" || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0 } {
+  set unloaded_spares 0
+  set port_unannotated 0
+  foreach {driver net} $unannotated_drivers {
+    if { $net eq "" } {
       incr open_outputs
+      continue
+    }
+    set ports [get_ports -quiet -of_objects $net -filter "direction == output"]
+    if { $ports ne "" } {
+      incr port_unannotated
+    }
+    set spare [regexp {^spare_[0-9]+_\S+_[0-9]+$} [get_name [$driver instance]]]
+    if { $spare && $ports eq "" && [llength [get_pins -quiet -of_objects $net]] == 1 } {
+      incr unloaded_spares
     }
   }
-  set unannotated [expr { $unannotated - $open_outputs }]
-  puts "FLAT $mode $corner open outputs without a load, left out: $open_outputs"
+  set unannotated [expr { $unannotated - $open_outputs - $unloaded_spares }]
+  puts "FLAT $mode $corner outputs without a net, left out: $open_outputs"
+  puts "FLAT $mode $corner spare outputs without a load, left out: $unloaded_spares"
+  puts "FLAT $mode $corner unannotated drivers on nets to an output port: $port_unannotated"
   if { $unannotated + $partial > $limit } {
     lappend faults "[expr { $unannotated + $partial }] drivers without full parasitics, more than $limit"
+  }
+  if { $port_unannotated > 0 } {
+    lappend faults "$port_unannotated drivers on nets to an output port without full parasitics"
   }
 }
 
@@ -132,7 +150,7 @@ foreach {suffix names} [list top $boundary_nets partition $local_nets] {
 }
 
 set boundary_unannotated 0
-foreach net $unannotated_nets {
+foreach {driver net} $unannotated_drivers {
   if { $net ne "" && [dict exists $boundary_nets [get_full_name $net]] } {
     incr boundary_unannotated
   }
