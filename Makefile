@@ -1079,12 +1079,13 @@ flat-timing: flat-netlists
 	rm -rf $(FLAT_DIR)/$(FLAT_FROM)
 	$(FLAT_ENV) FLAT_OUT=$(FLAT_DIR)/$(FLAT_FROM) scripts/flat_timing.sh
 
-# The check must fail on five bad inputs: the functional constraints at
-# a 5 ns period, the top's parasitics with 400 nets taken out, missing
-# partition parasitics, the top's netlist in place of the partition's,
-# which leaves the partitions unlinked, and the partition's netlist
-# without one input buffer, whose pin on a port net its parasitics
-# still hold.
+# The check must fail on six bad inputs: the functional constraints at
+# a 5 ns period, the top's parasitics with 400 nets taken out, the top's
+# parasitics without the net of the cas_out_valid port, which no cell
+# pin loads, missing partition parasitics, the top's netlist in place of
+# the partition's, which leaves the partitions unlinked, and the
+# partition's netlist without one input buffer, whose pin on a port net
+# its parasitics still hold.
 FLAT_SELFTEST := $(FLAT_DIR)/selftest
 FLAT_SELFTEST_ENV = $(FLAT_ENV) FLAT_MODES=func FLAT_CORNERS=slow
 
@@ -1104,6 +1105,14 @@ flat-timing-selftest: flat-netlists
 	! $(FLAT_SELFTEST_ENV) FLAT_TOP_SPEF_slow=$(FLAT_SELFTEST)/cut_top.spef \
 	  FLAT_OUT=$(FLAT_SELFTEST)/cut_top scripts/flat_timing.sh
 	grep '^FLAT func slow FAIL [0-9]* drivers without full parasitics' $(FLAT_SELFTEST)/cut_top/func_slow.log
+	awk '$$2 == "cas_out_valid" && /^\*[0-9]+ / { name = $$1 } \
+	  /^\*D_NET/ && ($$2 == name || $$2 == "cas_out_valid") { skip = 1 ; cut++ } !skip { print } /^\*END/ { skip = 0 } \
+	  END { exit cut != 1 }' $(call flat_spef,TOP,slow) > $(FLAT_SELFTEST)/no_port_net.spef
+	! $(FLAT_SELFTEST_ENV) FLAT_TOP_SPEF_slow=$(FLAT_SELFTEST)/no_port_net.spef \
+	  FLAT_OUT=$(FLAT_SELFTEST)/no_port_net scripts/flat_timing.sh
+	grep '^FLAT func slow FAIL 1 drivers on nets to an output port without full parasitics' \
+	  $(FLAT_SELFTEST)/no_port_net/func_slow.log
+	grep '^FLAT func slow FAIL 1 drivers without full parasitics' $(FLAT_SELFTEST)/no_port_net/func_slow.log
 	! $(FLAT_SELFTEST_ENV) FLAT_PARTITION_SPEF_slow=$(FLAT_SELFTEST)/missing.spef \
 	  FLAT_OUT=$(FLAT_SELFTEST)/missing_spef scripts/flat_timing.sh
 	grep '^FLAT func slow FAIL missing input' $(FLAT_SELFTEST)/missing_spef/func_slow.log
