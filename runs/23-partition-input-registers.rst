@@ -324,3 +324,43 @@ DRC, LVS, IR drop and gate-level bench were not judged on this RTL, and
 the top's mutants, whose draw covers the partition's RTL, were not run. The
 partition's whole-run figures in ``runs/signoff.csv`` remain those of
 release 1.2.
+
+23.8 Load enables on release 1.3
+================================
+
+The check of section 23.2 took an input as a load enable when one of its
+values held the register, whatever the other value loaded. The fault of
+release 1.2, in the form ``(smp_valid & ctl_line_active) ? new : Q``,
+therefore passed on both inputs. The check now finds the cases in which
+the register holds, those in which the pin equals the register's output
+at both values of that output, and takes an input as the enable only
+where these cases are exactly those of the input's inactive value. Any
+other enable fails, and the signals on which its hold depends are named
+(commit ``9b4e88c``).
+
+The self-test adds a copy in which a multiplexer on ``ctl_line_active``
+holds ``channels[1].unit.sample[0]`` in front of its ``smp_valid`` load
+multiplexer (commit ``2fb7eb6``). The check before the change passed
+that copy. It now fails on both inputs:
+
+.. code-block:: text
+
+   fault smp_valid reaches channels[1].unit.sample[0]$_DFFE_PN0P_/D through a load enable of 2 signals (ctl_line_active, smp_valid)
+   fault ctl_line_active reaches channels[1].unit.sample[0]$_DFFE_PN0P_/D through a load enable of 2 signals (ctl_line_active, smp_valid)
+   FAIL input registers: 2 faults on 2 of 15 inputs of rxbf_partition (smp_valid, ctl_line_active)
+
+The check was run on the partition netlists of the release 1.3 build
+(commit ``c70147c``), with ``make check-input-registers
+INPUT_NETLIST=...``, and the self-test on its synthesized netlist. The
+results are listed below.
+
+========================================  =====================================================
+Netlist of release 1.3                    Result
+========================================  =====================================================
+synthesized (``synth/rxbf_partition.v``)  PASS, 15 inputs, 42 enables of ``smp_valid``
+routed sign-off (``layout/final.v``)      PASS, 15 inputs, 42 enables of ``smp_valid``
+self-test on the synthesized netlist      PASS, both gated copies and the unreadable one failed
+========================================  =====================================================
+
+No input of release 1.3 fails the stricter rule, so no input is listed
+as a miss for the next RTL change.
