@@ -1233,6 +1233,36 @@ $(ECO1_SOURCES): $(ECO1_PATCHES) $(wildcard rtl/*) $(wildcard tb/*) eco/$(ECO1).
 .PHONY: eco1-sources
 eco1-sources: $(ECO1_SOURCES)
 
+# The patched bench must pass the runs that check ERRORS bit 7 on the
+# patched RTL, and fail them on the locked RTL at that bit first. The
+# simulator exits 0 after a failed bench check, so the logs decide.
+ECO1_SELFTEST       := $(ECO1_BUILD)/bench-selftest
+ECO1_SELFTEST_TESTS := errors resets conflicts
+ECO1_BIT7_MESSAGE   := BENCH FAIL ERRORS bit 7 read 0, expected 1
+
+# $(call eco1_bench_run,RTL DIR,BENCH DIR,TEST,LOG)
+eco1_bench_run = timeout $(CHECK_TIMEOUT) $(SIM_RUN) $(SIM_INCLUDE) $(1) $(SIM_INCLUDE) $(2) \
+                 $(SIM_TOP) rxbf_top_tb $(SIM_MODELS) $(patsubst rtl/%,$(1)/%,$(XCHECK_FILES)) \
+                 $(2)/rxbf_top_tb.sv +test=$(3) > $(4) 2>&1
+
+.PHONY: eco1-bench-selftest
+eco1-bench-selftest: $(ECO1_SOURCES)
+	rm -rf $(ECO1_SELFTEST)
+	@mkdir -p $(ECO1_SELFTEST)
+	cp -r tb $(ECO1_SELFTEST)/
+	patch -p1 --no-backup-if-mismatch -s -d $(ECO1_SELFTEST) < eco/tb.patch
+	for test in $(ECO1_SELFTEST_TESTS) ; do \
+	  patched=$(ECO1_SELFTEST)/patched-$$test.log ; \
+	  locked=$(ECO1_SELFTEST)/locked-$$test.log ; \
+	  $(call eco1_bench_run,$(ECO1_SRC)/rtl,$(ECO1_SRC)/tb,$$test,$$patched) || true ; \
+	  $(call reset_passed,$$patched) || { echo "FAIL test=$$test on the patched RTL: $$(grep -m1 -e 'BENCH FAIL' -e error $$patched)" ; exit 1 ; } ; \
+	  $(call eco1_bench_run,rtl,$(ECO1_SELFTEST)/tb,$$test,$$locked) || true ; \
+	  ! $(call reset_passed,$$locked) || { echo "FAIL test=$$test passed on the locked RTL" ; exit 1 ; } ; \
+	  grep -m1 'BENCH FAIL' $$locked | grep -q -F '$(ECO1_BIT7_MESSAGE)' || { echo "FAIL test=$$test on the locked RTL: $$(grep -m1 -e 'BENCH FAIL' -e error $$locked)" ; exit 1 ; } ; \
+	  echo "test=$$test: passed on the patched RTL, failed on the locked RTL at bit 7" ; \
+	done
+	@echo "PASS ECO 1 bench self-test: $(ECO1_SELFTEST_TESTS)"
+
 # ----------------------------------------------------------------------
 # Every level
 # ----------------------------------------------------------------------
@@ -1306,6 +1336,7 @@ help:
 	@echo "make reset-random | reset-random-selftest | gate-checks | gate-checks-selftest"
 	@echo "make check-input-registers | check-input-registers-selftest [INPUT_NETLIST=file]"
 	@echo "make phase-check | phase-check-selftest"
+	@echo "make eco1-sources | eco1-bench-selftest"
 	@echo "make power-workloads | power-ratios | power-ratios-selftest | power-table | signoff"
 	@echo "make ir-drop | ir-drop-selftest | power-breakdown | power-breakdown-selftest | partition-designs"
 	@echo "make partition-cases | partition-cases-check | partition-cases-selftest"
