@@ -92,6 +92,9 @@ is chip 0) receives that word in the same cycle plus 3 (k - 1) and sends its
 own sum 3 cycles after it receives it. The latency from ``cas_in_*`` to
 ``cas_out_*`` is 3 cycles.
 
+From revision 1.4 (ECO 1) on, a cascade word at a chip whose ``CONTROL``
+head bit is 1 sets ``ERRORS`` bit 7 (section 3.2).
+
 3 AXI4-Lite port
 ================
 
@@ -143,6 +146,8 @@ Address    Name             Access  Reset       Bits
 0x0014     ``ERRORS``       RW1C    0           0: late arm, 1: beam mismatch, 2: FIFO empty,
                                                 3: FIFO overflow, 4: saturation, 5: slot error,
                                                 6: partial sum out of step
+0x0014     ``ERRORS``       RW1C    0           from revision 1.4 (ECO 1) also 7: cascade word at a
+                                                head chip
 0x0018     ``BIST``         W       0           0: write 1 to start
 0x001C     ``BIST_FAIL``    R       0           NCH - 1:0 line buffer of channel
                                                 CHANNELS p + c, then law bank 0,
@@ -160,6 +165,22 @@ Address    Name             Access  Reset       Bits
 ``ARM`` or ``BIST`` returns 0. The time from a ``BIST`` write to ``STATUS``
 bit 6 is given in the specification section 9. The memory contents are
 those of the specification section 7, and a read returns a word as written.
+
+``ERRORS`` bit 7 applies from revision 1.4 (ECO 1, release 1.4) on and is
+reserved before it. A cascade word sets the bit at the ``clk`` edge that
+samples its ``cas_in_valid`` at 1, if bit 0 of the ``CONTROL`` register is 1
+in the cycle that this edge ends, in a line or between lines. The bit takes
+the register's head bit, not the copy that the sequencer takes with an arm
+(specification section 5.1). Counted as in section 3.3, a ``CONTROL`` write
+takes effect at edge 4, so a word sampled at edge 4 is judged by the old
+head bit and a word from edge 5 on by the new one, also during a line that
+was armed with the old value. A write of 1 to bit 7 (byte strobe 0 set)
+clears it at edge 4, and a word sampled at that edge sets it again. A core
+reset clears the bit. The core leaves reset at the third ``clk`` edge after
+``rst_n`` rises, so the fourth edge is the first at which a word can set it.
+Because ``CONTROL`` resets to 1, a chip whose cascade input carries words
+after a core reset shows bit 7 until its head bit is written 0 and the bit
+is cleared. Bits 31:8 of ``ERRORS`` stay reserved.
 
 3.3 Command timing
 ------------------
@@ -219,6 +240,11 @@ BIST start while BIST runs                      ignored                         
 core reset while a line is armed or BIST runs   the arm or the run is cancelled                      ``resets``, ``bist``
 ``ERRORS`` write-1-to-clear that takes effect   the bit stays set. A new error one edge earlier is   ``conflicts``
 at the edge that sets a new error on that bit   cleared
+the same for bit 7 and a cascade word at a      the bit stays set. A word one edge earlier is        ``conflicts``
+head chip (from revision 1.4)                   cleared
+``CONTROL`` write that takes effect at the      bit 7 judges the word by the old head bit, and a     ``conflicts``
+edge that samples a cascade word (from          word at the next edge by the new one
+revision 1.4)
 ``START_DELAY`` or ``CONTROL`` written during   the sequencer copied them when it took the arm, so   ``axi``,
 a load or a line                                the change applies from the next line                ``conflicts``
 ``smp_valid`` start while the load runs, or     the line is skipped and the late-arm bit is set      ``errors``
