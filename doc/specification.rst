@@ -164,7 +164,9 @@ A reset of the core domain alone does the following.
   performed, if the core had copied it before its reset, and a write
   answered with OKAY was performed.
 * Samples and cascade inputs are ignored. None of them starts a line or
-  sets an error bit, also in the first cycles after the release.
+  sets an error bit, also in the first cycles after the release. From
+  revision 1.4 on, a cascade word after the core's release can set
+  ``ERRORS`` bit 7 (section 13).
 * Both toggles of the handshake restart from 0.
 
 A reset of the AXI domain alone does the following.
@@ -440,6 +442,9 @@ A cascade input is taken in cycles t0 + 3 to t0 + 6 (D + L) + 26 of the
 chip's line, and at any time while its FIFO holds data. A local sum that
 finds 16 entries in the FIFO is dropped, even if the head leaves in the same
 cycle. A chip that skips a line sends nothing on ``cas_out_*`` during it.
+
+From revision 1.4 on, a cascade word at a head chip sets ``ERRORS`` bit 7
+(section 13).
 
 7 Memories
 ==========
@@ -946,3 +951,82 @@ fanout and antennas, moves nothing but the new and resized cells, routes
 the changed nets again and extracts the layout once more. On the final
 layouts it found nothing to fix in the partition and buffered one SRAM
 input of the top that was over the slew limit.
+
+13 Revision 1.4 (ECO 1)
+=======================
+
+Revision 1.4 adds one error bit to the top as ECO 1, on the layout of
+release 1.3. The RTL, the benches and the layout's sources stay as release
+1.3 has them, and the change's RTL and bench are patches that the build
+applies to copies. Sections 1 to 12 describe release 1.3, and this section
+gives what changes.
+
+13.1 Function
+-------------
+
+``ERRORS`` bit 7 is set when a cascade word arrives at a chip whose
+``CONTROL`` head bit is 1, in a line or between lines. It takes the
+register's bit, not the copy that the sequencer takes with an arm (section
+5.1), so it also flags a word that arrives while the register and the line
+disagree. Like bits 0 to 6 it is sticky, is cleared by writing 1 and
+returns to 0 on a core reset. The head chip still ignores the word itself,
+and the sums, the FIFO and ``cas_out_*`` are as in release 1.3. The edge
+at which the bit sets, and its timing against ``CONTROL`` writes, clears
+and the core's release, are given in the interface specification (sections
+3.2 and 3.4).
+
+13.2 Reason
+-----------
+
+In release 1.3 a head chip drops every cascade word without a trace. A
+head bit set on the wrong chip, or a cascade input wired to the head chip,
+then shows only as wrong beam sums, which the host can't tell apart from a
+wrong focal law or apodization. Bit 7 shows either fault in one register
+read.
+
+13.3 Implementation
+-------------------
+
+The change is made in metal alone on the top's final layout of release
+1.3, with the top's spare cells (section 10.2). The bit needs one flop and
+a few gates for its set, its clear and its read, which come from the spare
+clusters. No cell is added, removed, moved or resized, and only wiring on
+Metal4 and below changes. The partition, its layout and its views are
+unchanged, and so are the top's ports, pins, placement and clock tree. The
+flop of bit 7 is a spare flop, which stands on no scan chain (section 9).
+
+13.4 Verification
+-----------------
+
+The testbench of revision 1.4 is the top's bench with the ECO's patch, run
+on the patched RTL. It keeps its own copy of the ``CONTROL`` head bit and
+of bit 7, stepped at every ``clk`` edge, and judges bit 7 and bits 31:8 of
+every ``ERRORS`` read of the twelve runs by it. In the ``workload``,
+``half`` and ``slot`` runs the chip is never the head while words arrive,
+so bit 7 must read 0 there. The ``axi`` run has a head line whose
+``CONTROL`` register is written 0 during its load, so its words must leave
+bit 7 at 0. The runs below add checks of their own.
+
+====================  ==========================================================================
+Run                   Checks added
+====================  ==========================================================================
+``test=errors``       one word between lines at a chip that is not the head and at the head,
+                      clears of the other bits that leave bit 7 set, the write-1 clear, one
+                      word in the middle of a head line
+``test=conflicts``    the clear of bit 7 against a word one edge earlier, at the same edge and
+                      one edge later, and a ``CONTROL`` write of 0 and of 1 against a word at
+                      the edge where it takes effect and at the next
+``test=resets``       a run of words that sets the bit, a core reset in the middle of a run of
+                      words that ends at the last edge before the core's release, and a lone
+                      word at the first edge after it
+====================  ==========================================================================
+
+``make eco1-bench-selftest`` runs the ``errors``, ``resets`` and
+``conflicts`` runs of the patched bench on the patched RTL, where they must
+pass, and on the locked RTL, where each must fail first at bit 7. At
+commit ``227897e`` the bench check of the ECO's sign-off configuration
+passed all twelve runs on the patched RTL, and its coverage check read
+99.614% of lines (1,292 of 1,297) and 98.058% of branches (505 of 515),
+the figures of release 1.3's top. That commit's self-test passed. The
+ECO's layout, equivalence and the rest of its sign-off were not run for
+these figures.
