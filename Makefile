@@ -529,25 +529,40 @@ input_check = python3 scripts/check_input_registers.py --netlist $(1) --top $(TO
 check-input-registers: $(INPUT_NETLIST)
 	$(call input_check,$(INPUT_NETLIST),$(LEVEL_SLOW_LIB_FILES)) | tee $(BUILD)/input_registers.txt
 
-# A copy in which ld_valid reaches its register through an AND with
-# ld_kind[0] must fail on ld_valid, and the netlist read without the
-# standard cells' library must fail as unreadable.
-check-input-registers-selftest: $(SYNTH_OUT)/$(TOP).v
+# Three copies must fail: one in which ld_valid reaches its register
+# through an AND with ld_kind[0], one in which ctl_line_active gates the
+# smp_valid load enable of a sample register, as in release 1.2, and the
+# netlist read without the standard cells' library, as unreadable.
+check-input-registers-selftest: $(INPUT_NETLIST)
 	rm -rf $(INPUT_SELFTEST)
 	@mkdir -p $(INPUT_SELFTEST)
 	awk '/^  sg13g2_dfrbpq_[0-9] \\control\.load_valid_q\$$/ { inside = 1 } \
 	  inside && sub(/\.D\(ld_valid\)/, ".D(selftest_gated)") { inside = 0 ; planted++ } \
 	  /^endmodule/ && planted == 1 { print "  wire selftest_gated;" ; \
 	    print "  sg13g2_and2_1 selftest_gate (.X(selftest_gated), .A(ld_valid), .B(ld_kind[0]));" } \
-	  { print }' $(SYNTH_OUT)/$(TOP).v > $(INPUT_SELFTEST)/gated.v
+	  { print }' $(INPUT_NETLIST) > $(INPUT_SELFTEST)/gated.v
 	test $$(grep -c selftest_gated $(INPUT_SELFTEST)/gated.v) -eq 3
 	! $(call input_check,$(INPUT_SELFTEST)/gated.v,$(LEVEL_SLOW_LIB_FILES)) | tee $(INPUT_SELFTEST)/gated.txt
 	grep -q '^fault ld_valid reaches control\.load_valid_q.* through logic of 2 signals' $(INPUT_SELFTEST)/gated.txt
 	grep -q '^FAIL input registers: .* (ld_valid, ld_kind)$$' $(INPUT_SELFTEST)/gated.txt
-	! $(call input_check,$(SYNTH_OUT)/$(TOP).v,$(filter-out %sg13g2_stdcell_slow_1p08V_125C.lib,$(LEVEL_SLOW_LIB_FILES))) \
+
+	awk '/^  sg13g2_dfrbpq_[0-9] \\channels\[1\]\.unit\.sample\[0\]\$$/ { inside = 1 } \
+	  inside && match($$0, /\.D\([^)]*\)/) { load = substr($$0, RSTART + 3, RLENGTH - 4) ; \
+	    sub(/\.D\([^)]*\)/, ".D(selftest_loaded)") ; inside = 0 ; planted++ } \
+	  /^endmodule/ && planted == 1 { print "  wire selftest_loaded;" ; \
+	    print "  sg13g2_mux2_1 selftest_load (.X(selftest_loaded), .A0(\\channels[1].unit.sample[0] ), .A1(" load "), .S(ctl_line_active));" } \
+	  { print }' $(INPUT_NETLIST) > $(INPUT_SELFTEST)/gated_enable.v
+	test $$(grep -c selftest_loaded $(INPUT_SELFTEST)/gated_enable.v) -eq 3
+	! $(call input_check,$(INPUT_SELFTEST)/gated_enable.v,$(LEVEL_SLOW_LIB_FILES)) | tee $(INPUT_SELFTEST)/gated_enable.txt
+	grep -q '^fault smp_valid reaches channels\[1\]\.unit\.sample\[0\].* through a load enable of 2 signals (ctl_line_active, smp_valid)$$' \
+	  $(INPUT_SELFTEST)/gated_enable.txt
+	grep -q '^FAIL input registers: 2 faults on 2 of [0-9]* inputs of $(TOP) (smp_valid, ctl_line_active)$$' \
+	  $(INPUT_SELFTEST)/gated_enable.txt
+
+	! $(call input_check,$(INPUT_NETLIST),$(filter-out %sg13g2_stdcell_slow_1p08V_125C.lib,$(LEVEL_SLOW_LIB_FILES))) \
 	  | tee $(INPUT_SELFTEST)/no_cells.txt
 	grep -q '^FAIL input registers: no library cell for sg13g2_' $(INPUT_SELFTEST)/no_cells.txt
-	@echo "PASS input register self-test: the gated ld_valid and the missing cell library failed"
+	@echo "PASS input register self-test: the gated ld_valid, the gated smp_valid enable and the missing cell library failed"
 
 # ----------------------------------------------------------------------
 # Scan shift and four-state reset checks
@@ -1064,12 +1079,13 @@ flat-timing: flat-netlists
 	rm -rf $(FLAT_DIR)/$(FLAT_FROM)
 	$(FLAT_ENV) FLAT_OUT=$(FLAT_DIR)/$(FLAT_FROM) scripts/flat_timing.sh
 
-# The check must fail on five bad inputs: the functional constraints at
-# a 5 ns period, the top's parasitics with 400 nets taken out, missing
-# partition parasitics, the top's netlist in place of the partition's,
-# which leaves the partitions unlinked, and the partition's netlist
-# without one input buffer, whose pin on a port net its parasitics
-# still hold.
+# The check must fail on six bad inputs: the functional constraints at
+# a 5 ns period, the top's parasitics with 400 nets taken out, the top's
+# parasitics without the net of the cas_out_valid port, which no cell
+# pin loads, missing partition parasitics, the top's netlist in place of
+# the partition's, which leaves the partitions unlinked, and the
+# partition's netlist without one input buffer, whose pin on a port net
+# its parasitics still hold.
 FLAT_SELFTEST := $(FLAT_DIR)/selftest
 FLAT_SELFTEST_ENV = $(FLAT_ENV) FLAT_MODES=func FLAT_CORNERS=slow
 
@@ -1089,6 +1105,14 @@ flat-timing-selftest: flat-netlists
 	! $(FLAT_SELFTEST_ENV) FLAT_TOP_SPEF_slow=$(FLAT_SELFTEST)/cut_top.spef \
 	  FLAT_OUT=$(FLAT_SELFTEST)/cut_top scripts/flat_timing.sh
 	grep '^FLAT func slow FAIL [0-9]* drivers without full parasitics' $(FLAT_SELFTEST)/cut_top/func_slow.log
+	awk '$$2 == "cas_out_valid" && /^\*[0-9]+ / { name = $$1 } \
+	  /^\*D_NET/ && ($$2 == name || $$2 == "cas_out_valid") { skip = 1 ; cut++ } !skip { print } /^\*END/ { skip = 0 } \
+	  END { exit cut != 1 }' $(call flat_spef,TOP,slow) > $(FLAT_SELFTEST)/no_port_net.spef
+	! $(FLAT_SELFTEST_ENV) FLAT_TOP_SPEF_slow=$(FLAT_SELFTEST)/no_port_net.spef \
+	  FLAT_OUT=$(FLAT_SELFTEST)/no_port_net scripts/flat_timing.sh
+	grep '^FLAT func slow FAIL 1 drivers on nets to an output port without full parasitics' \
+	  $(FLAT_SELFTEST)/no_port_net/func_slow.log
+	grep '^FLAT func slow FAIL 1 drivers without full parasitics' $(FLAT_SELFTEST)/no_port_net/func_slow.log
 	! $(FLAT_SELFTEST_ENV) FLAT_PARTITION_SPEF_slow=$(FLAT_SELFTEST)/missing.spef \
 	  FLAT_OUT=$(FLAT_SELFTEST)/missing_spef scripts/flat_timing.sh
 	grep '^FLAT func slow FAIL missing input' $(FLAT_SELFTEST)/missing_spef/func_slow.log
@@ -1305,6 +1329,36 @@ eco1-layout: $(ECO1_RESULTS)/6_final.gds
 eco1:
 	$(MAKE) --no-print-directory LEVEL=rxbf_top eco1-layout
 
+# The patched bench must pass the runs that check ERRORS bit 7 on the
+# patched RTL, and fail them on the locked RTL at that bit first. The
+# simulator exits 0 after a failed bench check, so the logs decide.
+ECO1_SELFTEST       := $(ECO1_BUILD)/bench-selftest
+ECO1_SELFTEST_TESTS := errors resets conflicts
+ECO1_BIT7_MESSAGE   := BENCH FAIL ERRORS bit 7 read 0, expected 1
+
+# $(call eco1_bench_run,RTL DIR,BENCH DIR,TEST,LOG)
+eco1_bench_run = timeout $(CHECK_TIMEOUT) $(SIM_RUN) $(SIM_INCLUDE) $(1) $(SIM_INCLUDE) $(2) \
+                 $(SIM_TOP) rxbf_top_tb $(SIM_MODELS) $(patsubst rtl/%,$(1)/%,$(XCHECK_FILES)) \
+                 $(2)/rxbf_top_tb.sv +test=$(3) > $(4) 2>&1
+
+.PHONY: eco1-bench-selftest
+eco1-bench-selftest: $(ECO1_SOURCES)
+	rm -rf $(ECO1_SELFTEST)
+	@mkdir -p $(ECO1_SELFTEST)
+	cp -r tb $(ECO1_SELFTEST)/
+	patch -p1 --no-backup-if-mismatch -s -d $(ECO1_SELFTEST) < eco/tb.patch
+	for test in $(ECO1_SELFTEST_TESTS) ; do \
+	  patched=$(ECO1_SELFTEST)/patched-$$test.log ; \
+	  locked=$(ECO1_SELFTEST)/locked-$$test.log ; \
+	  $(call eco1_bench_run,$(ECO1_SRC)/rtl,$(ECO1_SRC)/tb,$$test,$$patched) || true ; \
+	  $(call reset_passed,$$patched) || { echo "FAIL test=$$test on the patched RTL: $$(grep -m1 -e 'BENCH FAIL' -e error $$patched)" ; exit 1 ; } ; \
+	  $(call eco1_bench_run,rtl,$(ECO1_SELFTEST)/tb,$$test,$$locked) || true ; \
+	  ! $(call reset_passed,$$locked) || { echo "FAIL test=$$test passed on the locked RTL" ; exit 1 ; } ; \
+	  grep -m1 'BENCH FAIL' $$locked | grep -q -F '$(ECO1_BIT7_MESSAGE)' || { echo "FAIL test=$$test on the locked RTL: $$(grep -m1 -e 'BENCH FAIL' -e error $$locked)" ; exit 1 ; } ; \
+	  echo "test=$$test: passed on the patched RTL, failed on the locked RTL at bit 7" ; \
+	done
+	@echo "PASS ECO 1 bench self-test: $(ECO1_SELFTEST_TESTS)"
+
 # ----------------------------------------------------------------------
 # Every level
 # ----------------------------------------------------------------------
@@ -1378,6 +1432,7 @@ help:
 	@echo "make reset-random | reset-random-selftest | gate-checks | gate-checks-selftest"
 	@echo "make check-input-registers | check-input-registers-selftest [INPUT_NETLIST=file]"
 	@echo "make phase-check | phase-check-selftest"
+	@echo "make eco1-sources | eco1-bench-selftest"
 	@echo "make power-workloads | power-ratios | power-ratios-selftest | power-table | signoff"
 	@echo "make ir-drop | ir-drop-selftest | power-breakdown | power-breakdown-selftest | partition-designs"
 	@echo "make partition-cases | partition-cases-check | partition-cases-selftest"
