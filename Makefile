@@ -259,7 +259,9 @@ STAGE_ODB_route        := 5_route
 STAGE_ODB_final        := 6_final
 STAGE_ODB_eco          := 6_final
 STAGE_DEF_eco          := 7_eco
-stage_dir               = $(if $(filter eco,$(1)),$(ECO_RESULTS),$(RESULTS))
+STAGE_RESULT_eco1       = $(ECO1_RESULTS)/6_final.gds
+STAGE_ODB_eco1         := 6_final
+stage_dir               = $(if $(filter eco1,$(1)),$(ECO1_RESULTS),$(if $(filter eco,$(1)),$(ECO_RESULTS),$(RESULTS)))
 stage_def               = $(DEFS)/$(or $(STAGE_DEF_$(1)),$(STAGE_ODB_$(1))).def
 
 .PHONY: synth floorplan place cts route final eco
@@ -910,12 +912,13 @@ power-table:
 # summed, against 2% of the supply per rail. The drop map of the top is
 # drawn at the same scale.
 IR_FACTOR  ?= 1.25
+IR_PICTURE ?= doc/images/rxbf_top_ir.png
 IR_REPORTS  = --top $(POWER_DIR)/rxbf_top-workload/report.json \
               --partition $(POWER_DIR)/rxbf_partition-workload-COPY/report.json
 
 .PHONY: ir-drop ir-drop-selftest
 ir-drop:
-	python3 scripts/ir_drop.py --factor $(IR_FACTOR) $(IR_REPORTS) --picture doc/images/rxbf_top_ir.png \
+	python3 scripts/ir_drop.py --factor $(IR_FACTOR) $(IR_REPORTS) --picture $(IR_PICTURE) \
 	  | tee $(POWER_DIR)/ir_drop.txt
 
 # Ten times the factor must fail.
@@ -1023,7 +1026,7 @@ power-breakdown-selftest:
 # they come from the sign-off runs of both levels (their --out folders),
 # and FLAT_FROM=flow takes the flow's last results instead.
 FLAT_FROM              ?= signoff
-FLAT_DIR               := build/flat
+FLAT_DIR               ?= build/flat
 FLAT_MODES             ?= func shift
 FLAT_CORNERS           ?= slow fast
 FLAT_UNANNOTATED_LIMIT ?= 0
@@ -1140,7 +1143,11 @@ flat-timing-selftest: flat-netlists
 # level above it, so its views are written here in the same way.
 HANDOFF_DIR       := build/handoff
 HANDOFF_WORK_DIR  := build/handoff-work
-HANDOFF_WORK       = $(HANDOFF_WORK_DIR)/$(LEVEL)
+# A level's views go under its name, and the ECO's under its own, from
+# the final database of its stage.
+HANDOFF_NAME      ?= $(LEVEL)
+HANDOFF_FROM      ?= eco
+HANDOFF_WORK       = $(HANDOFF_WORK_DIR)/$(HANDOFF_NAME)
 HANDOFF_MODES     := func shift
 HANDOFF_VIEWS     := $(if $(wildcard $(ABSTRACT)/$(TOP).lef),$(ABSTRACT),$(HANDOFF_WORK)/abstract)
 
@@ -1161,11 +1168,11 @@ HANDOFF_POWER_RUNS ?= $(foreach workload,$(POWER_WORKLOADS),rxbf_top-$(workload)
 HANDOFF_TIMER_RUN    := sta -no_init -no_splash -exit
 HANDOFF_OPENROAD_RUN := openroad -no_init -no_splash -exit
 
-HANDOFF_ENV = HANDOFF_LEVEL=$(TOP) HANDOFF_OUT=$(HANDOFF_DIR)/$(LEVEL) HANDOFF_WORK=$(HANDOFF_WORK) \
-              HANDOFF_RESULTS=$(ECO_RESULTS) HANDOFF_VIEWS=$(HANDOFF_VIEWS) HANDOFF_LIBS="$(LEVEL_SLOW_LIB_FILES)" \
+HANDOFF_ENV = HANDOFF_LEVEL=$(TOP) HANDOFF_OUT=$(HANDOFF_DIR)/$(HANDOFF_NAME) HANDOFF_WORK=$(HANDOFF_WORK) \
+              HANDOFF_RESULTS=$(call stage_dir,$(HANDOFF_FROM)) HANDOFF_VIEWS=$(HANDOFF_VIEWS) HANDOFF_LIBS="$(LEVEL_SLOW_LIB_FILES)" \
               HANDOFF_SDCS="$(foreach mode,$(HANDOFF_MODES),constraints/$(LEVEL).$(mode).sdc)" \
               HANDOFF_RC_CORNERS="$(HANDOFF_RC_CORNERS)" HANDOFF_RC_RULES="$(HANDOFF_RC_RULES)" \
-              HANDOFF_SIGNOFF_OUT=$(HANDOFF_SIGNOFF_DIR)/$(LEVEL) \
+              HANDOFF_SIGNOFF_OUT=$(HANDOFF_SIGNOFF_DIR)/$(HANDOFF_NAME) \
               HANDOFF_POWER_DIR=$(POWER_DIR) HANDOFF_POWER_RUNS="$(filter $(LEVEL)-%,$(HANDOFF_POWER_RUNS))" \
               HANDOFF_TECH_LEF=$(LEVEL_TECH_LEF) HANDOFF_PNR_RUN="$(PNR_RUN)" \
               HANDOFF_TIMER_RUN="$(HANDOFF_TIMER_RUN)" HANDOFF_OPENROAD_RUN="$(HANDOFF_OPENROAD_RUN)"
@@ -1174,15 +1181,17 @@ HANDOFF_ENV = HANDOFF_LEVEL=$(TOP) HANDOFF_OUT=$(HANDOFF_DIR)/$(LEVEL) HANDOFF_W
 handoff:
 	rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK_DIR)
 	for level in $(LEVELS) ; do $(MAKE) --no-print-directory LEVEL=$$level handoff-level ; done
-	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_LEVELS="$(LEVELS)" scripts/handoff.sh manifest
+	$(MAKE) --no-print-directory LEVEL=rxbf_top handoff-level HANDOFF_NAME=$(ECO1) HANDOFF_FROM=eco1 \
+	  POWER_DIR=$(ECO1_POWER_DIR)
+	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_LEVELS="$(LEVELS) $(ECO1)" scripts/handoff.sh manifest
 
 # The abstract rule's own recipe writes the top's views, from the final
 # database and into the work folder of the hand-off.
 handoff-level: ABSTRACT      = $(HANDOFF_WORK)/abstract
 handoff-level: ABSTRACT_SDC  = $(HANDOFF_WORK)/abstract/$(TOP).views.sdc
-handoff-level: ABSTRACT_FROM = eco
+handoff-level: ABSTRACT_FROM = $(HANDOFF_FROM)
 handoff-level:
-	rm -rf $(HANDOFF_DIR)/$(LEVEL) $(HANDOFF_WORK)
+	rm -rf $(HANDOFF_DIR)/$(HANDOFF_NAME) $(HANDOFF_WORK)
 	$(HANDOFF_ENV) scripts/handoff.sh inputs
 ifneq ($(HANDOFF_VIEWS),$(ABSTRACT))
 	@mkdir -p $(HANDOFF_WORK)/abstract
@@ -1310,7 +1319,7 @@ $(ECO1_RESULTS)/6_final.gds: $(ECO1_PATCH)/patch.tsv flow/common/spare_eco.tcl $
 	$(eco1_level)
 	@mkdir -p $(ECO1_RESULTS) $(ECO1_BUILD)/route
 	SPARE_ECO_ODB=$(ECO_RESULTS)/6_final.odb SPARE_ECO_TABLE=$(ECO1_PATCH)/patch.tsv \
-	SPARE_ECO_TOP_LAYER=$(ECO1_TOP_LAYER) SPARE_ECO_FASTROUTE_TCL=$(LEVEL_FASTROUTE_TCL) \
+	SPARE_ECO_TOP_LAYER=$(ECO1_TOP_LAYER) SPARE_ECO_DIODE_CELL=sg13g2_antennanp SPARE_ECO_MAX_FANOUT=8 SPARE_ECO_FASTROUTE_TCL=$(LEVEL_FASTROUTE_TCL) \
 	SPARE_ECO_OUT=$(ECO1_BUILD)/route MIN_ROUTING_LAYER=$(LEVEL_MIN_ROUTING_LAYER) \
 	MAX_ROUTING_LAYER=$(LEVEL_MAX_ROUTING_LAYER) $(PNR_RUN) flow/common/spare_eco.tcl \
 	  > $(ECO1_BUILD)/route/spare_eco.log 2>&1 || { tail -5 $(ECO1_BUILD)/route/spare_eco.log ; exit 1 ; }
@@ -1328,6 +1337,95 @@ eco1-layout: $(ECO1_RESULTS)/6_final.gds
 
 eco1:
 	$(MAKE) --no-print-directory LEVEL=rxbf_top eco1-layout
+
+# ----------------------------------------------------------------------
+# Own checks of the ECO
+# ----------------------------------------------------------------------
+
+# The patch finder must fail where the new netlist changes nothing (the
+# release's own synthesized netlist) and where the layout has no spare
+# gates left (their prefix renamed).
+ECO1_PATCH_SELFTEST := $(ECO1_BUILD)/patch-selftest
+eco1_patch_run = python3 scripts/eco_patch.py --layout $(1) --def $(call stage_def,eco) --new $(2) \
+                 --lib $(LEVEL_SLOW_LIB_FILES) --hold scan_en=0 --keep-layers $(ECO1_KEPT_LAYERS) \
+                 --solver $(ECO1_SOLVER) --out $(ECO1_PATCH_SELFTEST)/patch.tsv
+
+.PHONY: eco1-patch-selftest eco1-patch-selftest-level
+eco1-patch-selftest:
+	$(MAKE) --no-print-directory LEVEL=rxbf_top eco1-patch-selftest-level
+
+eco1-patch-selftest-level: $(ECO1_PATCH)/patch.tsv
+	rm -rf $(ECO1_PATCH_SELFTEST)
+	@mkdir -p $(ECO1_PATCH_SELFTEST)
+	! $(call eco1_patch_run,$(ECO1_PATCH)/layout.v,$(SYNTH_OUT)/$(TOP).v) > $(ECO1_PATCH_SELFTEST)/unchanged.txt
+	grep -q '^FAIL eco patch: the new netlist changes nothing' $(ECO1_PATCH_SELFTEST)/unchanged.txt
+	sed -E 's/\<spare_([0-9]+)_(nand2|nor2|inv|buf|mux2|xor2)_/kept_\1_\2_/g' $(ECO1_PATCH)/layout.v \
+	  > $(ECO1_PATCH_SELFTEST)/no_spares.v
+	! $(call eco1_patch_run,$(ECO1_PATCH_SELFTEST)/no_spares.v,$(ECO1_SYNTH)/$(TOP).v) > $(ECO1_PATCH_SELFTEST)/no_spares.txt
+	grep -q '^FAIL eco patch: the spares of every cluster together cannot hold the patch' \
+	  $(ECO1_PATCH_SELFTEST)/no_spares.txt
+	@echo "PASS ECO 1 patch self-test: the unchanged netlist and the layout without spares failed"
+
+# The changed top's netlist against the patched RTL, as the levels' own
+# equivalence checks are run
+.PHONY: eco1-equivalence
+eco1-equivalence:
+	$(MAKE) --no-print-directory LEVEL=rxbf_top equivalence EQUIV_FROM=eco1 EQUIV_DIR=$(abspath $(ECO1_BUILD))/equivalence \
+	  LEVEL_VERILOG_FILES="$$(python3 -c 'import json; print(" ".join(json.load(open("eco/$(ECO1).json"))["files"]))')" \
+	  LEVEL_VERILOG_INCLUDE_DIRS=$(ECO1_SRC)/rtl
+
+# Scan shift through every chain of the changed top, whose new flop
+# lengthens one chain of the top
+ECO1_SCAN_DIR := build/scan/$(ECO1)
+
+.PHONY: eco1-scan-shift eco1-scan-shift-level
+eco1-scan-shift:
+	$(MAKE) --no-print-directory LEVEL=rxbf_top eco1-scan-shift-level
+
+eco1-scan-shift-level: SCAN_DIR = $(ECO1_SCAN_DIR)
+eco1-scan-shift-level: $(ECO1_RESULTS)/6_final.gds
+	rm -rf $(ECO1_SCAN_DIR)
+	$(call copy_netlists,$(LEVEL_HARDENED_BLOCKS),$(ECO1_SCAN_DIR)/netlist)
+	cp $(ECO1_RESULTS)/6_final.v $(ECO1_SCAN_DIR)/netlist/$(TOP).v
+	python3 scripts/scan_chains.py --top $(TOP) --netlist $(SCAN_NETLISTS) \
+	  --header $(ECO1_SCAN_DIR)/scan_chains.svh --report $(ECO1_SCAN_DIR)/chains.txt
+	$(call scan_shift_run,$(SCAN_NETLISTS),$(ECO1_SCAN_DIR)/shift.log)
+	grep -q '^PASS scan shift' $(ECO1_SCAN_DIR)/shift.log
+
+# The changed top and its partitions timed together, from the ECO's
+# whole sign-off run and the partition's
+.PHONY: eco1-flat-timing
+eco1-flat-timing:
+	$(MAKE) --no-print-directory flat-timing FLAT_TOP_OUT=build/signoff/$(ECO1) FLAT_DIR=build/flat-$(ECO1)
+
+# The changed top at the three workloads, beside the partition's runs of
+# the base, which the change leaves as they are
+ECO1_POWER_DIR := build/power-$(ECO1)
+
+.PHONY: eco1-power
+eco1-power:
+	rm -rf $(ECO1_POWER_DIR)
+	@mkdir -p $(ECO1_POWER_DIR)
+	for workload in $(POWER_WORKLOADS) ; do \
+	  checks=power ; [ $$workload != workload ] || checks=power,ir ; \
+	  signoff run signoff/$(ECO1).toml --only $$checks -D workload=$$workload -j $(NUM_CORES) \
+	    --out $(ECO1_POWER_DIR)/rxbf_top-$$workload > $(ECO1_POWER_DIR)/rxbf_top-$$workload.txt 2>&1 & \
+	done ; wait
+	tail -n 1 $(ECO1_POWER_DIR)/rxbf_top-*.txt
+	for run in $(POWER_DIR)/rxbf_partition-*/ ; do ln -s $(abspath $$run) $(ECO1_POWER_DIR)/ ; done
+	$(MAKE) --no-print-directory power-ratios POWER_DIR=$(ECO1_POWER_DIR)
+	$(MAKE) --no-print-directory ir-drop POWER_DIR=$(ECO1_POWER_DIR) IR_PICTURE=$(ECO1_POWER_DIR)/rxbf_top_ir.png
+	$(MAKE) --no-print-directory power-table POWER_DIR=$(ECO1_POWER_DIR)
+
+# Every own check of the ECO, each run even if one before it failed
+ECO1_CHECKS := eco1-patch-selftest eco1-bench-selftest eco1-equivalence eco1-scan-shift eco1-flat-timing eco1-power
+
+.PHONY: eco1-checks
+eco1-checks:
+	failed= ; for step in $(ECO1_CHECKS) ; do \
+	  $(MAKE) -k --no-print-directory $$step || failed="$$failed $$step" ; \
+	done ; \
+	if [ -n "$$failed" ] ; then echo "failed:$$failed" ; exit 1 ; fi
 
 # The patched bench must pass the runs that check ERRORS bit 7 on the
 # patched RTL, and fail them on the locked RTL at that bit first. The
@@ -1366,6 +1464,7 @@ eco1-bench-selftest: $(ECO1_SOURCES)
 .PHONY: all-levels
 all-levels:
 	for level in $(LEVELS) ; do $(MAKE) --no-print-directory LEVEL=$$level BUILD=build/$$level eco ; done
+	$(MAKE) --no-print-directory eco1
 
 # Every level to GDS, a whole sign-off run of each, partition first, and
 # the project's own checks of the results. A failing step stops nothing
@@ -1375,7 +1474,7 @@ SIGNOFF_STEPS := $(foreach level,$(LEVELS),signoff-$(level)) \
                  $(foreach level,$(LEVELS),scan-shift-$(level)) \
                  $(foreach level,$(LEVELS),equivalence-$(level)) x-check flat-timing power-check \
                  mutant-proofs check-input-registers gate-checks phase-check \
-                 signoff-figures cell-counts
+                 signoff-$(ECO1) eco1-checks signoff-figures cell-counts
 
 .PHONY: signoff $(SIGNOFF_STEPS)
 signoff: all-levels
@@ -1386,7 +1485,7 @@ signoff: all-levels
 
 signoff-rxbf_partition: partition-designs
 
-$(foreach level,$(LEVELS),signoff-$(level)): signoff-%:
+$(foreach level,$(LEVELS) $(ECO1),signoff-$(level)): signoff-%:
 	@mkdir -p build/signoff
 	signoff run signoff/$*.toml -j $(SIGNOFF_CORES) | tee build/signoff/$*.txt
 	grep -q '^SIGNOFF PASS' build/signoff/$*.txt

@@ -331,6 +331,7 @@ class Supports:
 
 EXHAUSTIVE_LIMIT = 12
 CANDIDATE_LIMIT = 400
+MAX_FANOUT = 8
 
 
 def truth_tables(order):
@@ -861,7 +862,11 @@ def main():
         candidates = [pair for pair in candidates if layout_support.of(pair[0]) == support][:CANDIDATE_LIMIT]
         for candidate, inverted in candidates:
             if True:
-                if layout.driver.get(candidate, ("", ""))[0] == "" and candidate not in layout.inputs:
+                # A port's own net stays between the port and its buffer,
+                # and a net near the fanout limit takes no more loads.
+                if layout.driver.get(candidate, ("", ""))[0] == "" or candidate in layout.outputs:
+                    continue
+                if len(layout.loads.get(candidate, [])) > MAX_FANOUT - 2:
                     continue
                 exact = same_function(new_words, net, layout_words, candidate, new_support, layout_support, inverted)
                 if exact is None:
@@ -1109,9 +1114,6 @@ def main():
     for name, pin, signal in reconnect:
         sinks[signal.name].append(places[spare_flop[name]] if name in spare_flop else places[name])
     for gate in patch.gates:
-        for signal in gate["inputs"].values():
-            pass
-    for gate in patch.gates:
         points = [signal_place(signal, None) for signal in gate["inputs"].values()]
         points = [point for point in points if point is not None] + sinks.get(gate["output"], [])
         if not points:
@@ -1121,6 +1123,58 @@ def main():
         choice = min(free, key=lambda spare: (distance(places[spare], centre), spare))
         used[gate["output"]] = choice
         place_of_signal[gate["output"]] = places[choice]
+
+    # Spares of one kind then trade places while that shortens the patch's
+    # nets, each measured as its half perimeter.
+    def patch_length():
+        pins = collections.defaultdict(list)
+        for gate in patch.gates:
+            pins[gate["output"]].append(place_of_signal[gate["output"]])
+            for signal in gate["inputs"].values():
+                point = signal_place(signal, None)
+                if point is not None:
+                    pins[(signal.kind, signal.name)].append(point)
+                    pins[(signal.kind, signal.name)].append(place_of_signal[gate["output"]])
+        for output, points in sinks.items():
+            if output in place_of_signal:
+                pins[output] += points
+        total = 0.0
+        for points in pins.values():
+            xs, ys = [x for x, _ in points], [y for _, y in points]
+            total += max(xs) - min(xs) + max(ys) - min(ys)
+        return total
+
+    def trade(first, second):
+        used[first], used[second] = used[second], used[first]
+        place_of_signal[first], place_of_signal[second] = places[used[first]], places[used[second]]
+
+    best = patch_length()
+    improved = True
+    while improved:
+        improved = False
+        for index, gate in enumerate(patch.gates):
+            options = [other["output"] for other in patch.gates if other["kind"] == gate["kind"]
+                       and other["output"] != gate["output"]]
+            free = [spare for spare in spares[gate["kind"]] if spare not in used.values()]
+            for option in options + free:
+                if option in free:
+                    old = used[gate["output"]]
+                    used[gate["output"]] = option
+                    place_of_signal[gate["output"]] = places[option]
+                    length = patch_length()
+                    if length < best - 1e-6:
+                        best, improved = length, True
+                    else:
+                        used[gate["output"]] = old
+                        place_of_signal[gate["output"]] = places[old]
+                else:
+                    trade(gate["output"], option)
+                    length = patch_length()
+                    if length < best - 1e-6:
+                        best, improved = length, True
+                    else:
+                        trade(gate["output"], option)
+    print(f"eco patch: half perimeter of the patch's nets {best:.1f} um")
 
     # ------------------------------------------------------------------
     # Table

@@ -166,6 +166,18 @@ foreach name $flops {
     if { $driver eq "" || [$driver findITerm SCD] eq "NULL" } {
       continue
     }
+
+    # The scan enable of that flop takes one more load, within the kit's
+    # fanout limit.
+    set enable_loads 0
+    foreach iterm [[[$inst findITerm SCE] getNet] getITerms] {
+      if { [$iterm isInputSignal] } {
+        incr enable_loads
+      }
+    }
+    if { $enable_loads >= $::env(SPARE_ECO_MAX_FANOUT) } {
+      continue
+    }
     set clocks [list [[$inst findITerm CLK] getNet] [[$driver findITerm CLK] getNet]]
     if { [lsearch -not -exact $clocks $clock] >= 0 && [lsearch -not -glob [lmap net $clocks { $net getName }] $domain] >= 0 } {
       continue
@@ -310,6 +322,20 @@ foreach net [$block getNets] {
 }
 detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(SPARE_ECO_TOP_LAYER) \
   -skip_antennas -output_drc $::env(SPARE_ECO_OUT)/drc.rpt -verbose 1
+
+# Antenna violations on the rerouted nets are cured by bridges alone,
+# since a diode would be a new cell, and routed again.
+set violations [check_antennas -report_file $::env(SPARE_ECO_OUT)/antenna_before.rpt]
+if { $violations > 0 } {
+  repair_antennas $::env(SPARE_ECO_DIODE_CELL) -jumper_only
+  detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(SPARE_ECO_TOP_LAYER) \
+    -skip_antennas -output_drc $::env(SPARE_ECO_OUT)/drc.rpt -verbose 1
+  set violations [check_antennas -report_file $::env(SPARE_ECO_OUT)/antenna_after.rpt]
+  if { $violations > 0 } {
+    utl::error FLW 973 "$violations antenna violations are left, see $::env(SPARE_ECO_OUT)/antenna_after.rpt."
+  }
+}
+utl::info FLW 974 "Antenna violations after routing, before bridges: [file size $::env(SPARE_ECO_OUT)/antenna_before.rpt] bytes of report."
 foreach net $frozen_nets {
   $net clearSpecial
 }
