@@ -259,7 +259,8 @@ STAGE_ODB_route        := 5_route
 STAGE_ODB_final        := 6_final
 STAGE_ODB_eco          := 6_final
 STAGE_DEF_eco          := 7_eco
-STAGE_RESULT_eco1       = $(ECO1_RESULTS)/6_final.gds
+ECO1_RESULTS           := build/rxbf_top_eco1/results/ihp-sg13g2/rxbf_top/base
+STAGE_RESULT_eco1      := $(ECO1_RESULTS)/6_final.gds
 STAGE_ODB_eco1         := 6_final
 stage_dir               = $(if $(filter eco1,$(1)),$(ECO1_RESULTS),$(if $(filter eco,$(1)),$(ECO_RESULTS),$(RESULTS)))
 stage_def               = $(DEFS)/$(or $(STAGE_DEF_$(1)),$(STAGE_ODB_$(1))).def
@@ -1271,7 +1272,7 @@ eco1-sources: $(ECO1_SOURCES)
 # checks and the source of the patch's logic. The rules below read the
 # top's flow variables, so they run with LEVEL=rxbf_top.
 ECO1_SYNTH    := $(ECO1_BUILD)/synth
-ECO1_FILES     = $(patsubst rtl/%,$(ECO1_SRC)/rtl/%,$(LEVEL_VERILOG_FILES))
+ECO1_FILES    := $(patsubst rtl/%,$(ECO1_SRC)/rtl/%,$(LEVEL_VERILOG_FILES))
 
 eco1_level = $(if $(filter rxbf_top,$(LEVEL)),,$(error ECO 1 rules run with LEVEL=rxbf_top))
 
@@ -1310,7 +1311,6 @@ $(ECO1_PATCH)/patch.tsv: $(ECO1_SYNTH)/rxbf_top.v $(STAGE_RESULT_eco) scripts/ec
 
 # The change is routed on Metal4 and below, and the flow's final report
 # and GDS merge run on it as a variant of their own.
-ECO1_RESULTS  := $(ECO1_BUILD)/results/ihp-sg13g2/rxbf_top/base
 ECO1_ORFS      = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                  DESIGN_CONFIG=$(CURDIR)/$(CONFIG) WORK_HOME=$(CURDIR)/$(ECO1_BUILD) \
                  OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(NUM_CORES) FLOW_SCAN_CONTROLS_FREE=1
@@ -1367,12 +1367,26 @@ eco1-patch-selftest-level: $(ECO1_PATCH)/patch.tsv
 	@echo "PASS ECO 1 patch self-test: the unchanged netlist and the layout without spares failed"
 
 # The changed top's netlist against the patched RTL, as the levels' own
-# equivalence checks are run
-.PHONY: eco1-equivalence
+# equivalence checks are run. The recipe has no prerequisite, so that
+# its RTL files reach no stage of the flow.
+.PHONY: eco1-equivalence eco1-equivalence-level
 eco1-equivalence:
-	$(MAKE) --no-print-directory LEVEL=rxbf_top equivalence EQUIV_FROM=eco1 EQUIV_DIR=$(abspath $(ECO1_BUILD))/equivalence \
-	  LEVEL_VERILOG_FILES="$$(python3 -c 'import json; print(" ".join(json.load(open("eco/$(ECO1).json"))["files"]))')" \
-	  LEVEL_VERILOG_INCLUDE_DIRS=$(ECO1_SRC)/rtl
+	$(MAKE) --no-print-directory LEVEL=rxbf_top eco1-equivalence-level
+
+eco1-equivalence-level: EQUIV_DIR                  = $(abspath $(ECO1_BUILD))/equivalence
+eco1-equivalence-level: LEVEL_VERILOG_FILES        = $(ECO1_FILES)
+eco1-equivalence-level: LEVEL_VERILOG_INCLUDE_DIRS = $(ECO1_SRC)/rtl
+eco1-equivalence-level:
+	test -s $(ECO1_RESULTS)/6_final.odb
+	test -f $(ECO1_SOURCES)
+	rm -rf $(EQUIV_DIR)
+	@mkdir -p $(EQUIV_DIR)/in
+	$(EQUIV_REF_RUN) > $(EQUIV_DIR)/in/ref.log 2>&1
+	NETLIST_ODB=$(ECO1_RESULTS)/6_final.odb NETLIST_OUT=$(EQUIV_DIR)/in/placed.v \
+	  $(PNR_RUN) flow/common/write_netlist.tcl > $(EQUIV_DIR)/in/netlist.log 2>&1
+	sed -E -e '/^module $(TOP) *\(/,/\);/ s/ scan_out,//' -e 's/^( *)output (\[[0-9]+:0\] )?scan_out;/\1wire \2scan_out;/' \
+	  $(EQUIV_DIR)/in/placed.v > $(EQUIV_DIR)/in/net.v
+	$(EQUIV_RUN)
 
 # Scan shift through every chain of the changed top, whose new flop
 # lengthens one chain of the top

@@ -83,6 +83,13 @@ step function_rxbf_top verdict signoff/rxbf_top.toml --only lock,design,bench,co
 step gate_checks make gate-checks
 step gate_checks_selftest make gate-checks-selftest
 
+# The ECO's patched copies, their design file and the patched bench
+step eco1_design python3 scripts/eco_design.py --check
+step eco1_sources make eco1-sources
+step function_rxbf_top_eco1 verdict signoff/rxbf_top_eco1.toml --only lock,design,bench,coverage \
+    --out "$out/function_rxbf_top_eco1"
+step eco1_bench_selftest make eco1-bench-selftest
+
 # ----------------------------------------------------------------------
 # Flow at full size, partition first
 # ----------------------------------------------------------------------
@@ -144,6 +151,12 @@ for level in rxbf_partition rxbf_top; do
     step "overflow_$level" scripts/check_overflow.sh $level
 done
 step eco_selftest make eco-selftest LEVEL=rxbf_partition
+
+# The metal-only change on the top's layout
+step flow_rxbf_top_eco1 make eco1
+step frozen_rxbf_top_eco1 verdict signoff/rxbf_top_eco1.toml --only frozen,antenna,electrical,slack \
+    --out "$out/frozen_rxbf_top_eco1"
+step eco1_patch_selftest make eco1-patch-selftest
 echo "flow wall time $((SECONDS - flow_started)) s" >> "$out/seconds.txt"
 
 # ----------------------------------------------------------------------
@@ -175,6 +188,8 @@ for level in rxbf_partition rxbf_top; do
     step "scan_shift_$level" make scan-shift LEVEL=$level
     step "scan_shift_selftest_$level" make scan-shift-selftest LEVEL=$level
 done
+step scan_shift_rxbf_top_eco1 make eco1-scan-shift
+step equivalence_rxbf_top_eco1 make eco1-equivalence
 step reset_x make x-check
 step reset_x_selftest make x-check-selftest
 step flat_timing make flat-timing FLAT_FROM=flow

@@ -1,12 +1,12 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------
 # signoff_figures.py
-# Key figures of the whole sign-off runs of both levels
+# Key figures of the whole sign-off runs of the levels and the ECO
 # ----------------------------------------------------------------------
 """Usage: signoff_figures.py [SIGNOFF_DIR]
 
 Prints the figures that the README quotes, from the report of each
-level's last whole run (SIGNOFF_DIR/LEVEL/report.json, default
+level's and the ECO's last whole run (SIGNOFF_DIR/LEVEL/report.json, default
 build/signoff). Fails on a missing report or figure.
 """
 
@@ -14,7 +14,9 @@ import json
 import os
 import sys
 
-LEVELS = ["rxbf_partition", "rxbf_top"]
+LEVELS = ["rxbf_partition", "rxbf_top", "rxbf_top_eco1"]
+ECO = "rxbf_top_eco1"
+ECO_FIGURES = ["cells_added", "cells_removed", "cells_moved", "cells_resized", "nets_rerouted"]
 
 ROWS = [
     ("verdict", None, "{}"),
@@ -71,16 +73,18 @@ def main(folder):
             sys.exit(f"FAIL no report {path}")
         reports[level] = json.load(open(path))
     width = max(len(label) for label, _, _ in ROWS)
-    print(f"{'figure':<{width}}  {'rxbf_partition':>22}  {'rxbf_top':>22}")
+    print(f"{'figure':<{width}}" + "".join(f"  {level:>22}" for level in LEVELS))
     for label, name, form in ROWS:
         cells = [value(reports[level], label, name, form) for level in LEVELS]
-        print(f"{label:<{width}}  {cells[0]:>22}  {cells[1]:>22}")
-    top = reports["rxbf_top"]
-    print(f"cells over all levels (the top's all_levels_cells): {figure(top, 'all_levels_cells'):.0f}")
-    for corner in ["slow_1p08V_125C", "fast_1p32V_m40C"]:
-        core = figure(top, f"clock_arrival_clk_func_{corner}_ns")
-        axi = figure(top, f"clock_arrival_s_axi_aclk_func_{corner}_ns")
-        print(f"top clock gap clk - s_axi_aclk at {corner}: {core - axi:.3f} ns ({core:.3f} and {axi:.3f} ns)")
+        print(f"{label:<{width}}" + "".join(f"  {cell:>22}" for cell in cells))
+    print(f"{ECO} against its start: " + ", ".join(f"{name} {figure(reports[ECO], name):.0f}" for name in ECO_FIGURES))
+    for name in ("rxbf_top", ECO):
+        top = reports[name]
+        print(f"cells over all levels ({name}'s all_levels_cells): {figure(top, 'all_levels_cells'):.0f}")
+        for corner in ["slow_1p08V_125C", "fast_1p32V_m40C"]:
+            core = figure(top, f"clock_arrival_clk_func_{corner}_ns")
+            axi = figure(top, f"clock_arrival_s_axi_aclk_func_{corner}_ns")
+            print(f"{name} clock gap clk - s_axi_aclk at {corner}: {core - axi:.3f} ns ({core:.3f} and {axi:.3f} ns)")
 
 
 if __name__ == "__main__":
