@@ -57,7 +57,8 @@ FLOW_VARIABLES  := DESIGN_NAME PLATFORM_DIR RESULTS_DIR VERILOG_FILES VERILOG_IN
                    SLOW_LIB_FILES TYP_LIB_FILES FAST_LIB_FILES TECH_LEF SC_LEF \
                    ADDITIONAL_LEFS DONT_USE_CELLS SYNTH_BLACKBOXES HARDENED_BLOCKS \
                    $(SYNTH_HOOKS) $(FLOORPLAN_HOOKS) $(PLACE_HOOKS) $(CTS_HOOKS) \
-                   $(ROUTE_HOOKS) $(FINAL_HOOKS) FILL_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER RCX_RULES
+                   $(ROUTE_HOOKS) $(FINAL_HOOKS) FILL_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER RCX_RULES \
+                   SPARE_CLUSTERS SPARE_MIX
 
 # The flow's variables of this level, read once a run
 ifneq ($(wildcard $(CONFIG)),)
@@ -404,6 +405,56 @@ check-floorplan-selftest: $(STAGE_RESULT_$(CHECK_FROM))
 	  --def $(DEFS)/renamed_spare.def --config $(CONFIG) --limits signoff/$(LEVEL).limits.toml \
 	  --lef $(LEVEL_TECH_LEF) $(LEVEL_SC_LEF) $(LEVEL_ADDITIONAL_LEFS) | tee $(DEFS)/renamed_spare.txt
 	grep -q '^FAIL spares: count: ' $(DEFS)/renamed_spare.txt
+
+# Distance from every logic cell to its nearest spare cluster. The
+# bounds hold each level to what release 1.3 reached (324.7 um in the
+# partition, 784.2 um in the top region). The top's bound covers its
+# region alone, because the sample strip's cells lie up to 2.2 mm from the
+# clusters along the north edge.
+SPARE_FROM                  ?= eco
+SPARE_DEF                   ?= $(call stage_def,$(SPARE_FROM))
+SPARE_BOUND_rxbf_partition  := 330
+SPARE_BOUND_rxbf_top        := 790
+SPARE_REGION_rxbf_top       := 0 1566.18 3023.04 1901.34
+SPARE_MOVED_rxbf_partition  := 00
+SPARE_MOVED_rxbf_top        := 07
+SPARE_CLUSTER_CELLS          = $(shell echo $(LEVEL_SPARE_MIX) | awk '{ for (k = 2; k <= NF; k += 2) n += $$k ; print 2 * n }')
+SPARE_SELFTEST              := $(BUILD)/spare-distances-selftest
+spare_distances = python3 scripts/spare_distances.py --def $(1) \
+	--lef $(LEVEL_TECH_LEF) $(LEVEL_SC_LEF) $(LEVEL_ADDITIONAL_LEFS) \
+	--clusters $(LEVEL_SPARE_CLUSTERS) --cluster-cells $(SPARE_CLUSTER_CELLS) \
+	--max-distance $(SPARE_BOUND_$(LEVEL)) $(if $(SPARE_REGION_$(LEVEL)),--bound-region $(SPARE_REGION_$(LEVEL))) --tile 200
+
+.PHONY: spare-distances spare-distances-selftest
+spare-distances:
+	$(call spare_distances,$(SPARE_DEF))
+
+# The check must fail on a layout whose spares lost their prefix, one
+# whose cluster far from the others has moved 2 mm east, one with a
+# spare 300 um from its cluster and one without its COMPONENTS section.
+spare-distances-selftest:
+	rm -rf $(SPARE_SELFTEST)
+	@mkdir -p $(SPARE_SELFTEST)
+	sed -E 's/^( *- )spare_/\1extra_/' $(SPARE_DEF) > $(SPARE_SELFTEST)/renamed.def
+	! $(call spare_distances,$(SPARE_SELFTEST)/renamed.def) | tee $(SPARE_SELFTEST)/renamed.txt
+	grep -q '^FAIL spare distances: no spare cluster' $(SPARE_SELFTEST)/renamed.txt
+	awk '/^ *- spare_$(SPARE_MOVED_$(LEVEL))_/ && match($$0, /PLACED \( -?[0-9]+ /) { \
+	  x = substr($$0, RSTART + 9, RLENGTH - 10) + 2000000 ; \
+	  $$0 = substr($$0, 1, RSTART + 8) x substr($$0, RSTART + RLENGTH - 1) } { print }' \
+	  $(SPARE_DEF) > $(SPARE_SELFTEST)/moved.def
+	! $(call spare_distances,$(SPARE_SELFTEST)/moved.def) | tee $(SPARE_SELFTEST)/moved.txt
+	grep -q '^FAIL spare distances: .* lies .* um from a cluster, more than' $(SPARE_SELFTEST)/moved.txt
+	awk '!done && /^ *- spare_00_nand2_1_1 / && match($$0, /PLACED \( -?[0-9]+ /) { \
+	  x = substr($$0, RSTART + 9, RLENGTH - 10) + 300000 ; done = 1 ; \
+	  $$0 = substr($$0, 1, RSTART + 8) x substr($$0, RSTART + RLENGTH - 1) } { print }' \
+	  $(SPARE_DEF) > $(SPARE_SELFTEST)/stray.def
+	! $(call spare_distances,$(SPARE_SELFTEST)/stray.def) | tee $(SPARE_SELFTEST)/stray.txt
+	grep -q '^FAIL spare distances: cluster 00 spans' $(SPARE_SELFTEST)/stray.txt
+	sed '/^COMPONENTS /,/^END COMPONENTS/d' $(SPARE_DEF) > $(SPARE_SELFTEST)/no_components.def
+	! $(call spare_distances,$(SPARE_SELFTEST)/no_components.def) | tee $(SPARE_SELFTEST)/no_components.txt
+	grep -q '^FAIL spare distances: .* no COMPONENTS section' $(SPARE_SELFTEST)/no_components.txt
+	@echo "PASS spare distances self-test: the renamed spares, the moved cluster, the stray spare" \
+	  "and the missing COMPONENTS section failed"
 
 # Highest utilization of the top that its outline allows, from the
 # floorplan's numbers and the placed top
@@ -1276,6 +1327,7 @@ help:
 	@echo "make synth|floorplan|place|cts|route|final|eco|abstract|picture|check-floorplan LEVEL=name"
 	@echo "make timing|check-floorplan-selftest LEVEL=name"
 	@echo "make top-utilization-bound | top-utilization-bound-selftest"
+	@echo "make spare-distances | spare-distances-selftest LEVEL=name [SPARE_DEF=file]"
 	@echo "make scan-shift|scan-shift-selftest LEVEL=name"
 	@echo "make x-check | x-check-selftest | flat-timing | flat-timing-selftest | mutant-proofs"
 	@echo "make reset-random | reset-random-selftest | gate-checks | gate-checks-selftest"
