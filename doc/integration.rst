@@ -502,9 +502,18 @@ release 1.3 (run record "Release 1.3").
        track; detailed routing is clean (run record "Clock branch and the
        last gcell edge")
      - no edge over capacity
+   * - spare cells, top
+     - no spare flop on ``s_axi_aclk``, and cells up to 784 um from a
+       cluster in the top region and 2.2 mm in the sample strip; the next
+       re-layout spreads the clusters and clocks some flops from
+       ``s_axi_aclk`` (section 12.3)
+     - none set; 200 um from the next re-layout
 
 12 Spare cells
 ==============
+
+12.1 Clusters
+-------------
 
 Both levels carry spare cells for a later change in metal alone. They stand
 in clusters among each level's logic (specification, section 10.2), and
@@ -514,17 +523,24 @@ its tie ``spare_CC_KIND_N_tie`` and the tie's net ``spare_CC_KIND_N_tied``.
 The spares and ties are dont_touch, except the flops, which the clock tree
 builder must be free to reach.
 
-The spare flops hang on the net of their level's ``clk`` port, so that
-the tree reaches them and sizes its buffers with their load, and a change
-that uses one moves no clock load. Between lines the root gates stop the
-partitions' clock, so only the top's eight spare flops still see clock
-edges at idle. Their reset input is tied low, so they hold 0 and their data pins never
-switch. They are on no scan chain, so the chain lengths of section 7 stand,
-and their outputs reach no compare point of the equivalence checks.
+Every spare flop hangs on the net of its level's ``clk`` port, so that the
+tree reaches it and sizes its buffers with its load. A change in the
+``clk`` domain that uses one moves no clock load. The top's AXI slave
+(``u_axi_slave``, 164 flops at x 284 to 595 um and y 1,712 to 1,867 um) is
+clocked by ``s_axi_aclk``, and none of the top's eight spare flops is (all
+eight are on leaves of the ``clk`` tree in the final DEF). A change in the
+AXI slave that needs a flop must move a spare flop's clock pin from a
+``clk`` leaf to the ``s_axi_aclk`` tree, which changes the load and the
+timing of both trees. Between lines the root gates stop the partitions'
+clock, so only the top's eight spare flops still see clock edges at idle.
+Their reset input is tied low, so they hold 0 and their data pins never
+switch. They are on no scan chain, so the chain lengths of section 7
+stand, and their outputs reach no compare point of the equivalence
+checks.
 
-The spares of each level are listed below, from a work build of commit
-``880c83f`` (``7_eco.def`` of each level, and the floorplan check on the
-placed layout).
+The spares of each level are listed below, from the release build of
+commit ``c70147c`` (``7_eco.def`` of each level, and the floorplan check
+on the placed layout).
 
 .. list-table::
    :header-rows: 1
@@ -543,8 +559,8 @@ placed layout).
      - 16 each
      - 8 each
    * - ``sg13g2_sdfrbpq_1``
-     - 16
-     - 8
+     - 16, on ``clk``
+     - 8, on ``clk``
    * - ``sg13g2_tielo``
      - 160
      - 80
@@ -552,24 +568,110 @@ placed layout).
      - 3,455 um2
      - 1,727 um2
    * - utilization without and with spares
-     - 62.5%, 62.9%
-     - 23.8%, 24.0%
+     - 62.8%, 63.2%
+     - 23.6%, 23.8%
    * - cluster centres, x
-     - 122 to 647 um
-     - 440 to 2,291 um
+     - 138 to 652 um
+     - 468 to 2,296 um
    * - cluster centres, y
-     - 188 to 1,411 um
-     - 1,650 to 1,793 um
-   * - distance from a cell to the nearest cluster centre
-     - 89 um median, 223 um at most
-     - 75 um median, 447 um at most
+     - 195 to 1,404 um
+     - 1,633 to 1,799 um
 
 A cluster stretches over 35 to 66 um of one to five rows. Coordinates are
 from each level's own origin. The chip holds four partitions, so it has 72
-clusters, 648 spare gates and 72 spare flops in all. Every cell of the top
-lies in its top region, and 295 of its 5,712 cells are farther than 150 um
-from a cluster, most of them in the middle of the region (x 1,200 to
-1,800 um), between clusters 3 and 4.
+clusters, 648 spare gates and 72 spare flops in all.
+
+12.2 Distance to the spares
+---------------------------
+
+``make spare-distances LEVEL=name`` (``scripts/spare_distances.py``)
+measures how far each logic cell of a level lies from its nearest
+cluster, on the level's final DEF. A logic cell is any core cell without a
+subclass (no fill, decap or antenna diode) outside the clusters. The
+distance is Manhattan, from the centre of the cell to the centre of the
+box round the cluster's cells, which is the length of a wire with one bend
+between them. On the release build of commit ``c70147c`` it gives the
+figures below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Figure
+     - Partition
+     - Top region
+     - Top, sample strip and channels
+   * - logic cells
+     - 37,185
+     - 9,032
+     - 220
+   * - median
+     - 115.2 um
+     - 99.5 um
+     - 1,767.7 um
+   * - 90%, 95%, 99% of cells within
+     - 186.4, 207.0, 254.1 um
+     - 185.9, 231.8, 287.3 um
+     - 2,026.2, 2,073.6, 2,162.4 um
+   * - farthest cell
+     - 324.7 um
+     - 784.2 um
+     - 2,188.2 um
+   * - farthest cell, straight line
+     - 237.3 um
+     - 704.3 um
+     - 1,793.5 um
+   * - cells beyond 150 um
+     - 9,927 (26.7%)
+     - 1,782 (19.7%)
+     - 220 (all)
+
+The farthest cell of the partition stands in its south-west corner
+(136, 13 um), 325 um from cluster 00. The top's clusters lie in one band
+at y 1,633 to 1,799 um, so the region's cells beyond 150 um lie along its
+south edge (555 of them in its southern 50 um), in the gaps between
+clusters 3 and 4 (x 1,080 to 1,506 um) and between clusters 4 and 5 (to
+1,891 um), and east of cluster 7 (x 2,296 um), where a hold buffer at
+(2,995, 1,571) um is 784 um from it. The top's 219 buffers in the sample buffer strip and one in a
+channel lie 1.1 to 2.2 mm from a cluster, so a change there has no spare
+within reach. These figures replace those of a work build of commit
+``880c83f`` (223 um in the partition and 447 um in the top at most), which
+were not taken from the release.
+
+Until the next re-layout the check holds each level to what release 1.3
+reached: 330 um in the partition and 790 um in the top region. Its
+self-test (``make spare-distances-selftest``) fails on a layout whose
+spares have lost their prefix, one with a cluster moved 2 mm east, one
+with a spare 300 um from its cluster and one without its ``COMPONENTS``
+section.
+
+12.3 Rules for the next re-layout
+---------------------------------
+
+``flow/common/spares.tcl`` is frozen with release 1.3. The next re-layout
+will place the spares by the rules below and set the check's bound to
+200 um at both levels, over every logic cell of the top.
+
+* The clusters follow the area, not the cell count. The level's logic
+  cells are covered by squares of 200 um from the south-west-most cell, and
+  a cluster stands in the row nearest the logic cell closest to the middle
+  of every square that holds logic, the top's sample strip and channels
+  included.
+* No logic cell may lie farther than 200 um from a cluster, by the measure
+  of section 12.2. A square's corner is 200 um from its middle, and 200 um
+  is about where 95% of the partition's cells stand now (207.0 um).
+* The top's clusters in the squares that hold cells of ``u_axi_slave``
+  carry their flop on ``s_axi_aclk``. The hook takes one clock for every
+  cluster (``SPARE_CLOCK``), so it must take a clock for each cluster.
+
+On the release 1.3 placement the squares that hold logic number 30 in the
+partition and 48 in the top. With a cluster at the cell nearest the middle
+of each, the farthest cell is 200 um from a cluster in the partition and
+180 um in the top, with medians of 98 and 82 um. These are arithmetic on
+the placed cells, which the new clusters would move a little. At 216 um2
+of spares and ties a cluster, the partition gives up 6,480 um2 (0.7 points
+of its free rows) and the top 10,370 um2 (1.6 points), and each level
+carries one spare flop a cluster.
 
 13 Hand-off views
 =================

@@ -756,14 +756,23 @@ the median of each group. The band count follows the aspect of the middle
 top region. Each cluster holds two NAND2, two NOR2, two inverters, a
 buffer, a MUX2, an XOR2 and a scan flop with reset (``sg13g2_sdfrbpq_1``),
 and every spare has a tie cell of its own. The partition has 16 clusters,
-so a core of 1.08 mm2 leaves about 0.067 mm2 to each, a square of about
-260 um, and a change anywhere in it finds a cluster within about half that
-square's diagonal (about 180 um). Sixteen clusters give 144 gates and 16 flops a
-partition, several times a change of a few tens of gates, because a change
-can use only the clusters near it. The top has 8 clusters along its
-region, 72 gates and 8 flops. The spares and their ties take 0.4 points of
+144 gates and 16 flops, several times a change of a few tens of gates,
+because a change can use only the clusters near it. The top has 8 clusters
+along its region, 72 gates and 8 flops. Every spare flop is clocked by
+``clk``, so the top's AXI slave, which runs on ``s_axi_aclk``, has no
+spare flop on its own clock. The spares and their ties take 0.4 points of
 the partition's utilization and 0.2 points of the top's, which the
 floorplan check gives apart.
+
+Because the clusters follow the cell count and not the area, the sparse
+edges of each level lie far from them. On the final layout of release 1.3
+(commit ``c70147c``) a logic cell of the partition lies at a median of
+115 um and at most 325 um from the nearest cluster, and one of the top
+region at a median of 100 um and at most 784 um, taken as Manhattan
+distance from the cell's centre to the cluster's centre. The top's 220
+cells in the sample buffer strip and a channel, all of them buffers, lie
+1.1 to 2.2 mm from a cluster. The figures of each level and the rule by which the next layout
+will spread the clusters are given in the integration notes, section 12.
 
 11 Power grid and IR drop
 =========================
