@@ -525,14 +525,16 @@ partition does not carry the spare cells. The runs are listed below.
      - Global route
      - Result
    * - T1
-     - (a): plain channel of 29.82 um between the rows, column 301.92 um,
+     - (a): plain channel of 29.82 um between the rows, column 301.92 um
+       (the keep-out's 273.12 um in the core and an AXI gap of 28.80 um),
        die 2,938.08 x 1,818.18 um (5.342 mm2, 1.616:1)
      - 61.9% at placement (155,565 um2 of 251,405)
      - failed
      - setup +0.402 ns on placement estimates. Global routing stopped
-       (GRT-0116): 645 nets must cross the column's west edge over 486
-       tracks, and the channel next to the column is at 486% of what
-       detailed routing can fill (capacity 20, usage 36 a gcell)
+       (GRT-0116): 645 nets must cross the edge of the area round banks 1
+       and 3 (x 2,599.2 to 2,938.1 um, y 676.8 to 1,569.6 um) over 486
+       tracks, and the tightest gcell, in the channel beside the column,
+       asks for 303% of what detailed routing can fill
    * - T2
      - (b): band of 68.04 um of top rows, column 303.84 um, die
        2,940.00 x 1,855.98 um (5.457 mm2, 1.584:1)
@@ -543,8 +545,8 @@ partition does not carry the spare cells. The runs are listed below.
        0.35 and 0.15 (Metal2, Metal3, above), 298 edges, most in the AXI
        gap
    * - T3
-     - (b) with a gap of 51.84 um, die 2,961.12 x 1,855.98 um (5.496 mm2,
-       1.595:1)
+     - (b) with a gap of 51.84 um, column 324.96 um, die 2,961.12 x
+       1,855.98 um (5.496 mm2, 1.595:1)
      - about 35%
      - 55 edges
      - routed with no router violation; the edges lie in the band over the
@@ -567,25 +569,84 @@ partition does not carry the spare cells. The runs are listed below.
      - 274 edges
      - setup +0.098 ns before the ECO stage
 
+T1's column is narrower than both widths that section 21.3.1 worked out
+(305.28 and 351.36 um), because it was taken from the keep-out and the
+AXI gap, so its banks' pin channel was 24.36 um against the planned
+27.72 um. Neither planned width was laid out.
+
 The plain channel of T1 is what the specification's utilization needs,
-and it cannot carry the partitions' buses: every partition's own nets and
-the shared load bus reach the column through the channel's mouth and the
-two partitions' Metal5 bands, about 150 tracks for about 230 nets. The
-band of T2 to T5 carries them, but its rows count as top region and bring
-the utilization to 32 to 35%. Routing capacity into the column, not the
-placer, bounds the top's utilization in two rows.
+and it cannot carry the partitions' buses. The net counts of this record
+are taken over different cuts, and are listed below with their sources.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 47 35
+
+   * - Count
+     - Cut
+     - Source
+   * - 238 nets
+     - the horizontal channel and its two bands at the column, at the 62%
+       point (own 128, trunks 54, AXI read and response 56)
+     - arithmetic, section 21.3.3, given again for the column's west
+       edge there and in section 21.6
+   * - 182 nets over about 149 tracks
+     - the same cut with the AXI wires down the gap, as T1 and the bank
+       column have them; the channel of 29.82 um holds 95.8 tracks and
+       each Metal5 band of 13.06 um 26.4
+     - arithmetic on sections 21.2.3 and 21.3.3
+   * - 321 nets
+     - nets with pins on both sides of the column's west edge (x
+       2,609.28 um) over its whole height: 169 between top cells, 116
+       with a partition pin, 35 with a port and no partition pin, one
+       clock
+     - T1's saved database (``5_1_grt-failed.odb``), by pin position,
+       with a script outside the project
+   * - 645 nets over 486 tracks
+     - the edge of the area x 2,599.2 to 2,938.1 um, y 676.8 to
+       1,569.6 um, which holds banks 1 and 3 and the east edge of
+       partition 2
+     - the router's warning (GRT-1285) when global routing was run again
+       on T1's saved database
+
+The record had given about 150 tracks for about 230 nets at the channel's
+mouth. The 150 is the arithmetic above, and no trial report holds the
+230. T1's own global-route log was written over by the later trials in
+their build folder. Its figures above therefore come from global routing
+run again on T1's saved database with the layer settings of
+``flow/common/fastroute.tcl``, which have not changed since, in 34 s on
+one thread. It stopped as T1 had (GRT-0116), and it puts the tightest
+gcell at 303% of what detailed routing can fill, near (2,448, 936) um,
+where the record had given 486%, which no kept report shows.
+
+Of the gcell edge counts, only T5's 274 stands in a kept report, the last
+congestion report of the trial folder as ``scripts/check_overflow.sh``
+counts it. T3's kept router log gives 66 gcell edges over the router's
+adjusted capacity after its last repair, and the 55 of the table can't
+be traced to a kept report. The counts of T2 and T4 were not kept.
+
+The band of T2 to T5 carries the buses, but its rows count as top region
+and bring the utilization to 32 to 35%. Routing capacity into the column,
+not the placer, bounds the top's utilization in two rows.
 
 21.10 Decision
 ==============
 
 Release 1.3 keeps release 1.2's row of four. The best trial, T3, is
-smaller than release 1.2 (5.496 against 5.748 mm2) and reaches about 35%
-against 23.7%, but it does not close yet. Its global routing leaves 55
+smaller than the row of four (5.496 against 5.748 mm2) and reaches about
+35% against release 1.3's 23.6% (commit ``c70147c``, floorplan check at
+placement, spares apart), but it does not close yet. Its global routing leaves 55
 edges over capacity against release 1.2's four, the top's whole sign-off
 run was not made on it, and the review of the plan (design review,
 section 4) found two serious faults that are still open (F1, the north
 row's sample routes, and F2, the AXI reset in the gap). The target of 62%
-stays open with its three arrangements: the row of four (23.7%), two rows
+stays open with its three arrangements: the row of four (23.6%), two rows
 with a plain channel (61.9% at placement, not routable) and two rows with
-a band (about 35%, routed with 55 edges over capacity). The die-area goal
-of 5.50 mm2 stays open with them.
+a band (about 35%, routed with 55 to 66 edges over capacity). The die-area
+goal of 5.50 mm2 stays open with them.
+
+The bank column of section 21.7 (a column of 351.36 um, 44.9 to 46.7% in
+5.457 mm2 by arithmetic) was never laid out, since T1 took its column from
+the keep-out and T2 to T5 put a band of rows between the partitions. It
+is the candidate for a later outline, to be tried through placement and
+global routing first.
