@@ -671,7 +671,10 @@ of each, the farthest cell is 200 um from a cluster in the partition and
 the placed cells, which the new clusters would move a little. At 216 um2
 of spares and ties a cluster, the partition gives up 6,480 um2 (0.7 points
 of its free rows) and the top 10,370 um2 (1.6 points), and each level
-carries one spare flop a cluster.
+carries one spare flop a cluster. The top's spare flops see clock edges at
+idle, and in release 1.3 their own rows draw 0.131 mW there (run record
+"Release 1.3", section 25.8). The top's 48 would draw about 0.8 mW at
+idle, inside the idle limit of 15% of full load.
 
 13 Hand-off views
 =================

@@ -183,10 +183,11 @@ full load. The chip draws 3.520 mW more than release 1.2 at full load. Each
 partition copy draws 0.87 to 0.88 mW more, and the clock network of the
 chip 2.363 mW more. The partition's changes that clock more registers are
 the 12 term-select registers on the ungated clock (0.104 mW at full load
-by the partition's own estimate) and the 16 spare flops, and its clock
-tree is larger around the spare clusters (run records "Partition inputs
-at their registers" and "Spare cells"). The breakdown by unit and kind of
-section 25.7 gives the split.
+by the partition's own estimate) and the 16 spare flops (run records
+"Partition inputs at their registers" and "Spare cells"). The breakdown by
+unit and kind of section 25.7 gives the split, and the build without the
+spare step of section 25.8 shows that the spare clusters do not account
+for the clock network's rise.
 
 The partition's setup slack rose by 0.187 ns, because its inputs go
 straight into registers and the term select is registered a cycle ahead.
@@ -248,12 +249,125 @@ The chip draws 3.520 mW more at full load. The partition control gained
 selects: 0.405 mW of it in its share of the clock tree, 0.264 mW at the
 flops' clock pins and 0.229 mW in data and logic. The delay generator
 gained 1.011 mW and the FIR 0.512 mW, almost all in their share of the
-clock tree (+1.070 and +0.367 mW), which is larger around the spare
-clusters. The spare cells draw 0.834 mW in the
-four partitions and 0.131 mW in the top, nearly all of it the clocks of
-the spare flops. At half aperture the chip gained 0.484 mW.
+clock tree (+1.070 and +0.367 mW). Built without the spare step, the same
+code gives these units a larger share still (section 25.8), so the rise
+does not come from the tree around the spare clusters, and its cause is
+not established. The spare cells draw 0.834 mW in the four partitions and
+0.131 mW in the top, nearly all of it the clocks of the spare flops. At
+half aperture the chip gained 0.484 mW.
 
-25.8 Hand-off
+25.8 Power without the spare cells
+==================================
+
+The release code was built a second time without the spare step, to
+measure how much of the clock network's rise over release 1.2 (2.363 mW
+at full load) the spare clusters cause. The build ran in a folder of its
+own from commit ``84e3623``, whose flow, RTL and constraints differ from
+``c70147c`` only in the hand-off abstract step, the flat timing script and
+the two-row trial folder. The abstract step wrote the partition's
+obstructions as the release's view has them. ``make all-levels
+SPARE_CLUSTERS=0`` took both levels to the ECO stage in 3 min 27 s. The
+spare step ran at each level and placed nothing (FLW-0944, "Placed 0
+spare cells with a tie each in 0 clusters"), both ECO stages had nothing
+to fix, and no file of the flow was edited. The partition's synthesis
+netlist is the release's byte for byte. The top's differs, because its
+synthesis reads the partition's timing views.
+
+The sign-off command's power groups then ran at the three workloads on
+both levels with the commands of ``make power-workloads``, but four runs
+at a time at one core each, in 28 min. ``make power-ratios-selftest
+power-ratios power-table`` passed, and ``make power-breakdown`` ran on
+this build in 11 min and again on the release build in 12 min, to give
+both the same split. It matched the sign-off instance tables in all 15
+runs of each build (deviation 0.0000%), and on the release build it gave
+the figures of section 25.7 again. The figures are compared below.
+
+==============================================  ========================  ========================
+Figure                                          Release 1.3 (c70147c)     Without spares (84e3623)
+==============================================  ========================  ========================
+chip at full load (mW)                          119.300                   120.066
+clock network at full load (mW)                 28.036                    29.034
+partitions 0 to 3 at full load (mW)             28.159, 28.002,           28.481, 28.325,
+                                                27.759, 26.935            28.083, 27.258
+a partition's clock network at full load (mW)   6.238 to 6.256            6.605 to 6.622
+top at full load, its clock network (mW)        8.446, 3.050              7.920, 2.580
+chip at half aperture, clock network (mW)       30.748, 10.509            30.955, 10.866
+chip idle (mW)                                  3.779 (3.2%)              3.324 (2.8%)
+top idle, its clock network (mW)                3.725, 1.989              3.270, 1.589
+clock buffers, partition                        926                       1,227
+clock buffers, top (``clk``, ``s_axi_aclk``)    507, 29                   436, 54
+clock sinks, partition / top ``clk``            4,563 / 1,409             4,547 / 1,401
+setup / hold before the ECO stage, partition    +0.495 / +0.050 ns        +0.455 / +0.034 ns
+setup / hold before the ECO stage, top          +0.540 / +0.074 ns        +0.693 / +0.076 ns
+gcell edges over capacity, top                  1                         3
+==============================================  ========================  ========================
+
+The clock buffers are the tree builder's count in each level's clock tree
+log. The breakdown at full load gives the rows below in mW, each unit's
+share of the clock tree and its total, those of the partitions summed
+over the four copies. Rows that changed by less than 0.1 mW are left out.
+
+===  ========================  ==================  ==================  ==================  ==================
+Row  Unit                      Tree, 1.3           Tree, without       Total, 1.3          Total, without
+===  ========================  ==================  ==================  ==================  ==================
+P1   Delay generator           7.632               8.186               41.783              42.424
+P2   Beam windows              1.702               1.839               6.557               6.706
+P3   Weight buffer             0.159               0.342               0.234               0.418
+P4   FIR                       3.141               3.331               26.680              26.953
+P5   Apodization product       0.591               0.645               6.368               6.483
+P6   Adder tree                0.799               0.972               3.215               3.392
+P7   Line-buffer wrapper       1.591               1.483               4.552               4.445
+P9   Stage tags, gate enables  4.344               4.878               12.904              13.458
+P12  Clock root                0.381               0.522               0.381               0.522
+P14  Spare cells               0.429               -                   0.834               -
+\    Partitions                23.546              24.969              110.855             112.145
+T7   Bank wrappers             0.376               0.231               0.415               0.272
+T12  Spare cells               0.080               -                   0.131               -
+\    Top                       2.942               2.465               8.446               7.920
+\    Chip                      26.488              27.434              119.300             120.066
+===  ========================  ==================  ==================  ==================  ==================
+
+Without the spares the chip draws 0.766 mW more at full load, not less,
+and its clock network 0.998 mW more. On the same netlist the partition's
+tree builder made 1,227 buffers where the release has 926, and each unit
+with clock sinks but the line-buffer wrapper, the sample register and the
+partition control took a larger share of the tree, 1.852 mW more over the four
+copies than the release gives the same units. That is more than the spare
+cells' own 0.834 mW, of which 0.429 mW is their share of the tree and
+0.404 mW the flops' clock pins. The partition's tree has varied as much
+before, from 926 to 1,293 buffers over the builds of run records
+"Partition inputs at their registers", "Spare cells" and this one, and
+its size follows the placement that the spare step and the legalizer
+leave, not the spares' load.
+
+The top is the level where the spares cost power in this pair of builds.
+With them it draws 0.526 mW more at full load and 0.455 mW more at idle.
+Their own rows take 0.131 mW at both, and the rest lies in the other
+units' share of the top's tree (0.397 mW at full load), which had 71 more
+buffers on ``clk`` and 25 fewer on ``s_axi_aclk``. At idle only the top's
+clocks run, so the difference is 12% of the chip's idle power. Whether
+the rest of the tree's difference belongs to the spares or, as in the
+partition, to the tree builder's swing, one pair of builds can't tell.
+
+So the spare clusters do not account for the clock network's rise over
+release 1.2: without them the chip's clock network draws 29.034 mW,
+3.361 mW more than release 1.2's 25.673 mW. Of the rise of 2.363 mW, the
+registered term selects take 0.405 mW, the partition control's larger
+share of the tree (section 25.7), and the spares' own share of the tree
+0.509 mW. The cause of the other 1.449 mW, nearly all of it in the delay
+generator's and the FIR's share of the tree (+1.070 and +0.367 mW), is
+not established. Two builds of the same partition netlist differ by
+1.852 mW in the tree share of the same units, so a cause smaller than
+that can't be told from one pair of builds.
+
+Not run in this build: the static IR drop (``make ir-drop``), because its
+top run counted the partitions at their Liberty figure alone, with no
+whole run of this partition to take its power from, and because the
+target draws the committed drop map again. Timing other than the ECO
+stage's own report, and every other check of the sign-off command, were
+not run on this build.
+
+25.9 Hand-off
 =============
 
 ``make handoff`` at commit ``c70147c`` stopped when it wrote the top's
@@ -268,8 +382,8 @@ run again in the same build, with that commit checked out in a clean
 tree, and wrote 47 files, every LEF and Liberty view read back. The
 manifest is ``runs/25-release-manifest.txt``. No flow stage ran again.
 
-25.9 CI
-=======
+25.10 CI
+========
 
 A clean clone of commit ``c70147c`` with an empty HOME ran ``.ci/run`` in
 21 minutes: 38 steps passed, none failed, and two missed on items of the
@@ -280,7 +394,7 @@ outputs. Both were mended before the release. A clean clone of ``515fe98``, with
 mended hand-off step, the breakdown's spare rows and the records, passed
 38 steps in 24 minutes, with the same two listed misses.
 
-25.10 Not checked
+25.11 Not checked
 =================
 
 The kit's stricter antenna deck, the density rules (neither level carries

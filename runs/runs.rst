@@ -529,3 +529,14 @@ each run gives the cause and the fix.
      - 0 (KLayout DRC, extra rules in the whole runs)
      - 600,170 partition and 172,630 top of cell area; 119.300 mW at full
        load
+   * - Release 1.3 code without the spare step (run record "Release 1.3",
+       section 25.8)
+     - both
+     - 84e3623 (work build, ``SPARE_CLUSTERS=0``)
+     - ECO stage, then the sign-off power groups at three workloads
+     - partition +0.455, top +0.693 (before the ECO stage)
+     - 0
+     - partition +0.034, top +0.076
+     - partition none, top three edges
+     - 0 (router)
+     - 120.066 mW at full load, 29.034 mW of it the clock network
