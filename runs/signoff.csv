@@ -32,3 +32,21 @@ rxbf_top,setup_slack_ns,0.538989
 rxbf_top,synth_cells,6090
 rxbf_top,timed_endpoints,11203
 rxbf_top,wire_length_um,993352
+rxbf_top_eco1,bench_beam_samples_per_kcycle,667
+rxbf_top_eco1,bench_cascade_latency_cycles,3
+rxbf_top_eco1,bench_power_from_ns,98443
+rxbf_top_eco1,bench_power_to_ns,125361
+rxbf_top_eco1,cell_area_um2,172631
+rxbf_top_eco1,core_area_um2,5.48848e+06
+rxbf_top_eco1,die_area_um2,5.74783e+06
+rxbf_top_eco1,die_aspect_ratio,1.58995
+rxbf_top_eco1,excepted_endpoints,22
+rxbf_top_eco1,exceptions,7
+rxbf_top_eco1,hold_slack_ns,0.073507
+rxbf_top_eco1,max_delays_ns,3.333
+rxbf_top_eco1,period_ns,6.666
+rxbf_top_eco1,power_mw,129.245
+rxbf_top_eco1,setup_slack_ns,0.538989
+rxbf_top_eco1,synth_cells,6281
+rxbf_top_eco1,timed_endpoints,11209
+rxbf_top_eco1,wire_length_um,997396
