@@ -42,7 +42,9 @@ proc patch_net { name } {
   if { ![string match "eco1_n*" $name] && ![string match "u_registers.errors*" $name] } {
     utl::error FLW 962 "The layout has no net $name."
   }
-  return [odb::dbNet_create [ord::get_db_block] $name]
+  # A register's output net is named as the synthesis names the others,
+  # with its brackets escaped.
+  return [odb::dbNet_create [ord::get_db_block] [string map {[ \\[ ] \\]} $name]]
 }
 
 set touched {}
