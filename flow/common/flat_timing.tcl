@@ -93,8 +93,9 @@ if { ![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
   puts $annotation
 
   # An output with no net, as on every spare cell, drives no wire and so
-  # has no parasitics. A spare's output is left out as well while its net
-  # reaches no other pin and no port. Every other driver counts, among
+  # has no parasitics. A spare's or its tie's output is left out as well
+  # while its net reaches no other pin and no port, as a tie's does once
+  # its spare is taken by a metal change. Every other driver counts, among
   # them one whose net ends at an output port of the top.
   set open_outputs 0
   set unloaded_spares 0
@@ -108,7 +109,7 @@ if { ![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
     if { $ports ne "" } {
       incr port_unannotated
     }
-    set spare [regexp {^spare_[0-9]+_\S+_[0-9]+$} [get_name [$driver instance]]]
+    set spare [regexp {^spare_[0-9]+_\S+_[0-9]+(_tie)?$} [get_name [$driver instance]]]
     if { $spare && $ports eq "" && [llength [get_pins -quiet -of_objects $net]] == 1 } {
       incr unloaded_spares
     }
