@@ -39,9 +39,10 @@ def main():
     for name in sorted(set(before) | set(after)):
         changed = before.get(name, set()) ^ after.get(name, set())
         for layer, statement in changed:
-            # A via statement names its via after the coordinates.
+            # A via statement names its via after the coordinates, and the
+            # via's cut layer leads its name (Via1_XY is on Via1).
             via = re.search(r"\)\s+(\w+)\s*$", statement)
-            touched = [layer] + ([via.group(1)] if via else [])
+            touched = [layer] + ([via.group(1).split("_")[0]] if via else [])
             for item in touched:
                 layers[item] += 1
                 nets[item].add(name)
