@@ -315,6 +315,10 @@ Chain           ``scan_in`` bits    Clock             Flops       Path
 18              18                  ``s_axi_aclk``    166         the AXI slave
 ==============  ==================  ================  ==========  ===============================
 
+From release 1.4 (ECO 1) on, chain 16 holds 695 flops, because the flop
+of ``ERRORS`` bit 7 joins it (section 12.4). The other chains are as
+listed.
+
 Chain n runs from ``scan_in[n]`` to ``scan_out[n]``, and no chain is
 inverted. Shift mode is applied as follows.
 
@@ -676,11 +680,61 @@ idle, and in release 1.3 their own rows draw 0.131 mW there (run record
 "Release 1.3", section 25.8). The top's 48 would draw about 0.8 mW at
 idle, inside the idle limit of 15% of full load.
 
+12.4 ECO 1
+----------
+
+Release 1.4 makes ECO 1 (specification, section 13) on the top's final
+layout of release 1.3. Its pins, ports, pin order, outline, placement,
+cells and clock tree are those of release 1.3, and so are Metal5,
+TopMetal1, TopMetal2 and the vias above Metal4: the sign-off frozen check
+of the ECO's configuration compares each with the release 1.3 layout that
+the locked sources rebuild, and finds no change. The partition and its
+views are unchanged, so a chip that integrates the top sees the same
+block with one more error bit.
+
+The change takes the spares below, from clusters 02 and 03, which stand
+nearest the top's register block (x 850 to 1,100 um, y 1,663 to 1,675 um).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Spare
+     - Kind
+     - Use
+   * - ``spare_03_sdfrbpq_1_1``
+     - scan flop
+     - ``ERRORS`` bit 7, clocked by its ``clk`` leaf as before, reset by
+       the core reset
+   * - ``spare_02_inv_1_1``, ``spare_02_nand2_1_1``, ``spare_03_nand2_1_1``,
+       ``spare_02_inv_1_2``, ``spare_02_nand2_1_2``, ``spare_03_nand2_1_2``
+     - inverters, NANDs
+     - the bit's next state: the write-1 clear and the cascade word at a
+       head chip
+   * - ``spare_03_inv_1_1``, ``spare_02_nor2_1_1``, ``spare_03_inv_1_2``,
+       ``spare_02_nor2_1_2``
+     - inverters, NORs
+     - bit 7 of the read multiplexer
+
+Left for later changes are 62 spare gates and 7 spare flops of the top
+(of 72 and 8), and every spare of the partition. Clusters 02 and 03 keep
+their buffers, multiplexers, XORs and their other NORs.
+
+The new flop takes the scan input of ``u_sequencer.partition_on[0]``,
+which came from ``u_sequencer.load_count[0]``, and drives that scan input
+in turn, so chain 16 grows from 694 to 695 flops. Its scan enable is that
+of ``partition_on[0]``, whose buffer drove seven loads and now drives
+eight, the kit's fanout limit. The scan shift
+simulation and the chain trace pass over the new chain (``make
+eco1-scan-shift``). The ECO's views are handed off beside the base's
+(section 13).
+
 13 Hand-off views
 =================
 
 ``make handoff`` collects the views of both levels from their final
-databases into ``build/handoff/LEVEL/`` and starts no stage of the flow.
+databases into ``build/handoff/LEVEL/``, and those of the top with ECO 1
+into ``build/handoff/rxbf_top_eco1/``, and starts no stage of the flow.
 The views of each level are listed below.
 
 ==========================  ==================================================================

@@ -617,7 +617,8 @@ Every flop is a scan flop. Scan flops are swapped in after the floorplan
 and stitched by location after the first global placement. A chain holds at
 most 2,000 flops of one clock domain. Each partition has four chains, and the
 top has two core chains and one AXI chain, 19 in all. ``scan_out`` is gated
-with ``test_mode``. The spare flops of section 10.2 are on no chain.
+with ``test_mode``. The spare flops of section 10.2 are on no chain, except
+that of ``ERRORS`` bit 7 from revision 1.4 on (section 13.3).
 
 Memory BIST runs March C- (up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0,
 down r0) with a solid and a checkerboard background on every SRAM of a level
@@ -997,12 +998,16 @@ read.
 -------------------
 
 The change is made in metal alone on the top's final layout of release
-1.3, with the top's spare cells (section 10.2). The bit needs one flop and
-a few gates for its set, its clear and its read, which come from the spare
-clusters. No cell is added, removed, moved or resized, and only wiring on
-Metal4 and below changes. The partition, its layout and its views are
-unchanged, and so are the top's ports, pins, placement and clock tree. The
-flop of bit 7 is a spare flop, which stands on no scan chain (section 9).
+1.3, with the top's spare cells (section 10.2). Bit 7 takes one spare flop
+and ten spare gates of clusters 2 and 3: six for its set and its clear, and
+four that move one input of the read multiplexer's bit 7 from the old
+term to that term with bit 7 added when ``ERRORS`` is read. No cell is
+added, removed, moved or resized, and only wiring on Metal4 and below
+changes. The partition, its layout and its views are unchanged, and so are
+the top's ports, pins, placement and clock tree. The flop of bit 7 is
+stitched into the top's scan chain 16 in metal, which grows from 694 to
+695 flops (section 9). The patch, its cells and nets, and the checks of
+the changed layout are given in the run record "ECO 1 in metal".
 
 13.4 Verification
 -----------------
@@ -1037,5 +1042,5 @@ commit ``227897e`` the bench check of the ECO's sign-off configuration
 passed all twelve runs on the patched RTL, and its coverage check read
 99.614% of lines (1,292 of 1,297) and 98.058% of branches (505 of 515),
 the figures of release 1.3's top. That commit's self-test passed. The
-ECO's layout, equivalence and the rest of its sign-off were not run for
-these figures.
+changed layout's sign-off and own checks are given in the run record "ECO
+1 in metal" and in that of release 1.4.
