@@ -173,6 +173,8 @@ step input_registers_selftest make check-input-registers-selftest LEVEL=rxbf_par
 for level in rxbf_partition rxbf_top; do
     step "floorplan_$level" make check-floorplan LEVEL=$level
     step "floorplan_selftest_$level" make check-floorplan-selftest LEVEL=$level
+    step "spare_distances_$level" make spare-distances LEVEL=$level
+    step "spare_distances_selftest_$level" make spare-distances-selftest LEVEL=$level
     step "early_$level" verdict "signoff/$level.toml" --early "build/$level/def/3_place.def" \
         --out "$out/early_$level"
     step "layout_$level" verdict "signoff/$level.toml" --only placement,macros,grid,routing,antenna \
