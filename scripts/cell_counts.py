@@ -209,6 +209,16 @@ def configured_files(level, build):
         raise CountError(f"cannot read {path}: {error}")
     files = config.get("files", {})
     macros = {entry["name"] for entry in config.get("macro", [])}
+
+    # Macros may stand in an included file of settings that both the top
+    # and its ECO share.
+    included = config.get("include", [])
+    for name in [included] if isinstance(included, str) else included:
+        try:
+            with open(name, "rb") as handle:
+                macros |= {entry["name"] for entry in tomllib.load(handle).get("macro", [])}
+        except (OSError, tomllib.TOMLDecodeError) as error:
+            raise CountError(f"cannot read {name}, which {path} includes: {error}")
     if "synth" not in files or "def" not in files:
         raise CountError(f"{path}: no synth and def under [files]")
 
