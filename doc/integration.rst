@@ -759,7 +759,8 @@ Liberty view are read back by the timer, by OpenROAD and by the layout
 tool, and the target fails when one can't be read. ``make
 handoff-selftest`` shows that the read-back fails on a LEF and a Liberty
 file cut to half, and on a LEF without one pin. The manifest of release
-1.3 is ``runs/25-release-manifest.txt``, that of release 1.2
+1.4 is ``runs/27-release-manifest.txt``, that of release 1.3
+``runs/25-release-manifest.txt``, that of release 1.2
 ``runs/20-release-manifest.txt``, that of release 1.1
 ``runs/17-release-manifest.txt``, and that of release 1.0
 ``runs/13-release-manifest.txt``.

@@ -540,3 +540,26 @@ each run gives the cause and the fix.
      - partition none, top three edges
      - 0 (router)
      - 120.066 mW at full load, 29.034 mW of it the clock network
+   * - ECO 1 on the top's spares, whole run (run record "ECO 1 in metal")
+     - top
+     - 284f9b7 (work build, base equal to release 1.3)
+     - sign-off of ``rxbf_top_eco1.toml``, SIGNOFF PASS (31 checks)
+     - +0.539
+     - 0
+     - +0.074
+     - top one edge, as the base (pending row)
+     - 0 (KLayout DRC, extra rules)
+     - 172,631 of cell area; 0 cells added, removed, moved or resized, 31
+       nets rerouted
+   * - Release 1.4, whole and release runs (run record "Release 1.4")
+     - both and the ECO
+     - ef97bf9 (release build)
+     - sign-off: whole runs SIGNOFF PASS at both levels and on the ECO;
+       release runs SIGNOFF PASS (partition) and SIGNOFF FAIL on mutants
+       alone (top and ECO)
+     - partition +0.534, top and ECO +0.539, flat +0.533
+     - 0
+     - partition +0.059, top and ECO +0.074, flat +0.059
+     - partition none, top one edge (pending row)
+     - 0 (KLayout DRC, extra rules in the whole runs)
+     - 119.300 mW at full load, ECO 119.303 mW
