@@ -19,7 +19,6 @@ changed layout must still be proved equal to the new netlist.
 
 import argparse
 import collections
-import math
 import random
 import re
 import sys
@@ -205,7 +204,6 @@ class Words:
         self.constants = {name: (mask if value else 0) for name, value in constants.items()}
         self.mask = mask
         self.value = {"1'b0": 0, "1'b1": mask}
-        self.sources = {}
 
     def source_name(self, net):
         instance, pin = self.netlist.driver[net]
@@ -236,7 +234,6 @@ class Words:
             if instance == "":
                 word = self.constants.get(pin)
                 self.value[current] = self.source_word(pin) if word is None else word
-                self.sources[current] = pin
                 stack.pop()
                 continue
             master, pins = self.netlist.instances[instance]
@@ -244,7 +241,6 @@ class Words:
             function = cell.outputs.get(pin) if not cell.sequential else None
             if function is None or "IQ" in function:
                 self.value[current] = self.source_word(f"{instance}/{pin}")
-                self.sources[current] = f"{instance}/{pin}"
                 stack.pop()
                 continue
             waiting = [pins[name] for name in cell.inputs if name in pins and pins[name] not in self.value]
@@ -464,12 +460,6 @@ class Solver:
         if answer not in ("sat", "unsat"):
             fail(f"the solver answered {answer!r} on {first_net} and {second_net}")
         return answer == "unsat"
-
-
-def dense(word):
-    """Random words pair nets safely only where both values are common."""
-    ones = bin(word).count("1")
-    return WORD_BITS // 50 <= ones <= WORD_BITS - WORD_BITS // 50
 
 
 # ----------------------------------------------------------------------
@@ -861,19 +851,18 @@ def main():
         support = new_support.of(net)
         candidates = [pair for pair in candidates if layout_support.of(pair[0]) == support][:CANDIDATE_LIMIT]
         for candidate, inverted in candidates:
-            if True:
-                # A port's own net stays between the port and its buffer,
-                # and a net near the fanout limit takes no more loads.
-                if layout.driver.get(candidate, ("", ""))[0] == "" or candidate in layout.outputs:
-                    continue
-                if len(layout.loads.get(candidate, [])) > MAX_FANOUT - 2:
-                    continue
-                exact = same_function(new_words, net, layout_words, candidate, new_support, layout_support, inverted)
-                if exact is None:
-                    exact = solver.equal(new_words, net, layout_words, candidate, inverted)
-                if exact:
-                    cut_inputs.add(candidate)
-                    return Signal("layout", candidate, inverted)
+            # A port's own net stays between the port and its buffer, and a
+            # net near the fanout limit takes no more loads.
+            if layout.driver.get(candidate, ("", ""))[0] == "" or candidate in layout.outputs:
+                continue
+            if len(layout.loads.get(candidate, [])) > MAX_FANOUT - 2:
+                continue
+            exact = same_function(new_words, net, layout_words, candidate, new_support, layout_support, inverted)
+            if exact is None:
+                exact = solver.equal(new_words, net, layout_words, candidate, inverted)
+            if exact:
+                cut_inputs.add(candidate)
+                return Signal("layout", candidate, inverted)
         return None
 
     # ------------------------------------------------------------------
@@ -1000,7 +989,6 @@ def main():
     flops = sorted((name for name in layout.instances if SPARE_NAME.match(name)
                     and layout.instances[name][0].startswith("sg13g2_sdf")), key=lambda name: name)
     spare_flop = {}
-    anchors = {}
     for name in added:
         master, pins = new_registers[name]
         reach = []
@@ -1028,7 +1016,6 @@ def main():
         if not free:
             fail("no spare flop is left")
         spare_flop[name] = min(free, key=lambda flop: (distance(places[flop], centre), flop))
-        anchors[name] = centre
 
     def build(free_spares):
         patch = Patch(collections.Counter(layout.instances[spare][0] for spare in free_spares))
