@@ -221,8 +221,8 @@ foreach net [lsort -unique $ties] {
 # Routing
 # ----------------------------------------------------------------------
 
-# Wires of nets that keep layers above the change stay as they are, and
-# the router joins the new pins to them. Every other touched net is
+# Wires of nets that reach above the change's top layer stay as they
+# are, and stubs join the new pins to them. Every other touched net is
 # routed again, on the change's layers only.
 set held {}
 set rerouted {}
@@ -300,21 +300,24 @@ foreach net $held {
   $wire detach
   lappend detached [list $net $wire]
 }
-set touched [concat [lsearch -all -inline -not -regexp $touched {^$}] [lmap entry $stubs { lindex $entry 0 }]]
-set touched [lmap net $touched { expr { [lsearch -exact $held $net] < 0 ? $net : [continue] } }]
+# The router takes the stubs in place of the kept nets.
+set routed {}
+foreach net $touched {
+  if { [lsearch -exact $held $net] < 0 } {
+    lappend routed $net
+  }
+}
+set touched [concat $routed [lmap entry $stubs { lindex $entry 0 }]]
 
-# The global route of the touched nets keeps to the change's layers. The
-# detailed route keeps the design's top layer, since a lower one would
-# route every net above it again, routes the touched nets first on their
-# guides, and adds no antenna diode, which would be a new cell.
-set design_top $::env(MAX_ROUTING_LAYER)
+# The global route of the touched nets keeps to the change's layers.
 set ::env(MAX_ROUTING_LAYER) $::env(SPARE_ECO_TOP_LAYER)
 source $::env(SPARE_ECO_FASTROUTE_TCL)
 global_route -start_incremental
 global_route -end_incremental
 
 # Every other signal net is special while the router runs, so that the
-# change's top layer does not route it again.
+# change's top layer does not route it again. The router adds no antenna
+# diode, which would be a new cell.
 set frozen_nets {}
 foreach net [$block getNets] {
   if { ![$net isSpecial] && [lsearch -exact $touched $net] < 0 } {
@@ -328,6 +331,7 @@ detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_laye
 # Antenna violations on the rerouted nets are cured by bridges alone,
 # since a diode would be a new cell, and routed again.
 set violations [check_antennas -report_file $::env(SPARE_ECO_OUT)/antenna_before.rpt]
+set first_violations $violations
 if { $violations > 0 } {
   repair_antennas $::env(SPARE_ECO_DIODE_CELL) -jumper_only
   detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(SPARE_ECO_TOP_LAYER) \
@@ -337,7 +341,7 @@ if { $violations > 0 } {
     utl::error FLW 973 "$violations antenna violations are left, see $::env(SPARE_ECO_OUT)/antenna_after.rpt."
   }
 }
-utl::info FLW 974 "Antenna violations after routing, before bridges: [file size $::env(SPARE_ECO_OUT)/antenna_before.rpt] bytes of report."
+utl::info FLW 974 "Antenna violations of the routed change: $first_violations, after bridges: $violations."
 foreach net $frozen_nets {
   $net clearSpecial
 }
