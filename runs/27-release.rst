@@ -125,6 +125,24 @@ top's extra bench counts, pass on mutants with 26 of 30. The 24 entries of
 ``make mutant-proofs``, among them the proofs of survivors 27 and 28 and of
 the zone-beam survivor, passed in this build, as in release 1.3.
 
+The lines of the ECO's release run for the checks that bear on the change
+read:
+
+.. code-block:: text
+
+   PASS  antenna      1 of 1 items passed, 25 s
+   PASS  slack        42 of 42 items passed, 38 s
+   PASS  frozen       13 of 13 items passed, 56 s
+   PASS  equiv        6 of 6 items passed, 105 s
+   PASS  rtl          6 of 6 items passed, 115 s
+   PASS  gatesim      24 of 24 items passed, 211 s
+   PASS  lvs          11 of 11 items passed, 291 s
+   PASS  drc          3 of 3 items passed, 637 s
+   PASS  goals        9 of 9 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+
+and the mutants of both release runs:
+
 .. code-block:: text
 
    release rxbf_top:      FAIL  mutants  1 of 2 items passed, 747 s
