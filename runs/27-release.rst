@@ -238,7 +238,7 @@ release was built: 51 steps passed, none failed, and the two listed
 misses of the README's section 2 (``overflow_rxbf_top`` and
 ``floorplan_rxbf_top``) were reported as misses, in 26 minutes. A clean
 clone of ``8b0fc3f``, after the two tidy-ups of the ECO's scripts, gave the
-same 51 passes and two misses in 23 minutes.
+same 51 passes and two misses in 20 minutes.
 
 27.8 Not checked
 ================
