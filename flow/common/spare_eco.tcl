@@ -11,40 +11,43 @@ set dbu   [$block getDbUnitsPerMicron]
 # Objects by name
 # ----------------------------------------------------------------------
 
-proc find_net { name } {
+# The patch table names objects as the netlist does, and the database
+# escapes their brackets.
+proc escaped { name } {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
+# $kind is Net or Inst
+proc find_object { kind name } {
   set block [ord::get_db_block]
-  foreach candidate [list $name [string map {[ \\[ ] \\]} $name]] {
-    set net [$block findNet $candidate]
-    if { $net ne "NULL" } {
-      return $net
+  foreach candidate [list $name [escaped $name]] {
+    set object [$block find$kind $candidate]
+    if { $object ne "NULL" } {
+      return $object
     }
   }
   return "NULL"
 }
 
 proc find_inst { name } {
-  set block [ord::get_db_block]
-  foreach candidate [list $name [string map {[ \\[ ] \\]} $name]] {
-    set inst [$block findInst $candidate]
-    if { $inst ne "NULL" } {
-      return $inst
-    }
+  set inst [find_object Inst $name]
+  if { $inst eq "NULL" } {
+    utl::error FLW 961 "The layout has no instance $name."
   }
-  utl::error FLW 961 "The layout has no instance $name."
+  return $inst
 }
 
 # A net of the patch is made once. A net of the layout must exist.
 proc patch_net { name } {
-  set net [find_net $name]
+  set net [find_object Net $name]
   if { $net ne "NULL" } {
     return $net
   }
   if { ![string match "eco1_n*" $name] && ![string match "u_registers.errors*" $name] } {
     utl::error FLW 962 "The layout has no net $name."
   }
-  # A register's output net is named as the synthesis names the others,
-  # with its brackets escaped.
-  return [odb::dbNet_create [ord::get_db_block] [string map {[ \\[ ] \\]} $name]]
+  # A register's output net is named as the synthesis names the others.
+  return [odb::dbNet_create [ord::get_db_block] [escaped $name]]
 }
 
 set touched {}
@@ -55,13 +58,25 @@ proc touch { net } {
   }
 }
 
+# Put one pin on a net, or on none where net is NULL. Spares and their
+# ties are dont_touch, which holds their pins, so it is lifted meanwhile.
+proc reconnect { iterm net } {
+  set inst [$iterm getInst]
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  if { [$iterm getNet] ne "NULL" } {
+    $iterm disconnect
+  }
+  if { $net ne "NULL" } {
+    $iterm connect $net
+  }
+  $inst setDoNotTouch $kept
+}
+
 # Move one pin to a net, leaving the net it was on
 set new_loads [dict create]
 proc move_pin { inst pin net } {
   global new_loads
-  # Spares and their ties are dont_touch until a change takes them.
-  set kept [$inst isDoNotTouch]
-  $inst setDoNotTouch 0
   set iterm [$inst findITerm $pin]
   if { $iterm eq "NULL" } {
     utl::error FLW 963 "[$inst getName] has no pin $pin."
@@ -69,10 +84,8 @@ proc move_pin { inst pin net } {
   set old [$iterm getNet]
   if { $old ne "NULL" } {
     touch $old
-    $iterm disconnect
   }
-  $iterm connect $net
-  $inst setDoNotTouch $kept
+  reconnect $iterm $net
   dict lappend new_loads [$net getName] $iterm
   touch $net
 }
@@ -283,11 +296,7 @@ foreach net $held {
     }
     lassign $point gap layer px py
     set stub [odb::dbNet_create $block "eco1_stub[llength $stubs]"]
-    set kept [[$iterm getInst] isDoNotTouch]
-    [$iterm getInst] setDoNotTouch 0
-    $iterm disconnect
-    $iterm connect $stub
-    [$iterm getInst] setDoNotTouch $kept
+    reconnect $iterm $stub
     set half [expr { [$layer getWidth] / 2 }]
     set bterm [odb::dbBTerm_create $stub "eco1_stub[llength $stubs]"]
     $bterm setIoType INOUT
@@ -353,11 +362,7 @@ foreach entry $detached {
 
 foreach entry $stubs {
   lassign $entry stub net iterm bterm
-  set kept [[$iterm getInst] isDoNotTouch]
-  [$iterm getInst] setDoNotTouch 0
-  $iterm disconnect
-  $iterm connect $net
-  [$iterm getInst] setDoNotTouch $kept
+  reconnect $iterm $net
   if { [$stub getWire] eq "NULL" } {
     utl::error FLW 971 "The router left no wire on [$stub getName]."
   }
