@@ -143,14 +143,17 @@ block-views:
 SYNTH_OUT    := $(BUILD)/synth
 SYNTH_LEFS    = $(LEVEL_TECH_LEF) $(LEVEL_SC_LEF) $(LEVEL_ADDITIONAL_LEFS)
 
-$(SYNTH_OUT)/$(TOP).v: $(STAMPS)/synth.key
-	@mkdir -p $(SYNTH_OUT) $(RESULTS)
-	SYNTH_OUT=$(SYNTH_OUT) SYNTH_TOP=$(TOP) SYNTH_SOURCES="$(LEVEL_VERILOG_FILES)" \
-	SYNTH_INCLUDE="$(LEVEL_VERILOG_INCLUDE_DIRS)" SYNTH_BLACKBOXES="$(LEVEL_SYNTH_BLACKBOXES)" \
+# $(call synth_env,OUT,SOURCES,INCLUDE DIRS): the synthesis settings of the level
+synth_env = SYNTH_OUT=$(1) SYNTH_TOP=$(TOP) SYNTH_SOURCES="$(2)" \
+	SYNTH_INCLUDE="$(3)" SYNTH_BLACKBOXES="$(LEVEL_SYNTH_BLACKBOXES)" \
 	SYNTH_LIBS="$(LEVEL_SLOW_LIB_FILES)" SYNTH_LEFS="$(SYNTH_LEFS)" \
 	SYNTH_DONT_USE="$(LEVEL_DONT_USE_CELLS) $(SYNTH_EXTRA_DONT_USE)" \
 	SYNTH_SDC=$(LEVEL_SDC_FILE) SYNTH_SDC_DIR=$(SYNTH_SDC_DIR) SYNTH_EFFORT=$(SYNTH_EFFORT) \
-	NUM_CORES=$(NUM_CORES) FLOW_SCAN_CONTROLS_FREE=1 \
+	NUM_CORES=$(NUM_CORES) FLOW_SCAN_CONTROLS_FREE=1
+
+$(SYNTH_OUT)/$(TOP).v: $(STAMPS)/synth.key
+	@mkdir -p $(SYNTH_OUT) $(RESULTS)
+	$(call synth_env,$(SYNTH_OUT),$(LEVEL_VERILOG_FILES),$(LEVEL_VERILOG_INCLUDE_DIRS)) \
 	$(SYNTH_RUN) 2>&1 | tee $(SYNTH_OUT)/synth.log
 
 $(RESULTS)/1_synth.odb: $(SYNTH_OUT)/$(TOP).v
@@ -498,15 +501,21 @@ COMMA        := ,
 SPACE        := $(subst ,, )
 
 .PHONY: equivalence
-equivalence: $(STAGE_RESULT_$(EQUIV_FROM))
+# $(call equivalence_steps,ODB): the reference, the layout's netlist
+# without its scan outputs, and the proof
+define equivalence_steps
 	rm -rf $(EQUIV_DIR)
 	@mkdir -p $(EQUIV_DIR)/in
 	$(EQUIV_REF_RUN) > $(EQUIV_DIR)/in/ref.log 2>&1
-	NETLIST_ODB=$(call stage_dir,$(EQUIV_FROM))/$(STAGE_ODB_$(EQUIV_FROM)).odb NETLIST_OUT=$(EQUIV_DIR)/in/placed.v \
+	NETLIST_ODB=$(1) NETLIST_OUT=$(EQUIV_DIR)/in/placed.v \
 	  $(PNR_RUN) flow/common/write_netlist.tcl > $(EQUIV_DIR)/in/netlist.log 2>&1
 	sed -E -e '/^module $(TOP) *\(/,/\);/ s/ scan_out,//' -e 's/^( *)output (\[[0-9]+:0\] )?scan_out;/\1wire \2scan_out;/' \
 	  $(EQUIV_DIR)/in/placed.v > $(EQUIV_DIR)/in/net.v
 	$(EQUIV_RUN)
+endef
+
+equivalence: $(STAGE_RESULT_$(EQUIV_FROM))
+	$(call equivalence_steps,$(call stage_dir,$(EQUIV_FROM))/$(STAGE_ODB_$(EQUIV_FROM)).odb)
 
 # ----------------------------------------------------------------------
 # Mutant proofs
@@ -656,13 +665,19 @@ scan_shift_run = timeout $(CHECK_TIMEOUT) $(SIM_RUN) $(SIM_NETLIST_FLAGS) $(SIM_
                  $(SIM_TOP) rxbf_scan_shift_tb $(SIM_MODELS) $(1) tb/rxbf_scan_shift_tb.sv 2>&1 | tee $(2)
 
 .PHONY: scan-shift
-scan-shift:
-	rm -rf $(SCAN_DIR)
-	$(call copy_netlists,$(SCAN_MODULES),$(SCAN_DIR)/netlist)
+# The chains traced from the netlists in SCAN_DIR, and a pattern shifted
+# through each
+define scan_shift_steps
 	python3 scripts/scan_chains.py --top $(TOP) --netlist $(SCAN_NETLISTS) \
 	  --header $(SCAN_DIR)/scan_chains.svh --report $(SCAN_DIR)/chains.txt
 	$(call scan_shift_run,$(SCAN_NETLISTS),$(SCAN_DIR)/shift.log)
 	grep -q '^PASS scan shift' $(SCAN_DIR)/shift.log
+endef
+
+scan-shift:
+	rm -rf $(SCAN_DIR)
+	$(call copy_netlists,$(SCAN_MODULES),$(SCAN_DIR)/netlist)
+	$(scan_shift_steps)
 
 # Two scan data inputs of one chain are swapped in a copy of the netlist.
 # The trace must find the flops that fell off the chain, and the shift,
@@ -911,12 +926,16 @@ partition-designs:
 	python3 scripts/partition_designs.py
 
 .PHONY: power-workloads power-ratios power-ratios-selftest power-table
+# $(call power_top_run,CONFIGURATION,FOLDER): the top's power groups at
+# $$workload in the background, with the drop at full load
+power_top_run = checks=power ; [ $$workload != workload ] || checks=power,ir ; \
+	signoff run signoff/$(1).toml --only $$checks -D workload=$$workload -j $(NUM_CORES) \
+	  --out $(2)/rxbf_top-$$workload > $(2)/rxbf_top-$$workload.txt 2>&1 &
+
 power-workloads: partition-designs
 	@mkdir -p $(POWER_DIR)
 	for workload in $(POWER_WORKLOADS) ; do \
-	  checks=power ; [ $$workload != workload ] || checks=power,ir ; \
-	  signoff run signoff/rxbf_top.toml --only $$checks -D workload=$$workload -j $(NUM_CORES) \
-	    --out $(POWER_DIR)/rxbf_top-$$workload > $(POWER_DIR)/rxbf_top-$$workload.txt 2>&1 & \
+	  $(call power_top_run,rxbf_top,$(POWER_DIR)) \
 	  for copy in $(POWER_COPIES) ; do \
 	    signoff run signoff/rxbf_partition.toml --only $$checks -D workload=$$workload \
 	      -D design=rxbf_partition.$$copy \
@@ -1330,12 +1349,7 @@ eco1_level = $(if $(filter rxbf_top,$(LEVEL)),,$(error ECO 1 rules run with LEVE
 $(ECO1_SYNTH)/rxbf_top.v: $(ECO1_SOURCES) $(SYNTH_SCRIPT) tools/tools.mk | block-views
 	$(eco1_level)
 	@mkdir -p $(ECO1_SYNTH)
-	SYNTH_OUT=$(ECO1_SYNTH) SYNTH_TOP=$(TOP) SYNTH_SOURCES="$(ECO1_FILES)" \
-	SYNTH_INCLUDE="$(ECO1_SRC)/rtl" SYNTH_BLACKBOXES="$(LEVEL_SYNTH_BLACKBOXES)" \
-	SYNTH_LIBS="$(LEVEL_SLOW_LIB_FILES)" SYNTH_LEFS="$(SYNTH_LEFS)" \
-	SYNTH_DONT_USE="$(LEVEL_DONT_USE_CELLS) $(SYNTH_EXTRA_DONT_USE)" \
-	SYNTH_SDC=$(LEVEL_SDC_FILE) SYNTH_SDC_DIR=$(SYNTH_SDC_DIR) SYNTH_EFFORT=$(SYNTH_EFFORT) \
-	NUM_CORES=$(NUM_CORES) FLOW_SCAN_CONTROLS_FREE=1 \
+	$(call synth_env,$(ECO1_SYNTH),$(ECO1_FILES),$(ECO1_SRC)/rtl) \
 	$(SYNTH_RUN) > $(ECO1_SYNTH)/synth.log 2>&1
 
 .PHONY: eco1-synth
@@ -1349,15 +1363,19 @@ ECO1_PATCH        := $(ECO1_BUILD)/patch
 ECO1_TOP_LAYER    := Metal4
 ECO1_KEPT_LAYERS  := Metal5 TopMetal1 TopMetal2
 ECO1_SOLVER       ?= z3
+ECO1_MAX_FANOUT   := 8
+
+# $(call eco1_patch_run,LAYOUT NETLIST,NEW NETLIST,TABLE)
+eco1_patch_run = python3 scripts/eco_patch.py --layout $(1) --def $(call stage_def,eco) --new $(2) \
+                 --lib $(LEVEL_SLOW_LIB_FILES) --hold scan_en=0 --keep-layers $(ECO1_KEPT_LAYERS) \
+                 --max-fanout $(ECO1_MAX_FANOUT) --solver $(ECO1_SOLVER) --out $(3)
 
 $(ECO1_PATCH)/patch.tsv: $(ECO1_SYNTH)/rxbf_top.v $(STAGE_RESULT_eco) scripts/eco_patch.py
 	$(eco1_level)
 	@mkdir -p $(ECO1_PATCH)
 	NETLIST_ODB=$(ECO_RESULTS)/6_final.odb NETLIST_OUT=$(ECO1_PATCH)/layout.v $(PNR_RUN) \
 	  flow/common/write_netlist.tcl > $(ECO1_PATCH)/layout.log 2>&1
-	python3 scripts/eco_patch.py --layout $(ECO1_PATCH)/layout.v --def $(call stage_def,eco) \
-	  --new $(ECO1_SYNTH)/rxbf_top.v --lib $(LEVEL_SLOW_LIB_FILES) --hold scan_en=0 \
-	  --keep-layers $(ECO1_KEPT_LAYERS) --solver $(ECO1_SOLVER) --out $@.new | tee $(ECO1_PATCH)/patch.log
+	$(call eco1_patch_run,$(ECO1_PATCH)/layout.v,$(ECO1_SYNTH)/rxbf_top.v,$@.new) | tee $(ECO1_PATCH)/patch.log
 	mv $@.new $@
 
 # The change is routed on Metal4 and below, and the flow's final report
@@ -1370,7 +1388,8 @@ $(ECO1_RESULTS)/6_final.gds: $(ECO1_PATCH)/patch.tsv flow/common/spare_eco.tcl $
 	$(eco1_level)
 	@mkdir -p $(ECO1_RESULTS) $(ECO1_BUILD)/route
 	SPARE_ECO_ODB=$(ECO_RESULTS)/6_final.odb SPARE_ECO_TABLE=$(ECO1_PATCH)/patch.tsv \
-	SPARE_ECO_TOP_LAYER=$(ECO1_TOP_LAYER) SPARE_ECO_DIODE_CELL=sg13g2_antennanp SPARE_ECO_MAX_FANOUT=8 SPARE_ECO_FASTROUTE_TCL=$(LEVEL_FASTROUTE_TCL) \
+	SPARE_ECO_TOP_LAYER=$(ECO1_TOP_LAYER) SPARE_ECO_DIODE_CELL=sg13g2_antennanp SPARE_ECO_MAX_FANOUT=$(ECO1_MAX_FANOUT) \
+	SPARE_ECO_FASTROUTE_TCL=$(LEVEL_FASTROUTE_TCL) \
 	SPARE_ECO_OUT=$(ECO1_BUILD)/route MIN_ROUTING_LAYER=$(LEVEL_MIN_ROUTING_LAYER) \
 	MAX_ROUTING_LAYER=$(LEVEL_MAX_ROUTING_LAYER) $(PNR_RUN) flow/common/spare_eco.tcl \
 	  > $(ECO1_BUILD)/route/spare_eco.log 2>&1 || { tail -5 $(ECO1_BUILD)/route/spare_eco.log ; exit 1 ; }
@@ -1397,9 +1416,6 @@ eco1:
 # release's own synthesized netlist) and where the layout has no spare
 # gates left (their prefix renamed).
 ECO1_PATCH_SELFTEST := $(ECO1_BUILD)/patch-selftest
-eco1_patch_run = python3 scripts/eco_patch.py --layout $(1) --def $(call stage_def,eco) --new $(2) \
-                 --lib $(LEVEL_SLOW_LIB_FILES) --hold scan_en=0 --keep-layers $(ECO1_KEPT_LAYERS) \
-                 --solver $(ECO1_SOLVER) --out $(ECO1_PATCH_SELFTEST)/patch.tsv
 
 .PHONY: eco1-patch-selftest eco1-patch-selftest-level
 eco1-patch-selftest:
@@ -1408,11 +1424,13 @@ eco1-patch-selftest:
 eco1-patch-selftest-level: $(ECO1_PATCH)/patch.tsv
 	rm -rf $(ECO1_PATCH_SELFTEST)
 	@mkdir -p $(ECO1_PATCH_SELFTEST)
-	! $(call eco1_patch_run,$(ECO1_PATCH)/layout.v,$(SYNTH_OUT)/$(TOP).v) > $(ECO1_PATCH_SELFTEST)/unchanged.txt
+	! $(call eco1_patch_run,$(ECO1_PATCH)/layout.v,$(SYNTH_OUT)/$(TOP).v,$(ECO1_PATCH_SELFTEST)/patch.tsv) \
+	  > $(ECO1_PATCH_SELFTEST)/unchanged.txt
 	grep -q '^FAIL eco patch: the new netlist changes nothing' $(ECO1_PATCH_SELFTEST)/unchanged.txt
 	sed -E 's/\<spare_([0-9]+)_(nand2|nor2|inv|buf|mux2|xor2)_/kept_\1_\2_/g' $(ECO1_PATCH)/layout.v \
 	  > $(ECO1_PATCH_SELFTEST)/no_spares.v
-	! $(call eco1_patch_run,$(ECO1_PATCH_SELFTEST)/no_spares.v,$(ECO1_SYNTH)/$(TOP).v) > $(ECO1_PATCH_SELFTEST)/no_spares.txt
+	! $(call eco1_patch_run,$(ECO1_PATCH_SELFTEST)/no_spares.v,$(ECO1_SYNTH)/$(TOP).v,$(ECO1_PATCH_SELFTEST)/patch.tsv) \
+	  > $(ECO1_PATCH_SELFTEST)/no_spares.txt
 	grep -q '^FAIL eco patch: the spares of every cluster together cannot hold the patch' \
 	  $(ECO1_PATCH_SELFTEST)/no_spares.txt
 	@echo "PASS ECO 1 patch self-test: the unchanged netlist and the layout without spares failed"
@@ -1430,14 +1448,7 @@ eco1-equivalence-level: LEVEL_VERILOG_INCLUDE_DIRS = $(ECO1_SRC)/rtl
 eco1-equivalence-level:
 	test -s $(ECO1_RESULTS)/6_final.odb
 	test -f $(ECO1_SOURCES)
-	rm -rf $(EQUIV_DIR)
-	@mkdir -p $(EQUIV_DIR)/in
-	$(EQUIV_REF_RUN) > $(EQUIV_DIR)/in/ref.log 2>&1
-	NETLIST_ODB=$(ECO1_RESULTS)/6_final.odb NETLIST_OUT=$(EQUIV_DIR)/in/placed.v \
-	  $(PNR_RUN) flow/common/write_netlist.tcl > $(EQUIV_DIR)/in/netlist.log 2>&1
-	sed -E -e '/^module $(TOP) *\(/,/\);/ s/ scan_out,//' -e 's/^( *)output (\[[0-9]+:0\] )?scan_out;/\1wire \2scan_out;/' \
-	  $(EQUIV_DIR)/in/placed.v > $(EQUIV_DIR)/in/net.v
-	$(EQUIV_RUN)
+	$(call equivalence_steps,$(ECO1_RESULTS)/6_final.odb)
 
 # Scan shift through every chain of the changed top, whose new flop
 # lengthens one chain of the top
@@ -1452,10 +1463,7 @@ eco1-scan-shift-level: $(ECO1_RESULTS)/6_final.gds
 	rm -rf $(ECO1_SCAN_DIR)
 	$(call copy_netlists,$(LEVEL_HARDENED_BLOCKS),$(ECO1_SCAN_DIR)/netlist)
 	cp $(ECO1_RESULTS)/6_final.v $(ECO1_SCAN_DIR)/netlist/$(TOP).v
-	python3 scripts/scan_chains.py --top $(TOP) --netlist $(SCAN_NETLISTS) \
-	  --header $(ECO1_SCAN_DIR)/scan_chains.svh --report $(ECO1_SCAN_DIR)/chains.txt
-	$(call scan_shift_run,$(SCAN_NETLISTS),$(ECO1_SCAN_DIR)/shift.log)
-	grep -q '^PASS scan shift' $(ECO1_SCAN_DIR)/shift.log
+	$(scan_shift_steps)
 
 # The changed top and its partitions timed together, from the ECO's
 # whole sign-off run and the partition's
@@ -1472,9 +1480,7 @@ eco1-power:
 	rm -rf $(ECO1_POWER_DIR)
 	@mkdir -p $(ECO1_POWER_DIR)
 	for workload in $(POWER_WORKLOADS) ; do \
-	  checks=power ; [ $$workload != workload ] || checks=power,ir ; \
-	  signoff run signoff/$(ECO1).toml --only $$checks -D workload=$$workload -j $(NUM_CORES) \
-	    --out $(ECO1_POWER_DIR)/rxbf_top-$$workload > $(ECO1_POWER_DIR)/rxbf_top-$$workload.txt 2>&1 & \
+	  $(call power_top_run,$(ECO1),$(ECO1_POWER_DIR)) \
 	done ; wait
 	tail -n 1 $(ECO1_POWER_DIR)/rxbf_top-*.txt
 	for run in $(POWER_DIR)/rxbf_partition-*/ ; do ln -s $(abspath $$run) $(ECO1_POWER_DIR)/ ; done
@@ -1487,10 +1493,7 @@ ECO1_CHECKS := eco1-patch-selftest eco1-bench-selftest eco1-equivalence eco1-sca
 
 .PHONY: eco1-checks
 eco1-checks:
-	failed= ; for step in $(ECO1_CHECKS) ; do \
-	  $(MAKE) -k --no-print-directory $$step || failed="$$failed $$step" ; \
-	done ; \
-	if [ -n "$$failed" ] ; then echo "failed:$$failed" ; exit 1 ; fi
+	$(call run_steps,$(ECO1_CHECKS),$(MAKE))
 
 # The patched bench must pass the runs that check ERRORS bit 7 on the
 # patched RTL, and fail them on the locked RTL at that bit first. The
@@ -1542,11 +1545,16 @@ SIGNOFF_STEPS := $(foreach level,$(LEVELS),signoff-$(level)) \
                  signoff-$(ECO1) eco1-checks signoff-figures cell-counts
 
 .PHONY: signoff $(SIGNOFF_STEPS)
-signoff: all-levels
-	failed= ; for step in $(SIGNOFF_STEPS) ; do \
-	  $(MAKE) -k --no-print-directory $$step || failed="$$failed $$step" ; \
+# $(call run_steps,STEPS,$(MAKE)): every step, each even if one before it
+# failed. The recipe names $(MAKE) itself, so that make runs it as a
+# recursive make.
+run_steps = failed= ; for step in $(1) ; do \
+	  $(2) -k --no-print-directory $$step || failed="$$failed $$step" ; \
 	done ; \
 	if [ -n "$$failed" ] ; then echo "failed:$$failed" ; exit 1 ; fi
+
+signoff: all-levels
+	$(call run_steps,$(SIGNOFF_STEPS),$(MAKE))
 
 signoff-rxbf_partition: partition-designs
 
@@ -1597,7 +1605,8 @@ help:
 	@echo "make reset-random | reset-random-selftest | gate-checks | gate-checks-selftest"
 	@echo "make check-input-registers | check-input-registers-selftest [INPUT_NETLIST=file]"
 	@echo "make phase-check | phase-check-selftest"
-	@echo "make eco1-sources | eco1-bench-selftest"
+	@echo "make eco1 | eco1-sources | eco1-synth | eco1-checks | eco1-bench-selftest | eco1-patch-selftest"
+	@echo "make eco1-equivalence | eco1-scan-shift | eco1-flat-timing | eco1-power"
 	@echo "make power-workloads | power-ratios | power-ratios-selftest | power-table | signoff"
 	@echo "make ir-drop | ir-drop-selftest | power-breakdown | power-breakdown-selftest | partition-designs"
 	@echo "make partition-cases | partition-cases-check | partition-cases-selftest"

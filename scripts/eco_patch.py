@@ -89,15 +89,71 @@ def read_liberty(paths):
 FUNCTIONS = {}
 
 
-def compile_function(expression, cell):
+def parse_function(expression):
+    """A liberty function as a tree of ('not' | 'and' | 'or' | 'xor', ...) and pin names."""
+    token = r"[A-Za-z_]\w*|[!*+^()]|[01]"
+    if re.sub(token, "", expression).strip():
+        fail(f"cannot read function {expression}")
+    tokens = re.findall(token, expression)
+    position = 0
+
+    def peek():
+        return tokens[position] if position < len(tokens) else None
+
+    def take():
+        nonlocal position
+        position += 1
+        return tokens[position - 1]
+
+    def primary():
+        token = take()
+        if token == "!":
+            return ("not", primary())
+        if token == "(":
+            tree = disjunction()
+            if take() != ")":
+                fail(f"unbalanced function {expression}")
+            return tree
+        return token
+
+    def conjunction():
+        tree = primary()
+        while peek() in ("*",) or (peek() is not None and peek() not in ("+", "^", ")")):
+            if peek() == "*":
+                take()
+            tree = ("and", tree, primary())
+        return tree
+
+    def exclusive():
+        tree = conjunction()
+        while peek() == "^":
+            take()
+            tree = ("xor", tree, conjunction())
+        return tree
+
+    def disjunction():
+        tree = exclusive()
+        while peek() == "+":
+            take()
+            tree = ("or", tree, exclusive())
+        return tree
+
+    tree = disjunction()
+    if position != len(tokens):
+        fail(f"cannot read function {expression}")
+    return tree
+
+
+def compile_function(expression):
     """A liberty function as a Python lambda over a dict of input words."""
-    if re.search(r"[^\w\s!*+^()&|]", expression):
-        fail(f"{cell}: cannot read function {expression}")
-    text = expression.replace("!", "~").replace("*", "&").replace("+", "|")
-    text = re.sub(r"\b([A-Za-z_]\w*)\b", lambda m: f"v['{m.group(1)}']", text)
-    text = re.sub(r"\b0\b", "0", text)
-    text = re.sub(r"\b1\b", "(-1)", text)
-    return eval(f"lambda v: ({text})")
+    def text(tree):
+        if isinstance(tree, str):
+            return {"0": "0", "1": "(-1)"}.get(tree, f"v[{tree!r}]")
+        if tree[0] == "not":
+            return f"(~{text(tree[1])})"
+        operator = {"and": "&", "or": "|", "xor": "^"}[tree[0]]
+        return f"({text(tree[1])} {operator} {text(tree[2])})"
+    return eval(f"lambda v: {text(parse_function(expression))}")
 
 
 # ----------------------------------------------------------------------
@@ -249,7 +305,7 @@ class Words:
                 continue
             key = (master, pin)
             if key not in FUNCTIONS:
-                FUNCTIONS[key] = compile_function(function, master)
+                FUNCTIONS[key] = compile_function(function)
             inputs = {name: self.value.get(pins.get(name, "1'b0"), 0) for name in cell.inputs}
             self.value[current] = FUNCTIONS[key](inputs) & self.mask
             stack.pop()
@@ -327,7 +383,6 @@ class Supports:
 
 EXHAUSTIVE_LIMIT = 12
 CANDIDATE_LIMIT = 400
-MAX_FANOUT = 8
 
 
 def truth_tables(order):
@@ -625,58 +680,6 @@ class Patch:
                                             "S": choice}, source)
 
 
-def parse_function(expression):
-    """A liberty function as a tree of ('not' | 'and' | 'or' | 'xor', ...) and pin names."""
-    tokens = re.findall(r"[A-Za-z_]\w*|[!*+^()]|[01]", expression)
-    position = 0
-
-    def peek():
-        return tokens[position] if position < len(tokens) else None
-
-    def take():
-        nonlocal position
-        position += 1
-        return tokens[position - 1]
-
-    def primary():
-        token = take()
-        if token == "!":
-            return ("not", primary())
-        if token == "(":
-            tree = disjunction()
-            if take() != ")":
-                fail(f"unbalanced function {expression}")
-            return tree
-        return token
-
-    def conjunction():
-        tree = primary()
-        while peek() in ("*",) or (peek() is not None and peek() not in ("+", "^", ")")):
-            if peek() == "*":
-                take()
-            tree = ("and", tree, primary())
-        return tree
-
-    def exclusive():
-        tree = conjunction()
-        while peek() == "^":
-            take()
-            tree = ("xor", tree, conjunction())
-        return tree
-
-    def disjunction():
-        tree = exclusive()
-        while peek() == "+":
-            take()
-            tree = ("or", tree, exclusive())
-        return tree
-
-    tree = disjunction()
-    if position != len(tokens):
-        fail(f"cannot read function {expression}")
-    return tree
-
-
 def map_tree(tree, inputs, patch, source):
     if isinstance(tree, str):
         return inputs[tree]
@@ -707,6 +710,7 @@ def main():
     parser.add_argument("--keep-layers", nargs="*", default=[],
                         help="layers whose wiring must not change: a net routed on one is not read")
     parser.add_argument("--solver", default="z3", help="SMT solver command that reads SMT-LIB from its input")
+    parser.add_argument("--max-fanout", type=int, required=True, help="the kit's fanout limit")
     arguments = parser.parse_args()
 
     cells = read_liberty(arguments.lib)
@@ -855,7 +859,7 @@ def main():
             # net near the fanout limit takes no more loads.
             if layout.driver.get(candidate, ("", ""))[0] == "" or candidate in layout.outputs:
                 continue
-            if len(layout.loads.get(candidate, [])) > MAX_FANOUT - 2:
+            if len(layout.loads.get(candidate, [])) > arguments.max_fanout - 2:
                 continue
             exact = same_function(new_words, net, layout_words, candidate, new_support, layout_support, inverted)
             if exact is None:
