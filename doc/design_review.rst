@@ -302,7 +302,10 @@ hold.
      - moderate
      - Open. The trial's last run holds the band to repeaters and leaves
        three of four rail stacks out of it, and still ends with 274 edges
-       (section 21.9).
+       (section 21.9). The finding's 226 nets stand in no report. Run
+       record "Arrangements of the outline at 62% utilization" (section
+       21.9) lists the counts over each cut with their sources: 238 by
+       arithmetic and 321 from T1's saved database.
      - ``scripts/check_overflow.sh``
    * - F4
      - The floorplan check gives 32.3% on the trial's placement, about 35%
