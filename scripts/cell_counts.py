@@ -10,6 +10,8 @@ import re
 import sys
 import tomllib
 
+import text_files
+
 LEVELS = ["rxbf_partition", "rxbf_top"]
 PARTITION = "rxbf_partition"
 KINDS = ["logic", "flops", "gates", "ties", "buffers", "clock", "repair", "diodes", "taps", "fill", "spares", "macros"]
@@ -25,11 +27,7 @@ class CountError(Exception):
 
 
 def read_text(path):
-    try:
-        with open(path) as handle:
-            return handle.read()
-    except OSError as error:
-        raise CountError(f"cannot read {path}: {error.strerror}")
+    return text_files.read_text(path, CountError)
 
 
 # ----------------------------------------------------------------------

@@ -9,6 +9,8 @@ import re
 import statistics
 import sys
 
+import text_files
+
 # The flow names every spare cell and its tie with this prefix.
 SPARE_NAME = re.compile(r"^spare_(\d+)_")
 
@@ -18,11 +20,7 @@ class DistanceError(Exception):
 
 
 def read_text(path):
-    try:
-        with open(path) as handle:
-            return handle.read()
-    except OSError as error:
-        raise DistanceError(f"cannot read {path}: {error.strerror}")
+    return text_files.read_text(path, DistanceError)
 
 
 # ----------------------------------------------------------------------

@@ -11,6 +11,8 @@ import re
 import sys
 import tomllib
 
+import text_files
+
 KIT = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
 PHYSICAL_ONLY = ("sg13g2_fill_", "sg13g2_decap_")
 
@@ -20,11 +22,7 @@ class BoundError(Exception):
 
 
 def read_text(path):
-    try:
-        with open(path) as handle:
-            return handle.read()
-    except OSError as error:
-        raise BoundError(f"cannot read {path}: {error.strerror}")
+    return text_files.read_text(path, BoundError)
 
 
 # ----------------------------------------------------------------------
