@@ -719,8 +719,8 @@ The channel width is what the core leaves across after four partitions,
 top's own logic (about 153,000 um2 with the bank SRAMs left out) cannot
 fill 62% of the top region, because the keep-out fixes the region's height
 and the four partitions fix its width. The region holds 654,398 um2 of
-free rows, so the top's utilization is 23.4% (floorplan check on the final
-placement).
+free rows, so the top's utilization is 23.6% (floorplan check on the
+placement of releases 1.3 and 1.4, whose base layouts are the same).
 
 Two rows of two partitions with an east column were laid out as a trial
 (run record "Arrangements of the outline at 62% utilization"). With a
