@@ -462,6 +462,55 @@ spare-distances-selftest:
 	@echo "PASS spare distances self-test: the renamed spares, the moved cluster, the stray spare" \
 	  "and the missing COMPONENTS section failed"
 
+# ----------------------------------------------------------------------
+# Stricter antenna rules
+# ----------------------------------------------------------------------
+
+# The kit's antenna deck, made stricter at run time in a temporary folder
+# (scripts/antenna_deck.py says how), on the GDS that a sign-off
+# configuration names: ANTENNA_CONFIG = rxbf_partition, rxbf_top or
+# rxbf_top_eco1. Any item under any rule fails. It is not a step of make
+# signoff, since the top takes about an hour.
+ANTENNA_CONFIG   ?= $(LEVEL)
+ANTENNA_KIT_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
+ANTENNA_DIR       = build/antenna/$(ANTENNA_CONFIG)
+ANTENNA_GDS       = $(shell sed -n 's/^gds *= *"\(.*\)"/\1/p' signoff/$(ANTENNA_CONFIG).toml)
+ANTENNA_TOP       = $(if $(filter rxbf_partition,$(ANTENNA_CONFIG)),rxbf_partition,rxbf_top)
+ANTENNA_TIMEOUT  ?= 7200
+ANTENNA_SELFTEST := build/antenna-selftest
+
+.PHONY: antenna-strict antenna-strict-selftest
+antenna-strict:
+	test -n "$(ANTENNA_GDS)" && test -s "$(ANTENNA_GDS)"
+	rm -rf $(ANTENNA_DIR)
+	@mkdir -p $(ANTENNA_DIR)
+	deck=$$(mktemp -d) && trap 'rm -rf $$deck' EXIT && \
+	python3 scripts/antenna_deck.py --kit-deck $(ANTENNA_KIT_DECK) --out $$deck/antenna.drc && \
+	timeout $(ANTENNA_TIMEOUT) klayout -b -r $$deck/antenna.drc -rd input=$(abspath $(ANTENNA_GDS)) \
+	  -rd topcell=$(ANTENNA_TOP) -rd report=$(abspath $(ANTENNA_DIR))/antenna.lyrdb -rd threads=$(NUM_CORES) \
+	  > $(ANTENNA_DIR)/antenna.log 2>&1
+	python3 scripts/antenna_report.py --report $(ANTENNA_DIR)/antenna.lyrdb --name $(ANTENNA_CONFIG) \
+	  > $(ANTENNA_DIR)/verdict.txt ; status=$$? ; cat $(ANTENNA_DIR)/verdict.txt ; exit $$status
+
+# The verdict must fail on a report with one item, on one that lacks the
+# rules after Metal3, on one cut off and on none; the deck's variant must
+# not be written from a kit deck whose diode test reads otherwise.
+antenna-strict-selftest:
+	rm -rf $(ANTENNA_SELFTEST)
+	@mkdir -p $(ANTENNA_SELFTEST)
+	python3 tests/cases/antenna_report/make_cases.py $(ANTENNA_SELFTEST)
+	python3 scripts/antenna_report.py --report $(ANTENNA_SELFTEST)/clean.lyrdb --name clean
+	for case in one_item short broken missing ; do \
+	  ! python3 scripts/antenna_report.py --report $(ANTENNA_SELFTEST)/$$case.lyrdb --name $$case \
+	    > $(ANTENNA_SELFTEST)/$$case.txt || exit 1 ; \
+	  grep -q '^FAIL antenna (strict): ' $(ANTENNA_SELFTEST)/$$case.txt || exit 1 ; \
+	done
+	sed 's/area(d) > 0.16 ? 1 : 0/area(d) > 0.2 ? 1 : 0/' $(ANTENNA_KIT_DECK) > $(ANTENNA_SELFTEST)/changed.drc
+	! python3 scripts/antenna_deck.py --kit-deck $(ANTENNA_SELFTEST)/changed.drc --out $(ANTENNA_SELFTEST)/variant.drc
+	python3 scripts/antenna_deck.py --kit-deck $(ANTENNA_KIT_DECK) --out $(ANTENNA_SELFTEST)/variant.drc
+	@echo "PASS antenna self-test: the report with an item, the short, the cut-off and the missing" \
+	  "report failed, and the changed deck was refused"
+
 # Highest utilization of the top that its outline allows, from the
 # floorplan's numbers and the placed top
 BOUND_DEF      ?= build/rxbf_top/def/3_place.def

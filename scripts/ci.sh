@@ -76,6 +76,7 @@ step partition_cases python3 model/partition_cases.py --check
 step phase_check make phase-check
 step phase_check_selftest make phase-check-selftest
 step cell_counts_selftest make cell-counts-selftest
+step antenna_strict_selftest make antenna-strict-selftest
 step function_rxbf_partition verdict signoff/rxbf_partition.toml --only lock,design,bench,coverage,mutants \
     --out "$out/function_rxbf_partition"
 step function_rxbf_top verdict signoff/rxbf_top.toml --only lock,design,bench,coverage,mutants \
