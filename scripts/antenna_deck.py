@@ -32,12 +32,15 @@ EDITS = [
     ("put('has_diode', area(d) > 0.16 ? 1 : 0)", "put('has_diode', 0)", 1),
 ]
 SCRIPT_DIR = "script_dir = File.expand_path(File.dirname(__FILE__))"
+ANT_B_LIMIT = "ant_b_ratio = drc_rules['Ant_b'].to_f"
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--kit-deck", required=True, help="the kit's antenna.drc")
     parser.add_argument("--out", required=True, help="the variant to write")
+    parser.add_argument("--ratio-limit", type=float,
+                        help="a lower limit for the rule without a diode (Ant.b), for a control run that must fail")
     arguments = parser.parse_args()
     try:
         with open(arguments.kit_deck) as handle:
@@ -46,6 +49,8 @@ def main():
         print(f"FAIL antenna deck: cannot read {arguments.kit_deck}: {error.strerror}")
         return 1
     edits = EDITS + [(SCRIPT_DIR, f"script_dir = {os.path.dirname(os.path.abspath(arguments.kit_deck))!r}", 1)]
+    if arguments.ratio_limit is not None:
+        edits.append((ANT_B_LIMIT, f"ant_b_ratio = {arguments.ratio_limit}", 1))
     for old, new, count in edits:
         found = text.count(old)
         if found != count:
