@@ -563,3 +563,16 @@ each run gives the cause and the fix.
      - partition none, top one edge (pending row)
      - 0 (KLayout DRC, extra rules in the whole runs)
      - 119.300 mW at full load, ECO 119.303 mW
+   * - Release 1.4 rebuilt on another machine, and the stricter antenna
+       rules (run record "Release 1.4 after the release")
+     - both and the ECO
+     - 3d5ef0c (clean clone); antenna scripts as in b53f541
+     - sign-off: whole runs SIGNOFF PASS at both levels and on the ECO;
+       ``make antenna-strict`` no item on the partition, the top or the
+       ECO
+     - partition +0.534, top and ECO +0.539
+     - 0
+     - partition +0.059, top and ECO +0.074
+     - as the release
+     - 0; final DEF files equal the release build's
+     - as the release
