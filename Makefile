@@ -1653,6 +1653,7 @@ help:
 	@echo "make timing|check-floorplan-selftest LEVEL=name"
 	@echo "make top-utilization-bound | top-utilization-bound-selftest"
 	@echo "make spare-distances | spare-distances-selftest LEVEL=name [SPARE_DEF=file]"
+	@echo "make antenna-strict ANTENNA_CONFIG=name [ANTENNA_RATIO_LIMIT=n] | antenna-strict-selftest"
 	@echo "make scan-shift|scan-shift-selftest LEVEL=name"
 	@echo "make x-check | x-check-selftest | flat-timing | flat-timing-selftest | mutant-proofs"
 	@echo "make reset-random | reset-random-selftest | gate-checks | gate-checks-selftest"
