@@ -75,6 +75,10 @@ CI's two listed misses are the pending rows ``overflow_rxbf_top`` and
 here, against 20 and 26 at the release, because the sign-off build and
 the antenna runs below shared the machine.
 
+After the commits of sections 28.2 and 28.3, CI on a clean clone of
+``327e124`` (empty HOME) passed 52 steps, the antenna self-test among
+them, and failed none, with the same two listed misses, in 30 minutes.
+
 28.2 Tidy-ups after the release
 ===============================
 
