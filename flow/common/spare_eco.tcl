@@ -58,8 +58,8 @@ proc touch { net } {
   }
 }
 
-# Put one pin on a net, or on none where net is NULL. Spares and their
-# ties are dont_touch, which holds their pins, so it is lifted meanwhile.
+# Put one pin on a net. Spares and their ties are dont_touch, which holds
+# their pins, so it is lifted meanwhile.
 proc reconnect { iterm net } {
   set inst [$iterm getInst]
   set kept [$inst isDoNotTouch]
@@ -67,9 +67,7 @@ proc reconnect { iterm net } {
   if { [$iterm getNet] ne "NULL" } {
     $iterm disconnect
   }
-  if { $net ne "NULL" } {
-    $iterm connect $net
-  }
+  $iterm connect $net
   $inst setDoNotTouch $kept
 }
 
