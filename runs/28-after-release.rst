@@ -82,7 +82,7 @@ them, and failed none, with the same two listed misses, in 30 minutes.
 28.2 Tidy-ups after the release
 ===============================
 
-Three commits after the release change code without changing what it
+Four commits after the release change code without changing what it
 writes:
 
 * the ECO's layout script finds nets and instances by one query and moves
@@ -93,7 +93,11 @@ writes:
   patch finder takes the fanout limit as an argument, and it reads
   Liberty functions with the one parser that its mapper uses;
 * the cell count, spare distance and utilization bound scripts read
-  their files through one helper.
+  their files through one helper;
+* the layout script's procedure that moves a pin loses a branch for
+  leaving a pin on no net, which no caller used (``a83457a``, after the
+  CI run below; ``make eco1`` then gave the same patch table and routed
+  DEF, and the ECO's equivalence and scan shift passed).
 
 They were compared as follows, on a copy of the build of section 28.1:
 
