@@ -709,6 +709,7 @@ endef
 SCAN_DIR       = build/scan/$(LEVEL)
 SCAN_MODULES   = $(TOP) $(LEVEL_HARDENED_BLOCKS)
 SCAN_NETLISTS  = $(foreach module,$(SCAN_MODULES),$(SCAN_DIR)/netlist/$(module).v)
+SCAN_BASE      =
 
 # Chain 1 runs through the partition's own flops, chain 17 through the top's.
 SCAN_BROKEN_CHAIN = $(if $(LEVEL_HARDENED_BLOCKS),17,1)
@@ -721,7 +722,7 @@ scan_shift_run = timeout $(CHECK_TIMEOUT) $(SIM_RUN) $(SIM_NETLIST_FLAGS) $(SIM_
 # The chains traced from the netlists in SCAN_DIR, and a pattern shifted
 # through each
 define scan_shift_steps
-	python3 scripts/scan_chains.py --top $(TOP) --netlist $(SCAN_NETLISTS) \
+	python3 scripts/scan_chains.py --top $(TOP) --netlist $(SCAN_NETLISTS) $(SCAN_BASE) \
 	  --header $(SCAN_DIR)/scan_chains.svh --report $(SCAN_DIR)/chains.txt
 	$(call scan_shift_run,$(SCAN_NETLISTS),$(SCAN_DIR)/shift.log)
 	grep -q '^PASS scan shift' $(SCAN_DIR)/shift.log
@@ -1503,20 +1504,56 @@ eco1-equivalence-level:
 	test -f $(ECO1_SOURCES)
 	$(call equivalence_steps,$(ECO1_RESULTS)/6_final.odb)
 
-# Scan shift through every chain of the changed top, whose new flop
-# lengthens one chain of the top
+# Scan shift through every chain of the changed top. Its chains must be
+# the base's with the patch's new flops inserted, counted from the
+# register rows of the patch table.
 ECO1_SCAN_DIR := build/scan/$(ECO1)
+ECO1_FLOPS     = $$(grep -c '^register' $(ECO1_PATCH)/patch.tsv)
 
 .PHONY: eco1-scan-shift eco1-scan-shift-level
 eco1-scan-shift:
 	$(MAKE) --no-print-directory LEVEL=rxbf_top eco1-scan-shift-level
 
 eco1-scan-shift-level: SCAN_DIR = $(ECO1_SCAN_DIR)
+eco1-scan-shift-level: SCAN_BASE = --base $(ECO1_SCAN_DIR)/base/$(TOP).v --added $(ECO1_FLOPS)
 eco1-scan-shift-level: $(ECO1_RESULTS)/6_final.gds
 	rm -rf $(ECO1_SCAN_DIR)
 	$(call copy_netlists,$(LEVEL_HARDENED_BLOCKS),$(ECO1_SCAN_DIR)/netlist)
+	$(call copy_netlists,$(TOP),$(ECO1_SCAN_DIR)/base)
 	cp $(ECO1_RESULTS)/6_final.v $(ECO1_SCAN_DIR)/netlist/$(TOP).v
 	$(scan_shift_steps)
+
+# The new flop's stitch is undone in copies of the changed netlist. The
+# trace must find the flop on no chain where its scan pins are back on
+# their tie, a branch where only its neighbour takes its old scan input
+# back, and the chains one flop short of the base's where every pin of
+# the spare is back on its tie.
+ECO1_SCAN_SELFTEST := $(ECO1_SCAN_DIR)-selftest
+ECO1_SCAN_BLOCKS    = $(foreach block,$(LEVEL_HARDENED_BLOCKS),$(ECO1_SCAN_SELFTEST)/$(block).v)
+
+.PHONY: eco1-scan-shift-selftest eco1-scan-shift-selftest-level
+eco1-scan-shift-selftest:
+	$(MAKE) --no-print-directory LEVEL=rxbf_top eco1-scan-shift-selftest-level
+
+eco1-scan-shift-selftest-level: $(ECO1_RESULTS)/6_final.gds
+	rm -rf $(ECO1_SCAN_SELFTEST)
+	$(call copy_netlists,$(LEVEL_HARDENED_BLOCKS),$(ECO1_SCAN_SELFTEST))
+	$(call copy_netlists,$(TOP),$(ECO1_SCAN_SELFTEST)/base)
+	cp $(ECO1_RESULTS)/6_final.v $(ECO1_SCAN_SELFTEST)/$(TOP).v
+	flop=$$(awk -F'\t' '$$1 == "register" { print $$2 ; exit }' $(ECO1_PATCH)/patch.tsv) ; \
+	test -n "$$flop" ; \
+	for kind in scan neighbour whole ; do \
+	  python3 scripts/scan_chains.py --top $(TOP) --netlist $(ECO1_SCAN_SELFTEST)/$(TOP).v $(ECO1_SCAN_BLOCKS) \
+	    --unstitch $$flop --unstitch-kind $$kind --broken $(ECO1_SCAN_SELFTEST)/$$kind.v ; \
+	  if python3 scripts/scan_chains.py --top $(TOP) --netlist $(ECO1_SCAN_SELFTEST)/$$kind.v $(ECO1_SCAN_BLOCKS) \
+	       --base $(ECO1_SCAN_SELFTEST)/base/$(TOP).v --added $(ECO1_FLOPS) | tee $(ECO1_SCAN_SELFTEST)/$$kind.txt ; then \
+	    echo "FAIL ECO 1 scan self-test: the trace passed the $$kind case" ; exit 1 ; \
+	  fi ; \
+	done ; \
+	grep -q "^FAIL scan chains: 1 scan flops of $(TOP) are on no chain, such as $$flop" $(ECO1_SCAN_SELFTEST)/scan.txt ; \
+	grep -q "^FAIL scan chains: chain from .* branches at net .* to .*$$flop" $(ECO1_SCAN_SELFTEST)/neighbour.txt ; \
+	grep -q '^FAIL scan chains: the chains hold 0 scan flops more than the base' $(ECO1_SCAN_SELFTEST)/whole.txt
+	@echo "PASS ECO 1 scan self-test: the undone stitch, the restored neighbour and the freed spare failed"
 
 # The changed top and its partitions timed together, from the ECO's
 # whole sign-off run and the partition's
@@ -1542,7 +1579,8 @@ eco1-power:
 	$(MAKE) --no-print-directory power-table POWER_DIR=$(ECO1_POWER_DIR)
 
 # Every own check of the ECO, each run even if one before it failed
-ECO1_CHECKS := eco1-patch-selftest eco1-bench-selftest eco1-equivalence eco1-scan-shift eco1-flat-timing eco1-power
+ECO1_CHECKS := eco1-patch-selftest eco1-bench-selftest eco1-equivalence eco1-scan-shift eco1-scan-shift-selftest \
+               eco1-flat-timing eco1-power
 
 .PHONY: eco1-checks
 eco1-checks:
@@ -1660,7 +1698,7 @@ help:
 	@echo "make check-input-registers | check-input-registers-selftest [INPUT_NETLIST=file]"
 	@echo "make phase-check | phase-check-selftest"
 	@echo "make eco1 | eco1-sources | eco1-synth | eco1-checks | eco1-bench-selftest | eco1-patch-selftest"
-	@echo "make eco1-equivalence | eco1-scan-shift | eco1-flat-timing | eco1-power"
+	@echo "make eco1-equivalence | eco1-scan-shift | eco1-scan-shift-selftest | eco1-flat-timing | eco1-power"
 	@echo "make power-workloads | power-ratios | power-ratios-selftest | power-table | signoff"
 	@echo "make ir-drop | ir-drop-selftest | power-breakdown | power-breakdown-selftest | partition-designs"
 	@echo "make partition-cases | partition-cases-check | partition-cases-selftest"

@@ -192,6 +192,7 @@ for level in rxbf_partition rxbf_top; do
     step "scan_shift_selftest_$level" make scan-shift-selftest LEVEL=$level
 done
 step scan_shift_rxbf_top_eco1 make eco1-scan-shift
+step scan_shift_selftest_rxbf_top_eco1 make eco1-scan-shift-selftest
 step equivalence_rxbf_top_eco1 make eco1-equivalence
 step reset_x make x-check
 step reset_x_selftest make x-check-selftest

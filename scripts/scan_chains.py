@@ -13,6 +13,7 @@ LATCH = re.compile(r"^sg13g2_dl[hl]")
 BUFFER = re.compile(r"^sg13g2_(buf|dlygate)")
 INVERTER = re.compile(r"^sg13g2_inv")
 AND2 = re.compile(r"^sg13g2_and2")
+TIE = re.compile(r"^sg13g2_tie(lo|hi)")
 SPARE_PREFIX = "spare_"
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[bBhHdD][0-9a-fA-FxXzZ_]+|\d+|\S")
 
@@ -169,10 +170,14 @@ class Level:
             for bit in module.bits(port):
                 self.port_of[bit] = port
         self.drivers = {}
+        self.tied = set()
         for name, (cell, pins) in module.instances.items():
             for pin in ("X", "Y", "GCLK"):
                 for bit in pins.get(pin, []):
                     self.drivers[bit] = (cell, pins)
+            if TIE.match(cell):
+                for pin in ("L_LO", "L_HI"):
+                    self.tied.update(pins.get(pin, []))
         self.scan_enable = self.spread("scan_en")
         self.test_mode = self.spread("test_mode")
 
@@ -196,6 +201,20 @@ class Level:
                 elif INVERTER.match(cell):
                     pending.append((pins["Y"][0], inverted ^ 1))
         return {net for net, inverted in reached if not inverted}
+
+    def idle(self, name):
+        """A spare flop that the layout left as it placed it: every pin but
+        its clock on a tie, and its output on no load."""
+        cell, pins = self.module.instances[name]
+        for pin, bits in pins.items():
+            if pin == "CLK":
+                continue
+            if pin == "Q":
+                if any(self.loads.get(bit) or bit in self.port_of for bit in bits):
+                    return False
+            elif any(bit not in self.tied for bit in bits):
+                return False
+        return True
 
     def clock_port(self, net):
         """The input port behind a clock pin, through the clock tree and
@@ -318,7 +337,8 @@ def chains_of(modules, top):
         })
 
     # Every scan flop of the level stands on exactly one chain, but for the
-    # spare flops, which the layout holds off the chains.
+    # idle spare flops. A spare that an ECO takes keeps its name, so only
+    # one whose pins are all still on its tie is excused.
     on_chain = {}
     for chain in chains:
         for name in chain["flops"]:
@@ -326,11 +346,33 @@ def chains_of(modules, top):
                 raise NetlistError("scan flop %s is on chains %d and %d" % (name, on_chain[name], chain["index"]))
             on_chain[name] = chain["index"]
     all_flops = [name for name, (cell, _) in level.module.instances.items()
-                 if SCAN_FLOP.match(cell) and not name.startswith(SPARE_PREFIX)]
+                 if SCAN_FLOP.match(cell) and not (name.startswith(SPARE_PREFIX) and level.idle(name))]
     missed = [name for name in all_flops if name not in on_chain]
     if missed:
         raise NetlistError("%d scan flops of %s are on no chain, such as %s" % (len(missed), top, missed[0]))
     return chains
+
+
+def compare_to_base(chains, base, added):
+    """An ECO may only insert its new flops into the base's chains: every
+    chain keeps its blocks, clock and flops in order, and the chains hold
+    exactly the added number of flops more."""
+    if len(chains) != len(base):
+        raise NetlistError("%d chains against %d in the base" % (len(chains), len(base)))
+    base_flops = {name for chain in base for name in chain["flops"]}
+    new_flops = 0
+    for chain, before in zip(chains, base):
+        kept = [name for name in chain["flops"] if name in base_flops]
+        blocks = [name for kind, name, _, _ in chain["elements"] if kind == "block"]
+        base_blocks = [name for kind, name, _, _ in before["elements"] if kind == "block"]
+        if kept != before["flops"] or blocks != base_blocks or chain["clock"] != before["clock"]:
+            raise NetlistError("chain %d does not hold the base's elements in the base's order" % chain["index"])
+        new_flops += len(chain["flops"]) - len(kept)
+    if new_flops != added:
+        lengths = ", ".join("chain %d %d against %d" % (chain["index"], chain["length"], before["length"])
+                            for chain, before in zip(chains, base) if chain["length"] != before["length"])
+        raise NetlistError("the chains hold %d scan flops more than the base's, not %d (%s)"
+                           % (new_flops, added, lengths or "every length as the base's"))
 
 
 # ----------------------------------------------------------------------
@@ -390,6 +432,55 @@ def write_broken(source, target, top, chains, chain_index):
     print("%s: scan data inputs of %s and %s swapped on chain %d" % (target, first, second, chain_index))
 
 
+def pin_pattern(name, pin):
+    return re.compile(r"(\s\\?%s\s+\([^;]*?\.%s\()([^)]*)(\))" % (re.escape(name), pin), re.S)
+
+
+def write_unstitched(source, target, chains, flop, neighbour_only, whole):
+    """Undo the stitch of one flop that an ECO put on a chain: the flop
+    after it takes the flop's scan input back, and the flop's scan input
+    and enable go back to its tie. With neighbour_only the flop keeps its
+    scan pins, and with whole its data, reset and output are freed too."""
+    for chain in chains:
+        if flop in chain["flops"]:
+            break
+    else:
+        raise NetlistError("flop %s is on no chain" % flop)
+    elements = chain["elements"]
+    position = [name for _, name, _, _ in elements].index(flop)
+    if position + 1 >= len(elements) or elements[position + 1][0] != "flop":
+        raise NetlistError("%s is not followed by a flop on chain %d" % (flop, chain["index"]))
+    after = elements[position + 1][1]
+    tie = flop + "_tied"
+    with open(source) as handle:
+        text = handle.read()
+
+    def connection(name, pin):
+        match = pin_pattern(name, pin).search(text)
+        if not match:
+            raise NetlistError("pin %s of %s not found in %s" % (pin, name, source))
+        return match.group(2)
+
+    def connect(name, pin, net):
+        return pin_pattern(name, pin).sub(lambda match: match.group(1) + net + match.group(3), text, count=1)
+
+    if not re.search(r"\(\.L_(LO|HI)\(%s\)\);" % re.escape(tie), text):
+        raise NetlistError("%s has no tie net %s in %s" % (flop, tie, source))
+    scan_in = connection(flop, "SCD")
+    text = connect(after, "SCD", scan_in)
+    freed = []
+    if not neighbour_only:
+        freed = ["SCD", "SCE"] + (["D", "RESET_B"] if whole else [])
+    for pin in freed:
+        text = connect(flop, pin, tie)
+    if whole:
+        text = connect(flop, "Q", "")
+    with open(target, "w") as handle:
+        handle.write(text)
+    print("%s: %s takes %s back from %s on chain %d%s" % (target, after, scan_in.strip(), flop, chain["index"],
+          ", and %s of %s are tied" % ("/".join(freed), flop) if freed else ""))
+
+
 # ----------------------------------------------------------------------
 # Command line
 # ----------------------------------------------------------------------
@@ -403,6 +494,11 @@ def main():
     parser.add_argument("--max-length", type=int, default=2000, help="most scan elements on one chain")
     parser.add_argument("--break-chain", type=int, help="write a copy of the first netlist with this chain broken")
     parser.add_argument("--broken", help="path of that copy")
+    parser.add_argument("--base", help="the base's netlist of the level, whose chains an ECO may only lengthen")
+    parser.add_argument("--added", type=int, default=0, help="scan flops that the ECO adds to the base's chains")
+    parser.add_argument("--unstitch", help="write a copy of the first netlist with this flop's stitch undone")
+    parser.add_argument("--unstitch-kind", choices=("scan", "neighbour", "whole"), default="scan",
+                        help="undo the flop's scan pins and its neighbour's, the neighbour's alone, or every pin")
     arguments = parser.parse_args()
 
     try:
@@ -414,8 +510,16 @@ def main():
             if chain["length"] > arguments.max_length:
                 raise NetlistError("chain %d holds %d scan elements, over %d" % (chain["index"], chain["length"],
                                                                                   arguments.max_length))
+        if arguments.base:
+            base_modules = dict(modules)
+            base_modules.update(read_netlist(arguments.base))
+            compare_to_base(chains, chains_of(base_modules, arguments.top), arguments.added)
         if arguments.break_chain is not None:
             write_broken(arguments.netlist[0], arguments.broken, arguments.top, chains, arguments.break_chain)
+            return 0
+        if arguments.unstitch:
+            write_unstitched(arguments.netlist[0], arguments.broken, chains, arguments.unstitch,
+                             arguments.unstitch_kind == "neighbour", arguments.unstitch_kind == "whole")
             return 0
     except NetlistError as error:
         print("FAIL scan chains: %s" % error)
