@@ -1614,7 +1614,44 @@ eco1-bench-selftest: $(ECO1_SOURCES)
 	  grep -m1 'BENCH FAIL' $$locked | grep -q -F '$(ECO1_BIT7_MESSAGE)' || { echo "FAIL test=$$test on the locked RTL: $$(grep -m1 -e 'BENCH FAIL' -e error $$locked)" ; exit 1 ; } ; \
 	  echo "test=$$test: passed on the patched RTL, failed on the locked RTL at bit 7" ; \
 	done
-	@echo "PASS ECO 1 bench self-test: $(ECO1_SELFTEST_TESTS)"
+	$(eco1_wrong_designs)
+	@echo "PASS ECO 1 bench self-test: $(ECO1_SELFTEST_TESTS), and the wrong designs of bit 7"
+
+# Each wrong design of bit 7 is a patch on the ECO's RTL, whose line
+# "# Caught:" names the message that the first failure of at least one
+# run must hold. A design that every run passes is a known miss where
+# that line says none, which is reported, and a failure otherwise.
+ECO1_WRONG_DESIGNS := $(sort $(wildcard tests/cases/eco1_bench/*.patch))
+
+define eco1_wrong_designs
+	test -n "$(ECO1_WRONG_DESIGNS)"
+	for case in $(ECO1_WRONG_DESIGNS) ; do \
+	  name=$$(basename $$case .patch) ; \
+	  folder=$(ECO1_SELFTEST)/$$name ; \
+	  expected=$$(sed -n 's/^# Caught: //p' $$case) ; \
+	  test -n "$$expected" || { echo "FAIL $$name: no Caught line" ; exit 1 ; } ; \
+	  mkdir -p $$folder ; \
+	  cp -r $(ECO1_SRC)/rtl $$folder/ ; \
+	  patch -p1 --no-backup-if-mismatch -s -d $$folder < $$case ; \
+	  caught= ; failed= ; \
+	  for test in $(ECO1_SELFTEST_TESTS) ; do \
+	    log=$$folder/$$test.log ; \
+	    $(call eco1_bench_run,$$folder/rtl,$(ECO1_SRC)/tb,$$test,$$log) || true ; \
+	    if $(call reset_passed,$$log) ; then continue ; fi ; \
+	    first=$$(grep -m1 'BENCH FAIL' $$log || true) ; \
+	    test -n "$$first" || { echo "FAIL $$name test=$$test: no bench verdict: $$(grep -m1 error $$log)" ; exit 1 ; } ; \
+	    failed="$$failed $$test" ; \
+	    case "$$first" in *"$$expected"*) caught="$$caught $$test" ;; esac ; \
+	  done ; \
+	  if [ "$$expected" = none ] ; then \
+	    test -z "$$failed" || { echo "FAIL $$name: listed as a miss, but test=$${failed# } fails" ; exit 1 ; } ; \
+	    echo "MISS $$name: every run passes (listed)" ; \
+	  else \
+	    test -n "$$caught" || { echo "FAIL $$name: no run fails with '$$expected' (failed:$${failed:- none})" ; exit 1 ; } ; \
+	    echo "$$name: caught by$$caught with '$$expected'" ; \
+	  fi ; \
+	done
+endef
 
 # ----------------------------------------------------------------------
 # Every level
