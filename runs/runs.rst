@@ -576,3 +576,15 @@ each run gives the cause and the fix.
      - as the release
      - 0; final DEF files equal the release build's
      - as the release
+   * - Release 1.4 review findings, the ECO's scan and bench checks
+       (run record "Findings of the release 1.4 review")
+     - the ECO
+     - f6c149a, on a copy of a full build
+     - ``make eco1`` remade, own checks of scan and bench with their
+       self-tests
+     - not timed again
+     -
+     - not timed again
+     - as the release
+     - not run; routed DEF equal to the release build's
+     - as the release
