@@ -107,8 +107,10 @@ They were compared as follows, on a copy of the build of section 28.1:
   equivalence recipes; the ECO's patch command gains ``--max-fanout 8``,
   which was the script's constant.
 * The ECO's synthesis, patch table and layout were removed and made
-  again with ``make eco1`` (94 s). The patch table and the routed DEF
-  equal the build's byte for byte.
+  again with ``make eco1`` in 94 s, synthesis included, on the shared
+  machine. The patch table and the routed DEF equal the build's byte for
+  byte. Run record "Findings of the release 1.4 review", section 29.3,
+  sets the ECO stage's other times and their scopes beside this one.
 * ``make eco1-patch-selftest``, ``make eco1-equivalence``, ``make
   eco1-scan-shift`` and ``make scan-shift LEVEL=rxbf_top`` pass (chain 16
   has 694 flops in the base and 695 with the ECO).
@@ -156,10 +158,12 @@ the deck's 31 rules, and on a report that lacks a rule or can't be read
 
 The runs read the layouts of the build of section 28.1, with the antenna
 scripts as they stand in commit ``b53f541``. They shared the machine with
-the sign-off build, so their times are upper bounds. The control shows that the variant reads the nets; the
-antenna cells that the flow puts beside the partition's inputs and the
-gates that it drives, and the ECO's own diodes, keep every gate under
-the limit.
+the sign-off build, so their times are upper bounds. The control shows
+that the variant reads the nets. The partition holds no diode. In the
+top, 424 diodes beside the partitions' inputs and 27 from the flow's
+antenna repair keep every gate under the limit, and the ECO, which adds
+no cell, keeps the same 451 diodes of the base (run record "Findings of
+the release 1.4 review", section 29.3).
 
 28.4 The ECO's slack at the typical and fast corners
 ====================================================
