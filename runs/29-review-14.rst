@@ -63,14 +63,14 @@ and requires every chain of the ECO to hold the base's blocks and flops in
 the base's order, with exactly as many flops more in all as the patch
 table has register rows (one). ``make eco1-scan-shift-selftest`` writes
 the three copies above and requires each to fail with its message. It
-takes 42 s and runs in CI after the ECO's scan shift.
+takes 34 to 42 s and runs in CI after the ECO's scan shift.
 
 .. code-block:: text
 
    make eco1-scan-shift            rxbf_top: 19 chains, 19720 scan elements
-                                   PASS scan shift: 19 chains, 2336 edges (37 s)
+                                   PASS scan shift: 19 chains, 2336 edges (27 to 37 s)
    make eco1-scan-shift-selftest   PASS ECO 1 scan self-test: the undone stitch, the
-                                   restored neighbour and the freed spare failed (42 s)
+                                   restored neighbour and the freed spare failed (34 to 42 s)
    make scan-shift-selftest        rxbf_partition: 4 chains, 4541 scan elements, PASS
    make scan-shift-selftest        rxbf_top: 19 chains, 19719 scan elements, PASS
      LEVEL=rxbf_top
@@ -128,7 +128,7 @@ none`` in its patch. The self-test prints it as a miss, and fails if a
 listed miss is ever caught, if a named message is not seen, or if a patch
 has no ``# Caught:`` line. Each of these four faults was put into a copy
 of a case once, and each failed the self-test. The self-test now takes
-59 s, against 18 s before.
+39 to 59 s in two runs, against 18 s before.
 
 The ECO's whole sign-off run (report of the rebuild of section 28.1)
 drew 30 mutants and 21 in control, of which 107 was set aside by rule.
