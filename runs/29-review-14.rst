@@ -72,6 +72,7 @@ takes 34 to 42 s and runs in CI after the ECO's scan shift.
    make eco1-scan-shift-selftest   PASS ECO 1 scan self-test: the undone stitch, the
                                    restored neighbour and the freed spare failed (34 to 42 s)
    make scan-shift-selftest        rxbf_partition: 4 chains, 4541 scan elements, PASS
+     LEVEL=rxbf_partition
    make scan-shift-selftest        rxbf_top: 19 chains, 19719 scan elements, PASS
      LEVEL=rxbf_top
 
