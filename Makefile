@@ -1526,8 +1526,8 @@ eco1-scan-shift-level: $(ECO1_RESULTS)/6_final.gds
 # The new flop's stitch is undone in copies of the changed netlist. The
 # trace must find the flop on no chain where its scan pins are back on
 # their tie, a branch where only its neighbour takes its old scan input
-# back, and the chains one flop short of the base's where every pin of
-# the spare is back on its tie.
+# back, and the chains no longer than the base's where every pin of the
+# spare is back on its tie.
 ECO1_SCAN_SELFTEST := $(ECO1_SCAN_DIR)-selftest
 ECO1_SCAN_BLOCKS    = $(foreach block,$(LEVEL_HARDENED_BLOCKS),$(ECO1_SCAN_SELFTEST)/$(block).v)
 
