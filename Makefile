@@ -1176,12 +1176,14 @@ else ifeq ($(FLAT_FROM),flow)
 # whose pins its parasitics hold, so the netlists are written again from
 # the final databases with every cell.
 flat_netlist = $(FLAT_NETLISTS)/$(FLAT_LEVEL_$(1)).v
-flat_spef    = $(call flat_results,$(FLAT_LEVEL_$(1)))/6_final.spef
+flat_spef    = $(FLAT_$(1)_RESULTS)/6_final.spef
 else
 $(error FLAT_FROM must be signoff or flow)
 endif
 FLAT_LEVEL_TOP       := rxbf_top
 FLAT_LEVEL_PARTITION := rxbf_partition
+FLAT_TOP_RESULTS       ?= $(call flat_results,$(FLAT_LEVEL_TOP))
+FLAT_PARTITION_RESULTS ?= $(call flat_results,$(FLAT_LEVEL_PARTITION))
 
 FLAT_ENV = FLAT_RUN="$(PNR_RUN)" FLAT_MODES="$(FLAT_MODES)" FLAT_CORNERS="$(FLAT_CORNERS)" \
            FLAT_UNANNOTATED_LIMIT=$(FLAT_UNANNOTATED_LIMIT) FLAT_STRAY_LIMIT=$(FLAT_STRAY_LIMIT) \
@@ -1196,10 +1198,10 @@ flat-netlists:
 ifeq ($(FLAT_FROM),flow)
 	rm -rf $(FLAT_NETLISTS)
 	@mkdir -p $(FLAT_NETLISTS)
-	for level in $(FLAT_LEVEL_TOP) $(FLAT_LEVEL_PARTITION) ; do \
-	  NETLIST_ODB=$(call flat_results,$$level)/6_final.odb NETLIST_OUT=$(FLAT_NETLISTS)/$$level.v \
-	    $(PNR_RUN) flow/common/write_netlist.tcl > $(FLAT_NETLISTS)/$$level.log 2>&1 ; \
-	done
+	NETLIST_ODB=$(FLAT_TOP_RESULTS)/6_final.odb NETLIST_OUT=$(call flat_netlist,TOP) \
+	  $(PNR_RUN) flow/common/write_netlist.tcl > $(FLAT_NETLISTS)/$(FLAT_LEVEL_TOP).log 2>&1
+	NETLIST_ODB=$(FLAT_PARTITION_RESULTS)/6_final.odb NETLIST_OUT=$(call flat_netlist,PARTITION) \
+	  $(PNR_RUN) flow/common/write_netlist.tcl > $(FLAT_NETLISTS)/$(FLAT_LEVEL_PARTITION).log 2>&1
 endif
 
 flat-timing: flat-netlists
@@ -1255,6 +1257,31 @@ flat-timing-selftest: flat-netlists
 	grep -q '^FLAT func slow FAIL [0-9]* parasitic pins not in the netlist on nets through a partition pin' \
 	  $(FLAT_SELFTEST)/no_input_buffer.txt
 	@echo "flat timing self-test: every bad input failed"
+
+# The ECO's own cases, on the changed top: an unused spare's tie whose
+# net is cut from the parasitics, and a taken spare's tie put back on a
+# net of its own that has no load
+FLAT_TIE_NET        := spare_04_buf_1_1_tied
+FLAT_FREED_TIE      := spare_02_inv_1_1_tie
+FLAT_FREED_TIE_NET  := spare_02_inv_1_1_tied
+
+.PHONY: flat-timing-eco1-selftest
+flat-timing-eco1-selftest: flat-netlists
+	rm -rf $(FLAT_SELFTEST)
+	@mkdir -p $(FLAT_SELFTEST)
+	awk -v net=$(FLAT_TIE_NET) '$$2 == net && /^\*[0-9]+ / { name = $$1 } \
+	  /^\*D_NET/ && ($$2 == name || $$2 == net) { skip = 1 ; cut++ } !skip { print } /^\*END/ { skip = 0 } \
+	  END { exit cut != 1 }' $(call flat_spef,TOP,slow) > $(FLAT_SELFTEST)/no_tie_net.spef
+	! $(FLAT_SELFTEST_ENV) FLAT_TOP_SPEF_slow=$(FLAT_SELFTEST)/no_tie_net.spef \
+	  FLAT_OUT=$(FLAT_SELFTEST)/no_tie_net scripts/flat_timing.sh
+	grep '^FLAT func slow FAIL 1 drivers without full parasitics' $(FLAT_SELFTEST)/no_tie_net/func_slow.log
+	sed -E 's/^ sg13g2_tielo $(FLAT_FREED_TIE) \(\);$$/ wire $(FLAT_FREED_TIE_NET);\n sg13g2_tielo $(FLAT_FREED_TIE) (.L_LO($(FLAT_FREED_TIE_NET)));/' \
+	  $(call flat_netlist,TOP) > $(FLAT_SELFTEST)/unloaded_tie.v
+	test $$(grep -c -F '(.L_LO($(FLAT_FREED_TIE_NET)))' $(FLAT_SELFTEST)/unloaded_tie.v) -eq 1
+	! $(FLAT_SELFTEST_ENV) FLAT_TOP_NETLIST=$(FLAT_SELFTEST)/unloaded_tie.v \
+	  FLAT_OUT=$(FLAT_SELFTEST)/unloaded_tie scripts/flat_timing.sh
+	grep '^FLAT func slow FAIL 1 drivers without full parasitics' $(FLAT_SELFTEST)/unloaded_tie/func_slow.log
+	@echo "flat timing self-test of the ECO: the tie net without parasitics and the unloaded tie failed"
 
 # ----------------------------------------------------------------------
 # Hand-off views
@@ -1519,10 +1546,21 @@ eco1-scan-shift-level: $(ECO1_RESULTS)/6_final.gds
 	$(scan_shift_steps)
 
 # The changed top and its partitions timed together, from the ECO's
-# whole sign-off run and the partition's
+# whole sign-off run and the partition's, or with FLAT_FROM=flow from the
+# ECO's final database and the partition's
 .PHONY: eco1-flat-timing
 eco1-flat-timing:
-	$(MAKE) --no-print-directory flat-timing FLAT_TOP_OUT=build/signoff/$(ECO1) FLAT_DIR=build/flat-$(ECO1)
+	$(MAKE) --no-print-directory flat-timing FLAT_TOP_OUT=build/signoff/$(ECO1) FLAT_TOP_RESULTS=$(ECO1_RESULTS) \
+	  FLAT_DIR=build/flat-$(ECO1)
+
+# The flat timing of the ECO must fail where a tie's net keeps a load but
+# has no parasitics (an unused spare's tie, cut from the top's SPEF), and
+# where a taken spare's tie drives a net of its own with no load and no
+# parasitics, as the layout script left it before it freed the ties.
+.PHONY: eco1-flat-timing-selftest
+eco1-flat-timing-selftest:
+	$(MAKE) --no-print-directory flat-timing-eco1-selftest FLAT_TOP_OUT=build/signoff/$(ECO1) \
+	  FLAT_TOP_RESULTS=$(ECO1_RESULTS) FLAT_DIR=build/flat-$(ECO1)
 
 # The changed top at the three workloads, beside the partition's runs of
 # the base, which the change leaves as they are

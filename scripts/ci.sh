@@ -197,6 +197,8 @@ step reset_x make x-check
 step reset_x_selftest make x-check-selftest
 step flat_timing make flat-timing FLAT_FROM=flow
 step flat_timing_selftest make flat-timing-selftest FLAT_FROM=flow
+step flat_timing_rxbf_top_eco1 make eco1-flat-timing FLAT_FROM=flow
+step flat_timing_selftest_rxbf_top_eco1 make eco1-flat-timing-selftest FLAT_FROM=flow
 
 echo "listed misses: $missed"
 echo "$passed passed, $failed failed"

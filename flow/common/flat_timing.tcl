@@ -92,31 +92,23 @@ if { ![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
 } else {
   puts $annotation
 
-  # An output with no net, as on every spare cell, drives no wire and so
-  # has no parasitics. A spare's or its tie's output is left out as well
-  # while its net reaches no other pin and no port, as a tie's does once
-  # its spare is taken by a metal change. Every other driver counts, among
-  # them one whose net ends at an output port of the top.
+  # An output with no net, as on every unused spare and on the tie of a
+  # spare that a metal change took, drives no wire and so has no
+  # parasitics. Every other driver counts, among them one whose net ends
+  # at an output port of the top.
   set open_outputs 0
-  set unloaded_spares 0
   set port_unannotated 0
   foreach {driver net} $unannotated_drivers {
     if { $net eq "" } {
       incr open_outputs
       continue
     }
-    set ports [get_ports -quiet -of_objects $net -filter "direction == output"]
-    if { $ports ne "" } {
+    if { [get_ports -quiet -of_objects $net -filter "direction == output"] ne "" } {
       incr port_unannotated
     }
-    set spare [regexp {^spare_[0-9]+_\S+_[0-9]+(_tie)?$} [get_name [$driver instance]]]
-    if { $spare && $ports eq "" && [llength [get_pins -quiet -of_objects $net]] == 1 } {
-      incr unloaded_spares
-    }
   }
-  set unannotated [expr { $unannotated - $open_outputs - $unloaded_spares }]
+  set unannotated [expr { $unannotated - $open_outputs }]
   puts "FLAT $mode $corner outputs without a net, left out: $open_outputs"
-  puts "FLAT $mode $corner spare outputs without a load, left out: $unloaded_spares"
   puts "FLAT $mode $corner unannotated drivers on nets to an output port: $port_unannotated"
   if { $unannotated + $partial > $limit } {
     lappend faults "[expr { $unannotated + $partial }] drivers without full parasitics, more than $limit"

@@ -216,13 +216,23 @@ foreach name $flops {
   incr flop_count
 }
 
-# A tie whose spare is taken keeps its cell and its net, which now holds
-# only the tie, so that net loses its wire.
-foreach net [lsort -unique $ties] {
-  if { [llength [$net getITerms]] > 1 } {
+# A tie whose spare is taken keeps its cell, and its output leaves the
+# net, so that it has no net, as on an unused spare, and the timing needs
+# no parasitics for it. The empty net is removed only after routing,
+# because a net made meanwhile would reuse its slot and so change the
+# order in which the router takes the nets.
+set ties [lsort -unique $ties]
+foreach net $ties {
+  set iterms [$net getITerms]
+  if { [llength $iterms] != 1 || ![[lindex $iterms 0] isOutputSignal] } {
     utl::error FLW 965 "[$net getName] still has loads after the spare was taken."
   }
   set touched [lsearch -all -inline -not -exact $touched $net]
+  set tie [[lindex $iterms 0] getInst]
+  set kept [$tie isDoNotTouch]
+  $tie setDoNotTouch 0
+  [lindex $iterms 0] disconnect
+  $tie setDoNotTouch $kept
   if { [$net getWire] ne "NULL" } {
     odb::dbWire_destroy [$net getWire]
   }
@@ -373,6 +383,11 @@ foreach entry $stubs {
 detailed_route -check_only -output_drc $::env(SPARE_ECO_OUT)/check.rpt -verbose 0
 if { [file exists $::env(SPARE_ECO_OUT)/check.rpt] && [file size $::env(SPARE_ECO_OUT)/check.rpt] > 0 } {
   utl::error FLW 972 "The changed layout has violations, see $::env(SPARE_ECO_OUT)/check.rpt."
+}
+
+foreach net $ties {
+  $net setDoNotTouch 0
+  odb::dbNet_destroy $net
 }
 
 write_db $::env(SPARE_ECO_OUT)/6_1_fill.odb
