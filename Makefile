@@ -1334,6 +1334,9 @@ handoff:
 	for level in $(LEVELS) ; do $(MAKE) --no-print-directory LEVEL=$$level handoff-level ; done
 	$(MAKE) --no-print-directory LEVEL=rxbf_top handoff-level HANDOFF_NAME=$(ECO1) HANDOFF_FROM=eco1 \
 	  POWER_DIR=$(ECO1_POWER_DIR)
+	$(call eco1_table_check,$(ECO1_PATCH)/patch.tsv)
+	@mkdir -p $(HANDOFF_DIR)/$(ECO1)/patch
+	cp $(ECO1_PATCH)/patch.tsv $(HANDOFF_DIR)/$(ECO1)/patch/$(ECO1).patch.tsv
 	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_LEVELS="$(LEVELS) $(ECO1)" scripts/handoff.sh manifest
 
 # The abstract rule's own recipe writes the top's views, from the final
@@ -1405,6 +1408,16 @@ ECO1_SRC      := $(ECO1_BUILD)/src
 ECO1_PATCHES  := $(wildcard eco/*.patch)
 ECO1_SOURCES  := $(ECO1_SRC)/stamp
 
+# The start DEF and the held layers are read from the [frozen] table of
+# the ECO's sign-off configuration, so that the patch finder, the layout
+# script and the frozen check share them.
+ECO1_CONFIG   := signoff/$(ECO1).toml
+eco1_frozen    = $(shell python3 -c 'import sys, tomllib ; value = tomllib.load(open(sys.argv[1], "rb"))["frozen"][sys.argv[2]] ; \
+                   print(" ".join(value) if isinstance(value, list) else value)' $(ECO1_CONFIG) $(1))
+ECO1_START    := $(call eco1_frozen,start)
+ECO1_HELD     := $(call eco1_frozen,layers)
+eco1_held      = $(if $(and $(ECO1_START),$(ECO1_HELD)),,$(error $(ECO1_CONFIG) gives no [frozen] start or layers))
+
 $(ECO1_SOURCES): $(ECO1_PATCHES) $(wildcard rtl/*) $(wildcard tb/*) eco/$(ECO1).json scripts/eco_design.py
 	rm -rf $(ECO1_SRC)
 	@mkdir -p $(ECO1_SRC)
@@ -1435,27 +1448,72 @@ $(ECO1_SYNTH)/rxbf_top.v: $(ECO1_SOURCES) $(SYNTH_SCRIPT) tools/tools.mk | block
 .PHONY: eco1-synth
 eco1-synth: $(ECO1_SYNTH)/rxbf_top.v
 
+# ----------------------------------------------------------------------
+# ECO 1 base
+# ----------------------------------------------------------------------
+
+# The ECO fits release 1.3's masks only while the rebuilt start is that
+# release's top, whose DEF has the committed SHA-256. The frozen check
+# compares the ECO with the rebuilt start alone, so a drift of the
+# rebuild would pass there unseen.
+ECO1_BASE_SUM    := eco/$(ECO1).base.sha256
+ECO1_BASE_SHA256 := $(shell awk '!/^\#/ && NF { print $$1 }' $(ECO1_BASE_SUM) 2>/dev/null)
+
+# $(call eco1_base_check,DEF)
+eco1_base_check = ( test -s $(1) || { echo "FAIL ECO 1 base: $(1) is missing" ; exit 1 ; } ; \
+	sum=$$(sha256sum < $(1) | cut -c1-64) ; \
+	if [ -n "$(ECO1_BASE_SHA256)" ] && [ "$$sum" = "$(ECO1_BASE_SHA256)" ] ; then \
+	  echo "PASS ECO 1 base: $(1) has the SHA-256 of release 1.3's top" ; \
+	else \
+	  echo "FAIL ECO 1 base: $(1) has SHA-256 $$sum, $(ECO1_BASE_SUM) gives $(or $(ECO1_BASE_SHA256),none)" ; exit 1 ; \
+	fi )
+
+.PHONY: eco1-base-check eco1-base-check-level
+eco1-base-check:
+	$(MAKE) --no-print-directory LEVEL=rxbf_top eco1-base-check-level
+
+eco1-base-check-level: $(STAGE_RESULT_eco)
+	$(eco1_level)
+	$(eco1_held)
+	test ! $(ECO_RESULTS)/6_final.odb -nt $(ECO1_START) || { echo "FAIL ECO 1 base: $(ECO1_START) is older than its database" ; exit 1 ; }
+	$(call eco1_base_check,$(ECO1_START))
+
+# ----------------------------------------------------------------------
+# ECO 1 patch
+# ----------------------------------------------------------------------
+
 # The patch is found by comparing the layout's netlist with the patched
-# RTL's, and mapped onto the top's spare cells. Nets routed on the layers
-# above the change are read only where no other net carries the same
+# RTL's, and mapped onto the top's spare cells. Nets routed or with a via
+# on the held layers are read only where no other net carries the same
 # function.
 ECO1_PATCH        := $(ECO1_BUILD)/patch
 ECO1_TOP_LAYER    := Metal4
-ECO1_KEPT_LAYERS  := Metal5 TopMetal1 TopMetal2
 ECO1_SOLVER       ?= z3
 ECO1_MAX_FANOUT   := 8
 
-# $(call eco1_patch_run,LAYOUT NETLIST,NEW NETLIST,TABLE)
-eco1_patch_run = python3 scripts/eco_patch.py --layout $(1) --def $(call stage_def,eco) --new $(2) \
-                 --lib $(LEVEL_SLOW_LIB_FILES) --hold scan_en=0 --keep-layers $(ECO1_KEPT_LAYERS) \
+# $(call eco1_patch_run,LAYOUT NETLIST,NEW NETLIST,TABLE[,DEF])
+eco1_patch_run = python3 scripts/eco_patch.py --layout $(1) --def $(or $(4),$(ECO1_START)) --new $(2) \
+                 --lib $(LEVEL_SLOW_LIB_FILES) --lef $(LEVEL_TECH_LEF) --hold scan_en=0 --keep-layers $(ECO1_HELD) \
                  --max-fanout $(ECO1_MAX_FANOUT) --solver $(ECO1_SOLVER) --out $(3)
 
-$(ECO1_PATCH)/patch.tsv: $(ECO1_SYNTH)/rxbf_top.v $(STAGE_RESULT_eco) scripts/eco_patch.py
+# The released gate-to-spare mapping is committed. A rebuilt table that
+# differs stops the build and is left beside it as patch.tsv.new, to be
+# copied over the committed one where the change is meant.
+ECO1_TABLE        := eco/$(ECO1).patch.tsv
+
+# $(call eco1_table_check,TABLE)
+eco1_table_check = ( diff $(ECO1_TABLE) $(1) || { echo "FAIL ECO 1 patch: $(1) differs from $(ECO1_TABLE)" ; exit 1 ; } ; \
+	echo "PASS ECO 1 patch: $(1) equals $(ECO1_TABLE)" )
+
+$(ECO1_PATCH)/patch.tsv: $(ECO1_SYNTH)/rxbf_top.v $(STAGE_RESULT_eco) scripts/eco_patch.py $(ECO1_TABLE) \
+                         $(ECO1_CONFIG) | eco1-base-check-level
 	$(eco1_level)
+	$(eco1_held)
 	@mkdir -p $(ECO1_PATCH)
 	NETLIST_ODB=$(ECO_RESULTS)/6_final.odb NETLIST_OUT=$(ECO1_PATCH)/layout.v $(PNR_RUN) \
 	  flow/common/write_netlist.tcl > $(ECO1_PATCH)/layout.log 2>&1
 	$(call eco1_patch_run,$(ECO1_PATCH)/layout.v,$(ECO1_SYNTH)/rxbf_top.v,$@.new) | tee $(ECO1_PATCH)/patch.log
+	$(call eco1_table_check,$@.new)
 	mv $@.new $@
 
 # The change is routed on Metal4 and below, and the flow's final report
@@ -1464,15 +1522,31 @@ ECO1_ORFS      = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                  DESIGN_CONFIG=$(CURDIR)/$(CONFIG) WORK_HOME=$(CURDIR)/$(ECO1_BUILD) \
                  OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(NUM_CORES) FLOW_SCAN_CONTROLS_FREE=1
 
-$(ECO1_RESULTS)/6_final.gds: $(ECO1_PATCH)/patch.tsv flow/common/spare_eco.tcl $(LEVEL_FASTROUTE_TCL)
+# The layout script fails on a check report that the router did not
+# write, and the reports are read here once more, after stale ones are
+# removed before the run.
+# $(call eco1_route_check,OUT FOLDER)
+eco1_route_check = ( for report in drc check ; do \
+	  test -f $(1)/$$report.rpt || { echo "FAIL ECO 1 route: $(1)/$$report.rpt is missing" ; exit 1 ; } ; \
+	  test ! -s $(1)/$$report.rpt || { echo "FAIL ECO 1 route: $(1)/$$report.rpt lists violations" ; exit 1 ; } ; \
+	done ; echo "PASS ECO 1 route: no violation in $(1)/drc.rpt and $(1)/check.rpt" )
+
+# $(call eco1_layout_run,TABLE,OUT FOLDER)
+eco1_layout_run = SPARE_ECO_ODB=$(ECO_RESULTS)/6_final.odb SPARE_ECO_TABLE=$(1) \
+	SPARE_ECO_TOP_LAYER=$(ECO1_TOP_LAYER) SPARE_ECO_HELD_LAYERS="$(ECO1_HELD)" \
+	SPARE_ECO_DIODE_CELL=sg13g2_antennanp SPARE_ECO_MAX_FANOUT=$(ECO1_MAX_FANOUT) \
+	SPARE_ECO_FASTROUTE_TCL=$(LEVEL_FASTROUTE_TCL) SPARE_ECO_OUT=$(2) \
+	MIN_ROUTING_LAYER=$(LEVEL_MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(LEVEL_MAX_ROUTING_LAYER) \
+	$(PNR_RUN) flow/common/spare_eco.tcl > $(2)/spare_eco.log 2>&1
+
+$(ECO1_RESULTS)/6_final.gds: $(ECO1_PATCH)/patch.tsv flow/common/spare_eco.tcl $(LEVEL_FASTROUTE_TCL) \
+                             $(ECO1_CONFIG) | eco1-base-check-level
 	$(eco1_level)
+	$(eco1_held)
 	@mkdir -p $(ECO1_RESULTS) $(ECO1_BUILD)/route
-	SPARE_ECO_ODB=$(ECO_RESULTS)/6_final.odb SPARE_ECO_TABLE=$(ECO1_PATCH)/patch.tsv \
-	SPARE_ECO_TOP_LAYER=$(ECO1_TOP_LAYER) SPARE_ECO_DIODE_CELL=sg13g2_antennanp SPARE_ECO_MAX_FANOUT=$(ECO1_MAX_FANOUT) \
-	SPARE_ECO_FASTROUTE_TCL=$(LEVEL_FASTROUTE_TCL) \
-	SPARE_ECO_OUT=$(ECO1_BUILD)/route MIN_ROUTING_LAYER=$(LEVEL_MIN_ROUTING_LAYER) \
-	MAX_ROUTING_LAYER=$(LEVEL_MAX_ROUTING_LAYER) $(PNR_RUN) flow/common/spare_eco.tcl \
-	  > $(ECO1_BUILD)/route/spare_eco.log 2>&1 || { tail -5 $(ECO1_BUILD)/route/spare_eco.log ; exit 1 ; }
+	rm -f $(ECO1_BUILD)/route/*.rpt
+	$(call eco1_layout_run,$(ECO1_PATCH)/patch.tsv,$(ECO1_BUILD)/route) || { tail -5 $(ECO1_BUILD)/route/spare_eco.log ; exit 1 ; }
+	$(call eco1_route_check,$(ECO1_BUILD)/route)
 	grep -E '^\[INFO FLW-09(67|68)\]' $(ECO1_BUILD)/route/spare_eco.log | tee $(ECO1_BUILD)/route/summary.txt
 	cp $(ECO1_BUILD)/route/6_1_fill.odb $(ECO1_RESULTS)/6_1_fill.odb
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO1_RESULTS)/6_1_fill.sdc
@@ -1483,7 +1557,7 @@ $(ECO1_RESULTS)/6_final.gds: $(ECO1_PATCH)/patch.tsv flow/common/spare_eco.tcl $
 	  > $(ECO1_BUILD)/def/8_eco1.log 2>&1
 
 .PHONY: eco1 eco1-layout
-eco1-layout: $(ECO1_RESULTS)/6_final.gds
+eco1-layout: eco1-base-check-level $(ECO1_RESULTS)/6_final.gds
 
 eco1:
 	$(MAKE) --no-print-directory LEVEL=rxbf_top eco1-layout
@@ -1514,6 +1588,86 @@ eco1-patch-selftest-level: $(ECO1_PATCH)/patch.tsv
 	grep -q '^FAIL eco patch: the spares of every cluster together cannot hold the patch' \
 	  $(ECO1_PATCH_SELFTEST)/no_spares.txt
 	@echo "PASS ECO 1 patch self-test: the unchanged netlist and the layout without spares failed"
+
+# The base check must pass on the rebuilt start and fail on a copy in
+# which one standard cell is moved by one site.
+ECO1_BASE_SELFTEST := $(ECO1_BUILD)/base-selftest
+
+.PHONY: eco1-base-selftest eco1-base-selftest-level
+eco1-base-selftest:
+	$(MAKE) --no-print-directory LEVEL=rxbf_top eco1-base-selftest-level
+
+eco1-base-selftest-level: $(STAGE_RESULT_eco)
+	$(eco1_held)
+	rm -rf $(ECO1_BASE_SELFTEST)
+	@mkdir -p $(ECO1_BASE_SELFTEST)
+	$(call eco1_base_check,$(ECO1_START))
+	awk '/^COMPONENTS / { inside = 1 } /^END COMPONENTS/ { inside = 0 } \
+	  inside && !moved && $$1 == "-" && $$3 ~ /^sg13g2_/ && match($$0, /\+ PLACED \( [0-9]+ /) { \
+	    split(substr($$0, RSTART, RLENGTH), field, " ") ; \
+	    $$0 = substr($$0, 1, RSTART - 1) "+ PLACED ( " field[4] + 480 " " substr($$0, RSTART + RLENGTH) ; moved = 1 } \
+	  { print } END { exit !moved }' $(ECO1_START) > $(ECO1_BASE_SELFTEST)/moved.def
+	test $$(diff $(ECO1_START) $(ECO1_BASE_SELFTEST)/moved.def | grep -c '^>') -eq 1
+	! $(call eco1_base_check,$(ECO1_BASE_SELFTEST)/moved.def) | tee $(ECO1_BASE_SELFTEST)/moved.txt
+	grep -q '^FAIL ECO 1 base' $(ECO1_BASE_SELFTEST)/moved.txt
+	@echo "PASS ECO 1 base self-test: the start with one cell moved failed"
+
+# The table check must pass on the rebuilt table and fail on a copy in
+# which one gate takes another spare.
+ECO1_TABLE_SELFTEST := $(ECO1_BUILD)/table-selftest
+
+.PHONY: eco1-table-selftest eco1-table-selftest-level
+eco1-table-selftest:
+	$(MAKE) --no-print-directory LEVEL=rxbf_top eco1-table-selftest-level
+
+eco1-table-selftest-level: $(ECO1_PATCH)/patch.tsv
+	rm -rf $(ECO1_TABLE_SELFTEST)
+	@mkdir -p $(ECO1_TABLE_SELFTEST)
+	$(call eco1_table_check,$(ECO1_PATCH)/patch.tsv)
+	sed -E '0,/^gate\tspare_02_inv_1_1\t/s//gate\tspare_02_inv_1_3\t/' $(ECO1_PATCH)/patch.tsv > $(ECO1_TABLE_SELFTEST)/patch.tsv
+	test $$(diff $(ECO1_PATCH)/patch.tsv $(ECO1_TABLE_SELFTEST)/patch.tsv | grep -c '^>') -eq 1
+	! $(call eco1_table_check,$(ECO1_TABLE_SELFTEST)/patch.tsv) | tee $(ECO1_TABLE_SELFTEST)/changed.txt
+	grep -q '^FAIL ECO 1 patch' $(ECO1_TABLE_SELFTEST)/changed.txt
+	@echo "PASS ECO 1 table self-test: the table with one gate on another spare failed"
+
+# Held nets, three bad inputs: the start DEF with the Metal5 wire of
+# net505 taken out, so that only its Via4 reach Metal5, must still give
+# net505 as held to the patch finder. A table that moves the load of
+# net505 to a new net must stop the layout script, since the old wire
+# would stay on that pin. The route check must fail on a copy of the
+# reports without check.rpt, and on one with a violation.
+ECO1_HELD_SELFTEST := $(ECO1_BUILD)/held-selftest
+ECO1_HELD_NET      := net505
+ECO1_HELD_LOAD     := remap3290\tsg13g2_nand2_1\tA
+
+.PHONY: eco1-held-selftest eco1-held-selftest-level
+eco1-held-selftest:
+	$(MAKE) --no-print-directory LEVEL=rxbf_top eco1-held-selftest-level
+
+eco1-held-selftest-level: $(ECO1_RESULTS)/6_final.gds
+	$(eco1_held)
+	rm -rf $(ECO1_HELD_SELFTEST)
+	@mkdir -p $(ECO1_HELD_SELFTEST)/route $(ECO1_HELD_SELFTEST)/no_check $(ECO1_HELD_SELFTEST)/violation
+	awk '/^    - / { net = $$2 } !(net == "$(ECO1_HELD_NET)" && /^ *NEW Metal5 /) { print } \
+	  net == "$(ECO1_HELD_NET)" && /^ *NEW Metal5 / { cut++ } END { exit !cut }' \
+	  $(ECO1_START) > $(ECO1_HELD_SELFTEST)/via_only.def
+	awk '/^    - / { net = $$2 } net == "$(ECO1_HELD_NET)" && /Via4_/ { vias++ } END { exit !vias }' \
+	  $(ECO1_HELD_SELFTEST)/via_only.def
+	$(call eco1_patch_run,$(ECO1_PATCH)/layout.v,$(ECO1_SYNTH)/rxbf_top.v,$(ECO1_HELD_SELFTEST)/patch.tsv,$(ECO1_HELD_SELFTEST)/via_only.def) \
+	  > $(ECO1_HELD_SELFTEST)/via_only.txt
+	grep -E '^eco patch: [0-9]+ nets read are routed on kept layers: .*\<$(ECO1_HELD_NET)\>' $(ECO1_HELD_SELFTEST)/via_only.txt
+	{ cat $(ECO1_PATCH)/patch.tsv ; printf 'reconnect\t$(ECO1_HELD_LOAD)=eco1_n5\t\twas $(ECO1_HELD_NET)\t0.0 0.0\n' ; } \
+	  > $(ECO1_HELD_SELFTEST)/lost_pin.tsv
+	! $(call eco1_layout_run,$(ECO1_HELD_SELFTEST)/lost_pin.tsv,$(ECO1_HELD_SELFTEST)/route)
+	grep -F '[ERROR FLW-0980] The held net $(ECO1_HELD_NET) loses' $(ECO1_HELD_SELFTEST)/route/spare_eco.log
+	cp $(ECO1_BUILD)/route/drc.rpt $(ECO1_HELD_SELFTEST)/no_check/
+	! $(call eco1_route_check,$(ECO1_HELD_SELFTEST)/no_check) | tee $(ECO1_HELD_SELFTEST)/no_check.txt
+	grep -q '^FAIL ECO 1 route: .*/check.rpt is missing' $(ECO1_HELD_SELFTEST)/no_check.txt
+	cp $(ECO1_BUILD)/route/drc.rpt $(ECO1_BUILD)/route/check.rpt $(ECO1_HELD_SELFTEST)/violation/
+	echo "violation type: Short" > $(ECO1_HELD_SELFTEST)/violation/check.rpt
+	! $(call eco1_route_check,$(ECO1_HELD_SELFTEST)/violation) | tee $(ECO1_HELD_SELFTEST)/violation.txt
+	grep -q '^FAIL ECO 1 route: .*/check.rpt lists violations' $(ECO1_HELD_SELFTEST)/violation.txt
+	@echo "PASS ECO 1 held-net self-test: the via-only net was held, the lost pin and both bad reports failed"
 
 # The changed top's netlist against the patched RTL, as the levels' own
 # equivalence checks are run. The recipe has no prerequisite, so that
@@ -1580,7 +1734,8 @@ eco1-power:
 	$(MAKE) --no-print-directory power-table POWER_DIR=$(ECO1_POWER_DIR)
 
 # Every own check of the ECO, each run even if one before it failed
-ECO1_CHECKS := eco1-patch-selftest eco1-bench-selftest eco1-equivalence eco1-scan-shift eco1-flat-timing eco1-power
+ECO1_CHECKS := eco1-base-selftest eco1-table-selftest eco1-held-selftest eco1-patch-selftest eco1-bench-selftest \
+               eco1-equivalence eco1-scan-shift eco1-flat-timing eco1-flat-timing-selftest eco1-power
 
 .PHONY: eco1-checks
 eco1-checks:
@@ -1698,7 +1853,8 @@ help:
 	@echo "make check-input-registers | check-input-registers-selftest [INPUT_NETLIST=file]"
 	@echo "make phase-check | phase-check-selftest"
 	@echo "make eco1 | eco1-sources | eco1-synth | eco1-checks | eco1-bench-selftest | eco1-patch-selftest"
-	@echo "make eco1-equivalence | eco1-scan-shift | eco1-flat-timing | eco1-power"
+	@echo "make eco1-base-check | eco1-base-selftest | eco1-table-selftest | eco1-held-selftest"
+	@echo "make eco1-equivalence | eco1-scan-shift | eco1-flat-timing | eco1-flat-timing-selftest | eco1-power"
 	@echo "make power-workloads | power-ratios | power-ratios-selftest | power-table | signoff"
 	@echo "make ir-drop | ir-drop-selftest | power-breakdown | power-breakdown-selftest | partition-designs"
 	@echo "make partition-cases | partition-cases-check | partition-cases-selftest"

@@ -153,11 +153,16 @@ for level in rxbf_partition rxbf_top; do
 done
 step eco_selftest make eco-selftest LEVEL=rxbf_partition
 
-# The metal-only change on the top's layout
+# The metal-only change on the top's layout, which must start from
+# release 1.3's top and rebuild the committed patch table
+step eco1_base make eco1-base-check
+step eco1_base_selftest make eco1-base-selftest
 step flow_rxbf_top_eco1 make eco1
 step frozen_rxbf_top_eco1 verdict signoff/rxbf_top_eco1.toml --only frozen,antenna,electrical,slack \
     --out "$out/frozen_rxbf_top_eco1"
 step eco1_patch_selftest make eco1-patch-selftest
+step eco1_table_selftest make eco1-table-selftest
+step eco1_held_selftest make eco1-held-selftest
 echo "flow wall time $((SECONDS - flow_started)) s" >> "$out/seconds.txt"
 
 # ----------------------------------------------------------------------

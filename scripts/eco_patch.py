@@ -552,10 +552,35 @@ def read_places(path):
     return places
 
 
-def read_net_layers(path):
-    """The layers of each net's routing, from the DEF's NETS section."""
+def read_via_layers(paths):
+    """The layers of each via that a LEF defines, bottom, cut and top."""
+    vias = {}
+    for path in paths:
+        text = open(path).read()
+        for match in re.finditer(r"^\s*VIA\s+(\S+)(.*?)^\s*END\s+\1\b", text, re.M | re.S | re.I):
+            layers = re.findall(r"^\s*LAYER\s+(\S+)\s*;", match.group(2), re.M | re.I)
+            if layers:
+                vias[match.group(1)] = set(layers)
+    return vias
+
+
+def read_net_layers(path, vias):
+    """The layers of each net's routing, its vias' included, from the DEF."""
     layers = collections.defaultdict(set)
     text = open(path).read()
+
+    # Vias that the DEF itself generates name their layers in VIAS.
+    vias = dict(vias)
+    start, end = text.find("\nVIAS "), text.find("\nEND VIAS")
+    if start >= 0 and end >= 0:
+        for statement in text[start:end].split(";")[1:]:
+            name = re.match(r"\s*-\s+(\S+)", statement)
+            if name is None:
+                continue
+            listed = re.search(r"\+\s*LAYERS\s+(\S+)\s+(\S+)\s+(\S+)", statement)
+            shapes = re.findall(r"\+\s*(?:RECT|POLYGON)\s+(\S+)", statement)
+            vias[name.group(1)] = set(listed.groups()) if listed else set(shapes)
+
     start, end = text.find("\nNETS "), text.find("\nEND NETS")
     if start < 0 or end < 0:
         fail(f"{path} has no NETS section")
@@ -565,8 +590,17 @@ def read_net_layers(path):
         if head:
             net = head.group(1).replace("\\", "")
             layers[net]
-        for layer in re.findall(r"(?:ROUTED|NEW|FIXED|COVER)\s+(\w+)", line):
-            layers[net].add(layer)
+        for statement in re.split(r"\s(?=(?:ROUTED|NEW|FIXED|COVER)\s)", line):
+            wire = re.match(r"\s*(?:ROUTED|NEW|FIXED|COVER)\s+(\S+)", statement)
+            if wire is None:
+                continue
+            layers[net].add(wire.group(1))
+            # A via follows the points of its statement.
+            via = re.search(r"\)\s+([^\s();]+)\s*;?\s*$", statement)
+            if via and not re.match(r"^(MASK|RECT|VIRTUAL|STYLE|TAPER|TAPERRULE|SHAPE|[NSEW]|F[NSEW])$", via.group(1)):
+                if via.group(1) not in vias:
+                    fail(f"{path}: net {net} uses via {via.group(1)}, which no LEF or VIAS section defines")
+                layers[net] |= vias[via.group(1)]
     return layers
 
 
@@ -707,8 +741,9 @@ def main():
     parser.add_argument("--hold", nargs="*", default=[], help="PORT=0|1 held in both netlists")
     parser.add_argument("--out", required=True, help="patch table (TSV)")
     parser.add_argument("--seed", default="eco1")
-    parser.add_argument("--keep-layers", nargs="*", default=[],
-                        help="layers whose wiring must not change: a net routed on one is not read")
+    parser.add_argument("--keep-layers", nargs="+", required=True,
+                        help="layers and cut layers whose wiring must not change: a net routed on one is not read")
+    parser.add_argument("--lef", nargs="+", required=True, help="technology LEF, for the layers of each via")
     parser.add_argument("--solver", default="z3", help="SMT solver command that reads SMT-LIB from its input")
     parser.add_argument("--max-fanout", type=int, required=True, help="the kit's fanout limit")
     arguments = parser.parse_args()
@@ -717,7 +752,7 @@ def main():
     layout = read_verilog(arguments.layout, cells)
     new = read_verilog(arguments.new, cells)
     places = read_places(arguments.def_file)
-    net_layers = read_net_layers(arguments.def_file)
+    net_layers = read_net_layers(arguments.def_file, read_via_layers(arguments.lef))
     kept_layers = set(arguments.keep_layers)
     held_nets = {net for net, layers in net_layers.items() if layers & kept_layers}
     constants = {}
@@ -1202,7 +1237,9 @@ def main():
                          f"was {layout.instances[name][1][pin]}", "%.1f %.1f" % places[name]))
 
     with open(arguments.out, "w") as table:
-        table.write("# written by scripts/eco_patch.py\n")
+        table.write("# written by scripts/eco_patch.py, do not edit\n")
+        table.write(f"# from the layout netlist {arguments.layout}, its DEF {arguments.def_file}"
+                    f" and the new netlist {arguments.new}\n")
         table.write("role\tinstance\tcell\tinputs\toutput\tfrom\tplace_um\n")
         for row in rows:
             table.write("\t".join(row) + "\n")

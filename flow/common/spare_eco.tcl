@@ -37,16 +37,17 @@ proc find_inst { name } {
   return $inst
 }
 
-# A net of the patch is made once. A net of the layout must exist.
+# A net that a spare of the patch drives is new and made once. Every
+# other net of the patch must exist in the layout.
 proc patch_net { name } {
+  global new_nets
   set net [find_object Net $name]
   if { $net ne "NULL" } {
     return $net
   }
-  if { ![string match "eco1_n*" $name] && ![string match "u_registers.errors*" $name] } {
+  if { ![dict exists $new_nets $name] } {
     utl::error FLW 962 "The layout has no net $name."
   }
-  # A register's output net is named as the synthesis names the others.
   return [odb::dbNet_create [ord::get_db_block] [escaped $name]]
 }
 
@@ -73,8 +74,9 @@ proc reconnect { iterm net } {
 
 # Move one pin to a net, leaving the net it was on
 set new_loads [dict create]
+set lost_pins [dict create]
 proc move_pin { inst pin net } {
-  global new_loads
+  global new_loads lost_pins
   set iterm [$inst findITerm $pin]
   if { $iterm eq "NULL" } {
     utl::error FLW 963 "[$inst getName] has no pin $pin."
@@ -82,6 +84,7 @@ proc move_pin { inst pin net } {
   set old [$iterm getNet]
   if { $old ne "NULL" } {
     touch $old
+    dict lappend lost_pins [$old getName] "[$inst getName]/$pin"
   }
   reconnect $iterm $net
   dict lappend new_loads [$net getName] $iterm
@@ -92,15 +95,36 @@ proc move_pin { inst pin net } {
 # Patch table
 # ----------------------------------------------------------------------
 
-set ties {}
-set flops {}
-set used 0
+set rows {}
+set new_nets [dict create]
 set table [open $::env(SPARE_ECO_TABLE)]
 while { [gets $table line] >= 0 } {
   if { [string match "#*" $line] || [string match "role\t*" $line] } {
     continue
   }
   lassign [split $line "\t"] role name cell inputs output
+  if { $role ni { gate register reconnect } } {
+    utl::error FLW 975 "The patch table has a row of unknown role $role."
+  }
+  lappend rows [list $role $name $cell $inputs $output]
+  if { $output ne "" } {
+    set net_name [lindex [split $output "="] 1]
+    if { [find_object Net $net_name] ne "NULL" } {
+      utl::error FLW 976 "The patch's new net $net_name is a net of the layout already."
+    }
+    dict set new_nets $net_name 1
+  }
+}
+close $table
+if { [llength $rows] == 0 } {
+  utl::error FLW 977 "The patch table $::env(SPARE_ECO_TABLE) has no row."
+}
+
+set ties {}
+set flops {}
+set used 0
+foreach row $rows {
+  lassign $row role name cell inputs output
   set inst [find_inst $name]
   if { [[$inst getMaster] getName] ne $cell } {
     utl::error FLW 964 "$name is a [[$inst getMaster] getName], not a $cell."
@@ -127,17 +151,47 @@ while { [gets $table line] >= 0 } {
     move_pin $inst $pin [patch_net $net_name]
   }
 }
-close $table
 
-# A net with wire above the change's top layer keeps its wire.
+# A net with wire or a via on a held layer keeps its wire. The held
+# layers are those of the frozen check, cut layers among them.
 set top_level [[[ord::get_db_tech] findLayer $::env(SPARE_ECO_TOP_LAYER)] getRoutingLevel]
-proc above_top { wire top_level } {
+set held_layers $::env(SPARE_ECO_HELD_LAYERS)
+foreach name $held_layers {
+  if { [[ord::get_db_tech] findLayer $name] eq "NULL" } {
+    utl::error FLW 978 "The held layer $name is not a layer of the technology."
+  }
+}
+if { [llength $held_layers] == 0 } {
+  utl::error FLW 979 "No held layer is given."
+}
+
+proc on_held_layer { wire } {
+  global held_layers
   set decoder [odb::dbWireDecoder]
   $decoder begin $wire
   while { [set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE } {
+    set names {}
     set layer [$decoder getLayer]
-    if { $layer ne "NULL" && [$layer getRoutingLevel] > $top_level } {
-      return 1
+    if { $layer ne "NULL" } {
+      lappend names [$layer getName]
+    }
+    if { $opcode == $odb::dbWireDecoder_TECH_VIA } {
+      set via [$decoder getTechVia]
+    } elseif { $opcode == $odb::dbWireDecoder_VIA } {
+      set via [$decoder getVia]
+    } else {
+      set via ""
+    }
+    if { $via ne "" } {
+      lappend names [[$via getBottomLayer] getName] [[$via getTopLayer] getName]
+      foreach box [$via getBoxes] {
+        lappend names [[$box getTechLayer] getName]
+      }
+    }
+    foreach name $names {
+      if { $name in $held_layers } {
+        return 1
+      }
     }
   }
   return 0
@@ -173,7 +227,7 @@ foreach name $flops {
       }
     }
     set wire [[$scan getNet] getWire]
-    if { $wire ne "NULL" && [above_top $wire $top_level] } {
+    if { $wire ne "NULL" && [on_held_layer $wire] } {
       continue
     }
     if { $driver eq "" || [$driver findITerm SCD] eq "NULL" } {
@@ -242,14 +296,14 @@ foreach net $ties {
 # Routing
 # ----------------------------------------------------------------------
 
-# Wires of nets that reach above the change's top layer stay as they
-# are, and stubs join the new pins to them. Every other touched net is
-# routed again, on the change's layers only.
+# Wires of nets on the held layers stay as they are, and stubs join the
+# new pins to them. Every other touched net is routed again, on the
+# change's layers only.
 set held {}
 set rerouted {}
 foreach net $touched {
   set wire [$net getWire]
-  set keep [expr { $wire ne "NULL" && [above_top $wire $top_level] }]
+  set keep [expr { $wire ne "NULL" && [on_held_layer $wire] }]
   if { $keep } {
     lappend held $net
   } else {
@@ -288,10 +342,15 @@ proc nearest_point { wire top_level x y } {
   return $best
 }
 
+# A held net's wire would stay on a pin that left it, so the patch may
+# take no pin off a held net.
 foreach net $held {
-  if { ![dict exists $new_loads [$net getName]] } {
-    continue
+  if { [dict exists $lost_pins [$net getName]] } {
+    utl::error FLW 980 "The held net [$net getName] loses [join [dict get $lost_pins [$net getName]] {, }], whose old wire would stay."
   }
+}
+
+foreach net $held {
   set wire [$net getWire]
   foreach iterm [dict get $new_loads [$net getName]] {
     if { [$iterm getNet] ne $net } {
@@ -379,10 +438,17 @@ foreach entry $stubs {
   odb::dbNet_destroy $stub
 }
 
-# The whole layout is checked once more with every net in place.
-detailed_route -check_only -output_drc $::env(SPARE_ECO_OUT)/check.rpt -verbose 0
-if { [file exists $::env(SPARE_ECO_OUT)/check.rpt] && [file size $::env(SPARE_ECO_OUT)/check.rpt] > 0 } {
-  utl::error FLW 972 "The changed layout has violations, see $::env(SPARE_ECO_OUT)/check.rpt."
+# The whole layout is checked once more with every net in place. The
+# router writes an empty report when it finds nothing, so a missing one
+# is a failure.
+set check_report [file join $::env(SPARE_ECO_OUT) check.rpt]
+file delete $check_report
+detailed_route -check_only -output_drc $check_report -verbose 0
+if { ![file exists $check_report] } {
+  utl::error FLW 981 "The router wrote no report $check_report."
+}
+if { [file size $check_report] > 0 } {
+  utl::error FLW 972 "The changed layout has violations, see $check_report."
 }
 
 foreach net $ties {
