@@ -1259,11 +1259,12 @@ flat-timing-selftest: flat-netlists
 	@echo "flat timing self-test: every bad input failed"
 
 # The ECO's own cases, on the changed top: an unused spare's tie whose
-# net is cut from the parasitics, and a taken spare's tie put back on a
-# net of its own that has no load
+# net is cut from the parasitics, and a taken spare gate whose output net
+# loses its load and its parasitics, which a rule by instance name let
+# pass
 FLAT_TIE_NET        := spare_04_buf_1_1_tied
-FLAT_FREED_TIE      := spare_02_inv_1_1_tie
-FLAT_FREED_TIE_NET  := spare_02_inv_1_1_tied
+FLAT_SPARE_NET      := eco1_n10
+FLAT_SPARE_LOAD     := _08169_ (.B1
 
 .PHONY: flat-timing-eco1-selftest
 flat-timing-eco1-selftest: flat-netlists
@@ -1275,13 +1276,17 @@ flat-timing-eco1-selftest: flat-netlists
 	! $(FLAT_SELFTEST_ENV) FLAT_TOP_SPEF_slow=$(FLAT_SELFTEST)/no_tie_net.spef \
 	  FLAT_OUT=$(FLAT_SELFTEST)/no_tie_net scripts/flat_timing.sh
 	grep '^FLAT func slow FAIL 1 drivers without full parasitics' $(FLAT_SELFTEST)/no_tie_net/func_slow.log
-	sed -E 's/^ sg13g2_tielo $(FLAT_FREED_TIE) \(\);$$/ wire $(FLAT_FREED_TIE_NET);\n sg13g2_tielo $(FLAT_FREED_TIE) (.L_LO($(FLAT_FREED_TIE_NET)));/' \
-	  $(call flat_netlist,TOP) > $(FLAT_SELFTEST)/unloaded_tie.v
-	test $$(grep -c -F '(.L_LO($(FLAT_FREED_TIE_NET)))' $(FLAT_SELFTEST)/unloaded_tie.v) -eq 1
-	! $(FLAT_SELFTEST_ENV) FLAT_TOP_NETLIST=$(FLAT_SELFTEST)/unloaded_tie.v \
-	  FLAT_OUT=$(FLAT_SELFTEST)/unloaded_tie scripts/flat_timing.sh
-	grep '^FLAT func slow FAIL 1 drivers without full parasitics' $(FLAT_SELFTEST)/unloaded_tie/func_slow.log
-	@echo "flat timing self-test of the ECO: the tie net without parasitics and the unloaded tie failed"
+	awk -v net=$(FLAT_SPARE_NET) '$$2 == net && /^\*[0-9]+ / { name = $$1 } \
+	  /^\*D_NET/ && ($$2 == name || $$2 == net) { skip = 1 ; cut++ } !skip { print } /^\*END/ { skip = 0 } \
+	  END { exit cut != 1 }' $(call flat_spef,TOP,slow) > $(FLAT_SELFTEST)/unloaded_spare.spef
+	sed 's/^ sg13g2_o21ai_1 $(FLAT_SPARE_LOAD)($(FLAT_SPARE_NET)),$$/ sg13g2_o21ai_1 $(FLAT_SPARE_LOAD)(),/' \
+	  $(call flat_netlist,TOP) > $(FLAT_SELFTEST)/unloaded_spare.v
+	test $$(diff $(call flat_netlist,TOP) $(FLAT_SELFTEST)/unloaded_spare.v | grep -c '^>') -eq 1
+	! $(FLAT_SELFTEST_ENV) FLAT_TOP_NETLIST=$(FLAT_SELFTEST)/unloaded_spare.v \
+	  FLAT_TOP_SPEF_slow=$(FLAT_SELFTEST)/unloaded_spare.spef \
+	  FLAT_OUT=$(FLAT_SELFTEST)/unloaded_spare scripts/flat_timing.sh
+	grep '^FLAT func slow FAIL 1 drivers without full parasitics' $(FLAT_SELFTEST)/unloaded_spare/func_slow.log
+	@echo "flat timing self-test of the ECO: the tie net without parasitics and the unloaded spare failed"
 
 # ----------------------------------------------------------------------
 # Hand-off views
@@ -1709,8 +1714,7 @@ eco1-flat-timing:
 
 # The flat timing of the ECO must fail where a tie's net keeps a load but
 # has no parasitics (an unused spare's tie, cut from the top's SPEF), and
-# where a taken spare's tie drives a net of its own with no load and no
-# parasitics, as the layout script left it before it freed the ties.
+# where a taken spare's output net has neither load nor parasitics.
 .PHONY: eco1-flat-timing-selftest
 eco1-flat-timing-selftest:
 	$(MAKE) --no-print-directory flat-timing-eco1-selftest FLAT_TOP_OUT=build/signoff/$(ECO1) \

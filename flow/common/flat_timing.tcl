@@ -92,23 +92,33 @@ if { ![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
 } else {
   puts $annotation
 
-  # An output with no net, as on every unused spare and on the tie of a
-  # spare that a metal change took, drives no wire and so has no
-  # parasitics. Every other driver counts, among them one whose net ends
-  # at an output port of the top.
+  # An output with no net, as on every unused spare, drives no wire and
+  # so has no parasitics. A tie cell, which has no input, is left out as
+  # well while its net reaches no other pin and no port, as a tie's does
+  # once a metal change takes its spare. Such ties are named. Every other
+  # driver counts, among them an unloaded output of any other cell and
+  # one whose net ends at an output port of the top.
   set open_outputs 0
+  set unloaded_ties {}
   set port_unannotated 0
   foreach {driver net} $unannotated_drivers {
     if { $net eq "" } {
       incr open_outputs
       continue
     }
-    if { [get_ports -quiet -of_objects $net -filter "direction == output"] ne "" } {
+    set ports [get_ports -quiet -of_objects $net -filter "direction == output"]
+    if { $ports ne "" } {
       incr port_unannotated
     }
+    set instance [$driver instance]
+    if { $ports eq "" && [llength [get_pins -quiet -of_objects $net]] == 1
+         && [get_pins -quiet -of_objects $instance -filter "direction == input"] eq "" } {
+      lappend unloaded_ties [get_full_name $instance]
+    }
   }
-  set unannotated [expr { $unannotated - $open_outputs }]
+  set unannotated [expr { $unannotated - $open_outputs - [llength $unloaded_ties] }]
   puts "FLAT $mode $corner outputs without a net, left out: $open_outputs"
+  puts "FLAT $mode $corner tie outputs without a load, left out: [llength $unloaded_ties] ([join $unloaded_ties {, }])"
   puts "FLAT $mode $corner unannotated drivers on nets to an output port: $port_unannotated"
   if { $unannotated + $partial > $limit } {
     lappend faults "[expr { $unannotated + $partial }] drivers without full parasitics, more than $limit"

@@ -270,23 +270,16 @@ foreach name $flops {
   incr flop_count
 }
 
-# A tie whose spare is taken keeps its cell, and its output leaves the
-# net, so that it has no net, as on an unused spare, and the timing needs
-# no parasitics for it. The empty net is removed only after routing,
-# because a net made meanwhile would reuse its slot and so change the
-# order in which the router takes the nets.
-set ties [lsort -unique $ties]
-foreach net $ties {
+# A tie whose spare is taken keeps its cell and its net, which now holds
+# only the tie, so that net loses its wire. The tie stays on the net
+# because a cell with no connected pin drops out of the netlist, which
+# the frozen check then counts as a removed cell.
+foreach net [lsort -unique $ties] {
   set iterms [$net getITerms]
   if { [llength $iterms] != 1 || ![[lindex $iterms 0] isOutputSignal] } {
     utl::error FLW 965 "[$net getName] still has loads after the spare was taken."
   }
   set touched [lsearch -all -inline -not -exact $touched $net]
-  set tie [[lindex $iterms 0] getInst]
-  set kept [$tie isDoNotTouch]
-  $tie setDoNotTouch 0
-  [lindex $iterms 0] disconnect
-  $tie setDoNotTouch $kept
   if { [$net getWire] ne "NULL" } {
     odb::dbWire_destroy [$net getWire]
   }
@@ -449,11 +442,6 @@ if { ![file exists $check_report] } {
 }
 if { [file size $check_report] > 0 } {
   utl::error FLW 972 "The changed layout has violations, see $check_report."
-}
-
-foreach net $ties {
-  $net setDoNotTouch 0
-  odb::dbNet_destroy $net
 }
 
 write_db $::env(SPARE_ECO_OUT)/6_1_fill.odb
