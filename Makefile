@@ -1635,7 +1635,7 @@ eco1-table-selftest-level: $(ECO1_PATCH)/patch.tsv
 	grep -q '^FAIL ECO 1 patch' $(ECO1_TABLE_SELFTEST)/changed.txt
 	@echo "PASS ECO 1 table self-test: the table with one gate on another spare failed"
 
-# Held nets, three bad inputs: the start DEF with the Metal5 wire of
+# Held nets and the route check. The start DEF with the Metal5 wire of
 # net505 taken out, so that only its Via4 reach Metal5, must still give
 # net505 as held to the patch finder. A table that moves the load of
 # net505 to a new net must stop the layout script, since the old wire
