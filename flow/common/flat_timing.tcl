@@ -92,13 +92,14 @@ if { ![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
 } else {
   puts $annotation
 
-  # An output with no net, as on every spare cell, drives no wire and so
-  # has no parasitics. A spare's or its tie's output is left out as well
-  # while its net reaches no other pin and no port, as a tie's does once
-  # its spare is taken by a metal change. Every other driver counts, among
-  # them one whose net ends at an output port of the top.
+  # An output with no net, as on every unused spare, drives no wire and
+  # so has no parasitics. A tie cell, which has no input, is left out as
+  # well while its net reaches no other pin and no port, as a tie's does
+  # once a metal change takes its spare. Such ties are named. Every other
+  # driver counts, among them an unloaded output of any other cell and
+  # one whose net ends at an output port of the top.
   set open_outputs 0
-  set unloaded_spares 0
+  set unloaded_ties {}
   set port_unannotated 0
   foreach {driver net} $unannotated_drivers {
     if { $net eq "" } {
@@ -109,14 +110,15 @@ if { ![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
     if { $ports ne "" } {
       incr port_unannotated
     }
-    set spare [regexp {^spare_[0-9]+_\S+_[0-9]+(_tie)?$} [get_name [$driver instance]]]
-    if { $spare && $ports eq "" && [llength [get_pins -quiet -of_objects $net]] == 1 } {
-      incr unloaded_spares
+    set instance [$driver instance]
+    if { $ports eq "" && [llength [get_pins -quiet -of_objects $net]] == 1
+         && [get_pins -quiet -of_objects $instance -filter "direction == input"] eq "" } {
+      lappend unloaded_ties [get_full_name $instance]
     }
   }
-  set unannotated [expr { $unannotated - $open_outputs - $unloaded_spares }]
+  set unannotated [expr { $unannotated - $open_outputs - [llength $unloaded_ties] }]
   puts "FLAT $mode $corner outputs without a net, left out: $open_outputs"
-  puts "FLAT $mode $corner spare outputs without a load, left out: $unloaded_spares"
+  puts "FLAT $mode $corner tie outputs without a load, left out: [llength $unloaded_ties] ([join $unloaded_ties {, }])"
   puts "FLAT $mode $corner unannotated drivers on nets to an output port: $port_unannotated"
   if { $unannotated + $partial > $limit } {
     lappend faults "[expr { $unannotated + $partial }] drivers without full parasitics, more than $limit"
