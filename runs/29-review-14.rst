@@ -7,11 +7,14 @@
 29 Findings of the release 1.4 review
 =========================================
 
-The review of release 1.4 found two checks of ECO 1 too weak to fail on
-the faults they are meant for, and four figures of the README that no run
-record held. The scan trace excused the ECO's new flop from the rule that
-every scan flop stands on a chain, and the bench self-test tried the
-patched bench on one wrong design alone. The checks below were run on a
+The review of release 1.4 found seven faults in ECO 1's build and checks.
+Nothing tied the ECO's start to the released base or kept its
+gate-to-spare table, the layout script and the patch finder held fewer
+layers than the frozen check compares, and the flat timing excused spare
+outputs by name. The scan trace excused the ECO's new flop from the rule
+that every scan flop stands on a chain, the bench self-test tried the
+patched bench on one wrong design alone, and four figures of the README
+stood in no run record. The checks below were run on a
 copy of a full build whose final DEF files equal the release build's (the
 ECO's routed DEF has the SHA-256 ``d36ae446`` of the release manifest).
 The reports quoted in section 29.3 are those of the rebuild of commit
@@ -226,12 +229,105 @@ form. Their sources and the corrected wording are these:
 
 The README's rows of flat timing and static drop now name these sources.
 
-29.4 Not done
+29.4 The ECO's start and its patch table
+========================================
+
+The frozen check of the ECO's sign-off configuration starts from the
+base as the locked sources rebuild it, so a drift of the rebuilt base
+would be shared by the start and the ECO and pass unseen. The released
+base DEF's SHA-256 (``b0e2f3d6``) is now committed beside the ECO's
+settings (``eco/rxbf_top_eco1.base.sha256``), and ``make eco1-base-check``
+runs ahead of every ECO step and stops when the rebuilt start differs or
+is older than its database. The gate-to-spare table is committed as a
+generated file (``eco/rxbf_top_eco1.patch.tsv``, written by
+``scripts/eco_patch.py``), the ECO build stops when the rebuilt table
+differs from it, and the hand-off copies it, so that the manifest lists
+its SHA-256. The self-tests ``eco1-base-selftest`` and
+``eco1-table-selftest`` fail on a base with one cell moved and on a
+changed table.
+
+29.5 Held layers and the layout script
+======================================
+
+The held layers came from a Makefile list that left out Via4, TopVia1
+and TopVia2, and the patch finder read only the wire layer of each DEF
+statement. Both scripts now take the layer list from ``[frozen]``, and
+the patch finder resolves each via's layers from the LEF, failing on a
+via it can't resolve. On a DEF where ``net505`` reaches Metal5 only by a
+Via4, the old finder held only ``copy_data[7]`` and the new one holds
+both. The layout script now stops (FLW-0980) when a held net loses a pin,
+fails on a missing router report, and takes the new nets' names from the
+table. ``eco1-held-selftest`` covers these cases. The via-only net is
+held, the lost pin fails on ``remap3290/A`` of ``net505``, and the
+missing report and an added violation fail in the Makefile's check after
+the router, since the router itself stops when it can't write the report.
+
+29.6 Freed ties in the flat timing
+==================================
+
+The flat timing left out any spare or tie whose output reached no other
+pin, by its name. The review's fix, a freed tie taken off its net, was
+built first. Its routed DEF differs from release 1.4's in the 11 empty
+``spare_*_tied`` nets, which are gone, and in one reroute of
+``eco1_n7`` by one track on Metal2 and Metal3, with nothing changed on
+Via4 or above. The frozen check then counts the 11 ties as removed,
+because it counts only cells with a connected pin::
+
+    fail cells_removed: 11 (at most 0)
+
+That goal of the ECO's configuration holds the change to metal alone, so
+the freed ties stay on their nets. The flat timing now leaves out an
+unloaded driver only when its cell has no input, which is a tie, and
+names each one (the 11 freed ties of the ECO, none in the base). A taken
+spare gate whose output has no load counts as unannotated. Its self-test
+fails on a tie net with a load and no parasitics and on an unloaded spare
+gate's net (``eco1_n10``). The ECO's flat timing on the flow's own
+parasitics is a CI step.
+
+29.7 The ECO rebuilt
+====================
+
+With these checks, ``make eco1`` rebuilt the ECO from its patched sources
+in a copy of the release build in 53 s. The results are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.4
+     - After the fixes
+   * - ECO's routed DEF, SHA-256
+     - ``d36ae446``
+     - ``d36ae446``
+   * - patch table, SHA-256
+     - ``38043430``
+     - ``a5b3c595`` (the same 12 rows, a header of two lines)
+   * - frozen and slack items (``--only frozen,antenna,electrical,slack``)
+     - 13 of 13, 42 of 42
+     - 13 of 13, 42 of 42, setup +0.539 ns, hold +0.0735 ns
+   * - flat timing, functional, slow (setup, hold)
+     - not in CI
+     - +0.549 / +0.153 ns on the flow's parasitics, in CI
+   * - flat timing exemptions
+     - 11 spares by name
+     - 11 ties by function, each named
+
+``make eco1-equivalence`` proved the ECO equal to its patched RTL, and
+``make eco1-scan-shift`` passed 19 chains with chain 16 at 695 flops. CI
+in the work tree on the copy of the release build passed 58 steps with
+the two listed misses.
+
+29.8 Not done
 =============
 
-* CI and the whole sign-off runs were not run on these commits. They
-  change no locked file and no layout script, and ``signoff lock``
-  passes.
+* The whole sign-off run of the ECO and ``make handoff`` were not run on
+  these commits in the work tree, and a clean clone's CI and build are
+  those of release 1.5.
+* ``eco1-base-check`` hashes the DEF, not the database that the layout
+  script reads, and its check of the DEF's age covers this only in part.
+  Its self-tests name particular nets and cells, and fail loudly if those
+  change.
 * The README's rows of scan and bench, and its account of the commits
   after ``327e124``, do not yet mention the base comparison of the scan
   check or the wrong designs of bit 7 and their listed miss.
