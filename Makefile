@@ -5,6 +5,7 @@
 
 LEVEL         ?= rxbf_partition
 LEVELS        := rxbf_partition rxbf_top
+OUTLINE_B     := rxbf_partition_b rxbf_top_b
 # Results repeat exactly only at one thread count, so it is fixed.
 NUM_CORES     := 4
 SIGNOFF_CORES ?= 8
@@ -21,6 +22,9 @@ include tools/tools.mk
 include tools/sim.mk
 
 BUILD         ?= build/$(LEVEL)
+# Outline B's levels take the limits and function of the level they
+# derive from.
+BASE_LEVEL    := $(patsubst %_b,%,$(LEVEL))
 CONFIG        ?= flow/$(LEVEL)/config.mk
 STAMPS        := $(BUILD)/stamps
 DEFS          := $(BUILD)/def
@@ -55,7 +59,7 @@ FINAL_HOOKS     := PRE_DENSITY_FILL_TCL POST_DENSITY_FILL_TCL PRE_FINAL_REPORT_T
 
 FLOW_VARIABLES  := DESIGN_NAME PLATFORM_DIR RESULTS_DIR VERILOG_FILES VERILOG_INCLUDE_DIRS SDC_FILE \
                    SLOW_LIB_FILES TYP_LIB_FILES FAST_LIB_FILES TECH_LEF SC_LEF \
-                   ADDITIONAL_LEFS DONT_USE_CELLS SYNTH_BLACKBOXES HARDENED_BLOCKS \
+                   ADDITIONAL_LEFS DONT_USE_CELLS SYNTH_BLACKBOXES HARDENED_BLOCKS HARDENED_BLOCK_LEVELS \
                    $(SYNTH_HOOKS) $(FLOORPLAN_HOOKS) $(PLACE_HOOKS) $(CTS_HOOKS) \
                    $(ROUTE_HOOKS) $(FINAL_HOOKS) FILL_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER RCX_RULES \
                    SPARE_CLUSTERS SPARE_MIX
@@ -90,8 +94,12 @@ FORCE:
 
 RTL_INCLUDES   := $(foreach dir,$(LEVEL_VERILOG_INCLUDE_DIRS),$(wildcard $(dir)/*.vh))
 LEVEL_SDCS     := $(wildcard constraints/$(LEVEL).*.sdc)
-BLOCK_VIEWS    := $(foreach block,$(LEVEL_HARDENED_BLOCKS),build/$(block)/abstract/$(block).lef \
-                    $(foreach corner,slow typ fast,build/$(block)/abstract/$(block)_$(corner).lib))
+# A block is built by the level of its own name, or by the level that
+# HARDENED_BLOCK_LEVELS names in the same place.
+BLOCK_LEVELS   := $(or $(LEVEL_HARDENED_BLOCK_LEVELS),$(LEVEL_HARDENED_BLOCKS))
+block_views     = build/$(1)/abstract/$(2).lef $(foreach corner,slow typ fast,build/$(1)/abstract/$(2)_$(corner).lib)
+BLOCK_VIEWS    := $(foreach index,$(shell seq 1 $(words $(LEVEL_HARDENED_BLOCKS))),\
+                    $(call block_views,$(word $(index),$(BLOCK_LEVELS)),$(word $(index),$(LEVEL_HARDENED_BLOCKS))))
 SYNTH_SETTINGS := $(TOP) $(LEVEL_VERILOG_FILES) $(LEVEL_SLOW_LIB_FILES) $(LEVEL_DONT_USE_CELLS) \
                   $(LEVEL_SYNTH_BLACKBOXES) $(LEVEL_ADDITIONAL_LEFS) $(SYNTH_EFFORT)
 
@@ -132,7 +140,7 @@ $(STAMPS)/abstract.key: $(STAMPS)/$(ABSTRACT_FROM).key flow/common/abstract.tcl 
 # synthesis hashes them.
 .PHONY: block-views
 block-views:
-	for block in $(LEVEL_HARDENED_BLOCKS) ; do \
+	for block in $(BLOCK_LEVELS) ; do \
 	  $(MAKE) --no-print-directory LEVEL=$$block BUILD=build/$$block abstract ; \
 	done
 
@@ -176,6 +184,11 @@ $(RESULTS)/4_cts.odb: $(STAMPS)/cts.key $(RESULTS)/3_place.odb
 $(RESULTS)/5_route.odb: $(STAMPS)/route.key $(RESULTS)/4_cts.odb
 	$(ORFS) do-route
 	$(call export_def,5_route)
+
+# Global routing alone, to judge a floorplan before detailed routing
+$(RESULTS)/5_1_grt.odb: $(STAMPS)/route.key $(RESULTS)/4_cts.odb
+	$(ORFS) do-grt
+	$(call export_def,5_1_grt)
 
 $(RESULTS)/6_final.gds: $(STAMPS)/final.key $(RESULTS)/5_route.odb
 	$(ORFS) do-finish
@@ -254,12 +267,14 @@ STAGE_RESULT_floorplan := $(RESULTS)/2_floorplan.odb
 STAGE_RESULT_place     := $(RESULTS)/3_place.odb
 STAGE_RESULT_cts       := $(RESULTS)/4_cts.odb
 STAGE_RESULT_route     := $(RESULTS)/5_route.odb
+STAGE_RESULT_groute    := $(RESULTS)/5_1_grt.odb
 STAGE_RESULT_final     := $(RESULTS)/6_final.gds
 STAGE_RESULT_eco       := $(ECO_RESULTS)/6_final.gds
 STAGE_ODB_floorplan    := 2_floorplan
 STAGE_ODB_place        := 3_place
 STAGE_ODB_cts          := 4_cts
 STAGE_ODB_route        := 5_route
+STAGE_ODB_groute       := 5_1_grt
 STAGE_ODB_final        := 6_final
 STAGE_ODB_eco          := 6_final
 STAGE_DEF_eco          := 7_eco
@@ -269,11 +284,12 @@ STAGE_ODB_eco1         := 6_final
 stage_dir               = $(if $(filter eco1,$(1)),$(ECO1_RESULTS),$(if $(filter eco,$(1)),$(ECO_RESULTS),$(RESULTS)))
 stage_def               = $(DEFS)/$(or $(STAGE_DEF_$(1)),$(STAGE_ODB_$(1))).def
 
-.PHONY: synth floorplan place cts route final eco
+.PHONY: synth floorplan place cts groute route final eco
 synth:     $(STAGE_RESULT_synth)
 floorplan: $(STAGE_RESULT_floorplan)
 place:     $(STAGE_RESULT_place)
 cts:       $(STAGE_RESULT_cts)
+groute:    $(STAGE_RESULT_groute)
 route:     $(STAGE_RESULT_route)
 final:     $(STAGE_RESULT_final)
 eco:       $(STAGE_RESULT_eco)
@@ -392,7 +408,7 @@ CHECK_FROM ?= place
 check-floorplan: $(STAGE_RESULT_$(CHECK_FROM))
 	openroad -python -exit -no_splash scripts/check_floorplan.py --level $(LEVEL) \
 	  --def $(call stage_def,$(CHECK_FROM)) --config $(CONFIG) \
-	  --limits signoff/$(LEVEL).limits.toml --lef $(LEVEL_TECH_LEF) $(LEVEL_SC_LEF) $(LEVEL_ADDITIONAL_LEFS)
+	  --limits signoff/$(BASE_LEVEL).limits.toml --lef $(LEVEL_TECH_LEF) $(LEVEL_SC_LEF) $(LEVEL_ADDITIONAL_LEFS)
 
 # The check must miss a layout with one SRAM turned the wrong way, and
 # one whose first spare NAND has lost the spare prefix.
@@ -402,13 +418,13 @@ check-floorplan-selftest: $(STAGE_RESULT_$(CHECK_FROM))
 	  || sub(/\) S /, ") N ") ; sub(/\) TURN /, ") E ") ; done = 1 } { print }' \
 	  $(call stage_def,$(CHECK_FROM)) > $(DEFS)/turned_macro.def
 	! openroad -python -exit -no_splash scripts/check_floorplan.py --level $(LEVEL) \
-	  --def $(DEFS)/turned_macro.def --config $(CONFIG) --limits signoff/$(LEVEL).limits.toml \
+	  --def $(DEFS)/turned_macro.def --config $(CONFIG) --limits signoff/$(BASE_LEVEL).limits.toml \
 	  --lef $(LEVEL_TECH_LEF) $(LEVEL_SC_LEF) $(LEVEL_ADDITIONAL_LEFS) | tee $(DEFS)/turned_macro.txt
 	grep -q '^FAIL macros' $(DEFS)/turned_macro.txt
 	sed -E 's/\<spare_00_nand2_1_1\>/renamed_00_nand2_1_1/g' $(call stage_def,$(CHECK_FROM)) > $(DEFS)/renamed_spare.def
 	! cmp -s $(call stage_def,$(CHECK_FROM)) $(DEFS)/renamed_spare.def
 	! openroad -python -exit -no_splash scripts/check_floorplan.py --level $(LEVEL) \
-	  --def $(DEFS)/renamed_spare.def --config $(CONFIG) --limits signoff/$(LEVEL).limits.toml \
+	  --def $(DEFS)/renamed_spare.def --config $(CONFIG) --limits signoff/$(BASE_LEVEL).limits.toml \
 	  --lef $(LEVEL_TECH_LEF) $(LEVEL_SC_LEF) $(LEVEL_ADDITIONAL_LEFS) | tee $(DEFS)/renamed_spare.txt
 	grep -q '^FAIL spares: count: ' $(DEFS)/renamed_spare.txt
 
@@ -424,11 +440,15 @@ SPARE_BOUND_rxbf_top        := 790
 SPARE_REGION_rxbf_top       := 0 1566.18 3023.04 1901.34
 SPARE_MOVED_rxbf_partition  := 00
 SPARE_MOVED_rxbf_top        := 07
+SPARE_BOUND_rxbf_partition_b := 180
+SPARE_BOUND_rxbf_top_b       := 180
+SPARE_MOVED_rxbf_partition_b := 00
+SPARE_MOVED_rxbf_top_b       := 00
 SPARE_CLUSTER_CELLS          = $(shell echo $(LEVEL_SPARE_MIX) | awk '{ for (k = 2; k <= NF; k += 2) n += $$k ; print 2 * n }')
 SPARE_SELFTEST              := $(BUILD)/spare-distances-selftest
 spare_distances = python3 scripts/spare_distances.py --def $(1) \
 	--lef $(LEVEL_TECH_LEF) $(LEVEL_SC_LEF) $(LEVEL_ADDITIONAL_LEFS) \
-	--clusters $(LEVEL_SPARE_CLUSTERS) --cluster-cells $(SPARE_CLUSTER_CELLS) \
+	$(if $(LEVEL_SPARE_CLUSTERS),--clusters $(LEVEL_SPARE_CLUSTERS)) --cluster-cells $(SPARE_CLUSTER_CELLS) \
 	--max-distance $(SPARE_BOUND_$(LEVEL)) $(if $(SPARE_REGION_$(LEVEL)),--bound-region $(SPARE_REGION_$(LEVEL))) --tile 200
 
 .PHONY: spare-distances spare-distances-selftest
@@ -549,7 +569,10 @@ EQUIV_CLOCKS  = $(shell python3 -c 'import json; print(" ".join(c["port"] for c 
 EQUIV_RESETS  = $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
                 print(", ".join("%s: %d" % (r["port"], r["active"] == "high") for r in [d["reset"]] + d.get("more_resets", [])))' \
                 $(DESIGN_JSON))
-DESIGN_JSON   = $(if $(filter rxbf_top,$(LEVEL)),design.json,designs/$(LEVEL).json)
+DESIGN_JSON   = $(or $(DESIGN_JSON_$(LEVEL)),designs/$(LEVEL).json)
+DESIGN_JSON_rxbf_top          := design.json
+DESIGN_JSON_rxbf_top_b        := eco/rxbf_top_eco1.json
+DESIGN_JSON_rxbf_partition_b  := designs/rxbf_partition.json
 COMMA        := ,
 SPACE        := $(subst ,, )
 
@@ -1436,6 +1459,10 @@ $(ECO1_SOURCES): $(ECO1_PATCHES) $(wildcard rtl/*) $(wildcard tb/*) eco/$(ECO1).
 .PHONY: eco1-sources
 eco1-sources: $(ECO1_SOURCES)
 
+# Outline B synthesizes the patched copy.
+$(ECO1_SRC)/rtl/%.v: $(ECO1_SOURCES)
+	test -f $@
+
 # The patched RTL is synthesized as the top's is, with the same settings
 # and partition views. Its netlist is the reference of the equivalence
 # checks and the source of the patch's logic. The rules below read the
@@ -1881,12 +1908,33 @@ run_steps = failed= ; for step in $(1) ; do \
 signoff: all-levels
 	$(call run_steps,$(SIGNOFF_STEPS),$(MAKE))
 
-signoff-rxbf_partition: partition-designs
+signoff-rxbf_partition signoff-rxbf_partition_b: partition-designs
 
-$(foreach level,$(LEVELS) $(ECO1),signoff-$(level)): signoff-%:
+$(foreach level,$(LEVELS) $(ECO1) $(OUTLINE_B),signoff-$(level)): signoff-%:
 	@mkdir -p build/signoff
 	signoff run signoff/$*.toml -j $(SIGNOFF_CORES) | tee build/signoff/$*.txt
 	grep -q '^SIGNOFF PASS' build/signoff/$*.txt
+
+# ----------------------------------------------------------------------
+# Outline B
+# ----------------------------------------------------------------------
+
+# Outline B's two levels beside the released ones, each to GDS with its
+# views, and their own checks after a whole sign-off run of each
+OUTLINE_B_STEPS := $(foreach level,$(OUTLINE_B),signoff-$(level) floorplan-$(level) spare-distances-$(level))
+
+.PHONY: outline-b outline-b-signoff $(OUTLINE_B_STEPS)
+outline-b:
+	for level in $(OUTLINE_B) ; do $(MAKE) --no-print-directory LEVEL=$$level eco ; done
+
+outline-b-signoff: outline-b
+	$(call run_steps,$(OUTLINE_B_STEPS),$(MAKE))
+
+$(foreach level,$(OUTLINE_B),floorplan-$(level)): floorplan-%:
+	$(MAKE) --no-print-directory check-floorplan LEVEL=$*
+
+$(foreach level,$(OUTLINE_B),spare-distances-$(level)): spare-distances-%:
+	$(MAKE) --no-print-directory spare-distances LEVEL=$*
 
 # Figures that the README quotes, from the reports of the whole runs
 .PHONY: signoff-figures

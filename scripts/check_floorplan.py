@@ -183,13 +183,19 @@ def check_utilization(report, block, level, settings):
 # ----------------------------------------------------------------------
 
 def check_spares(report, block, settings):
-    clusters = int(settings.get("SPARE_CLUSTERS", "0"))
     mix = settings.get("SPARE_MIX", "").split()
-    wanted = {cell: clusters * int(count) for cell, count in zip(mix[::2], mix[1::2])}
     tie_cell = settings.get("SPARE_TIE_CELL", "")
     spares = [i for i in block.getInsts() if i.getName().startswith(SPARE_PREFIX)]
     ties = [i for i in spares if i.getName().endswith("_tie")]
     cells = [i for i in spares if not i.getName().endswith("_tie")]
+
+    # Clusters spread by area number one a square that holds logic, so
+    # their count is read from the layout, and each must be complete.
+    if "SPARE_SQUARE" in settings:
+        clusters = len({i.getName().split("_")[1] for i in cells})
+    else:
+        clusters = int(settings.get("SPARE_CLUSTERS", "0"))
+    wanted = {cell: clusters * int(count) for cell, count in zip(mix[::2], mix[1::2])}
 
     found = {}
     for inst in cells:
@@ -214,8 +220,25 @@ def check_spares(report, block, settings):
               for f, axis in ((min, 0), (min, 1), (max, 0), (max, 1))))
         if centres else ""))
 
-    clock = settings.get("SPARE_CLOCK", "")
     flops = [i for i in cells if i.getMaster().findMTerm("CLK") is not None]
+    if "SPARE_CLOCKS" in settings:
+        # Every clock listed must reach at least one spare flop.
+        clocks = [entry.split("=")[0] for entry in settings["SPARE_CLOCKS"].split()]
+        on_clock = {clock: 0 for clock in clocks}
+        unclocked = []
+        for inst in flops:
+            net = inst.findITerm("CLK").getNet()
+            port = clock_port(net) if net is not None else None
+            if port in on_clock:
+                on_clock[port] += 1
+            else:
+                unclocked.append(inst.getName())
+        missing = [clock for clock, count in on_clock.items() if count == 0]
+        report.check("spares: flops on the clocks", not unclocked and not missing,
+                     ", ".join(f"{count} on {clock}" for clock, count in on_clock.items()) +
+                     (f", not {unclocked[0]}" if unclocked else "") + (f", none on {missing[0]}" if missing else ""))
+        return
+    clock = settings.get("SPARE_CLOCK", "")
     unclocked = [i.getName() for i in flops if i.findITerm("CLK").getNet() is None
                  or clock_port(i.findITerm("CLK").getNet()) != clock]
     report.check("spares: flops on the clock", not unclocked, f"{len(flops) - len(unclocked)} of {len(flops)} on {clock}" +
@@ -301,7 +324,7 @@ def check_partitions(report, block):
 # Pins
 # ----------------------------------------------------------------------
 
-def check_pins(report, block, level):
+def check_pins(report, block, level, outline):
     die = box_of(block, block.getDieArea())
     ports = {b.getName(): b for b in block.getBTerms() if b.getSigType() not in ("POWER", "GROUND")}
     keep_out_west = die[2] - KEEP_OUT
@@ -309,11 +332,17 @@ def check_pins(report, block, level):
 
     if level == "rxbf_partition":
         rules = [("smp_*", "south"), ("*", "north")]
+    elif outline == "B":
+        # Outline B brings the core clock and the partitions' chains 0 to
+        # 15 in from the south edge, under the partitions.
+        partition_scan = [f"scan_{way}[{chain}]" for way in ("in", "out") for chain in range(16)]
+        rules = [("smp_*", "south"), ("cas_in_*", "west"), ("cas_out_*", "east"), ("clk", "south")] + \
+                [(name, "south") for name in partition_scan] + [("*", "north")]
     else:
         rules = [("smp_*", "south"), ("cas_in_*", "west"), ("cas_out_*", "east"), ("*", "north")]
 
     for name, bterm in sorted(ports.items()):
-        wanted = next(side for pattern, side in rules if fnmatch.fnmatchcase(name, pattern))
+        wanted = next(side for pattern, side in rules if name == pattern or fnmatch.fnmatchcase(name, pattern))
         side = port_side(block, bterm)
         if side != wanted:
             report.check(f"pins: {name}", False, f"on the {side} edge, wanted {wanted}")
@@ -559,7 +588,8 @@ def check_layers(report, block, settings, limits):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--level", required=True, choices=["rxbf_partition", "rxbf_top"])
+    parser.add_argument("--level", required=True,
+                        choices=["rxbf_partition", "rxbf_top", "rxbf_partition_b", "rxbf_top_b"])
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--config", required=True)
     parser.add_argument("--limits")
@@ -567,7 +597,9 @@ def main():
     args = parser.parse_args()
 
     settings = make_variables(args.config)
-    limits = tomllib.load(open(args.limits or f"signoff/{args.level}.limits.toml", "rb"))
+    outline = "B" if args.level.endswith("_b") else "A"
+    level = args.level.removesuffix("_b")
+    limits = tomllib.load(open(args.limits or f"signoff/{level}.limits.toml", "rb"))
 
     db = odb.dbDatabase.create()
     for lef in args.lef:
@@ -579,13 +611,13 @@ def main():
     block = chip.getBlock()
 
     report = Report()
-    check_utilization(report, block, args.level, settings)
+    check_utilization(report, block, level, settings)
     check_spares(report, block, settings)
-    check_macros(report, block, args.level)
-    if args.level == "rxbf_top":
+    check_macros(report, block, level)
+    if level == "rxbf_top":
         check_partitions(report, block)
         check_keep_out(report, block)
-    check_pins(report, block, args.level)
+    check_pins(report, block, level, outline)
     check_chains(report, block, settings)
     check_layers(report, block, settings, limits)
 

@@ -114,7 +114,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_path", required=True, help="placed or final layout of one level")
     parser.add_argument("--lef", nargs="+", required=True, help="LEF of every master in the layout")
-    parser.add_argument("--clusters", type=int, required=True, help="spare clusters that the level must hold")
+    parser.add_argument("--clusters", type=int, help="spare clusters that the level must hold, where the settings fix it")
     parser.add_argument("--cluster-cells", type=int, required=True, help="spares and ties of one cluster")
     parser.add_argument("--cluster-span", type=float, default=100.0, help="widest cluster, um")
     parser.add_argument("--max-distance", type=float, required=True, help="farthest logic cell allowed, um")
@@ -152,7 +152,7 @@ def main():
         return 1
 
     failures = []
-    if len(members) != arguments.clusters:
+    if arguments.clusters is not None and len(members) != arguments.clusters:
         failures.append(f"{len(members)} clusters, not {arguments.clusters}")
 
     # A cluster's centre is the middle of the box round its cells.
