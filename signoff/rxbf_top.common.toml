@@ -42,14 +42,7 @@ output_ns = [0.0, 1.333]
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
-[[macro]]
-name = "rxbf_partition"
-lef  = "build/rxbf_partition/abstract/rxbf_partition.lef"
-gds  = "build/rxbf_partition/results/ihp-sg13g2/rxbf_partition/eco/6_final.gds"
-[macro.lib]
-slow    = "build/rxbf_partition/abstract/rxbf_partition_slow.lib"
-typical = "build/rxbf_partition/abstract/rxbf_partition_typ.lib"
-fast    = "build/rxbf_partition/abstract/rxbf_partition_fast.lib"
+# Each configuration names its own build of the partition.
 
 # ----------------------------------------------------------------------
 # Resets

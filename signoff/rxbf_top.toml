@@ -28,3 +28,16 @@ top      = "rxbf_top_tb"
 files    = ["tb/rxbf_top_tb.sv", "tb/rxbf_gate_checks.sv"]
 inc      = ["tb", "rtl"]
 plusargs = ["+test=workload", "+test=zones"]
+
+# ----------------------------------------------------------------------
+# Partition
+# ----------------------------------------------------------------------
+
+[[macro]]
+name = "rxbf_partition"
+lef  = "build/rxbf_partition/abstract/rxbf_partition.lef"
+gds  = "build/rxbf_partition/results/ihp-sg13g2/rxbf_partition/eco/6_final.gds"
+[macro.lib]
+slow    = "build/rxbf_partition/abstract/rxbf_partition_slow.lib"
+typical = "build/rxbf_partition/abstract/rxbf_partition_typ.lib"
+fast    = "build/rxbf_partition/abstract/rxbf_partition_fast.lib"

@@ -56,3 +56,16 @@ max    = 0
 [[goal]]
 figure = "cells_resized"
 max    = 0
+
+# ----------------------------------------------------------------------
+# Partition
+# ----------------------------------------------------------------------
+
+[[macro]]
+name = "rxbf_partition"
+lef  = "build/rxbf_partition/abstract/rxbf_partition.lef"
+gds  = "build/rxbf_partition/results/ihp-sg13g2/rxbf_partition/eco/6_final.gds"
+[macro.lib]
+slow    = "build/rxbf_partition/abstract/rxbf_partition_slow.lib"
+typical = "build/rxbf_partition/abstract/rxbf_partition_typ.lib"
+fast    = "build/rxbf_partition/abstract/rxbf_partition_fast.lib"
