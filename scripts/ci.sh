@@ -188,6 +188,15 @@ for level in rxbf_partition rxbf_top; do
     step "equivalence_$level" make equivalence LEVEL=$level EQUIV_FROM=route
 done
 
+# Outline B through placement: the floorplan check and the early sign-off
+# checks of both levels
+for level in rxbf_partition_b rxbf_top_b; do
+    step "place_$level" make place LEVEL=$level
+    step "floorplan_$level" make check-floorplan LEVEL=$level
+    step "early_$level" verdict "signoff/$level.toml" --early "build/$level/def/3_place.def" \
+        --out "$out/early_$level"
+done
+
 # ----------------------------------------------------------------------
 # Own checks of the routed netlists
 # ----------------------------------------------------------------------
