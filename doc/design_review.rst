@@ -366,3 +366,295 @@ hold.
      - Open. State the budget for 2.1 mm or add a register stage in the
        band.
      - flat timing
+
+5 Review of outline B
+=====================
+
+Outline B (specification, section 14) was reviewed before it could replace
+the row of four. The reviewer had no part in the plan and got the
+requirements, the plan with its layout settings, and the trial layouts of
+the current sizes: the top's floorplan, placement and clock tree, a global
+route that stopped with congestion and its reports, and the partition's
+layouts and abstract. Trial 1's routed timing at an earlier size was given
+as well. The layouts were read with a short script outside the project,
+which counted the nets over each cut by pin and cell position, and the
+clock-tree layout was timed at the slow corner with placement parasitics
+and 5% derates. Track counts marked as arithmetic use the top's kept
+shares of global routing (Metal2 50%, Metal3 65%, Metal4 to TopMetal1 85%).
+No layout of the current sizes was routed, and no IR drop, crosstalk or
+sign-off check was run on outline B.
+
+The following cases held and give no finding. The die is 2,936.16 x
+1,852.20 um (5.438 mm2, 1.585:1) and the partition 1,254.24 x 876.96 um
+(1.0999 mm2), both as planned. The channels are 22.56 and 28.98 um. The
+keep-out carries blockages on every layer, and no supply shape of the
+floorplan enters it. The partition's 137 pins fit its edges (94 control
+pins at 6.24 to 6.72 um, 43 sample pins at 11.04 to 11.52 um), and its
+placed cells fill 62.4% of its rows. The top's 377 signal ports stand
+169 south, 154 north, 27 west and 27 east. By arithmetic, a TopMetal2
+strap over a partition column of both rows carries 3.8 mA (VDD) or 4.0 mA (VSS)
+for two copies and drops 1.27 or 1.35 mV at its middle, so with the
+ring's 2.6 mV the top stays within its 9.6 mV share. The findings are
+listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - F1
+     - Still stands. The north row's samples do not take the planned route
+       (see also F13). All 42 sample paths of partition 3 run from the port
+       to an input buffer at the banks' foot, up the column and west along
+       the north margin, 2.49 to 3.85 mm (median 3.32 mm, along the
+       buffers). Those of partition 1 run east along the strip before they
+       turn north, 2.35 to 4.79 mm with up to seven repeaters. When the
+       clock-tree layout is timed, the top's part after the external delay
+       is 2.17 ns (``smp_data[139]`` to ``u_partition3/smp_data[13]``) and
+       1.79 ns (``smp_data[74]`` to ``u_partition1/smp_data[32]``), against
+       the share of 1.544 ns. The flat slack of +0.58 and +0.48 ns holds
+       only because the partition's view asks for less than the 2.222 ns
+       inside share. The slew at ``u_partition1/smp_data[32]`` is
+       0.92 ns, and ``smp_valid`` reaches ``u_partition1`` with +0.40 ns
+       and 0.91 ns of slew. The north margin carries 74 nets on about 101
+       tracks
+       and is at capacity from x 1,955 to 2,559 um.
+     - serious
+     - Fix the sample port buffers in the strip (F13). Route the north row
+       on the TopMetal1 corridors of section 14.4 without repair on the
+       wire from the buffer to the pin. State the north pins' outside
+       budget in section 14.7 as the flat timing gives it, because the
+       1.544 ns share holds on no north-row path.
+     - flat timing of the north row's sample pins at both corners on the
+       routed layout
+   * - F2
+     - No longer stands as worked. The port net of ``s_axi_aresetn`` runs
+       32 um from its pin (Metal4, 2.40 um from each neighbour) to its
+       input buffer at (2,578, 1,820) um and feeds only the two
+       synchronizer flops. The twice-spacing rule has no widths (the
+       router warns on every layer). Global routing dropped the rules of
+       227 clock nets under congestion, so it is unknown whether this one
+       holds once routing closes. No sign-off check reads crosstalk.
+     - minor
+     - Give the rule its widths, and read it back from the routed layout.
+     - the repair's coupling report on the routed layout
+   * - F3
+     - Stands, and is worse. Global routing of the current sizes stopped
+       with 792 nets that must cross the edge of the area (2,548.8, 0) to
+       (2,936.2, 698.4) um against 573 tracks. The tightest gcell is at
+       277% near (2,520, 864) um, and 7.5% of the die is above 100%. The
+       congestion report lists 7,149 gcells over capacity: 2,594 vertical
+       over the banks and their pin channel (10,397 tracks over), 1,070
+       horizontal in the strip and ring margin (6,410) and 851 horizontal
+       in the channel between the rows and its bands (3,078).
+     - serious
+     - F12, F13, F14 and F6 below. Size the column from a count of every
+       net that passes it.
+     - global route of the current sizes, ``scripts/check_overflow.sh``
+   * - F4
+     - Stands. The floorplan check reads 44.9% (section 14.2). The placed
+       layout has 166,996 um2 of top cells on 336,176 um2 of real rows
+       (49.7%). At 62% these cells would need the rows cut to
+       269,350 um2.
+     - moderate
+     - None in this outline. Keep the miss in ``signoff/pending`` with the
+       check's figure.
+     - ``make check-floorplan``
+   * - F5
+     - Closed. The abstract states ``SYMMETRY X Y``, and the placed layout
+       has the north row flipped (MX).
+     - closed
+     - None needed.
+     - ``make check-floorplan``
+   * - F6
+     - Stands in a new place. The cascade input's registers
+       (``u_cascade.input_sum[0]`` to ``[3]`` as read) stand in the banks' pin
+       channel at x 2,714 to 2,737 um and y 176 to 225 um, 2.7 mm from
+       their ports at y 6 to 38 um on the west edge. Their 27 wires get
+       repeaters along the whole strip (``rebuffer863`` at (585, 28) um)
+       and then climb the pin channel. Section 14.4 places this stage in
+       the strip. Slack is +0.46 ns at ``u_cascade.input_sum[5]`` when the
+       placement is timed.
+     - moderate
+     - Place and fix the input registers in the strip beside the west
+       edge in the pin script, as the root gates are.
+     - flat timing of ``cas_in_*``, and a placement check of the cells
+       that the plan places
+   * - F7
+     - Stands in a new form. The ratio is 1.5852, 0.0012 above its bound,
+       so one more row (1.5820) or 2.28 um less width (below
+       2,933.88 um) fails. The area goal allows at most 33.28 um more
+       width (2,969.44 um).
+     - minor
+     - None. Added height is not possible, and added width is bounded by
+       33.28 um.
+     - the outline arithmetic of section 14.1
+   * - F12
+     - The west pair's buses are repeated in the sample strip, not routed
+       along the channel between the rows. Of the 188 connections at the
+       control edges of partitions 0 and 1, 164 go to cells in the strip
+       (two of them the root gates, the rest repeaters) and 24 straight to
+       the column. The wires come down over partition 0 or the channel
+       between the pairs, run east along the strip and climb the pin
+       channel.
+       175 nets cross x 2,450 um from strip pins to the column. The strip
+       and ring margin hold 139.5 tracks by arithmetic and about 133 in
+       the router's gcells, and the report shows 34 to 37 used against 21
+       to 25 a gcell at x 2,070 to 2,500 um.
+     - serious
+     - Keep repair out of the strip for every net with a partition
+       control pin: mark those nets ``dont_touch`` after placement, keep
+       the partition outputs at 0.52 pF (section 14.3) and size the
+       column's trunk drivers for 2.6 mm. Note that the channel and its
+       bands then take about 235 nets at the column (171 now, plus the
+       west pair's own 64) on 229 tracks by arithmetic and about 200 in
+       the router, which is trial T1's result again. The bands must then
+       widen to 47 um as at the 62% point of run record "Arrangements of
+       the outline at 62% utilization", section 21.3.1 (292 tracks), or
+       the channel needs rows, which is arrangement (b).
+     - global route of the current sizes, and a count of repeaters on
+       partition nets by region
+   * - F13
+     - The sample port buffers are not held in the strip. All 42 of
+       partition 3's and 13 of partition 2's 42 stand in the column
+       (``smp_data[115]``: port at x 1,806 um, ``input608`` at
+       (2,759, 28) um, pin at x 1,806 um), so a south-row path of 40 um
+       becomes up to 1.94 mm. The placer puts a port buffer where rows
+       are nearest the middle of its pins, and only the root gates are
+       placed by the pin script.
+     - serious
+     - Place and fix the 168 sample port buffers in the strip below their
+       ports in the top's pin script, and leave the wires to the pins
+       free of repair (F1).
+     - a placement check that every sample port buffer lies within 40 um
+       of its port
+   * - F14
+     - The pin channel between the bank stacks is the column's only
+       vertical passage from the strip and the banks' foot. It measures
+       82.50 um between the halos, not the 73.80 um of section 14.1,
+       because the east stack's halo lies in the ring margin. It holds
+       about 261 tracks by arithmetic and 14 gcell columns of 18 to 23
+       tracks in the router. Each gcell column over the banks has one
+       track, where run record "Arrangements of the outline at 62%
+       utilization", section 21.3.4, counts about 64
+       TopMetal1 tracks over the two stacks. Use reaches 33 to 35 a gcell
+       column along the channel's whole height.
+       Besides the banks' 240 to 300 nets it carries 87 nets from the
+       strip to the column's foot, 108 from the strip to the column above
+       the banks, and the clock trunk twice (F15). The 33.28 um that the
+       area goal leaves (F7) would add about 105 tracks, about half of the
+       excess.
+     - serious
+     - Apply F12, F13 and F15, which take about 170 nets out of the
+       channel, and then count the channel again from a placed netlist.
+       By arithmetic the banks' 240 to 300 nets and about 40 from the
+       strip (the cascade input, the root-gate enables, ``smp_valid``)
+       still meet only 261 to 300 tracks. Widening alone cannot close it
+       within the area goal, so if the count stays over, the bank column
+       does not fit the goal and the decision returns to the
+       arrangements of that record.
+     - global route of the current sizes
+   * - F15
+     - The clock tree runs through the congested cut twice and is long.
+       Root gate 0 is 31 levels and 4.14 mm from the ``clk`` port: down
+       the gap and the column, down the pin channel to the banks' foot at
+       (2,701, 38) um and west along the strip. The core's registers are
+       balanced by a branch that goes down to the banks' foot and back up
+       (``root[0].enable`` at (2,685, 949) um, 40 levels). When the
+       placement is timed, the core registers' mean arrival is 4.27 ns,
+       the partitions' clock pins arrive at 2.48 to 2.93 ns and root gate
+       2 at 1.82 ns. Root gate 2's enable register is clocked 2.44 ns
+       after the gate and keeps +1.14 ns. On the paths of trial 1's routed
+       timing the core registers arrive at 4.16 to 4.64 ns, against 2.01
+       to 2.70 ns in outline A. The AXI clock needed
+       10 delay cells for a gap of 3.428 ns, against the step's limit of
+       12.
+     - moderate
+     - Enter ``clk`` on the south edge below the channel between the
+       pairs, beside ``smp_valid``. Root the tree in the strip between the
+       root gates, and give the long branch to the column, where the core
+       registers stand. ``s_axi_aclk`` stays on the north edge. The
+       integration notes must then give the 0.10 ns port skew between
+       opposite edges.
+     - the clock tree report and the clock balance log
+   * - F16
+     - The clock balance step stops when ``clk`` minus ``s_axi_aclk`` is
+       below 0.10 ns, so it would pass a gap of -0.5 ns. It tests only the
+       first corner, on placement parasitics, and only prints the fast
+       corner (0.087 ns here). Section 14.4 asks for 0.10 ns both ways.
+     - moderate
+     - In an outline B copy of the step (the step of the row of four is locked), test
+       the absolute gap at both corners and fail otherwise.
+     - the clock balance report of the routed layout
+   * - F17
+     - The 32 partition scan ports over the channel between the pairs get
+       their port buffers in the column. ``scan_in[0]`` at x 1,283 um on
+       the north edge goes to ``input575`` at (2,560, 1,669) um, then to
+       a repeater in the strip at (1,105, 36) um and to
+       ``u_partition1/scan_in[0]`` at (713, 946) um. The wires run
+       1.28 mm along the north margin (F1) and through the gap, and not
+       down the channel between the pairs as section 14.4 says. At
+       placement ``scan_out[0]`` keeps +0.51 ns of its 1.333 ns share.
+     - moderate
+     - Exclude the 32 nets from port buffering and repair, so that they
+       run straight down the channel between the pairs, which has about 71
+       tracks.
+     - a placement check that chains 0 to 15 have no top cell, and flat
+       timing of the scan ports in both modes
+   * - F18
+     - The gap carries 122 ports in 74.88 um, two to a place at 0.96 to
+       1.44 um, and the 74 north-margin nets of F1 and F17 enter the column
+       through it. Four TopMetal1 straps of 6 um stand in it: VDD at
+       2,562.88 and 2,595.62 um and VSS at 2,582.88 um over the full
+       height, and VSS at 2,615.62 um up to y 1,526.2 um. Each has rail
+       via stacks on every other row. Section 14.5 plans one pair at the
+       column's west edge, and the second pair, 32.74 um east of it,
+       comes from the fill between the anchors.
+       The congestion report lists 154 vertical gcells over capacity in
+       the gap (173 tracks), with 10 to 23 tracks a gcell column and up to
+       25 used.
+     - moderate
+     - Apply the fixes of F1 and F17, which take the 74 nets out. Drop the
+       pitch-filling pair at 2,595.62 and 2,615.62 um from the gap.
+     - global route of the current sizes
+   * - F19
+     - The successor of F8. The diode step placed 86 diodes and left 338
+       partition input pins without one, among them every north-row
+       sample pin and every control pin on the channel between the rows.
+       Those nets run 2 to 4.8 mm (F1, F12). The kept antenna report of
+       global routing, from an earlier run that reached detailed routing,
+       lists 22 nets, among them ``u_partition1/smp_data[1]``.
+     - minor
+     - Open. Rely on the antenna repair, and list the nets that it
+       changes.
+     - sign-off antenna check
+   * - F20
+     - The partition's ``clk`` pin (x 627.21 to 627.51 um of the master,
+       Metal4) lies under the partition's own VDD TopMetal1 strap (625.5
+       to 631.5 um) and the top's 10 um TopMetal2 strap. The root gate's
+       TopMetal1 wire therefore cannot come down onto it, as section 14.4
+       says.
+     - minor
+     - Move ``clk`` to the middle of the next strap gap (x 647.4 um of the
+       master) and shift the control pins east, or let section 14.4 say that the wire drops in the channel
+       and jogs to the pin on Metal4.
+     - the clock pin's route in the routed layout
+   * - F21
+     - The plan's text differs from its layout. In section 14.1 the die
+       width is given as 2 W + 454.80 um (2,963.28 um), but the die is
+       2 W + 427.68 = 2,936.16 um. Section 14.5 gives the taps as in
+       section 11.2, but the floorplan places VDD at 277.38, 882.18,
+       1,478.58, 2,083.38 and 2,658.33 um south and 277.38, 806.58,
+       1,327.38, 1,856.58 and 2,385.78 um north. Section 14.6 gives 31
+       clusters, five on ``s_axi_aclk``, and the placement placed 32,
+       six of them on it. Section 14.2 cites the run record "Outline B",
+       section 30.2, which is not among the run records.
+     - minor
+     - Correct the formula, the pin channel width (F14), the tap table
+       and the cluster counts, and add the run record.
+     - review of the specification against the floorplan and placement
+       logs
