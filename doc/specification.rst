@@ -1044,3 +1044,223 @@ passed all twelve runs on the patched RTL, and its coverage check read
 the figures of release 1.3's top. That commit's self-test passed. The
 changed layout's sign-off and own checks are given in the run record "ECO
 1 in metal" and in that of release 1.4.
+
+14 Outline B
+============
+
+Outline B is a derivative of release 1.4 on a smaller die, with the
+partitions in two rows of two beside an east column that holds the top's
+logic and the four banks. Its function is that of release 1.4, the locked
+RTL with the patch of ECO 1 (section 13), and no RTL change is part of
+it. Sections 10 and 11 stay as they are for outline A, and this section
+gives outline B. The arrangement is the bank column of the run record
+"Arrangements of the outline at 62% utilization" (section 21.7), sized
+again for the partition's area bound. Its layout settings are those of
+``flow/rxbf_partition_b`` and ``flow/rxbf_top_b``, and its layouts and
+their figures are given in the run record "Outline B".
+
+14.1 Outline
+------------
+
+The partition holds two of its three SRAMs in a stack on the west edge and
+the third on the east edge, each turned upright with its pins facing the
+centre (section 10.2). An SRAM with its 5 um halo takes 112 rows, so the
+stack takes 224 rows (846.72 um). The partition keeps six rows above the
+stack, under its band (section 14.3), and its margin of one row north and
+south, which gives 232 rows (876.96 um). The width is the most that the
+area bound of 1.10 mm2 leaves on the site grid, 2,613 sites. The
+partition is therefore 1,254.24 x 876.96 um (1.0999 mm2).
+
+A partition of W x H um gives a die of (2 W + 427.68) x (2 H + 98.28) um.
+Across, the top adds two ring margins of 26.88 um, the channel of
+22.56 um between the pairs and the east column of 351.36 um. Up, it adds
+the south ring margin of 26.46 um, the sample strip of 12.60 um, the
+channel of 28.98 um between the rows and a north margin of 30.24 um. The
+sizes are given below.
+
+=====================  ==========================  =================================================
+Item                   Size (um)                   Note
+=====================  ==========================  =================================================
+die                    2,936.16 x 1,852.20         5.438 mm2, 1.585:1
+core                   2,882.40 x 1,795.50         475 rows, from (26.88, 26.46)
+partition              1,254.24 x 876.96           placed four times, the north row mirrored (MX)
+channel between pairs  22.56                       plain, no rows
+channel between rows   28.98                       plain, no rows
+sample strip           12.60                       south of the partitions, rows
+east column            351.36                      rows, banks and keep-out
+gap beside keep-out    78.24                       x 2,557.92 to 2,636.16, rows
+keep-out               300 x 300                   x >= 2,636.16, y >= 1,552.20
+north margin           30.24                       ring, and the north row's sample pins
+=====================  ==========================  =================================================
+
+The column's width is that of section 21.3.1, two bank stacks with their
+halos and a pin channel between them. The east stack stands flush with
+the core's east edge, so its outer halo lies in the ring margin and the
+pin channel measures 82.50 um between the halos. The channel between the
+pairs makes the partition's width plus the channel 1,276.80 um, a
+multiple of 9.12 um, so that the east pair stands on the same phase of
+the top's TopMetal1 grid as the west pair. The channel between the rows
+makes the core a whole number of rows. The north margin is 3.78 um wider
+than the ring needs (section 11.2), so that the north row's sample wires
+drop from TopMetal1 to their Metal4 pins between the ring and the
+partitions. The die is inside the area goal of 5.50 mm2 and at 1.585:1
+inside the ratio of 1.584:1 to 1.616:1. One more row of height would take
+the ratio below its bound, and the area goal allows at most 33.28 um more
+width.
+
+14.2 Utilization
+----------------
+
+The floorplan check counts the top's free rows as the core less the
+partitions, the plain channels, the banks with their halos and the
+keep-out. The top misses the target of 62%, at about 45% (run record
+"Outline B"), because the banks need upright stacks with a pin channel
+between them, so the column can't be narrower than 351.36 um, and its
+rows alone hold about 358,000 um2. At 62% the top's cells need about
+260,000 um2 of rows. The arrangement of section 21.3.1 that reaches it, a
+column of 305.28 um with a pin channel of 27.72 um, did not route in
+trial T1 of that record. The partition meets the target.
+
+14.3 Partition
+--------------
+
+The partition's pins are placed as below. Its signals stop at Metal5, and
+TopMetal1 is open over it between its supply straps, so that the top's
+sample, clock and scan wires cross it there. A Metal5 band of 60.0 um
+along the control edge is open to the top as well, over the SRAM stacks'
+north ends too, since the SRAMs leave Metal5 free. The top routes the
+partitions' buses along the channel between the rows and in the bands of
+the two partitions beside it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Pins
+     - Edge
+     - Place
+   * - ``smp_data``, ``smp_valid``
+     - south (sample edge)
+     - Metal4, channel order, from the west SRAM column to 10 um short of
+       the middle
+   * - ``clk``
+     - north (control edge)
+     - the middle
+   * - every other pin
+     - north (control edge)
+     - Metal4, east half
+
+The partition's outputs drive up to 2.6 mm of channel wire with no row for
+a repeater, so its output buffers are sized for 0.52 pF at placement (a
+wire of 0.2 fF/um). The grid of section 11.1 is kept, and so are the SRAM
+stacks' halos of 5 um and 10 um on the pin edge.
+
+14.4 Top
+--------
+
+Partition 0 stands at the south-west site, 1 north-west, 2 south-east and
+3 north-east, each flush with the core's west edge or the channel. The
+north row is mirrored about the x axis (MX), so that every control edge
+faces the channel between the rows and the north copies' sample edges lie
+along the die's north side. The banks stand upright at the column's foot
+in two stacks of two, the west stack with its pins facing east and the
+east stack flush with the core's east edge, pins facing west, with a
+halo of 10 um. The top's ports are placed as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 48
+
+   * - Ports
+     - Edge
+     - Place and route
+   * - ``smp_data`` of the south row
+     - south
+     - under the partition pins that they feed
+   * - ``smp_data`` of the north row
+     - south
+     - between those of the south row, in channel order; the wires jog
+       west in the strip and run north on TopMetal1 over the south copy,
+       the channel and the north copy to the pins in the north margin
+   * - ``smp_valid``, ``clk``
+     - south
+     - below the channel between the pairs
+   * - ``scan_in`` and ``scan_out`` 0 to 15
+     - south
+     - on Metal2 below the partition pins, the north copy's two tracks
+       east of the south copy's
+   * - ``cas_in_*``
+     - west
+     - at the sample strip
+   * - ``cas_out_*``
+     - east
+     - the 300 um below the keep-out, beside the column's logic
+   * - ``s_axi_aclk``, ``s_axi_aresetn``
+     - north
+     - the gap's west side, each alone on Metal4 with a free place on
+       either side
+   * - ``rst_n``, ``test_mode``, ``scan_en``, the top's scan ports,
+       AXI4-Lite
+     - north
+     - over the gap beside the keep-out, two to a place on Metal4 and
+       Metal2
+
+The channels hold no rows, so each partition's root gate stands in the
+sample strip below the partition's clock pin, and its output runs north
+on TopMetal1 to the pin in the channel between the rows. The clock enters
+between the root gates, and its tree reaches the column's registers by
+its longest branch, which are balanced to the partitions' leaves. The AXI
+clock is balanced to the core clock's registers by the step of section
+12. The strip holds the port buffers of the south edge, each placed at
+its port, the root gates and the repair's buffers. The rest of the top's
+logic stands in the column.
+
+Three kinds of wire are kept from repair, because a repeater for them
+would be legalized into the strip or the column, away from the wire:
+
+* each north-row sample wire, driven by one ``sg13g2_buf_8`` at its port;
+* each partition output net, driven by the partition's output buffer;
+* each net from a top driver to partition pins alone, driven by one
+  ``sg13g2_buf_16`` beside the driver.
+
+14.5 Grid and taps
+------------------
+
+The grid is that of section 11.2 with the columns of outline B. TopMetal2
+straps of 10 um cover every column of partition supply pins from the
+south ring to the north ring, and the mirrored north row shares its
+columns with the south row. TopMetal1 straps in the same columns feed the
+sample strip's rails. The plain channels hold no rows and get no straps.
+In the east column, a pair of straps stands over each bank stack's
+``VDD!`` and ``VDDARRAY!`` bands and one at the column's west edge, and
+further pairs fill the column at a pitch of at most 80 um, which keeps
+them out of the gap beside the keep-out. The straps east of the
+keep-out's west edge end at the ring's step below it. Each rail is fed at
+five taps on the south edge and five on the north edge west of the
+keep-out, chosen as in section 11.2 from the straps of outline B. The
+drop budget of section 11.3 stands.
+
+14.6 Spares
+-----------
+
+Both levels place their spares by the rule of the integration notes,
+section 12.3, with squares of 180 um: a cluster in every square that holds
+logic cells on rows after the first global placement, at the row nearest
+the square's cell closest to its middle. The top's clusters in the squares
+that hold cells of ``u_axi_slave`` carry their flop on ``s_axi_aclk``,
+and the others on ``clk``. The check's bound is 180 um from every logic
+cell of either level to its nearest cluster.
+
+14.7 Risks
+----------
+
+* The top's logic, its banks and the ends of every partition bus meet in
+  the column. Synthesis gives each partition its own drivers of the
+  shared buses, so about 274 nets enter the column at the channel's east
+  end, where the channel and the two bands hold about 300 tracks.
+* The north row's sample wires run 1.9 to 2.6 mm on TopMetal1 with one
+  buffer. Their share of the period is that of section 12 (1.544 ns for
+  the port buffer and the wire).
+* The buses in the channels run up to 2.6 mm with no repeater.
+
+The plan's review is section 5 of the design review.
