@@ -1209,7 +1209,7 @@ FLAT_LEVEL_PARTITION := rxbf_partition
 FLAT_TOP_RESULTS       ?= $(call flat_results,$(FLAT_LEVEL_TOP))
 FLAT_PARTITION_RESULTS ?= $(call flat_results,$(FLAT_LEVEL_PARTITION))
 
-FLAT_ENV = FLAT_RUN="$(PNR_RUN)" FLAT_MODES="$(FLAT_MODES)" FLAT_CORNERS="$(FLAT_CORNERS)" \
+FLAT_ENV = FLAT_RUN="$(PNR_RUN)" FLAT_MODES="$(FLAT_MODES)" FLAT_CORNERS="$(FLAT_CORNERS)" FLAT_PATHS_TO="$(FLAT_PATHS_TO)" \
            FLAT_UNANNOTATED_LIMIT=$(FLAT_UNANNOTATED_LIMIT) FLAT_STRAY_LIMIT=$(FLAT_STRAY_LIMIT) \
            FLAT_TOP_NETLIST=$(call flat_netlist,TOP) FLAT_PARTITION_NETLIST=$(call flat_netlist,PARTITION) \
            $(foreach mode,func shift,FLAT_SDC_$(mode)=constraints/rxbf_top.$(mode).sdc) \
@@ -1928,7 +1928,15 @@ outline-b:
 	for level in $(OUTLINE_B) ; do $(MAKE) --no-print-directory LEVEL=$$level eco ; done
 
 outline-b-signoff: outline-b
-	$(call run_steps,$(OUTLINE_B_STEPS),$(MAKE))
+	$(call run_steps,$(OUTLINE_B_STEPS) outline-b-flat-timing,$(MAKE))
+
+# Outline B's levels timed together from their whole sign-off runs, with
+# the path to every sample pin of the north row
+.PHONY: outline-b-flat-timing
+outline-b-flat-timing:
+	$(MAKE) --no-print-directory flat-timing FLAT_TOP_OUT=build/signoff/rxbf_top_b \
+	  FLAT_PARTITION_OUT=build/signoff/rxbf_partition_b FLAT_DIR=build/flat-b \
+	  FLAT_PATHS_TO="u_partition1/smp_* u_partition3/smp_*"
 
 $(foreach level,$(OUTLINE_B),floorplan-$(level)): floorplan-%:
 	$(MAKE) --no-print-directory check-floorplan LEVEL=$*

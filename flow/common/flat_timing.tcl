@@ -283,6 +283,26 @@ report_checks -through $boundary -path_delay max -group_path_count 2 -sort_by_sl
 puts "\nWorst hold paths through a partition boundary"
 report_checks -through $boundary -path_delay min -group_path_count 2 -sort_by_slack -digits 3
 
+# Each pin that FLAT_PATHS_TO names, with its worst setup and hold path
+if { [info exists ::env(FLAT_PATHS_TO)] && $::env(FLAT_PATHS_TO) ne "" } {
+  set named [get_pins $::env(FLAT_PATHS_TO)]
+  if { [llength $named] == 0 } {
+    lappend faults "FLAT_PATHS_TO matches no pin"
+  }
+  puts "\nPaths to the named pins"
+  foreach pin $named {
+    foreach side {max min} {
+      set path [lindex [find_timing_paths -to $pin -path_delay $side] 0]
+      if { $path eq "" } {
+        lappend faults "no $side path to [get_full_name $pin]"
+        continue
+      }
+      puts [format "FLAT %-5s %-4s path %-3s %-32s from %-32s slack %7.3f" $mode $corner $side \
+        [get_full_name $pin] [get_full_name [get_property $path startpoint]] [get_property $path slack]]
+    }
+  }
+}
+
 # ----------------------------------------------------------------------
 # Result
 # ----------------------------------------------------------------------
