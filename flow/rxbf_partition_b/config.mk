@@ -17,8 +17,8 @@ export VERILOG_INCLUDE_DIRS = rtl
 export SDC_FILE             = constraints/rxbf_partition.func.sdc
 
 # Re-read after the clock tree, when the port budgets move to the mean
-# clock arrival.
-export FLOW_SDC             = constraints/rxbf_partition.func.sdc
+# clock arrival, with the outputs' channel load.
+export FLOW_SDC             = flow/rxbf_partition_b/constraints.tcl
 
 # ----------------------------------------------------------------------
 # Memories
