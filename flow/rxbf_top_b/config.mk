@@ -127,6 +127,7 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 export FASTROUTE_TCL     = flow/rxbf_top_b/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = flow/rxbf_top_b/diodes.tcl
+export POST_DETAIL_ROUTE_TCL = flow/rxbf_top_b/release.tcl
 
 # Decap cells break the kit's Metal1 rule M1.b.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
