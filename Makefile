@@ -1350,7 +1350,7 @@ HANDOFF_OPENROAD_RUN := openroad -no_init -no_splash -exit
 
 HANDOFF_ENV = HANDOFF_LEVEL=$(TOP) HANDOFF_OUT=$(HANDOFF_DIR)/$(HANDOFF_NAME) HANDOFF_WORK=$(HANDOFF_WORK) \
               HANDOFF_RESULTS=$(call stage_dir,$(HANDOFF_FROM)) HANDOFF_VIEWS=$(HANDOFF_VIEWS) HANDOFF_LIBS="$(LEVEL_SLOW_LIB_FILES)" \
-              HANDOFF_SDCS="$(foreach mode,$(HANDOFF_MODES),constraints/$(LEVEL).$(mode).sdc)" \
+              HANDOFF_SDCS="$(foreach mode,$(HANDOFF_MODES),constraints/$(BASE_LEVEL).$(mode).sdc)" \
               HANDOFF_RC_CORNERS="$(HANDOFF_RC_CORNERS)" HANDOFF_RC_RULES="$(HANDOFF_RC_RULES)" \
               HANDOFF_SIGNOFF_OUT=$(HANDOFF_SIGNOFF_DIR)/$(HANDOFF_NAME) \
               HANDOFF_POWER_DIR=$(POWER_DIR) HANDOFF_POWER_RUNS="$(filter $(LEVEL)-%,$(HANDOFF_POWER_RUNS))" \
@@ -1367,6 +1367,17 @@ handoff:
 	@mkdir -p $(HANDOFF_DIR)/$(ECO1)/patch
 	cp $(ECO1_PATCH)/patch.tsv $(HANDOFF_DIR)/$(ECO1)/patch/$(ECO1).patch.tsv
 	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_LEVELS="$(LEVELS) $(ECO1)" scripts/handoff.sh manifest
+
+# Outline B's views and manifest, in a folder of their own. It has no
+# power runs, so no activity is handed off with it.
+.PHONY: handoff-outline-b
+handoff-outline-b:
+	rm -rf build/handoff-b build/handoff-b-work
+	for level in $(OUTLINE_B) ; do \
+	  $(MAKE) --no-print-directory LEVEL=$$level handoff-level HANDOFF_DIR=build/handoff-b \
+	    HANDOFF_WORK_DIR=build/handoff-b-work HANDOFF_POWER_RUNS= ; \
+	done
+	HANDOFF_DIR=build/handoff-b HANDOFF_LEVELS="$(OUTLINE_B)" scripts/handoff.sh manifest
 
 # The abstract rule's own recipe writes the top's views, from the final
 # database and into the work folder of the hand-off.
