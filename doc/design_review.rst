@@ -658,3 +658,7 @@ listed below.
        and the cluster counts, and add the run record.
      - review of the specification against the floorplan and placement
        logs
+
+The fixes taken after this review and their results are listed in the run
+record "Outline B", section 30.5. F3, F4, F12, F14 and F18 stay open there,
+and outline B is not the released layout.
