@@ -50,3 +50,18 @@ rxbf_top_eco1,setup_slack_ns,0.538989
 rxbf_top_eco1,synth_cells,6281
 rxbf_top_eco1,timed_endpoints,11209
 rxbf_top_eco1,wire_length_um,997396
+rxbf_partition_b,bench_cycles,16624
+rxbf_partition_b,bench_power_from_ns,83398
+rxbf_partition_b,bench_power_to_ns,110362
+rxbf_partition_b,cell_area_um2,601116.1632
+rxbf_partition_b,core_area_um2,1082090.016
+rxbf_partition_b,die_area_um2,1099918.3104
+rxbf_partition_b,excepted_endpoints,0
+rxbf_partition_b,exceptions,2
+rxbf_partition_b,hold_slack_ns,0.057622
+rxbf_partition_b,period_ns,6.666
+rxbf_partition_b,power_mw,29.539975
+rxbf_partition_b,setup_slack_ns,0.252049
+rxbf_partition_b,synth_cells,33168
+rxbf_partition_b,timed_endpoints,32766
+rxbf_partition_b,wire_length_um,1585954.94
