@@ -65,3 +65,21 @@ rxbf_partition_b,setup_slack_ns,0.252049
 rxbf_partition_b,synth_cells,33168
 rxbf_partition_b,timed_endpoints,32766
 rxbf_partition_b,wire_length_um,1585954.94
+rxbf_top_b,bench_beam_samples_per_kcycle,667
+rxbf_top_b,bench_cascade_latency_cycles,3
+rxbf_top_b,bench_power_from_ns,98443
+rxbf_top_b,bench_power_to_ns,125361
+rxbf_top_b,cell_area_um2,201068.1792
+rxbf_top_b,core_area_um2,5175349.2
+rxbf_top_b,die_area_um2,5438355.552
+rxbf_top_b,die_aspect_ratio,1.585228
+rxbf_top_b,excepted_endpoints,22
+rxbf_top_b,exceptions,7
+rxbf_top_b,hold_slack_ns,0.086379
+rxbf_top_b,max_delays_ns,3.333
+rxbf_top_b,period_ns,6.666
+rxbf_top_b,power_mw,130.112621
+rxbf_top_b,setup_slack_ns,-0.136247
+rxbf_top_b,synth_cells,6105
+rxbf_top_b,timed_endpoints,11209
+rxbf_top_b,wire_length_um,1841738.82
