@@ -680,6 +680,13 @@ idle, and in release 1.3 their own rows draw 0.131 mW there (run record
 "Release 1.3", section 25.8). The top's 48 would draw about 0.8 mW at
 idle, inside the idle limit of 15% of full load.
 
+Outline B (specification, section 14) places its spares by these rules,
+with squares of 180 um, through ``flow/common/spare_clusters.tcl``. On its
+layouts the farthest logic cell lies 181.2 um from a cluster in the
+partition and 356.4 um in the top, where legalization spread the clusters
+of the full sample strip (run record "Outline B", section 30.3). The
+released layouts keep the frozen step.
+
 12.4 ECO 1
 ----------
 

@@ -588,3 +588,36 @@ each run gives the cause and the fix.
      - as the release
      - not run; routed DEF equal to the release build's
      - as the release
+   * - Release 1.4 review findings, the ECO's start, table, held layers
+       and freed ties (run record "Findings of the release 1.4 review")
+     - the ECO
+     - dcefdc0, on a copy of a full build
+     - ``make eco1`` remade; frozen, antenna, electrical and slack checks
+     - +0.539
+     - 0
+     - +0.074
+     - as the release
+     - routed DEF equal to the release build's
+     - as the release
+   * - Outline B, runs B1 to B12 (run record "Outline B", section 30.2)
+     - both
+     - settings before fbfcbc4, in a work tree
+     - global routing (B1 through detailed routing)
+     - B1 -0.106 routed; B9 +0.314 at global routing
+     -
+     - B9 +0.082
+     - top 33 to 1,502 edges, or stopped (B2 to B4)
+     - B1 0
+     - top die 5.438 mm2 from B2 on
+   * - Outline B, run B13 (run record "Outline B", sections 30.3 and
+       30.4)
+     - both
+     - fbfcbc4, in a work tree
+     - sign-off: whole runs SIGNOFF FAIL (partition: record; top: drc,
+       slack, levels, record)
+     - partition +0.252, top -0.136
+     - top -0.256 (2 endpoints)
+     - partition +0.058, top +0.086
+     - partition none, top 1,483 edges
+     - router 0 at both; top 3 Metal5 spacing faults (M5.e)
+     - partition 1.0999 mm2, top 5.438 mm2
