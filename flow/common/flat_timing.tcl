@@ -283,7 +283,8 @@ report_checks -through $boundary -path_delay max -group_path_count 2 -sort_by_sl
 puts "\nWorst hold paths through a partition boundary"
 report_checks -through $boundary -path_delay min -group_path_count 2 -sort_by_slack -digits 3
 
-# Each pin that FLAT_PATHS_TO names, with its worst setup and hold path
+# Each pin that FLAT_PATHS_TO names, with the worst setup and hold path
+# through it
 if { [info exists ::env(FLAT_PATHS_TO)] && $::env(FLAT_PATHS_TO) ne "" } {
   set named [get_pins $::env(FLAT_PATHS_TO)]
   if { [llength $named] == 0 } {
@@ -292,7 +293,7 @@ if { [info exists ::env(FLAT_PATHS_TO)] && $::env(FLAT_PATHS_TO) ne "" } {
   puts "\nPaths to the named pins"
   foreach pin $named {
     foreach side {max min} {
-      set path [lindex [find_timing_paths -to $pin -path_delay $side] 0]
+      set path [lindex [find_timing_paths -through $pin -path_delay $side] 0]
       if { $path eq "" } {
         lappend faults "no $side path to [get_full_name $pin]"
         continue
