@@ -305,6 +305,15 @@ flat, the partition's own tree and the top's skew add about 1.0 ns. The
 north row's sample wires need more than the 1.544 ns share of section 12
 of the specification on this outline.
 
+``make handoff-outline-b`` wrote the hand-off views of both levels from
+these layouts, 32 files without activity, since outline B has no power
+runs. Their manifest, as the hand-off script wrote it in the work tree at
+commit ``3b52725``, whose changes after ``fbfcbc4`` touch no input of the
+layouts, is ``runs/30-outline-b-manifest.txt``.
+
+The flat timing's report of named pins was seen to fail on a pattern that
+matches no pin (``FLAT_PATHS_TO matches no pin``).
+
 30.5 Review findings
 ====================
 
@@ -390,5 +399,5 @@ corners on the routed layout (review finding F16).
 
 Not done on outline B: the project's equivalence check, the scan shift,
 ``make antenna-strict``, the power runs at three workloads, and the
-sign-off release runs. The figures of section 30.2 up to B12 rest on
+sign-off release runs. The hand-off carries no activity. The figures of section 30.2 up to B12 rest on
 settings that were not committed one by one.
