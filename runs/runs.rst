@@ -621,3 +621,14 @@ each run gives the cause and the fix.
      - partition none, top 1,483 edges
      - router 0 at both; top 3 Metal5 spacing faults (M5.e)
      - partition 1.0999 mm2, top 5.438 mm2
+   * - Release 1.5 (run record "Release 1.5")
+     - both and the ECO
+     - 21904ca (clean clone)
+     - sign-off: whole runs SIGNOFF PASS at both levels and on the ECO;
+       release runs PASS (partition) and FAIL on mutants alone (top, ECO)
+     - partition +0.534, top and ECO +0.539
+     - 0
+     - partition +0.059, top and ECO +0.074
+     - as release 1.4
+     - 0; final DEF files equal release 1.4's
+     - as release 1.4
