@@ -93,7 +93,7 @@ endef
 FORCE:
 
 RTL_INCLUDES   := $(foreach dir,$(LEVEL_VERILOG_INCLUDE_DIRS),$(wildcard $(dir)/*.vh))
-LEVEL_SDCS     := $(wildcard constraints/$(LEVEL).*.sdc)
+LEVEL_SDCS     := $(wildcard constraints/$(BASE_LEVEL).*.sdc)
 # A block is built by the level of its own name, or by the level that
 # HARDENED_BLOCK_LEVELS names in the same place.
 BLOCK_LEVELS   := $(or $(LEVEL_HARDENED_BLOCK_LEVELS),$(LEVEL_HARDENED_BLOCKS))
