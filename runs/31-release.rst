@@ -117,7 +117,8 @@ failed none, with three listed misses (``floorplan_rxbf_top``,
 ``overflow_rxbf_top`` and ``floorplan_rxbf_top_b``), in 54 minutes on the
 shared machine. Its new steps place outline B's two levels and pass their
 early sign-off checks, and outline B's partition passes the floorplan
-check.
+check. CI on a clean clone of ``117ed5d``, with the records of outline B
+and of this release, gave the same result in 51 minutes.
 
 31.6 Not checked
 ================
