@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------
 # floorplan.tcl
-# Line-buffer SRAMs and their halos, outline B
+# Line-buffer SRAMs and their halos of the two-row outlines
 # ----------------------------------------------------------------------
 
 set block [ord::get_db_block]

@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------
 # pins.tcl
-# Pin placement of the channel partition, outline B
+# Pin placement of the partition of the two-row outlines
 # ----------------------------------------------------------------------
 
 set block [ord::get_db_block]

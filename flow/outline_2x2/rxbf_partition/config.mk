@@ -57,8 +57,9 @@ export MACRO_PIN_HALO   = 10
 
 export MAKE_TRACKS         = flow/common/tracks.tcl
 export POST_FLOORPLAN_TCL  = flow/common/scan_swap.tcl
-export IO_CONSTRAINTS      = flow/outline_2x2/rxbf_partition/pins.tcl
-export MACRO_PLACEMENT_TCL = flow/outline_2x2/rxbf_partition/floorplan.tcl
+# The trial's pin and SRAM scripts are outline B's, which kept them.
+export IO_CONSTRAINTS      = flow/rxbf_partition_b/pins.tcl
+export MACRO_PLACEMENT_TCL = flow/rxbf_partition_b/floorplan.tcl
 export TAPCELL_TCL         = $(SCRIPTS_DIR)/noop.tcl
 export PDN_TCL             = flow/rxbf_partition/pdn.tcl
 export POST_PDN_TCL        = flow/outline_2x2/rxbf_partition/lanes.tcl

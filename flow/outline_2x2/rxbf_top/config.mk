@@ -112,7 +112,7 @@ export HOLD_SLACK_MARGIN      = 0.1
 # supply straps.
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
-export FASTROUTE_TCL     = flow/outline_2x2/rxbf_top/fastroute.tcl
+export FASTROUTE_TCL     = flow/rxbf_top_b/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = flow/outline_2x2/rxbf_top/diodes.tcl
 
 # Decap cells break the kit's Metal1 rule M1.b.
