@@ -189,8 +189,8 @@ def check_spares(report, block, settings):
     ties = [i for i in spares if i.getName().endswith("_tie")]
     cells = [i for i in spares if not i.getName().endswith("_tie")]
 
-    # Clusters spread by area number one a square that holds logic, so
-    # their count is read from the layout, and each must be complete.
+    # Clusters spread by area stand one in each square that holds logic,
+    # so their count is read from the layout, and each must be complete.
     if "SPARE_SQUARE" in settings:
         clusters = len({i.getName().split("_")[1] for i in cells})
     else:

@@ -13,7 +13,8 @@ source flow/common/spare_clusters.tcl
 # along the wire and legalization then takes it into the column, and its
 # net is kept from repair.
 set block [ord::get_db_block]
-set strip_y [expr { [[$block getCoreArea] yMin] / double([$block getDbUnitsPerMicron]) + 7.56 }]
+set dbu   [$block getDbUnitsPerMicron]
+set strip_y [expr { [[$block getCoreArea] yMin] / double($dbu) + 7.56 }]
 
 # Buffers between a pin and its port, walking back from the pin
 proc port_chain { iterm } {
@@ -54,7 +55,7 @@ foreach inst $north_row {
     set port [lindex [$port_net getBTerms] 0]
     lassign [$port getFirstPinLocation] found port_x port_y
     set buffer [insert_buffer -net [get_nets [$port_net getName]] -buffer_cell sg13g2_buf_8 \
-                  -location [list [expr { $port_x / double([$block getDbUnitsPerMicron]) }] $strip_y] \
+                  -location [list [expr { $port_x / double($dbu) }] $strip_y] \
                   -buffer_name north_sample_buffer -net_name north_sample]
     [$iterm getNet] setDoNotTouch 1
     [$block findInst [get_full_name $buffer]] setDoNotTouch 1
@@ -65,7 +66,6 @@ utl::info FLW 216 "Drove $kept of the north row's sample pins each from one buff
 
 # Every port buffer of the south edge goes to its port. The placer keeps
 # logic out of the strip, and would spread these buffers into the column.
-set dbu [$block getDbUnitsPerMicron]
 set die_south [[$block getDieArea] yMin]
 set moved 0
 foreach bterm [$block getBTerms] {
