@@ -163,7 +163,7 @@ The layouts of commit ``fbfcbc4`` (B13) give the figures below.
      - 45.3% of 358,531 um2, miss (``floorplan_rxbf_top_b``)
    * - spares (clusters, flops by clock)
      - 33 clusters, 33 on ``clk``
-     - 35 clusters, 31 on ``clk`` and 4 on ``s_axi_aclk``
+     - 38 clusters, 34 on ``clk`` and 4 on ``s_axi_aclk``
    * - spare distance, farthest logic cell (bound 180 um)
      - 181.2 um (``_57253_``), median 85.6 um, 95% within 146.9 um
      - 356.4 um (a clock buffer), and clusters along the strip spread
