@@ -1889,6 +1889,29 @@ define eco1_wrong_designs
 endef
 
 # ----------------------------------------------------------------------
+# ECO 2 at the top
+# ----------------------------------------------------------------------
+
+# The second change is made on the layout of ECO 1. Its RTL and bench
+# are ECO 1's patched copies with the patches of eco/eco2/ applied.
+ECO2          := rxbf_top_eco2
+ECO2_BUILD    := build/$(ECO2)
+ECO2_SRC      := $(ECO2_BUILD)/src
+ECO2_PATCHES  := $(wildcard eco/eco2/*.patch)
+ECO2_SOURCES  := $(ECO2_SRC)/stamp
+
+$(ECO2_SOURCES): $(ECO1_PATCHES) $(ECO2_PATCHES) $(wildcard rtl/*) $(wildcard tb/*)
+	rm -rf $(ECO2_SRC)
+	@mkdir -p $(ECO2_SRC)
+	cp -r rtl tb $(ECO2_SRC)/
+	for patch in $(ECO1_PATCHES) $(ECO2_PATCHES) ; do patch -p1 --no-backup-if-mismatch -s -d $(ECO2_SRC) < $$patch ; done
+	! grep -rl '^<<<<<<<\|\.rej$$' $(ECO2_SRC)
+	touch $@
+
+.PHONY: eco2-sources
+eco2-sources: $(ECO2_SOURCES)
+
+# ----------------------------------------------------------------------
 # Every level
 # ----------------------------------------------------------------------
 
