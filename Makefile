@@ -281,7 +281,10 @@ STAGE_DEF_eco          := 7_eco
 ECO1_RESULTS           := build/rxbf_top_eco1/results/ihp-sg13g2/rxbf_top/base
 STAGE_RESULT_eco1      := $(ECO1_RESULTS)/6_final.gds
 STAGE_ODB_eco1         := 6_final
-stage_dir               = $(if $(filter eco1,$(1)),$(ECO1_RESULTS),$(if $(filter eco,$(1)),$(ECO_RESULTS),$(RESULTS)))
+ECO2_RESULTS           := build/rxbf_top_eco2/results/ihp-sg13g2/rxbf_top/base
+STAGE_RESULT_eco2      := $(ECO2_RESULTS)/6_final.gds
+STAGE_ODB_eco2         := 6_final
+stage_dir               = $(if $(filter eco2,$(1)),$(ECO2_RESULTS),$(if $(filter eco1,$(1)),$(ECO1_RESULTS),$(if $(filter eco,$(1)),$(ECO_RESULTS),$(RESULTS))))
 stage_def               = $(DEFS)/$(or $(STAGE_DEF_$(1)),$(STAGE_ODB_$(1))).def
 
 .PHONY: synth floorplan place cts groute route final eco
@@ -1911,6 +1914,209 @@ $(ECO2_SOURCES): $(ECO1_PATCHES) $(ECO2_PATCHES) $(wildcard rtl/*) $(wildcard tb
 .PHONY: eco2-sources
 eco2-sources: $(ECO2_SOURCES)
 
+# The patched RTL is synthesized as the top's is, as for ECO 1. Its
+# netlist is the reference of ECO 2's equivalence checks.
+ECO2_SYNTH    := $(ECO2_BUILD)/synth
+ECO2_FILES    := $(patsubst rtl/%,$(ECO2_SRC)/rtl/%,$(LEVEL_VERILOG_FILES))
+
+eco2_level = $(if $(filter rxbf_top,$(LEVEL)),,$(error ECO 2 rules run with LEVEL=rxbf_top))
+
+$(ECO2_SYNTH)/rxbf_top.v: $(ECO2_SOURCES) $(SYNTH_SCRIPT) tools/tools.mk | block-views
+	$(eco2_level)
+	@mkdir -p $(ECO2_SYNTH)
+	$(call synth_env,$(ECO2_SYNTH),$(ECO2_FILES),$(ECO2_SRC)/rtl) \
+	$(SYNTH_RUN) > $(ECO2_SYNTH)/synth.log 2>&1
+
+.PHONY: eco2-synth eco2-synth-level
+eco2-synth:
+	$(MAKE) --no-print-directory LEVEL=rxbf_top eco2-synth-level
+
+eco2-synth-level: $(ECO2_SYNTH)/rxbf_top.v
+
+# The start and the held layers come from the [frozen] table of ECO 2's
+# sign-off configuration. ECO 2 may change Metal5, which carries parts of
+# the old reset tree whose pins it moves.
+ECO2_CONFIG   := signoff/$(ECO2).toml
+eco2_frozen    = $(shell python3 -c 'import sys, tomllib ; value = tomllib.load(open(sys.argv[1], "rb"))["frozen"][sys.argv[2]] ; \
+                   print(" ".join(value) if isinstance(value, list) else value)' $(ECO2_CONFIG) $(1))
+ECO2_START    := $(call eco2_frozen,start)
+ECO2_HELD     := $(call eco2_frozen,layers)
+eco2_held      = $(if $(and $(ECO2_START),$(ECO2_HELD)),,$(error $(ECO2_CONFIG) gives no [frozen] start or layers))
+
+# The start is ECO 1's routed layout, whose DEF has release 1.5's SHA-256.
+ECO2_BASE_SUM    := eco/$(ECO2).base.sha256
+ECO2_BASE_SHA256 := $(shell awk '!/^\#/ && NF { print $$1 }' $(ECO2_BASE_SUM) 2>/dev/null)
+
+.PHONY: eco2-base-check
+eco2-base-check: $(STAGE_RESULT_eco1)
+	$(eco2_held)
+	test -s $(ECO2_START) || { echo "FAIL ECO 2 base: $(ECO2_START) is missing" ; exit 1 ; }
+	test ! $(ECO1_RESULTS)/6_final.odb -nt $(ECO2_START) || { echo "FAIL ECO 2 base: $(ECO2_START) is older than its database" ; exit 1 ; }
+	sum=$$(sha256sum < $(ECO2_START) | cut -c1-64) ; \
+	if [ -n "$(ECO2_BASE_SHA256)" ] && [ "$$sum" = "$(ECO2_BASE_SHA256)" ] ; then \
+	  echo "PASS ECO 2 base: $(ECO2_START) has the SHA-256 of release 1.5's top" ; \
+	else \
+	  echo "FAIL ECO 2 base: $(ECO2_START) has SHA-256 $$sum, $(ECO2_BASE_SUM) gives $(or $(ECO2_BASE_SHA256),none)" ; exit 1 ; \
+	fi
+
+# The table of spare gates and pin moves is written by rules on the
+# layout's own registers and nets, and committed. A rebuilt table that
+# differs stops the build and is left beside it as patch.tsv.new.
+ECO2_PATCH    := $(ECO2_BUILD)/patch
+ECO2_TABLE    := eco/$(ECO2).patch.tsv
+ECO2_TOP_LAYER := Metal5
+
+# The router finds no access to these spares' pins between the held wires
+# of their neighbours (DRT-0073), so the table leaves them out.
+ECO2_AVOID    := spare_02_buf_1_1
+
+$(ECO2_PATCH)/patch.tsv: $(ECO2_SYNTH)/rxbf_top.v $(STAGE_RESULT_eco1) scripts/eco2_table.py scripts/eco_patch.py \
+                         $(ECO2_TABLE) $(ECO2_CONFIG) | eco2-base-check
+	$(eco2_level)
+	$(eco2_held)
+	@mkdir -p $(ECO2_PATCH)
+	NETLIST_ODB=$(ECO1_RESULTS)/6_final.odb NETLIST_OUT=$(ECO2_PATCH)/layout.v $(PNR_RUN) \
+	  flow/common/write_netlist.tcl > $(ECO2_PATCH)/layout.log 2>&1
+	python3 scripts/eco2_table.py --layout $(ECO2_PATCH)/layout.v --def $(ECO2_START) --new $(ECO2_SYNTH)/rxbf_top.v \
+	  --lib $(LEVEL_SLOW_LIB_FILES) --lef $(LEVEL_TECH_LEF) $(LEVEL_SC_LEF) $(LEVEL_ADDITIONAL_LEFS) \
+	  --keep-layers $(ECO2_HELD) --avoid $(ECO2_AVOID) --out $@.new | tee $(ECO2_PATCH)/patch.log
+	diff $(ECO2_TABLE) $@.new || { echo "FAIL ECO 2 patch: $@.new differs from $(ECO2_TABLE)" ; exit 1 ; }
+	mv $@.new $@
+
+# The change is routed on Metal5 and below, on ECO 1's layout.
+ECO2_ORFS      = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+                 DESIGN_CONFIG=$(CURDIR)/$(CONFIG) WORK_HOME=$(CURDIR)/$(ECO2_BUILD) \
+                 OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(NUM_CORES) FLOW_SCAN_CONTROLS_FREE=1
+
+$(ECO2_RESULTS)/6_final.gds: $(ECO2_PATCH)/patch.tsv flow/common/spare_eco.tcl $(LEVEL_FASTROUTE_TCL) \
+                             $(ECO2_CONFIG) | eco2-base-check
+	$(eco2_level)
+	$(eco2_held)
+	@mkdir -p $(ECO2_RESULTS) $(ECO2_BUILD)/route
+	rm -f $(ECO2_BUILD)/route/*.rpt
+	SPARE_ECO_ODB=$(ECO1_RESULTS)/6_final.odb SPARE_ECO_TABLE=$(ECO2_PATCH)/patch.tsv \
+	SPARE_ECO_TOP_LAYER=$(ECO2_TOP_LAYER) SPARE_ECO_HELD_LAYERS="$(ECO2_HELD)" \
+	SPARE_ECO_DIODE_CELL=sg13g2_antennanp SPARE_ECO_MAX_FANOUT=$(ECO1_MAX_FANOUT) \
+	SPARE_ECO_FASTROUTE_TCL=$(LEVEL_FASTROUTE_TCL) SPARE_ECO_OUT=$(ECO2_BUILD)/route \
+	MIN_ROUTING_LAYER=$(LEVEL_MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(LEVEL_MAX_ROUTING_LAYER) \
+	$(PNR_RUN) flow/common/spare_eco.tcl > $(ECO2_BUILD)/route/spare_eco.log 2>&1 \
+	  || { tail -5 $(ECO2_BUILD)/route/spare_eco.log ; exit 1 ; }
+	$(call eco1_route_check,$(ECO2_BUILD)/route)
+	grep -E '^\[INFO FLW-09(67|68)\]' $(ECO2_BUILD)/route/spare_eco.log | tee $(ECO2_BUILD)/route/summary.txt
+	cp $(ECO2_BUILD)/route/6_1_fill.odb $(ECO2_RESULTS)/6_1_fill.odb
+	cp $(ECO1_RESULTS)/6_1_fill.sdc $(ECO2_RESULTS)/6_1_fill.sdc
+	$(ECO2_ORFS) do-6_report
+	$(ECO2_ORFS) do-gds
+	@mkdir -p $(ECO2_BUILD)/def
+	DEF_ODB=$(ECO2_RESULTS)/6_final.odb DEF_OUT=$(ECO2_BUILD)/def/8_eco2.def $(PNR_RUN) flow/common/write_def.tcl \
+	  > $(ECO2_BUILD)/def/8_eco2.log 2>&1
+
+.PHONY: eco2 eco2-layout
+eco2-layout: $(ECO2_RESULTS)/6_final.gds
+
+eco2:
+	$(MAKE) --no-print-directory LEVEL=rxbf_top eco2-layout
+
+# ----------------------------------------------------------------------
+# Own checks of ECO 2
+# ----------------------------------------------------------------------
+
+# The base check must fail on a DEF that differs from the start by one
+# byte, and the table writer where the layout has no free spare left.
+ECO2_SELFTEST := $(ECO2_BUILD)/selftest
+
+.PHONY: eco2-base-selftest eco2-base-selftest-level eco2-table-selftest eco2-table-selftest-level
+eco2-base-selftest:
+	$(MAKE) --no-print-directory LEVEL=rxbf_top eco2-base-selftest-level
+
+eco2-base-selftest-level: eco2-base-check
+	rm -rf $(ECO2_SELFTEST)/base
+	@mkdir -p $(ECO2_SELFTEST)/base
+	sed '0,/^DESIGN /s/^DESIGN .*/& /' $(ECO2_START) > $(ECO2_SELFTEST)/base/start.def
+	! $(MAKE) --no-print-directory LEVEL=rxbf_top eco2-base-check ECO2_START=$(ECO2_SELFTEST)/base/start.def \
+	  > $(ECO2_SELFTEST)/base/check.txt 2>&1
+	grep -q '^FAIL ECO 2 base: .* has SHA-256 ' $(ECO2_SELFTEST)/base/check.txt
+	@echo "PASS ECO 2 base self-test: a start DEF changed by one byte failed"
+
+eco2-table-selftest:
+	$(MAKE) --no-print-directory LEVEL=rxbf_top eco2-table-selftest-level
+
+eco2-table-selftest-level: $(ECO2_PATCH)/patch.tsv $(ECO1_SYNTH)/rxbf_top.v
+	rm -rf $(ECO2_SELFTEST)/table
+	@mkdir -p $(ECO2_SELFTEST)/table
+	sed 's/spare_\([0-9]*\)_/used_\1_/g' $(ECO2_PATCH)/layout.v > $(ECO2_SELFTEST)/table/no_spares.v
+	! python3 scripts/eco2_table.py --layout $(ECO2_SELFTEST)/table/no_spares.v --def $(ECO2_START) \
+	  --new $(ECO2_SYNTH)/rxbf_top.v --lib $(LEVEL_SLOW_LIB_FILES) --lef $(LEVEL_TECH_LEF) $(LEVEL_SC_LEF) \
+	  $(LEVEL_ADDITIONAL_LEFS) --keep-layers $(ECO2_HELD) --out $(ECO2_SELFTEST)/table/no_spares.tsv \
+	  > $(ECO2_SELFTEST)/table/no_spares.txt 2>&1
+	grep -q '^FAIL eco2 table: the layout has no free spare gate' $(ECO2_SELFTEST)/table/no_spares.txt
+	! python3 scripts/eco2_table.py --layout $(ECO2_PATCH)/layout.v --def $(ECO2_START) \
+	  --new $(ECO1_SYNTH)/rxbf_top.v --lib $(LEVEL_SLOW_LIB_FILES) --lef $(LEVEL_TECH_LEF) $(LEVEL_SC_LEF) \
+	  $(LEVEL_ADDITIONAL_LEFS) --keep-layers $(ECO2_HELD) --out $(ECO2_SELFTEST)/table/unpatched.tsv \
+	  > $(ECO2_SELFTEST)/table/unpatched.txt 2>&1
+	grep -q '^FAIL eco2 table: no register of the patched netlist is reset from the core state register' \
+	  $(ECO2_SELFTEST)/table/unpatched.txt
+	@echo "PASS ECO 2 table self-test: the layout without spares and the netlist without ECO 2 failed"
+
+# The changed layout against the patched RTL
+.PHONY: eco2-equivalence eco2-equivalence-level
+eco2-equivalence:
+	$(MAKE) --no-print-directory LEVEL=rxbf_top eco2-equivalence-level
+
+eco2-equivalence-level: EQUIV_DIR                  = $(abspath $(ECO2_BUILD))/equivalence
+eco2-equivalence-level: LEVEL_VERILOG_FILES        = $(ECO2_FILES)
+eco2-equivalence-level: LEVEL_VERILOG_INCLUDE_DIRS = $(ECO2_SRC)/rtl
+eco2-equivalence-level:
+	test -s $(ECO2_RESULTS)/6_final.odb
+	test -f $(ECO2_SOURCES)
+	$(call equivalence_steps,$(ECO2_RESULTS)/6_final.odb)
+
+# ECO 2 adds no flop, so its chains must be ECO 1's exactly.
+ECO2_SCAN_DIR := build/scan/$(ECO2)
+
+.PHONY: eco2-scan-shift eco2-scan-shift-level
+eco2-scan-shift:
+	$(MAKE) --no-print-directory LEVEL=rxbf_top eco2-scan-shift-level
+
+eco2-scan-shift-level: SCAN_DIR = $(ECO2_SCAN_DIR)
+eco2-scan-shift-level: SCAN_BASE = --base $(ECO2_SCAN_DIR)/base/$(TOP).v --added 0
+eco2-scan-shift-level: $(ECO2_RESULTS)/6_final.gds
+	rm -rf $(ECO2_SCAN_DIR)
+	$(call copy_netlists,$(LEVEL_HARDENED_BLOCKS),$(ECO2_SCAN_DIR)/netlist)
+	@mkdir -p $(ECO2_SCAN_DIR)/base
+	cp $(ECO1_RESULTS)/6_final.v $(ECO2_SCAN_DIR)/base/$(TOP).v
+	cp $(ECO2_RESULTS)/6_final.v $(ECO2_SCAN_DIR)/netlist/$(TOP).v
+	$(scan_shift_steps)
+
+# The changed top and its partitions timed together
+.PHONY: eco2-flat-timing
+eco2-flat-timing:
+	$(MAKE) --no-print-directory flat-timing FLAT_TOP_OUT=build/signoff/$(ECO2) FLAT_TOP_RESULTS=$(ECO2_RESULTS) \
+	  FLAT_DIR=build/flat-$(ECO2)
+
+# The changed top at the three workloads
+ECO2_POWER_DIR := build/power-$(ECO2)
+
+.PHONY: eco2-power
+eco2-power:
+	rm -rf $(ECO2_POWER_DIR)
+	@mkdir -p $(ECO2_POWER_DIR)
+	for workload in $(POWER_WORKLOADS) ; do \
+	  $(call power_top_run,$(ECO2),$(ECO2_POWER_DIR)) \
+	done ; wait
+	tail -n 1 $(ECO2_POWER_DIR)/rxbf_top-*.txt
+	for run in $(POWER_DIR)/rxbf_partition-*/ ; do ln -s $(abspath $$run) $(ECO2_POWER_DIR)/ ; done
+	$(MAKE) --no-print-directory power-ratios POWER_DIR=$(ECO2_POWER_DIR)
+	$(MAKE) --no-print-directory ir-drop POWER_DIR=$(ECO2_POWER_DIR) IR_PICTURE=$(ECO2_POWER_DIR)/rxbf_top_ir.png
+	$(MAKE) --no-print-directory power-table POWER_DIR=$(ECO2_POWER_DIR)
+
+# Every own check of ECO 2, each run even if one before it failed
+ECO2_CHECKS := eco2-base-selftest eco2-table-selftest eco2-equivalence eco2-scan-shift eco2-flat-timing eco2-power
+
+.PHONY: eco2-checks
+eco2-checks:
+	$(call run_steps,$(ECO2_CHECKS),$(MAKE))
+
 # ----------------------------------------------------------------------
 # Every level
 # ----------------------------------------------------------------------
@@ -1919,6 +2125,7 @@ eco2-sources: $(ECO2_SOURCES)
 all-levels:
 	for level in $(LEVELS) ; do $(MAKE) --no-print-directory LEVEL=$$level BUILD=build/$$level eco ; done
 	$(MAKE) --no-print-directory eco1
+	$(MAKE) --no-print-directory eco2
 
 # Every level to GDS, a whole sign-off run of each, partition first, and
 # the project's own checks of the results. A failing step stops nothing
@@ -1928,7 +2135,7 @@ SIGNOFF_STEPS := $(foreach level,$(LEVELS),signoff-$(level)) \
                  $(foreach level,$(LEVELS),scan-shift-$(level)) \
                  $(foreach level,$(LEVELS),equivalence-$(level)) x-check flat-timing power-check \
                  mutant-proofs check-input-registers gate-checks phase-check \
-                 signoff-$(ECO1) eco1-checks signoff-figures cell-counts
+                 signoff-$(ECO1) eco1-checks signoff-$(ECO2) eco2-checks signoff-figures cell-counts
 
 .PHONY: signoff $(SIGNOFF_STEPS)
 # $(call run_steps,STEPS,$(MAKE)): every step, each even if one before it
@@ -1944,7 +2151,7 @@ signoff: all-levels
 
 signoff-rxbf_partition signoff-rxbf_partition_b: partition-designs
 
-$(foreach level,$(LEVELS) $(ECO1) $(OUTLINE_B),signoff-$(level)): signoff-%:
+$(foreach level,$(LEVELS) $(ECO1) $(ECO2) $(OUTLINE_B),signoff-$(level)): signoff-%:
 	@mkdir -p build/signoff
 	signoff run signoff/$*.toml -j $(SIGNOFF_CORES) | tee build/signoff/$*.txt
 	grep -q '^SIGNOFF PASS' build/signoff/$*.txt

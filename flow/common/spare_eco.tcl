@@ -121,6 +121,7 @@ if { [llength $rows] == 0 } {
 }
 
 set ties {}
+set kept_ties {}
 set flops {}
 set used 0
 foreach row $rows {
@@ -144,6 +145,15 @@ foreach row $rows {
   }
   foreach pair [split $inputs " "] {
     lassign [split $pair "="] pin net_name
+    # An input given as tie stays on the spare's own tie, low.
+    if { $net_name eq "tie" } {
+      set tie [[$inst findITerm $pin] getNet]
+      if { $tie eq "NULL" || ![string match "spare_*_tied" [$tie getName]] } {
+        utl::error FLW 982 "$name/$pin is not on its tie."
+      }
+      lappend kept_ties $tie
+      continue
+    }
     move_pin $inst $pin [patch_net $net_name]
   }
   if { $output ne "" } {
@@ -271,10 +281,14 @@ foreach name $flops {
 }
 
 # A tie whose spare is taken keeps its cell and its net, which now holds
-# only the tie, so that net loses its wire. The tie stays on the net
+# only the tie, so that net loses its wire. A tie that keeps an input is
+# routed again with the touched nets. The tie stays on the net
 # because a cell with no connected pin drops out of the netlist, which
 # the frozen check then counts as a removed cell.
 foreach net [lsort -unique $ties] {
+  if { [lsearch -exact $kept_ties $net] >= 0 } {
+    continue
+  }
   set iterms [$net getITerms]
   if { [llength $iterms] != 1 || ![[lindex $iterms 0] isOutputSignal] } {
     utl::error FLW 965 "[$net getName] still has loads after the spare was taken."
