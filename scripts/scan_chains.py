@@ -89,7 +89,18 @@ def read_netlist(path):
             tokens = tokens_of(handle.read())
     except OSError as error:
         raise NetlistError("cannot read %s: %s" % (path, error.strerror))
+    try:
+        return read_modules(tokens, path)
+    except (IndexError, ValueError, KeyError):
+        raise NetlistError("%s ends inside a statement" % path)
 
+
+def expect(tokens, position, token, path, statement):
+    if tokens[position] != token:
+        raise NetlistError("%s: cannot read %s at %r" % (path, statement, " ".join(tokens[position:position + 6])))
+
+
+def read_modules(tokens, path):
     modules = {}
     module = None
     position = 0
@@ -122,8 +133,13 @@ def read_netlist(path):
                     module.outputs.append(name)
             position = end + 1
         elif token == "assign":
+            statement = "the assignment"
             left, position = read_expression(tokens, position + 1, module)
+            expect(tokens, position, "=", path, statement)
             right, position = read_expression(tokens, position + 1, module)
+            expect(tokens, position, ";", path, statement)
+            if len(left) != len(right):
+                raise NetlistError("%s: an assignment of %d bits to %d" % (path, len(right), len(left)))
             for target, source in zip(left, right):
                 module.aliases[target] = source
             position += 1
@@ -131,20 +147,28 @@ def read_netlist(path):
             cell = token
             name = tokens[position + 1]
             name = name[1:] if name.startswith("\\") else name
+            statement = "the instance %s" % name
+            expect(tokens, position + 2, "(", path, statement)
             position += 3
             pins = {}
             while tokens[position] != ")":
                 if tokens[position] == ",":
                     position += 1
                     continue
+                expect(tokens, position, ".", path, statement)
+                expect(tokens, position + 2, "(", path, statement)
                 pin = tokens[position + 1]
                 bits, position = read_expression(tokens, position + 3, module)
+                expect(tokens, position, ")", path, statement)
                 pins[pin] = bits
                 position += 1
+            expect(tokens, position + 1, ";", path, statement)
             module.instances[name] = (cell, pins)
             position += 2
         else:
-            position += 1
+            raise NetlistError("%s: %r stands outside a module" % (path, token))
+    if module is not None:
+        raise NetlistError("%s: module %s has no endmodule" % (path, module.name))
     return modules
 
 
