@@ -98,6 +98,9 @@ class Cell:
         self.outputs = {}
         self.data = set()
         self.held = {}
+        self.clocks = set()
+        self.asynchronous = []
+        self.enables = {}
 
 
 def names_in(expression):
@@ -124,6 +127,7 @@ def cell_of(group):
         if tests and (tests[0].children("ff") or tests[0].children("latch")):
             functional = (tests[0].children("ff") or tests[0].children("latch"))[0]
         cell.data = names_in(functional.value("next_state", "") or functional.value("data_in", "")) & inputs
+        cell.asynchronous = [state.value(kind) for kind in ("clear", "preset") if state.value(kind)]
         true_state, inverted_state = (state.names + [None, None])[:2]
         for name, pin in outputs.items():
             function = pin.value("function", "").strip()
@@ -142,8 +146,11 @@ def cell_of(group):
     else:
         cell = Cell(group.names[0], "physical")
     cell.inputs = inputs
+    cell.clocks = clocks
     for name, pin in outputs.items():
         cell.outputs[name] = pin.value("function") if cell.kind == "logic" else None
+        if pin.value("three_state"):
+            cell.enables[name] = pin.value("three_state")
     return cell
 
 
