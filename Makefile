@@ -704,6 +704,64 @@ check-input-registers-selftest: $(INPUT_NETLIST)
 	@echo "PASS input register self-test: the gated ld_valid, the gated smp_valid enable and the missing cell library failed"
 
 # ----------------------------------------------------------------------
+# Bank macro inputs
+# ----------------------------------------------------------------------
+
+# rst_n is asserted at any time, and its paths are false paths, so a
+# register that a core reset clears asynchronously could move a bank
+# macro pin inside the macro's setup window. Every input of the four bank
+# macros but their clocks must come, through logic in functional mode,
+# from constants or from registers whose asynchronous pins are inactive
+# or driven only by registers without an asynchronous reset. The rules
+# run with the top's libraries, so they call themselves with
+# LEVEL=rxbf_top.
+BANK_NETLIST  ?= build/rxbf_top_eco2/results/ihp-sg13g2/rxbf_top/base/6_final.v
+BANK_RELEASED ?= $(ECO1_RESULTS)/6_final.v
+BANK_MACRO    := RM_IHPSG13_1P_256x32_c2_bm_bist
+BANK_SELFTEST := $(BUILD)/bank-inputs-selftest
+
+# $(call bank_check,NETLIST,LIBERTY)
+bank_check = python3 scripts/check_bank_inputs.py --netlist $(1) --top $(TOP) --liberty $(2) \
+             --macro $(BANK_MACRO) --instances 'u_memory_banks.*' --count 4 --hold test_mode=0 --hold scan_en=0
+
+.PHONY: check-bank-inputs check-bank-inputs-selftest check-bank-inputs-level check-bank-inputs-selftest-level
+check-bank-inputs check-bank-inputs-selftest:
+	$(MAKE) --no-print-directory LEVEL=rxbf_top $@-level
+
+check-bank-inputs-level: $(BANK_NETLIST)
+	$(call bank_check,$(BANK_NETLIST),$(LEVEL_SLOW_LIB_FILES)) | tee $(BUILD)/bank_inputs.txt
+
+# Three netlists must fail: release 1.5's layout, whose bank requests a
+# core reset clears at once, a copy of BANK_NETLIST in which host_valid
+# takes the sequencer's core reset again, and BANK_NETLIST read without
+# the SRAM's library, as unreadable.
+check-bank-inputs-selftest-level: $(BANK_RELEASED) $(BANK_NETLIST)
+	rm -rf $(BANK_SELFTEST)
+	@mkdir -p $(BANK_SELFTEST)
+	! $(call bank_check,$(BANK_RELEASED),$(LEVEL_SLOW_LIB_FILES)) | tee $(BANK_SELFTEST)/released.txt
+	grep -q '^FAIL u_memory_banks\.memory\[[0-3]\]\.u_sram\.memory/A_MEN: .* from port rst_n through ' $(BANK_SELFTEST)/released.txt
+	grep -q '^FAIL u_memory_banks\.memory\[[0-3]\]\.u_sram\.memory/A_ADDR: .* from port rst_n through ' $(BANK_SELFTEST)/released.txt
+	grep -q '^FAIL bank inputs: [0-9]* of [0-9]* bits on [0-9]* of [0-9]* pins of 4 $(BANK_MACRO) macros fail$$' \
+	  $(BANK_SELFTEST)/released.txt
+
+	core=$$(awk '/^ *sg13g2_[a-z0-9_]+ \\u_sequencer\.late_arm\$$/ { inside = 1 } \
+	  inside && match($$0, /\.RESET_B\([^)]*\)/) { print substr($$0, RSTART + 9, RLENGTH - 10) ; exit }' $(BANK_NETLIST)) ; \
+	test -n "$$core" ; \
+	awk -v core="$$core" '/^ *sg13g2_[a-z0-9_]+ \\u_registers\.host_valid\$$/ { inside = 1 } \
+	  inside && sub(/\.RESET_B\([^)]*\)/, ".RESET_B(" core ")") { inside = 0 ; moved++ } \
+	  inside && /\);/ { inside = 0 } \
+	  { print } END { exit moved != 1 }' $(BANK_NETLIST) > $(BANK_SELFTEST)/moved.v
+	! $(call bank_check,$(BANK_SELFTEST)/moved.v,$(LEVEL_SLOW_LIB_FILES)) | tee $(BANK_SELFTEST)/moved.txt
+	grep -q '^fault u_memory_banks\.memory\[[0-3]\]\.u_sram\.memory/A_MEN: .* from port rst_n through .*u_registers\.host_valid' \
+	  $(BANK_SELFTEST)/moved.txt
+	! grep '^fault' $(BANK_SELFTEST)/moved.txt | grep -v 'u_registers\.host_valid'
+
+	! $(call bank_check,$(BANK_NETLIST),$(filter-out %$(BANK_MACRO)_slow_1p08V_125C.lib,$(LEVEL_SLOW_LIB_FILES))) \
+	  | tee $(BANK_SELFTEST)/no_macro.txt
+	grep -q '^FAIL bank inputs: no library cell for $(BANK_MACRO)$$' $(BANK_SELFTEST)/no_macro.txt
+	@echo "PASS bank input self-test: release 1.5's layout, the core reset on host_valid and the missing SRAM library failed"
+
+# ----------------------------------------------------------------------
 # Scan shift and four-state reset checks
 # ----------------------------------------------------------------------
 
@@ -2020,6 +2078,7 @@ help:
 	@echo "make x-check | x-check-selftest | flat-timing | flat-timing-selftest | mutant-proofs"
 	@echo "make reset-random | reset-random-selftest | gate-checks | gate-checks-selftest"
 	@echo "make check-input-registers | check-input-registers-selftest [INPUT_NETLIST=file]"
+	@echo "make check-bank-inputs | check-bank-inputs-selftest [BANK_NETLIST=file] [BANK_RELEASED=file]"
 	@echo "make phase-check | phase-check-selftest"
 	@echo "make eco1 | eco1-sources | eco1-synth | eco1-checks | eco1-bench-selftest | eco1-patch-selftest"
 	@echo "make eco1-base-check | eco1-base-selftest | eco1-table-selftest | eco1-held-selftest"
