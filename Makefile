@@ -2169,7 +2169,8 @@ eco2-power:
 	$(MAKE) --no-print-directory power-table POWER_DIR=$(ECO2_POWER_DIR)
 
 # Every own check of ECO 2, each run even if one before it failed
-ECO2_CHECKS := eco2-base-selftest eco2-table-selftest eco2-equivalence eco2-scan-shift eco2-flat-timing eco2-power
+ECO2_CHECKS := eco2-base-selftest eco2-table-selftest check-bank-inputs check-bank-inputs-selftest eco2-equivalence \
+               eco2-scan-shift eco2-flat-timing eco2-power
 
 .PHONY: eco2-checks
 eco2-checks:

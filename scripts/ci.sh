@@ -90,6 +90,10 @@ step eco1_sources make eco1-sources
 step function_rxbf_top_eco1 verdict signoff/rxbf_top_eco1.toml --only lock,design,bench,coverage \
     --out "$out/function_rxbf_top_eco1"
 step eco1_bench_selftest make eco1-bench-selftest
+step eco2_design python3 scripts/eco_design.py --check --eco 2
+step eco2_sources make eco2-sources
+step function_rxbf_top_eco2 verdict signoff/rxbf_top_eco2.toml --only lock,design,bench,coverage \
+    --out "$out/function_rxbf_top_eco2"
 
 # ----------------------------------------------------------------------
 # Flow at full size, partition first
@@ -163,6 +167,14 @@ step frozen_rxbf_top_eco1 verdict signoff/rxbf_top_eco1.toml --only frozen,anten
 step eco1_patch_selftest make eco1-patch-selftest
 step eco1_table_selftest make eco1-table-selftest
 step eco1_held_selftest make eco1-held-selftest
+
+# The second metal-only change, on ECO 1's layout
+step eco2_base make eco2-base-check LEVEL=rxbf_top
+step eco2_base_selftest make eco2-base-selftest
+step flow_rxbf_top_eco2 make eco2
+step frozen_rxbf_top_eco2 verdict signoff/rxbf_top_eco2.toml --only frozen,antenna,electrical,slack \
+    --out "$out/frozen_rxbf_top_eco2"
+step eco2_table_selftest make eco2-table-selftest
 echo "flow wall time $((SECONDS - flow_started)) s" >> "$out/seconds.txt"
 
 # ----------------------------------------------------------------------
@@ -208,12 +220,17 @@ done
 step scan_shift_rxbf_top_eco1 make eco1-scan-shift
 step scan_shift_selftest_rxbf_top_eco1 make eco1-scan-shift-selftest
 step equivalence_rxbf_top_eco1 make eco1-equivalence
+step scan_shift_rxbf_top_eco2 make eco2-scan-shift
+step equivalence_rxbf_top_eco2 make eco2-equivalence
+step bank_inputs make check-bank-inputs
+step bank_inputs_selftest make check-bank-inputs-selftest
 step reset_x make x-check
 step reset_x_selftest make x-check-selftest
 step flat_timing make flat-timing FLAT_FROM=flow
 step flat_timing_selftest make flat-timing-selftest FLAT_FROM=flow
 step flat_timing_rxbf_top_eco1 make eco1-flat-timing FLAT_FROM=flow
 step flat_timing_selftest_rxbf_top_eco1 make eco1-flat-timing-selftest FLAT_FROM=flow
+step flat_timing_rxbf_top_eco2 make eco2-flat-timing FLAT_FROM=flow
 
 echo "listed misses: $missed"
 echo "$passed passed, $failed failed"
