@@ -83,7 +83,11 @@ A cascade word is taken in each cycle in which ``cas_in_valid`` is 1, while
 the chip's line runs or its FIFO holds data, and only on a chip whose head
 bit is 0. ``cas_out_*`` carries one word for each beam in the zone's beam
 mask and each output, in output and beam order, and ``cas_out_valid`` marks
-it. No word is sent outside a line. ``cas_out_sum`` and ``cas_out_beam``
+it. No word is sent outside a line, except the sum of a cascade input taken
+in the line's last three cycles or after its end (specification, section
+6). Before revision 1.6 (ECO 2), a chip whose arm copies a head bit of 1
+also sends the word at the head of its FIFO, if the FIFO holds one, in the
+second cycle after the arm is taken. ``cas_out_sum`` and ``cas_out_beam``
 are 0 in every cycle in which ``cas_out_valid`` is 0.
 
 If ``smp_valid`` of sample 0 is 1 in cycle t0, the head chip sends output n
