@@ -116,12 +116,13 @@ below.
 
 * The address is not word-aligned or lies outside the map of section 3.2.
 * The address lies in a bank that is busy (section 3.4).
-* The core domain is in reset. New transactions are not accepted then, and
-  one that was accepted already gets SLVERR, unless the core had answered it
-  before. A write of which only the address or only the data had been
-  accepted gets SLVERR once its other half arrives. A write that the core
-  had copied before its reset may still have been performed (specification,
-  section 3.2).
+* The core domain is in reset. New transactions are not accepted from the
+  first ``s_axi_aclk`` edge after the first ``clk`` edge of the reset
+  (specification, section 3.2). One accepted up to that edge gets SLVERR,
+  unless the core had answered it before. A write of which only the address
+  or only the data had been accepted gets SLVERR once its other half
+  arrives. A write that the core had copied before its reset may still have
+  been performed.
 
 A write to a read-only register is answered with OKAY and has no effect.
 No AXI output changes while ``s_axi_aresetn`` is low, apart from falling to
