@@ -420,7 +420,7 @@ line uses pair 0.
 2. Write ``START_DELAY`` (0x0008) and ``CONTROL`` (0x0004).
 3. Write 1 to ``ARM`` (0x000C). The arm is held pending until the
    sequencer is idle. The sequencer then swaps the banks and loads the
-   line in about 250 cycles.
+   line in 203 cycles.
 4. Poll ``STATUS`` until bits 3:0 read 0100 (loaded).
 5. The AFE starts ``smp_valid`` at the transmit, which starts the line.
    ``STATUS`` bit 3 is set while it runs, and ``LINE_COUNT`` counts it

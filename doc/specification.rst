@@ -379,8 +379,12 @@ zone table and weights into the inactive banks and arms the sequencer. An
 arm is held as pending until the sequencer is idle. The sequencer then
 swaps banks, copies the start delay and the head setting, reads the zone
 table, and loads the terms of every channel and beam and the weights of
-zone 0 over the load bus. Loading takes about 250 cycles. The cascade FIFO
-and the cascade pipeline are emptied when the load begins.
+zone 0 over the load bus. Loading takes 203 cycles from the take of the
+arm. For an arm written while the sequencer is idle, a line start whose
+``smp_valid`` comes 203 or more cycles after the edge at which the ``ARM``
+write takes effect (interface specification, section 3.3) runs, and an
+earlier one is skipped. The cascade FIFO and the cascade pipeline are
+emptied when the load begins.
 
 5.2 Line start
 --------------
