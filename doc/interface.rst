@@ -253,7 +253,7 @@ revision 1.4)
 ``START_DELAY`` or ``CONTROL`` written during   the sequencer copied them when it took the arm, so   ``axi``,
 a load or a line                                the change applies from the next line                ``conflicts``
 ``smp_valid`` start while the load runs, or     the line is skipped and the late-arm bit is set      ``errors``
-while an arm is pending and no line is loaded
+in a line's drain while an arm is pending       (specification, section 5.2)
 ``smp_valid`` off the six-cycle schedule        the slot-error bit is set and the line keeps its     ``slot``
 during a line                                   schedule
 cascade input while the FIFO holds 16 entries   the input is added to the FIFO head as usual. A      ``conflicts``

@@ -398,7 +398,7 @@ transmit. The converters run without pause, so between lines ``smp_data``
 still carries a new sample of every channel every sixth cycle, which no
 register takes while ``smp_valid`` is low. The idle workload drives the
 sample bus in the same way. A loaded sequencer starts its line at the first ``smp_valid``
-after at least six cycles without one, and that sample is sample 0. Only a chip that is not running a line looks for a line start. The six
+after at least six cycles without one, and that sample is sample 0. The six
 quiet cycles count from the core's release after a reset. A
 chip that sees such a start while its load is running, or while an arm is
 pending and no line is loaded, skips the line and sets the late-arm error.
@@ -407,6 +407,11 @@ loaded line waits for its start is held pending and taken after that line
 has drained. During the line ``smp_valid`` must be 1 exactly every sixth
 cycle, for at least D + L + 1 samples. Each partition checks this and reports a slot error, but the
 line goes on by its own schedule.
+
+From revision 1.6 (ECO 2) on, a chip looks for no line start from sample 0
+to sample D + L of its line, so a gap there is only a slot error. Before
+revision 1.6, such a gap also sets the late-arm error while an arm is
+pending. A start after sample D + L, in the drain, is seen.
 
 5.3 Outputs and zones
 ---------------------
