@@ -451,7 +451,10 @@ sum outside the 24-bit range           the sum is saturated
 =====================================  ===========================================================
 
 A cascade input is taken in cycles t0 + 3 to t0 + 6 (D + L) + 26 of the
-chip's line, and at any time while its FIFO holds data. A local sum that
+chip's line, and at any time while its FIFO holds data. A cascade input at
+the port in cycle c meets the FIFO as it stands in cycle c + 2 and takes its
+head at the end of that cycle. The local sum of output n and beam b enters
+the FIFO at the end of cycle t0 + 16 + 6 (D + n) + b. A local sum that
 finds 16 entries in the FIFO is dropped, even if the head leaves in the same
 cycle. A chip that skips a line sends nothing on ``cas_out_*`` during it.
 
