@@ -238,9 +238,14 @@ AXI access to any bank while BIST runs          SLVERR, no effect               
 arm while an arm is pending                     no effect                                            ``axi``
 arm while a line is loaded, during a load or    pending, taken when the line has drained             ``conflicts``,
 a line                                                                                               ``axi``
+``ARM`` write that takes effect at the edge     pending, taken when the next line has drained        none
+that takes a pending arm (the edge after the
+line's last cycle)
 arm while BIST runs                             ignored, nothing pending                             ``bist``
 BIST start while an arm is pending or the       ignored                                              ``bist``
 sequencer is not idle
+``BIST`` write that takes effect at the edge    ignored, as during the line                          none
+after a line's last cycle
 BIST start while BIST runs                      ignored                                              ``bist``
 core reset while a line is armed or BIST runs   the arm or the run is cancelled                      ``resets``, ``bist``
 ``ERRORS`` write-1-to-clear that takes effect   the bit stays set. A new error one edge earlier is   ``conflicts``
