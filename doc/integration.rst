@@ -482,15 +482,17 @@ release 1.3 (run record "Release 1.3").
    * - Item
      - Figure and cause
      - Limit
-   * - top utilization and die area
+   * - top utilization
      - 23.6% of the top region's rows (floorplan check on the final
-       placement) on a die of 5.748 mm2. Two rows of two partitions reach
-       61.9% in 5.342 mm2 with a plain channel between them, which cannot
+       placement) on a die of 5.748 mm2, which meets the die-area goal
+       (specification, section 10.1). Two rows of two partitions, held
+       also to the project's own die-area goal of 5.50 mm2, reach 61.9%
+       in 5.342 mm2 with a plain channel between them, which cannot
        carry the partitions' buses to the column, or about 35% in 5.496
        mm2 with a band of top rows, which routes but is not closed (run
        record "Arrangements of the outline at 62% utilization", sections
        21.9 and 21.10).
-     - 62%, 5.50 mm2
+     - 62%
    * - mutants, top, at a release
      - 25 of 30 by the locked bench alone. The project's proofs show
        survivors 4, 27 and 28 equal to the RTL in their own modules, and

@@ -1118,10 +1118,11 @@ the top's TopMetal1 grid as the west pair. The channel between the rows
 makes the core a whole number of rows. The north margin is 3.78 um wider
 than the ring needs (section 11.2), so that the north row's sample wires
 drop from TopMetal1 to their Metal4 pins between the ring and the
-partitions. The die is inside the area goal of 5.50 mm2 and at 1.585:1
-inside the ratio of 1.584:1 to 1.616:1. One more row of height would take
-the ratio below its bound, and the area goal allows at most 33.28 um more
-width.
+partitions. Outline B is held to the project's own die-area goal of
+5.50 mm2, which is tighter than the 5.76 mm2 of section 10.1. The die is
+inside it, and at 1.585:1 inside the ratio of 1.584:1 to 1.616:1. One more
+row of height would take the ratio below its bound, and the 5.50 mm2 goal
+allows at most 33.28 um more width.
 
 14.2 Utilization
 ----------------
