@@ -83,7 +83,11 @@ A cascade word is taken in each cycle in which ``cas_in_valid`` is 1, while
 the chip's line runs or its FIFO holds data, and only on a chip whose head
 bit is 0. ``cas_out_*`` carries one word for each beam in the zone's beam
 mask and each output, in output and beam order, and ``cas_out_valid`` marks
-it. No word is sent outside a line. ``cas_out_sum`` and ``cas_out_beam``
+it. No word is sent outside a line, except the sum of a cascade input taken
+in the line's last three cycles or after its end (specification, section
+6). Before revision 1.6 (ECO 2), a chip whose arm copies a head bit of 1
+also sends the word at the head of its FIFO, if the FIFO holds one, in the
+second cycle after the arm is taken. ``cas_out_sum`` and ``cas_out_beam``
 are 0 in every cycle in which ``cas_out_valid`` is 0.
 
 If ``smp_valid`` of sample 0 is 1 in cycle t0, the head chip sends output n
@@ -112,12 +116,13 @@ below.
 
 * The address is not word-aligned or lies outside the map of section 3.2.
 * The address lies in a bank that is busy (section 3.4).
-* The core domain is in reset. New transactions are not accepted then, and
-  one that was accepted already gets SLVERR, unless the core had answered it
-  before. A write of which only the address or only the data had been
-  accepted gets SLVERR once its other half arrives. A write that the core
-  had copied before its reset may still have been performed (specification,
-  section 3.2).
+* The core domain is in reset. New transactions are not accepted from the
+  first ``s_axi_aclk`` edge after the first ``clk`` edge of the reset
+  (specification, section 3.2). One accepted up to that edge gets SLVERR,
+  unless the core had answered it before. A write of which only the address
+  or only the data had been accepted gets SLVERR once its other half
+  arrives. A write that the core had copied before its reset may still have
+  been performed.
 
 A write to a read-only register is answered with OKAY and has no effect.
 No AXI output changes while ``s_axi_aresetn`` is low, apart from falling to
@@ -233,9 +238,14 @@ AXI access to any bank while BIST runs          SLVERR, no effect               
 arm while an arm is pending                     no effect                                            ``axi``
 arm while a line is loaded, during a load or    pending, taken when the line has drained             ``conflicts``,
 a line                                                                                               ``axi``
+``ARM`` write that takes effect at the edge     pending, taken when the next line has drained        none
+that takes a pending arm (the edge after the
+line's last cycle)
 arm while BIST runs                             ignored, nothing pending                             ``bist``
 BIST start while an arm is pending or the       ignored                                              ``bist``
 sequencer is not idle
+``BIST`` write that takes effect at the edge    ignored, as during the line                          none
+after a line's last cycle
 BIST start while BIST runs                      ignored                                              ``bist``
 core reset while a line is armed or BIST runs   the arm or the run is cancelled                      ``resets``, ``bist``
 ``ERRORS`` write-1-to-clear that takes effect   the bit stays set. A new error one edge earlier is   ``conflicts``
@@ -248,7 +258,7 @@ revision 1.4)
 ``START_DELAY`` or ``CONTROL`` written during   the sequencer copied them when it took the arm, so   ``axi``,
 a load or a line                                the change applies from the next line                ``conflicts``
 ``smp_valid`` start while the load runs, or     the line is skipped and the late-arm bit is set      ``errors``
-while an arm is pending and no line is loaded
+in a line's drain while an arm is pending       (specification, section 5.2)
 ``smp_valid`` off the six-cycle schedule        the slot-error bit is set and the line keeps its     ``slot``
 during a line                                   schedule
 cascade input while the FIFO holds 16 entries   the input is added to the FIFO head as usual. A      ``conflicts``

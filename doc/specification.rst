@@ -379,8 +379,15 @@ zone table and weights into the inactive banks and arms the sequencer. An
 arm is held as pending until the sequencer is idle. The sequencer then
 swaps banks, copies the start delay and the head setting, reads the zone
 table, and loads the terms of every channel and beam and the weights of
-zone 0 over the load bus. Loading takes about 250 cycles. The cascade FIFO
-and the cascade pipeline are emptied when the load begins.
+zone 0 over the load bus. Loading takes 203 cycles from the take of the
+arm. For an arm written while the sequencer is idle, a line start whose
+``smp_valid`` comes 203 or more cycles after the edge at which the ``ARM``
+write takes effect (interface specification, section 3.3) runs, and an
+earlier one is skipped. The cascade FIFO and the cascade pipeline are
+emptied when the load begins, in the cycle after the arm is taken
+(t0 + 6 (D + L) + 26 for an arm that was pending during a line). A cascade
+input in the two cycles before that may be sent or dropped, and one from
+then on is dropped.
 
 5.2 Line start
 --------------
@@ -391,7 +398,7 @@ transmit. The converters run without pause, so between lines ``smp_data``
 still carries a new sample of every channel every sixth cycle, which no
 register takes while ``smp_valid`` is low. The idle workload drives the
 sample bus in the same way. A loaded sequencer starts its line at the first ``smp_valid``
-after at least six cycles without one, and that sample is sample 0. Only a chip that is not running a line looks for a line start. The six
+after at least six cycles without one, and that sample is sample 0. The six
 quiet cycles count from the core's release after a reset. A
 chip that sees such a start while its load is running, or while an arm is
 pending and no line is loaded, skips the line and sets the late-arm error.
@@ -400,6 +407,11 @@ loaded line waits for its start is held pending and taken after that line
 has drained. During the line ``smp_valid`` must be 1 exactly every sixth
 cycle, for at least D + L + 1 samples. Each partition checks this and reports a slot error, but the
 line goes on by its own schedule.
+
+From revision 1.6 (ECO 2) on, a chip looks for no line start from sample 0
+to sample D + L of its line, so a gap there is only a slot error. Before
+revision 1.6, such a gap also sets the late-arm error while an arm is
+pending. A start after sample D + L, in the drain, is seen.
 
 5.3 Outputs and zones
 ---------------------
@@ -439,7 +451,10 @@ sum outside the 24-bit range           the sum is saturated
 =====================================  ===========================================================
 
 A cascade input is taken in cycles t0 + 3 to t0 + 6 (D + L) + 26 of the
-chip's line, and at any time while its FIFO holds data. A local sum that
+chip's line, and at any time while its FIFO holds data. A cascade input at
+the port in cycle c meets the FIFO as it stands in cycle c + 2 and takes its
+head at the end of that cycle. The local sum of output n and beam b enters
+the FIFO at the end of cycle t0 + 16 + 6 (D + n) + b. A local sum that
 finds 16 entries in the FIFO is dropped, even if the head leaves in the same
 cycle. A chip that skips a line sends nothing on ``cas_out_*`` during it.
 
@@ -1103,10 +1118,11 @@ the top's TopMetal1 grid as the west pair. The channel between the rows
 makes the core a whole number of rows. The north margin is 3.78 um wider
 than the ring needs (section 11.2), so that the north row's sample wires
 drop from TopMetal1 to their Metal4 pins between the ring and the
-partitions. The die is inside the area goal of 5.50 mm2 and at 1.585:1
-inside the ratio of 1.584:1 to 1.616:1. One more row of height would take
-the ratio below its bound, and the area goal allows at most 33.28 um more
-width.
+partitions. Outline B is held to the project's own die-area goal of
+5.50 mm2, which is tighter than the 5.76 mm2 of section 10.1. The die is
+inside it, and at 1.585:1 inside the ratio of 1.584:1 to 1.616:1. One more
+row of height would take the ratio below its bound, and the 5.50 mm2 goal
+allows at most 33.28 um more width.
 
 14.2 Utilization
 ----------------
