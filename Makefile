@@ -2024,12 +2024,10 @@ ECO2_PATCH    := $(ECO2_BUILD)/patch
 ECO2_TABLE    := eco/$(ECO2).patch.tsv
 ECO2_TOP_LAYER := Metal5
 
-# The router finds no access to these spares' pins between the held wires
-# of their neighbours (DRT-0073), so the table leaves them out.
-ECO2_AVOID    := spare_02_buf_1_1
+ECO2_AVOID    := eco/$(ECO2).avoid
 
 $(ECO2_PATCH)/patch.tsv: $(ECO2_SYNTH)/rxbf_top.v $(STAGE_RESULT_eco1) scripts/eco2_table.py scripts/eco_patch.py \
-                         $(ECO2_TABLE) $(ECO2_CONFIG) | eco2-base-check
+                         $(ECO2_TABLE) $(ECO2_AVOID) $(ECO2_CONFIG) | eco2-base-check
 	$(eco2_level)
 	$(eco2_held)
 	@mkdir -p $(ECO2_PATCH)
@@ -2037,7 +2035,7 @@ $(ECO2_PATCH)/patch.tsv: $(ECO2_SYNTH)/rxbf_top.v $(STAGE_RESULT_eco1) scripts/e
 	  flow/common/write_netlist.tcl > $(ECO2_PATCH)/layout.log 2>&1
 	python3 scripts/eco2_table.py --layout $(ECO2_PATCH)/layout.v --def $(ECO2_START) --new $(ECO2_SYNTH)/rxbf_top.v \
 	  --lib $(LEVEL_SLOW_LIB_FILES) --lef $(LEVEL_TECH_LEF) $(LEVEL_SC_LEF) $(LEVEL_ADDITIONAL_LEFS) \
-	  --keep-layers $(ECO2_HELD) --avoid $(ECO2_AVOID) --out $@.new | tee $(ECO2_PATCH)/patch.log
+	  --keep-layers $(ECO2_HELD) --avoid $$(grep -v '^\#' $(ECO2_AVOID)) --out $@.new | tee $(ECO2_PATCH)/patch.log
 	diff $(ECO2_TABLE) $@.new || { echo "FAIL ECO 2 patch: $@.new differs from $(ECO2_TABLE)" ; exit 1 ; }
 	mv $@.new $@
 

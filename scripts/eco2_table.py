@@ -234,21 +234,44 @@ def cone(layout, net, stop):
     return found
 
 
+def functional_loads(layout, net, inverted=False):
+    """Loads of a net through its buffers and inverters, with the net that
+    feeds each and its polarity, scan inputs left out."""
+    for instance, pin in layout.loads(net):
+        if pin == "SCD":
+            continue
+        if layout.is_buffer(instance):
+            master = layout.netlist.instances[instance][0]
+            yield from functional_loads(layout, layout.output(instance), inverted ^ master.startswith("sg13g2_inv_"))
+        else:
+            yield instance, pin, net, inverted
+
+
 def head_after_flush(layout, table):
-    """The cascade takes the head bit as head && !flush."""
+    """The cascade takes the head bit as head && !flush.
+
+    Every load of the head register's output, through its buffers and
+    inverters, moves to the new signal of its polarity, except those in
+    the register's own next-state cone. The new signal is made from the
+    net that fed those loads, which the layout has already buffered for
+    their distance."""
     head = layout.register("u_sequencer.line_head")
     flush = layout.register("u_sequencer.cascade_flush")
-    head_net = layout.pins(head)["Q"]
     flush_net = layout.pins(flush)["Q"]
     own = cone(layout, layout.pins(head)["D"], set())
-    moved = [(instance, pin) for instance, pin in layout.loads(head_net)
-             if pin != "SCD" and instance not in own]
-    if not moved:
-        fail(f"{head_net} has no load outside its own register's cone")
-    near = centre([layout.place(instance) for instance, _ in moved])
-    head_now, _ = table.gate("and_not", [head_net, flush_net], near, "head_now")
-    for instance, pin in moved:
-        table.move(instance, pin, head_now, "head_now")
+    moved = [load for load in functional_loads(layout, layout.pins(head)["Q"]) if load[0] not in own]
+    sources = {(net, inverted) for _, _, net, inverted in moved}
+    if len(sources) != 1:
+        fail(f"the head bit's loads outside its own cone hang on {len(sources)} nets, not one")
+    source, inverted = sources.pop()
+    near = centre([layout.place(instance) for instance, _, _, _ in moved])
+    if inverted:
+        head_now, _ = table.gate("nor", [source, flush_net], near, "head_now")
+        new, _ = table.gate("inv", [head_now], near, "head_now", ["sg13g2_inv_1"])
+    else:
+        new, _ = table.gate("and_not", [source, flush_net], near, "head_now")
+    for instance, pin, _, _ in moved:
+        table.move(instance, pin, new, "head_now")
     return len(moved)
 
 
