@@ -85,9 +85,7 @@ bit is 0. ``cas_out_*`` carries one word for each beam in the zone's beam
 mask and each output, in output and beam order, and ``cas_out_valid`` marks
 it. No word is sent outside a line, except the sum of a cascade input taken
 in the line's last three cycles or after its end (specification, section
-6). Before revision 1.6 (ECO 2), a chip whose arm copies a head bit of 1
-also sends the word at the head of its FIFO, if the FIFO holds one, in the
-second cycle after the arm is taken. ``cas_out_sum`` and ``cas_out_beam``
+6). ``cas_out_sum`` and ``cas_out_beam``
 are 0 in every cycle in which ``cas_out_valid`` is 0.
 
 If ``smp_valid`` of sample 0 is 1 in cycle t0, the head chip sends output n

@@ -93,8 +93,14 @@ its own.
 
 The registers of the toggle handshake (section 3.3) and the two domain
 state registers are cleared synchronously, never asynchronously, so that a
-reset of one domain reaches the other only as a timed edge. Every other
-register has an asynchronous reset. The clocks must run during every reset.
+reset of one domain reaches the other only as a timed edge. The registers
+whose outputs reach a bank macro's pins (the bank requests, the bank
+select, the sequencer's read requests and the top's BIST sequencer) take
+the core state register as their asynchronous reset, so that they clear
+just after a ``clk`` edge and never move a macro input inside its setup
+window. In shift mode they take the ``rst_n`` port, as the release
+registers do. Every other register has an asynchronous reset from its
+domain's reset. The clocks must run during every reset.
 
 The minimum lengths are given below. A pulse of four ``clk`` periods holds
 four rising ``clk`` edges and two rising ``s_axi_aclk`` edges, wherever it
@@ -114,9 +120,10 @@ asynchronous reset, in the partitions as well as in the top. The line
 pipelines, the sum tree, the cascade and its FIFO are therefore cleared
 without a clock edge, and the root clock gates reset to open. The edges
 inside the pulse then clear the rest. The core state register falls at
-the first ``clk`` edge, its delayed copy at the second, and the core's
-request copy, command copy, acknowledge toggle and response registers at
-the third. The AXI slave reads the core state register directly and sees
+the first ``clk`` edge and clears the registers that drive the bank
+macros' pins just after it. Its delayed copy falls at the second, and the
+core's request copy, command copy, acknowledge toggle and response
+registers clear at the third. The AXI slave reads the core state register directly and sees
 it low at the first ``s_axi_aclk`` edge after the first ``clk`` edge,
 which is the second or the third ``clk`` edge. At that edge it drops its
 ready outputs, clears its request toggle and command registers, and ends
@@ -153,7 +160,10 @@ from a slave that has not been reset.
 A reset of the core domain alone does the following.
 
 * Every core register returns to its reset value, the configuration
-  registers included. The SRAM contents are kept.
+  registers included. The SRAM contents are kept. A bank access that
+  stands at the macro in the cycle of the assertion is made or not, and
+  no other word changes. A BIST run is cancelled with the SRAMs partly
+  overwritten (section 9).
 * A line in progress ends. ``cas_out_valid`` falls at once and stays low.
   A pending arm and a BIST run are cancelled.
 * The AXI slave stops accepting new transactions (``s_axi_awready``,
@@ -398,20 +408,17 @@ transmit. The converters run without pause, so between lines ``smp_data``
 still carries a new sample of every channel every sixth cycle, which no
 register takes while ``smp_valid`` is low. The idle workload drives the
 sample bus in the same way. A loaded sequencer starts its line at the first ``smp_valid``
-after at least six cycles without one, and that sample is sample 0. The six
-quiet cycles count from the core's release after a reset. A
-chip that sees such a start while its load is running, or while an arm is
-pending and no line is loaded, skips the line and sets the late-arm error.
+after at least six cycles without one, and that sample is sample 0. A chip
+looks for no line start from sample 0 to sample D + L of its line, so a gap
+there is only a slot error. A start after sample D + L, in the drain, is
+seen. The six quiet cycles count from the core's release after a reset. A
+chip that sees such a start while its load is running, or in a line's drain
+while an arm is pending, skips the line and sets the late-arm error.
 It finishes its load and waits for the next start. An arm that comes while a
 loaded line waits for its start is held pending and taken after that line
 has drained. During the line ``smp_valid`` must be 1 exactly every sixth
 cycle, for at least D + L + 1 samples. Each partition checks this and reports a slot error, but the
 line goes on by its own schedule.
-
-From revision 1.6 (ECO 2) on, a chip looks for no line start from sample 0
-to sample D + L of its line, so a gap there is only a slot error. Before
-revision 1.6, such a gap also sets the late-arm error while an arm is
-pending. A start after sample D + L, in the drain, is seen.
 
 5.3 Outputs and zones
 ---------------------
