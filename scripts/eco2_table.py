@@ -100,16 +100,22 @@ class Layout:
             fail(f"the layout has {len(found)} flops of register {name}")
         return found[0]
 
-    def through_buffers(self, net):
-        """The net that a chain of buffers and inverters starts from, and its polarity."""
-        inverted = False
-        while True:
-            instance = self.driver(net)
-            if instance == "" or not self.is_buffer(instance):
-                return net, inverted
-            master, pins = self.netlist.instances[instance]
-            inverted ^= master.startswith("sg13g2_inv_")
-            net = pins["A"]
+    def inverted(self, flop):
+        """Whether a flop holds the complement of its register.
+
+        A register that resets to 1 on a flop that can only be cleared
+        holds its complement, which synthesis marks in the name's type
+        (such as $_DFFE_PP1P_)."""
+        kind = flop.split("$", 1)[1] if "$" in flop else ""
+        ones = re.match(r"^_S?DFFE?_[PN][PN]1", kind) is not None
+        return ones and "SET_B" not in self.pins(flop)
+
+    def true_output(self, name):
+        """The output net of a register that holds its value, not its complement."""
+        flop = self.register(name)
+        if self.inverted(flop):
+            fail(f"{flop} holds the complement of {name}")
+        return self.pins(flop)["Q"]
 
 
 # ----------------------------------------------------------------------
@@ -256,10 +262,10 @@ def head_after_flush(layout, table):
     net that fed those loads, which the layout has already buffered for
     their distance."""
     head = layout.register("u_sequencer.line_head")
-    flush = layout.register("u_sequencer.cascade_flush")
-    flush_net = layout.pins(flush)["Q"]
+    flush_net = layout.true_output("u_sequencer.cascade_flush")
     own = cone(layout, layout.pins(head)["D"], set())
-    moved = [load for load in functional_loads(layout, layout.pins(head)["Q"]) if load[0] not in own]
+    moved = [load for load in functional_loads(layout, layout.pins(head)["Q"], layout.inverted(head))
+             if load[0] not in own]
     sources = {(net, inverted) for _, _, net, inverted in moved}
     if len(sources) != 1:
         fail(f"the head bit's loads outside its own cone hang on {len(sources)} nets, not one")
@@ -277,6 +283,8 @@ def head_after_flush(layout, table):
 
 def enable_for_taken_word(layout, table):
     """The datapath gate's enable also opens for the input register's next word."""
+    layout.true_output("u_cascade.datapath_enable")
+    layout.true_output("u_cascade.input_valid")
     enable = layout.register("u_cascade.datapath_enable")
     taken = layout.register("u_cascade.input_valid")
     old = layout.pins(enable)["D"]
@@ -289,8 +297,9 @@ def enable_for_taken_word(layout, table):
 
 def no_late_arm_in_slots(layout, table):
     """The late-arm bit is not set while the state is RUN (3)."""
+    layout.true_output("u_sequencer.late_arm")
     late = layout.register("u_sequencer.late_arm")
-    state = [layout.pins(layout.register(f"u_sequencer.state[{bit}]"))["Q"] for bit in range(3)]
+    state = [layout.true_output(f"u_sequencer.state[{bit}]") for bit in range(3)]
     old = layout.pins(late)["D"]
     near = layout.place(late)
     low_bits, _ = table.gate("nand", [state[1], state[0]], near, "late_arm")
@@ -399,8 +408,8 @@ def request_reset(layout, table, targets):
 
     # Root beside the core state register, on the nets of the core reset's
     # own scan bypass
-    state = layout.pins(layout.register("u_registers.core_state"))["Q"]
-    release = layout.pins(layout.register("core_release"))["Q"]
+    state = layout.true_output("u_registers.core_state")
+    release = layout.true_output("core_release")
     bypass = [instance for instance, pin in layout.loads(release)
               if pin == "A0" and layout.netlist.instances[instance][0].startswith("sg13g2_mux2_")]
     if len(bypass) != 1:
