@@ -1911,6 +1911,36 @@ $(ECO2_SOURCES): $(ECO1_PATCHES) $(ECO2_PATCHES) $(wildcard rtl/*) $(wildcard tb
 .PHONY: eco2-sources
 eco2-sources: $(ECO2_SOURCES)
 
+# The ECO 2 bench must pass the runs that hold its three checks on the
+# ECO 2 RTL, and fail them on the ECO 1 RTL with the check's own message
+# first. The simulator exits 0 after a failed bench check, so the logs
+# decide, and a log without a verdict fails.
+ECO2_SELFTEST       := $(ECO2_BUILD)/bench-selftest
+ECO2_FIFO_MESSAGE   := BENCH FAIL head arm over a filled FIFO
+ECO2_WINDOW_MESSAGE := BENCH FAIL cascade word in the last cycle of the window
+ECO2_SLOT_MESSAGE   := BENCH FAIL missed pulse inside the slots with an arm pending
+
+# $(call eco2_bench_check,TEST,MESSAGE)
+define eco2_bench_check
+	$(call eco1_bench_run,$(ECO2_SRC)/rtl,$(ECO2_SRC)/tb,$(1),$(ECO2_SELFTEST)/eco2-$(1).log) || true
+	$(call reset_passed,$(ECO2_SELFTEST)/eco2-$(1).log) || \
+	  { echo "FAIL test=$(1) on the ECO 2 RTL: $$(grep -m1 -e 'BENCH FAIL' -e error $(ECO2_SELFTEST)/eco2-$(1).log)" ; exit 1 ; }
+	$(call eco1_bench_run,$(ECO1_SRC)/rtl,$(ECO2_SRC)/tb,$(1),$(ECO2_SELFTEST)/eco1-$(1).log) || true
+	! $(call reset_passed,$(ECO2_SELFTEST)/eco1-$(1).log) || { echo "FAIL test=$(1) passed on the ECO 1 RTL" ; exit 1 ; }
+	grep -m1 'BENCH FAIL' $(ECO2_SELFTEST)/eco1-$(1).log | grep -q -F '$(2)' || \
+	  { echo "FAIL test=$(1) on the ECO 1 RTL: $$(grep -m1 -e 'BENCH FAIL' -e error $(ECO2_SELFTEST)/eco1-$(1).log)" ; exit 1 ; }
+	@echo "test=$(1): passed on the ECO 2 RTL, failed on the ECO 1 RTL with '$(2)'"
+endef
+
+.PHONY: eco2-bench-selftest
+eco2-bench-selftest: $(ECO1_SOURCES) $(ECO2_SOURCES)
+	rm -rf $(ECO2_SELFTEST)
+	@mkdir -p $(ECO2_SELFTEST)
+	$(call eco2_bench_check,conflicts,$(ECO2_FIFO_MESSAGE))
+	$(call eco2_bench_check,errors,$(ECO2_WINDOW_MESSAGE))
+	$(call eco2_bench_check,slot,$(ECO2_SLOT_MESSAGE))
+	@echo "PASS ECO 2 bench self-test: conflicts, errors and slot"
+
 # ----------------------------------------------------------------------
 # Every level
 # ----------------------------------------------------------------------
@@ -2025,6 +2055,7 @@ help:
 	@echo "make eco1-base-check | eco1-base-selftest | eco1-table-selftest | eco1-held-selftest"
 	@echo "make eco1-equivalence | eco1-scan-shift | eco1-scan-shift-selftest | eco1-flat-timing | eco1-flat-timing-selftest"
 	@echo "make eco1-power"
+	@echo "make eco2-sources | eco2-bench-selftest"
 	@echo "make power-workloads | power-ratios | power-ratios-selftest | power-table | signoff"
 	@echo "make ir-drop | ir-drop-selftest | power-breakdown | power-breakdown-selftest | partition-designs"
 	@echo "make partition-cases | partition-cases-check | partition-cases-selftest"
