@@ -313,8 +313,8 @@ hold.
        230,000 um2 less than this outline, and the band's rows alone are
        about 164,000 um2.
      - moderate
-     - None in this outline. The row ``floorplan_rxbf_top`` keeps the
-       target open with the three arrangements.
+     - None in this outline. The row ``floorplan_rxbf_top_utilization``
+       keeps the target open with the three arrangements.
      - ``make check-floorplan``
    * - F5
      - The partition's abstract had no ``SYMMETRY`` line, so a LEF reader

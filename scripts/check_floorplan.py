@@ -19,21 +19,74 @@ UTILIZATION_TOLERANCE = 3.0
 KEEP_OUT = 300.0
 CHANNEL_MAX = 30.0
 CLOCK_PIN_SPAN = 0.10
+CHAIN_LENGTH_MAX = 2000
 FANOUT_LIMIT = 8
 PHYSICAL_ONLY = ("sg13g2_fill_", "sg13g2_decap_")
+
+LEVELS = ["rxbf_partition", "rxbf_top", "rxbf_partition_b", "rxbf_top_b"]
 
 # The flow names every spare cell and its tie with this prefix.
 SPARE_PREFIX = "spare_"
 
 
 class Report:
-    def __init__(self):
-        self.misses = 0
+    """Results by rule, the word before the first colon of a check's name.
+    A failing rule that the pending list holds is a listed miss."""
+
+    def __init__(self, level, pending):
+        self.level = level
+        self.pending = pending
+        self.listed = listed_rules(pending, level)
+        self.rules = {}
 
     def check(self, name, passed, detail):
-        print(f"{'PASS' if passed else 'FAIL'} {name}: {detail}")
-        if not passed:
-            self.misses += 1
+        rule = name.split(":")[0]
+        self.rules.setdefault(rule, []).append(passed)
+        status = "PASS" if passed else "MISS" if rule in self.listed else "FAIL"
+        print(f"{status} {name}: {detail}")
+
+    def summary(self):
+        failed = 0
+        for rule, results in self.rules.items():
+            count = f"{results.count(False)} failed of {len(results)}"
+            row = self.listed.get(rule)
+            if row is None:
+                print(f"{'PASS' if all(results) else 'FAIL'} rule {rule}: {count}")
+                failed += not all(results)
+            elif not all(results):
+                print(f"MISS rule {rule}: {count}, listed in {self.pending} as {row}")
+            else:
+                print(f"FAIL rule {rule}: {count}, so the pending row {row} must be removed")
+                failed += 1
+
+        # A row must name a rule that this level checks.
+        for rule, row in self.listed.items():
+            if rule not in self.rules:
+                print(f"FAIL rule {rule or '-'}: the pending row {row} names no rule of {self.level}")
+                failed += 1
+        return failed
+
+    def missed(self):
+        return sum(1 for rule in self.listed if False in self.rules.get(rule, []))
+
+
+def listed_rules(path, level):
+    """Pending rows keyed floorplan_LEVEL_RULE, by rule. The longest level
+    name that a key starts with owns the row, so that rxbf_top's rows are
+    not taken for rxbf_top_b's."""
+    listed = {}
+    try:
+        lines = open(path).read().splitlines()
+    except FileNotFoundError:
+        return listed
+    for line in lines:
+        if not line.strip():
+            continue
+        key = line.split()[0]
+        owners = [name for name in LEVELS if key == f"floorplan_{name}" or key.startswith(f"floorplan_{name}_")]
+        if owners and max(owners, key=len) == level:
+            listed[key.removeprefix(f"floorplan_{level}").removeprefix("_")] = key
+    return listed
 
 
 def make_variables(path):
@@ -110,8 +163,10 @@ def bit_of(name):
 # ----------------------------------------------------------------------
 
 def partition_gaps(boxes):
-    """(x0, y0, x1, y1, width) of the gap between each pair of partitions
-    that face each other across it with no partition between them."""
+    """(x0, y0, x1, y1, width, between rows) of the gap between each pair
+    of partitions that face each other across it with no partition
+    between them. The last is true for a gap between a south and a north
+    partition."""
     gaps = []
     for first, a in enumerate(boxes):
         for b in boxes[first + 1:]:
@@ -129,7 +184,7 @@ def partition_gaps(boxes):
                 width = y1 - y0
             if any(overlaps((x0, y0, x1, y1), c) for c in boxes if c not in (a, b)):
                 continue
-            gaps.append((x0, y0, x1, y1, width))
+            gaps.append((x0, y0, x1, y1, width, same_column))
     return gaps
 
 
@@ -308,16 +363,20 @@ def check_partitions(report, block):
         for b in boxes[first + 1:]:
             report.check("partitions: apart", not overlaps(a, b), f"{a} and {b}")
 
-    # A plain channel between neighbours is at most 30 um wide. A wider
-    # gap must hold rows, as a band of the top region.
+    # A plain channel between neighbours is at most 30 um wide. Only the
+    # gap between two rows of partitions may be wider, as a band of the
+    # top region, and it must hold rows. A plain channel may hold rows
+    # too, so rows alone do not make a band.
     rows = [box_of(block, r.getBBox()) for r in block.getRows()]
-    for x0, y0, x1, y1, width in partition_gaps(boxes):
-        if width <= CHANNEL_MAX:
-            report.check("partitions: channel", width >= 0, f"{width:.2f} um")
+    for x0, y0, x1, y1, width, between_rows in partition_gaps(boxes):
+        if width <= CHANNEL_MAX or not between_rows:
+            report.check("channels: plain", width <= CHANNEL_MAX,
+                         f"{width:.2f} um {'between rows' if between_rows else 'side by side'}, "
+                         f"limit {CHANNEL_MAX:.0f} um")
             continue
         covered = area_of_union([c for c in (clip(r, (x0, y0, x1, y1)) for r in rows) if c])
-        report.check("partitions: band with rows", covered >= 0.5 * (x1 - x0) * (y1 - y0),
-                     f"{width:.2f} um, {100.0 * covered / ((x1 - x0) * (y1 - y0)):.0f}% under rows")
+        report.check("channels: band with rows", covered >= 0.5 * (x1 - x0) * (y1 - y0),
+                     f"{width:.2f} um between rows, {100.0 * covered / ((x1 - x0) * (y1 - y0)):.0f}% under rows")
 
 
 # ----------------------------------------------------------------------
@@ -392,7 +451,7 @@ def check_keep_out(report, block):
                 if overlaps(box_of(block, shape), square):
                     found.append(f"{shape.getTechLayer().getName()} of {net.getName()}")
                     break
-    report.check("keep-out: empty", not found, f"{len(found)} objects in the {KEEP_OUT:.0f} um square" +
+    report.check("keep_out: empty", not found, f"{len(found)} objects in the {KEEP_OUT:.0f} um square" +
                  (f", such as {found[0]}" if found else ""))
 
 
@@ -431,8 +490,11 @@ def clock_port(net):
 def check_chains(report, block, settings):
     ports = settings["SCAN_CHAIN_PORTS"].split()
     clocks = settings["SCAN_CHAIN_CLOCKS"].split()
-    longest = int(settings["SCAN_MAX_LENGTH"])
+    longest = CHAIN_LENGTH_MAX
     not_last = settings.get("SCAN_NOT_LAST", "").split()
+    setting = settings.get("SCAN_MAX_LENGTH", "")
+    report.check("chains: length in the settings", setting.isdigit() and 0 < int(setting) <= longest,
+                 f"SCAN_MAX_LENGTH {setting or 'not set'}, limit {longest}")
 
     # Spare flops stand off the chains, with their scan pins tied.
     flops = [i for i in block.getInsts() if i.getMaster().findMTerm("SCD") is not None]
@@ -588,11 +650,11 @@ def check_layers(report, block, settings, limits):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--level", required=True,
-                        choices=["rxbf_partition", "rxbf_top", "rxbf_partition_b", "rxbf_top_b"])
+    parser.add_argument("--level", required=True, choices=LEVELS)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--config", required=True)
     parser.add_argument("--limits")
+    parser.add_argument("--pending", default="signoff/pending")
     parser.add_argument("--lef", nargs="+", required=True)
     args = parser.parse_args()
 
@@ -610,7 +672,7 @@ def main():
         return 2
     block = chip.getBlock()
 
-    report = Report()
+    report = Report(args.level, args.pending)
     check_utilization(report, block, level, settings)
     check_spares(report, block, settings)
     check_macros(report, block, level)
@@ -621,8 +683,9 @@ def main():
     check_chains(report, block, settings)
     check_layers(report, block, settings, limits)
 
-    print(f"{args.level}: {report.misses} misses")
-    return 1 if report.misses else 0
+    failed = report.summary()
+    print(f"{args.level}: {failed} failed and {report.missed()} listed of {len(report.rules)} rules")
+    return 1 if failed else 0
 
 
 if __name__ == "__main__":
