@@ -410,23 +410,13 @@ check-floorplan: $(STAGE_RESULT_$(CHECK_FROM))
 	  --def $(call stage_def,$(CHECK_FROM)) --config $(CONFIG) \
 	  --limits signoff/$(BASE_LEVEL).limits.toml --lef $(LEVEL_TECH_LEF) $(LEVEL_SC_LEF) $(LEVEL_ADDITIONAL_LEFS)
 
-# The check must miss a layout with one SRAM turned the wrong way, and
-# one whose first spare NAND has lost the spare prefix.
+# The check must fail on the rule of each fault that its self-test puts
+# into the placed layout, its settings or the pending list, and on that
+# rule alone.
 .PHONY: check-floorplan-selftest
 check-floorplan-selftest: $(STAGE_RESULT_$(CHECK_FROM))
-	awk '!done && /RM_IHPSG13.*FIXED/ { sub(/\) W /, ") TURN ") || sub(/\) E /, ") W ") || sub(/\) N /, ") S ") \
-	  || sub(/\) S /, ") N ") ; sub(/\) TURN /, ") E ") ; done = 1 } { print }' \
-	  $(call stage_def,$(CHECK_FROM)) > $(DEFS)/turned_macro.def
-	! openroad -python -exit -no_splash scripts/check_floorplan.py --level $(LEVEL) \
-	  --def $(DEFS)/turned_macro.def --config $(CONFIG) --limits signoff/$(BASE_LEVEL).limits.toml \
-	  --lef $(LEVEL_TECH_LEF) $(LEVEL_SC_LEF) $(LEVEL_ADDITIONAL_LEFS) | tee $(DEFS)/turned_macro.txt
-	grep -q '^FAIL macros' $(DEFS)/turned_macro.txt
-	sed -E 's/\<spare_00_nand2_1_1\>/renamed_00_nand2_1_1/g' $(call stage_def,$(CHECK_FROM)) > $(DEFS)/renamed_spare.def
-	! cmp -s $(call stage_def,$(CHECK_FROM)) $(DEFS)/renamed_spare.def
-	! openroad -python -exit -no_splash scripts/check_floorplan.py --level $(LEVEL) \
-	  --def $(DEFS)/renamed_spare.def --config $(CONFIG) --limits signoff/$(BASE_LEVEL).limits.toml \
-	  --lef $(LEVEL_TECH_LEF) $(LEVEL_SC_LEF) $(LEVEL_ADDITIONAL_LEFS) | tee $(DEFS)/renamed_spare.txt
-	grep -q '^FAIL spares: count: ' $(DEFS)/renamed_spare.txt
+	scripts/check_floorplan_selftest.sh $(LEVEL) $(call stage_def,$(CHECK_FROM)) $(CONFIG) \
+	  $(BUILD)/floorplan-selftest $(LEVEL_TECH_LEF) $(LEVEL_SC_LEF) $(LEVEL_ADDITIONAL_LEFS)
 
 # Distance from every logic cell to its nearest spare cluster. The
 # bounds hold each level to what release 1.3 reached (324.7 um in the
