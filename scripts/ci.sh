@@ -13,22 +13,22 @@ failed=0
 missed=0
 
 # One step: its name, then its command, logged to build/ci/NAME.log
-# A project check whose key stands in signoff/pending is a listed miss
-listed() {
-    [ -f signoff/pending ] && grep -Eq "^$1([[:space:]]|$)" signoff/pending
-}
-
+# A project check judges its own listed misses, such as its rows of
+# signoff/pending, passes on them and prints each on a line that begins
+# with MISS.
 step() {
     local name=$1
     shift
     local started=$SECONDS
     if "$@" > "$out/$name.log" 2>&1; then
-        passed=$((passed + 1))
-        echo "pass $name"
-    elif listed "$name"; then
-        missed=$((missed + 1))
-        echo "miss $name (listed in signoff/pending)"
-        tail -n 5 "$out/$name.log" | sed 's/^/    /'
+        if grep -q '^MISS ' "$out/$name.log"; then
+            missed=$((missed + 1))
+            echo "miss $name (listed)"
+            grep '^MISS ' "$out/$name.log" | sed 's/^/    /'
+        else
+            passed=$((passed + 1))
+            echo "pass $name"
+        fi
     else
         failed=$((failed + 1))
         echo "FAIL $name"
@@ -142,7 +142,27 @@ overflow_selftest() {
     rm "$folder/reports/congestion_post_recover_power.rpt"
     touch -d '1 hour ago' "$folder/old.rpt"
     mv "$folder/old.rpt" "$folder/reports/congestion_post_recover_power.rpt"
-    ! scripts/check_overflow.sh rxbf_partition "$folder/reports" "$folder/good.log" "$folder/4_cts.odb"
+    ! scripts/check_overflow.sh rxbf_partition "$folder/reports" "$folder/good.log" "$folder/4_cts.odb" || return 1
+
+    # Under a pending row of one edge, one edge is a listed miss, while
+    # two edges, none, or a row that gives no count fail.
+    local edge='violation type: Horizontal congestion\n\tcomment: capacity:6 usage:7 congestion:1\n'
+    local report=$folder/reports/congestion_post_recover_power.rpt
+    echo "overflow_rxbf_partition  1 gcell edge, self-test row" > "$folder/one.pending"
+    echo "overflow_rxbf_partition  one gcell edge, self-test row" > "$folder/uncounted.pending"
+    printf "$edge" > "$report"
+    scripts/check_overflow.sh rxbf_partition "$folder/reports" "$folder/good.log" "$folder/4_cts.odb" \
+        "$folder/one.pending" > "$folder/one.txt" || return 1
+    grep -q '^MISS 1 gcell edges' "$folder/one.txt" || return 1
+    printf "$edge$edge" > "$report"
+    ! scripts/check_overflow.sh rxbf_partition "$folder/reports" "$folder/good.log" "$folder/4_cts.odb" \
+        "$folder/one.pending" || return 1
+    printf "$edge" > "$report"
+    ! scripts/check_overflow.sh rxbf_partition "$folder/reports" "$folder/good.log" "$folder/4_cts.odb" \
+        "$folder/uncounted.pending" || return 1
+    rm "$report"
+    ! scripts/check_overflow.sh rxbf_partition "$folder/reports" "$folder/good.log" "$folder/4_cts.odb" \
+        "$folder/one.pending"
 }
 step overflow_selftest overflow_selftest
 
