@@ -1915,6 +1915,7 @@ all-levels:
 # after it, a step runs every target it can (-k), and the target fails at
 # the end if any step failed.
 SIGNOFF_STEPS := $(foreach level,$(LEVELS),signoff-$(level)) \
+                 $(foreach level,$(LEVELS),floorplan-$(level)) \
                  $(foreach level,$(LEVELS),scan-shift-$(level)) \
                  $(foreach level,$(LEVELS),equivalence-$(level)) x-check flat-timing power-check \
                  mutant-proofs check-input-registers gate-checks phase-check \
@@ -1962,9 +1963,6 @@ outline-b-flat-timing:
 	  FLAT_PARTITION_OUT=build/signoff/rxbf_partition_b FLAT_DIR=build/flat-b \
 	  FLAT_PATHS_TO="u_partition1/smp_* u_partition3/smp_*"
 
-$(foreach level,$(OUTLINE_B),floorplan-$(level)): floorplan-%:
-	$(MAKE) --no-print-directory check-floorplan LEVEL=$*
-
 $(foreach level,$(OUTLINE_B),spare-distances-$(level)): spare-distances-%:
 	$(MAKE) --no-print-directory spare-distances LEVEL=$*
 
@@ -1972,6 +1970,12 @@ $(foreach level,$(OUTLINE_B),spare-distances-$(level)): spare-distances-%:
 .PHONY: signoff-figures
 signoff-figures:
 	python3 scripts/signoff_figures.py build/signoff | tee build/signoff/figures.txt
+
+# The placement of each level against the floorplan and scan targets,
+# with its report kept beside the whole runs' reports
+$(foreach level,$(LEVELS) $(OUTLINE_B),floorplan-$(level)): floorplan-%:
+	@mkdir -p build/signoff
+	$(MAKE) --no-print-directory check-floorplan LEVEL=$* | tee build/signoff/floorplan_$*.txt
 
 $(foreach level,$(LEVELS),scan-shift-$(level)): scan-shift-%:
 	$(MAKE) --no-print-directory scan-shift LEVEL=$*
