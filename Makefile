@@ -1417,7 +1417,12 @@ handoff:
 	$(call eco1_table_check,$(ECO1_PATCH)/patch.tsv)
 	@mkdir -p $(HANDOFF_DIR)/$(ECO1)/patch
 	cp $(ECO1_PATCH)/patch.tsv $(HANDOFF_DIR)/$(ECO1)/patch/$(ECO1).patch.tsv
-	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_LEVELS="$(LEVELS) $(ECO1)" scripts/handoff.sh manifest
+	$(MAKE) --no-print-directory LEVEL=rxbf_top handoff-level HANDOFF_NAME=$(ECO2) HANDOFF_FROM=eco2 \
+	  POWER_DIR=$(ECO2_POWER_DIR)
+	diff $(ECO2_TABLE) $(ECO2_PATCH)/patch.tsv
+	@mkdir -p $(HANDOFF_DIR)/$(ECO2)/patch
+	cp $(ECO2_PATCH)/patch.tsv $(HANDOFF_DIR)/$(ECO2)/patch/$(ECO2).patch.tsv
+	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_LEVELS="$(LEVELS) $(ECO1) $(ECO2)" scripts/handoff.sh manifest
 
 # Outline B's views and manifest, in a folder of their own. It has no
 # power runs, so no activity is handed off with it.
@@ -2314,7 +2319,8 @@ help:
 	@echo "make eco1-base-check | eco1-base-selftest | eco1-table-selftest | eco1-held-selftest"
 	@echo "make eco1-equivalence | eco1-scan-shift | eco1-scan-shift-selftest | eco1-flat-timing | eco1-flat-timing-selftest"
 	@echo "make eco1-power"
-	@echo "make eco2-sources | eco2-bench-selftest"
+	@echo "make eco2 | eco2-sources | eco2-synth | eco2-checks | eco2-base-check | eco2-base-selftest | eco2-table-selftest | eco2-bench-selftest"
+	@echo "make eco2-equivalence | eco2-scan-shift | eco2-flat-timing | eco2-power | check-bank-inputs | check-bank-inputs-selftest"
 	@echo "make power-workloads | power-ratios | power-ratios-selftest | power-table | signoff"
 	@echo "make ir-drop | ir-drop-selftest | power-breakdown | power-breakdown-selftest | partition-designs"
 	@echo "make partition-cases | partition-cases-check | partition-cases-selftest"

@@ -990,8 +990,8 @@ input of the top that was over the slew limit.
 Revision 1.4 adds one error bit to the top as ECO 1, on the layout of
 release 1.3. The RTL, the benches and the layout's sources stay as release
 1.3 has them, and the change's RTL and bench are patches that the build
-applies to copies. Sections 1 to 12 describe release 1.3, and this section
-gives what changes.
+applies to copies. Sections 1 to 12 describe the design without this bit,
+and this section gives what it adds.
 
 13.1 Function
 -------------
@@ -1287,3 +1287,59 @@ cell of either level to its nearest cluster.
 * The buses in the channels run up to 2.6 mm with no repeater.
 
 The plan's review is section 5 of the design review.
+
+15 Revision 1.6 (ECO 2)
+=======================
+
+Revision 1.6 mends four faults of the top as ECO 2, on the layout of
+revision 1.4. Its RTL and bench changes are patches in ``eco/eco2/`` that
+the build applies after those of ECO 1. Sections 1 to 12 state the mended
+behaviour, and this section lists the changes.
+
+15.1 Function
+-------------
+
+The table below gives each change and the section that states the rule.
+
+====================================  ==========================================================  ========
+Change                                Behaviour from revision 1.6 on                              Section
+====================================  ==========================================================  ========
+head bit after a flush                the cascade counts a head bit copied with an arm only from  5.1, 6
+                                      the cycle after the flush, so no FIFO word leaves when a
+                                      head line's load begins
+datapath gate                         the gate opens for a word that the input register takes,    6
+                                      so an input in the window's last cycle leaves after three
+                                      cycles
+late-arm bit                          a missed pulse in the slots of a line is a slot error       5.2
+                                      alone
+bank macro inputs                     the registers that drive them take the core state register  3.2
+                                      as their reset and clear just after a ``clk`` edge
+====================================  ==========================================================  ========
+
+The registers of the last row are the bank requests (``host_*`` of
+``rxbf_registers``), the bank select and the read requests of the
+sequencer, and the sequencer of the top's BIST controller, 110 flops in
+all. The partition's BIST controller keeps its reset, because the line
+buffers keep nothing over a reset. ``make check-bank-inputs`` traces every
+input pin of the four bank macros but the clocks, through the logic of the
+functional mode, to its registers, and fails a pin whose registers have an
+asynchronous clear that is not driven by registers without one.
+
+15.2 Implementation
+-------------------
+
+The change is made in metal alone on the top's layout of revision 1.4,
+with 18 of the top's spare gates (section 10.2). The reset of the 110
+flops is a new tree from a spare multiplexer beside the core state
+register, with seven non-inverting spare leaves, an inverter and two
+inverting leaves. Buffers of the old reset tree whose loads are all such
+flops join the new tree whole, and the few other loads of such a buffer
+move to the net that fed it. The head bit takes a NOR and an inverter
+beside the cascade, the datapath enable a NOR and an inverter, and the
+late-arm bit a NAND, a NOR and a multiplexer. No cell is added, removed,
+moved or resized, no flop is added, and the scan chains are those of
+revision 1.4. Wiring changes on Metal1 to Metal5 and their vias, and the
+top metals are unchanged. The table of spares and pin moves, its rules and
+the checks of the changed layout are given in the run record "ECO 2 in
+metal".
+

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------
 # signoff_figures.py
-# Key figures of the whole sign-off runs of the levels and the ECO
+# Key figures of the whole sign-off runs of the levels and ECOs
 # ----------------------------------------------------------------------
 """Usage: signoff_figures.py [SIGNOFF_DIR]
 
@@ -14,8 +14,8 @@ import json
 import os
 import sys
 
-LEVELS = ["rxbf_partition", "rxbf_top", "rxbf_top_eco1"]
-ECO = "rxbf_top_eco1"
+LEVELS = ["rxbf_partition", "rxbf_top", "rxbf_top_eco1", "rxbf_top_eco2"]
+ECOS = ["rxbf_top_eco1", "rxbf_top_eco2"]
 ECO_FIGURES = ["cells_added", "cells_removed", "cells_moved", "cells_resized", "nets_rerouted"]
 
 ROWS = [
@@ -77,7 +77,8 @@ def main(folder):
     for label, name, form in ROWS:
         cells = [value(reports[level], label, name, form) for level in LEVELS]
         print(f"{label:<{width}}" + "".join(f"  {cell:>22}" for cell in cells))
-    print(f"{ECO} against its start: " + ", ".join(f"{name} {figure(reports[ECO], name):.0f}" for name in ECO_FIGURES))
+    for eco in ECOS:
+        print(f"{eco} against its start: " + ", ".join(f"{name} {figure(reports[eco], name):.0f}" for name in ECO_FIGURES))
     for name in ("rxbf_top", ECO):
         top = reports[name]
         print(f"cells over all levels ({name}'s all_levels_cells): {figure(top, 'all_levels_cells'):.0f}")
