@@ -19,7 +19,6 @@ reconnect	rebuffer2442	sg13g2_buf_1	A=net2323		request_rst_n, other load of a bu
 reconnect	rebuffer2518	sg13g2_buf_2	A=net2511		request_rst_n, other load of a buffer that joins the new tree, was net3646	1162.1 1712.3
 reconnect	rebuffer2530	sg13g2_buf_1	A=net2543		request_rst_n, other load of a buffer that joins the new tree, was net2538	636.5 1719.9
 reconnect	rebuffer2539	sg13g2_buf_1	A=net2562		request_rst_n, other load of a buffer that joins the new tree, was net2528	588.5 1746.4
-reconnect	rebuffer2542	sg13g2_buf_1	A=net2536		request_rst_n, other load of a buffer that joins the new tree, was net2540	601.9 1791.7
 reconnect	u_memory_banks.memory[0].read_data[0]$_DFF_PP0_	sg13g2_sdfrbpq_1	RESET_B=net2543		request_rst_n, other load of a buffer that joins the new tree, was net2538	646.1 1735.0
 reconnect	u_memory_banks.memory[0].read_data[11]$_DFF_PP0_	sg13g2_sdfrbpq_1	RESET_B=net2355		request_rst_n, other load of a buffer that joins the new tree, was net3065	772.3 1735.0
 reconnect	u_registers.core_state$_DFF_P_	sg13g2_sdfrbpq_2	D=net2536		request_rst_n, other load of a buffer that joins the new tree, was net2539	484.8 1810.6

@@ -401,9 +401,12 @@ def request_reset(layout, table, targets):
             old_loads(parent).add(load)
             net_of[load] = parent
             moves.append((load, parent))
-    for (instance, pin), parent in sorted(dict(moves).items()):
+    # A load that was moved up and later joined the new tree itself moves
+    # once, with the units.
+    moves = {load: parent for load, parent in moves if load not in units}
+    for (instance, pin), parent in sorted(moves.items()):
         table.move(instance, pin, parent, "request_rst_n, other load of a buffer that joins the new tree")
-    print(f"request_rst_n: {len(units)} units after {len(dict(moves))} other loads moved")
+    print(f"request_rst_n: {len(units)} units after {len(moves)} other loads moved")
     units = sorted(units)
 
     # Root beside the core state register, on the nets of the core reset's
