@@ -2082,7 +2082,7 @@ $(ECO2_RESULTS)/6_final.gds: $(ECO2_PATCH)/patch.tsv flow/common/spare_eco.tcl $
 	MIN_ROUTING_LAYER=$(LEVEL_MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(LEVEL_MAX_ROUTING_LAYER) \
 	$(PNR_RUN) flow/common/spare_eco.tcl > $(ECO2_BUILD)/route/spare_eco.log 2>&1 \
 	  || { tail -5 $(ECO2_BUILD)/route/spare_eco.log ; exit 1 ; }
-	$(call eco1_route_check,$(ECO2_BUILD)/route)
+	$(subst ECO 1,ECO 2,$(call eco1_route_check,$(ECO2_BUILD)/route))
 	grep -E '^\[INFO FLW-09(67|68)\]' $(ECO2_BUILD)/route/spare_eco.log | tee $(ECO2_BUILD)/route/summary.txt
 	cp $(ECO2_BUILD)/route/6_1_fill.odb $(ECO2_RESULTS)/6_1_fill.odb
 	cp $(ECO1_RESULTS)/6_1_fill.sdc $(ECO2_RESULTS)/6_1_fill.sdc

@@ -738,12 +738,55 @@ simulation and the chain trace pass over the new chain (``make
 eco1-scan-shift``). The ECO's views are handed off beside the base's
 (section 13).
 
+12.5 ECO 2
+----------
+
+Release 1.6 makes ECO 2 (specification, section 15) on the top's layout
+with ECO 1. Its pins, ports, pin order, outline, placement, cells and clock
+tree are those of release 1.5, and so are TopMetal1, TopMetal2 and their
+vias, which the frozen check of the ECO's configuration compares with
+ECO 1's rebuilt layout. Wiring of Metal1 to Metal5 changes on 73 nets. The
+partition and its views are unchanged, and the block's ports behave as the
+specification now states.
+
+The change takes 17 spare gates, listed with every pin move in
+``eco/rxbf_top_eco2.patch.tsv``, and no spare flop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Use
+     - Spares
+     - Clusters
+   * - reset of the 110 registers that drive the bank macros' pins
+     - 11: a multiplexer, seven buffers, XORs or multiplexers used as
+       buffers, an inverter, and a NAND and a NOR used as inverters
+     - 00 to 03
+   * - the cascade's head bit after the flush
+     - 1 multiplexer
+     - 05
+   * - the datapath gate's enable
+     - 1 NOR, 1 inverter
+     - 04
+   * - the late-arm bit outside state RUN
+     - 1 NAND, 1 NOR, 1 multiplexer
+     - 01
+
+Left for later changes are 45 spare gates and 7 spare flops of the top,
+of which ``spare_02_buf_1_1`` and ``spare_05_inv_1_2`` have outputs that
+the router cannot reach between their neighbours' wires
+(``eco/rxbf_top_eco2.avoid``). No flop is added, so the scan chains are
+those of ECO 1 (``make eco2-scan-shift``). The ECO's views are handed off
+beside the others (section 13).
+
 13 Hand-off views
 =================
 
 ``make handoff`` collects the views of both levels from their final
-databases into ``build/handoff/LEVEL/``, and those of the top with ECO 1
-into ``build/handoff/rxbf_top_eco1/``, and starts no stage of the flow.
+databases into ``build/handoff/LEVEL/``, those of the top with ECO 1
+into ``build/handoff/rxbf_top_eco1/`` and those of the top with both ECOs
+into ``build/handoff/rxbf_top_eco2/``, and starts no stage of the flow.
 The views of each level are listed below.
 
 ==========================  ==================================================================
