@@ -257,8 +257,10 @@ revision 1.4)
 a load or a line                                the change applies from the next line                ``conflicts``
 ``smp_valid`` start while the load runs, or     the line is skipped and the late-arm bit is set      ``errors``
 in a line's drain while an arm is pending       (specification, section 5.2)
-``smp_valid`` off the six-cycle schedule        the slot-error bit is set and the line keeps its     ``slot``
-during a line                                   schedule
+``smp_valid`` off the six-cycle schedule        the slot-error bit alone is set, also while an arm   ``slot``
+during a line                                   is pending, and the line keeps its schedule
+arm of a head line while the FIFO holds local   the FIFO is emptied when the load begins and no      ``conflicts``
+sums of the last line                           word leaves (specification, section 5.1)
 cascade input while the FIFO holds 16 entries   the input is added to the FIFO head as usual. A      ``conflicts``
                                                 local sum that finds 16 entries is dropped and sets
                                                 the overflow bit

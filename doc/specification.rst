@@ -1343,3 +1343,30 @@ top metals are unchanged. The table of spares and pin moves, its rules and
 the checks of the changed layout are given in the run record "ECO 2 in
 metal".
 
+
+15.3 Verification
+-----------------
+
+The testbench of revision 1.6 is that of revision 1.4 with the patch
+``eco/eco2/tb.patch``, run on the patched RTL. It adds the checks below to
+three runs, each on a record of the run that is run once more.
+
+====================  ==========================================================================
+Run                   Check added
+====================  ==========================================================================
+``test=conflicts``    a head line armed after a line that leaves local sums in the FIFO, with
+                      no line running and with the arm pending during a line, must send no
+                      word from the line's end through the next load, and its own line then
+                      runs as specified
+``test=errors``       a word at t0 + 6 (D + L) + 26 with the FIFO empty leaves three cycles
+                      later, unchanged, and ``ERRORS`` then reads 0x04
+``test=slot``         a missed pulse inside a line's slots with an arm pending leaves
+                      ``ERRORS`` at 0x20
+====================  ==========================================================================
+
+``make eco2-bench-selftest`` runs the three runs on the patched RTL, where
+they must pass, and on that of revision 1.4, where each must fail first
+with its own message. ``make check-bank-inputs`` holds the bank macros'
+inputs to section 3.2 in the final netlist, and its self-test must fail on
+the netlist of revision 1.4. The changed layout's sign-off and own checks
+are given in the run record "ECO 2 in metal".

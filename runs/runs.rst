@@ -632,3 +632,25 @@ each run gives the cause and the fix.
      - as release 1.4
      - 0; final DEF files equal release 1.4's
      - as release 1.4
+   * - ECO 2 on the top's spares, table and layout (run record "ECO 2 in
+       metal", section 32.3)
+     - top
+     - 2f780ae (work build, start equal to release 1.5's ECO 1)
+     - spare layout script, equivalence with the patched RTL
+     - flow +0.528 (flat, flow parasitics)
+     -
+     - flow +0.067
+     - as ECO 1
+     - router 0
+     - 17 spare gates, 80 pin moves, 73 nets rerouted
+   * - ECO 2, release run in the clean build (run record "Release 1.6")
+     - top
+     - 4aa2668 (clean clone; layouts of 2f780ae)
+     - sign-off of ``rxbf_top_eco2.toml --release``, SIGNOFF PASS (31 checks)
+     - +0.331
+     - 0
+     - +0.073
+     - as ECO 1
+     - 0 (KLayout DRC, extra rules)
+     - 172,631 of cell area; 0 cells added, removed, moved or resized, 73
+       nets rerouted
