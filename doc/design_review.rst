@@ -662,3 +662,84 @@ listed below.
 The fixes taken after this review and their results are listed in the run
 record "Outline B", section 30.5. F3, F4, F12, F14 and F18 stay open there,
 and outline B is not the released layout.
+
+6 Review of revision 1.6 (ECO 2)
+================================
+
+The four mends of revision 1.6 were reviewed on the patched RTL, the
+specification and the change in metal, by cases worked cycle by cycle. In
+the table below, cycle 0 is the ``clk`` cycle in which ``rst_n`` falls,
+and edge n is the ``clk`` edge that ends cycle n - 1. The head bit after a
+flush, the datapath enable, the late-arm bit, shift mode, the release
+(the 110 flops leave reset at the first edge, two before the rest, while
+``command_new`` is still held clear), the AXI reset alone and the BIST
+controller's split reset gave no finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - F22
+     - ``u_registers.core_state`` is one flop that samples the
+       asynchronous ``rst_n``, and it now drives the asynchronous clear of
+       the 110 flops through nine leaves. A write to word A of bank 3
+       stands at the macro in cycle 1 (``host_valid`` = 1,
+       ``host_bank`` = 3). ``rst_n`` falls inside ``core_state``'s
+       setup and hold window at edge 1. The flop goes metastable and
+       its output swings part way before it settles to 1. The leaves pass
+       the runt to ``host_bank[0]`` and ``host_address`` but not to
+       ``host_valid``, so bank 2 stands at a clean write of address 0
+       before edge 2 and makes it. ``core_state`` falls only at edge 2.
+     - serious (rare)
+     - Resample ``core_state`` on the falling ``clk`` edge in a spare flop
+       and take ``request_rst_n`` from that copy, which leaves half a
+       cycle to settle. Its clear must then reach the macro pins within
+       half a cycle (F24).
+     - a simulation with cell delays that holds ``core_state`` at X for
+       part of cycle 1 and checks every bank word
+   * - F23
+     - The order of two untimed paths is assumed. The delay from
+       ``rst_n`` to ``core_state``'s D pin is bounded only by the port's
+       ``set_max_delay`` of 3.333 ns. The delay through the reset
+       synchronizer, ``core_release``, the core reset tree and the
+       sequencer's state flops to ``host_valid``'s D pin has no bound. With
+       2.5 and 2.0 ns, both allowed, take a write to bank 2 refused in
+       cycle 0 because the sequencer holds that pair. ``rst_n`` falls
+       2.0 ns before edge 1, so ``bank_busy`` and ``refused`` fall and
+       ``bank_access`` rises inside the window of edge 1, while
+       ``core_state`` keeps 1. ``host_valid`` takes 1, and ``host_bank``
+       and ``host_address`` take a mix of old and new bits. At edge 2 the
+       mixed bank is accessed at the mixed address, a write if
+       ``host_write`` took 1, and ``core_state`` falls only then.
+       The run record "ECO 2 in metal", section 32.5, names this case and
+       cites the README's section 2, which does not list it.
+     - serious until measured
+     - Bound ``rst_n`` to ``u_registers.core_state/D`` below the shortest
+       delay from ``rst_n`` to the D pin of any of the 110 flops, less
+       setup and hold, and check that order on the routed layout.
+     - flat timing of both paths at the fast and slow corners, with
+       clear arcs enabled
+   * - F24
+     - The run record states that the path from ``core_state`` through
+       the reset pins to the macros is timed as any other. The timing
+       analyzer keeps clear and preset arcs disabled by default
+       (``sta_preset_clear_arcs_enabled`` reads 0), and no script of the
+       project enables them, so only recovery and removal at the 110
+       flops are checked. A tree whose clear reaches a macro pin after
+       edge 2's setup time passes sign-off.
+     - minor
+     - Enable the arcs in the ECO's flat timing and report the worst path
+       from ``core_state`` through the reset pins to the macro pins.
+     - flat timing of the ECO
+   * - F25
+     - The README states release 1.5 and does not mention revision 1.6,
+       ECO 2, its status, targets or open items.
+     - minor
+     - State revision 1.6 in the README with its open items, F23 among
+       them.
+     - reading of the README against the run record "ECO 2 in metal"
