@@ -743,3 +743,10 @@ controller's split reset gave no finding.
      - State revision 1.6 in the README with its open items, F23 among
        them.
      - reading of the README against the run record "ECO 2 in metal"
+
+F25 is closed by the README of release 1.6. F22 and F23 stay open (README,
+section 2). For F24 the clear was timed once by hand with the clear arcs
+enabled (run record "ECO 2 in metal", section 32.5): every functional pin
+of the banks meets its setup by at least 0.436 ns, and ``A_BIST_DIN[30]``
+misses by 0.333 ns while ``A_BIST_MEN`` is already low. No project check
+runs that timing yet.

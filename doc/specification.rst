@@ -97,8 +97,7 @@ reset of one domain reaches the other only as a timed edge. The registers
 whose outputs reach a bank macro's pins (the bank requests, the bank
 select, the sequencer's read requests and the top's BIST sequencer) take
 the core state register as their asynchronous reset, so that they clear
-just after a ``clk`` edge and never move a macro input inside its setup
-window. In shift mode they take the ``rst_n`` port, as the release
+just after a ``clk`` edge and not at the moment ``rst_n`` falls. In shift mode they take the ``rst_n`` port, as the release
 registers do. Every other register has an asynchronous reset from its
 domain's reset. The clocks must run during every reset.
 

@@ -71,8 +71,10 @@ The bank macros' inputs are driven by 110 flops. They now take
 ``request_rst_n = test_mode ? rst_n : core_state`` as their asynchronous
 reset. The core state register has no reset of its own and falls at the
 first ``clk`` edge of a core reset, so these flops clear just after that
-edge, in time for the next one, and the path from the core state register
-through their reset pins to the macros is timed as any other. In shift
+edge. The sign-off timing checks the recovery and removal of the 110 flops
+against that register, but not the clear on through their outputs to the
+macros, because the timer keeps clear arcs off (design review, section 6,
+F24, and section 32.5). In shift
 mode they take the reset port, as the release registers do. The bank
 select and the read requests move out of the sequencer's other blocks
 into blocks of their own. Two other mends were weighed and left: a
@@ -237,7 +239,19 @@ and GDS merge) takes about 95 s at four threads.
   The netlist check holds the structure, and the timing of the new reset
   tree is signed off as recovery and removal paths. A reset that reaches a
   bank request's fan-in before the core state register's D pin can still
-  let one edge capture a request that it is changing (README, section 2).
+  let one edge capture a request that it is changing, and the core state
+  register is a single flop on an asynchronous input, whose metastable
+  output would now reach asynchronous clears (design review, section 6,
+  F22 and F23; README, section 2).
+* The clear from the core state register through the 110 flops to the
+  macro pins was timed once by hand with the timer's clear arcs enabled
+  (flat netlists and the flow's parasitics of this build, slow corner, no
+  derate): the worst functional pins are ``A_ADDR[5]`` of bank 2 at +0.436
+  ns and ``A_MEN`` of bank 0 at +0.438 ns, ``A_BIST_MEN`` +2.084 ns, and
+  ``A_BIST_DIN[30]`` of bank 3 misses by 0.333 ns through the BIST
+  controller's ``element`` register. That miss is harmless, because
+  ``A_BIST_MEN`` is low at the edge it misses. No project check runs this
+  timing yet.
 * The bench checks run on records that the runs already hold, not on the
   exact lines of the fault reports.
 * The partition's BIST controller keeps the partition reset, because the
