@@ -348,17 +348,13 @@ def request_reset(layout, table, targets):
         if pin not in layout.pins(flop):
             fail(f"{flop} has no pin {pin}")
         flops[flop] = pin
-    pins = set(flops.items())
 
     # A buffer of the old tree that drives mostly targets joins the new
     # tree as a whole, and its other loads go to the net that fed it, which
     # carries the same reset. Each such buffer saves leaves of the new
     # tree, whose spares are few.
-    loads = collections.defaultdict(set)
+    loads = {}
     net_of = {}
-    for flop, pin in flops.items():
-        net = layout.pins(flop)[pin]
-        loads[net] = {(instance, load_pin) for instance, load_pin in layout.loads(net)}
     units = set(flops.items())
     moves = []
 
@@ -369,8 +365,8 @@ def request_reset(layout, table, targets):
 
     def candidates():
         seen = set()
-        for instance, _ in list(units):
-            net = net_of.get((instance, _), layout.pins(instance)[_])
+        for instance, pin in list(units):
+            net = net_of.get((instance, pin), layout.pins(instance)[pin])
             driver = layout.driver(net)
             if not driver or driver in seen:
                 continue
