@@ -79,7 +79,7 @@ def main(folder):
         print(f"{label:<{width}}" + "".join(f"  {cell:>22}" for cell in cells))
     for eco in ECOS:
         print(f"{eco} against its start: " + ", ".join(f"{name} {figure(reports[eco], name):.0f}" for name in ECO_FIGURES))
-    for name in ("rxbf_top", ECO):
+    for name in ["rxbf_top"] + ECOS:
         top = reports[name]
         print(f"cells over all levels ({name}'s all_levels_cells): {figure(top, 'all_levels_cells'):.0f}")
         for corner in ["slow_1p08V_125C", "fast_1p32V_m40C"]:
