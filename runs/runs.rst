@@ -654,3 +654,15 @@ each run gives the cause and the fix.
      - 0 (KLayout DRC, extra rules)
      - 172,631 of cell area; 0 cells added, removed, moved or resized, 73
        nets rerouted
+   * - Release 1.6, whole and release runs (run record "Release 1.6")
+     - both and the ECOs
+     - 2f780ae (clean clone), figures rows 4aa2668
+     - sign-off: whole runs SIGNOFF PASS at both levels and on both ECOs;
+       release runs PASS (partition, ECO 2)
+     - partition +0.534, top and ECO 1 +0.539, ECO 2 +0.331
+     - 0
+     - partition +0.059, top and ECO 1 +0.074, ECO 2 +0.073
+     - as release 1.5
+     - 0; final DEF files of the partition, the top and ECO 1 equal release
+       1.5's
+     - as release 1.5
