@@ -716,8 +716,6 @@ controller's split reset gave no finding.
        and ``host_address`` take a mix of old and new bits. At edge 2 the
        mixed bank is accessed at the mixed address, a write if
        ``host_write`` took 1, and ``core_state`` falls only then.
-       The run record "ECO 2 in metal", section 32.5, names this case and
-       cites the README's section 2, which does not list it.
      - serious until measured
      - Bound ``rst_n`` to ``u_registers.core_state/D`` below the shortest
        delay from ``rst_n`` to the D pin of any of the 110 flops, less
