@@ -94,6 +94,7 @@ step eco2_design python3 scripts/eco_design.py --check --eco 2
 step eco2_sources make eco2-sources
 step function_rxbf_top_eco2 verdict signoff/rxbf_top_eco2.toml --only lock,design,bench,coverage \
     --out "$out/function_rxbf_top_eco2"
+step eco2_bench_selftest make eco2-bench-selftest
 
 # ----------------------------------------------------------------------
 # Flow at full size, partition first
