@@ -1328,12 +1328,12 @@ asynchronous clear that is not driven by registers without one.
 -------------------
 
 The change is made in metal alone on the top's layout of revision 1.4,
-with 18 of the top's spare gates (section 10.2). The reset of the 110
+with 17 of the top's spare gates (section 10.2). The reset of the 110
 flops is a new tree from a spare multiplexer beside the core state
 register, with seven non-inverting spare leaves, an inverter and two
-inverting leaves. Buffers of the old reset tree whose loads are all such
-flops join the new tree whole, and the few other loads of such a buffer
-move to the net that fed it. The head bit takes a NOR and an inverter
+inverting leaves. Buffers of the old reset tree whose loads are mostly
+such flops join the new tree whole, and the few other loads of such a
+buffer move to the net that fed it. The head bit takes a multiplexer
 beside the cascade, the datapath enable a NOR and an inverter, and the
 late-arm bit a NAND, a NOR and a multiplexer. No cell is added, removed,
 moved or resized, no flop is added, and the scan chains are those of
@@ -1341,7 +1341,6 @@ revision 1.4. Wiring changes on Metal1 to Metal5 and their vias, and the
 top metals are unchanged. The table of spares and pin moves, its rules and
 the checks of the changed layout are given in the run record "ECO 2 in
 metal".
-
 
 15.3 Verification
 -----------------
