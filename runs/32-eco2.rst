@@ -74,8 +74,8 @@ first ``clk`` edge of a core reset, so these flops clear just after that
 edge. The sign-off timing checks the recovery and removal of the 110 flops
 against that register, but not the clear on through their outputs to the
 macros, because the timer keeps clear arcs off (design review, section 6,
-F24, and section 32.5). In shift
-mode they take the reset port, as the release registers do. The bank
+F24, and section 32.5). In shift mode they take the reset port, as the
+release registers do. The bank
 select and the read requests move out of the sequencer's other blocks
 into blocks of their own. Two other mends were weighed and left: a
 register stage in front of the macros would add a cycle to every bank
