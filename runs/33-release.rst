@@ -169,9 +169,10 @@ bench self-test's known miss of a clear without byte strobe 0, which the
 step now counts as a listed miss because it prints it so. The ECO 2 steps
 (its design file, bench, layout, frozen, antenna, electrical and slack
 checks, self-tests, scan shift, equivalence, bank input check and flat
-timing) passed in it. CI was not run again on the commits after
-``2f780ae``, which add ECO 2's figures, the review of revision 1.6, the
-route message and the records.
+timing) passed in it. CI on a clean clone of ``43b34c3``, which adds
+ECO 2's figures, the review of revision 1.6, the route message, the
+figures script's mend and ECO 2's bench self-test as a CI step, passed 77
+steps and failed none, with the same four listed misses, in 61 minutes.
 
 33.7 Not checked
 ================
