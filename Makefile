@@ -1625,19 +1625,24 @@ ECO1_ORFS      = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # The layout script fails on a check report that the router did not
 # write, and the reports are read here once more, after stale ones are
 # removed before the run.
-# $(call eco1_route_check,OUT FOLDER)
-eco1_route_check = ( for report in drc check ; do \
-	  test -f $(1)/$$report.rpt || { echo "FAIL ECO 1 route: $(1)/$$report.rpt is missing" ; exit 1 ; } ; \
-	  test ! -s $(1)/$$report.rpt || { echo "FAIL ECO 1 route: $(1)/$$report.rpt lists violations" ; exit 1 ; } ; \
-	done ; echo "PASS ECO 1 route: no violation in $(1)/drc.rpt and $(1)/check.rpt" )
+# $(call eco_route_check,ECO NAME,OUT FOLDER)
+eco_route_check = ( for report in drc check ; do \
+	  test -f $(2)/$$report.rpt || { echo "FAIL $(1) route: $(2)/$$report.rpt is missing" ; exit 1 ; } ; \
+	  test ! -s $(2)/$$report.rpt || { echo "FAIL $(1) route: $(2)/$$report.rpt lists violations" ; exit 1 ; } ; \
+	done ; echo "PASS $(1) route: no violation in $(2)/drc.rpt and $(2)/check.rpt" )
+
+# Both ECOs run the same spare layout script, each from its own start,
+# table, top layer and held layers.
+# $(call eco_layout_run,START ODB,TABLE,OUT FOLDER,TOP LAYER,HELD LAYERS)
+eco_layout_run = SPARE_ECO_ODB=$(1) SPARE_ECO_TABLE=$(2) \
+	SPARE_ECO_TOP_LAYER=$(4) SPARE_ECO_HELD_LAYERS="$(5)" \
+	SPARE_ECO_DIODE_CELL=sg13g2_antennanp SPARE_ECO_MAX_FANOUT=$(ECO1_MAX_FANOUT) \
+	SPARE_ECO_FASTROUTE_TCL=$(LEVEL_FASTROUTE_TCL) SPARE_ECO_OUT=$(3) \
+	MIN_ROUTING_LAYER=$(LEVEL_MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(LEVEL_MAX_ROUTING_LAYER) \
+	$(PNR_RUN) flow/common/spare_eco.tcl > $(3)/spare_eco.log 2>&1
 
 # $(call eco1_layout_run,TABLE,OUT FOLDER)
-eco1_layout_run = SPARE_ECO_ODB=$(ECO_RESULTS)/6_final.odb SPARE_ECO_TABLE=$(1) \
-	SPARE_ECO_TOP_LAYER=$(ECO1_TOP_LAYER) SPARE_ECO_HELD_LAYERS="$(ECO1_HELD)" \
-	SPARE_ECO_DIODE_CELL=sg13g2_antennanp SPARE_ECO_MAX_FANOUT=$(ECO1_MAX_FANOUT) \
-	SPARE_ECO_FASTROUTE_TCL=$(LEVEL_FASTROUTE_TCL) SPARE_ECO_OUT=$(2) \
-	MIN_ROUTING_LAYER=$(LEVEL_MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(LEVEL_MAX_ROUTING_LAYER) \
-	$(PNR_RUN) flow/common/spare_eco.tcl > $(2)/spare_eco.log 2>&1
+eco1_layout_run = $(call eco_layout_run,$(ECO_RESULTS)/6_final.odb,$(1),$(2),$(ECO1_TOP_LAYER),$(ECO1_HELD))
 
 $(ECO1_RESULTS)/6_final.gds: $(ECO1_PATCH)/patch.tsv flow/common/spare_eco.tcl $(LEVEL_FASTROUTE_TCL) \
                              $(ECO1_CONFIG) | eco1-base-check-level
@@ -1646,7 +1651,7 @@ $(ECO1_RESULTS)/6_final.gds: $(ECO1_PATCH)/patch.tsv flow/common/spare_eco.tcl $
 	@mkdir -p $(ECO1_RESULTS) $(ECO1_BUILD)/route
 	rm -f $(ECO1_BUILD)/route/*.rpt
 	$(call eco1_layout_run,$(ECO1_PATCH)/patch.tsv,$(ECO1_BUILD)/route) || { tail -5 $(ECO1_BUILD)/route/spare_eco.log ; exit 1 ; }
-	$(call eco1_route_check,$(ECO1_BUILD)/route)
+	$(call eco_route_check,ECO 1,$(ECO1_BUILD)/route)
 	grep -E '^\[INFO FLW-09(67|68)\]' $(ECO1_BUILD)/route/spare_eco.log | tee $(ECO1_BUILD)/route/summary.txt
 	cp $(ECO1_BUILD)/route/6_1_fill.odb $(ECO1_RESULTS)/6_1_fill.odb
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO1_RESULTS)/6_1_fill.sdc
@@ -1761,11 +1766,11 @@ eco1-held-selftest-level: $(ECO1_RESULTS)/6_final.gds
 	! $(call eco1_layout_run,$(ECO1_HELD_SELFTEST)/lost_pin.tsv,$(ECO1_HELD_SELFTEST)/route)
 	grep -F '[ERROR FLW-0980] The held net $(ECO1_HELD_NET) loses' $(ECO1_HELD_SELFTEST)/route/spare_eco.log
 	cp $(ECO1_BUILD)/route/drc.rpt $(ECO1_HELD_SELFTEST)/no_check/
-	! $(call eco1_route_check,$(ECO1_HELD_SELFTEST)/no_check) | tee $(ECO1_HELD_SELFTEST)/no_check.txt
+	! $(call eco_route_check,ECO 1,$(ECO1_HELD_SELFTEST)/no_check) | tee $(ECO1_HELD_SELFTEST)/no_check.txt
 	grep -q '^FAIL ECO 1 route: .*/check.rpt is missing' $(ECO1_HELD_SELFTEST)/no_check.txt
 	cp $(ECO1_BUILD)/route/drc.rpt $(ECO1_BUILD)/route/check.rpt $(ECO1_HELD_SELFTEST)/violation/
 	echo "violation type: Short" > $(ECO1_HELD_SELFTEST)/violation/check.rpt
-	! $(call eco1_route_check,$(ECO1_HELD_SELFTEST)/violation) | tee $(ECO1_HELD_SELFTEST)/violation.txt
+	! $(call eco_route_check,ECO 1,$(ECO1_HELD_SELFTEST)/violation) | tee $(ECO1_HELD_SELFTEST)/violation.txt
 	grep -q '^FAIL ECO 1 route: .*/check.rpt lists violations' $(ECO1_HELD_SELFTEST)/violation.txt
 	@echo "PASS ECO 1 held-net self-test: the via-only net was held, the lost pin and both bad reports failed"
 
@@ -2075,14 +2080,9 @@ $(ECO2_RESULTS)/6_final.gds: $(ECO2_PATCH)/patch.tsv flow/common/spare_eco.tcl $
 	$(eco2_held)
 	@mkdir -p $(ECO2_RESULTS) $(ECO2_BUILD)/route
 	rm -f $(ECO2_BUILD)/route/*.rpt
-	SPARE_ECO_ODB=$(ECO1_RESULTS)/6_final.odb SPARE_ECO_TABLE=$(ECO2_PATCH)/patch.tsv \
-	SPARE_ECO_TOP_LAYER=$(ECO2_TOP_LAYER) SPARE_ECO_HELD_LAYERS="$(ECO2_HELD)" \
-	SPARE_ECO_DIODE_CELL=sg13g2_antennanp SPARE_ECO_MAX_FANOUT=$(ECO1_MAX_FANOUT) \
-	SPARE_ECO_FASTROUTE_TCL=$(LEVEL_FASTROUTE_TCL) SPARE_ECO_OUT=$(ECO2_BUILD)/route \
-	MIN_ROUTING_LAYER=$(LEVEL_MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(LEVEL_MAX_ROUTING_LAYER) \
-	$(PNR_RUN) flow/common/spare_eco.tcl > $(ECO2_BUILD)/route/spare_eco.log 2>&1 \
+	$(call eco_layout_run,$(ECO1_RESULTS)/6_final.odb,$(ECO2_PATCH)/patch.tsv,$(ECO2_BUILD)/route,$(ECO2_TOP_LAYER),$(ECO2_HELD)) \
 	  || { tail -5 $(ECO2_BUILD)/route/spare_eco.log ; exit 1 ; }
-	$(subst ECO 1,ECO 2,$(call eco1_route_check,$(ECO2_BUILD)/route))
+	$(call eco_route_check,ECO 2,$(ECO2_BUILD)/route)
 	grep -E '^\[INFO FLW-09(67|68)\]' $(ECO2_BUILD)/route/spare_eco.log | tee $(ECO2_BUILD)/route/summary.txt
 	cp $(ECO2_BUILD)/route/6_1_fill.odb $(ECO2_RESULTS)/6_1_fill.odb
 	cp $(ECO1_RESULTS)/6_1_fill.sdc $(ECO2_RESULTS)/6_1_fill.sdc
