@@ -284,7 +284,10 @@ STAGE_ODB_eco1         := 6_final
 ECO2_RESULTS           := build/rxbf_top_eco2/results/ihp-sg13g2/rxbf_top/base
 STAGE_RESULT_eco2      := $(ECO2_RESULTS)/6_final.gds
 STAGE_ODB_eco2         := 6_final
-stage_dir               = $(if $(filter eco2,$(1)),$(ECO2_RESULTS),$(if $(filter eco1,$(1)),$(ECO1_RESULTS),$(if $(filter eco,$(1)),$(ECO_RESULTS),$(RESULTS))))
+ECO3_RESULTS           := build/rxbf_top_eco3/results/ihp-sg13g2/rxbf_top/base
+STAGE_RESULT_eco3      := $(ECO3_RESULTS)/6_final.gds
+STAGE_ODB_eco3         := 6_final
+stage_dir               = $(if $(filter eco3,$(1)),$(ECO3_RESULTS),$(if $(filter eco2,$(1)),$(ECO2_RESULTS),$(if $(filter eco1,$(1)),$(ECO1_RESULTS),$(if $(filter eco,$(1)),$(ECO_RESULTS),$(RESULTS)))))
 stage_def               = $(DEFS)/$(or $(STAGE_DEF_$(1)),$(STAGE_ODB_$(1))).def
 
 .PHONY: synth floorplan place cts groute route final eco
@@ -700,22 +703,32 @@ check-input-registers-selftest: $(INPUT_NETLIST)
 # Bank macro inputs
 # ----------------------------------------------------------------------
 
-# rst_n is asserted at any time, and its paths are false paths, so a
-# register that a core reset clears asynchronously could move a bank
-# macro pin inside the macro's setup window. Every input of the four bank
-# macros but their clocks must come, through logic in functional mode,
-# from constants or from registers whose asynchronous pins are inactive
-# or driven only by registers without an asynchronous reset. The rules
-# run with the top's libraries, so they call themselves with
+# rst_n is asserted at any phase of clk, and its paths are false paths,
+# so a register that it clears asynchronously, or one that samples it,
+# could move a bank macro pin inside the macro's setup window. Every input
+# of the four bank macros but their clocks is followed back, through logic
+# in functional mode, to the clk registers and clock gates behind it and
+# on through their data and gate enables. Each of them must have its
+# asynchronous pins inactive or driven only by registers that change just
+# after a clk edge. A first stage, which samples rst_n or the reset
+# synchronizer, may drive only a second stage. The cone stops at the
+# s_axi_aclk registers, whose crossings are checked elsewhere, and at
+# these outputs, each for the reason given:
+#   u_partition*/mbist_done*  falls at the assertion, but only partition_done samples it, and that reaches the
+#                             macro pins only through bist_running, one edge later, which the bank reset clears
+#   u_memory_banks.*/A_DOUT*  changes only after a clk edge, on a read that the checked pins requested
+# The rules run with the top's libraries, so they call themselves with
 # LEVEL=rxbf_top.
-BANK_NETLIST  ?= build/rxbf_top_eco2/results/ihp-sg13g2/rxbf_top/base/6_final.v
-BANK_RELEASED ?= $(ECO1_RESULTS)/6_final.v
+BANK_NETLIST  ?= $(ECO3_RESULTS)/6_final.v
+BANK_RELEASED ?= $(ECO2_RESULTS)/6_final.v
 BANK_MACRO    := RM_IHPSG13_1P_256x32_c2_bm_bist
+BANK_BOUNDARY := u_partition*/mbist_done* u_memory_banks.*/A_DOUT*
 BANK_SELFTEST := $(BUILD)/bank-inputs-selftest
 
-# $(call bank_check,NETLIST,LIBERTY)
+# $(call bank_check,NETLIST,LIBERTY[,OPTIONS])
 bank_check = python3 scripts/check_bank_inputs.py --netlist $(1) --top $(TOP) --liberty $(2) \
-             --macro $(BANK_MACRO) --instances 'u_memory_banks.*' --count 4 --hold test_mode=0 --hold scan_en=0
+             --macro $(BANK_MACRO) --instances 'u_memory_banks.*' --count 4 --hold test_mode=0 --hold scan_en=0 \
+             --clock clk --reset-port rst_n $(foreach pattern,$(BANK_BOUNDARY),--boundary '$(pattern)') $(3)
 
 .PHONY: check-bank-inputs check-bank-inputs-selftest check-bank-inputs-level check-bank-inputs-selftest-level
 check-bank-inputs check-bank-inputs-selftest:
@@ -724,20 +737,26 @@ check-bank-inputs check-bank-inputs-selftest:
 check-bank-inputs-level: $(BANK_NETLIST)
 	$(call bank_check,$(BANK_NETLIST),$(LEVEL_SLOW_LIB_FILES)) | tee $(BUILD)/bank_inputs.txt
 
-# Three netlists must fail: release 1.5's layout, whose bank requests a
-# core reset clears at once, a copy of BANK_NETLIST in which host_valid
-# takes the sequencer's core reset again, and BANK_NETLIST read without
-# the SRAM's library, as unreadable.
+# Four netlists must fail. Release 1.6's layout must show its core state
+# register, a first stage, clearing the bank requests, and the sequencer's
+# state cleared by the core release. A copy of BANK_NETLIST in which
+# host_valid takes the cascade's core reset again must fail on host_valid
+# alone. BANK_NETLIST must also fail when read without the SRAM's library,
+# as unreadable, and with a boundary pattern that matches no output in the
+# cone.
 check-bank-inputs-selftest-level: $(BANK_RELEASED) $(BANK_NETLIST)
 	rm -rf $(BANK_SELFTEST)
 	@mkdir -p $(BANK_SELFTEST)
 	! $(call bank_check,$(BANK_RELEASED),$(LEVEL_SLOW_LIB_FILES)) | tee $(BANK_SELFTEST)/released.txt
-	grep -q '^FAIL u_memory_banks\.memory\[[0-3]\]\.u_sram\.memory/A_MEN: .* from port rst_n through ' $(BANK_SELFTEST)/released.txt
-	grep -q '^FAIL u_memory_banks\.memory\[[0-3]\]\.u_sram\.memory/A_ADDR: .* from port rst_n through ' $(BANK_SELFTEST)/released.txt
-	grep -q '^FAIL bank inputs: [0-9]* of [0-9]* bits on [0-9]* of [0-9]* pins of 4 $(BANK_MACRO) macros fail$$' \
+	grep -q '^fault first stage u_registers\.core_state[^ ]*, which samples core_release[^ ]*, drives [0-9]* pins in the cone ([1-9][0-9]* asynchronous, ' \
+	  $(BANK_SELFTEST)/released.txt
+	grep -q '^fault u_registers\.host_valid[^ ]*: RESET_B from first stage u_registers\.core_state[^ ]*$$' $(BANK_SELFTEST)/released.txt
+	grep -q '^fault u_sequencer\.state\[[0-9]\][^ ]*: RESET_B from core_release[^ ]*, which rst_n clears at any phase$$' \
+	  $(BANK_SELFTEST)/released.txt
+	grep -q '^FAIL bank inputs: [0-9]* of [0-9]* bits on [0-9]* of [0-9]* pins of 4 $(BANK_MACRO) macros fail, [0-9]* faults$$' \
 	  $(BANK_SELFTEST)/released.txt
 
-	core=$$(awk '/^ *sg13g2_[a-z0-9_]+ \\u_sequencer\.late_arm\$$/ { inside = 1 } \
+	core=$$(awk '/^ *sg13g2_[a-z0-9_]+ \\u_cascade\.cas_out_valid\$$/ { inside = 1 } \
 	  inside && match($$0, /\.RESET_B\([^)]*\)/) { print substr($$0, RSTART + 9, RLENGTH - 10) ; exit }' $(BANK_NETLIST)) ; \
 	test -n "$$core" ; \
 	awk -v core="$$core" '/^ *sg13g2_[a-z0-9_]+ \\u_registers\.host_valid\$$/ { inside = 1 } \
@@ -745,14 +764,96 @@ check-bank-inputs-selftest-level: $(BANK_RELEASED) $(BANK_NETLIST)
 	  inside && /\);/ { inside = 0 } \
 	  { print } END { exit moved != 1 }' $(BANK_NETLIST) > $(BANK_SELFTEST)/moved.v
 	! $(call bank_check,$(BANK_SELFTEST)/moved.v,$(LEVEL_SLOW_LIB_FILES)) | tee $(BANK_SELFTEST)/moved.txt
-	grep -q '^fault u_memory_banks\.memory\[[0-3]\]\.u_sram\.memory/A_MEN: .* from port rst_n through .*u_registers\.host_valid' \
+	grep -q '^fault u_registers\.host_valid[^ ]*: RESET_B from core_release[^ ]*, which rst_n clears at any phase$$' \
 	  $(BANK_SELFTEST)/moved.txt
-	! grep '^fault' $(BANK_SELFTEST)/moved.txt | grep -v 'u_registers\.host_valid'
+	! grep '^fault' $(BANK_SELFTEST)/moved.txt | grep -v '^fault u_registers\.host_valid[^ ]*: '
 
 	! $(call bank_check,$(BANK_NETLIST),$(filter-out %$(BANK_MACRO)_slow_1p08V_125C.lib,$(LEVEL_SLOW_LIB_FILES))) \
 	  | tee $(BANK_SELFTEST)/no_macro.txt
 	grep -q '^FAIL bank inputs: no library cell for $(BANK_MACRO)$$' $(BANK_SELFTEST)/no_macro.txt
-	@echo "PASS bank input self-test: release 1.5's layout, the core reset on host_valid and the missing SRAM library failed"
+
+	! $(call bank_check,$(BANK_NETLIST),$(LEVEL_SLOW_LIB_FILES),--boundary 'u_partition*/psum_valid') \
+	  | tee $(BANK_SELFTEST)/unmatched.txt
+	grep -q '^fault --boundary u_partition\*/psum_valid matches no macro or block output in the cone$$' $(BANK_SELFTEST)/unmatched.txt
+	! grep '^fault' $(BANK_SELFTEST)/unmatched.txt | grep -v '^fault --boundary '
+	@echo "PASS bank input self-test: release 1.6's layout, the core reset on host_valid, the missing SRAM library" \
+	  "and the unmatched boundary failed"
+
+# ----------------------------------------------------------------------
+# Clear timing
+# ----------------------------------------------------------------------
+
+# The registers that hold the bank macros' inputs clear from a register
+# on clk through a reset tree, and sign-off leaves clear and preset arcs
+# out of its timing. Every path from a clk edge through such an arc to a
+# bank macro input must therefore be timed here, at each corner in its
+# own session, against the macro's hold at that edge and its setup at
+# the next. The rules run with the top's libraries, so they call
+# themselves with LEVEL=rxbf_top.
+CLEAR_RESULTS   ?= $(ECO3_RESULTS)
+CLEAR_DIR       ?= build/clear-timing
+CLEAR_CORNERS   := slow fast
+CLEAR_SDC       ?= $(ECO3_SRC)/constraints/rxbf_top.func.sdc
+CLEAR_SDC_EXTRA ?=
+CLEAR_LIBS_slow  = $(LEVEL_SLOW_LIB_FILES)
+CLEAR_LIBS_fast  = $(LEVEL_FAST_LIB_FILES)
+
+# Each corner reads the layout's extraction with its capacitance scaled
+# as the sign-off corners scale it.
+# $(call clear_session,RESULTS,OUT,CORNER)
+clear_session = python3 scripts/scale_spef.py $(1)/6_final.spef $(2)/$(3).spef $(C_FACTOR_$(3)) > $(2)/$(3).log 2>&1 && \
+	CLEAR_CORNER=$(3) CLEAR_LIBS="$(CLEAR_LIBS_$(3))" CLEAR_ODB=$(1)/6_final.odb \
+	CLEAR_SPEF=$(2)/$(3).spef CLEAR_SDC=$(CLEAR_SDC) CLEAR_SDC_EXTRA="$(CLEAR_SDC_EXTRA)" \
+	CLEAR_MACRO=$(BANK_MACRO) CLEAR_MACRO_INSTANCES='u_memory_banks.*' CLEAR_MACRO_COUNT=4 \
+	CLEAR_REPORT=$(2)/$(3).txt $(PNR_RUN) flow/common/clear_timing.tcl >> $(2)/$(3).log 2>&1
+
+# $(call clear_verdict,REPORTS,OPTIONS)
+clear_verdict = python3 scripts/check_clear_timing.py $(addprefix --corner ,$(CLEAR_CORNERS)) $(2) $(1)
+
+# $(call clear_timing,RESULTS,OUT)
+clear_timing = rm -rf $(2) && mkdir -p $(2) && failed= ; \
+	$(foreach corner,$(CLEAR_CORNERS),$(call clear_session,$(1),$(2),$(corner)) || failed="$$failed --failed $(corner)" ; ) \
+	$(call clear_verdict,$(foreach corner,$(CLEAR_CORNERS),$(2)/$(corner).txt),$$failed) | tee $(2)/check.txt
+
+.PHONY: check-clear-timing check-clear-timing-selftest check-clear-timing-level check-clear-timing-selftest-level
+check-clear-timing check-clear-timing-selftest:
+	$(MAKE) --no-print-directory LEVEL=rxbf_top $@-level
+
+check-clear-timing-level: $(ECO3_SOURCES)
+	test -s $(CLEAR_RESULTS)/6_final.odb || { echo "FAIL clear timing: $(CLEAR_RESULTS)/6_final.odb is missing" ; exit 1 ; }
+	$(call clear_timing,$(CLEAR_RESULTS),$(CLEAR_DIR)/check)
+
+# Release 1.6's layout must fail on its setup into the BIST data of the
+# fourth bank. Its reports must then fail cut short, with one line that
+# can't be parsed, and without the fast corner.
+CLEAR_RELEASED     ?= $(ECO2_RESULTS)
+CLEAR_RELEASED_PIN := u_memory_banks\.memory\[3\]\.u_sram\.memory/A_BIST_DIN\[[0-9]*\]
+CLEAR_SELFTEST     := $(CLEAR_DIR)/selftest
+
+check-clear-timing-selftest-level: CLEAR_SDC = constraints/rxbf_top.func.sdc
+check-clear-timing-selftest-level:
+	test -s $(CLEAR_RELEASED)/6_final.odb || { echo "FAIL clear timing self-test: $(CLEAR_RELEASED)/6_final.odb is missing" ; exit 1 ; }
+	! { $(call clear_timing,$(CLEAR_RELEASED),$(CLEAR_SELFTEST)/released) ; }
+	grep -q '^FAIL clear timing: [0-9]* negative slacks, worst slow setup -[0-9.]* ns at $(CLEAR_RELEASED_PIN);' \
+	  $(CLEAR_SELFTEST)/released/check.txt
+	grep -q '^fault: slow setup $(CLEAR_RELEASED_PIN) slack -' $(CLEAR_SELFTEST)/released/check.txt
+
+	@mkdir -p $(CLEAR_SELFTEST)/cut $(CLEAR_SELFTEST)/unparsed
+	head -n -20 $(CLEAR_SELFTEST)/released/slow.txt > $(CLEAR_SELFTEST)/cut/slow.txt
+	! $(call clear_verdict,$(CLEAR_SELFTEST)/cut/slow.txt $(CLEAR_SELFTEST)/released/fast.txt) \
+	  | tee $(CLEAR_SELFTEST)/cut/check.txt
+	grep -q '^FAIL clear timing: $(CLEAR_SELFTEST)/cut/slow.txt: is cut short' $(CLEAR_SELFTEST)/cut/check.txt
+
+	awk '!changed && sub(/ slack /, " slack: ") { changed++ } { print } END { exit changed != 1 }' \
+	  $(CLEAR_SELFTEST)/released/fast.txt > $(CLEAR_SELFTEST)/unparsed/fast.txt
+	! $(call clear_verdict,$(CLEAR_SELFTEST)/released/slow.txt $(CLEAR_SELFTEST)/unparsed/fast.txt) \
+	  | tee $(CLEAR_SELFTEST)/unparsed/check.txt
+	grep -q "^FAIL clear timing: $(CLEAR_SELFTEST)/unparsed/fast.txt: line [0-9]* can't be parsed: .* slack: " \
+	  $(CLEAR_SELFTEST)/unparsed/check.txt
+
+	! $(call clear_verdict,$(CLEAR_SELFTEST)/released/slow.txt) | tee $(CLEAR_SELFTEST)/no_fast.txt
+	grep -q '^FAIL clear timing: no report of corner fast;' $(CLEAR_SELFTEST)/no_fast.txt
+	@echo "PASS clear timing self-test: release 1.6's setup, the cut report, the unparsed line and the missing corner failed"
 
 # ----------------------------------------------------------------------
 # Scan shift and four-state reset checks
@@ -1255,6 +1356,7 @@ flat_spef    = $(FLAT_$(1)_RESULTS)/6_final.spef
 else
 $(error FLAT_FROM must be signoff or flow)
 endif
+FLAT_SDC_DIR         ?= constraints
 FLAT_LEVEL_TOP       := rxbf_top
 FLAT_LEVEL_PARTITION := rxbf_partition
 FLAT_TOP_RESULTS       ?= $(call flat_results,$(FLAT_LEVEL_TOP))
@@ -1263,7 +1365,7 @@ FLAT_PARTITION_RESULTS ?= $(call flat_results,$(FLAT_LEVEL_PARTITION))
 FLAT_ENV = FLAT_RUN="$(PNR_RUN)" FLAT_MODES="$(FLAT_MODES)" FLAT_CORNERS="$(FLAT_CORNERS)" FLAT_PATHS_TO="$(FLAT_PATHS_TO)" \
            FLAT_UNANNOTATED_LIMIT=$(FLAT_UNANNOTATED_LIMIT) FLAT_STRAY_LIMIT=$(FLAT_STRAY_LIMIT) \
            FLAT_TOP_NETLIST=$(call flat_netlist,TOP) FLAT_PARTITION_NETLIST=$(call flat_netlist,PARTITION) \
-           $(foreach mode,func shift,FLAT_SDC_$(mode)=constraints/rxbf_top.$(mode).sdc) \
+           $(foreach mode,func shift,FLAT_SDC_$(mode)=$(FLAT_SDC_DIR)/rxbf_top.$(mode).sdc) \
            $(foreach corner,slow fast,FLAT_LIBS_$(corner)="$(FLAT_LIBS_$(corner))" \
              FLAT_TOP_SPEF_$(corner)=$(call flat_spef,TOP,$(corner)) \
              FLAT_PARTITION_SPEF_$(corner)=$(call flat_spef,PARTITION,$(corner)))
@@ -1396,12 +1498,15 @@ HANDOFF_SIGNOFF_DIR      ?= build/signoff
 HANDOFF_POWER_RUNS ?= $(foreach workload,$(POWER_WORKLOADS),rxbf_top-$(workload) \
                         $(foreach copy,$(POWER_COPIES),rxbf_partition-$(workload)-$(copy)))
 
+# ECO 3's constraints are its patched copy.
+HANDOFF_SDC_DIR ?= constraints
+
 HANDOFF_TIMER_RUN    := sta -no_init -no_splash -exit
 HANDOFF_OPENROAD_RUN := openroad -no_init -no_splash -exit
 
 HANDOFF_ENV = HANDOFF_LEVEL=$(TOP) HANDOFF_OUT=$(HANDOFF_DIR)/$(HANDOFF_NAME) HANDOFF_WORK=$(HANDOFF_WORK) \
               HANDOFF_RESULTS=$(call stage_dir,$(HANDOFF_FROM)) HANDOFF_VIEWS=$(HANDOFF_VIEWS) HANDOFF_LIBS="$(LEVEL_SLOW_LIB_FILES)" \
-              HANDOFF_SDCS="$(foreach mode,$(HANDOFF_MODES),constraints/$(BASE_LEVEL).$(mode).sdc)" \
+              HANDOFF_SDCS="$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_SDC_DIR)/$(BASE_LEVEL).$(mode).sdc)" \
               HANDOFF_RC_CORNERS="$(HANDOFF_RC_CORNERS)" HANDOFF_RC_RULES="$(HANDOFF_RC_RULES)" \
               HANDOFF_SIGNOFF_OUT=$(HANDOFF_SIGNOFF_DIR)/$(HANDOFF_NAME) \
               HANDOFF_POWER_DIR=$(POWER_DIR) HANDOFF_POWER_RUNS="$(filter $(LEVEL)-%,$(HANDOFF_POWER_RUNS))" \
@@ -1422,7 +1527,12 @@ handoff:
 	diff $(ECO2_TABLE) $(ECO2_PATCH)/patch.tsv
 	@mkdir -p $(HANDOFF_DIR)/$(ECO2)/patch
 	cp $(ECO2_PATCH)/patch.tsv $(HANDOFF_DIR)/$(ECO2)/patch/$(ECO2).patch.tsv
-	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_LEVELS="$(LEVELS) $(ECO1) $(ECO2)" scripts/handoff.sh manifest
+	$(MAKE) --no-print-directory LEVEL=rxbf_top handoff-level HANDOFF_NAME=$(ECO3) HANDOFF_FROM=eco3 \
+	  POWER_DIR=$(ECO3_POWER_DIR) HANDOFF_SDC_DIR=$(ECO3_SRC)/constraints
+	diff $(ECO3_TABLE) $(ECO3_PATCH)/patch.tsv
+	@mkdir -p $(HANDOFF_DIR)/$(ECO3)/patch
+	cp $(ECO3_PATCH)/patch.tsv $(HANDOFF_DIR)/$(ECO3)/patch/$(ECO3).patch.tsv
+	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_LEVELS="$(LEVELS) $(ECO1) $(ECO2) $(ECO3)" scripts/handoff.sh manifest
 
 # Outline B's views and manifest, in a folder of their own. It has no
 # power runs, so no activity is handed off with it.
@@ -2192,12 +2302,239 @@ eco2-power:
 	$(MAKE) --no-print-directory power-table POWER_DIR=$(ECO2_POWER_DIR)
 
 # Every own check of ECO 2, each run even if one before it failed
-ECO2_CHECKS := eco2-base-selftest eco2-table-selftest eco2-bench-selftest check-bank-inputs check-bank-inputs-selftest eco2-equivalence \
+ECO2_CHECKS := eco2-base-selftest eco2-table-selftest eco2-bench-selftest eco2-equivalence \
                eco2-scan-shift eco2-flat-timing eco2-power
 
 .PHONY: eco2-checks
 eco2-checks:
 	$(call run_steps,$(ECO2_CHECKS),$(MAKE))
+
+# ----------------------------------------------------------------------
+# ECO 3 at the top
+# ----------------------------------------------------------------------
+
+# The third change is made on the layout of ECO 2. Its RTL is ECO 2's
+# patched copy with the patches of eco/eco3/ applied, which also give the
+# functional constraints the bank reset's paths; its bench is ECO 2's.
+ECO3          := rxbf_top_eco3
+ECO3_BUILD    := build/$(ECO3)
+ECO3_SRC      := $(ECO3_BUILD)/src
+ECO3_PATCHES  := $(wildcard eco/eco3/*.patch)
+ECO3_SOURCES  := $(ECO3_SRC)/stamp
+
+$(ECO3_SOURCES): $(ECO1_PATCHES) $(ECO2_PATCHES) $(ECO3_PATCHES) $(wildcard rtl/*) $(wildcard tb/*) \
+                 $(wildcard constraints/*) eco/$(ECO3).json scripts/eco_design.py
+	rm -rf $(ECO3_SRC)
+	@mkdir -p $(ECO3_SRC)
+	cp -r rtl tb constraints $(ECO3_SRC)/
+	for patch in $(ECO1_PATCHES) $(ECO2_PATCHES) $(ECO3_PATCHES) ; do \
+	  patch -p1 --no-backup-if-mismatch -s -d $(ECO3_SRC) < $$patch ; done
+	! grep -rl '^<<<<<<<\|\.rej$$' $(ECO3_SRC)
+	python3 scripts/eco_design.py --check --eco 3
+	touch $@
+
+.PHONY: eco3-sources
+eco3-sources: $(ECO3_SOURCES)
+
+# The patched RTL is synthesized as the top's is. Its netlist is the
+# reference of ECO 3's equivalence check and the source of its targets.
+ECO3_SYNTH    := $(ECO3_BUILD)/synth
+ECO3_FILES    := $(patsubst rtl/%,$(ECO3_SRC)/rtl/%,$(LEVEL_VERILOG_FILES))
+
+eco3_level = $(if $(filter rxbf_top,$(LEVEL)),,$(error ECO 3 rules run with LEVEL=rxbf_top))
+
+$(ECO3_SYNTH)/rxbf_top.v: $(ECO3_SOURCES) $(SYNTH_SCRIPT) tools/tools.mk | block-views
+	$(eco3_level)
+	@mkdir -p $(ECO3_SYNTH)
+	$(call synth_env,$(ECO3_SYNTH),$(ECO3_FILES),$(ECO3_SRC)/rtl) \
+	$(SYNTH_RUN) > $(ECO3_SYNTH)/synth.log 2>&1
+
+.PHONY: eco3-synth eco3-synth-level
+eco3-synth:
+	$(MAKE) --no-print-directory LEVEL=rxbf_top eco3-synth-level
+
+eco3-synth-level: $(ECO3_SYNTH)/rxbf_top.v
+
+# The start and the held layers come from the [frozen] table of ECO 3's
+# sign-off configuration.
+ECO3_CONFIG   := signoff/$(ECO3).toml
+eco3_frozen    = $(shell python3 -c 'import sys, tomllib ; value = tomllib.load(open(sys.argv[1], "rb"))["frozen"][sys.argv[2]] ; \
+                   print(" ".join(value) if isinstance(value, list) else value)' $(ECO3_CONFIG) $(1))
+ECO3_START    := $(call eco3_frozen,start)
+ECO3_HELD     := $(call eco3_frozen,layers)
+eco3_held      = $(if $(and $(ECO3_START),$(ECO3_HELD)),,$(error $(ECO3_CONFIG) gives no [frozen] start or layers))
+
+# The start is ECO 2's routed layout, whose DEF has release 1.6's SHA-256.
+ECO3_BASE_SUM    := eco/$(ECO3).base.sha256
+ECO3_BASE_SHA256 := $(shell awk '!/^\#/ && NF { print $$1 }' $(ECO3_BASE_SUM) 2>/dev/null)
+
+.PHONY: eco3-base-check
+eco3-base-check: $(STAGE_RESULT_eco2)
+	$(eco3_held)
+	test -s $(ECO3_START) || { echo "FAIL ECO 3 base: $(ECO3_START) is missing" ; exit 1 ; }
+	test ! $(ECO2_RESULTS)/6_final.odb -nt $(ECO3_START) || { echo "FAIL ECO 3 base: $(ECO3_START) is older than its database" ; exit 1 ; }
+	sum=$$(sha256sum < $(ECO3_START) | cut -c1-64) ; \
+	if [ -n "$(ECO3_BASE_SHA256)" ] && [ "$$sum" = "$(ECO3_BASE_SHA256)" ] ; then \
+	  echo "PASS ECO 3 base: $(ECO3_START) has the SHA-256 of release 1.6's top" ; \
+	else \
+	  echo "FAIL ECO 3 base: $(ECO3_START) has SHA-256 $$sum, $(ECO3_BASE_SUM) gives $(or $(ECO3_BASE_SHA256),none)" ; exit 1 ; \
+	fi
+
+# The table of spare gates and pin moves is written by rules on the
+# layout's own registers and nets and on the patched netlist, and
+# committed. A rebuilt table that differs stops the build and is left
+# beside it as patch.tsv.new.
+ECO3_PATCH     := $(ECO3_BUILD)/patch
+ECO3_TABLE     := eco/$(ECO3).patch.tsv
+ECO3_TOP_LAYER := Metal5
+ECO3_AVOID     := eco/$(ECO3).avoid
+
+# $(call eco3_table_run,LAYOUT NETLIST,NEW NETLIST,OUT)
+eco3_table_run = python3 scripts/eco3_table.py --layout $(1) --def $(ECO3_START) --new $(2) \
+	  --lib $(LEVEL_SLOW_LIB_FILES) --lef $(LEVEL_TECH_LEF) $(LEVEL_SC_LEF) $(LEVEL_ADDITIONAL_LEFS) \
+	  --keep-layers $(ECO3_HELD) --avoid $$(grep -v '^\#' $(ECO3_AVOID)) --out $(3)
+
+$(ECO3_PATCH)/patch.tsv: $(ECO3_SYNTH)/rxbf_top.v $(STAGE_RESULT_eco2) scripts/eco3_table.py scripts/eco2_table.py \
+                         scripts/eco_patch.py $(ECO3_TABLE) $(ECO3_AVOID) $(ECO3_CONFIG) | eco3-base-check
+	$(eco3_level)
+	$(eco3_held)
+	@mkdir -p $(ECO3_PATCH)
+	NETLIST_ODB=$(ECO2_RESULTS)/6_final.odb NETLIST_OUT=$(ECO3_PATCH)/layout.v $(PNR_RUN) \
+	  flow/common/write_netlist.tcl > $(ECO3_PATCH)/layout.log 2>&1
+	$(call eco3_table_run,$(ECO3_PATCH)/layout.v,$(ECO3_SYNTH)/rxbf_top.v,$@.new) | tee $(ECO3_PATCH)/patch.log
+	diff $(ECO3_TABLE) $@.new || { echo "FAIL ECO 3 patch: $@.new differs from $(ECO3_TABLE)" ; exit 1 ; }
+	mv $@.new $@
+
+# The change is routed on Metal5 and below, on ECO 2's layout.
+ECO3_ORFS      = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+                 DESIGN_CONFIG=$(CURDIR)/$(CONFIG) WORK_HOME=$(CURDIR)/$(ECO3_BUILD) \
+                 OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(NUM_CORES) FLOW_SCAN_CONTROLS_FREE=1
+
+$(ECO3_RESULTS)/6_final.gds: $(ECO3_PATCH)/patch.tsv flow/common/spare_eco.tcl $(LEVEL_FASTROUTE_TCL) \
+                             $(ECO3_CONFIG) | eco3-base-check
+	$(eco3_level)
+	$(eco3_held)
+	@mkdir -p $(ECO3_RESULTS) $(ECO3_BUILD)/route
+	rm -f $(ECO3_BUILD)/route/*.rpt
+	$(call eco_layout_run,$(ECO2_RESULTS)/6_final.odb,$(ECO3_PATCH)/patch.tsv,$(ECO3_BUILD)/route,$(ECO3_TOP_LAYER),$(ECO3_HELD)) \
+	  || { tail -5 $(ECO3_BUILD)/route/spare_eco.log ; exit 1 ; }
+	$(call eco_route_check,ECO 3,$(ECO3_BUILD)/route)
+	grep -E '^\[INFO FLW-09(67|68)\]' $(ECO3_BUILD)/route/spare_eco.log | tee $(ECO3_BUILD)/route/summary.txt
+	cp $(ECO3_BUILD)/route/6_1_fill.odb $(ECO3_RESULTS)/6_1_fill.odb
+	cp $(ECO2_RESULTS)/6_1_fill.sdc $(ECO3_RESULTS)/6_1_fill.sdc
+	$(ECO3_ORFS) do-6_report
+	$(ECO3_ORFS) do-gds
+	@mkdir -p $(ECO3_BUILD)/def
+	DEF_ODB=$(ECO3_RESULTS)/6_final.odb DEF_OUT=$(ECO3_BUILD)/def/8_eco3.def $(PNR_RUN) flow/common/write_def.tcl \
+	  > $(ECO3_BUILD)/def/8_eco3.log 2>&1
+
+.PHONY: eco3 eco3-layout
+eco3-layout: $(ECO3_RESULTS)/6_final.gds
+
+eco3:
+	$(MAKE) --no-print-directory LEVEL=rxbf_top eco3-layout
+
+# ----------------------------------------------------------------------
+# Own checks of ECO 3
+# ----------------------------------------------------------------------
+
+# The base check must fail on a DEF that differs from the start by one
+# byte, and the table writer on ECO 2's netlist, which has no bank reset,
+# and on a layout without free spares.
+ECO3_SELFTEST := $(ECO3_BUILD)/selftest
+
+.PHONY: eco3-base-selftest eco3-base-selftest-level eco3-table-selftest eco3-table-selftest-level
+eco3-base-selftest:
+	$(MAKE) --no-print-directory LEVEL=rxbf_top eco3-base-selftest-level
+
+eco3-base-selftest-level: eco3-base-check
+	rm -rf $(ECO3_SELFTEST)/base
+	@mkdir -p $(ECO3_SELFTEST)/base
+	sed '0,/^DESIGN /s/^DESIGN .*/& /' $(ECO3_START) > $(ECO3_SELFTEST)/base/start.def
+	! $(MAKE) --no-print-directory LEVEL=rxbf_top eco3-base-check ECO3_START=$(ECO3_SELFTEST)/base/start.def \
+	  > $(ECO3_SELFTEST)/base/check.txt 2>&1
+	grep -q '^FAIL ECO 3 base: .* has SHA-256 ' $(ECO3_SELFTEST)/base/check.txt
+	@echo "PASS ECO 3 base self-test: a start DEF changed by one byte failed"
+
+eco3-table-selftest:
+	$(MAKE) --no-print-directory LEVEL=rxbf_top eco3-table-selftest-level
+
+eco3-table-selftest-level: $(ECO3_PATCH)/patch.tsv $(ECO2_SYNTH)/rxbf_top.v
+	rm -rf $(ECO3_SELFTEST)/table
+	@mkdir -p $(ECO3_SELFTEST)/table
+	sed 's/spare_\([0-9]*\)_/used_\1_/g' $(ECO3_PATCH)/layout.v > $(ECO3_SELFTEST)/table/no_spares.v
+	! $(call eco3_table_run,$(ECO3_SELFTEST)/table/no_spares.v,$(ECO3_SYNTH)/rxbf_top.v,$(ECO3_SELFTEST)/table/no_spares.tsv) \
+	  > $(ECO3_SELFTEST)/table/no_spares.txt 2>&1
+	grep -q '^FAIL eco3 table: the layout has no free spare gate' $(ECO3_SELFTEST)/table/no_spares.txt
+	! $(call eco3_table_run,$(ECO3_PATCH)/layout.v,$(ECO2_SYNTH)/rxbf_top.v,$(ECO3_SELFTEST)/table/unpatched.tsv) \
+	  > $(ECO3_SELFTEST)/table/unpatched.txt 2>&1
+	grep -q '^FAIL eco3 table: no register of the patched netlist is reset from the bank reset register' \
+	  $(ECO3_SELFTEST)/table/unpatched.txt
+	@echo "PASS ECO 3 table self-test: the layout without spares and the netlist without ECO 3 failed"
+
+# The changed layout against the patched RTL
+.PHONY: eco3-equivalence eco3-equivalence-level
+eco3-equivalence:
+	$(MAKE) --no-print-directory LEVEL=rxbf_top eco3-equivalence-level
+
+eco3-equivalence-level: EQUIV_DIR                  = $(abspath $(ECO3_BUILD))/equivalence
+eco3-equivalence-level: LEVEL_VERILOG_FILES        = $(ECO3_FILES)
+eco3-equivalence-level: LEVEL_VERILOG_INCLUDE_DIRS = $(ECO3_SRC)/rtl
+eco3-equivalence-level:
+	test -s $(ECO3_RESULTS)/6_final.odb
+	test -f $(ECO3_SOURCES)
+	$(call equivalence_steps,$(ECO3_RESULTS)/6_final.odb)
+
+# ECO 3 adds the three flops of the bank reset's synchronizer, a first
+# stage and its second stage twice, each stitched into a chain of its
+# clock; every other chain stays as ECO 2 has it.
+ECO3_SCAN_DIR := build/scan/$(ECO3)
+ECO3_FLOPS    := 3
+
+.PHONY: eco3-scan-shift eco3-scan-shift-level
+eco3-scan-shift:
+	$(MAKE) --no-print-directory LEVEL=rxbf_top eco3-scan-shift-level
+
+eco3-scan-shift-level: SCAN_DIR = $(ECO3_SCAN_DIR)
+eco3-scan-shift-level: SCAN_BASE = --base $(ECO3_SCAN_DIR)/base/$(TOP).v --added $(ECO3_FLOPS)
+eco3-scan-shift-level: $(ECO3_RESULTS)/6_final.gds
+	rm -rf $(ECO3_SCAN_DIR)
+	$(call copy_netlists,$(LEVEL_HARDENED_BLOCKS),$(ECO3_SCAN_DIR)/netlist)
+	@mkdir -p $(ECO3_SCAN_DIR)/base
+	cp $(ECO2_RESULTS)/6_final.v $(ECO3_SCAN_DIR)/base/$(TOP).v
+	cp $(ECO3_RESULTS)/6_final.v $(ECO3_SCAN_DIR)/netlist/$(TOP).v
+	$(scan_shift_steps)
+
+# The changed top and its partitions timed together
+.PHONY: eco3-flat-timing
+eco3-flat-timing: $(ECO3_SOURCES)
+	$(MAKE) --no-print-directory flat-timing FLAT_TOP_OUT=build/signoff/$(ECO3) FLAT_TOP_RESULTS=$(ECO3_RESULTS) \
+	  FLAT_DIR=build/flat-$(ECO3) FLAT_SDC_DIR=$(ECO3_SRC)/constraints
+
+# The changed top at the three workloads
+ECO3_POWER_DIR := build/power-$(ECO3)
+
+.PHONY: eco3-power
+eco3-power:
+	rm -rf $(ECO3_POWER_DIR)
+	@mkdir -p $(ECO3_POWER_DIR)
+	for workload in $(POWER_WORKLOADS) ; do \
+	  $(call power_top_run,$(ECO3),$(ECO3_POWER_DIR)) \
+	done ; wait
+	tail -n 1 $(ECO3_POWER_DIR)/rxbf_top-*.txt
+	for run in $(POWER_DIR)/rxbf_partition-*/ ; do ln -s $(abspath $$run) $(ECO3_POWER_DIR)/ ; done
+	$(MAKE) --no-print-directory power-ratios POWER_DIR=$(ECO3_POWER_DIR)
+	$(MAKE) --no-print-directory ir-drop POWER_DIR=$(ECO3_POWER_DIR) IR_PICTURE=$(ECO3_POWER_DIR)/rxbf_top_ir.png
+	$(MAKE) --no-print-directory power-table POWER_DIR=$(ECO3_POWER_DIR)
+
+# Every own check of ECO 3, each run even if one before it failed
+ECO3_CHECKS := eco3-base-selftest eco3-table-selftest check-bank-inputs check-bank-inputs-selftest \
+               check-clear-timing check-clear-timing-selftest eco3-equivalence eco3-scan-shift \
+               eco3-flat-timing eco3-power
+
+.PHONY: eco3-checks
+eco3-checks:
+	$(call run_steps,$(ECO3_CHECKS),$(MAKE))
 
 # ----------------------------------------------------------------------
 # Every level
@@ -2208,6 +2545,7 @@ all-levels:
 	for level in $(LEVELS) ; do $(MAKE) --no-print-directory LEVEL=$$level BUILD=build/$$level eco ; done
 	$(MAKE) --no-print-directory eco1
 	$(MAKE) --no-print-directory eco2
+	$(MAKE) --no-print-directory eco3
 
 # Every level to GDS, a whole sign-off run of each, partition first, and
 # the project's own checks of the results. A failing step stops nothing
@@ -2218,7 +2556,8 @@ SIGNOFF_STEPS := $(foreach level,$(LEVELS),signoff-$(level)) \
                  $(foreach level,$(LEVELS),scan-shift-$(level)) \
                  $(foreach level,$(LEVELS),equivalence-$(level)) x-check flat-timing power-check \
                  mutant-proofs check-input-registers gate-checks phase-check \
-                 signoff-$(ECO1) eco1-checks signoff-$(ECO2) eco2-checks signoff-figures cell-counts
+                 signoff-$(ECO1) eco1-checks signoff-$(ECO2) eco2-checks signoff-$(ECO3) eco3-checks \
+                 signoff-figures cell-counts
 
 .PHONY: signoff $(SIGNOFF_STEPS)
 # $(call run_steps,STEPS,$(MAKE)): every step, each even if one before it
@@ -2234,7 +2573,7 @@ signoff: all-levels
 
 signoff-rxbf_partition signoff-rxbf_partition_b: partition-designs
 
-$(foreach level,$(LEVELS) $(ECO1) $(ECO2) $(OUTLINE_B),signoff-$(level)): signoff-%:
+$(foreach level,$(LEVELS) $(ECO1) $(ECO2) $(ECO3) $(OUTLINE_B),signoff-$(level)): signoff-%:
 	@mkdir -p build/signoff
 	signoff run signoff/$*.toml -j $(SIGNOFF_CORES) | tee build/signoff/$*.txt
 	grep -q '^SIGNOFF PASS' build/signoff/$*.txt
@@ -2313,14 +2652,17 @@ help:
 	@echo "make x-check | x-check-selftest | flat-timing | flat-timing-selftest | mutant-proofs"
 	@echo "make reset-random | reset-random-selftest | gate-checks | gate-checks-selftest"
 	@echo "make check-input-registers | check-input-registers-selftest [INPUT_NETLIST=file]"
-	@echo "make check-bank-inputs | check-bank-inputs-selftest [BANK_NETLIST=file] [BANK_RELEASED=file]"
 	@echo "make phase-check | phase-check-selftest"
 	@echo "make eco1 | eco1-sources | eco1-synth | eco1-checks | eco1-bench-selftest | eco1-patch-selftest"
 	@echo "make eco1-base-check | eco1-base-selftest | eco1-table-selftest | eco1-held-selftest"
 	@echo "make eco1-equivalence | eco1-scan-shift | eco1-scan-shift-selftest | eco1-flat-timing | eco1-flat-timing-selftest"
 	@echo "make eco1-power"
 	@echo "make eco2 | eco2-sources | eco2-synth | eco2-checks | eco2-base-check | eco2-base-selftest | eco2-table-selftest | eco2-bench-selftest"
-	@echo "make eco2-equivalence | eco2-scan-shift | eco2-flat-timing | eco2-power | check-bank-inputs | check-bank-inputs-selftest"
+	@echo "make eco2-equivalence | eco2-scan-shift | eco2-flat-timing | eco2-power"
+	@echo "make eco3 | eco3-sources | eco3-synth | eco3-checks | eco3-base-check | eco3-base-selftest | eco3-table-selftest"
+	@echo "make eco3-equivalence | eco3-scan-shift | eco3-flat-timing | eco3-power"
+	@echo "make check-bank-inputs | check-bank-inputs-selftest [BANK_NETLIST=file] [BANK_RELEASED=file]"
+	@echo "make check-clear-timing | check-clear-timing-selftest [CLEAR_RESULTS=folder] [CLEAR_RELEASED=folder]"
 	@echo "make power-workloads | power-ratios | power-ratios-selftest | power-table | signoff"
 	@echo "make ir-drop | ir-drop-selftest | power-breakdown | power-breakdown-selftest | partition-designs"
 	@echo "make partition-cases | partition-cases-check | partition-cases-selftest"

@@ -95,6 +95,10 @@ step eco2_sources make eco2-sources
 step function_rxbf_top_eco2 verdict signoff/rxbf_top_eco2.toml --only lock,design,bench,coverage \
     --out "$out/function_rxbf_top_eco2"
 step eco2_bench_selftest make eco2-bench-selftest
+step eco3_design python3 scripts/eco_design.py --check --eco 3
+step eco3_sources make eco3-sources
+step function_rxbf_top_eco3 verdict signoff/rxbf_top_eco3.toml --only lock,design,bench,coverage \
+    --out "$out/function_rxbf_top_eco3"
 
 # ----------------------------------------------------------------------
 # Flow at full size, partition first
@@ -196,6 +200,14 @@ step flow_rxbf_top_eco2 make eco2
 step frozen_rxbf_top_eco2 verdict signoff/rxbf_top_eco2.toml --only frozen,antenna,electrical,slack \
     --out "$out/frozen_rxbf_top_eco2"
 step eco2_table_selftest make eco2-table-selftest
+
+# The third metal-only change, on ECO 2's layout
+step eco3_base make eco3-base-check LEVEL=rxbf_top
+step eco3_base_selftest make eco3-base-selftest
+step flow_rxbf_top_eco3 make eco3
+step frozen_rxbf_top_eco3 verdict signoff/rxbf_top_eco3.toml --only frozen,antenna,electrical,slack \
+    --out "$out/frozen_rxbf_top_eco3"
+step eco3_table_selftest make eco3-table-selftest
 echo "flow wall time $((SECONDS - flow_started)) s" >> "$out/seconds.txt"
 
 # ----------------------------------------------------------------------
@@ -243,8 +255,12 @@ step scan_shift_selftest_rxbf_top_eco1 make eco1-scan-shift-selftest
 step equivalence_rxbf_top_eco1 make eco1-equivalence
 step scan_shift_rxbf_top_eco2 make eco2-scan-shift
 step equivalence_rxbf_top_eco2 make eco2-equivalence
+step scan_shift_rxbf_top_eco3 make eco3-scan-shift
+step equivalence_rxbf_top_eco3 make eco3-equivalence
 step bank_inputs make check-bank-inputs
 step bank_inputs_selftest make check-bank-inputs-selftest
+step clear_timing make check-clear-timing
+step clear_timing_selftest make check-clear-timing-selftest
 step reset_x make x-check
 step reset_x_selftest make x-check-selftest
 step flat_timing make flat-timing FLAT_FROM=flow
@@ -252,6 +268,7 @@ step flat_timing_selftest make flat-timing-selftest FLAT_FROM=flow
 step flat_timing_rxbf_top_eco1 make eco1-flat-timing FLAT_FROM=flow
 step flat_timing_selftest_rxbf_top_eco1 make eco1-flat-timing-selftest FLAT_FROM=flow
 step flat_timing_rxbf_top_eco2 make eco2-flat-timing FLAT_FROM=flow
+step flat_timing_rxbf_top_eco3 make eco3-flat-timing FLAT_FROM=flow
 
 echo "listed misses: $missed"
 echo "$passed passed, $failed failed"

@@ -14,8 +14,8 @@ import json
 import os
 import sys
 
-LEVELS = ["rxbf_partition", "rxbf_top", "rxbf_top_eco1", "rxbf_top_eco2"]
-ECOS = ["rxbf_top_eco1", "rxbf_top_eco2"]
+LEVELS = ["rxbf_partition", "rxbf_top", "rxbf_top_eco1", "rxbf_top_eco2", "rxbf_top_eco3"]
+ECOS = ["rxbf_top_eco1", "rxbf_top_eco2", "rxbf_top_eco3"]
 ECO_FIGURES = ["cells_added", "cells_removed", "cells_moved", "cells_resized", "nets_rerouted"]
 
 ROWS = [

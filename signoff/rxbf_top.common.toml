@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------
 # rxbf_top.common.toml
-# Sign-off settings shared by the top and its ECO
+# Sign-off settings shared by the top and its ECOs
 # ----------------------------------------------------------------------
 
 # The flat top holds about 140,000 cells, so every tool gets three times
@@ -10,18 +10,6 @@ patience = 3
 # s_axi_aclk comes from the source of clk, and each of its rising edges
 # meets one of clk.
 related_clocks = [["clk", "s_axi_aclk"]]
-
-# ----------------------------------------------------------------------
-# Modes
-# ----------------------------------------------------------------------
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/rxbf_top.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/rxbf_top.shift.sdc"]
 
 # ----------------------------------------------------------------------
 # Port budgets

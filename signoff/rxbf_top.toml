@@ -3,7 +3,7 @@
 # Sign-off configuration of the beamformer top level
 # ----------------------------------------------------------------------
 
-include = ["signoff/rxbf_top.limits.toml", "signoff/rxbf_top.common.toml"]
+include = ["signoff/rxbf_top.limits.toml", "signoff/rxbf_top.common.toml", "signoff/rxbf_top.modes.toml"]
 design  = "design.json"
 
 # ----------------------------------------------------------------------

@@ -3,7 +3,7 @@
 # Sign-off configuration of the top with ECO 1
 # ----------------------------------------------------------------------
 
-include = ["signoff/rxbf_top.limits.toml", "signoff/rxbf_top.common.toml"]
+include = ["signoff/rxbf_top.limits.toml", "signoff/rxbf_top.common.toml", "signoff/rxbf_top.modes.toml"]
 design  = "eco/rxbf_top_eco1.json"
 
 # ----------------------------------------------------------------------

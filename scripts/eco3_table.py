@@ -1,0 +1,602 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------
+# eco3_table.py
+# ECO 3's gates and pin moves on the top's spares
+# ----------------------------------------------------------------------
+
+"""Write ECO 3 as a table of spare gates and pin moves for the layout script.
+
+ECO 3 adds a second synchronizer of the reset's assertion, on two spare
+flops, and clears every register of the register block, the sequencer,
+the bank module and the top's BIST from it. Each change is a rule on the
+layout's own registers and nets and on the patched netlist, whose
+equivalence with the changed layout is proved afterwards.
+"""
+
+import argparse
+import sys
+
+import eco_patch
+import eco2_table
+from eco2_table import Layout, Spares, Table, centre
+
+MAX_FANOUT = eco2_table.MAX_FANOUT
+
+
+def fail(message):
+    print(f"FAIL eco3 table: {message}")
+    raise SystemExit(1)
+
+
+# The classes of ECO 2's writer report through this module's message.
+eco2_table.fail = fail
+
+
+# ----------------------------------------------------------------------
+# Table
+# ----------------------------------------------------------------------
+
+class EcoTable(Table):
+    # A constant 1 is a spare whose inputs all stay on their ties.
+    GATES = dict(Table.GATES,
+                 one=(("sg13g2_nand2_1", {"A": "tie", "B": "tie"}, "Y"),
+                      ("sg13g2_nor2_1", {"A": "tie", "B": "tie"}, "Y"),
+                      ("sg13g2_inv_1", {"A": "tie"}, "Y")))
+
+    def net(self):
+        self.count += 1
+        return f"eco3_n{self.count}"
+
+    def gate(self, function, inputs, near, source, kinds=None, output=None):
+        """ECO 2's gate, whose output net may be named before its row."""
+        options = [option for option in self.GATES[function] if kinds is None or option[0] in kinds]
+        instance = self.spares.take([option[0] for option in options], near)
+        master = self.layout.netlist.instances[instance][0]
+        _, pins, output_pin = next(option for option in options if option[0] == master)
+        connections = " ".join(f"{pin}={'tie' if index == 'tie' else inputs[index]}"
+                               for pin, index in pins.items())
+        output = output or self.net()
+        place = self.layout.place(instance)
+        self.rows.append(("gate", instance, master, connections, f"{output_pin}={output}", source,
+                          f"{place[0]:.1f} {place[1]:.1f}"))
+        for pin, index in pins.items():
+            if index != "tie":
+                self.added[inputs[index]] += 1
+        return output, instance
+
+    def register(self, inputs, near, output, source):
+        """A spare flop with its data and reset pins, stitched into a chain
+        by the layout script."""
+        instance = None
+        choices = [(eco_patch.distance(self.layout.place(name), near), name)
+                   for name, (master, _) in self.layout.netlist.instances.items()
+                   if eco2_table.SPARE.match(name) and self.layout.cell(name).sequential
+                   and not self.layout.loads(self.layout.pins(name).get("Q", ""))
+                   and name not in self.spares.taken_flops]
+        if not choices:
+            fail("no free spare flop is left")
+        instance = min(choices)[1]
+        self.spares.taken_flops.add(instance)
+        master = self.layout.netlist.instances[instance][0]
+        place = self.layout.place(instance)
+        connections = " ".join(f"{pin}={net}" for pin, net in inputs.items())
+        self.rows.append(("register", instance, master, connections, f"Q={output}", source,
+                          f"{place[0]:.1f} {place[1]:.1f}"))
+        for net in inputs.values():
+            self.added[net] += 1
+        return output, instance
+
+    def check_fanout(self):
+        for net, extra in sorted(self.added.items()):
+            loads = extra if net.startswith("eco3_n") or net in self.new_nets else len(self.layout.loads(net)) + extra
+            if loads > MAX_FANOUT:
+                fail(f"net {net} would drive {loads} loads, over the limit of {MAX_FANOUT}")
+
+
+# ----------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------
+
+def through_buffers(netlist, net):
+    """The driver of a net past its buffers and inverters, and the polarity."""
+    inverted = False
+    while True:
+        driver = netlist.driver.get(net, ("", ""))[0]
+        if not driver:
+            return "", inverted
+        master, pins = netlist.instances[driver]
+        if not master.startswith(("sg13g2_buf_", "sg13g2_inv_")):
+            return driver, inverted
+        inverted ^= master.startswith("sg13g2_inv_")
+        net = pins["A"]
+
+
+def bank_targets(new_netlist, cells):
+    """Flops of the patched netlist whose reset is the bank reset: a
+    multiplexer whose functional input is the bank reset register."""
+    targets = {}
+    for instance, (master, pins) in new_netlist.instances.items():
+        if not cells[master].sequential:
+            continue
+        for pin in ("RESET_B", "SET_B"):
+            if pin not in pins:
+                continue
+            driver, inverted = through_buffers(new_netlist, pins[pin])
+            if inverted or not driver or not new_netlist.instances[driver][0].startswith("sg13g2_mux2_"):
+                continue
+            chosen, inverted = through_buffers(new_netlist, new_netlist.instances[driver][1]["A0"])
+            if not inverted and chosen.split("$")[0] == "bank_reset_held":
+                targets[instance.split("$")[0]] = pin
+    if not targets:
+        fail("no register of the patched netlist is reset from the bank reset register")
+    return targets
+
+
+def data_cone_flops(layout, nets):
+    """Flops whose outputs reach the nets through logic alone."""
+    found = set()
+    seen = set()
+    pending = list(nets)
+    while pending:
+        net = pending.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        instance = layout.netlist.driver.get(net, ("", ""))[0]
+        if not instance:
+            continue
+        if layout.cell(instance).sequential:
+            found.add(instance)
+            continue
+        if layout.netlist.instances[instance][0].startswith("RM_"):
+            continue
+        pending += [value for pin, value in layout.pins(instance).items() if pin in layout.cell(instance).inputs]
+    return found
+
+
+def target_flop(layout, name):
+    """The flop of a register by its name, or the spare flop that an
+    earlier ECO gave it, whose output net has the register's name."""
+    named = [instance for instance in layout.netlist.instances
+             if instance.split("$")[0] == name and layout.cell(instance).sequential]
+    spares = [instance for instance, (_, pins) in layout.netlist.instances.items()
+              if eco2_table.SPARE.match(instance) and layout.cell(instance).sequential and pins.get("Q") == name]
+    if len(named) + len(spares) != 1:
+        fail(f"the layout has {len(named) + len(spares)} flops of register {name}")
+    return (named + spares)[0]
+
+
+# ----------------------------------------------------------------------
+# Changes
+# ----------------------------------------------------------------------
+
+def synchronizer(layout, table):
+    """Spare flops after the core reset's first stage: one first stage and
+    its second stage twice, one beside the root of ECO 2's tree, which
+    moves onto it, and one beside the core reset's multiplexer, at the top
+    of the old tree, for the registers that leave that tree. Both second
+    stages take the first at the same edge, so they hold the same value
+    whenever the first stage has settled within its cycle, which is what
+    a single second stage also needs. The first stage stands between them,
+    so that both links are short."""
+    first = layout.true_output("u_core_reset_sync.stage1")
+    state = layout.true_output("u_registers.core_state")
+    release = layout.true_output("core_release")
+    roots = [instance for instance, pin in layout.loads(state)
+             if pin == "A0" and eco2_table.SPARE.match(instance)
+             and layout.netlist.instances[instance][0].startswith("sg13g2_mux2_")]
+    if len(roots) != 1:
+        fail(f"the core state register drives {len(roots)} spare multiplexers, not the one root of ECO 2")
+    root = roots[0]
+    bypass = [instance for instance, pin in layout.loads(release)
+              if pin == "A0" and layout.netlist.instances[instance][0].startswith("sg13g2_mux2_")]
+    if len(bypass) != 1:
+        fail(f"core_release drives {len(bypass)} multiplexers, not the one scan bypass")
+    core_mux = bypass[0]
+
+    sample = "bank_reset_sample"
+    table.new_nets.add(sample)
+    root_place = layout.place(root)
+    one, _ = table.gate("one", [], root_place, "bank_reset_held")
+    held, held_flop = table.register({"D": sample, "RESET_B": one}, root_place, "bank_reset_held", "bank_reset_held")
+    table.new_nets.add(held)
+    table.move(root, "A0", held, "request_rst_n")
+
+    east_place = layout.place(core_mux)
+    one, _ = table.gate("one", [], east_place, "bank_reset_held, east")
+    east, east_flop = table.register({"D": sample, "RESET_B": one}, east_place, "bank_reset_held_east",
+                                     "bank_reset_held, east")
+    table.new_nets.add(east)
+
+    middle = centre([layout.place(held_flop), layout.place(east_flop)])
+    one, _ = table.gate("one", [], middle, "bank_reset_sample")
+    table.register({"D": first, "RESET_B": one}, middle, sample, "bank_reset_sample")
+
+    # The east root is the core reset's multiplexer over again, with the
+    # second stage in place of the core release.
+    mux_pins = layout.pins(core_mux)
+    east_root, _ = table.gate("mux", [east, open_copy(layout, table, mux_pins["A1"], east_place),
+                                      open_copy(layout, table, mux_pins["S"], east_place)],
+                              east_place, "request_rst_n, east")
+    return root, held, held_flop, east_root
+
+def tree_nets(layout, root):
+    """Nets of ECO 2's reset tree under its root, with their polarity:
+    its spare gates and the old buffers that joined it whole."""
+    nets = {}
+    pending = [(layout.output(root), False)]
+    while pending:
+        net, inverted = pending.pop()
+        nets[net] = inverted
+        for instance, pin in layout.loads(net):
+            if layout.cell(instance).sequential:
+                continue
+            if eco2_table.SPARE.match(instance) or layout.is_buffer(instance):
+                master = layout.netlist.instances[instance][0]
+                flip = master.startswith(("sg13g2_inv_", "sg13g2_nand2_", "sg13g2_nor2_"))
+                pending.append((layout.output(instance), inverted ^ flip))
+    return nets
+
+
+def open_copy(layout, table, net, near):
+    """The net itself or a buffered copy of it that has room for a load,
+    nearest first."""
+    copies = [net]
+    pending = [net]
+    while pending:
+        for instance, _ in layout.loads(pending.pop()):
+            if layout.netlist.instances[instance][0].startswith("sg13g2_buf_") and not eco2_table.SPARE.match(instance):
+                copies.append(layout.output(instance))
+                pending.append(copies[-1])
+    open_nets = [copy for copy in copies if len(layout.loads(copy)) + table.added[copy] < MAX_FANOUT]
+    if not open_nets:
+        fail(f"no copy of net {net} has room for another load")
+    return min(open_nets, key=lambda copy: (eco_patch.distance(layout.place(layout.driver(copy)), near), copy))
+
+
+def bist_data_root(layout, table, root, held, held_flop, flops):
+    """Roots of their own for the registers that set the BIST data pins.
+
+    Their clears reach the macros' BIST data through the data generator's
+    logic, which the ECO 2 tree would make late for the setup of the next
+    edge. They hang on two bypasses beside the bank reset register, each
+    for a group of the nearest registers, to keep the load on each gate
+    low: (held and not test_mode) or (rst_n and test_mode), once as NOR
+    gates, whose output falls through parallel transistors, and once as
+    NAND gates."""
+    pins = layout.pins(root)
+    near = layout.place(root)
+    functional = layout.place(held_flop)
+    size = -(-len(flops) // 2)
+    groups = []
+    remaining = list(flops)
+    while remaining:
+        remaining.sort(key=lambda unit: layout.place(unit[0]))
+        seed = remaining.pop(0)
+        seed_place = layout.place(seed[0])
+        remaining.sort(key=lambda unit: eco_patch.distance(layout.place(unit[0]), seed_place))
+        groups.append([seed] + remaining[:size - 1])
+        remaining = remaining[size - 1:]
+
+    # The functional branches take the spares beside the bank reset
+    # register, and the shift branches any that are left.
+    test_mode = open_copy(layout, table, pins["S"], functional)
+    not_test, _ = table.gate("inv", [test_mode], functional, "request_rst_n, BIST data", ["sg13g2_inv_1"])
+    shift = []
+    roots = []
+    for index, group in enumerate(groups):
+        function = "nor" if index == 0 else "nand"
+        test_side = table.net()
+        if function == "nor":
+            held_side, _ = table.gate("nor", [held, open_copy(layout, table, pins["S"], functional)], functional,
+                                      "request_rst_n, BIST data")
+            shift.append(("nor", [pins["A1"], not_test], test_side))
+        else:
+            held_side, _ = table.gate("nand", [held, not_test], functional, "request_rst_n, BIST data")
+            shift.append(("nand", [pins["A1"], pins["S"]], test_side))
+        bypass, _ = table.gate(function, [held_side, test_side], functional, "request_rst_n, BIST data")
+        roots.append((bypass, group))
+    for function, (port_reset, test), output in shift:
+        inputs = [open_copy(layout, table, port_reset, near),
+                  test if test.startswith("eco3_n") else open_copy(layout, table, test, near)]
+        table.gate(function, inputs, near, "request_rst_n, BIST data, shift mode", output=output)
+    for bypass, group in roots:
+        for flop, pin in group:
+            table.move(flop, pin, bypass, "request_rst_n, BIST data")
+
+    # The root's multiplexer drives eight nodes over the width of the west
+    # banks, and that load made the clears through it late. The nodes in
+    # the spare cluster nearest the first group move onto that group's
+    # bypass, which has room for them.
+    bypass, group = roots[0]
+    near = centre([layout.place(flop) for flop, _ in group])
+    top = layout.output(root)
+    nodes = [(instance, pin) for instance, pin in layout.loads(top) if eco2_table.SPARE.match(instance)]
+    if not nodes:
+        fail("the root of the ECO 2 tree drives no spare node")
+    nearest = min(nodes, key=lambda load: (eco_patch.distance(layout.place(load[0]), near), load))[0]
+    cluster = eco2_table.SPARE.match(nearest).group(1)
+    moved = sorted(load for load in nodes if eco2_table.SPARE.match(load[0]).group(1) == cluster)
+    if len(group) + len(moved) > MAX_FANOUT:
+        fail(f"the BIST data bypass has no room for the {len(moved)} nodes of spare cluster {cluster}")
+    for node, pin in moved:
+        table.move(node, pin, bypass, "request_rst_n, off the root onto the BIST data bypass")
+    return len(flops)
+
+
+def join_old_buffers(layout, table, units):
+    """Buffers of the old core reset tree whose loads are mostly targets
+    join the new tree whole, and their other loads go to the net above the
+    highest buffer that joins, which carries the same reset.
+
+    Each buffer of the old tree is judged by the pin moves that it costs:
+    a target left on the old tree moves to a leaf of the new one, and a
+    load that is no target moves up out of a buffer that joins. The least
+    costly choice is taken at every buffer, from the top down."""
+    targets = set(units)
+    infinite = float("inf")
+
+    def old_buffer(instance):
+        return layout.netlist.instances[instance][0].startswith("sg13g2_buf_") and not eco2_table.SPARE.match(instance)
+
+    def loads_of(buffer):
+        return sorted(layout.loads(layout.output(buffer)))
+
+    def movable(instance, pin):
+        return not layout.on_held_layer(layout.pins(instance)[pin])
+
+    outside = {}
+    inside = {}
+
+    # The buffer left on the old tree: its targets move to leaves.
+    def keep_cost(buffer):
+        total = 0
+        for instance, pin in loads_of(buffer):
+            if (instance, pin) in targets:
+                total += 1 if movable(instance, pin) else infinite
+            elif old_buffer(instance):
+                total += outside_cost(instance)
+        return total
+
+    # A buffer joins when the loads that leave it fit on the net above it.
+    def join_cost(buffer):
+        if not movable(buffer, "A"):
+            return infinite
+        cost, up = inside_cost(buffer)
+        above = layout.pins(buffer)["A"]
+        if layout.on_held_layer(above) or len(layout.loads(above)) - 1 + up > MAX_FANOUT:
+            return infinite
+        return 1 + cost
+
+    def outside_cost(buffer):
+        if buffer not in outside:
+            outside[buffer] = min(keep_cost(buffer), join_cost(buffer))
+        return outside[buffer]
+
+    # The buffer under one that joins: its other loads move up. The cost
+    # comes with the count of loads that move up.
+    def inside_cost(buffer):
+        if buffer not in inside:
+            total = 0
+            up = 0
+            for instance, pin in loads_of(buffer):
+                if (instance, pin) in targets:
+                    continue
+                step = 1 if movable(instance, pin) else infinite
+                if old_buffer(instance):
+                    below, below_up = inside_cost(instance)
+                    if below <= step + keep_cost(instance):
+                        total += below
+                        up += below_up
+                        continue
+                    total += step + keep_cost(instance)
+                else:
+                    total += step
+                up += 1
+            inside[buffer] = (total, up)
+        return inside[buffer]
+
+    chosen = set()
+    moves = {}
+    joined = set()
+
+    def place_outside(buffer):
+        if join_cost(buffer) < keep_cost(buffer):
+            chosen.add((buffer, "A"))
+            place_inside(buffer, layout.pins(buffer)["A"])
+            return
+        for instance, pin in loads_of(buffer):
+            if (instance, pin) in targets:
+                chosen.add((instance, pin))
+            elif old_buffer(instance):
+                place_outside(instance)
+
+    def place_inside(buffer, up):
+        joined.add(buffer)
+        for instance, pin in loads_of(buffer):
+            if (instance, pin) in targets:
+                continue
+            if old_buffer(instance) and inside_cost(instance)[0] <= 1 + keep_cost(instance):
+                place_inside(instance, up)
+                continue
+            moves[(instance, pin)] = up
+            if old_buffer(instance):
+                for load, load_pin in loads_of(instance):
+                    if (load, load_pin) in targets:
+                        chosen.add((load, load_pin))
+                    elif old_buffer(load):
+                        place_outside(load)
+
+    # The tops of the old tree above the targets
+    tops = set()
+    for instance, pin in units:
+        net = layout.pins(instance)[pin]
+        top = None
+        while True:
+            driver = layout.netlist.driver.get(net, ("", ""))[0]
+            if not driver or not old_buffer(driver):
+                break
+            top = driver
+            net = layout.pins(driver)["A"]
+        if top is None:
+            chosen.add((instance, pin))
+        else:
+            tops.add(top)
+    for top in sorted(tops):
+        place_outside(top)
+
+    # A load that moves up goes to the net above its buffer while that net
+    # has room, and else to the nearest net of the old tree that has.
+    kept = {layout.pins(top)["A"] for top in tops}
+    pending = list(tops) + [instance for instance, _ in moves if old_buffer(instance)]
+    while pending:
+        buffer = pending.pop()
+        if buffer in joined or layout.output(buffer) in kept:
+            continue
+        kept.add(layout.output(buffer))
+        pending += [instance for instance, _ in loads_of(buffer) if old_buffer(instance)]
+    kept = {net for net in kept if not layout.on_held_layer(net)}
+    room = {net: MAX_FANOUT - len(layout.loads(net)) for net in kept}
+    for instance, pin in chosen:
+        net = layout.pins(instance)[pin]
+        if net in room:
+            room[net] += 1
+    placed = {}
+    for (instance, pin), up in sorted(moves.items()):
+        if room.get(up, 0) <= 0:
+            near = layout.place(instance)
+            open_nets = [net for net, free in room.items() if free > 0]
+            if not open_nets:
+                fail("no net of the old reset tree has room for a load that leaves a joined buffer")
+            up = min(open_nets, key=lambda net: (eco_patch.distance(layout.place(layout.driver(net)), near), net))
+        room[up] -= 1
+        old = layout.pins(instance)[pin]
+        if old in room:
+            room[old] += 1
+        placed[(instance, pin)] = up
+        table.move(instance, pin, up, "request_rst_n, other load of a buffer that joins the new tree")
+    return chosen, placed
+
+
+def bank_reset(layout, table, targets):
+    root, held, held_flop, east_root = synchronizer(layout, table)
+    nets = tree_nets(layout, root)
+
+    flops = {}
+    for name, pin in sorted(targets.items()):
+        flop = target_flop(layout, name)
+        if pin not in layout.pins(flop):
+            fail(f"{flop} has no pin {pin}")
+        flops[flop] = pin
+
+    # The BIST data registers first, wherever they hang now
+    banks = [instance for instance, (master, _) in layout.netlist.instances.items() if master.startswith("RM_")]
+    data_pins = [net for instance in banks for pin, net in layout.pins(instance).items()
+                 if pin.startswith("A_BIST_DIN")]
+    data = sorted((flop, flops[flop]) for flop in data_cone_flops(layout, data_pins) if flop in flops)
+    if not data:
+        fail("no target register reaches the macros' BIST data pins")
+    if len(data) > MAX_FANOUT:
+        fail(f"{len(data)} target registers reach the BIST data pins, more than one gate drives")
+    bist = bist_data_root(layout, table, root, held, held_flop, data)
+    for flop, _ in data:
+        del flops[flop]
+
+    # Targets that the ECO 2 tree already clears stay on it.
+    on_tree = {flop for flop, pin in flops.items() if layout.pins(flop)[pin] in nets
+               and nets[layout.pins(flop)[pin]] is False}
+    units = {(flop, pin) for flop, pin in flops.items() if flop not in on_tree}
+    print(f"bank reset: {len(targets)} targets, {len(on_tree)} already on the tree, {bist} on the BIST data root")
+
+    units, moves = join_old_buffers(layout, table, units)
+    joined = sum(layout.is_buffer(instance) for instance, _ in units)
+    print(f"bank reset: {len(units)} units, {joined} of them old buffers, after {len(moves)} other loads moved")
+    units = sorted(units)
+
+    # The units over the deepest old subtrees hang straight on the east
+    # root, as far as it has room beside the leaves of the rest, because
+    # their own buffers add the most delay below it.
+    def levels(instance):
+        if not layout.is_buffer(instance):
+            return 0
+        return 1 + max((levels(load) for load, _ in layout.loads(layout.output(instance))), default=0)
+
+    deepest = sorted((unit for unit in units if levels(unit[0]) > 1),
+                     key=lambda unit: (-levels(unit[0]), unit))
+    direct = 0
+    while direct < len(deepest) and direct + 1 + -(-(len(units) - direct - 1) // MAX_FANOUT) <= MAX_FANOUT:
+        direct += 1
+    for instance, pin in deepest[:direct]:
+        table.move(instance, pin, east_root, "request_rst_n, east, deepest subtree")
+    units = [unit for unit in units if unit not in deepest[:direct]]
+
+    # Leaves of up to MAX_FANOUT units, nearest units together
+    groups = []
+    remaining = list(units)
+    while remaining:
+        remaining.sort(key=lambda unit: layout.place(unit[0]))
+        seed = remaining.pop(0)
+        seed_place = layout.place(seed[0])
+        remaining.sort(key=lambda unit: eco_patch.distance(layout.place(unit[0]), seed_place))
+        groups.append([seed] + remaining[:MAX_FANOUT - 1])
+        remaining = remaining[MAX_FANOUT - 1:]
+
+    # The leaves hang on the east root.
+    if len(groups) > MAX_FANOUT:
+        fail(f"{len(groups)} leaves are more than the east root drives")
+    for group in groups:
+        near = centre([layout.place(instance) for instance, _ in group])
+        leaf, _ = table.gate("buf", [east_root], near, "request_rst_n, east")
+        for instance, pin in group:
+            table.move(instance, pin, leaf, "request_rst_n, east")
+    return len(targets), len(units), len(groups)
+
+
+# ----------------------------------------------------------------------
+# Main
+# ----------------------------------------------------------------------
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--layout", required=True, help="netlist of the start layout")
+    parser.add_argument("--def", dest="def_path", required=True, help="DEF of the start layout")
+    parser.add_argument("--new", required=True, help="netlist of the patched RTL")
+    parser.add_argument("--lib", nargs="+", required=True)
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--keep-layers", nargs="+", required=True, help="layers that the change must not touch")
+    parser.add_argument("--avoid", nargs="*", default=[], help="spares whose pins the router cannot reach")
+    parser.add_argument("--out", required=True)
+    arguments = parser.parse_args()
+
+    cells = eco_patch.read_liberty(arguments.lib)
+    netlist = eco_patch.read_verilog(arguments.layout, cells)
+    new_netlist = eco_patch.read_verilog(arguments.new, cells)
+    places = eco2_table.read_places(arguments.def_path)
+    layers = eco_patch.read_net_layers(arguments.def_path, eco_patch.read_via_layers(arguments.lef))
+    layout = Layout(netlist, cells, places, layers, arguments.keep_layers)
+    spares = Spares(layout, set(arguments.avoid))
+    spares.taken_flops = set(arguments.avoid)
+    table = EcoTable(layout, spares)
+    table.new_nets = set()
+
+    targets, units, leaves = bank_reset(layout, table, bank_targets(new_netlist, cells))
+    table.check_fanout()
+
+    with open(arguments.out, "w") as out:
+        out.write("# written by scripts/eco3_table.py, do not edit\n")
+        out.write(f"# from the layout netlist {arguments.layout}, its DEF {arguments.def_path}"
+                  f" and the new netlist {arguments.new}\n")
+        out.write("role\tinstance\tcell\tinputs\toutput\tfrom\tplace_um\n")
+        for row in table.rows:
+            out.write("\t".join(row) + "\n")
+    gates = sum(row[0] == "gate" for row in table.rows)
+    flops = sum(row[0] == "register" for row in table.rows)
+    moves = sum(row[0] == "reconnect" for row in table.rows)
+    print(f"bank reset: {targets} flops, {units} units in {leaves} leaves")
+    print(f"PASS eco3 table: {gates} spare gates, {flops} spare flops, {moves} pin moves, "
+          f"{len(spares.free)} spare gates left")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
