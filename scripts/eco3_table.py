@@ -171,7 +171,7 @@ def target_flop(layout, name):
 # ----------------------------------------------------------------------
 
 def synchronizer(layout, table):
-    """Spare flops after the core reset's first stage: one first stage and
+    """Spare flops after the synchronized core reset: one first stage and
     its second stage twice, one beside the root of ECO 2's tree, which
     moves onto it, and one beside the core reset's multiplexer, at the top
     of the old tree, for the registers that leave that tree. Both second
@@ -179,7 +179,6 @@ def synchronizer(layout, table):
     whenever the first stage has settled within its cycle, which is what
     a single second stage also needs. The first stage stands between them,
     so that both links are short."""
-    first = layout.true_output("u_core_reset_sync.stage1")
     state = layout.true_output("u_registers.core_state")
     release = layout.true_output("core_release")
     roots = [instance for instance, pin in layout.loads(state)
@@ -208,17 +207,20 @@ def synchronizer(layout, table):
                                      "bank_reset_held, east")
     table.new_nets.add(east)
 
+    # The first stage samples the synchronized core reset, the net that
+    # clears the core release.
     middle = centre([layout.place(held_flop), layout.place(east_flop)])
+    synchronized = open_copy(layout, table, layout.pins(layout.register("core_release"))["RESET_B"], middle)
     one, _ = table.gate("one", [], middle, "bank_reset_sample")
-    table.register({"D": first, "RESET_B": one}, middle, sample, "bank_reset_sample")
+    table.register({"D": synchronized, "RESET_B": one}, middle, sample, "bank_reset_sample")
 
     # The east root is the core reset's multiplexer over again, with the
     # second stage in place of the core release.
     mux_pins = layout.pins(core_mux)
-    east_root, _ = table.gate("mux", [east, open_copy(layout, table, mux_pins["A1"], east_place),
-                                      open_copy(layout, table, mux_pins["S"], east_place)],
-                              east_place, "request_rst_n, east")
-    return root, held, held_flop, east_root
+    east_root, east_mux = table.gate("mux", [east, open_copy(layout, table, mux_pins["A1"], east_place),
+                                             open_copy(layout, table, mux_pins["S"], east_place)],
+                                     east_place, "request_rst_n, east")
+    return root, held, held_flop, east_root, east_mux
 
 def tree_nets(layout, root):
     """Nets of ECO 2's reset tree under its root, with their polarity:
@@ -479,7 +481,7 @@ def join_old_buffers(layout, table, units):
 
 
 def bank_reset(layout, table, targets):
-    root, held, held_flop, east_root = synchronizer(layout, table)
+    root, held, held_flop, east_root, east_mux = synchronizer(layout, table)
     nets = tree_nets(layout, root)
 
     flops = {}
@@ -541,14 +543,24 @@ def bank_reset(layout, table, targets):
         groups.append([seed] + remaining[:MAX_FANOUT - 1])
         remaining = remaining[MAX_FANOUT - 1:]
 
-    # The leaves hang on the east root.
-    if len(groups) > MAX_FANOUT:
-        fail(f"{len(groups)} leaves are more than the east root drives")
+    # Each leaf hangs on the root nearer to its units that has room: the
+    # east root, or the root of ECO 2's tree.
+    west_root = layout.output(root)
+    roots = {east_root: (layout.place(east_mux), "east"), west_root: (layout.place(root), "west")}
+
+    def loads_on(net):
+        return (len(layout.loads(net)) if net in layout.netlist.driver else 0) + table.added[net]
+
     for group in groups:
         near = centre([layout.place(instance) for instance, _ in group])
-        leaf, _ = table.gate("buf", [east_root], near, "request_rst_n, east")
+        open_roots = [net for net in roots if loads_on(net) < MAX_FANOUT]
+        if not open_roots:
+            fail("no root of the bank reset has room for another leaf")
+        parent = min(open_roots, key=lambda net: (eco_patch.distance(roots[net][0], near), net))
+        side = roots[parent][1]
+        leaf, _ = table.gate("buf", [parent], near, f"request_rst_n, {side}")
         for instance, pin in group:
-            table.move(instance, pin, leaf, "request_rst_n, east")
+            table.move(instance, pin, leaf, f"request_rst_n, {side}")
     return len(targets), len(units), len(groups)
 
 

@@ -8,7 +8,7 @@
  set_false_path -hold -from [get_ports {rst_n s_axi_aresetn}]
 +
 +# The bank reset comes from a second two-flop synchronizer, of the
-+# assertion alone, on the core reset's first stage, and clears every
++# assertion alone, on the synchronized core reset, and clears every
 +# register that holds a bank macro input or feeds one in the core domain.
 +# Its tree and the clear arcs of those registers are therefore paths of
 +# one clk cycle, with no exception: sign-off times recovery and removal
@@ -16,7 +16,7 @@
 +# times each path through a clear arc to a bank macro input against the
 +# macro's setup and hold.
 +#
-+# The first stage can go metastable at an assertion, so its link to the
-+# second stage is held to half a cycle, which leaves the other half for it
-+# to settle.
++# The first stage can go metastable at an assertion, so its links to the
++# second stage, built twice in the layout, are held to half a cycle, which
++# leaves the other half for it to settle.
 +set_max_delay 3.333 -through [get_nets bank_reset_sample]

@@ -1,8 +1,8 @@
-# ECO 3: a bank reset that a second synchronizer of the assertion drives,
-# for every register of the register block, the sequencer, the bank module
-# and the top's BIST, which hold the bank macros' inputs and their fan-in.
-# Applied by make after the patches of ECO 1 and ECO 2 to a copy of rtl/
-# (patch -p1).
+# ECO 3: a bank reset from a second synchronizer of the assertion, on the
+# synchronized core reset, for every register of the register block but
+# its error bits, the sequencer, the bank module and the top's BIST, which
+# hold the bank macros' inputs and their fan-in. Applied by make after the
+# patches of ECO 1 and ECO 2 to a copy of rtl/ (patch -p1).
 --- a/rtl/rxbf_mbist.v
 +++ b/rtl/rxbf_mbist.v
 @@ -55,7 +55,8 @@
@@ -23,7 +23,7 @@
      input                       clk,
 -    input                       rst_n,
 -    input                       request_rst_n,
-+    input                       rst_n,          // sampled by the core state register alone
++    input                       rst_n,          // core reset, of the state and error registers
 +    input                       request_rst_n,  // bank reset, the clear of every other register
      input                       scan_en,
      input                       axi_state,
@@ -94,18 +94,16 @@
              bist_running <= 1'b0;
              bist_started <= 1'b0;
          end else begin
-@@ -282,8 +282,8 @@
+@@ -282,6 +282,8 @@
      wire [7:0] error_clear  = (write_errors && copy_strobe[0]) ? copy_data[7:0] : 8'd0;
  
      // A new error wins over a clear in the same cycle
--    always @(posedge clk or negedge rst_n) begin
--        if (!rst_n) begin
-+    always @(posedge clk or negedge request_rst_n) begin
-+        if (!request_rst_n) begin
++    // The error bits reach no bank macro, so they keep the core reset and
++    // see the first cycle after the core's release, as bit 7 must.
+     always @(posedge clk or negedge rst_n) begin
+         if (!rst_n) begin
              slot_error_seen <= 4'd0;
-             errors          <= 8'd0;
-         end else begin
-@@ -319,9 +319,9 @@
+@@ -319,9 +321,10 @@
      // Bank requests
      // ------------------------------------------------------------------
  
@@ -113,12 +111,13 @@
 -    // them at the clk edge on which the core state register falls, never
 -    // inside a macro's setup window.
 +    // These registers drive the bank macros' pins. They clear, as every
-+    // register of this block does, on the bank reset, which falls just
-+    // after a clk edge and never inside a macro's setup window.
++    // register of this block but the error bits does, on the bank reset,
++    // which falls just after a clk edge and never inside a macro's setup
++    // window.
      always @(posedge clk or negedge request_rst_n) begin
          if (!request_rst_n) begin
              host_valid <= 1'b0;
-@@ -354,8 +354,8 @@
+@@ -354,8 +357,8 @@
  
      // A bank read returns the DOUT register two cycles after the macro
      // captured it, so its acknowledge follows three cycles after the others.
@@ -129,27 +128,6 @@
              acknowledge_due <= 1'b0;
              read_wait       <= 3'd0;
          end else if (handshake_clear) begin
---- a/rtl/rxbf_reset_sync.v
-+++ b/rtl/rxbf_reset_sync.v
-@@ -7,7 +7,8 @@
-     input  clk,
-     input  rst_n,
-     input  test_mode,
--    output rst_n_sync
-+    output rst_n_sync,
-+    output first_stage
- );
- 
-     reg stage1;
-@@ -26,4 +27,8 @@
-     // Scan bypass
-     assign rst_n_sync = test_mode ? rst_n : stage2;
- 
-+    // The first stage falls at the assertion of rst_n, for a synchronizer
-+    // of the assertion beside this one
-+    assign first_stage = stage1;
-+
- endmodule
 --- a/rtl/rxbf_sequencer.v
 +++ b/rtl/rxbf_sequencer.v
 @@ -361,8 +361,9 @@
@@ -166,33 +144,7 @@
              bank_select <= 1'b1;
 --- a/rtl/rxbf_top.v
 +++ b/rtl/rxbf_top.v
-@@ -51,20 +51,23 @@
-     // ------------------------------------------------------------------
- 
-     wire core_reset_sync_n;
-+    wire core_reset_first;
-     wire axi_reset_n;
- 
-     rxbf_reset_sync u_core_reset_sync (
-         .clk        (clk),
-         .rst_n      (rst_n),
-         .test_mode  (test_mode),
--        .rst_n_sync (core_reset_sync_n)
-+        .rst_n_sync  (core_reset_sync_n),
-+        .first_stage (core_reset_first)
-     );
- 
-     rxbf_reset_sync u_axi_reset_sync (
-         .clk        (s_axi_aclk),
-         .rst_n      (s_axi_aresetn),
-         .test_mode  (test_mode),
--        .rst_n_sync (axi_reset_n)
-+        .rst_n_sync  (axi_reset_n),
-+        .first_stage ()
-     );
- 
-     // Core release
-@@ -178,11 +181,23 @@
+@@ -178,11 +178,25 @@
          .response_error     (response_error)
      );
  
@@ -201,19 +153,21 @@
 -    // that cleared them at once could move a macro input inside its setup
 -    // window. Shift mode takes the reset port, as the core release does.
 -    assign request_rst_n = test_mode ? rst_n : core_state;
-+    // Bank reset. Every register of the register block, the sequencer, the
-+    // bank module and the top's BIST, which hold the bank macros' inputs
-+    // and all of their fan-in in the core domain, clears on it. A second
-+    // synchronizer of the assertion samples the core reset's first stage,
++    // Bank reset. Every register of the register block but its error bits,
++    // the sequencer, the bank module and the top's BIST, which hold the
++    // bank macros' inputs and all of their fan-in in the core domain,
++    // clears on it. A second
++    // synchronizer, of the assertion, samples the synchronized core reset,
 +    // which falls at the assertion of rst_n, so the bank reset falls just
 +    // after the second clk edge after it, from a register whose input had
-+    // a whole cycle to settle, and rises at the edge that releases the
-+    // core. Shift mode takes the reset port, as the core release does.
++    // a whole cycle to settle. It rises one edge after the core release,
++    // before any command or line can reach the bank side. Shift mode takes
++    // the reset port, as the core release does.
 +    reg bank_reset_sample;
 +    reg bank_reset_held;
 +
 +    always @(posedge clk) begin
-+        bank_reset_sample <= core_reset_first;
++        bank_reset_sample <= core_reset_sync_n;
 +        bank_reset_held   <= bank_reset_sample;
 +    end
 +
@@ -221,7 +175,7 @@
  
      wire                   control_head;
      wire [8:0]             start_delay;
-@@ -298,7 +313,7 @@
+@@ -298,7 +312,7 @@
          .CHANNELS (CHANNELS)
      ) u_sequencer (
          .clk               (clk),
@@ -230,7 +184,7 @@
          .request_rst_n     (request_rst_n),
          .scan_en           (scan_en),
          .smp_valid         (smp_valid),
-@@ -353,7 +368,7 @@
+@@ -353,7 +367,7 @@
  
      rxbf_memory_banks u_memory_banks (
          .clk            (clk),
@@ -239,7 +193,7 @@
          .scan_en        (scan_en),
          .bank_select    (bank_select),
          .sequencer_busy (sequencer_busy),
-@@ -396,7 +411,7 @@
+@@ -396,7 +410,7 @@
          .MEMORIES (4)
      ) u_mbist (
          .clk           (mbist_clk),
