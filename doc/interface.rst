@@ -114,10 +114,11 @@ below.
 
 * The address is not word-aligned or lies outside the map of section 3.2.
 * The address lies in a bank that is busy (section 3.4).
-* The core domain is in reset. New transactions are not accepted from the
-  first ``s_axi_aclk`` edge after the first ``clk`` edge of the reset
-  (specification, section 3.2). One accepted up to that edge gets SLVERR,
-  unless the core had answered it before. A write of which only the address
+* The core domain is in reset. New transactions are accepted up to and
+  including the first ``s_axi_aclk`` edge after the first ``clk`` edge of
+  the reset, at which the slave drops its ready outputs (specification,
+  section 3.2), and not after it. One accepted up to that edge gets
+  SLVERR, unless the core had answered it before. A write of which only the address
   or only the data had been accepted gets SLVERR once its other half
   arrives. A write that the core had copied before its reset may still have
   been performed.
