@@ -392,7 +392,9 @@ zone 0 over the load bus. Loading takes 203 cycles from the take of the
 arm. For an arm written while the sequencer is idle, a line start whose
 ``smp_valid`` comes 203 or more cycles after the edge at which the ``ARM``
 write takes effect (interface specification, section 3.3) runs, and an
-earlier one is skipped. The cascade FIFO and the cascade pipeline are
+earlier one is skipped. For an arm that was pending during a line, a start
+whose ``smp_valid`` comes in cycle t0 + 6 (D + L) + 228 or later runs, and
+an earlier one is skipped. The cascade FIFO and the cascade pipeline are
 emptied when the load begins, in the cycle after the arm is taken
 (t0 + 6 (D + L) + 26 for an arm that was pending during a line). A cascade
 input in the two cycles before that may be sent or dropped, and one from
