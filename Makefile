@@ -2485,11 +2485,10 @@ eco3-equivalence-level:
 	test -f $(ECO3_SOURCES)
 	$(call equivalence_steps,$(ECO3_RESULTS)/6_final.odb)
 
-# ECO 3 adds the three flops of the bank reset's synchronizer, a first
-# stage and its second stage twice, each stitched into a chain of its
-# clock; every other chain stays as ECO 2 has it.
+# ECO 3 adds the two flops of the bank reset's synchronizer, each stitched
+# into a chain of its clock; every other chain stays as ECO 2 has it.
 ECO3_SCAN_DIR := build/scan/$(ECO3)
-ECO3_FLOPS    := 3
+ECO3_FLOPS    := 2
 
 .PHONY: eco3-scan-shift eco3-scan-shift-level
 eco3-scan-shift:

@@ -1,20 +1,17 @@
 # written by scripts/eco3_table.py, do not edit
 # from the layout netlist build/rxbf_top_eco3/patch/layout.v, its DEF build/rxbf_top_eco2/def/8_eco2.def and the new netlist build/rxbf_top_eco3/synth/rxbf_top.v
 role	instance	cell	inputs	output	from	place_um
-gate	spare_00_inv_1_1	sg13g2_inv_1	A=tie	Y=eco3_n1	bank_reset_held	459.4 1799.3
 register	spare_00_sdfrbpq_1_1	sg13g2_sdfrbpq_1	D=bank_reset_sample RESET_B=eco3_n1	Q=bank_reset_held	bank_reset_held	487.7 1799.3
 reconnect	spare_00_mux2_1_1	sg13g2_mux2_1	A0=bank_reset_held		request_rst_n, was u_registers.core_state	469.0 1795.5
-gate	spare_04_nor2_1_1	sg13g2_nor2_1	A=tie B=tie	Y=eco3_n2	bank_reset_held, east	1494.2 1629.2
-register	spare_04_sdfrbpq_1_1	sg13g2_sdfrbpq_1	D=bank_reset_sample RESET_B=eco3_n2	Q=bank_reset_held_east	bank_reset_held, east	1529.3 1633.0
-gate	spare_03_nor2_1_1	sg13g2_nor2_1	A=tie B=tie	Y=eco3_n3	bank_reset_sample	1081.4 1670.8
-register	spare_02_sdfrbpq_1_1	sg13g2_sdfrbpq_1	D=_04472_ RESET_B=eco3_n3	Q=bank_reset_sample	bank_reset_sample	902.4 1670.8
-gate	spare_04_mux2_1_1	sg13g2_mux2_1	A0=bank_reset_held_east A1=net3298 S=net851	X=eco3_n4	request_rst_n, east	1489.9 1633.0
-gate	spare_00_inv_1_2	sg13g2_inv_1	A=net851	Y=eco3_n5	request_rst_n, BIST data	451.7 1799.3
+register	spare_01_sdfrbpq_1_1	sg13g2_sdfrbpq_1	D=_04472_ RESET_B=eco3_n2	Q=bank_reset_sample	bank_reset_sample	692.6 1685.9
+gate	spare_00_buf_1_1	sg13g2_buf_1	A=bank_reset_held	X=eco3_n3	request_rst_n, link to the east root	475.2 1791.7
+gate	spare_04_mux2_1_1	sg13g2_mux2_1	A0=eco3_n3 A1=net3298 S=net851	X=eco3_n4	request_rst_n, east	1489.9 1633.0
+gate	spare_00_inv_1_1	sg13g2_inv_1	A=net851	Y=eco3_n5	request_rst_n, BIST data	459.4 1799.3
 gate	spare_00_nor2_1_2	sg13g2_nor2_1	A=bank_reset_held B=net851	Y=eco3_n7	request_rst_n, BIST data	455.0 1799.3
 gate	spare_00_nor2_1_1	sg13g2_nor2_1	A=eco3_n7 B=eco3_n6	Y=eco3_n8	request_rst_n, BIST data	446.4 1803.1
 gate	spare_00_nand2_1_2	sg13g2_nand2_1	A=bank_reset_held B=eco3_n5	Y=eco3_n10	request_rst_n, BIST data	456.0 1803.1
 gate	spare_00_nand2_1_1	sg13g2_nand2_1	A=eco3_n10 B=eco3_n9	Y=eco3_n11	request_rst_n, BIST data	433.9 1803.1
-gate	spare_03_nor2_1_2	sg13g2_nor2_1	A=net963 B=eco3_n5	Y=eco3_n6	request_rst_n, BIST data, shift mode	1081.9 1663.2
+gate	spare_03_nor2_1_1	sg13g2_nor2_1	A=net963 B=eco3_n5	Y=eco3_n6	request_rst_n, BIST data, shift mode	1081.4 1670.8
 gate	spare_04_nand2_1_1	sg13g2_nand2_1	A=net963 B=net851	Y=eco3_n9	request_rst_n, BIST data, shift mode	1466.4 1629.2
 reconnect	u_mbist.element[2]$_DFFE_PP0P_	sg13g2_sdfrbpq_1	RESET_B=eco3_n8		request_rst_n, BIST data, was eco2_n14	734.9 1697.2
 reconnect	u_mbist.element[0]$_DFFE_PP0P_	sg13g2_sdfrbpq_1	RESET_B=eco3_n8		request_rst_n, BIST data, was eco2_n13	735.4 1701.0
@@ -41,7 +38,7 @@ reconnect	u_registers.errors[4]$_DFF_PP0_	sg13g2_sdfrbpq_1	RESET_B=net3294		requ
 reconnect	u_registers.errors[5]$_DFF_PP0_	sg13g2_sdfrbpq_1	RESET_B=net3294		request_rst_n, other load of a buffer that joins the new tree, was net2542	666.7 1629.2
 reconnect	u_registers.errors[6]$_DFF_PP0_	sg13g2_sdfrbpq_1	RESET_B=net3294		request_rst_n, other load of a buffer that joins the new tree, was net2531	678.7 1621.6
 reconnect	fanout2997	sg13g2_buf_2	A=eco3_n4		request_rst_n, east, deepest subtree, was net2320	1201.9 1648.1
-gate	spare_00_buf_1_1	sg13g2_buf_1	A=eco2_n7	X=eco3_n12	request_rst_n, west	475.2 1791.7
+gate	spare_00_xor2_1_1	sg13g2_xor2_1	A=eco2_n7 B=tie	X=eco3_n12	request_rst_n, west	461.3 1799.3
 reconnect	rebuffer2565	sg13g2_buf_1	A=eco3_n12		request_rst_n, west, was net3294	670.1 1663.2
 reconnect	rebuffer2532	sg13g2_buf_1	A=eco3_n12		request_rst_n, west, was net2969	742.1 1663.2
 reconnect	rebuffer2358	sg13g2_buf_1	A=eco3_n12		request_rst_n, west, was net3293	816.0 1659.4
@@ -102,3 +99,5 @@ reconnect	fanout3081	sg13g2_buf_1	A=eco3_n18		request_rst_n, east, was net2550	2
 reconnect	u_memory_banks.memory[3].read_data[29]$_DFF_PP0_	sg13g2_sdfrbpq_1	RESET_B=eco3_n18		request_rst_n, east, was net2550	2343.4 1738.8
 reconnect	u_memory_banks.memory[3].read_data[30]$_DFF_PP0_	sg13g2_sdfrbpq_1	RESET_B=eco3_n18		request_rst_n, east, was net2550	2360.2 1738.8
 reconnect	u_memory_banks.memory[3].read_data[31]$_DFF_PP0_	sg13g2_sdfrbpq_1	RESET_B=eco3_n18		request_rst_n, east, was net2550	2359.7 1735.0
+gate	spare_00_inv_1_2	sg13g2_inv_1	A=tie	Y=eco3_n1	bank_reset_held	451.7 1799.3
+gate	spare_03_nor2_1_2	sg13g2_nor2_1	A=tie B=tie	Y=eco3_n2	bank_reset_sample	1081.9 1663.2

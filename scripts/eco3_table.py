@@ -171,14 +171,11 @@ def target_flop(layout, name):
 # ----------------------------------------------------------------------
 
 def synchronizer(layout, table):
-    """Spare flops after the synchronized core reset: one first stage and
-    its second stage twice, one beside the root of ECO 2's tree, which
-    moves onto it, and one beside the core reset's multiplexer, at the top
-    of the old tree, for the registers that leave that tree. Both second
-    stages take the first at the same edge, so they hold the same value
-    whenever the first stage has settled within its cycle, which is what
-    a single second stage also needs. The first stage stands between them,
-    so that both links are short."""
+    """Two spare flops after the synchronized core reset, the second beside
+    the root of ECO 2's tree, which moves onto it, and the first next to
+    it. A buffer beside the second takes the bank reset to a second root
+    beside the core reset's multiplexer, at the top of the old tree, for
+    the registers that leave that tree."""
     state = layout.true_output("u_registers.core_state")
     release = layout.true_output("core_release")
     roots = [instance for instance, pin in layout.loads(state)
@@ -195,29 +192,29 @@ def synchronizer(layout, table):
 
     sample = "bank_reset_sample"
     table.new_nets.add(sample)
+    # The flops' reset pins take a constant 1 from spares that the other
+    # rules leave, given at the end.
     root_place = layout.place(root)
-    one, _ = table.gate("one", [], root_place, "bank_reset_held")
+    one = table.net()
+    table.ones.append((one, "bank_reset_held"))
     held, held_flop = table.register({"D": sample, "RESET_B": one}, root_place, "bank_reset_held", "bank_reset_held")
     table.new_nets.add(held)
     table.move(root, "A0", held, "request_rst_n")
 
-    east_place = layout.place(core_mux)
-    one, _ = table.gate("one", [], east_place, "bank_reset_held, east")
-    east, east_flop = table.register({"D": sample, "RESET_B": one}, east_place, "bank_reset_held_east",
-                                     "bank_reset_held, east")
-    table.new_nets.add(east)
-
     # The first stage samples the synchronized core reset, the net that
     # clears the core release.
-    middle = centre([layout.place(held_flop), layout.place(east_flop)])
-    synchronized = open_copy(layout, table, layout.pins(layout.register("core_release"))["RESET_B"], middle)
-    one, _ = table.gate("one", [], middle, "bank_reset_sample")
-    table.register({"D": synchronized, "RESET_B": one}, middle, sample, "bank_reset_sample")
+    held_place = layout.place(held_flop)
+    synchronized = open_copy(layout, table, layout.pins(layout.register("core_release"))["RESET_B"], held_place)
+    one = table.net()
+    table.ones.append((one, "bank_reset_sample"))
+    table.register({"D": synchronized, "RESET_B": one}, held_place, sample, "bank_reset_sample")
 
     # The east root is the core reset's multiplexer over again, with the
-    # second stage in place of the core release.
+    # bank reset in place of the core release.
+    link, _ = table.gate("buf", [held], held_place, "request_rst_n, link to the east root")
+    east_place = layout.place(core_mux)
     mux_pins = layout.pins(core_mux)
-    east_root, east_mux = table.gate("mux", [east, open_copy(layout, table, mux_pins["A1"], east_place),
+    east_root, east_mux = table.gate("mux", [link, open_copy(layout, table, mux_pins["A1"], east_place),
                                              open_copy(layout, table, mux_pins["S"], east_place)],
                                      east_place, "request_rst_n, east")
     return root, held, held_flop, east_root, east_mux
@@ -590,8 +587,12 @@ def main():
     spares.taken_flops = set(arguments.avoid)
     table = EcoTable(layout, spares)
     table.new_nets = set()
+    table.ones = []
 
     targets, units, leaves = bank_reset(layout, table, bank_targets(new_netlist, cells))
+    for one, source in table.ones:
+        flop = next(row[1] for row in table.rows if row[0] == "register" and f"RESET_B={one}" in row[3])
+        table.gate("one", [], layout.place(flop), source, output=one)
     table.check_fanout()
 
     with open(arguments.out, "w") as out:

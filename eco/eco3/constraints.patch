@@ -16,7 +16,7 @@
 +# times each path through a clear arc to a bank macro input against the
 +# macro's setup and hold.
 +#
-+# The first stage can go metastable at an assertion, so its links to the
-+# second stage, built twice in the layout, are held to half a cycle, which
-+# leaves the other half for it to settle.
++# The first stage can go metastable at an assertion, so its link to the
++# second stage is held to half a cycle, which leaves the other half for it
++# to settle.
 +set_max_delay 3.333 -through [get_nets bank_reset_sample]
