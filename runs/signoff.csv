@@ -101,3 +101,21 @@ rxbf_top_eco2,setup_slack_ns,0.331076
 rxbf_top_eco2,synth_cells,6107
 rxbf_top_eco2,timed_endpoints,11210
 rxbf_top_eco2,wire_length_um,1.00301e+06
+rxbf_top_eco3,bench_beam_samples_per_kcycle,667
+rxbf_top_eco3,bench_cascade_latency_cycles,3
+rxbf_top_eco3,bench_power_from_ns,98443
+rxbf_top_eco3,bench_power_to_ns,125361
+rxbf_top_eco3,cell_area_um2,172631
+rxbf_top_eco3,core_area_um2,5.48848e+06
+rxbf_top_eco3,die_area_um2,5.74783e+06
+rxbf_top_eco3,die_aspect_ratio,1.58995
+rxbf_top_eco3,excepted_endpoints,32
+rxbf_top_eco3,exceptions,8
+rxbf_top_eco3,hold_slack_ns,0.073531
+rxbf_top_eco3,max_delays_ns,3.333
+rxbf_top_eco3,period_ns,6.666
+rxbf_top_eco3,power_mw,129.266
+rxbf_top_eco3,setup_slack_ns,0.195967
+rxbf_top_eco3,synth_cells,6099
+rxbf_top_eco3,timed_endpoints,11222
+rxbf_top_eco3,wire_length_um,1.01553e+06
