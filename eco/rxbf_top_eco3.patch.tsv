@@ -22,7 +22,7 @@ reconnect	u_mbist.step[0]$_DFFE_PP0P_	sg13g2_sdfrbpq_1	RESET_B=eco3_n11		request
 reconnect	spare_01_buf_1_1	sg13g2_buf_1	A=eco3_n8		request_rst_n, off the root onto the BIST data bypass, was eco2_n7	679.7 1689.7
 reconnect	spare_01_inv_1_1	sg13g2_inv_1	A=eco3_n8		request_rst_n, off the root onto the BIST data bypass, was eco2_n7	660.0 1682.1
 reconnect	spare_01_xor2_1_1	sg13g2_xor2_1	A=eco3_n8		request_rst_n, off the root onto the BIST data bypass, was eco2_n7	683.0 1685.9
-reconnect	load_slew3337	sg13g2_buf_2	A=net2320		request_rst_n, other load of a buffer that joins the new tree, was net2481	1777.0 1633.0
+reconnect	load_slew2964	sg13g2_buf_2	A=net2320		request_rst_n, other load of a buffer that joins the new tree, was net3026	1500.0 1629.2
 reconnect	rebuffer2364	sg13g2_buf_1	A=net2320		request_rst_n, other load of a buffer that joins the new tree, was net3026	1334.4 1625.4
 reconnect	rebuffer2497	sg13g2_buf_1	A=net2361		request_rst_n, other load of a buffer that joins the new tree, was net2507	1320.0 1629.2
 reconnect	root[0].enable$_DFF_PP1_	sg13g2_sdfrbpq_1	RESET_B=net3293		request_rst_n, other load of a buffer that joins the new tree, was net2333	884.2 1595.2

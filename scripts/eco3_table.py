@@ -91,6 +91,8 @@ class EcoTable(Table):
             loads = extra if net.startswith("eco3_n") or net in self.new_nets else len(self.layout.loads(net)) + extra
             if loads > MAX_FANOUT:
                 fail(f"net {net} would drive {loads} loads, over the limit of {MAX_FANOUT}")
+            if loads == 0 and net in self.layout.netlist.driver and self.layout.is_buffer(self.layout.driver(net)):
+                fail(f"buffer {self.layout.driver(net)} would be left without a load")
 
 
 # ----------------------------------------------------------------------
@@ -373,7 +375,8 @@ def join_old_buffers(layout, table, units):
         return outside[buffer]
 
     # The buffer under one that joins: its other loads move up. The cost
-    # comes with the count of loads that move up.
+    # comes with the count of loads that move up. At a tie the buffer moves
+    # up whole, so that no buffer is left without a load.
     def inside_cost(buffer):
         if buffer not in inside:
             total = 0
@@ -384,7 +387,7 @@ def join_old_buffers(layout, table, units):
                 step = 1 if movable(instance, pin) else infinite
                 if old_buffer(instance):
                     below, below_up = inside_cost(instance)
-                    if below <= step + keep_cost(instance):
+                    if below < step + keep_cost(instance):
                         total += below
                         up += below_up
                         continue
@@ -415,7 +418,7 @@ def join_old_buffers(layout, table, units):
         for instance, pin in loads_of(buffer):
             if (instance, pin) in targets:
                 continue
-            if old_buffer(instance) and inside_cost(instance)[0] <= 1 + keep_cost(instance):
+            if old_buffer(instance) and inside_cost(instance)[0] < 1 + keep_cost(instance):
                 place_inside(instance, up)
                 continue
             moves[(instance, pin)] = up
