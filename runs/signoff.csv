@@ -114,8 +114,8 @@ rxbf_top_eco3,exceptions,8
 rxbf_top_eco3,hold_slack_ns,0.073531
 rxbf_top_eco3,max_delays_ns,3.333
 rxbf_top_eco3,period_ns,6.666
-rxbf_top_eco3,power_mw,129.266
-rxbf_top_eco3,setup_slack_ns,0.195967
+rxbf_top_eco3,power_mw,129.262
+rxbf_top_eco3,setup_slack_ns,0.184304
 rxbf_top_eco3,synth_cells,6099
 rxbf_top_eco3,timed_endpoints,11222
-rxbf_top_eco3,wire_length_um,1.01553e+06
+rxbf_top_eco3,wire_length_um,1.01511e+06
