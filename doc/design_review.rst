@@ -742,9 +742,19 @@ controller's split reset gave no finding.
        them.
      - reading of the README against the run record "ECO 2 in metal"
 
-F25 is closed by the README of release 1.6. F22 and F23 stay open (README,
-section 2). For F24 the clear was timed once by hand with the clear arcs
-enabled (run record "ECO 2 in metal", section 32.5): every functional pin
-of the banks meets its setup by at least 0.436 ns, and ``A_BIST_DIN[30]``
-misses by 0.333 ns while ``A_BIST_MEN`` is already low. No project check
-runs that timing yet.
+F25 is closed by the README of release 1.6. Revision 1.7 (ECO 3) closes
+F22, F23 and F24 with another fix than the table gives for F22 and F23
+(specification, sections 3.2 and 16). Every register of the bank side, the
+110 flops and all of their fan-in in the core domain, takes a bank reset
+from a second two-flop synchronizer of the assertion, so no register that
+a core reset clears at once, and no flop that samples the reset, reaches a
+bank macro's input in the cycle in which it changes. Two checks of the
+final netlist cover the three findings, and each fails on the netlist of
+revision 1.6. ``make check-bank-inputs`` finds there the core state
+register, a first stage, clearing the 110 flops (F22), and 170 registers
+of their fan-in cleared from ``core_release`` (F23). ``make
+check-clear-timing`` enables the clear arcs and times every path through
+them to a bank macro input at both corners (F24). On revision 1.6 it finds
+32 pins late at the slow corner, at most by 0.577 ns, all of them BIST
+data pins, and on revision 1.7 none. No simulation with cell delays was
+run, neither the one proposed for F22 nor any other.

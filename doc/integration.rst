@@ -780,13 +780,62 @@ the router cannot reach between their neighbours' wires
 those of ECO 1 (``make eco2-scan-shift``). The ECO's views are handed off
 beside the others (section 13).
 
+12.6 ECO 3
+----------
+
+Release 1.7 makes ECO 3 (specification, section 16) on the top's layout
+with ECO 2. Its pins, ports, pin order, outline, placement, cells and
+clock tree are those of release 1.6, and so are TopMetal1, TopMetal2 and
+their vias, which the frozen check of the ECO's configuration compares
+with ECO 2's rebuilt layout. Wiring of Metal1 to Metal5 changes on 93
+nets. The partition and its views are unchanged.
+
+The change takes 18 spare gates and 2 spare flops, listed with every pin
+move in ``eco/rxbf_top_eco3.patch.tsv``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Use
+     - Spares
+     - Clusters
+   * - the bank reset's two stages
+     - 2 scan flops, and an inverter and a NOR whose inputs stay on their
+       ties, as the constant 1 of the flops' reset pins
+     - 00, 01, 03
+   * - the east root, beside the core reset's multiplexer, and the buffer
+       that feeds it
+     - 1 multiplexer, 1 buffer
+     - 00, 04
+   * - the leaves of the bank reset, six on the east root and one on the
+       root of ECO 2's tree
+     - 7: buffers, XORs and a multiplexer used as buffers
+     - 00, 04 to 07
+   * - the bypasses of the BIST data generator
+     - 1 inverter, 3 NORs and 3 NANDs
+     - 00, 03, 04
+
+The first stage, ``spare_01_sdfrbpq_1_1``, takes the scan input of
+``u_registers.response_data[0]``, and the second, ``spare_00_sdfrbpq_1_1``,
+that of ``u_registers.copy_data[12]``. Each drives that scan input in
+turn, so two chains grow by one flop. Left for later changes are 27 spare
+gates and 5 spare flops of the top. Of the gates, ``spare_01_inv_1_2``,
+``spare_02_buf_1_1``, ``spare_05_inv_1_2`` and ``spare_07_xor2_1_1`` have
+outputs that the router cannot reach between their neighbours' wires
+(``eco/rxbf_top_eco3.avoid``). The scan shift simulation and the chain
+trace pass over the two chains (``make eco3-scan-shift``). The ECO's
+views are handed off beside the others (section 13).
+
 13 Hand-off views
 =================
 
 ``make handoff`` collects the views of both levels from their final
 databases into ``build/handoff/LEVEL/``, those of the top with ECO 1
-into ``build/handoff/rxbf_top_eco1/`` and those of the top with both ECOs
-into ``build/handoff/rxbf_top_eco2/``, and starts no stage of the flow.
+into ``build/handoff/rxbf_top_eco1/``, those of the top with ECO 2 into
+``build/handoff/rxbf_top_eco2/`` and those of the released top, with all
+three ECOs, into ``build/handoff/rxbf_top_eco3/``, and starts no stage of
+the flow.
 The views of each level are listed below.
 
 ==========================  ==================================================================

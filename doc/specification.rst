@@ -87,19 +87,23 @@ Each domain has its own active-low reset. Assertion is asynchronous and
 release passes through a two-flop synchronizer in the top (``rxbf_reset_sync``).
 The core release is then retimed by one register per partition and one for
 the top's own core logic, all on the ungated clock, so that the four
-partitions and the sequencer leave reset in the same cycle. A partition
+partitions and the top's core logic leave reset in the same cycle. A partition
 uses its ``rst_n`` pin as an asynchronous reset without a synchronizer of
 its own.
 
 The registers of the toggle handshake (section 3.3) and the two domain
 state registers are cleared synchronously, never asynchronously, so that a
-reset of one domain reaches the other only as a timed edge. The registers
-whose outputs reach a bank macro's pins (the bank requests, the bank
-select, the sequencer's read requests and the top's BIST sequencer) take
-the core state register as their asynchronous reset, so that they clear
-just after a ``clk`` edge and not at the moment ``rst_n`` falls. In shift mode they take the ``rst_n`` port, as the release
-registers do. Every other register has an asynchronous reset from its
-domain's reset. The clocks must run during every reset.
+reset of one domain reaches the other only as a timed edge. The register
+block, the sequencer, the bank module and the top's BIST hold every input
+of the bank macros and all of its fan-in in the core domain. Their
+registers take the bank reset as their asynchronous reset, so that they
+clear just after a ``clk`` edge and never inside a macro's setup or hold
+window. The error bits of the register block reach no macro and keep the
+core reset. The bank reset comes from a second two-flop synchronizer, of
+the assertion alone, whose first stage samples the synchronized core
+reset. In shift mode the bank reset is the ``rst_n`` port, as the release
+registers' reset is. Every other register has an asynchronous reset from
+its domain's reset. The clocks must run during every reset.
 
 The minimum lengths are given below. A pulse of four ``clk`` periods holds
 four rising ``clk`` edges and two rising ``s_axi_aclk`` edges, wherever it
@@ -115,14 +119,16 @@ Reset                 Minimum length                              Edges that the
 
 The assertion of ``rst_n`` clears the synchronizer stages and the release
 registers at once, and through them every core register with an
-asynchronous reset, in the partitions as well as in the top. The line
-pipelines, the sum tree, the cascade and its FIFO are therefore cleared
-without a clock edge, and the root clock gates reset to open. The edges
-inside the pulse then clear the rest. The core state register falls at
-the first ``clk`` edge and clears the registers that drive the bank
-macros' pins just after it. Its delayed copy falls at the second, and the
-core's request copy, command copy, acknowledge toggle and response
-registers clear at the third. The AXI slave reads the core state register directly and sees
+asynchronous reset from the core reset, in the partitions as well as in
+the top. The line pipelines, the sum tree, the cascade and its FIFO are
+therefore cleared without a clock edge, and the root clock gates reset to
+open. The edges inside the pulse then clear the rest. The core state
+register and the bank reset's first stage fall at the first ``clk`` edge.
+The bank reset falls at the second and clears the register block, the
+sequencer, the bank module and the top's BIST just after it, so these run
+on unchanged for two edges. The delayed copy of the core state register
+also falls at the second edge, and the core's request copy, command copy,
+acknowledge toggle and response registers clear at the third. The AXI slave reads the core state register directly and sees
 it low at the first ``s_axi_aclk`` edge after the first ``clk`` edge,
 which is the second or the third ``clk`` edge. At that edge it drops its
 ready outputs, clears its request toggle and command registers, and ends
@@ -142,12 +148,14 @@ before the second ``s_axi_aclk`` edge. Two ``s_axi_aclk`` cycles therefore
 hold every edge that the AXI reset needs, in both domains.
 
 After ``rst_n`` rises, the core logic leaves reset on the third ``clk``
-edge (two synchronizer stages and the release register). After
-``s_axi_aresetn`` rises, the AXI slave leaves reset on the second
-``s_axi_aclk`` edge. Whichever reset was released, the AXI ready outputs
+edge (two synchronizer stages and the release register). The bank reset
+rises one edge later, at the fourth, so the register block, the sequencer,
+the bank module and the top's BIST leave reset then, before any command,
+arm or line can reach them. After ``s_axi_aresetn`` rises, the AXI slave
+leaves reset on the second ``s_axi_aclk`` edge. Whichever reset was released, the AXI ready outputs
 rise at the third ``s_axi_aclk`` edge after the release (interface
 specification, section 3.1). The six quiet cycles of a line start count
-from the core's release.
+from the sequencer's release, at the bank reset's rise.
 
 Both resets must be applied at power-up, each for at least its minimum
 length. They may come together, one after the other in either order, or
@@ -160,8 +168,9 @@ A reset of the core domain alone does the following.
 
 * Every core register returns to its reset value, the configuration
   registers included. The SRAM contents are kept. A bank access that
-  stands at the macro in the cycle of the assertion is made or not, and
-  no other word changes. A BIST run is cancelled with the SRAMs partly
+  stands at the macro in the cycle of the assertion is made or not. A
+  host write that the core had copied can still be made at its own word
+  in the cycle after it, and no other word changes. A BIST run is cancelled with the SRAMs partly
   overwritten (section 9).
 * A line in progress ends. ``cas_out_valid`` falls at once and stays low.
   A pending arm and a BIST run are cancelled.
@@ -1321,10 +1330,8 @@ The registers of the last row are the bank requests (``host_*`` of
 ``rxbf_registers``), the bank select and the read requests of the
 sequencer, and the sequencer of the top's BIST controller, 110 flops in
 all. The partition's BIST controller keeps its reset, because the line
-buffers keep nothing over a reset. ``make check-bank-inputs`` traces every
-input pin of the four bank macros but the clocks, through the logic of the
-functional mode, to its registers, and fails a pin whose registers have an
-asynchronous clear that is not driven by registers without one.
+buffers keep nothing over a reset. Revision 1.7 replaces this reset by
+the bank reset (section 16).
 
 15.2 Implementation
 -------------------
@@ -1366,7 +1373,98 @@ Run                   Check added
 
 ``make eco2-bench-selftest`` runs the three runs on the patched RTL, where
 they must pass, and on that of revision 1.4, where each must fail first
-with its own message. ``make check-bank-inputs`` holds the bank macros'
-inputs to section 3.2 in the final netlist, and its self-test must fail on
-the netlist of revision 1.4. The changed layout's sign-off and own checks
-are given in the run record "ECO 2 in metal".
+with its own message. The changed layout's sign-off and own checks are
+given in the run record "ECO 2 in metal".
+
+
+16 Revision 1.7 (ECO 3)
+=======================
+
+Revision 1.7 mends the reset of the bank macros' inputs as ECO 3, on the
+layout of revision 1.6. Its RTL change and its change of the functional
+constraints are patches in ``eco/eco3/`` that the build applies after
+those of ECO 1 and ECO 2. Section 3.2 states the mended behaviour, and
+this section lists the change.
+
+16.1 Function
+-------------
+
+In revision 1.6 the 110 registers that drive the bank macros' pins took
+the core state register as their asynchronous reset. That register is a
+single flop on the asynchronous core reset, whose output could reach
+those clears while still settling, and the registers that feed the 110
+were still cleared by the core reset at the assertion, in no timed order
+with the core state register's sample. Revision 1.7 clears every register
+of the bank side from the bank reset instead.
+
+====================================  ==========================================================  ========
+Change                                Behaviour from revision 1.7 on                              Section
+====================================  ==========================================================  ========
+bank reset                            a second two-flop synchronizer of the assertion samples     3.2
+                                      the synchronized core reset and clears the register block
+                                      but its error bits, the sequencer, the bank module and the
+                                      top's BIST just after the second ``clk`` edge of a core
+                                      reset, and releases them one edge after the core
+core state register                   samples the core reset and feeds only its delayed copy and  3.2, 3.3
+                                      the AXI side
+====================================  ==========================================================  ========
+
+The bank side (608 flops) runs on for the first two edges of a core
+reset. A bank access that stands at a macro in the cycle of the assertion
+is made or not, and a host write that the core had copied can still be
+made at its own word in the cycle after it. The bank reset rises one edge
+after the core release. No command, arm or line can reach the bank side
+in that cycle, and the error bits, which a cascade word can set in the
+first cycle after the core release (section 13), keep the core reset.
+
+16.2 Implementation
+-------------------
+
+The change is made in metal alone on the top's layout of revision 1.6,
+with 18 of the top's spare gates and 2 of its spare flops (section 10.2).
+The two stages stand on spare flops beside the root of the tree of
+revision 1.6, which moves onto the second. A buffer there takes the bank
+reset to a spare multiplexer beside the core reset's multiplexer, a second
+root for the buffers of the old reset tree that join the bank reset. The
+registers of the BIST data generator and the nearest nodes of the tree of
+revision 1.6 hang on two bypasses built from NOR and NAND gates beside the
+second stage, because through the tree their clears reached the BIST data
+pins late. The two flops join scan chains of their clock. No
+cell is added, removed, moved or resized. Wiring changes on Metal1 to
+Metal5 and their vias, and the top metals are unchanged. The table of
+spares and pin moves, its rules and the checks of the changed layout are
+given in the run record "ECO 3 in metal".
+
+The functional constraints of revision 1.7 hold the link from the first
+stage to the second to half a period (3.333 ns), which leaves the
+other half for a first stage that an assertion drove metastable to
+settle. The bank reset's tree and the clear arcs of the registers that it
+clears are paths of one ``clk`` cycle with no exception. The sign-off
+times their recovery and removal, and the project's clear timing check
+times each path through a clear arc to a bank macro input against the
+macro's setup and hold.
+
+16.3 Verification
+-----------------
+
+Revision 1.7 adds no bench run. Its RTL passes every run of the bench of
+revision 1.6. Two checks of the final netlist hold the mend.
+
+``make check-bank-inputs`` traces every input of the four bank macros but
+the clocks, through the logic of the functional mode, to its registers
+and on through their data inputs and clock-gate enables within the
+``clk`` domain. Every register so found must have its asynchronous pins
+inactive or driven only by registers that change just after a ``clk``
+edge. A first stage, which samples ``rst_n`` or the reset synchronizer,
+may drive only second stages. The trace stops at the AXI domain, whose
+crossings are checked apart, and at two listed outputs: the partitions'
+BIST done flags and the banks' read data.
+
+``make check-clear-timing`` enables the timer's clear and preset arcs and
+times, at each corner in a session of its own, every path from a ``clk``
+edge through a clear arc to a bank macro input, against the macro's setup
+at the next edge and its hold at that edge. It fails on any negative
+slack.
+
+Both checks fail on the final netlist of revision 1.6 and pass on that of
+revision 1.7, and each self-test runs revision 1.6 as its failing case.

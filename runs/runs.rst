@@ -666,3 +666,39 @@ each run gives the cause and the fix.
      - 0; final DEF files of the partition, the top and ECO 1 equal release
        1.5's
      - as release 1.5
+   * - ECO 3, first whole run, the first stage on the core synchronizer's
+       first stage (run record "ECO 3 in metal", section 34.2)
+     - top
+     - e63f62d (work build, start equal to release 1.6's ECO 2)
+     - sign-off: FAIL on crossings, LVS undecided without the partition's
+       whole run; stopped before DRC
+     - +0.310
+     - 0
+     - +0.074
+     - as ECO 2
+     - router 0
+     - 17 spare gates, 3 spare flops, 64 pin moves
+   * - ECO 3 on the top's spares, table and layout (run record "ECO 3 in
+       metal", section 34.3)
+     - top
+     - 540c9c5 (work build, start equal to release 1.6's ECO 2)
+     - spare layout script, clear timing, equivalence with the patched RTL
+     - +0.184
+     - 0
+     - +0.074
+     - as ECO 2
+     - router 0
+     - 18 spare gates, 2 spare flops, 80 pin moves, 80 nets rerouted
+   * - ECO 3, whole run in the work build (run record "ECO 3 in metal",
+       section 34.4)
+     - top
+     - 540c9c5 (work build), figures rows 5258ab1
+     - sign-off of ``rxbf_top_eco3.toml``, SIGNOFF PASS (31 checks), after
+       the partition's whole run (SIGNOFF PASS, 30 checks)
+     - +0.184
+     - 0
+     - +0.074
+     - as ECO 2
+     - 0 (KLayout DRC, extra rules)
+     - 172,631 of cell area; 0 cells added, removed, moved or resized, 93
+       nets rerouted
