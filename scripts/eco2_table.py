@@ -152,6 +152,21 @@ class Spares:
         return instance
 
 
+def nearest_groups(layout, units, size):
+    """Units (instance, pin) in groups of up to size: each group takes the
+    first unit left in order of place and the units nearest it."""
+    groups = []
+    remaining = list(units)
+    while remaining:
+        remaining.sort(key=lambda unit: layout.place(unit[0]))
+        seed = remaining.pop(0)
+        seed_place = layout.place(seed[0])
+        remaining.sort(key=lambda unit: eco_patch.distance(layout.place(unit[0]), seed_place))
+        groups.append([seed] + remaining[:size - 1])
+        remaining = remaining[size - 1:]
+    return groups
+
+
 def centre(points):
     return (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
 
@@ -161,16 +176,21 @@ def centre(points):
 # ----------------------------------------------------------------------
 
 class Table:
+    # New nets take this prefix and a count. Other nets that the table
+    # makes are named in new_nets.
+    PREFIX = "eco2_n"
+
     def __init__(self, layout, spares):
         self.layout = layout
         self.spares = spares
         self.rows = []
         self.count = 0
         self.added = collections.Counter()
+        self.new_nets = set()
 
     def net(self):
         self.count += 1
-        return f"eco2_n{self.count}"
+        return f"{self.PREFIX}{self.count}"
 
     # Gate functions on spare kinds; an unused input stays on its tie
     # (low), so a multiplexer or an exclusive OR with one input low is
@@ -186,14 +206,16 @@ class Table:
         "and_not": (("sg13g2_mux2_1", {"A0": 0, "A1": "tie", "S": 1}, "X"),),
     }
 
-    def gate(self, function, inputs, near, source, kinds=None):
+    def gate(self, function, inputs, near, source, kinds=None, output=None):
+        """A spare gate of the function, whose output net may be named
+        before its row."""
         options = [option for option in self.GATES[function] if kinds is None or option[0] in kinds]
         instance = self.spares.take([option[0] for option in options], near)
         master = self.spares.layout.netlist.instances[instance][0]
         _, pins, output_pin = next(option for option in options if option[0] == master)
         connections = " ".join(f"{pin}={'tie' if index == 'tie' else inputs[index]}"
                                for pin, index in pins.items())
-        output = self.net()
+        output = output or self.net()
         place = self.layout.place(instance)
         self.rows.append(("gate", instance, master, connections, f"{output_pin}={output}", source,
                           f"{place[0]:.1f} {place[1]:.1f}"))
@@ -215,7 +237,7 @@ class Table:
 
     def check_fanout(self):
         for net, extra in sorted(self.added.items()):
-            if net.startswith("eco2_n"):
+            if net.startswith(self.PREFIX) or net in self.new_nets:
                 loads = extra
             else:
                 loads = len(self.layout.loads(net)) + extra
@@ -308,20 +330,24 @@ def no_late_arm_in_slots(layout, table):
     table.move(late, "D", new, "late_arm")
 
 
-def request_targets(new_netlist, cells):
-    """Flops of the patched netlist whose reset comes from the core state register."""
-    def source(net):
-        inverted = False
-        while True:
-            driver = new_netlist.driver.get(net, ("", ""))[0]
-            if not driver:
-                return "", inverted
-            master, pins = new_netlist.instances[driver]
-            if not master.startswith(("sg13g2_buf_", "sg13g2_inv_")):
-                return driver, inverted
-            inverted ^= master.startswith("sg13g2_inv_")
-            net = pins["A"]
+def through_buffers(netlist, net):
+    """The driver of a net past its buffers and inverters, and the polarity."""
+    inverted = False
+    while True:
+        driver = netlist.driver.get(net, ("", ""))[0]
+        if not driver:
+            return "", inverted
+        master, pins = netlist.instances[driver]
+        if not master.startswith(("sg13g2_buf_", "sg13g2_inv_")):
+            return driver, inverted
+        inverted ^= master.startswith("sg13g2_inv_")
+        net = pins["A"]
 
+
+def reset_targets(new_netlist, cells, register):
+    """Flops of the patched netlist whose reset comes from a register:
+    a multiplexer, through buffers, whose functional input is that
+    register, through buffers."""
     targets = {}
     for instance, (master, pins) in new_netlist.instances.items():
         if not cells[master].sequential:
@@ -329,12 +355,18 @@ def request_targets(new_netlist, cells):
         for pin in ("RESET_B", "SET_B"):
             if pin not in pins:
                 continue
-            driver, inverted = source(pins[pin])
+            driver, inverted = through_buffers(new_netlist, pins[pin])
             if inverted or not driver or not new_netlist.instances[driver][0].startswith("sg13g2_mux2_"):
                 continue
-            chosen, inverted = source(new_netlist.instances[driver][1]["A0"])
-            if not inverted and chosen.split("$")[0] == "u_registers.core_state":
+            chosen, inverted = through_buffers(new_netlist, new_netlist.instances[driver][1]["A0"])
+            if not inverted and chosen.split("$")[0] == register:
                 targets[instance.split("$")[0]] = pin
+    return targets
+
+
+def request_targets(new_netlist, cells):
+    """Flops of the patched netlist whose reset comes from the core state register."""
+    targets = reset_targets(new_netlist, cells, "u_registers.core_state")
     if not targets:
         fail("no register of the patched netlist is reset from the core state register")
     return targets
@@ -418,15 +450,7 @@ def request_reset(layout, table, targets):
                          layout.place(layout.register("u_registers.core_state")), "request_rst_n")
 
     # Leaves of up to MAX_FANOUT loads, nearest units together
-    groups = []
-    remaining = list(units)
-    while remaining:
-        remaining.sort(key=lambda unit: layout.place(unit[0]))
-        seed = remaining.pop(0)
-        seed_place = layout.place(seed[0])
-        remaining.sort(key=lambda unit: eco_patch.distance(layout.place(unit[0]), seed_place))
-        groups.append([seed] + remaining[:MAX_FANOUT - 1])
-        remaining = remaining[MAX_FANOUT - 1:]
+    groups = nearest_groups(layout, units, MAX_FANOUT)
 
     leaves = [(group, centre([layout.place(instance) for instance, _ in group])) for group in groups]
 
@@ -460,7 +484,7 @@ def request_reset(layout, table, targets):
 # Main
 # ----------------------------------------------------------------------
 
-def main():
+def read_arguments():
     parser = argparse.ArgumentParser()
     parser.add_argument("--layout", required=True, help="netlist of the start layout")
     parser.add_argument("--def", dest="def_path", required=True, help="DEF of the start layout")
@@ -470,14 +494,32 @@ def main():
     parser.add_argument("--keep-layers", nargs="+", required=True, help="layers that the change must not touch")
     parser.add_argument("--avoid", nargs="*", default=[], help="spares whose pins the router cannot reach")
     parser.add_argument("--out", required=True)
-    arguments = parser.parse_args()
+    return parser.parse_args()
 
+
+def read_layout(arguments):
+    """The cells, the start layout and the patched netlist."""
     cells = eco_patch.read_liberty(arguments.lib)
     netlist = eco_patch.read_verilog(arguments.layout, cells)
     new_netlist = eco_patch.read_verilog(arguments.new, cells)
     places = read_places(arguments.def_path)
     layers = eco_patch.read_net_layers(arguments.def_path, eco_patch.read_via_layers(arguments.lef))
-    layout = Layout(netlist, cells, places, layers, arguments.keep_layers)
+    return cells, Layout(netlist, cells, places, layers, arguments.keep_layers), new_netlist
+
+
+def write_table(arguments, writer, rows):
+    with open(arguments.out, "w") as out:
+        out.write(f"# written by {writer}, do not edit\n")
+        out.write(f"# from the layout netlist {arguments.layout}, its DEF {arguments.def_path}"
+                  f" and the new netlist {arguments.new}\n")
+        out.write("role\tinstance\tcell\tinputs\toutput\tfrom\tplace_um\n")
+        for row in rows:
+            out.write("\t".join(row) + "\n")
+
+
+def main():
+    arguments = read_arguments()
+    cells, layout, new_netlist = read_layout(arguments)
     spares = Spares(layout, set(arguments.avoid))
     table = Table(layout, spares)
 
@@ -487,13 +529,7 @@ def main():
     flops, units, leaves = request_reset(layout, table, request_targets(new_netlist, cells))
     table.check_fanout()
 
-    with open(arguments.out, "w") as out:
-        out.write("# written by scripts/eco2_table.py, do not edit\n")
-        out.write(f"# from the layout netlist {arguments.layout}, its DEF {arguments.def_path}"
-                  f" and the new netlist {arguments.new}\n")
-        out.write("role\tinstance\tcell\tinputs\toutput\tfrom\tplace_um\n")
-        for row in table.rows:
-            out.write("\t".join(row) + "\n")
+    write_table(arguments, "scripts/eco2_table.py", table.rows)
     gates = sum(row[0] == "gate" for row in table.rows)
     moves = sum(row[0] == "reconnect" for row in table.rows)
     print(f"head_now: {head_loads} loads moved")

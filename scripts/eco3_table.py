@@ -13,12 +13,11 @@ layout's own registers and nets and on the patched netlist, whose
 equivalence with the changed layout is proved afterwards.
 """
 
-import argparse
 import sys
 
 import eco_patch
 import eco2_table
-from eco2_table import Layout, Spares, Table, centre
+from eco2_table import Spares, Table, centre, nearest_groups
 
 MAX_FANOUT = eco2_table.MAX_FANOUT
 
@@ -37,46 +36,31 @@ eco2_table.fail = fail
 # ----------------------------------------------------------------------
 
 class EcoTable(Table):
+    PREFIX = "eco3_n"
+
     # A constant 1 is a spare whose inputs all stay on their ties.
     GATES = dict(Table.GATES,
                  one=(("sg13g2_nand2_1", {"A": "tie", "B": "tie"}, "Y"),
                       ("sg13g2_nor2_1", {"A": "tie", "B": "tie"}, "Y"),
                       ("sg13g2_inv_1", {"A": "tie"}, "Y")))
 
-    def net(self):
-        self.count += 1
-        return f"eco3_n{self.count}"
-
-    def gate(self, function, inputs, near, source, kinds=None, output=None):
-        """ECO 2's gate, whose output net may be named before its row."""
-        options = [option for option in self.GATES[function] if kinds is None or option[0] in kinds]
-        instance = self.spares.take([option[0] for option in options], near)
-        master = self.layout.netlist.instances[instance][0]
-        _, pins, output_pin = next(option for option in options if option[0] == master)
-        connections = " ".join(f"{pin}={'tie' if index == 'tie' else inputs[index]}"
-                               for pin, index in pins.items())
-        output = output or self.net()
-        place = self.layout.place(instance)
-        self.rows.append(("gate", instance, master, connections, f"{output_pin}={output}", source,
-                          f"{place[0]:.1f} {place[1]:.1f}"))
-        for pin, index in pins.items():
-            if index != "tie":
-                self.added[inputs[index]] += 1
-        return output, instance
+    def __init__(self, layout, spares, avoided):
+        super().__init__(layout, spares)
+        self.taken_flops = set(avoided)
+        self.ones = []
 
     def register(self, inputs, near, output, source):
         """A spare flop with its data and reset pins, stitched into a chain
         by the layout script."""
-        instance = None
         choices = [(eco_patch.distance(self.layout.place(name), near), name)
                    for name, (master, _) in self.layout.netlist.instances.items()
                    if eco2_table.SPARE.match(name) and self.layout.cell(name).sequential
                    and not self.layout.loads(self.layout.pins(name).get("Q", ""))
-                   and name not in self.spares.taken_flops]
+                   and name not in self.taken_flops]
         if not choices:
             fail("no free spare flop is left")
         instance = min(choices)[1]
-        self.spares.taken_flops.add(instance)
+        self.taken_flops.add(instance)
         master = self.layout.netlist.instances[instance][0]
         place = self.layout.place(instance)
         connections = " ".join(f"{pin}={net}" for pin, net in inputs.items())
@@ -87,11 +71,11 @@ class EcoTable(Table):
         return output, instance
 
     def check_fanout(self):
+        super().check_fanout()
         for net, extra in sorted(self.added.items()):
-            loads = extra if net.startswith("eco3_n") or net in self.new_nets else len(self.layout.loads(net)) + extra
-            if loads > MAX_FANOUT:
-                fail(f"net {net} would drive {loads} loads, over the limit of {MAX_FANOUT}")
-            if loads == 0 and net in self.layout.netlist.driver and self.layout.is_buffer(self.layout.driver(net)):
+            if net.startswith(self.PREFIX) or net in self.new_nets or net not in self.layout.netlist.driver:
+                continue
+            if len(self.layout.loads(net)) + extra == 0 and self.layout.is_buffer(self.layout.driver(net)):
                 fail(f"buffer {self.layout.driver(net)} would be left without a load")
 
 
@@ -99,36 +83,9 @@ class EcoTable(Table):
 # Targets
 # ----------------------------------------------------------------------
 
-def through_buffers(netlist, net):
-    """The driver of a net past its buffers and inverters, and the polarity."""
-    inverted = False
-    while True:
-        driver = netlist.driver.get(net, ("", ""))[0]
-        if not driver:
-            return "", inverted
-        master, pins = netlist.instances[driver]
-        if not master.startswith(("sg13g2_buf_", "sg13g2_inv_")):
-            return driver, inverted
-        inverted ^= master.startswith("sg13g2_inv_")
-        net = pins["A"]
-
-
 def bank_targets(new_netlist, cells):
-    """Flops of the patched netlist whose reset is the bank reset: a
-    multiplexer whose functional input is the bank reset register."""
-    targets = {}
-    for instance, (master, pins) in new_netlist.instances.items():
-        if not cells[master].sequential:
-            continue
-        for pin in ("RESET_B", "SET_B"):
-            if pin not in pins:
-                continue
-            driver, inverted = through_buffers(new_netlist, pins[pin])
-            if inverted or not driver or not new_netlist.instances[driver][0].startswith("sg13g2_mux2_"):
-                continue
-            chosen, inverted = through_buffers(new_netlist, new_netlist.instances[driver][1]["A0"])
-            if not inverted and chosen.split("$")[0] == "bank_reset_held":
-                targets[instance.split("$")[0]] = pin
+    """Flops of the patched netlist whose reset is the bank reset."""
+    targets = eco2_table.reset_targets(new_netlist, cells, "bank_reset_held")
     if not targets:
         fail("no register of the patched netlist is reset from the bank reset register")
     return targets
@@ -268,16 +225,7 @@ def bist_data_root(layout, table, root, held, held_flop, flops):
     pins = layout.pins(root)
     near = layout.place(root)
     functional = layout.place(held_flop)
-    size = -(-len(flops) // 2)
-    groups = []
-    remaining = list(flops)
-    while remaining:
-        remaining.sort(key=lambda unit: layout.place(unit[0]))
-        seed = remaining.pop(0)
-        seed_place = layout.place(seed[0])
-        remaining.sort(key=lambda unit: eco_patch.distance(layout.place(unit[0]), seed_place))
-        groups.append([seed] + remaining[:size - 1])
-        remaining = remaining[size - 1:]
+    groups = nearest_groups(layout, flops, -(-len(flops) // 2))
 
     # The functional branches take the spares beside the bank reset
     # register, and the shift branches any that are left.
@@ -533,15 +481,7 @@ def bank_reset(layout, table, targets):
     units = [unit for unit in units if unit not in deepest[:direct]]
 
     # Leaves of up to MAX_FANOUT units, nearest units together
-    groups = []
-    remaining = list(units)
-    while remaining:
-        remaining.sort(key=lambda unit: layout.place(unit[0]))
-        seed = remaining.pop(0)
-        seed_place = layout.place(seed[0])
-        remaining.sort(key=lambda unit: eco_patch.distance(layout.place(unit[0]), seed_place))
-        groups.append([seed] + remaining[:MAX_FANOUT - 1])
-        remaining = remaining[MAX_FANOUT - 1:]
+    groups = nearest_groups(layout, units, MAX_FANOUT)
 
     # Each leaf hangs on the root nearer to its units that has room: the
     # east root, or the root of ECO 2's tree.
@@ -569,28 +509,10 @@ def bank_reset(layout, table, targets):
 # ----------------------------------------------------------------------
 
 def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("--layout", required=True, help="netlist of the start layout")
-    parser.add_argument("--def", dest="def_path", required=True, help="DEF of the start layout")
-    parser.add_argument("--new", required=True, help="netlist of the patched RTL")
-    parser.add_argument("--lib", nargs="+", required=True)
-    parser.add_argument("--lef", nargs="+", required=True)
-    parser.add_argument("--keep-layers", nargs="+", required=True, help="layers that the change must not touch")
-    parser.add_argument("--avoid", nargs="*", default=[], help="spares whose pins the router cannot reach")
-    parser.add_argument("--out", required=True)
-    arguments = parser.parse_args()
-
-    cells = eco_patch.read_liberty(arguments.lib)
-    netlist = eco_patch.read_verilog(arguments.layout, cells)
-    new_netlist = eco_patch.read_verilog(arguments.new, cells)
-    places = eco2_table.read_places(arguments.def_path)
-    layers = eco_patch.read_net_layers(arguments.def_path, eco_patch.read_via_layers(arguments.lef))
-    layout = Layout(netlist, cells, places, layers, arguments.keep_layers)
+    arguments = eco2_table.read_arguments()
+    cells, layout, new_netlist = eco2_table.read_layout(arguments)
     spares = Spares(layout, set(arguments.avoid))
-    spares.taken_flops = set(arguments.avoid)
-    table = EcoTable(layout, spares)
-    table.new_nets = set()
-    table.ones = []
+    table = EcoTable(layout, spares, arguments.avoid)
 
     targets, units, leaves = bank_reset(layout, table, bank_targets(new_netlist, cells))
     for one, source in table.ones:
@@ -598,13 +520,7 @@ def main():
         table.gate("one", [], layout.place(flop), source, output=one)
     table.check_fanout()
 
-    with open(arguments.out, "w") as out:
-        out.write("# written by scripts/eco3_table.py, do not edit\n")
-        out.write(f"# from the layout netlist {arguments.layout}, its DEF {arguments.def_path}"
-                  f" and the new netlist {arguments.new}\n")
-        out.write("role\tinstance\tcell\tinputs\toutput\tfrom\tplace_um\n")
-        for row in table.rows:
-            out.write("\t".join(row) + "\n")
+    eco2_table.write_table(arguments, "scripts/eco3_table.py", table.rows)
     gates = sum(row[0] == "gate" for row in table.rows)
     flops = sum(row[0] == "register" for row in table.rows)
     moves = sum(row[0] == "reconnect" for row in table.rows)
