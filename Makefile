@@ -1618,10 +1618,11 @@ ECO1_SOURCES  := $(ECO1_SRC)/stamp
 # the ECO's sign-off configuration, so that the patch finder, the layout
 # script and the frozen check share them.
 ECO1_CONFIG   := signoff/$(ECO1).toml
-eco1_frozen    = $(shell python3 -c 'import sys, tomllib ; value = tomllib.load(open(sys.argv[1], "rb"))["frozen"][sys.argv[2]] ; \
-                   print(" ".join(value) if isinstance(value, list) else value)' $(ECO1_CONFIG) $(1))
-ECO1_START    := $(call eco1_frozen,start)
-ECO1_HELD     := $(call eco1_frozen,layers)
+# $(call eco_frozen,CONFIG,KEY)
+eco_frozen     = $(shell python3 -c 'import sys, tomllib ; value = tomllib.load(open(sys.argv[1], "rb"))["frozen"][sys.argv[2]] ; \
+                   print(" ".join(value) if isinstance(value, list) else value)' $(1) $(2))
+ECO1_START    := $(call eco_frozen,$(ECO1_CONFIG),start)
+ECO1_HELD     := $(call eco_frozen,$(ECO1_CONFIG),layers)
 eco1_held      = $(if $(and $(ECO1_START),$(ECO1_HELD)),,$(error $(ECO1_CONFIG) gives no [frozen] start or layers))
 
 $(ECO1_SOURCES): $(ECO1_PATCHES) $(wildcard rtl/*) $(wildcard tb/*) eco/$(ECO1).json scripts/eco_design.py
@@ -1966,22 +1967,24 @@ eco1-flat-timing-selftest:
 	$(MAKE) --no-print-directory flat-timing-eco1-selftest FLAT_TOP_OUT=build/signoff/$(ECO1) \
 	  FLAT_TOP_RESULTS=$(ECO1_RESULTS) FLAT_DIR=build/flat-$(ECO1)
 
-# The changed top at the three workloads, beside the partition's runs of
-# the base, which the change leaves as they are
+# Each ECO's top at the three workloads, beside the partition's runs of
+# the base in POWER_DIR, which the changes leave as they are, then the
+# ratios, the IR drop and the power table
 ECO1_POWER_DIR := build/power-$(ECO1)
+ECO_POWER_RULES := eco1-power eco2-power eco3-power
 
-.PHONY: eco1-power
-eco1-power:
-	rm -rf $(ECO1_POWER_DIR)
-	@mkdir -p $(ECO1_POWER_DIR)
+.PHONY: $(ECO_POWER_RULES)
+$(ECO_POWER_RULES): eco%-power:
+	rm -rf $(ECO$*_POWER_DIR)
+	@mkdir -p $(ECO$*_POWER_DIR)
 	for workload in $(POWER_WORKLOADS) ; do \
-	  $(call power_top_run,$(ECO1),$(ECO1_POWER_DIR)) \
+	  $(call power_top_run,$(ECO$*),$(ECO$*_POWER_DIR)) \
 	done ; wait
-	tail -n 1 $(ECO1_POWER_DIR)/rxbf_top-*.txt
-	for run in $(POWER_DIR)/rxbf_partition-*/ ; do ln -s $(abspath $$run) $(ECO1_POWER_DIR)/ ; done
-	$(MAKE) --no-print-directory power-ratios POWER_DIR=$(ECO1_POWER_DIR)
-	$(MAKE) --no-print-directory ir-drop POWER_DIR=$(ECO1_POWER_DIR) IR_PICTURE=$(ECO1_POWER_DIR)/rxbf_top_ir.png
-	$(MAKE) --no-print-directory power-table POWER_DIR=$(ECO1_POWER_DIR)
+	tail -n 1 $(ECO$*_POWER_DIR)/rxbf_top-*.txt
+	for run in $(POWER_DIR)/rxbf_partition-*/ ; do ln -s $(abspath $$run) $(ECO$*_POWER_DIR)/ ; done
+	$(MAKE) --no-print-directory power-ratios POWER_DIR=$(ECO$*_POWER_DIR)
+	$(MAKE) --no-print-directory ir-drop POWER_DIR=$(ECO$*_POWER_DIR) IR_PICTURE=$(ECO$*_POWER_DIR)/rxbf_top_ir.png
+	$(MAKE) --no-print-directory power-table POWER_DIR=$(ECO$*_POWER_DIR)
 
 # Every own check of the ECO, each run even if one before it failed
 ECO1_CHECKS := eco1-base-selftest eco1-table-selftest eco1-held-selftest eco1-patch-selftest eco1-bench-selftest \
@@ -2135,26 +2138,32 @@ eco2-synth-level: $(ECO2_SYNTH)/rxbf_top.v
 # sign-off configuration. ECO 2 may change Metal5, which carries parts of
 # the old reset tree whose pins it moves.
 ECO2_CONFIG   := signoff/$(ECO2).toml
-eco2_frozen    = $(shell python3 -c 'import sys, tomllib ; value = tomllib.load(open(sys.argv[1], "rb"))["frozen"][sys.argv[2]] ; \
-                   print(" ".join(value) if isinstance(value, list) else value)' $(ECO2_CONFIG) $(1))
-ECO2_START    := $(call eco2_frozen,start)
-ECO2_HELD     := $(call eco2_frozen,layers)
+ECO2_START    := $(call eco_frozen,$(ECO2_CONFIG),start)
+ECO2_HELD     := $(call eco_frozen,$(ECO2_CONFIG),layers)
 eco2_held      = $(if $(and $(ECO2_START),$(ECO2_HELD)),,$(error $(ECO2_CONFIG) gives no [frozen] start or layers))
 
 # The start is ECO 1's routed layout, whose DEF has release 1.5's SHA-256.
 ECO2_BASE_SUM    := eco/$(ECO2).base.sha256
 ECO2_BASE_SHA256 := $(shell awk '!/^\#/ && NF { print $$1 }' $(ECO2_BASE_SUM) 2>/dev/null)
 
-.PHONY: eco2-base-check
+ECO2_BASE_OF     := $(ECO1_RESULTS)
+ECO2_BASE_NAME   := release 1.5's top
+
+# The start of ECO 2 or ECO 3 must be newer than its database and have
+# the committed SHA-256.
+ECO_BASE_RULES := eco2-base-check eco3-base-check
+
+.PHONY: $(ECO_BASE_RULES)
 eco2-base-check: $(STAGE_RESULT_eco1)
-	$(eco2_held)
-	test -s $(ECO2_START) || { echo "FAIL ECO 2 base: $(ECO2_START) is missing" ; exit 1 ; }
-	test ! $(ECO1_RESULTS)/6_final.odb -nt $(ECO2_START) || { echo "FAIL ECO 2 base: $(ECO2_START) is older than its database" ; exit 1 ; }
-	sum=$$(sha256sum < $(ECO2_START) | cut -c1-64) ; \
-	if [ -n "$(ECO2_BASE_SHA256)" ] && [ "$$sum" = "$(ECO2_BASE_SHA256)" ] ; then \
-	  echo "PASS ECO 2 base: $(ECO2_START) has the SHA-256 of release 1.5's top" ; \
+$(ECO_BASE_RULES): eco%-base-check:
+	$(eco$*_held)
+	test -s $(ECO$*_START) || { echo "FAIL ECO $* base: $(ECO$*_START) is missing" ; exit 1 ; }
+	test ! $(ECO$*_BASE_OF)/6_final.odb -nt $(ECO$*_START) || { echo "FAIL ECO $* base: $(ECO$*_START) is older than its database" ; exit 1 ; }
+	sum=$$(sha256sum < $(ECO$*_START) | cut -c1-64) ; \
+	if [ -n "$(ECO$*_BASE_SHA256)" ] && [ "$$sum" = "$(ECO$*_BASE_SHA256)" ] ; then \
+	  echo "PASS ECO $* base: $(ECO$*_START) has the SHA-256 of $(ECO$*_BASE_NAME)" ; \
 	else \
-	  echo "FAIL ECO 2 base: $(ECO2_START) has SHA-256 $$sum, $(ECO2_BASE_SUM) gives $(or $(ECO2_BASE_SHA256),none)" ; exit 1 ; \
+	  echo "FAIL ECO $* base: $(ECO$*_START) has SHA-256 $$sum, $(ECO$*_BASE_SUM) gives $(or $(ECO$*_BASE_SHA256),none)" ; exit 1 ; \
 	fi
 
 # The table of spare gates and pin moves is written by rules on the
@@ -2285,21 +2294,8 @@ eco2-flat-timing:
 	$(MAKE) --no-print-directory flat-timing FLAT_TOP_OUT=build/signoff/$(ECO2) FLAT_TOP_RESULTS=$(ECO2_RESULTS) \
 	  FLAT_DIR=build/flat-$(ECO2)
 
-# The changed top at the three workloads
+# ECO 2's power runs (rule eco%-power)
 ECO2_POWER_DIR := build/power-$(ECO2)
-
-.PHONY: eco2-power
-eco2-power:
-	rm -rf $(ECO2_POWER_DIR)
-	@mkdir -p $(ECO2_POWER_DIR)
-	for workload in $(POWER_WORKLOADS) ; do \
-	  $(call power_top_run,$(ECO2),$(ECO2_POWER_DIR)) \
-	done ; wait
-	tail -n 1 $(ECO2_POWER_DIR)/rxbf_top-*.txt
-	for run in $(POWER_DIR)/rxbf_partition-*/ ; do ln -s $(abspath $$run) $(ECO2_POWER_DIR)/ ; done
-	$(MAKE) --no-print-directory power-ratios POWER_DIR=$(ECO2_POWER_DIR)
-	$(MAKE) --no-print-directory ir-drop POWER_DIR=$(ECO2_POWER_DIR) IR_PICTURE=$(ECO2_POWER_DIR)/rxbf_top_ir.png
-	$(MAKE) --no-print-directory power-table POWER_DIR=$(ECO2_POWER_DIR)
 
 # Every own check of ECO 2, each run even if one before it failed
 ECO2_CHECKS := eco2-base-selftest eco2-table-selftest eco2-bench-selftest eco2-equivalence \
@@ -2358,27 +2354,18 @@ eco3-synth-level: $(ECO3_SYNTH)/rxbf_top.v
 # The start and the held layers come from the [frozen] table of ECO 3's
 # sign-off configuration.
 ECO3_CONFIG   := signoff/$(ECO3).toml
-eco3_frozen    = $(shell python3 -c 'import sys, tomllib ; value = tomllib.load(open(sys.argv[1], "rb"))["frozen"][sys.argv[2]] ; \
-                   print(" ".join(value) if isinstance(value, list) else value)' $(ECO3_CONFIG) $(1))
-ECO3_START    := $(call eco3_frozen,start)
-ECO3_HELD     := $(call eco3_frozen,layers)
+ECO3_START    := $(call eco_frozen,$(ECO3_CONFIG),start)
+ECO3_HELD     := $(call eco_frozen,$(ECO3_CONFIG),layers)
 eco3_held      = $(if $(and $(ECO3_START),$(ECO3_HELD)),,$(error $(ECO3_CONFIG) gives no [frozen] start or layers))
 
 # The start is ECO 2's routed layout, whose DEF has release 1.6's SHA-256.
 ECO3_BASE_SUM    := eco/$(ECO3).base.sha256
 ECO3_BASE_SHA256 := $(shell awk '!/^\#/ && NF { print $$1 }' $(ECO3_BASE_SUM) 2>/dev/null)
 
-.PHONY: eco3-base-check
+ECO3_BASE_OF     := $(ECO2_RESULTS)
+ECO3_BASE_NAME   := release 1.6's top
+
 eco3-base-check: $(STAGE_RESULT_eco2)
-	$(eco3_held)
-	test -s $(ECO3_START) || { echo "FAIL ECO 3 base: $(ECO3_START) is missing" ; exit 1 ; }
-	test ! $(ECO2_RESULTS)/6_final.odb -nt $(ECO3_START) || { echo "FAIL ECO 3 base: $(ECO3_START) is older than its database" ; exit 1 ; }
-	sum=$$(sha256sum < $(ECO3_START) | cut -c1-64) ; \
-	if [ -n "$(ECO3_BASE_SHA256)" ] && [ "$$sum" = "$(ECO3_BASE_SHA256)" ] ; then \
-	  echo "PASS ECO 3 base: $(ECO3_START) has the SHA-256 of release 1.6's top" ; \
-	else \
-	  echo "FAIL ECO 3 base: $(ECO3_START) has SHA-256 $$sum, $(ECO3_BASE_SUM) gives $(or $(ECO3_BASE_SHA256),none)" ; exit 1 ; \
-	fi
 
 # The table of spare gates and pin moves is written by rules on the
 # layout's own registers and nets and on the patched netlist, and
@@ -2510,21 +2497,8 @@ eco3-flat-timing: $(ECO3_SOURCES)
 	$(MAKE) --no-print-directory flat-timing FLAT_TOP_OUT=build/signoff/$(ECO3) FLAT_TOP_RESULTS=$(ECO3_RESULTS) \
 	  FLAT_DIR=build/flat-$(ECO3) FLAT_SDC_DIR=$(ECO3_SRC)/constraints
 
-# The changed top at the three workloads
+# ECO 3's power runs (rule eco%-power)
 ECO3_POWER_DIR := build/power-$(ECO3)
-
-.PHONY: eco3-power
-eco3-power:
-	rm -rf $(ECO3_POWER_DIR)
-	@mkdir -p $(ECO3_POWER_DIR)
-	for workload in $(POWER_WORKLOADS) ; do \
-	  $(call power_top_run,$(ECO3),$(ECO3_POWER_DIR)) \
-	done ; wait
-	tail -n 1 $(ECO3_POWER_DIR)/rxbf_top-*.txt
-	for run in $(POWER_DIR)/rxbf_partition-*/ ; do ln -s $(abspath $$run) $(ECO3_POWER_DIR)/ ; done
-	$(MAKE) --no-print-directory power-ratios POWER_DIR=$(ECO3_POWER_DIR)
-	$(MAKE) --no-print-directory ir-drop POWER_DIR=$(ECO3_POWER_DIR) IR_PICTURE=$(ECO3_POWER_DIR)/rxbf_top_ir.png
-	$(MAKE) --no-print-directory power-table POWER_DIR=$(ECO3_POWER_DIR)
 
 # Every own check of ECO 3, each run even if one before it failed
 ECO3_CHECKS := eco3-base-selftest eco3-table-selftest check-bank-inputs check-bank-inputs-selftest \
