@@ -206,6 +206,22 @@ into ``signoff/rxbf_top.modes.toml``, which the other configurations of
 the top include, so that ECO 3 can name its own. The partition's whole run
 came first in the work build, so that ECO 3's could judge DRC and LVS.
 
+Lines of the two whole runs of the work build:
+
+.. code-block:: text
+
+   SIGNOFF PASS rxbf_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+   PASS  crossings    5 of 5 items passed, 87 s
+   PASS  slack        42 of 42 items passed, 95 s
+   PASS  frozen       11 of 11 items passed, 182 s
+   PASS  equiv        6 of 6 items passed, 294 s
+   PASS  lvs          11 of 11 items passed, 757 s
+   PASS  mutants      2 of 2 items passed, 1416 s
+           note: all: 86.7% by the design's own bench alone, which is what binds at a release
+   PASS  drc          3 of 3 items passed, 1627 s
+   SIGNOFF PASS rxbf_top_eco3: 31 passed; not applicable: rebuilt, faults, record
+
 .. list-table::
    :header-rows: 1
    :widths: 44 28 28
