@@ -696,12 +696,14 @@ controller's split reset gave no finding.
        ``host_valid``, so bank 2 stands at a clean write of address 0
        before edge 2 and makes it. ``core_state`` falls only at edge 2.
      - serious (rare)
-     - Resample ``core_state`` on the falling ``clk`` edge in a spare flop
-       and take ``request_rst_n`` from that copy, which leaves half a
-       cycle to settle. Its clear must then reach the macro pins within
-       half a cycle (F24).
-     - a simulation with cell delays that holds ``core_state`` at X for
-       part of cycle 1 and checks every bank word
+     - The bank reset of revision 1.7 (specification, section 16): the
+       110 flops and all of their fan-in in ``clk`` are cleared from a
+       second two-flop synchronizer of the assertion, which samples the
+       synchronized core reset, so no flop that samples ``rst_n`` reaches
+       a bank macro input.
+     - ``make check-bank-inputs``; its self-test fails on revision 1.6,
+       where it finds ``core_state``, a first stage, clearing the 110
+       flops
    * - F23
      - The order of two untimed paths is assumed. The delay from
        ``rst_n`` to ``core_state``'s D pin is bounded only by the port's
@@ -717,23 +719,27 @@ controller's split reset gave no finding.
        mixed bank is accessed at the mixed address, a write if
        ``host_write`` took 1, and ``core_state`` falls only then.
      - serious until measured
-     - Bound ``rst_n`` to ``u_registers.core_state/D`` below the shortest
-       delay from ``rst_n`` to the D pin of any of the 110 flops, less
-       setup and hold, and check that order on the routed layout.
-     - flat timing of both paths at the fast and slow corners, with
-       clear arcs enabled
+     - The bank reset of revision 1.7 (specification, section 16): no
+       register that a core reset clears at once reaches a bank macro
+       input, so the order of the two paths no longer decides an access.
+     - ``make check-bank-inputs``; its self-test fails on revision 1.6,
+       where it finds 170 registers of the 110 flops' fan-in cleared from
+       ``core_release``
    * - F24
      - The run record states that the path from ``core_state`` through
        the reset pins to the macros is timed as any other. The timing
        analyzer keeps clear and preset arcs disabled by default
-       (``sta_preset_clear_arcs_enabled`` reads 0), and no script of the
-       project enables them, so only recovery and removal at the 110
+       (``sta_preset_clear_arcs_enabled`` reads 0), and no script of
+       revision 1.6 enables them, so only recovery and removal at the 110
        flops are checked. A tree whose clear reaches a macro pin after
        edge 2's setup time passes sign-off.
      - minor
-     - Enable the arcs in the ECO's flat timing and report the worst path
-       from ``core_state`` through the reset pins to the macro pins.
-     - flat timing of the ECO
+     - The clear timing check: it enables the clear arcs and times every
+       path through them to a bank macro input at the fast and slow
+       corners, with the capacitance scaled as sign-off scales it.
+     - ``make check-clear-timing``; its self-test fails on revision 1.6,
+       where it finds 32 BIST data pins late at the slow corner, at most
+       by 0.577 ns
    * - F25
      - The README states release 1.5 and does not mention revision 1.6,
        ECO 2, its status, targets or open items.
@@ -742,19 +748,6 @@ controller's split reset gave no finding.
        them.
      - reading of the README against the run record "ECO 2 in metal"
 
-F25 is closed by the README of release 1.6. Revision 1.7 (ECO 3) closes
-F22, F23 and F24 with another fix than the table gives for F22 and F23
-(specification, sections 3.2 and 16). Every register of the bank side, the
-110 flops and all of their fan-in in the core domain, takes a bank reset
-from a second two-flop synchronizer of the assertion, so no register that
-a core reset clears at once, and no flop that samples the reset, reaches a
-bank macro's input in the cycle in which it changes. Two checks of the
-final netlist cover the three findings, and each fails on the netlist of
-revision 1.6. ``make check-bank-inputs`` finds there the core state
-register, a first stage, clearing the 110 flops (F22), and 170 registers
-of their fan-in cleared from ``core_release`` (F23). ``make
-check-clear-timing`` enables the clear arcs and times every path through
-them to a bank macro input at both corners (F24). On revision 1.6 it finds
-32 pins late at the slow corner, at most by 0.577 ns, all of them BIST
-data pins, and on revision 1.7 none. No simulation with cell delays was
-run, neither the one proposed for F22 nor any other.
+F25 is closed by the README of release 1.6. Both checks pass on revision
+1.7 (run record "ECO 3 in metal"). No simulation with cell delays was run
+for F22 to F24.

@@ -266,7 +266,8 @@ cycles for ``rst_n`` and two ``s_axi_aclk`` cycles for ``s_axi_aresetn``
 order, or overlapping. After either release the AXI ready outputs rise at
 the third ``s_axi_aclk`` edge, so a transaction that is valid from the
 first edge after the release is accepted at the fourth. A line start
-needs six quiet ``smp_valid`` cycles counted from the core's release.
+needs six quiet ``smp_valid`` cycles, counted after a reset from the
+sequencer's release (specification, section 5.2).
 What a reset of one domain alone does is given in the specification,
 section 3.2.
 

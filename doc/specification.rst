@@ -154,8 +154,7 @@ the bank module and the top's BIST leave reset then, before any command,
 arm or line can reach them. After ``s_axi_aresetn`` rises, the AXI slave
 leaves reset on the second ``s_axi_aclk`` edge. Whichever reset was released, the AXI ready outputs
 rise at the third ``s_axi_aclk`` edge after the release (interface
-specification, section 3.1). The six quiet cycles of a line start count
-from the sequencer's release, at the bank reset's rise.
+specification, section 3.1).
 
 Both resets must be applied at power-up, each for at least its minimum
 length. They may come together, one after the other in either order, or
@@ -421,9 +420,10 @@ sample bus in the same way. A loaded sequencer starts its line at the first ``sm
 after at least six cycles without one, and that sample is sample 0. A chip
 looks for no line start from sample 0 to sample D + L of its line, so a gap
 there is only a slot error. A start after sample D + L, in the drain, is
-seen. The six quiet cycles count from the core's release after a reset. A
-chip that sees such a start while its load is running, or in a line's drain
-while an arm is pending, skips the line and sets the late-arm error.
+seen. After a reset the six quiet cycles count from the sequencer's
+release, one ``clk`` edge after the core's (section 3.2). A chip that sees
+such a start while its load is running, or in a line's drain while an arm
+is pending, skips the line and sets the late-arm error.
 It finishes its load and waits for the next start. An arm that comes while a
 loaded line waits for its start is held pending and taken after that line
 has drained. During the line ``smp_valid`` must be 1 exactly every sixth
