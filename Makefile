@@ -255,6 +255,42 @@ eco-selftest: $(RESULTS)/6_final.gds
 	grep -E '^ECO after: setup [0-9]' $(ECO_SELFTEST)/eco.log
 	@echo "ECO self-test: the short period was repaired"
 
+# ----------------------------------------------------------------------
+# TopMetal2 spacing of the top
+# ----------------------------------------------------------------------
+
+# The kit's rule TM2.bR asks for 5.0 um between TopMetal2 lines where one
+# is wider than 5.0 um over a run of more than 50 um. The top's final
+# layout breaks it at the ring's three pairs of uprights and at the
+# strap pair of each channel, so the upright of VDD in each pair is
+# narrowed until the gap is 5.5 um (flow/common/topmetal2_space.tcl), in
+# TopMetal2 and TopVia2 alone. The mended layout is the top's final one:
+# the sign-off runs, the hand-off and ECO 1 start from it. The flow's
+# final report and GDS merge run on it as a variant of their own.
+TM2_VARIANT  := tm2
+TM2_RESULTS  := $(patsubst %/base,%/$(TM2_VARIANT),$(RESULTS))
+TM2_SETTINGS := TM2_SPACE_NET=VDD TM2_SPACE_GAP=5.5 TM2_SPACE_MIN=5.0 TM2_SPACE_WIDE=5.0 TM2_SPACE_RUN=50.0
+tm2_level     = $(if $(filter rxbf_top,$(LEVEL)),,$(error the TopMetal2 mend runs with LEVEL=rxbf_top))
+
+$(STAMPS)/tm2.key: $(STAMPS)/eco.key flow/common/topmetal2_space.tcl FORCE
+	$(call write_key,$(filter-out FORCE,$^),$(TM2_SETTINGS))
+
+$(TM2_RESULTS)/6_final.gds: $(STAMPS)/tm2.key $(ECO_RESULTS)/6_final.gds
+	$(tm2_level)
+	@mkdir -p $(TM2_RESULTS) $(BUILD)/tm2
+	rm -f $(TM2_RESULTS)/6_1_fill.odb
+	$(TM2_SETTINGS) TM2_SPACE_ODB=$(ECO_RESULTS)/6_final.odb TM2_SPACE_OUT=$(TM2_RESULTS) \
+	  $(PNR_RUN) flow/common/topmetal2_space.tcl > $(BUILD)/tm2/tm2.log 2>&1 || { tail -5 $(BUILD)/tm2/tm2.log ; exit 1 ; }
+	grep -E '^\[INFO FLW-04(03|09|10|12|14)\]' $(BUILD)/tm2/tm2.log | tee $(BUILD)/tm2/summary.txt
+	test -s $(TM2_RESULTS)/6_1_fill.odb
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(TM2_RESULTS)/6_1_fill.sdc
+	$(ORFS) FLOW_VARIANT=$(TM2_VARIANT) do-6_report
+	$(ORFS) FLOW_VARIANT=$(TM2_VARIANT) do-gds
+	$(call export_def,8_tm2,$(TM2_RESULTS)/6_final.odb)
+
+.PHONY: tm2
+tm2: $(TM2_RESULTS)/6_final.gds
+
 # A layout goes to the picture and the checks as DEF, which every tool reads.
 define export_def
 	@mkdir -p $(DEFS)
@@ -278,6 +314,9 @@ STAGE_ODB_groute       := 5_1_grt
 STAGE_ODB_final        := 6_final
 STAGE_ODB_eco          := 6_final
 STAGE_DEF_eco          := 7_eco
+STAGE_RESULT_tm2       := $(TM2_RESULTS)/6_final.gds
+STAGE_ODB_tm2          := 6_final
+STAGE_DEF_tm2          := 8_tm2
 ECO1_RESULTS           := build/rxbf_top_eco1/results/ihp-sg13g2/rxbf_top/base
 STAGE_RESULT_eco1      := $(ECO1_RESULTS)/6_final.gds
 STAGE_ODB_eco1         := 6_final
@@ -287,7 +326,7 @@ STAGE_ODB_eco2         := 6_final
 ECO3_RESULTS           := build/rxbf_top_eco3/results/ihp-sg13g2/rxbf_top/base
 STAGE_RESULT_eco3      := $(ECO3_RESULTS)/6_final.gds
 STAGE_ODB_eco3         := 6_final
-stage_dir               = $(if $(filter eco3,$(1)),$(ECO3_RESULTS),$(if $(filter eco2,$(1)),$(ECO2_RESULTS),$(if $(filter eco1,$(1)),$(ECO1_RESULTS),$(if $(filter eco,$(1)),$(ECO_RESULTS),$(RESULTS)))))
+stage_dir               = $(if $(filter eco3,$(1)),$(ECO3_RESULTS),$(if $(filter eco2,$(1)),$(ECO2_RESULTS),$(if $(filter eco1,$(1)),$(ECO1_RESULTS),$(if $(filter eco,$(1)),$(ECO_RESULTS),$(if $(filter tm2,$(1)),$(TM2_RESULTS),$(RESULTS))))))
 stage_def               = $(DEFS)/$(or $(STAGE_DEF_$(1)),$(STAGE_ODB_$(1))).def
 
 .PHONY: synth floorplan place cts groute route final eco
@@ -530,6 +569,55 @@ antenna-strict-selftest:
 	python3 scripts/antenna_deck.py --kit-deck $(ANTENNA_KIT_DECK) --out $(ANTENNA_SELFTEST)/variant.drc
 	@echo "PASS antenna self-test: the report with an item, the short, the cut-off and the missing" \
 	  "report failed, and the changed deck was refused"
+
+# ----------------------------------------------------------------------
+# Wide-line spacing of TopMetal2
+# ----------------------------------------------------------------------
+
+# The kit's rule TM2.bR (scripts/topmetal2_space.py) on the GDS of each
+# top's sign-off configuration, where the sign-off's DRC does not report
+# two wide lines too close. Any place fails.
+TM2_CONFIGS    ?= rxbf_top rxbf_top_eco1 rxbf_top_eco2 rxbf_top_eco3
+TM2_RULES      := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/python/sg13g2_pycell_lib/sg13g2_tech_mod.json
+TM2_CHECK       = python3 scripts/topmetal2_space.py --rules $(TM2_RULES)
+TM2_UNMENDED   := build/rxbf_top/results/ihp-sg13g2/rxbf_top/eco/6_final.gds
+TM2_SELFTEST   := build/tm2-selftest
+# $(call config_gds,CONFIG): the GDS of a sign-off configuration
+config_gds      = $$(python3 -c 'import sys, tomllib ; print(tomllib.load(open(sys.argv[1], "rb"))["files"]["gds"])' \
+                  signoff/$(1).toml)
+
+.PHONY: check-topmetal2 check-topmetal2-selftest
+check-topmetal2:
+	failed= ; for config in $(TM2_CONFIGS) ; do \
+	  $(TM2_CHECK) --gds $(call config_gds,$$config) --top rxbf_top --name $$config || failed="$$failed $$config" ; \
+	done ; \
+	if [ -n "$$failed" ] ; then echo "failed:$$failed" ; exit 1 ; fi
+
+# Cases of one place, of none and of no input (tests/cases/topmetal2_space),
+# and the top's layout before its mend, whose six places must be found
+check-topmetal2-selftest: $(TM2_UNMENDED)
+	rm -rf $(TM2_SELFTEST)
+	@mkdir -p $(TM2_SELFTEST)
+	python3 tests/cases/topmetal2_space/make_cases.py $(TM2_SELFTEST)
+	for case in short_run narrow at_space ; do \
+	  $(TM2_CHECK) --gds $(TM2_SELFTEST)/$$case.gds --top CASE --name $$case || exit 1 ; \
+	done
+	for case in wide_pair wide_by_narrow no_metal missing ; do \
+	  ! $(TM2_CHECK) --gds $(TM2_SELFTEST)/$$case.gds --top CASE --name $$case > $(TM2_SELFTEST)/$$case.txt || exit 1 ; \
+	  grep -q '^FAIL TM2.bR: ' $(TM2_SELFTEST)/$$case.txt || exit 1 ; \
+	done
+	grep -q '^FAIL TM2.bR: wide_pair: 1 place closer' $(TM2_SELFTEST)/wide_pair.txt
+	grep -q '^FAIL TM2.bR: wide_by_narrow: 1 place closer' $(TM2_SELFTEST)/wide_by_narrow.txt
+	! $(TM2_CHECK) --gds $(TM2_SELFTEST)/wide_pair.gds --top OTHER --name no_top > $(TM2_SELFTEST)/no_top.txt
+	grep -q '^FAIL TM2.bR: no_top: .* has no cell OTHER' $(TM2_SELFTEST)/no_top.txt
+	! python3 scripts/topmetal2_space.py --rules $(TM2_SELFTEST)/no_rule.json --gds $(TM2_SELFTEST)/wide_pair.gds \
+	  --top CASE --name no_rule > $(TM2_SELFTEST)/no_rule.txt
+	grep -q '^FAIL TM2.bR: no_rule: .* has no TM2_bR' $(TM2_SELFTEST)/no_rule.txt
+	! $(TM2_CHECK) --gds $(TM2_UNMENDED) --top rxbf_top --name unmended > $(TM2_SELFTEST)/unmended.txt
+	cat $(TM2_SELFTEST)/unmended.txt
+	grep -q '^FAIL TM2.bR: unmended: 6 places closer' $(TM2_SELFTEST)/unmended.txt
+	@echo "PASS TopMetal2 self-test: the cases of one place, of no metal, of no top cell, of no rule and" \
+	  "the missing GDS failed, those of none passed, and the top before its mend failed on six places"
 
 # Highest utilization of the top that its outline allows, from the
 # floorplan's numbers and the placed top
@@ -1359,7 +1447,8 @@ endif
 FLAT_SDC_DIR         ?= constraints
 FLAT_LEVEL_TOP       := rxbf_top
 FLAT_LEVEL_PARTITION := rxbf_partition
-FLAT_TOP_RESULTS       ?= $(call flat_results,$(FLAT_LEVEL_TOP))
+# The top's final layout is that of its TopMetal2 mend.
+FLAT_TOP_RESULTS       ?= build/$(FLAT_LEVEL_TOP)/results/ihp-sg13g2/$(FLAT_LEVEL_TOP)/$(TM2_VARIANT)
 FLAT_PARTITION_RESULTS ?= $(call flat_results,$(FLAT_LEVEL_PARTITION))
 
 FLAT_ENV = FLAT_RUN="$(PNR_RUN)" FLAT_MODES="$(FLAT_MODES)" FLAT_CORNERS="$(FLAT_CORNERS)" FLAT_PATHS_TO="$(FLAT_PATHS_TO)" \
@@ -1477,9 +1566,10 @@ flat-timing-eco1-selftest: flat-netlists
 HANDOFF_DIR       := build/handoff
 HANDOFF_WORK_DIR  := build/handoff-work
 # A level's views go under its name, and the ECO's under its own, from
-# the final database of its stage.
+# the final database of its stage: the top's TopMetal2 mend, or a level's
+# last repair.
 HANDOFF_NAME      ?= $(LEVEL)
-HANDOFF_FROM      ?= eco
+HANDOFF_FROM      ?= $(if $(filter rxbf_top,$(LEVEL)),tm2,eco)
 HANDOFF_WORK       = $(HANDOFF_WORK_DIR)/$(HANDOFF_NAME)
 HANDOFF_MODES     := func shift
 HANDOFF_VIEWS     := $(if $(wildcard $(ABSTRACT)/$(TOP).lef),$(ABSTRACT),$(HANDOFF_WORK)/abstract)
@@ -1606,7 +1696,8 @@ handoff-selftest:
 # ----------------------------------------------------------------------
 
 # The change is made in metal alone on the top's final layout, which the
-# locked sources rebuild as release 1.3 built it. Its RTL and bench are
+# locked sources rebuild as release 1.3 built it, with the TopMetal2 mend
+# of release 1.8 (the tm2 stage). Its RTL and bench are
 # patched copies, written under the ECO's own build folder.
 ECO1          := rxbf_top_eco1
 ECO1_BUILD    := build/$(ECO1)
@@ -1663,8 +1754,9 @@ eco1-synth: $(ECO1_SYNTH)/rxbf_top.v
 # ECO 1 base
 # ----------------------------------------------------------------------
 
-# The ECO fits release 1.3's masks only while the rebuilt start is that
-# release's top, whose DEF has the committed SHA-256. The frozen check
+# The ECO fits the masks of release 1.8's top, release 1.3's with the
+# TopMetal2 mend, only while the rebuilt start is that top, whose DEF has
+# the committed SHA-256. The frozen check
 # compares the ECO with the rebuilt start alone, so a drift of the
 # rebuild would pass there unseen.
 ECO1_BASE_SUM    := eco/$(ECO1).base.sha256
@@ -1674,7 +1766,7 @@ ECO1_BASE_SHA256 := $(shell awk '!/^\#/ && NF { print $$1 }' $(ECO1_BASE_SUM) 2>
 eco1_base_check = ( test -s $(1) || { echo "FAIL ECO 1 base: $(1) is missing" ; exit 1 ; } ; \
 	sum=$$(sha256sum < $(1) | cut -c1-64) ; \
 	if [ -n "$(ECO1_BASE_SHA256)" ] && [ "$$sum" = "$(ECO1_BASE_SHA256)" ] ; then \
-	  echo "PASS ECO 1 base: $(1) has the SHA-256 of release 1.3's top" ; \
+	  echo "PASS ECO 1 base: $(1) has the SHA-256 of release 1.8's top" ; \
 	else \
 	  echo "FAIL ECO 1 base: $(1) has SHA-256 $$sum, $(ECO1_BASE_SUM) gives $(or $(ECO1_BASE_SHA256),none)" ; exit 1 ; \
 	fi )
@@ -1683,10 +1775,10 @@ eco1_base_check = ( test -s $(1) || { echo "FAIL ECO 1 base: $(1) is missing" ; 
 eco1-base-check:
 	$(MAKE) --no-print-directory LEVEL=rxbf_top eco1-base-check-level
 
-eco1-base-check-level: $(STAGE_RESULT_eco)
+eco1-base-check-level: $(STAGE_RESULT_tm2)
 	$(eco1_level)
 	$(eco1_held)
-	test ! $(ECO_RESULTS)/6_final.odb -nt $(ECO1_START) || { echo "FAIL ECO 1 base: $(ECO1_START) is older than its database" ; exit 1 ; }
+	test ! $(TM2_RESULTS)/6_final.odb -nt $(ECO1_START) || { echo "FAIL ECO 1 base: $(ECO1_START) is older than its database" ; exit 1 ; }
 	$(call eco1_base_check,$(ECO1_START))
 
 # ----------------------------------------------------------------------
@@ -1716,12 +1808,12 @@ ECO1_TABLE        := eco/$(ECO1).patch.tsv
 eco1_table_check = ( diff $(ECO1_TABLE) $(1) || { echo "FAIL ECO 1 patch: $(1) differs from $(ECO1_TABLE)" ; exit 1 ; } ; \
 	echo "PASS ECO 1 patch: $(1) equals $(ECO1_TABLE)" )
 
-$(ECO1_PATCH)/patch.tsv: $(ECO1_SYNTH)/rxbf_top.v $(STAGE_RESULT_eco) scripts/eco_patch.py $(ECO1_TABLE) \
+$(ECO1_PATCH)/patch.tsv: $(ECO1_SYNTH)/rxbf_top.v $(STAGE_RESULT_tm2) scripts/eco_patch.py $(ECO1_TABLE) \
                          $(ECO1_CONFIG) | eco1-base-check-level
 	$(eco1_level)
 	$(eco1_held)
 	@mkdir -p $(ECO1_PATCH)
-	NETLIST_ODB=$(ECO_RESULTS)/6_final.odb NETLIST_OUT=$(ECO1_PATCH)/layout.v $(PNR_RUN) \
+	NETLIST_ODB=$(TM2_RESULTS)/6_final.odb NETLIST_OUT=$(ECO1_PATCH)/layout.v $(PNR_RUN) \
 	  flow/common/write_netlist.tcl > $(ECO1_PATCH)/layout.log 2>&1
 	$(call eco1_patch_run,$(ECO1_PATCH)/layout.v,$(ECO1_SYNTH)/rxbf_top.v,$@.new) | tee $(ECO1_PATCH)/patch.log
 	$(call eco1_table_check,$@.new)
@@ -1753,7 +1845,7 @@ eco_layout_run = SPARE_ECO_ODB=$(1) SPARE_ECO_TABLE=$(2) \
 	$(PNR_RUN) flow/common/spare_eco.tcl > $(3)/spare_eco.log 2>&1
 
 # $(call eco1_layout_run,TABLE,OUT FOLDER)
-eco1_layout_run = $(call eco_layout_run,$(ECO_RESULTS)/6_final.odb,$(1),$(2),$(ECO1_TOP_LAYER),$(ECO1_HELD))
+eco1_layout_run = $(call eco_layout_run,$(TM2_RESULTS)/6_final.odb,$(1),$(2),$(ECO1_TOP_LAYER),$(ECO1_HELD))
 
 $(ECO1_RESULTS)/6_final.gds: $(ECO1_PATCH)/patch.tsv flow/common/spare_eco.tcl $(LEVEL_FASTROUTE_TCL) \
                              $(ECO1_CONFIG) | eco1-base-check-level
@@ -1765,7 +1857,7 @@ $(ECO1_RESULTS)/6_final.gds: $(ECO1_PATCH)/patch.tsv flow/common/spare_eco.tcl $
 	$(call eco_route_check,ECO 1,$(ECO1_BUILD)/route)
 	grep -E '^\[INFO FLW-09(67|68)\]' $(ECO1_BUILD)/route/spare_eco.log | tee $(ECO1_BUILD)/route/summary.txt
 	cp $(ECO1_BUILD)/route/6_1_fill.odb $(ECO1_RESULTS)/6_1_fill.odb
-	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO1_RESULTS)/6_1_fill.sdc
+	cp $(TM2_RESULTS)/6_1_fill.sdc $(ECO1_RESULTS)/6_1_fill.sdc
 	$(ECO1_ORFS) do-6_report
 	$(ECO1_ORFS) do-gds
 	@mkdir -p $(ECO1_BUILD)/def
@@ -1813,7 +1905,7 @@ ECO1_BASE_SELFTEST := $(ECO1_BUILD)/base-selftest
 eco1-base-selftest:
 	$(MAKE) --no-print-directory LEVEL=rxbf_top eco1-base-selftest-level
 
-eco1-base-selftest-level: $(STAGE_RESULT_eco)
+eco1-base-selftest-level: $(STAGE_RESULT_tm2)
 	$(eco1_held)
 	rm -rf $(ECO1_BASE_SELFTEST)
 	@mkdir -p $(ECO1_BASE_SELFTEST)
@@ -2142,12 +2234,13 @@ ECO2_START    := $(call eco_frozen,$(ECO2_CONFIG),start)
 ECO2_HELD     := $(call eco_frozen,$(ECO2_CONFIG),layers)
 eco2_held      = $(if $(and $(ECO2_START),$(ECO2_HELD)),,$(error $(ECO2_CONFIG) gives no [frozen] start or layers))
 
-# The start is ECO 1's routed layout, whose DEF has release 1.5's SHA-256.
+# The start is ECO 1's routed layout, whose DEF has the SHA-256 of
+# release 1.8's top with ECO 1.
 ECO2_BASE_SUM    := eco/$(ECO2).base.sha256
 ECO2_BASE_SHA256 := $(shell awk '!/^\#/ && NF { print $$1 }' $(ECO2_BASE_SUM) 2>/dev/null)
 
 ECO2_BASE_OF     := $(ECO1_RESULTS)
-ECO2_BASE_NAME   := release 1.5's top
+ECO2_BASE_NAME   := release 1.8's top with ECO 1
 
 # The start of ECO 2 or ECO 3 must be newer than its database and have
 # the committed SHA-256.
@@ -2358,12 +2451,13 @@ ECO3_START    := $(call eco_frozen,$(ECO3_CONFIG),start)
 ECO3_HELD     := $(call eco_frozen,$(ECO3_CONFIG),layers)
 eco3_held      = $(if $(and $(ECO3_START),$(ECO3_HELD)),,$(error $(ECO3_CONFIG) gives no [frozen] start or layers))
 
-# The start is ECO 2's routed layout, whose DEF has release 1.6's SHA-256.
+# The start is ECO 2's routed layout, whose DEF has the SHA-256 of
+# release 1.8's top with ECO 1 and ECO 2.
 ECO3_BASE_SUM    := eco/$(ECO3).base.sha256
 ECO3_BASE_SHA256 := $(shell awk '!/^\#/ && NF { print $$1 }' $(ECO3_BASE_SUM) 2>/dev/null)
 
 ECO3_BASE_OF     := $(ECO2_RESULTS)
-ECO3_BASE_NAME   := release 1.6's top
+ECO3_BASE_NAME   := release 1.8's top with ECO 1 and ECO 2
 
 eco3-base-check: $(STAGE_RESULT_eco2)
 
@@ -2516,6 +2610,7 @@ eco3-checks:
 .PHONY: all-levels
 all-levels:
 	for level in $(LEVELS) ; do $(MAKE) --no-print-directory LEVEL=$$level BUILD=build/$$level eco ; done
+	$(MAKE) --no-print-directory LEVEL=rxbf_top tm2
 	$(MAKE) --no-print-directory eco1
 	$(MAKE) --no-print-directory eco2
 	$(MAKE) --no-print-directory eco3
@@ -2530,7 +2625,7 @@ SIGNOFF_STEPS := $(foreach level,$(LEVELS),signoff-$(level)) \
                  $(foreach level,$(LEVELS),equivalence-$(level)) x-check flat-timing power-check \
                  mutant-proofs check-input-registers gate-checks phase-check \
                  signoff-$(ECO1) eco1-checks signoff-$(ECO2) eco2-checks signoff-$(ECO3) eco3-checks \
-                 signoff-figures cell-counts
+                 check-topmetal2 check-topmetal2-selftest signoff-figures cell-counts
 
 .PHONY: signoff $(SIGNOFF_STEPS)
 # $(call run_steps,STEPS,$(MAKE)): every step, each even if one before it
@@ -2632,6 +2727,7 @@ help:
 	@echo "make eco1-power"
 	@echo "make eco2 | eco2-sources | eco2-synth | eco2-checks | eco2-base-check | eco2-base-selftest | eco2-table-selftest | eco2-bench-selftest"
 	@echo "make eco2-equivalence | eco2-scan-shift | eco2-flat-timing | eco2-power"
+	@echo "make tm2 LEVEL=rxbf_top | check-topmetal2 [TM2_CONFIGS=names] | check-topmetal2-selftest"
 	@echo "make eco3 | eco3-sources | eco3-synth | eco3-checks | eco3-base-check | eco3-base-selftest | eco3-table-selftest"
 	@echo "make eco3-equivalence | eco3-scan-shift | eco3-flat-timing | eco3-power"
 	@echo "make check-bank-inputs | check-bank-inputs-selftest [BANK_NETLIST=file] [BANK_RELEASED=file]"

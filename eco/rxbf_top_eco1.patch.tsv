@@ -1,5 +1,5 @@
 # written by scripts/eco_patch.py, do not edit
-# from the layout netlist build/rxbf_top_eco1/patch/layout.v, its DEF build/rxbf_top/def/7_eco.def and the new netlist build/rxbf_top_eco1/synth/rxbf_top.v
+# from the layout netlist build/rxbf_top_eco1/patch/layout.v, its DEF build/rxbf_top/def/8_tm2.def and the new netlist build/rxbf_top_eco1/synth/rxbf_top.v
 role	instance	cell	inputs	output	from	place_um
 gate	spare_02_inv_1_1	sg13g2_inv_1	A=_03805_	Y=eco1_n1	_08606_	872.2 1674.5
 gate	spare_02_nand2_1_1	sg13g2_nand2_1	A=eco1_n1 B=u_registers.copy_data[7]	Y=eco1_n2	_08606_	853.9 1674.5

@@ -182,6 +182,11 @@ for level in rxbf_partition rxbf_top; do
 done
 step eco_selftest make eco-selftest LEVEL=rxbf_partition
 
+# The top's TopMetal2 mend, which must change its TopMetal2 and TopVia2
+# alone
+step flow_rxbf_top_tm2 make tm2 LEVEL=rxbf_top
+step frozen_rxbf_top verdict signoff/rxbf_top.toml --only frozen --out "$out/frozen_rxbf_top"
+
 # The metal-only change on the top's layout, which must start from
 # release 1.3's top and rebuild the committed patch table
 step eco1_base make eco1-base-check
@@ -208,6 +213,10 @@ step flow_rxbf_top_eco3 make eco3
 step frozen_rxbf_top_eco3 verdict signoff/rxbf_top_eco3.toml --only frozen,antenna,electrical,slack \
     --out "$out/frozen_rxbf_top_eco3"
 step eco3_table_selftest make eco3-table-selftest
+
+# The kit's wide-line spacing of TopMetal2 on the base top and each ECO
+step topmetal2 make check-topmetal2
+step topmetal2_selftest make check-topmetal2-selftest
 echo "flow wall time $((SECONDS - flow_started)) s" >> "$out/seconds.txt"
 
 # ----------------------------------------------------------------------

@@ -32,11 +32,12 @@ plusargs = ["+test=workload", "+test=zones"]
 # Metal-only change
 # ----------------------------------------------------------------------
 
-# The start is the top's final layout as the locked sources build it.
+# The start is the top's final layout as the locked sources build it,
+# with the TopMetal2 mend.
 # Only spare cells change their connections, and only wiring on Metal4
 # and below may differ, so the layers above it are held.
 [frozen]
-start  = "build/rxbf_top/def/7_eco.def"
+start  = "build/rxbf_top/def/8_tm2.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
 layers = ["Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 reason = "ECO 1 connects spare cells of the top and routes their nets on Metal4 and below"
