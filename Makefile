@@ -434,7 +434,7 @@ cell-counts-selftest:
 	python3 scripts/cell_counts.py --build tests/cases/cell_counts > $(CELL_COUNTS_SELFTEST)/small.txt
 	diff tests/cases/cell_counts/expected.txt $(CELL_COUNTS_SELFTEST)/small.txt
 	cp -r tests/cases/cell_counts $(CELL_COUNTS_SELFTEST)/unknown
-	sed -i 's/ sg13g2_xor2_1 / sg13g2_xor9_1 /' $(CELL_COUNTS_SELFTEST)/unknown/rxbf_top/def/7_eco.def
+	sed -i 's/ sg13g2_xor2_1 / sg13g2_xor9_1 /' $(CELL_COUNTS_SELFTEST)/unknown/rxbf_top/def/8_tm2.def
 	! python3 scripts/cell_counts.py --build $(CELL_COUNTS_SELFTEST)/unknown | tee $(CELL_COUNTS_SELFTEST)/unknown.txt
 	grep -q '^FAIL cell counts: .* sg13g2_xor9_1 is neither' $(CELL_COUNTS_SELFTEST)/unknown.txt
 	cp -r tests/cases/cell_counts $(CELL_COUNTS_SELFTEST)/short

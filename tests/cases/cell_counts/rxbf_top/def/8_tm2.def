@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------
-# 7_eco.def
+# 8_tm2.def
 # Small final layout of rxbf_top for the cell count self-test
 # ----------------------------------------------------------------------
 
