@@ -260,13 +260,14 @@ eco-selftest: $(RESULTS)/6_final.gds
 # ----------------------------------------------------------------------
 
 # The kit's rule TM2.bR asks for 5.0 um between TopMetal2 lines where one
-# is wider than 5.0 um over a run of more than 50 um. The top's final
-# layout breaks it at the ring's three pairs of uprights and at the
-# strap pair of each channel, so the upright of VDD in each pair is
-# narrowed until the gap is 5.5 um (flow/common/topmetal2_space.tcl), in
-# TopMetal2 and TopVia2 alone. The mended layout is the top's final one:
-# the sign-off runs, the hand-off and ECO 1 start from it. The flow's
-# final report and GDS merge run on it as a variant of their own.
+# is wider than 5.0 um over a run of more than 50 um. The top's layout
+# from the repair stage breaks it at the ring's three pairs of uprights
+# and at the strap pair of each channel, so the upright of VDD in each
+# pair is narrowed until the gap is 5.5 um
+# (flow/common/topmetal2_space.tcl), in TopMetal2 and TopVia2 alone. The
+# mended layout is the top's final one: the sign-off runs, the hand-off
+# and ECO 1 start from it. The flow's final report and GDS merge run on
+# it as a variant of their own.
 TM2_VARIANT  := tm2
 TM2_RESULTS  := $(patsubst %/base,%/$(TM2_VARIANT),$(RESULTS))
 TM2_SETTINGS := TM2_SPACE_NET=VDD TM2_SPACE_GAP=5.5 TM2_SPACE_MIN=5.0 TM2_SPACE_WIDE=5.0 TM2_SPACE_RUN=50.0

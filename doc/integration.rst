@@ -21,7 +21,9 @@ specification, and function and sizes in the specification.
 
 Unless another source is named, the figures below were read from the final
 layouts of the ECO stage (``7_eco.def`` of each level) and from the flow's
-own logs of the same build.
+own logs of the same build. The top's final layout is that of its
+TopMetal2 mend (``8_tm2.def``), which changes only TopMetal2 and TopVia2
+(section 3.1).
 
 2 Outline and pins
 ==================
@@ -139,17 +141,21 @@ sums and test pins on its north edge, with ``clk`` at its middle
 The block is fed only through its core ring. The ring's two rails are
 8 um wide, with VDD centred 8.0 um and VSS 19.0 um in from the die edge.
 The north and south sides are on TopMetal1, and the east and west sides
-on TopMetal2, stepped around the keep-out. Each rail has ten taps, five on
-the south edge and five on the north edge west of the keep-out. A tap is
-a TopMetal2 pin of 10 x 8 um where one of the rail's own straps crosses
-the ring side of its net, and the chip's supply must reach every tap. The
-tap centres are given below, as the power-grid step of the flow placed
+on TopMetal2, stepped around the keep-out, where the VDD sides are 5.5 um
+wide, from 4.0 to 9.5 um in from the die edge or the keep-out, so that
+they stand 5.5 um from the VSS sides (specification, section 17). Each
+rail has ten taps, five on the south edge and five on the north edge west
+of the keep-out. A tap is a TopMetal2 pin of 10 x 8 um where one of the
+rail's own straps crosses the ring side of its net, 9.38 x 8 um for the
+VDD tap at x 1,503.77 on the second channel's strap, and the chip's
+supply must reach every tap. The tap centres are given below, as the
+power-grid step of the flow placed them and the TopMetal2 mend left
 them.
 
 ======  ==========  ==========  =================================================
 Rail    Edge        y (um)      Tap x (um)
 ======  ==========  ==========  =================================================
-VDD     south       8.00        277.38, 875.94, 1,504.08, 2,079.30, 2,753.46
+VDD     south       8.00        277.38, 875.94, 1,503.77, 2,079.30, 2,753.46
 VDD     north       1,893.34    277.38, 800.34, 1,329.54, 1,928.10, 2,451.06
 VSS     south       19.00       315.18, 913.74, 1,518.96, 2,117.10, 2,715.66
 VSS     north       1,882.34    239.58, 838.14, 1,367.34, 1,890.30, 2,413.26
@@ -184,7 +190,8 @@ specification, section 11.
      - TopMetal2
      - one strap over every column of partition supply pins, from ring to
        ring or to the ring's step below the keep-out, joined to the pins
-       below by TopVia2 arrays along the whole overlap
+       below by TopVia2 arrays along the whole overlap, 10 um wide and
+       9.38 um over a channel's VDD strap
    * - top
      - TopMetal1
      - straps in the same columns in the sample strip and the top region,
@@ -694,13 +701,14 @@ released layouts keep the frozen step.
 ----------
 
 Release 1.4 makes ECO 1 (specification, section 13) on the top's final
-layout of release 1.3. Its pins, ports, pin order, outline, placement,
-cells and clock tree are those of release 1.3, and so are Metal5,
-TopMetal1, TopMetal2 and the vias above Metal4: the sign-off frozen check
-of the ECO's configuration compares each with the release 1.3 layout that
-the locked sources rebuild, and finds no change. The partition and its
-views are unchanged, so a chip that integrates the top sees the same
-block with one more error bit.
+layout of release 1.3, and release 1.8 makes it on that layout with its
+TopMetal2 mend (section 12.7). Its pins, ports, pin order, outline, placement, cells
+and clock tree are those of release 1.3, and Metal5, TopMetal1, TopMetal2
+and the vias above Metal4 are those of its start: the sign-off frozen
+check of the ECO's configuration compares each with the start that the
+locked sources and the mend rebuild, and finds no change. The partition
+and its views are unchanged, so a chip that integrates the top sees the
+same block with one more error bit.
 
 The change takes the spares below, from clusters 02 and 03, which stand
 nearest the top's register block (x 850 to 1,100 um, y 1,663 to 1,675 um).
@@ -743,12 +751,12 @@ eco1-scan-shift``). The ECO's views are handed off beside the base's
 ----------
 
 Release 1.6 makes ECO 2 (specification, section 15) on the top's layout
-with ECO 1. Its pins, ports, pin order, outline, placement, cells and clock
-tree are those of release 1.5, and so are TopMetal1, TopMetal2 and their
-vias, which the frozen check of the ECO's configuration compares with
-ECO 1's rebuilt layout. Wiring of Metal1 to Metal5 changes on 73 nets. The
-partition and its views are unchanged, and the block's ports behave as the
-specification now states.
+with ECO 1. Its pins, ports, pin order, outline, placement, cells and
+clock tree are those of release 1.5, and TopMetal1, TopMetal2 and their
+vias those of its start, which the frozen check of the ECO's configuration
+compares with ECO 1's rebuilt layout. Wiring of Metal1 to Metal5 changes
+on 73 nets. The partition and its views are unchanged, and the block's
+ports behave as the specification now states.
 
 The change takes 17 spare gates, listed with every pin move in
 ``eco/rxbf_top_eco2.patch.tsv``, and no spare flop.
@@ -786,10 +794,10 @@ beside the others (section 13).
 
 Release 1.7 makes ECO 3 (specification, section 16) on the top's layout
 with ECO 2. Its pins, ports, pin order, outline, placement, cells and
-clock tree are those of release 1.6, and so are TopMetal1, TopMetal2 and
-their vias, which the frozen check of the ECO's configuration compares
-with ECO 2's rebuilt layout. Wiring of Metal1 to Metal5 changes on 93
-nets. The partition and its views are unchanged.
+clock tree are those of release 1.6, and TopMetal1, TopMetal2 and their
+vias those of its start, which the frozen check of the ECO's configuration
+compares with ECO 2's rebuilt layout. Wiring of Metal1 to Metal5 changes
+on 93 nets. The partition and its views are unchanged.
 
 The change takes 18 spare gates and 2 spare flops, listed with every pin
 move in ``eco/rxbf_top_eco3.patch.tsv``.
@@ -827,6 +835,18 @@ outputs that the router cannot reach between their neighbours' wires
 (``eco/rxbf_top_eco3.avoid``). The scan shift simulation and the chain
 trace pass over the two chains (``make eco3-scan-shift``). The ECO's
 views are handed off beside the others (section 13).
+
+12.7 TopMetal2 mend
+-------------------
+
+Release 1.8 narrows six VDD lines of the top's TopMetal2, with their
+TopVia2 arrays and one tap, so that the kit's rule TM2.bR holds
+(specification, section 17, and section 3.1). The mend is a stage of the
+flow on the top's final layout (``make tm2 LEVEL=rxbf_top``), before
+ECO 1, so the base top and the top with each ECO carry it. Cells, spares,
+ports, pins, signal wiring and the layers below TopVia2 are unchanged, so
+no spare is taken and the chains and the partition's views stay as they
+are. The hand-off's views of the top come from the mended layout.
 
 13 Hand-off views
 =================

@@ -865,10 +865,12 @@ stand. Positions are from the die's south-west corner.
 Layer      Shape                                            Width (um)  Pitch (um)  Position (um)
 =========  ===============================================  ==========  ==========  ===============================================
 TopMetal1  ring, north and south sides                      8.0                     VDD 4.0 and VSS 15.0 in from the die edge
-TopMetal2  ring, east and west sides, stepped round the     8.0                     as the north and south sides
-           keep-out
+TopMetal2  ring, east and west sides, stepped round the     VDD 5.5,                VDD 4.0 to 9.5 and VSS 15.0 to 23.0 in from the
+           keep-out                                         VSS 8.0                 die edge or the keep-out's west edge (section 17)
 TopMetal2  straps, north-south, over each partition pin     10.0        75.6        VDD 50.58 and VSS 88.38 plus 749.76 for each
            column, from ring to ring or to the step                                 partition, and over the channel straps
+TopMetal2  the strap over each channel's VDD strap          9.38                    its west edge 5.0 west of the channel strap's
+                                                                                    centre, 749.32 in the first (section 17)
 TopMetal1  straps in the same columns, south of the         6.0         75.6        as the TopMetal2 straps, y 25.46 to 39.06 and
            partitions and in the top region                                         1,566.18 to 1,875.88
 TopMetal1  channel straps, one pair a channel, full height  6.0                     VDD at the channel's west quarter, VSS at its
@@ -896,11 +898,14 @@ given below.
 ======  ==========  =============================================
 Rail    Edge        Tap x (um)
 ======  ==========  =============================================
-VDD     south       277.38, 875.94, 1,504.08, 2,079.30, 2,753.46
+VDD     south       277.38, 875.94, 1,503.77, 2,079.30, 2,753.46
 VDD     north       277.38, 800.34, 1,329.54, 1,928.10, 2,451.06
 VSS     south       315.18, 913.74, 1,518.96, 2,117.10, 2,715.66
 VSS     north       239.58, 838.14, 1,367.34, 1,890.30, 2,413.26
 ======  ==========  =============================================
+
+A tap is as wide as its strap and as tall as the ring side: 10 x 8 um, and
+9.38 x 8 um for the VDD tap at 1,503.77 on the second channel's strap.
 
 11.3 Drop budget
 ----------------
@@ -1468,3 +1473,52 @@ slack.
 
 Both checks fail on the final netlist of revision 1.6 and pass on that of
 revision 1.7, and each self-test runs revision 1.6 as its failing case.
+
+17 Revision 1.8 (TopMetal2 spacing)
+===================================
+
+Revision 1.8 holds the top's TopMetal2 to the kit's rule TM2.bR: two
+TopMetal2 lines that run side by side for more than 50 um, one of them
+wider than 5.0 um, stand at least 5.0 um apart. In each pair of such lines
+of the top's grid (section 11.2) the VDD line is narrowed on the side that
+faces its neighbour, so that the pair stands 5.5 um apart.
+
+==========================================  ==========  ==========  ========
+Pair                                        VDD (um)    VSS (um)    Gap (um)
+==========================================  ==========  ==========  ========
+ring, west side                             5.5         8.0         5.5
+ring, east side                             5.5         8.0         5.5
+ring, step beside the keep-out              5.5         8.0         5.5
+straps over each channel pair               9.38        10.0        5.5
+==========================================  ==========  ==========  ========
+
+17.1 Implementation
+-------------------
+
+The change is made in TopMetal2 and TopVia2 alone, on the top's final
+layout as the flow's repair stage leaves it, by a stage of its own. The
+ring's VDD sides keep their outer edge, 4.0 um in from the die edge or the
+keep-out, and the channel straps their west edge. The VDD tap on the
+second channel's strap at the south edge is as narrow as its strap,
+9.38 x 8 um centred at x 1,503.77 um. The TopVia2 arrays at the ends of
+the narrowed lines hold as many columns as the narrower line encloses,
+two on the ring's sides and four on the channel straps, at the rows of
+the other arrays. The arrays along the channel straps' overlap with their
+TopMetal1 straps are those of the other straps.
+
+No cell, port, signal net or other layer differs from the layout before
+the stage. ECO 1 is made on the mended layout, and ECO 2 and ECO 3 on the
+layouts after it, so every layout of the top carries the mend.
+
+17.2 Verification
+-----------------
+
+The sign-off's DRC runs the kit's deck, which reports this rule where a
+wide line faces a narrow one but not where two wide lines face each
+other. ``make check-topmetal2`` measures the rule on the GDS of the top
+and of each ECO, with the rule's values from the kit's table, and fails on
+any place; its self-test fails on the top's layout before the stage. The
+frozen check of the top's sign-off configuration holds the cells, ports,
+clock tree and every layer below TopVia2 of the mended layout to the
+layout before the stage, but for the TopMetal1 pads of VDD's redrawn
+arrays, which lie inside the ring's TopMetal1 sides.

@@ -702,3 +702,17 @@ each run gives the cause and the fix.
      - 0 (KLayout DRC, extra rules)
      - 172,631 of cell area; 0 cells added, removed, moved or resized, 93
        nets rerouted
+   * - TopMetal2 mend of the top, and ECO 1 to ECO 3 on it (run record
+       "TopMetal2 spacing")
+     - top
+     - 2206df0 (work build)
+     - mend stage, ECO layouts, TopMetal2 check; whole runs of the base
+       top and the three ECOs SIGNOFF PASS (32 checks each), after the
+       partition's (30 checks)
+     - +0.539 base and ECO 1, +0.331 ECO 2, +0.184 ECO 3
+     - 0
+     - +0.073 to +0.074
+     - as release 1.7
+     - 0 (KLayout DRC, extra rules); TM2.bR 0 places, against 6
+     - 6 VDD lines narrowed, 12 TopVia2 arrays drawn again, 1 tap
+       narrowed; TopMetal2 27.41% of the die
