@@ -270,6 +270,11 @@ eco-selftest: $(RESULTS)/6_final.gds
 # it as a variant of their own.
 TM2_VARIANT  := tm2
 TM2_RESULTS  := $(patsubst %/base,%/$(TM2_VARIANT),$(RESULTS))
+
+# The stage, and flow variant, of each level's final layout: the top's
+# TopMetal2 mend, and otherwise the repair stage
+FINAL_STAGE_rxbf_top := $(TM2_VARIANT)
+final_stage   = $(or $(FINAL_STAGE_$(1)),$(ECO_VARIANT))
 TM2_SETTINGS := TM2_SPACE_NET=VDD TM2_SPACE_GAP=5.5 TM2_SPACE_MIN=5.0 TM2_SPACE_WIDE=5.0 TM2_SPACE_RUN=50.0
 tm2_level     = $(if $(filter rxbf_top,$(LEVEL)),,$(error the TopMetal2 mend runs with LEVEL=rxbf_top))
 
@@ -1428,7 +1433,7 @@ FLAT_PARTITION_OUT     ?= build/signoff/rxbf_partition
 FLAT_LIBS_slow := $(filter-out build/%,$(LEVEL_SLOW_LIB_FILES))
 FLAT_LIBS_fast := $(filter-out build/%,$(LEVEL_FAST_LIB_FILES))
 flat_corner     = $(patsubst sg13g2_stdcell_%.lib,%,$(filter sg13g2_stdcell_%.lib,$(notdir $(FLAT_LIBS_$(1)))))
-flat_results    = build/$(1)/results/ihp-sg13g2/$(1)/$(ECO_VARIANT)
+flat_results    = build/$(1)/results/ihp-sg13g2/$(1)/$(call final_stage,$(1))
 
 FLAT_NETLISTS          := $(FLAT_DIR)/netlist-$(FLAT_FROM)
 
@@ -1448,8 +1453,7 @@ endif
 FLAT_SDC_DIR         ?= constraints
 FLAT_LEVEL_TOP       := rxbf_top
 FLAT_LEVEL_PARTITION := rxbf_partition
-# The top's final layout is that of its TopMetal2 mend.
-FLAT_TOP_RESULTS       ?= build/$(FLAT_LEVEL_TOP)/results/ihp-sg13g2/$(FLAT_LEVEL_TOP)/$(TM2_VARIANT)
+FLAT_TOP_RESULTS       ?= $(call flat_results,$(FLAT_LEVEL_TOP))
 FLAT_PARTITION_RESULTS ?= $(call flat_results,$(FLAT_LEVEL_PARTITION))
 
 FLAT_ENV = FLAT_RUN="$(PNR_RUN)" FLAT_MODES="$(FLAT_MODES)" FLAT_CORNERS="$(FLAT_CORNERS)" FLAT_PATHS_TO="$(FLAT_PATHS_TO)" \
@@ -1567,10 +1571,9 @@ flat-timing-eco1-selftest: flat-netlists
 HANDOFF_DIR       := build/handoff
 HANDOFF_WORK_DIR  := build/handoff-work
 # A level's views go under its name, and the ECO's under its own, from
-# the final database of its stage: the top's TopMetal2 mend, or a level's
-# last repair.
+# the final database of its stage.
 HANDOFF_NAME      ?= $(LEVEL)
-HANDOFF_FROM      ?= $(if $(filter rxbf_top,$(LEVEL)),tm2,eco)
+HANDOFF_FROM      ?= $(call final_stage,$(LEVEL))
 HANDOFF_WORK       = $(HANDOFF_WORK_DIR)/$(HANDOFF_NAME)
 HANDOFF_MODES     := func shift
 HANDOFF_VIEWS     := $(if $(wildcard $(ABSTRACT)/$(TOP).lef),$(ABSTRACT),$(HANDOFF_WORK)/abstract)

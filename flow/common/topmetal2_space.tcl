@@ -32,6 +32,7 @@ set wide     [expr {round($::env(TM2_SPACE_WIDE) * $dbu)}]
 set run      [expr {round($::env(TM2_SPACE_RUN) * $dbu)}]
 set metal    [$tech findLayer TopMetal2]
 set cut_layer [$tech findLayer TopVia2]
+set grid     [$tech getManufacturingGrid]
 if {$mend_net eq "NULL"} {
   utl::error FLW 401 "The layout has no net $::env(TM2_SPACE_NET)."
 }
@@ -223,7 +224,6 @@ foreach index [lsort -integer [dict keys $narrowed]] {
     set cut     [$params getXCutSize]
     set pitch   [expr {$cut + [$params getXCutSpacing]}]
     set top     [$params getXTopEnclosure]
-    set bottom  [$params getXBottomEnclosure]
     set columns [$params getNumCutCols]
     set rows    [$params getNumCutRows]
     set half    [expr {($columns * $cut + ($columns - 1) * [$params getXCutSpacing]) / 2}]
@@ -238,7 +238,6 @@ foreach index [lsort -integer [dict keys $narrowed]] {
       utl::error FLW 411 "The narrowed upright at ([um $cx], [um $cy]) holds no TopVia2 cut over its lower line."
     }
     set new_via [array_via $via [expr {min($fit, $columns)}] $rows]
-    set grid [$tech getManufacturingGrid]
     set nx [expr {(($low + $high) / 2 / $grid) * $grid}]
     set via_shape [$candidate getWireShapeType]
     odb::dbSBox_destroy $candidate
