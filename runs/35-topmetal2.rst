@@ -193,3 +193,21 @@ the sign-off parasitics gives func +0.533 ns setup (slow) and +0.059 ns
 hold (fast) and shift +34.581 and +0.059 ns for the base top, and func
 +0.185 and +0.059 ns and shift +34.579 and +0.059 ns for ECO 3, the
 figures of release 1.7.
+
+35.5 CI
+=======
+
+CI (``make ci``) on a clean clone of ``5fa5faa`` failed the cell count
+self-test: the count script takes each level's final DEF from its
+sign-off configuration, which now names ``8_tm2.def``, and the top's
+small case still had the old name. Of its first 37 steps, through the
+top's flow, the mend and ECO 1's layout, that was the only failure, beside
+the two listed misses met so far. The run was then stopped and its clone
+removed, so the failures of the step it was in (ECO 1's frozen check) and
+of those after it tell nothing of the design. Commit ``a51453c`` renames the case file, and CI on a clean
+clone of it passed 94 steps and failed none, with the four listed misses
+of the top's utilization at both outlines, its one gcell edge and the
+ECO 1 bench self-test, in 70 minutes. CI on a clean clone of ``50efa8c``,
+which gives each level's final stage one table in the ``Makefile`` and
+drops a dead variable of the mend script, gave the same: 94 passed, 0
+failed, the same four listed misses, in 70 minutes.

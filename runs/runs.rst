@@ -716,3 +716,15 @@ each run gives the cause and the fix.
      - 0 (KLayout DRC, extra rules); TM2.bR 0 places, against 6
      - 6 VDD lines narrowed, 12 TopVia2 arrays drawn again, 1 tap
        narrowed; TopMetal2 27.41% of the die
+   * - CI after the TopMetal2 mend (run record "TopMetal2 spacing",
+       section 35.5)
+     - both
+     - 5fa5faa, then a51453c and 50efa8c
+     - clean clone: FAIL on the cell count self-test (case DEF under its
+       old name), then 94 passed, 0 failed, 4 listed misses, twice
+     -
+     -
+     -
+     -
+     -
+     -
